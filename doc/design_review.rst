@@ -1,0 +1,141 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each
+finding below was shown with a concrete failing case. The plan was fixed before the RTL was written,
+and each row names the test or run that covers the fix. Bench runs are named as in the testbench's
+plusargs (``test=NAME``).
+
+Findings on the plan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - An incompressible 4 KiB extent is one token, 17 extension bytes and 4,096 literals. The sequence is queued only after its offset, the literal path frees the input FIFO only for queued sequences, so the FIFO fills at beat 64 and the input stops for good. An extent of extension bytes alone hangs the same way.
+     - serious
+     - A literal run is queued as its own entry once its length is decoded, split at 1 KiB. Length extensions are bounded by dlen, and a longer run is a format error.
+     - bench ``literal``: runs of 2,015, 2,016, 2,048, 4,096 and 65,536 bytes under output back-pressure, and an extent of extension bytes alone
+   * - DR2
+     - The source pointer taken as write pointer minus offset before the literals. Literals "abcd", then offset 4, length 4, must give "abcdabcd".
+     - serious
+     - The source is the write pointer at the match's first byte minus the offset. Its residue prediction sums pointer, literal length and offset with one carry and one borrow.
+     - bench ``random``: that case and matches right after long literal runs
+   * - DR3
+     - 16-byte sequences of 8 literals and an 8-byte match keep every bank 84% busy. With two-word write buffers a bank read four cycles running loses its stall for good (14.1 B/cycle). All-match 16-byte sequences need about 9.5 read words per 32 bytes.
+     - serious
+     - Six-word write buffers per bank; a read stalls only when a word waits on a full buffer; a read held by the interlock claims no bank; the specification states the bound 256 / (8 + R).
+     - bench ``workload`` for the target; ``boundary`` figures recorded against the formula
+   * - DR4
+     - Three 4-byte sequences and one 52-byte sequence take 5 cycles for 64 bytes (12.8 B/cycle) at a 16-byte average.
+     - serious
+     - The specification states the cycle rule max(1, ceil(L / 32)); the workload uses 8 to 40-byte sequences.
+     - bench ``boundary``: skewed-length figure recorded against the rule
+   * - DR5
+     - A, B and C back to back; a mismatch in A at output beat 120 with B and the head of C parsed. Dropping only later beats replays B twice, puts it before A's replay and leaves the parser inside C.
+     - serious
+     - Go-back replay: flush everything after A, a replay bit in ``s_axis_tuser``, A's rest poisoned to dlen, completions in order.
+     - replay model; bench ``inject``: failure with later extents queued, and a second failure
+   * - DR6
+     - With A running and B and C buffered, a core reset aborts only A, loses B and C without completions, then pairs D's data with B's descriptor. ``tready`` stays high for several cycles after the reset port.
+     - serious
+     - Job control records every started descriptor and a core reset completes them as ABORTED; ready and valid fall one cycle after the reset port is seen; the block is halted until software restarts it.
+     - bench ``reset_core`` and ``reset_lite``, each with an access in the first cycle after the reset ends
+   * - DR7
+     - A register file gated by its write strobe never sees the synchronous reset without bus traffic, so ``irq`` stays set from an all-ones start.
+     - serious
+     - Every clock-gate enable is ORed with its domain's reset; valid, state and configuration flops are not gated.
+     - gate-level simulation from all ones (sign-off ``gatesim``); four-state reset simulation
+   * - DR8
+     - ``clk_lite`` comes from a divider and reaches its port tens of ps after ``clk_core``; declared at time 0, a core-to-lite pair has about 14 ps of hold slack at FF.
+     - serious
+     - The integration notes allow 30 ps either way and the constraints give ``clk_lite`` that source latency window.
+     - sign-off timing at FF
+   * - DR9
+     - 14 um bank channels less halos leave rows that get no taps while each holds about 300 flops.
+     - serious
+     - 20 um facing channels, banks back to back, a tap within 30 um of every cell.
+     - early sign-off taps; sign-off ``placement``
+   * - DR10
+     - A 4-literal, 28-byte-match sequence followed by an 8-byte match at offset 32 needs bytes merged the cycle before.
+     - serious
+     - Window select, replication and merge form one single-cycle loop. The one-cycle stall option is removed (see R2-5).
+     - bench ``random``: that pair and a 200-byte match at offset 40
+   * - DR11
+     - With ``scan_en`` held at 1, the flow sees no clock through the gates and leaves shift hold on gated flops unrepaired.
+     - minor
+     - The flow's repair constraints leave ``scan_en`` free; only sign-off's ``shift`` mode holds it.
+     - sign-off hold in ``shift`` at FF
+   * - DR12
+     - With three parser lanes, sequences n and n+2 go to one single-ported queue in one cycle.
+     - minor
+     - A two-entry write skid per queue at three lanes.
+     - bench at the chosen lane count
+   * - DR13
+     - 4-byte sequences reach the banks only when a beat completes, and never while input starves.
+     - minor
+     - Complete words are written at once; a partial word is also written when its bank is idle, carrying the old bytes of the lanes not yet produced (see R2-1).
+     - internal probe of the history write, to be added to the fault-injection bench (the sign-off bench sees only ports)
+   * - DR14
+     - The 64x256 macros hold no parity and the staging buffer no ``tkeep``, ``tlast``, tag or poison.
+     - minor
+     - Parity is made as literals leave the input FIFO and checked before each staging write; beat side data lives in a small register FIFO.
+     - fault-injection bench; bench ``random`` with odd last beats
+   * - DR15
+     - About 9,000 scan flops and the banned small cells give about 8,300 um\ :sup:`2` of cells; the window select and rotation exceed the assembler's estimate.
+     - minor
+     - Replication and the window move into the copier; the outline is fixed at freeze from the placed, repaired design at 50%.
+     - first synthesis and placement counts in runs/
+   * - DR16
+     - Bank supply pins taken to be one 0.1 um strip each.
+     - rejected
+     - The bank LEF has 218 strips of each net over its height. Kept as a rule: an M5 macro grid crosses every macro, the queues included.
+     - sign-off ``grid`` and ``ir``
+
+Second review
+=============
+
+A second reading of the plan against the requirements gave five more cases, none of them run before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - After 65,537 bytes, byte 65,536 is alone in word 0 of bank 0; the input pauses and the partial word is written with filler in lanes 1 to 3, destroying bytes 1 to 3. A following match at offset 65,535 reads byte 2.
+     - serious
+     - Before a word's first partial write its old contents are read in an idle cycle of the bank, and the lanes not yet produced keep their old bytes and parity.
+     - bench ``wrap``: an extent over 64 KiB with input pauses ending with offsets 65,533 to 65,535
+   * - R2-2
+     - A 1 MiB extent of zeros is one literal and a match at offset 1 with about 4,110 extension bytes; the FIFO fills with extension bytes before the match can be queued.
+     - serious
+     - The literal path frees FIFO beats up to the parser's hold position whenever no queued entry still has literals to read.
+     - bench ``literal``: the 1 MiB zero extent
+   * - R2-3
+     - After a lite reset, leftover beats of an old extent with tag 5 match a new descriptor that reuses tag 5.
+     - serious
+     - After either reset the block drops all input until software writes ``CTRL.RESTART``, which it does once the upstream has discarded its old extents.
+     - bench ``reset_lite`` and ``reset_core`` with a reused tag
+   * - R2-4
+     - A reset of one domain leaves an output packet open at the receiver, with no ``tlast``.
+     - serious
+     - A poisoned close beat with the old tag ends an open packet after either reset; the open-packet record survives a reset of one domain.
+     - bench ``reset_core`` and ``reset_lite``
+   * - R2-5
+     - Consecutive 24-byte matches at offset 40 each depend on the previous cycle's bytes; the permitted one-cycle stall gives 12 B/cycle against the required 16.
+     - serious
+     - The stall option is removed; the loop closes in one cycle.
+     - bench ``boundary``: offset-40 run held to 15.5 B/cycle or more
