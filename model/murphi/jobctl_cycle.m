@@ -261,10 +261,8 @@ begin
   end;
   if mode = RUN & fail & !take_beat then
     failures_left := failures_left - 1;
-    if asm_replay then
-      -- second failure: the rest of the pass is poisoned, no request
-      fail := fail;
-    else
+    -- a second failure poisons the rest of the pass and asks nothing
+    if !asm_replay then
       fail_valid := true;
       fail_index := asm_index;
       mode := FILL;
