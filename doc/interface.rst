@@ -155,7 +155,8 @@ with the tag of the oldest descriptor whose input has not started:
 - a different tag drops the whole packet, and each dropped beat is counted in ``DROP_COUNT``;
 - with no such descriptor, ``s_axis_tready`` stays low until software writes one.
 
-Each extent gives one ``m_axis`` packet of ceil(dlen / 32) beats. All beats but the last carry 32
+Each pass of an extent gives one ``m_axis`` packet of ceil(dlen / 32) beats. An extent normally has
+one pass; a failed first pass and its replay give two packets (see Integrity errors and replay). All beats but the last carry 32
 bytes with ``tkeep`` all ones. The last beat carries ((dlen - 1) mod 32) + 1 bytes in its low lanes and
 has ``tlast`` set. Every beat carries the extent's tag and a poison bit. Packets leave in descriptor
 order and never interleave.
@@ -164,7 +165,9 @@ Completions
 ===========
 
 Every descriptor gets exactly one completion, in descriptor order, which software reads from
-``COMP_POP``.
+``COMP_POP``. A completion is queued when the extent's last beat is accepted at ``m_axis``, not when
+the block has produced it. An extent counts as started when its first beat has been admitted by the
+input gate.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +220,8 @@ First pass
 When an extent A fails on its first pass (its beats carry replay bit 0):
 
 #. the block drops every accepted input beat from the failure on, including those of later extents,
-   and the completions of later extents do not appear until they are sent again;
+   and the completions of later extents do not appear until they are sent again; a packet start seen
+   in the cycle of the failure is dropped too;
 #. A's output is filled with poisoned beats to dlen, ending with ``tlast``;
 #. the block raises ``s_axis_replay_req`` with ``s_axis_replay_tag`` = A's tag and holds both until
    ``s_axis_replay_ack`` is 1 at a rising edge;
@@ -251,7 +255,9 @@ Core reset
 ----------
 
 All core state is reset. Job control completes, in order and with status ABORTED, every descriptor
-whose input had started and that had no completion. If an output packet was open at the ``m_axis``
+whose input had started and that had no completion. This includes an extent rewound for a pending
+replay and the later extents flushed with it, and an extent whose last beat had not been accepted at
+``m_axis``. If an output packet was open at the ``m_axis``
 port (a beat without ``tlast`` had been transferred and its ``tlast`` had not), the block sends one
 close beat once the core is out of reset: ``tdata`` zero, ``tkeep`` all ones, poison set, ``tlast``
 set, and the open packet's tag. A pending replay request is withdrawn. The block is then halted.
@@ -260,7 +266,8 @@ Lite reset
 ----------
 
 The registers and both queues are cleared. The core drops every extent that it has accepted and writes
-no completion for them. Beats already in the output staging buffer are still sent, and a beat on the
+no completion for them. Beats already in the output staging buffer are still sent, without
+completions, and a beat on the
 ``m_axis`` port stays there until it is accepted. If the packet is still open after that, one close
 beat ends it. A pending replay request is withdrawn. The block is then halted.
 
