@@ -202,6 +202,38 @@ def decode_stream(stream, dlen):
             data.append(data[start + position])
 
 
+def decode_sequences(stream):
+    """Split a well-formed block into (literals, match_length, offset) triples."""
+    sequences = []
+    index = 0
+    while index < len(stream):
+        token = stream[index]
+        index += 1
+        literal_length = token >> 4
+        if literal_length == 15:
+            while True:
+                literal_length += stream[index]
+                index += 1
+                if stream[index - 1] != 255:
+                    break
+        literals = stream[index:index + literal_length]
+        index += literal_length
+        if index == len(stream):
+            sequences.append((literals, 0, 0))
+            break
+        offset = stream[index] | (stream[index + 1] << 8)
+        index += 2
+        match_length = token & 15
+        if match_length == 15:
+            while True:
+                match_length += stream[index]
+                index += 1
+                if stream[index - 1] != 255:
+                    break
+        sequences.append((literals, match_length + MIN_MATCH, offset))
+    return sequences
+
+
 class Outcome:
     """What the block must show for one extent on a clean pass."""
 
