@@ -1,0 +1,1330 @@
+`timescale 1ns/1ps
+
+module dcmp_tb;
+
+    localparam int EXTENTS = 64;
+    localparam int INPUT_LINES = 4096;
+    localparam int OUTPUT_LINES = 4096;
+    localparam int PAUSE_CYCLES = 200;
+    localparam int STALL_LIMIT = 20000;
+
+    // REGISTER ADDRESSES
+    localparam logic [11:0] ADDRESS_ID = 12'h000;
+    localparam logic [11:0] ADDRESS_CONFIG = 12'h004;
+    localparam logic [11:0] ADDRESS_CTRL = 12'h008;
+    localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
+    localparam logic [11:0] ADDRESS_IRQ_STATUS = 12'h010;
+    localparam logic [11:0] ADDRESS_IRQ_ENABLE = 12'h014;
+    localparam logic [11:0] ADDRESS_DESC_CLEN = 12'h020;
+    localparam logic [11:0] ADDRESS_DESC_DLEN = 12'h024;
+    localparam logic [11:0] ADDRESS_DESC_PUSH = 12'h028;
+    localparam logic [11:0] ADDRESS_COMP_POP = 12'h030;
+    localparam logic [11:0] ADDRESS_ERR_INJECT = 12'h040;
+    localparam logic [11:0] ADDRESS_ERR_CAPTURE = 12'h044;
+    localparam logic [11:0] ADDRESS_DROP_COUNT = 12'h048;
+
+    localparam logic [1:0] OKAY = 2'b00;
+    localparam logic [1:0] SLVERR = 2'b10;
+
+    // COMPLETION STATUS
+    localparam int STATUS_FORMAT = 1;
+
+    // EXTENT FLAGS
+    localparam int FLAG_REPLAYED = 1;
+    localparam int FLAG_ZERO_OUTPUT = 2;
+    localparam int FLAG_NO_COMPLETION = 16;
+
+    // DUT PORTS
+    logic         clk_core;
+    logic         clk_lite;
+    logic         rst_core_n;
+    logic         rst_lite_n;
+    logic [255:0] s_axis_tdata;
+    logic [31:0]  s_axis_tkeep;
+    logic         s_axis_tlast;
+    logic         s_axis_tvalid;
+    logic [8:0]   s_axis_tuser;
+    logic         s_axis_tready;
+    logic         s_axis_replay_req;
+    logic [7:0]   s_axis_replay_tag;
+    logic         s_axis_replay_ack;
+    logic [255:0] m_axis_tdata;
+    logic [31:0]  m_axis_tkeep;
+    logic         m_axis_tlast;
+    logic         m_axis_tvalid;
+    logic [8:0]   m_axis_tuser;
+    logic         m_axis_tready;
+    logic [11:0]  s_axil_awaddr;
+    logic         s_axil_awvalid;
+    logic         s_axil_awready;
+    logic [31:0]  s_axil_wdata;
+    logic [3:0]   s_axil_wstrb;
+    logic         s_axil_wvalid;
+    logic         s_axil_wready;
+    logic [1:0]   s_axil_bresp;
+    logic         s_axil_bvalid;
+    logic         s_axil_bready;
+    logic [11:0]  s_axil_araddr;
+    logic         s_axil_arvalid;
+    logic         s_axil_arready;
+    logic [31:0]  s_axil_rdata;
+    logic [1:0]   s_axil_rresp;
+    logic         s_axil_rvalid;
+    logic         s_axil_rready;
+    logic         irq;
+    logic         scan_en;
+    logic [15:0]  scan_in;
+    logic [15:0]  scan_out;
+
+    dcmp dut (
+        .clk_core          (clk_core),
+        .clk_lite          (clk_lite),
+        .rst_core_n        (rst_core_n),
+        .rst_lite_n        (rst_lite_n),
+        .s_axis_tdata      (s_axis_tdata),
+        .s_axis_tkeep      (s_axis_tkeep),
+        .s_axis_tlast      (s_axis_tlast),
+        .s_axis_tvalid     (s_axis_tvalid),
+        .s_axis_tuser      (s_axis_tuser),
+        .s_axis_tready     (s_axis_tready),
+        .s_axis_replay_req (s_axis_replay_req),
+        .s_axis_replay_tag (s_axis_replay_tag),
+        .s_axis_replay_ack (s_axis_replay_ack),
+        .m_axis_tdata      (m_axis_tdata),
+        .m_axis_tkeep      (m_axis_tkeep),
+        .m_axis_tlast      (m_axis_tlast),
+        .m_axis_tvalid     (m_axis_tvalid),
+        .m_axis_tuser      (m_axis_tuser),
+        .m_axis_tready     (m_axis_tready),
+        .s_axil_awaddr     (s_axil_awaddr),
+        .s_axil_awvalid    (s_axil_awvalid),
+        .s_axil_awready    (s_axil_awready),
+        .s_axil_wdata      (s_axil_wdata),
+        .s_axil_wstrb      (s_axil_wstrb),
+        .s_axil_wvalid     (s_axil_wvalid),
+        .s_axil_wready     (s_axil_wready),
+        .s_axil_bresp      (s_axil_bresp),
+        .s_axil_bvalid     (s_axil_bvalid),
+        .s_axil_bready     (s_axil_bready),
+        .s_axil_araddr     (s_axil_araddr),
+        .s_axil_arvalid    (s_axil_arvalid),
+        .s_axil_arready    (s_axil_arready),
+        .s_axil_rdata      (s_axil_rdata),
+        .s_axil_rresp      (s_axil_rresp),
+        .s_axil_rvalid     (s_axil_rvalid),
+        .s_axil_rready     (s_axil_rready),
+        .irq               (irq),
+        .scan_en           (scan_en),
+        .scan_in           (scan_in),
+        .scan_out          (scan_out)
+    );
+
+    // RUN OPTIONS
+    string       test_name;
+    real         period_ns;
+    int          input_gap_percent;
+    int          output_stall_percent;
+    int          timeout_cycles;
+    int unsigned random_state;
+
+    // CASE DATA
+    logic [383:0] extent_table [0:EXTENTS-1];
+    logic [291:0] input_lines [0:INPUT_LINES-1];
+    logic [255:0] output_lines [0:OUTPUT_LINES-1];
+    int           extent_count;
+
+    // RUN STATE
+    longint unsigned core_edge;
+    longint unsigned lite_edge;
+    longint unsigned last_progress_edge;
+    int              errors;
+    bit              run_done;
+
+    // SCOREBOARD STATE
+    int              sb_queue [$];
+    int              sb_open_extent;
+    int              sb_beat;
+    bit              sb_poisoned;
+    int              sb_pass [EXTENTS];
+    bit              sb_close_pending;
+    logic [7:0]      sb_close_tag;
+    bit              sb_abandon;
+    longint unsigned sb_first_edge [EXTENTS];
+    longint unsigned sb_last_edge [EXTENTS];
+    int              sb_beats_total;
+    int              sb_beats_of_extent [EXTENTS];
+    int              sb_close_beats;
+
+    // HALTED INPUT
+    bit              counting_halted;
+    int              halted_beats;
+
+    // FAILURE
+    function automatic void fail(input string why);
+        errors++;
+        $display("BENCH FAIL %s (core cycle %0d, %0t)", why, core_edge, $time);
+        $error("%s", why);
+        $finish;
+    endfunction
+
+    function automatic int unsigned random_next();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state;
+    endfunction
+
+    function automatic bit chance(input int percent);
+        return (random_next() % 100) < percent;
+    endfunction
+
+    // EXTENT FIELDS
+    function automatic int extent_dlen(input int index);
+        return int'(extent_table[index][31:0]);
+    endfunction
+
+    function automatic int extent_clen(input int index);
+        return int'(extent_table[index][63:32]);
+    endfunction
+
+    function automatic int extent_input_first(input int index);
+        return int'(extent_table[index][95:64]);
+    endfunction
+
+    function automatic int extent_input_beats(input int index);
+        return int'(extent_table[index][127:96]);
+    endfunction
+
+    function automatic int extent_output_first(input int index);
+        return int'(extent_table[index][159:128]);
+    endfunction
+
+    function automatic int extent_prefix(input int index);
+        return int'(extent_table[index][191:160]);
+    endfunction
+
+    function automatic logic [7:0] extent_tag(input int index);
+        return extent_table[index][199:192];
+    endfunction
+
+    function automatic int extent_status(input int index);
+        return int'(extent_table[index][207:200]);
+    endfunction
+
+    function automatic int extent_flags(input int index);
+        return int'(extent_table[index][215:208]);
+    endfunction
+
+    function automatic int extent_inject_mode(input int index);
+        return int'(extent_table[index][211:210]);
+    endfunction
+
+    function automatic logic [7:0] extent_inject(input int index);
+        return extent_table[index][223:216];
+    endfunction
+
+    function automatic int extent_sequences(input int index);
+        return int'(extent_table[index][255:224]);
+    endfunction
+
+    function automatic real extent_figure(input int index, input int field);
+        return real'(extent_table[index][256 + 32 * field +: 32]) / 1000.0;
+    endfunction
+
+    function automatic int beats_of(input int dlen);
+        return (dlen + 31) / 32;
+    endfunction
+
+    function automatic logic [31:0] keep_of(input int count);
+        return (count >= 32) ? 32'hFFFF_FFFF : ((32'd1 << count) - 32'd1);
+    endfunction
+
+    function automatic logic [255:0] byte_mask(input int count);
+        logic [255:0] mask;
+        mask = '0;
+        for (int i = 0; i < count; i++) mask[8 * i +: 8] = 8'hFF;
+        return mask;
+    endfunction
+
+    // CLOCKS
+    initial begin
+        clk_core = 1'b0;
+        clk_lite = 1'b0;
+        core_edge = 0;
+        lite_edge = 0;
+        period_ns = 1.25;
+        if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+        forever begin
+            #(period_ns / 2.0);
+            core_edge++;
+            if (!clk_lite) lite_edge++;
+            clk_core = 1'b1;
+            clk_lite = !clk_lite;
+            #(period_ns / 2.0);
+            clk_core = 1'b0;
+        end
+    end
+
+    // RESET WINDOWS
+    // Edge k samples the port low, edge m samples it high again.
+    longint unsigned core_reset_k;
+    longint unsigned core_reset_m;
+    longint unsigned lite_reset_k;
+    longint unsigned lite_reset_m;
+    bit              core_reset_active;
+    bit              lite_reset_active;
+
+    function automatic bit in_core_reset_window();
+        return core_reset_active && core_edge >= core_reset_k && core_edge <= core_reset_m + 4;
+    endfunction
+
+    always @(posedge clk_core) begin
+        if (core_reset_active && core_edge >= core_reset_k + 2 && core_edge <= core_reset_m + 3) begin
+            if (s_axis_tready)
+                fail($sformatf("s_axis_tready high at edge k+%0d of a core reset", core_edge - core_reset_k));
+            if (m_axis_tvalid)
+                fail($sformatf("m_axis_tvalid high at edge k+%0d of a core reset", core_edge - core_reset_k));
+            if (s_axis_replay_req)
+                fail($sformatf("s_axis_replay_req high at edge k+%0d of a core reset", core_edge - core_reset_k));
+        end
+    end
+
+    always @(posedge clk_lite) begin
+        if (lite_reset_active && lite_edge >= lite_reset_k + 2 && lite_edge <= lite_reset_m + 3) begin
+            if (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid || irq)
+                fail($sformatf("lite ready, valid or irq high at lite edge k+%0d of a lite reset",
+                               lite_edge - lite_reset_k));
+        end
+    end
+
+    // WATCHDOG
+    always @(posedge clk_core) begin
+        if (!run_done && core_edge > longint'(timeout_cycles))
+            fail($sformatf("watchdog: run longer than %0d cycles", timeout_cycles));
+        if (!run_done && core_edge - last_progress_edge > longint'(STALL_LIMIT))
+            fail($sformatf("watchdog: no transfer or completion for %0d cycles", STALL_LIMIT));
+    end
+
+    // AXI4-LITE DRIVER
+    bit lite_busy;
+
+    task automatic lite_acquire();
+        while (lite_busy) @(posedge clk_lite);
+        lite_busy = 1'b1;
+    endtask
+
+    task automatic lite_release();
+        lite_busy = 1'b0;
+    endtask
+
+    task automatic lite_access(input bit do_write, input logic [11:0] write_address, input logic [31:0] data,
+                               input logic [3:0] strobe, input bit do_read, input logic [11:0] read_address,
+                               output logic [1:0] write_response, output logic [31:0] read_data,
+                               output logic [1:0] read_response);
+        bit address_done;
+        bit data_done;
+        bit read_address_done;
+        bit write_done;
+        bit read_done;
+        int waited;
+        lite_acquire();
+        address_done = !do_write;
+        data_done = !do_write;
+        write_done = !do_write;
+        read_address_done = !do_read;
+        read_done = !do_read;
+        write_response = OKAY;
+        read_data = '0;
+        read_response = OKAY;
+        s_axil_awaddr <= write_address;
+        s_axil_awvalid <= do_write;
+        s_axil_wdata <= data;
+        s_axil_wstrb <= strobe;
+        s_axil_wvalid <= do_write;
+        s_axil_bready <= do_write;
+        s_axil_araddr <= read_address;
+        s_axil_arvalid <= do_read;
+        s_axil_rready <= do_read;
+        waited = 0;
+        while (!(write_done && read_done)) begin
+            @(posedge clk_lite);
+            waited++;
+            if (waited > 1000) fail("AXI4-Lite access not answered in 1000 cycles");
+            if (!write_done && address_done && data_done && s_axil_bvalid) begin
+                write_response = s_axil_bresp;
+                write_done = 1'b1;
+                s_axil_bready <= 1'b0;
+            end
+            if (!read_done && read_address_done && s_axil_rvalid) begin
+                read_data = s_axil_rdata;
+                read_response = s_axil_rresp;
+                read_done = 1'b1;
+                s_axil_rready <= 1'b0;
+            end
+            if (!address_done && !data_done && s_axil_awready != s_axil_wready)
+                fail("AXI4-Lite slave took address and data in different cycles");
+            if (!address_done && s_axil_awready) begin
+                address_done = 1'b1;
+                s_axil_awvalid <= 1'b0;
+            end
+            if (!data_done && s_axil_wready) begin
+                data_done = 1'b1;
+                s_axil_wvalid <= 1'b0;
+            end
+            if (!read_address_done && s_axil_arready) begin
+                read_address_done = 1'b1;
+                s_axil_arvalid <= 1'b0;
+            end
+        end
+        lite_release();
+    endtask
+
+    task automatic lite_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              output logic [1:0] response);
+        logic [31:0] unused_data;
+        logic [1:0]  unused_response;
+        lite_access(1'b1, address, data, strobe, 1'b0, 12'h0, response, unused_data, unused_response);
+    endtask
+
+    task automatic lite_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+        logic [1:0] unused_response;
+        lite_access(1'b0, 12'h0, 32'h0, 4'h0, 1'b1, address, unused_response, data, response);
+    endtask
+
+    task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected);
+        logic [1:0] response;
+        lite_write(address, data, 4'hF, response);
+        if (response !== expected)
+            fail($sformatf("write of %08x to %03x answered %0d, expected %0d", data, address, response, expected));
+    endtask
+
+    task automatic read_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                               input logic [1:0] expected_response);
+        logic [31:0] data;
+        logic [1:0]  response;
+        lite_read(address, data, response);
+        if (response !== expected_response)
+            fail($sformatf("read of %03x answered %0d, expected %0d", address, response, expected_response));
+        if ((data & mask) !== (expected & mask))
+            fail($sformatf("read of %03x gave %08x, expected %08x under mask %08x", address, data, expected, mask));
+    endtask
+
+    task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+        logic [1:0] response;
+        lite_read(address, data, response);
+        if (response !== OKAY) fail($sformatf("read of %03x answered %0d", address, response));
+    endtask
+
+    // DESCRIPTORS AND COMPLETIONS
+    int pushed_count;
+    int popped_count;
+    int completion_expect [$];
+
+    task automatic push_descriptor(input int index, input logic [7:0] tag);
+        write_expect(ADDRESS_DESC_CLEN, extent_clen(index), OKAY);
+        write_expect(ADDRESS_DESC_DLEN, extent_dlen(index), OKAY);
+        write_expect(ADDRESS_DESC_PUSH, {24'h0, tag}, OKAY);
+        pushed_count++;
+    endtask
+
+    function automatic logic [31:0] completion_word(input int index);
+        logic [31:0] word;
+        word = 32'h8000_0000;
+        word[11] = (extent_flags(index) & FLAG_REPLAYED) != 0;
+        word[10:8] = 3'(extent_status(index));
+        word[7:0] = extent_tag(index);
+        return word;
+    endfunction
+
+    task automatic check_completion(input logic [31:0] word, input int index);
+        if (word !== completion_word(index))
+            fail($sformatf("completion %08x for extent %0d, expected %08x", word, index, completion_word(index)));
+    endtask
+
+    // Poll COMP_POP until a completion arrives or the limit of lite cycles passes.
+    task automatic pop_completion(output logic [31:0] word, input int limit);
+        int waited;
+        waited = 0;
+        word = '0;
+        while (!word[31]) begin
+            read_register(ADDRESS_COMP_POP, word);
+            if (!word[31] && word != 0) fail($sformatf("COMP_POP without VALID returned %08x", word));
+            if (!word[31]) begin
+                waited++;
+                if (waited > limit) fail("no completion arrived");
+                repeat (4) @(posedge clk_lite);
+            end
+        end
+        last_progress_edge = core_edge;
+        popped_count++;
+    endtask
+
+    task automatic expect_completion_of(input int index);
+        logic [31:0] word;
+        pop_completion(word, 20000);
+        check_completion(word, index);
+    endtask
+
+    // INPUT SOURCE
+    int  source_order [$];
+    int  source_position;
+    int  source_beat;
+    int  source_replay_position;
+    bit  source_mid_packet;
+    logic [8:0] source_packet_user;
+    int  source_hold_position;
+    int  source_hold_beat;
+    bit  source_parked;
+    int  source_started_position;
+    bit  replay_seen;
+    logic [7:0] replay_seen_tag;
+    bit  replay_ack_enable;
+    bit  replay_armed_again [EXTENTS];
+
+    function automatic logic [8:0] source_user(input int position);
+        return {position == source_replay_position, extent_tag(source_order[position])};
+    endfunction
+
+    task automatic present_beat(input logic [255:0] data, input logic [31:0] keep, input bit last,
+                                input logic [8:0] user);
+        s_axis_tdata <= data;
+        s_axis_tkeep <= keep;
+        s_axis_tlast <= last;
+        s_axis_tuser <= user;
+        s_axis_tvalid <= 1'b1;
+        do @(posedge clk_core); while (!s_axis_tready);
+        s_axis_tvalid <= 1'b0;
+        source_mid_packet = !last;
+        source_packet_user = user;
+        last_progress_edge = core_edge;
+        if (counting_halted && !(core_reset_active && core_edge <= core_reset_k + 1)) halted_beats++;
+    endtask
+
+    task automatic wait_output_before(input int index);
+        // every earlier extent has left the output and the history has settled
+        while (sb_queue.size() > 0 && sb_queue[0] != index) @(posedge clk_core);
+        while (sb_open_extent >= 0) @(posedge clk_core);
+        repeat (64) @(posedge clk_core);
+    endtask
+
+    task automatic arm_injection(input int index);
+        logic [31:0] value;
+        read_register(ADDRESS_ERR_CAPTURE, value);
+        write_expect(ADDRESS_ERR_INJECT, {24'h0, extent_inject(index)}, OKAY);
+        read_register(ADDRESS_ERR_INJECT, value);
+        if (value[7:0] !== extent_inject(index))
+            fail($sformatf("ERR_INJECT reads %08x after arming %02x", value, extent_inject(index)));
+    endtask
+
+    task automatic source_send_next();
+        int index;
+        int line;
+        logic [291:0] word;
+        index = source_order[source_position];
+        if (source_beat == 0 && source_position != source_replay_position && extent_inject_mode(index) != 0) begin
+            wait_output_before(index);
+            arm_injection(index);
+        end
+        line = extent_input_first(index) + source_beat;
+        word = input_lines[line];
+        if (word[289]) repeat (PAUSE_CYCLES) @(posedge clk_core);
+        else if (chance(input_gap_percent)) repeat (1 + random_next() % 4) @(posedge clk_core);
+        present_beat(word[255:0], word[287:256], word[288], source_user(source_position));
+        if (source_beat == 0 && source_position > source_started_position) source_started_position = source_position;
+        source_beat++;
+        if (source_beat == extent_input_beats(index)) begin
+            source_beat = 0;
+            source_position++;
+        end
+    endtask
+
+    task automatic source_replay();
+        int failed;
+        int index;
+        logic [7:0] tag;
+        tag = replay_seen_tag;
+        if (source_mid_packet) present_beat('0, 32'hFFFF_FFFF, 1'b1, source_packet_user);
+        s_axis_replay_ack <= 1'b1;
+        do @(posedge clk_core); while (!s_axis_replay_req);
+        s_axis_replay_ack <= 1'b0;
+        replay_seen = 1'b0;
+        failed = -1;
+        for (int position = 0; position < source_order.size() && position <= source_position; position++)
+            if (extent_tag(source_order[position]) == tag) failed = position;
+        if (failed < 0) fail($sformatf("replay requested for tag %0d, which was not sent", tag));
+        index = source_order[failed];
+        source_position = failed;
+        source_beat = 0;
+        source_replay_position = failed;
+        if (extent_inject_mode(index) == 2 && !replay_armed_again[index]) begin
+            replay_armed_again[index] = 1'b1;
+            while (sb_pass[index] == 0) @(posedge clk_core);
+            repeat (64) @(posedge clk_core);
+            arm_injection(index);
+        end
+    endtask
+
+    initial begin : source
+        s_axis_tvalid = 1'b0;
+        s_axis_tdata = '0;
+        s_axis_tkeep = '0;
+        s_axis_tlast = 1'b0;
+        s_axis_tuser = '0;
+        s_axis_replay_ack = 1'b0;
+        source_position = 0;
+        source_beat = 0;
+        source_replay_position = -1;
+        source_hold_position = -1;
+        source_started_position = -1;
+        replay_ack_enable = 1'b1;
+        wait (rst_core_n === 1'b1);
+        while (!run_done) begin
+            if (replay_seen && replay_ack_enable) begin
+                source_replay();
+            end else if (source_position < source_order.size()
+                         && !(source_position == source_hold_position && source_beat == source_hold_beat)) begin
+                source_parked = 1'b0;
+                source_send_next();
+            end else begin
+                source_parked = 1'b1;
+                @(posedge clk_core);
+            end
+        end
+    end
+
+    // REPLAY REQUEST MONITOR
+    bit          replay_previous;
+    logic [7:0]  replay_previous_tag;
+    int          replay_handshakes;
+    logic [7:0]  replay_tags [$];
+    bit          replay_withdraw_allowed;
+
+    always @(posedge clk_core) begin
+        if (!in_core_reset_window()) begin
+            if (s_axis_replay_req && !replay_previous) begin
+                replay_seen = 1'b1;
+                replay_seen_tag = s_axis_replay_tag;
+            end
+            if (s_axis_replay_req && replay_previous && s_axis_replay_tag !== replay_previous_tag)
+                fail("s_axis_replay_tag changed while the request was held");
+            if (!s_axis_replay_req && replay_previous && !replay_withdraw_allowed)
+                fail("replay request withdrawn without an acknowledge");
+            if (s_axis_replay_req && s_axis_replay_ack) begin
+                replay_handshakes++;
+                replay_tags.push_back(s_axis_replay_tag);
+            end
+        end
+        replay_previous <= s_axis_replay_req && !(s_axis_replay_req && s_axis_replay_ack);
+        replay_previous_tag <= s_axis_replay_tag;
+    end
+
+    // INPUT TRANSFER MONITOR
+    longint unsigned first_input_edge_after_reset;
+
+    always @(posedge clk_core) begin
+        if (s_axis_tvalid && s_axis_tready) begin
+            last_progress_edge = core_edge;
+            if (core_reset_active && core_edge > core_reset_k + 1 && first_input_edge_after_reset == 0)
+                first_input_edge_after_reset = core_edge;
+        end
+    end
+
+    // OUTPUT SCOREBOARD
+
+    function automatic bit is_close_beat(input logic [255:0] data, input logic [31:0] keep, input bit last,
+                                         input logic [8:0] user);
+        return user[8] && last && keep == 32'hFFFF_FFFF && data == '0;
+    endfunction
+
+    function automatic void finish_packet(input int index);
+        int mode;
+        mode = extent_inject_mode(index);
+        sb_last_edge[index] = core_edge;
+        sb_open_extent = -1;
+        if (sb_abandon) begin
+            sb_abandon = 1'b0;
+            void'(sb_queue.pop_front());
+            return;
+        end
+        if (extent_status(index) == STATUS_FORMAT) begin
+            void'(sb_queue.pop_front());
+        end else if (mode == 0 || (mode == 1 && sb_pass[index] == 1)) begin
+            if (sb_poisoned) fail($sformatf("extent %0d (tag %0d) pass %0d poisoned", index, extent_tag(index),
+                                            sb_pass[index]));
+            void'(sb_queue.pop_front());
+        end else if (sb_pass[index] == 0) begin
+            if (!sb_poisoned) fail($sformatf("extent %0d: injected fault not seen, first pass clean", index));
+        end else begin
+            if (!sb_poisoned) fail($sformatf("extent %0d: second injected fault not seen", index));
+            void'(sb_queue.pop_front());
+        end
+        sb_pass[index]++;
+    endfunction
+
+    function automatic void output_beat(input logic [255:0] data, input logic [31:0] keep, input bit last,
+                                        input logic [8:0] user);
+        int index;
+        int dlen;
+        int first;
+        int width;
+        logic [255:0] expected;
+        logic [255:0] mask;
+        sb_beats_total++;
+        if (sb_close_pending) begin
+            if (!is_close_beat(data, keep, last, user) || user[7:0] != sb_close_tag)
+                fail($sformatf("expected the close beat of tag %0d, got tag %0d poison %0d last %0d keep %08x",
+                               sb_close_tag, user[7:0], user[8], last, keep));
+            sb_close_pending = 1'b0;
+            sb_close_beats++;
+            return;
+        end
+        if (sb_open_extent < 0) begin
+            if (sb_queue.size() == 0) begin
+                fail($sformatf("output beat of tag %0d with no packet expected", user[7:0]));
+                return;
+            end
+            sb_open_extent = sb_queue[0];
+            sb_beat = 0;
+            sb_poisoned = 1'b0;
+            if (sb_pass[sb_open_extent] == 0) sb_first_edge[sb_open_extent] = core_edge;
+        end
+        index = sb_open_extent;
+        if (user[7:0] != extent_tag(index))
+            fail($sformatf("output beat %0d of extent %0d has tag %0d, expected %0d", sb_beat, index, user[7:0],
+                           extent_tag(index)));
+        if (sb_abandon && is_close_beat(data, keep, last, user)) begin
+            sb_close_beats++;
+            finish_packet(index);
+            return;
+        end
+        dlen = extent_dlen(index);
+        if (sb_beat >= beats_of(dlen)) fail($sformatf("extent %0d: more than %0d output beats", index, beats_of(dlen)));
+        first = sb_beat * 32;
+        width = (dlen - first < 32) ? dlen - first : 32;
+        if (keep !== keep_of(width))
+            fail($sformatf("extent %0d beat %0d: tkeep %08x, expected %08x", index, sb_beat, keep, keep_of(width)));
+        if (last !== (sb_beat == beats_of(dlen) - 1))
+            fail($sformatf("extent %0d beat %0d of %0d: tlast %0d", index, sb_beat, beats_of(dlen), last));
+        if (user[8]) begin
+            sb_poisoned = 1'b1;
+            if (data !== '0) fail($sformatf("extent %0d beat %0d: poisoned beat with nonzero tdata", index, sb_beat));
+        end else begin
+            if (sb_poisoned) fail($sformatf("extent %0d beat %0d: clean beat after a poisoned one", index, sb_beat));
+            if (first + width > extent_prefix(index))
+                fail($sformatf("extent %0d beat %0d: clean beat beyond the decodable %0d bytes", index, sb_beat,
+                               extent_prefix(index)));
+            mask = byte_mask(width);
+            if ((extent_flags(index) & FLAG_ZERO_OUTPUT) != 0) expected = '0;
+            else expected = output_lines[extent_output_first(index) + sb_beat];
+            if ((data & mask) !== (expected & mask))
+                fail($sformatf("extent %0d (tag %0d) beat %0d: data %064x, expected %064x", index, extent_tag(index),
+                               sb_beat, data & mask, expected & mask));
+        end
+        sb_beats_of_extent[index]++;
+        sb_beat++;
+        if (last) finish_packet(index);
+    endfunction
+
+    // OUTPUT SINK
+    bit           sink_previous_valid;
+    bit           sink_previous_ready;
+    logic [297:0] sink_previous_beat;
+
+    always @(posedge clk_core) begin
+        if (m_axis_tvalid && m_axis_tready) begin
+            last_progress_edge = core_edge;
+            output_beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser);
+        end
+        if (sink_previous_valid && !sink_previous_ready && !in_core_reset_window()) begin
+            if (!m_axis_tvalid) fail("m_axis_tvalid fell before the beat was taken");
+            else if ({m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser} !== sink_previous_beat)
+                fail("m_axis beat changed before it was taken");
+        end
+        sink_previous_valid <= m_axis_tvalid;
+        sink_previous_ready <= m_axis_tready;
+        sink_previous_beat <= {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser};
+        m_axis_tready <= !chance(output_stall_percent);
+    end
+
+    // Take the open packet and queued extents away after a core reset.
+    function automatic void scoreboard_core_reset();
+        if (sb_open_extent >= 0) begin
+            sb_close_pending = 1'b1;
+            sb_close_tag = extent_tag(sb_open_extent);
+            sb_open_extent = -1;
+        end
+        sb_queue.delete();
+    endfunction
+
+    function automatic void scoreboard_lite_reset();
+        int front;
+        if (sb_queue.size() == 0) return;
+        front = sb_queue[0];
+        sb_queue.delete();
+        sb_queue.push_back(front);
+        sb_abandon = 1'b1;
+    endfunction
+
+    // RESET DRIVERS
+    task automatic core_reset(input int cycles);
+        @(posedge clk_core);
+        core_reset_k = core_edge + 1;
+        core_reset_m = 64'hFFFF_FFFF_FFFF;
+        first_input_edge_after_reset = 0;
+        core_reset_active = 1'b1;
+        counting_halted = 1'b1;
+        halted_beats = 0;
+        rst_core_n <= 1'b0;
+        repeat (cycles) @(posedge clk_core);
+        scoreboard_core_reset();
+        source_hold_position = -1;
+        rst_core_n <= 1'b1;
+        core_reset_m = core_edge + 1;
+        wait (core_edge >= core_reset_m + 5);
+    endtask
+
+    task automatic lite_reset(input int cycles, input bit read_after);
+        logic [31:0] data;
+        longint unsigned handshake_edge;
+        lite_acquire();
+        @(posedge clk_lite);
+        lite_reset_k = lite_edge + 1;
+        lite_reset_m = 64'hFFFF_FFFF_FFFF;
+        lite_reset_active = 1'b1;
+        scoreboard_lite_reset();
+        rst_lite_n <= 1'b0;
+        repeat (cycles) @(posedge clk_lite);
+        if (read_after) begin
+            s_axil_araddr <= ADDRESS_STATUS;
+            s_axil_arvalid <= 1'b1;
+            s_axil_rready <= 1'b1;
+        end
+        @(posedge clk_lite);
+        rst_lite_n <= 1'b1;
+        lite_reset_m = lite_edge + 1;
+        if (read_after) begin
+            do @(posedge clk_lite); while (!s_axil_arready);
+            handshake_edge = lite_edge;
+            s_axil_arvalid <= 1'b0;
+            do @(posedge clk_lite); while (!s_axil_rvalid);
+            data = s_axil_rdata;
+            s_axil_rready <= 1'b0;
+            $display("lite reset: k=%0d m=%0d, read taken at m+%0d", lite_reset_k, lite_reset_m,
+                     handshake_edge - lite_reset_m);
+            if (handshake_edge < lite_reset_m + 4)
+                fail($sformatf("read taken at lite edge m+%0d, before m+4", handshake_edge - lite_reset_m));
+            if (handshake_edge > lite_reset_m + 8)
+                fail($sformatf("read held off until lite edge m+%0d", handshake_edge - lite_reset_m));
+            if (data[0] !== 1'b1 || data[12:8] !== 0 || data[20:16] !== 0)
+                fail($sformatf("STATUS %08x after a lite reset: expected HALTED and empty queues", data));
+        end
+        wait (lite_edge >= lite_reset_m + 5);
+        lite_release();
+    endtask
+
+    task automatic wait_output_quiet(input int cycles);
+        longint unsigned start;
+        int earlier;
+        start = core_edge;
+        earlier = sb_beats_total;
+        while (core_edge - start < longint'(cycles)) begin
+            @(posedge clk_core);
+            if (sb_beats_total != earlier) begin
+                earlier = sb_beats_total;
+                start = core_edge;
+            end
+        end
+    endtask
+
+    // SEQUENCES
+    task automatic restart();
+        write_expect(ADDRESS_CTRL, 32'h1, OKAY);
+    endtask
+
+    // Push descriptors as room allows, feed the source and check completions in order.
+    task automatic run_extents(input int first, input int last);
+        int next_push;
+        int next_pop;
+        logic [31:0] word;
+        for (int index = first; index <= last; index++) begin
+            source_order.push_back(index);
+            sb_queue.push_back(index);
+            if ((extent_flags(index) & FLAG_NO_COMPLETION) == 0) completion_expect.push_back(index);
+        end
+        next_push = first;
+        next_pop = first;
+        while (next_pop <= last) begin
+            if (next_push <= last && pushed_count - popped_count < 16) begin
+                push_descriptor(next_push, extent_tag(next_push));
+                next_push++;
+            end else begin
+                pop_completion(word, 200000);
+                check_completion(word, completion_expect.pop_front());
+                next_pop++;
+            end
+        end
+    endtask
+
+    task automatic wait_source_parked();
+        while (!source_parked) @(posedge clk_core);
+    endtask
+
+    function automatic real window_rate(input int index, input int bytes);
+        longint unsigned cycles;
+        cycles = sb_last_edge[index] - sb_first_edge[index];
+        if (cycles == 0) return 0.0;
+        return real'(bytes) / real'(cycles);
+    endfunction
+
+    function automatic real output_rate(input int index);
+        int dlen;
+        dlen = extent_dlen(index);
+        return window_rate(index, dlen - (dlen < 32 ? dlen : 32));
+    endfunction
+
+    // TEST: WORKLOAD
+    task automatic test_workload();
+        restart();
+        run_extents(0, extent_count - 1);
+        $display("workload: %0d bytes, %0d sequences, output window %0d cycles", extent_dlen(0),
+                 extent_sequences(0), sb_last_edge[0] - sb_first_edge[0]);
+        $display("FIGURE out_bytes_per_cycle %0.3f", output_rate(0));
+    endtask
+
+    // TEST: SHORT
+    task automatic test_short();
+        real rate;
+        restart();
+        run_extents(0, extent_count - 1);
+        rate = output_rate(0) * real'(extent_sequences(0)) / real'(extent_dlen(0));
+        $display("short: %0d bytes, %0d sequences, output window %0d cycles", extent_dlen(0),
+                 extent_sequences(0), sb_last_edge[0] - sb_first_edge[0]);
+        $display("FIGURE seq_per_cycle %0.3f", rate);
+    endtask
+
+    // TEST: BOUNDARY
+    task automatic test_boundary();
+        string names [4];
+        real   rate;
+        real   bound;
+        names = '{"half_match_16", "all_match_16", "skewed_16", "offset_40"};
+        restart();
+        run_extents(0, extent_count - 1);
+        for (int index = 0; index < 4; index++) begin
+            rate = output_rate(index);
+            bound = extent_figure(index, 2);
+            if (extent_figure(index, 1) < bound) bound = extent_figure(index, 1);
+            if (bound > 16.0) bound = 16.0;
+            $display("FIGURE %s_out_bytes_per_cycle %0.3f", names[index], rate);
+            $display("bound %s: R = %0.2f read words per 32 bytes, 256/(8+R) = %0.2f, cycle rule max(1, ceil(L/32)) gives %0.2f, staging 16.00, expected at most %0.2f B/cycle",
+                     names[index], extent_figure(index, 0), extent_figure(index, 2), extent_figure(index, 1), bound);
+        end
+        if (output_rate(3) < 15.5)
+            fail($sformatf("24-byte matches at offset 40 ran at %0.3f B/cycle, below 15.5", output_rate(3)));
+    endtask
+
+    // TEST: PLAIN RUNS
+    task automatic test_all_extents();
+        restart();
+        run_extents(0, extent_count - 1);
+    endtask
+
+    // TEST: FORMAT
+    task automatic test_format();
+        logic [31:0] value;
+        restart();
+        run_extents(0, extent_count - 1);
+        read_register(ADDRESS_IRQ_STATUS, value);
+        if (value[1] !== 1'b1) fail($sformatf("IRQ_STATUS %08x: ERROR not set after format errors", value));
+    endtask
+
+    // TEST: INJECT
+    function automatic bit capture_class_allowed(input logic [7:0] inject, input logic [4:0] class_code);
+        if (!inject[1]) return class_code == 8 || class_code == 9;
+        if (class_code == 3 || class_code == 4) return 1'b1;
+        return inject[6:2] >= 2 && class_code == 5'(inject[6:2] + 3);
+    endfunction
+
+    task automatic check_injection_outcome(input int index, input int replays_before);
+        logic [31:0] value;
+        if (replay_tags.size() != replays_before + 1)
+            fail($sformatf("extent %0d: %0d replay requests, expected 1", index, replay_tags.size() - replays_before));
+        if (replay_tags[replays_before] != extent_tag(index))
+            fail($sformatf("replay request for tag %0d, expected %0d", replay_tags[replays_before], extent_tag(index)));
+        read_register(ADDRESS_ERR_INJECT, value);
+        if (value[0] !== 1'b0) fail($sformatf("ERR_INJECT %08x: ARM still set after the extent", value));
+        read_register(ADDRESS_ERR_CAPTURE, value);
+        $display("extent %0d (tag %0d): ERR_INJECT %02x, ERR_CAPTURE class %0d, %0d mismatches", index,
+                 extent_tag(index), extent_inject(index), value[4:0], value[15:8]);
+        if (value[15:8] == 0) fail($sformatf("extent %0d: ERR_CAPTURE counted no mismatch", index));
+        if (!capture_class_allowed(extent_inject(index), value[4:0]))
+            fail($sformatf("extent %0d: ERR_CAPTURE class %0d for injection %02x", index, value[4:0],
+                           extent_inject(index)));
+        read_register(ADDRESS_ERR_CAPTURE, value);
+        if (value[15:0] !== 0) fail($sformatf("ERR_CAPTURE %08x not cleared by its read", value));
+    endtask
+
+    // Each injected extent alone, then A, B and C back to back with the failure in A (DR5).
+    task automatic test_inject();
+        int first;
+        int earlier;
+        logic [31:0] value;
+        restart();
+        first = -1;
+        for (int index = 0; index < extent_count; index++)
+            if (extent_inject_mode(index) != 0) first = index;
+        for (int index = 0; index < first; index++) begin
+            earlier = replay_tags.size();
+            run_extents(index, index);
+            if (extent_inject_mode(index) != 0) check_injection_outcome(index, earlier);
+            else if (replay_tags.size() != earlier) fail($sformatf("replay request for clean extent %0d", index));
+        end
+        earlier = replay_tags.size();
+        fork
+            begin
+                while (replay_handshakes == earlier) @(posedge clk_core);
+                $display("queued failure: replay of tag %0d taken while the source was in extent %0d (A is %0d)",
+                         replay_tags[earlier], source_order[source_started_position], first);
+                if (source_order[source_started_position] < first + 2)
+                    fail("queued failure case: the head of C had not been sent when A failed");
+            end
+        join_none
+        run_extents(first, extent_count - 1);
+        check_injection_outcome(first, earlier);
+        for (int index = first + 1; index < extent_count; index++)
+            if (sb_pass[index] != 1) fail($sformatf("extent %0d decoded %0d times", index, sb_pass[index]));
+        read_register(ADDRESS_STATUS, value);
+        if (value[2] !== 1'b0) fail("REPLAY_PENDING still set at the end");
+    endtask
+
+    // TEST: RESETS
+    task automatic check_status(input logic [31:0] mask, input logic [31:0] expected, input string where);
+        logic [31:0] value;
+        read_register(ADDRESS_STATUS, value);
+        if ((value & mask) !== (expected & mask))
+            fail($sformatf("%s: STATUS %08x, expected %08x under mask %08x", where, value, expected, mask));
+    endtask
+
+    // A, B and C are sent and the source stops inside C, so that all three have started.
+    task automatic start_traffic_for_reset(input int first, input int count);
+        for (int index = first; index < first + count; index++) begin
+            source_order.push_back(index);
+            sb_queue.push_back(index);
+        end
+        source_hold_position = source_order.size() - 1;
+        source_hold_beat = 8;
+        for (int index = first; index < first + count; index++) push_descriptor(index, extent_tag(index));
+        while (!(source_parked && source_position == source_hold_position && sb_beats_of_extent[first] >= 64))
+            @(posedge clk_core);
+        repeat (random_next() % 8) @(posedge clk_core);
+    endtask
+
+    // Leftover beats go out while halted, then new extents run after RESTART.
+    task automatic resume_after_reset(input int first, input int first_push, input int last);
+        logic [31:0] drops;
+        while (source_position < source_order.size()) @(posedge clk_core);
+        repeat (32) @(posedge clk_core);
+        read_register(ADDRESS_DROP_COUNT, drops);
+        $display("DROP_COUNT %0d, %0d beats taken while halted", drops[15:0], halted_beats);
+        if (int'(drops[15:0]) != halted_beats)
+            fail($sformatf("DROP_COUNT %0d after %0d beats taken while halted", drops[15:0], halted_beats));
+        if (sb_beats_of_extent[first] != 0) fail("output of a new extent before RESTART");
+        for (int index = first; index <= last; index++) begin
+            source_order.push_back(index);
+            sb_queue.push_back(index);
+        end
+        source_hold_position = source_order.size() - (last - first + 1);
+        source_hold_beat = 0;
+        for (int index = first_push; index <= last; index++) push_descriptor(index, extent_tag(index));
+        check_status(32'h1, 32'h1, "halted before RESTART");
+        counting_halted = 1'b0;
+        restart();
+        check_status(32'h1, 32'h0, "after RESTART");
+        source_hold_position = -1;
+        for (int index = first; index <= last; index++) expect_completion_of(index);
+    endtask
+
+    task automatic test_reset_core();
+        restart();
+        start_traffic_for_reset(0, 3);
+        push_descriptor(3, extent_tag(3));
+        // the next beat of C waits on the port through the reset
+        core_reset(8);
+        $display("core reset: k=%0d m=%0d, first input transfer at m+%0d", core_reset_k, core_reset_m,
+                 first_input_edge_after_reset - core_reset_m);
+        if (first_input_edge_after_reset == 0) fail("no input transfer after the core reset");
+        else if (first_input_edge_after_reset < core_reset_m + 4)
+            fail($sformatf("input transfer at edge m+%0d, before m+4", first_input_edge_after_reset - core_reset_m));
+        else if (first_input_edge_after_reset > core_reset_m + 8)
+            fail($sformatf("s_axis_tready held low until m+%0d while halted",
+                           first_input_edge_after_reset - core_reset_m));
+        for (int index = 0; index < 3; index++) expect_completion_of(index);
+        check_status(32'h1F_1F05, 32'h0000_0101, "after the core reset");
+        wait_output_quiet(200);
+        if (sb_close_pending) fail("no close beat after the core reset");
+        resume_after_reset(3, 4, 4);
+    endtask
+
+    task automatic test_reset_lite();
+        int earlier;
+        write_expect(ADDRESS_IRQ_ENABLE, 32'h1, OKAY);
+        restart();
+        run_extents(0, 0);
+        repeat (4) @(posedge clk_lite);
+        if (irq !== 1'b1) fail("irq low after a completion with COMP enabled");
+        start_traffic_for_reset(1, 3);
+        lite_reset(4, 1'b1);
+        if (irq !== 1'b0) fail("irq high after the lite reset");
+        pushed_count = 0;
+        popped_count = 0;
+        counting_halted = 1'b1;
+        halted_beats = 0;
+        source_hold_position = -1;
+        while (source_position < source_order.size()) @(posedge clk_core);
+        wait_output_quiet(300);
+        if (sb_open_extent >= 0) fail("output packet left open after the lite reset");
+        sb_queue.delete();
+        sb_abandon = 1'b0;
+        read_expect(ADDRESS_COMP_POP, 32'hFFFF_FFFF, 32'h0, OKAY);
+        read_expect(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, OKAY);
+        read_expect(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, OKAY);
+        check_status(32'h1F_1F07, 32'h0000_0001, "after the lite reset");
+        resume_after_reset(4, 4, 5);
+
+        // a pending replay request is withdrawn by a lite reset
+        replay_ack_enable = 1'b0;
+        earlier = replay_handshakes;
+        source_order.push_back(6);
+        sb_queue.push_back(6);
+        push_descriptor(6, extent_tag(6));
+        while (!(s_axis_replay_req && sb_pass[6] > 0)) @(posedge clk_core);
+        repeat (16) @(posedge clk_core);
+        if (!s_axis_replay_req) fail("replay request fell without an acknowledge");
+        check_status(32'h5, 32'h4, "replay pending");
+        replay_withdraw_allowed = 1'b1;
+        lite_reset(4, 1'b0);
+        repeat (32) @(posedge clk_core);
+        if (s_axis_replay_req) fail("replay request still held 32 cycles after a lite reset");
+        replay_seen = 1'b0;
+        replay_ack_enable = 1'b1;
+        replay_withdraw_allowed = 1'b0;
+        wait_output_quiet(300);
+        if (sb_open_extent >= 0) fail("output packet left open after the second lite reset");
+        sb_queue.delete();
+        sb_abandon = 1'b0;
+        check_status(32'h1F_1F07, 32'h0000_0001, "after the second lite reset");
+        pushed_count = 0;
+        popped_count = 0;
+        source_replay_position = -1;
+        counting_halted = 1'b1;
+        halted_beats = 0;
+        resume_after_reset(7, 7, 7);
+        if (replay_handshakes != earlier) fail("a withdrawn replay request was acknowledged");
+    endtask
+
+    // TEST: REGISTERS
+    task automatic test_regs();
+        logic [31:0] value;
+        logic [1:0]  response;
+        logic [1:0]  write_response;
+        logic [31:0] config_value;
+
+        // reset values
+        read_expect(ADDRESS_ID, 32'hFFFF_FFFF, 32'h4443_4D50, OKAY);
+        read_register(ADDRESS_CONFIG, config_value);
+        $display("CONFIG %08x: %0d parser lanes", config_value, config_value[1:0]);
+        if (config_value[1:0] == 0 || config_value[12:8] != 16 || config_value[20:16] != 16
+            || (config_value & 32'hFFE0_E0FC) != 0)
+            fail($sformatf("CONFIG %08x", config_value));
+        read_expect(ADDRESS_CTRL, 32'hFFFF_FFFF, 32'h0, OKAY);
+        read_expect(ADDRESS_STATUS, 32'hFFFF_FFFF, 32'h1, OKAY);
+        read_expect(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, OKAY);
+        read_expect(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, OKAY);
+        read_expect(ADDRESS_DESC_CLEN, 32'hFFFF_FFFF, 32'h0, OKAY);
+        read_expect(ADDRESS_DESC_DLEN, 32'hFFFF_FFFF, 32'h0, OKAY);
+        read_expect(ADDRESS_COMP_POP, 32'hFFFF_FFFF, 32'h0, OKAY);
+        read_expect(ADDRESS_ERR_INJECT, 32'hFFFF_FFFF, 32'h0, OKAY);
+        read_expect(ADDRESS_ERR_CAPTURE, 32'hFFFF_FFFF, 32'h0, OKAY);
+        read_expect(ADDRESS_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, OKAY);
+        if (irq !== 1'b0) fail("irq high after reset");
+
+        // read-write fields and byte strobes
+        write_expect(ADDRESS_DESC_CLEN, 32'hFFFF_FFFF, OKAY);
+        read_expect(ADDRESS_DESC_CLEN, 32'hFFFF_FFFF, 32'h00FF_FFFF, OKAY);
+        lite_write(ADDRESS_DESC_CLEN, 32'h0012_3456, 4'b0101, response);
+        read_expect(ADDRESS_DESC_CLEN, 32'hFFFF_FFFF, 32'h0012_FF56, OKAY);
+        lite_write(ADDRESS_DESC_DLEN, 32'hA5A5_A5A5, 4'b0000, response);
+        read_expect(ADDRESS_DESC_DLEN, 32'hFFFF_FFFF, 32'h0, OKAY);
+        lite_write(ADDRESS_DESC_DLEN, 32'hA5A5_A5A5, 4'b1110, response);
+        read_expect(ADDRESS_DESC_DLEN, 32'hFFFF_FFFF, 32'h00A5_A500, OKAY);
+        write_expect(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, OKAY);
+        read_expect(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h7, OKAY);
+        write_expect(ADDRESS_ERR_INJECT, 32'hFFFF_FFFE, OKAY);
+        read_expect(ADDRESS_ERR_INJECT, 32'hFFFF_FFFF, 32'hFE, OKAY);
+        write_expect(ADDRESS_ERR_INJECT, 32'h0, OKAY);
+        read_expect(ADDRESS_ERR_INJECT, 32'hFFFF_FFFF, 32'h0, OKAY);
+        write_expect(ADDRESS_IRQ_STATUS, 32'h7, OKAY);
+        read_expect(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, OKAY);
+
+        // a read and a write of one register in the same cycle: the write goes first
+        lite_access(1'b1, ADDRESS_IRQ_ENABLE, 32'h5, 4'hF, 1'b1, ADDRESS_IRQ_ENABLE, write_response, value, response);
+        if (write_response !== OKAY || response !== OKAY || value !== 32'h5)
+            fail($sformatf("same-cycle write and read of IRQ_ENABLE returned %08x", value));
+        lite_access(1'b1, ADDRESS_IRQ_ENABLE, 32'h2, 4'hF, 1'b1, ADDRESS_IRQ_ENABLE, write_response, value, response);
+        if (value !== 32'h2) fail($sformatf("same-cycle write and read of IRQ_ENABLE returned %08x", value));
+        write_expect(ADDRESS_IRQ_ENABLE, 32'h7, OKAY);
+
+        // unmapped addresses
+        read_expect(12'h018, 32'hFFFF_FFFF, 32'h0, SLVERR);
+        read_expect(12'h02C, 32'hFFFF_FFFF, 32'h0, SLVERR);
+        read_expect(12'h100, 32'hFFFF_FFFF, 32'h0, SLVERR);
+        read_expect(12'hFFC, 32'hFFFF_FFFF, 32'h0, SLVERR);
+        write_expect(12'h100, 32'hFFFF_FFFF, SLVERR);
+        write_expect(12'h01C, 32'hFFFF_FFFF, SLVERR);
+        read_expect(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h7, OKAY);
+
+        // a push with a zero length is refused
+        write_expect(ADDRESS_DESC_DLEN, 32'h0, OKAY);
+        write_expect(ADDRESS_DESC_PUSH, 32'h1, SLVERR);
+        read_expect(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h4, OKAY);
+        check_status(32'h1F_1F07, 32'h1, "after a zero-length push");
+        write_expect(ADDRESS_IRQ_STATUS, 32'h4, OKAY);
+
+        // beats while halted are dropped and counted
+        source_order.push_back(0);
+        source_order.push_back(1);
+        while (source_position < 2) @(posedge clk_core);
+        repeat (32) @(posedge clk_core);
+        read_expect(ADDRESS_DROP_COUNT, 32'hFFFF, extent_input_beats(0) + extent_input_beats(1), OKAY);
+        if (sb_beats_total != 0) fail("output while halted");
+
+        // fill the descriptor queue
+        for (int index = 0; index < 16; index++) push_descriptor(index, extent_tag(index));
+        check_status(32'h1F_1F07, 32'h0000_1003, "16 descriptors");
+        write_expect(ADDRESS_DESC_CLEN, extent_clen(16), OKAY);
+        write_expect(ADDRESS_DESC_DLEN, extent_dlen(16), OKAY);
+        write_expect(ADDRESS_DESC_PUSH, {24'h0, extent_tag(16)}, SLVERR);
+        read_expect(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h4, OKAY);
+        repeat (2) @(posedge clk_lite);
+        if (irq !== 1'b1) fail("irq low with OVERFLOW set and enabled");
+        write_expect(ADDRESS_IRQ_STATUS, 32'h4, OKAY);
+        repeat (2) @(posedge clk_lite);
+        if (irq !== 1'b0) fail("irq high after OVERFLOW was cleared");
+        check_status(32'h1F_1F07, 32'h0000_1003, "after a refused push");
+        write_expect(ADDRESS_IRQ_ENABLE, 32'h0, OKAY);
+
+        // run the 16 extents; completions fill the completion queue
+        for (int index = 0; index < 16; index++) begin
+            source_order.push_back(index);
+            sb_queue.push_back(index);
+        end
+        restart();
+        read_expect(ADDRESS_CTRL, 32'hFFFF_FFFF, 32'h0, OKAY);
+        while (sb_queue.size() > 0) @(posedge clk_core);
+        repeat (200) @(posedge clk_core);
+        check_status(32'h1F_1F07, 32'h0010_0002, "16 completions queued");
+        read_expect(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h1, OKAY);
+        if (irq !== 1'b0) fail("irq high with every source disabled");
+        write_expect(ADDRESS_IRQ_ENABLE, 32'h1, OKAY);
+        repeat (2) @(posedge clk_lite);
+        if (irq !== 1'b1) fail("irq low with COMP set and enabled");
+
+        // COMP_POP read with a DESC_PUSH write: the refused push acts first, then the pop
+        lite_access(1'b1, ADDRESS_DESC_PUSH, {24'h0, extent_tag(16)}, 4'hF, 1'b1, ADDRESS_COMP_POP, write_response,
+                    value, response);
+        if (write_response !== SLVERR) fail("DESC_PUSH accepted with 16 completions queued");
+        check_completion(value, 0);
+        lite_access(1'b1, ADDRESS_DESC_PUSH, {24'h0, extent_tag(16)}, 4'hF, 1'b1, ADDRESS_COMP_POP, write_response,
+                    value, response);
+        if (write_response !== OKAY) fail("DESC_PUSH refused with 15 completions queued");
+        check_completion(value, 1);
+        for (int index = 2; index < 16; index++) expect_completion_of(index);
+        read_expect(ADDRESS_COMP_POP, 32'hFFFF_FFFF, 32'h0, OKAY);
+        write_expect(ADDRESS_IRQ_STATUS, 32'h7, OKAY);
+        repeat (2) @(posedge clk_lite);
+        if (irq !== 1'b0) fail("irq high after IRQ_STATUS was cleared");
+
+        // a format error sets ERROR
+        write_expect(ADDRESS_IRQ_ENABLE, 32'h2, OKAY);
+        source_order.push_back(16);
+        sb_queue.push_back(16);
+        expect_completion_of(16);
+        read_expect(ADDRESS_IRQ_STATUS, 32'h3, 32'h3, OKAY);
+        repeat (2) @(posedge clk_lite);
+        if (irq !== 1'b1) fail("irq low with ERROR set and enabled");
+        write_expect(ADDRESS_IRQ_STATUS, 32'h2, OKAY);
+        repeat (2) @(posedge clk_lite);
+        if (irq !== 1'b0) fail("irq high after ERROR was cleared");
+        pushed_count = 0;
+        popped_count = 0;
+        run_extents(17, 17);
+        check_status(32'h1F_1F07, 32'h0, "at the end");
+    endtask
+
+    // MAIN
+    initial begin : main
+        int count;
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        if (!$value$plusargs("in_gap=%d", input_gap_percent)) input_gap_percent = 0;
+        if (!$value$plusargs("out_stall=%d", output_stall_percent)) output_stall_percent = 0;
+        if (!$value$plusargs("timeout=%d", timeout_cycles)) timeout_cycles = 400000;
+        if (!$value$plusargs("seed=%d", random_state)) random_state = 1;
+        random_state = random_state * 32'h9E37_79B9 + 32'h1234_5678;
+        for (int index = 0; index < EXTENTS; index++) extent_table[index] = '0;
+        $readmemh({"tests/cases/", test_name, "_ext.hex"}, extent_table);
+        $readmemh({"tests/cases/", test_name, "_in.hex"}, input_lines);
+        $readmemh({"tests/cases/", test_name, "_out.hex"}, output_lines);
+        extent_count = 0;
+        while (extent_count < EXTENTS && extent_table[extent_count][31:0] != 0) extent_count++;
+        if (extent_count == 0) fail({"no extents read for test ", test_name});
+        $display("test %s: %0d extents, period %0.3f ns, input gaps %0d%%, output stalls %0d%%", test_name,
+                 extent_count, period_ns, input_gap_percent, output_stall_percent);
+
+        rst_core_n = 1'b0;
+        rst_lite_n = 1'b0;
+        scan_en = 1'b0;
+        scan_in = '0;
+        m_axis_tready = 1'b0;
+        s_axil_awaddr = '0;
+        s_axil_awvalid = 1'b0;
+        s_axil_wdata = '0;
+        s_axil_wstrb = '0;
+        s_axil_wvalid = 1'b0;
+        s_axil_bready = 1'b0;
+        s_axil_araddr = '0;
+        s_axil_arvalid = 1'b0;
+        s_axil_rready = 1'b0;
+        sb_open_extent = -1;
+        repeat (8) @(posedge clk_lite);
+        rst_core_n <= 1'b1;
+        rst_lite_n <= 1'b1;
+        repeat (8) @(posedge clk_lite);
+        last_progress_edge = core_edge;
+
+        case (test_name)
+            "workload": test_workload();
+            "short": test_short();
+            "boundary": test_boundary();
+            "random", "backpressure", "literal", "wrap": test_all_extents();
+            "format": test_format();
+            "inject": test_inject();
+            "reset_core": test_reset_core();
+            "reset_lite": test_reset_lite();
+            "regs": test_regs();
+            default: fail({"unknown test ", test_name});
+        endcase
+
+        wait_output_quiet(100);
+        if (sb_queue.size() != 0 || sb_open_extent >= 0 || sb_close_pending)
+            fail($sformatf("%0d output packets missing at the end", sb_queue.size()));
+        count = 0;
+        for (int index = 0; index < extent_count; index++) count += sb_pass[index];
+        $display("%0d output packets, %0d beats, %0d close beats, %0d replay requests", count, sb_beats_total,
+                 sb_close_beats, replay_handshakes);
+        run_done = 1'b1;
+        $display("FIGURE cycles %0d", core_edge);
+        if (errors == 0) $display("BENCH PASS");
+        $finish;
+    end
+
+endmodule
