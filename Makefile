@@ -1,0 +1,89 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+SIGNOFF ?= signoff
+export FLOW_HOME
+
+BUILD := build
+CELLS_DIR := $(BUILD)/cells
+RTL_SOURCES := $(sort $(wildcard rtl/*.v))
+PARSER_LANES ?=
+CONFIG := signoff/dcmp.toml
+
+# build/ is normally a link made by hand; a fresh checkout gets a plain folder
+$(shell [ -e $(BUILD) ] || [ -L $(BUILD) ] || mkdir $(BUILD))
+
+# The layout's settings read the cell list when make starts, so each stage is a make of its own.
+all:
+	$(MAKE) synth
+	$(MAKE) route
+
+include tools/tools.mk
+-include tools/layout.mk
+
+LAYOUT_WORK ?= $(BUILD)/flow
+PLACED_DEF := $(LAYOUT_WORK)/dcmp_placed.def
+PLACED_NETLIST := $(LAYOUT_WORK)/dcmp_placed.v
+
+# CELL LIST
+cells: $(CELLS_DIR)/approved.txt
+
+$(CELLS_DIR)/approved.txt $(CELLS_DIR)/dont_use.txt &: scripts/cells/derive_cell_list.py
+	$(PYTHON) scripts/cells/derive_cell_list.py --out $(CELLS_DIR)
+
+check-cells: $(CELLS_DIR)/approved.txt
+	@test -n "$(NETLIST)" || { echo "usage: make check-cells NETLIST=netlist.v"; exit 1; }
+	$(PYTHON) scripts/cells/check_netlist.py --approved $(CELLS_DIR)/approved.txt --report $(CELLS_DIR)/check.txt $(NETLIST)
+
+# Each script must pass a clean input and fail each bad one with the expected message.
+CHECK_SCRIPTS_DIR := $(BUILD)/check-scripts
+
+check-scripts: $(CELLS_DIR)/approved.txt
+	rm -rf $(CHECK_SCRIPTS_DIR)
+	mkdir -p $(CHECK_SCRIPTS_DIR)/no_fast_corner
+	$(PYTHON) scripts/cells/check_netlist.py --approved $(CELLS_DIR)/approved.txt tests/cases/cells_good.v
+	! $(PYTHON) scripts/cells/check_netlist.py --approved $(CELLS_DIR)/approved.txt tests/cases/cells_ao211.v \
+	    > $(CHECK_SCRIPTS_DIR)/ao211.txt
+	grep -q "not approved: AO211x2_ASAP7_75t_R" $(CHECK_SCRIPTS_DIR)/ao211.txt
+	! $(PYTHON) scripts/cells/check_netlist.py --approved $(CELLS_DIR)/approved.txt tests/cases/cells_slvt_share.v \
+	    > $(CHECK_SCRIPTS_DIR)/slvt.txt
+	grep -q "SLVT share 66.67% over 32%" $(CHECK_SCRIPTS_DIR)/slvt.txt
+	for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/*.lib*; do \
+	  case $$lib in *_AO_RVT_FF_*) ;; *) ln -s $$lib $(CHECK_SCRIPTS_DIR)/no_fast_corner/ ;; esac; \
+	done
+	! $(PYTHON) scripts/cells/derive_cell_list.py --lib-dir $(CHECK_SCRIPTS_DIR)/no_fast_corner \
+	    --out $(CHECK_SCRIPTS_DIR)/cells 2> $(CHECK_SCRIPTS_DIR)/corner.txt
+	grep -q "AO RVT: no FF corner" $(CHECK_SCRIPTS_DIR)/corner.txt
+	@echo "check-scripts: 4 passed, 0 failed"
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/dcmp.v
+
+# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
+
+# BENCH AND MODELS
+bench:
+	tb/run.sh
+
+model:
+	model/murphi/check.sh
+
+# FULL SIGN-OFF
+signoff: all
+	$(SIGNOFF) run $(CONFIG)
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) eqcheck NETLIST=$(PLACED_NETLIST)
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	$(MAKE) check-cells NETLIST=$(PLACED_NETLIST)
+
+clean:
+	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/check-scripts
+
+.PHONY: all cells check-cells check-scripts synth early bench model signoff ci clean
