@@ -1,7 +1,3 @@
-# gatesyn script for dcmp. Settings come from the environment that tools.mk sets:
-# SYNTH_OUT (output folder), SYNTH_SOURCES, SYNTH_SDC, CELLS_DONT_USE, SYNTH_THREADS,
-# and PARSER_LANES when the top's default is to be overridden.
-
 set out $::env(SYNTH_OUT)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $out

@@ -51,3 +51,14 @@ eqcheck: $(SYNTH_DIR)/dcmp.v
 	  if [ $$status -ne 0 ]; then echo "equivalence FAIL (exit $$status)"; exit 1; fi; echo "equivalence PASS"
 
 .PHONY: eqcheck
+
+# TOOLS PRESENT
+tools-check:
+	@missing=0; \
+	for tool in $(PYTHON) make verilator signoff $(GATESYN) laypnr openroad $(EQCHECK) taskset sha256sum; do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; missing=1; }; \
+	done; \
+	test -d $(FLOW_HOME)/platforms/asap7 || { echo "tools-check: no ASAP7 platform in $(FLOW_HOME)"; missing=1; }; \
+	test $$missing -eq 0 && echo "tools-check: all present"
+
+.PHONY: tools-check
