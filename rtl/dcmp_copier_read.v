@@ -1,0 +1,130 @@
+// Copier read stage: history bank request, committed-pointer interlock, chunk hand-over.
+module dcmp_copier_read (
+    input  wire         clk_core,
+    input  wire         core_rst,
+    input  wire         scan_en,
+    input  wire         flush,
+
+    // chunk from the planner
+    input  wire         chunk_valid,
+    input  wire [15:0]  chunk_wp,
+    input  wire [15:0]  chunk_wp_end,
+    input  wire [5:0]   chunk_lit,
+    input  wire [5:0]   chunk_match,
+    input  wire [15:0]  chunk_offset,
+    input  wire [15:0]  chunk_source,
+    input  wire [16:0]  chunk_distance,
+    input  wire         chunk_far,
+    input  wire         chunk_close,
+    input  wire         chunk_record,
+    input  wire         chunk_end,
+    input  wire         chunk_format,
+    input  wire         chunk_mark,
+    input  wire [287:0] chunk_lanes,
+    output wire         hold,
+
+    // history state
+    input  wire [7:0]   must_drain,
+    input  wire [2:0]   buffer_depth,
+    input  wire [5:0]   merge_bytes,
+
+    // bank read request
+    output wire         read_fire,
+    output wire [7:0]   read_banks,
+    output wire [87:0]  read_rows,
+
+    // chunk to the select stage
+    output reg          stage_valid,
+    output reg  [15:0]  stage_wp,
+    output reg  [15:0]  stage_wp_end,
+    output reg  [5:0]   stage_lit,
+    output reg  [5:0]   stage_match,
+    output reg  [15:0]  stage_offset,
+    output reg  [4:0]   stage_source,
+    output reg  [3:0]   stage_beats_back,
+    output reg          stage_far,
+    output reg          stage_close,
+    output reg          stage_record,
+    output reg          stage_end,
+    output reg          stage_format,
+    output reg          stage_mark,
+    output reg  [287:0] stage_lanes
+);
+
+    // WORDS OF THE READ
+    wire [15:0] source_last = chunk_source + {10'd0, chunk_match} - 16'd1;
+    wire [13:0] first_word = chunk_source[15:2];
+    wire [13:0] last_word = source_last[15:2];
+    wire [3:0]  word_count = {1'b0, last_word[2:0] - first_word[2:0]} + 4'd1;
+    wire [2:0]  first_bank = first_word[2:0];
+    wire [10:0] first_row = chunk_source[15:5];
+    wire [10:0] next_row = first_row + 11'd1;
+
+    reg  [7:0]  banks_needed;
+    reg  [87:0] rows_needed;
+    integer     bank;
+    always @* begin
+        for (bank = 0; bank < 8; bank = bank + 1) begin
+            banks_needed[bank] = ({1'b0, bank[2:0] - first_bank} < word_count);
+            rows_needed[11*bank +: 11] = (bank[2:0] < first_bank) ? next_row : first_row;
+        end
+    end
+
+    // INTERLOCK
+    // Every byte not yet in a bank lies above the oldest buffered word, which is at most
+    // 32 bytes per buffered word below the word being filled, plus the chunks in flight.
+    reg  [5:0]  select_bytes;
+    wire [8:0]  lag = {buffer_depth, 5'd0} + {3'd0, select_bytes} + {3'd0, merge_bytes} + 9'd3;
+    wire        committed = chunk_distance > {8'd0, lag};
+    wire        bank_busy = (banks_needed & must_drain) != 8'd0;
+    wire        far_read = chunk_valid && chunk_far;
+
+    assign hold = far_read && (!committed || bank_busy);
+    assign read_fire = far_read && !hold;
+    assign read_banks = banks_needed;
+    assign read_rows = rows_needed;
+
+    // STAGE REGISTER
+    always @(posedge clk_core) begin
+        if (core_rst || flush) begin
+            stage_valid <= 1'b0;
+            select_bytes <= 6'd0;
+        end else begin
+            stage_valid <= chunk_valid && !hold;
+            select_bytes <= (chunk_valid && !hold) ? chunk_lit + chunk_match : 6'd0;
+        end
+    end
+
+    wire [10:0] beats_back = chunk_wp[15:5] - chunk_source[15:5];
+
+    always @(posedge clk_core) begin
+        if (chunk_valid && !hold) begin
+            stage_wp <= chunk_wp;
+            stage_wp_end <= chunk_wp_end;
+            stage_lit <= chunk_lit;
+            stage_match <= chunk_match;
+            stage_offset <= chunk_offset;
+            stage_source <= chunk_source[4:0];
+            stage_beats_back <= beats_back[3:0];
+            stage_far <= chunk_far;
+            stage_close <= chunk_close;
+            stage_record <= chunk_record;
+            stage_end <= chunk_end;
+            stage_format <= chunk_format;
+            stage_mark <= chunk_mark;
+        end
+    end
+
+    wire lanes_clock;
+    dcmp_clock_gate u_lanes_gate (
+        .clk         (clk_core),
+        .enable      ((chunk_valid && !hold) || core_rst),
+        .test_enable (scan_en),
+        .gated_clk   (lanes_clock)
+    );
+
+    always @(posedge lanes_clock) begin
+        stage_lanes <= chunk_lanes;
+    end
+
+endmodule

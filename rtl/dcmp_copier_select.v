@@ -1,0 +1,138 @@
+// Copier select stage: per-lane window source codes and replication selects for the merge loop.
+module dcmp_copier_select (
+    input  wire         clk_core,
+    input  wire         core_rst,
+    input  wire         scan_en,
+    input  wire         flush,
+
+    // chunk from the read stage
+    input  wire         stage_valid,
+    input  wire [15:0]  stage_wp,
+    input  wire [15:0]  stage_wp_end,
+    input  wire [5:0]   stage_lit,
+    input  wire [5:0]   stage_match,
+    input  wire [15:0]  stage_offset,
+    input  wire [4:0]   stage_source,
+    input  wire [3:0]   stage_beats_back,
+    input  wire         stage_far,
+    input  wire         stage_close,
+    input  wire         stage_record,
+    input  wire         stage_end,
+    input  wire         stage_format,
+    input  wire         stage_mark,
+    input  wire [287:0] stage_lanes,
+
+    // chunk to the merge loop
+    output reg          merge_valid,
+    output reg  [15:0]  merge_wp,
+    output reg  [15:0]  merge_wp_end,
+    output reg  [5:0]   merge_lit,
+    output reg  [5:0]   merge_match,
+    output reg  [4:0]   merge_source,
+    output reg          merge_far,
+    output reg          merge_close,
+    output reg          merge_record,
+    output reg          merge_end,
+    output reg          merge_format,
+    output reg          merge_mark,
+    output reg  [287:0] merge_lanes,
+    output reg  [159:0] merge_select,
+    output reg  [127:0] merge_code,
+    output wire [5:0]   merge_bytes
+);
+
+    // MATCH START LANE
+    wire [4:0]  match_lane = stage_wp[4:0] + stage_lit[4:0];
+    wire        short_offset = (stage_offset < 16'd32);
+    wire        near_offset = (stage_offset < 16'd64);
+    wire [5:0]  near_edge = stage_offset[5:0] - 6'd32;
+
+    // REPEAT DISTANCE TABLE
+    // Entry j holds the smallest multiple of the offset above j, modulo 32; output byte j of
+    // the match repeats the byte that many positions back.
+    reg  [159:0] repeat_table;
+    integer      position;
+    integer      divisor;
+    reg  [31:0]  repeat_multiple;
+    always @* begin
+        repeat_multiple = 32'd0;
+        for (position = 0; position < 32; position = position + 1) begin
+            repeat_table[5*position +: 5] = stage_offset[4:0];
+            for (divisor = 1; divisor < 32; divisor = divisor + 1) begin
+                if (short_offset && ({27'd0, stage_offset[4:0]} == divisor)) begin
+                    repeat_multiple = ((position / divisor) + 1) * divisor;
+                    repeat_table[5*position +: 5] = repeat_multiple[4:0];
+                end
+            end
+        end
+    end
+
+    // LANE SELECTS
+    reg  [319:0] table_shifted;
+    reg  [159:0] table_rotated;
+    reg  [159:0] select_next;
+    reg  [127:0] code_next;
+    reg  [4:0]   distance;
+    reg  [4:0]   source_index;
+    integer      lane;
+    always @* begin
+        table_shifted = {repeat_table, repeat_table} << (5 * match_lane);
+        table_rotated = table_shifted[319:160];
+        for (lane = 0; lane < 32; lane = lane + 1) begin
+            distance = table_rotated[5*lane +: 5];
+            select_next[5*lane +: 5] = lane[4:0] - distance;
+            source_index = lane[4:0] - stage_source;
+            if (stage_far) begin
+                code_next[4*lane +: 4] = 4'd10;
+            end else if (short_offset || (near_offset && ({1'b0, source_index} >= near_edge))) begin
+                code_next[4*lane +: 4] = 4'd9;
+            end else if (lane[4:0] >= stage_source) begin
+                code_next[4*lane +: 4] = stage_beats_back;
+            end else begin
+                code_next[4*lane +: 4] = stage_beats_back - 4'd1;
+            end
+        end
+    end
+
+    // MERGE REGISTER
+    always @(posedge clk_core) begin
+        if (core_rst || flush) begin
+            merge_valid <= 1'b0;
+        end else begin
+            merge_valid <= stage_valid;
+        end
+    end
+
+    assign merge_bytes = merge_valid ? merge_lit + merge_match : 6'd0;
+
+    always @(posedge clk_core) begin
+        if (stage_valid) begin
+            merge_wp <= stage_wp;
+            merge_wp_end <= stage_wp_end;
+            merge_lit <= stage_lit;
+            merge_match <= stage_match;
+            merge_source <= stage_source;
+            merge_far <= stage_far;
+            merge_close <= stage_close;
+            merge_record <= stage_record;
+            merge_end <= stage_end;
+            merge_format <= stage_format;
+            merge_mark <= stage_mark;
+        end
+    end
+
+    wire select_clock;
+    dcmp_clock_gate u_select_gate (
+        .clk         (clk_core),
+        .enable      (stage_valid || core_rst),
+        .test_enable (scan_en),
+        .gated_clk   (select_clock)
+    );
+
+    always @(posedge select_clock) begin
+        merge_lanes <= stage_lanes;
+        merge_select <= select_next;
+        merge_code <= code_next;
+    end
+
+endmodule

@@ -1,0 +1,212 @@
+// Copier merge loop: forwarding window, replication and merge of one chunk per cycle.
+module dcmp_copier_window (
+    input  wire          clk_core,
+    input  wire          core_rst,
+    input  wire          scan_en,
+    input  wire          flush,
+
+    // chunk from the select stage
+    input  wire          merge_valid,
+    input  wire [15:0]   merge_wp,
+    input  wire [5:0]    merge_lit,
+    input  wire [5:0]    merge_match,
+    input  wire [4:0]    merge_source,
+    input  wire          merge_far,
+    input  wire          merge_close,
+    input  wire          merge_record,
+    input  wire          merge_end,
+    input  wire          merge_format,
+    input  wire          merge_mark,
+    input  wire [287:0]  merge_lanes,
+    input  wire [159:0]  merge_select,
+    input  wire [127:0]  merge_code,
+
+    // history read data and its parity check
+    input  wire [287:0]  bank_lanes,
+    output wire [31:0]   bank_live,
+    input  wire [31:0]   bank_error,
+
+    // complete words to the write buffers
+    output wire [7:0]    push_valid,
+    output wire [87:0]   push_rows,
+    output wire [287:0]  push_lanes,
+    output wire [287:0]  recent_lanes,
+
+    // beat records to the assembler
+    output reg           record_valid,
+    output wire [255:0]  record_data,
+    output wire [31:0]   record_parity,
+    output reg  [5:0]    record_count,
+    output reg           record_end,
+    output reg           record_format,
+    output reg           record_mark
+);
+
+    // WINDOW REGISTERS
+    reg  [287:0] recent;
+    reg  [287:0] beat1;
+    reg  [287:0] beat2;
+    reg  [287:0] beat3;
+    reg  [287:0] beat4;
+    reg  [287:0] beat5;
+    reg  [287:0] beat6;
+    reg  [287:0] beat7;
+    reg  [287:0] beat8;
+    reg          extent_marked;
+
+    // LANE MASKS
+    wire [4:0]   start_lane = merge_wp[4:0];
+    wire [4:0]   match_lane = merge_wp[4:0] + merge_lit[4:0];
+    wire [5:0]   bytes = merge_lit + merge_match;
+    reg  [31:0]  lit_mask;
+    reg  [31:0]  match_mask;
+    reg  [31:0]  beat_old_mask;
+    reg  [31:0]  word_old_mask;
+    reg  [31:0]  source_used;
+    reg  [4:0]   offset_from_start;
+    reg  [4:0]   offset_from_match;
+    reg  [4:0]   offset_from_source;
+    integer      lane;
+    always @* begin
+        for (lane = 0; lane < 32; lane = lane + 1) begin
+            offset_from_start = lane[4:0] - start_lane;
+            offset_from_match = lane[4:0] - match_lane;
+            offset_from_source = lane[4:0] - merge_source;
+            lit_mask[lane] = ({1'b0, offset_from_start} < merge_lit);
+            match_mask[lane] = ({1'b0, offset_from_match} < merge_match);
+            beat_old_mask[lane] = (lane[4:0] < start_lane);
+            word_old_mask[lane] = (lane[4:2] == start_lane[4:2]) && (lane[1:0] < start_lane[1:0]);
+            source_used[lane] = ({1'b0, offset_from_source} < merge_match);
+        end
+    end
+
+    // SOURCE LANES
+    // The pre-merge lanes hold the 32 bytes before the match start, literals of this chunk included.
+    reg  [287:0] premerge;
+    reg  [287:0] source;
+    reg  [287:0] merged;
+    reg  [287:0] completed;
+    reg  [287:0] words;
+    reg  [8:0]   picked;
+    always @* begin
+        for (lane = 0; lane < 32; lane = lane + 1) begin
+            premerge[9*lane +: 9] = lit_mask[lane] ? merge_lanes[9*lane +: 9] : recent[9*lane +: 9];
+            case (merge_code[4*lane +: 4])
+                4'd0:    source[9*lane +: 9] = recent[9*lane +: 9];
+                4'd1:    source[9*lane +: 9] = beat1[9*lane +: 9];
+                4'd2:    source[9*lane +: 9] = beat2[9*lane +: 9];
+                4'd3:    source[9*lane +: 9] = beat3[9*lane +: 9];
+                4'd4:    source[9*lane +: 9] = beat4[9*lane +: 9];
+                4'd5:    source[9*lane +: 9] = beat5[9*lane +: 9];
+                4'd6:    source[9*lane +: 9] = beat6[9*lane +: 9];
+                4'd7:    source[9*lane +: 9] = beat7[9*lane +: 9];
+                4'd8:    source[9*lane +: 9] = beat8[9*lane +: 9];
+                4'd9:    source[9*lane +: 9] = premerge[9*lane +: 9];
+                default: source[9*lane +: 9] = bank_lanes[9*lane +: 9];
+            endcase
+        end
+        // REPLICATE AND MERGE
+        for (lane = 0; lane < 32; lane = lane + 1) begin
+            picked = source[9*merge_select[5*lane +: 5] +: 9];
+            if (lit_mask[lane]) begin
+                merged[9*lane +: 9] = merge_lanes[9*lane +: 9];
+            end else if (match_mask[lane]) begin
+                merged[9*lane +: 9] = picked;
+            end else begin
+                merged[9*lane +: 9] = recent[9*lane +: 9];
+            end
+            completed[9*lane +: 9] = beat_old_mask[lane] ? recent[9*lane +: 9] : merged[9*lane +: 9];
+            words[9*lane +: 9] = word_old_mask[lane] ? recent[9*lane +: 9] : merged[9*lane +: 9];
+        end
+    end
+
+    // BEAT COMPLETION
+    wire         shift = merge_valid && (merge_close ? (start_lane != 5'd0) : ({1'b0, start_lane} + bytes >= 6'd32));
+    wire         chunk_bad = merge_mark || (merge_far && ((bank_error & source_used) != 32'd0));
+
+    assign bank_live = (merge_valid && merge_far) ? source_used : 32'd0;
+
+    // COMPLETE WORDS
+    reg  [7:0]   push_mask;
+    reg  [87:0]  push_row;
+    reg  [4:0]   word_end_offset;
+    integer      bank;
+    always @* begin
+        for (bank = 0; bank < 8; bank = bank + 1) begin
+            word_end_offset = {bank[2:0], 2'd3} - start_lane;
+            push_mask[bank] = merge_valid && !merge_close && ({1'b0, word_end_offset} < bytes);
+            push_row[11*bank +: 11] = ({bank[2:0], 2'd3} >= start_lane) ? merge_wp[15:5] : merge_wp[15:5] + 11'd1;
+        end
+    end
+
+    assign push_valid = push_mask;
+    assign push_rows = push_row;
+    assign push_lanes = words;
+    assign recent_lanes = recent;
+
+    // WINDOW UPDATE
+    wire recent_clock;
+    dcmp_clock_gate u_recent_gate (
+        .clk         (clk_core),
+        .enable      (merge_valid || core_rst),
+        .test_enable (scan_en),
+        .gated_clk   (recent_clock)
+    );
+
+    always @(posedge recent_clock) begin
+        recent <= merged;
+    end
+
+    wire window_clock;
+    dcmp_clock_gate u_window_gate (
+        .clk         (clk_core),
+        .enable      (shift || core_rst),
+        .test_enable (scan_en),
+        .gated_clk   (window_clock)
+    );
+
+    always @(posedge window_clock) begin
+        beat1 <= completed;
+        beat2 <= beat1;
+        beat3 <= beat2;
+        beat4 <= beat3;
+        beat5 <= beat4;
+        beat6 <= beat5;
+        beat7 <= beat6;
+        beat8 <= beat7;
+    end
+
+    // RECORDS
+    // A record's data is the newest window beat; a record of no bytes carries none.
+    always @(posedge clk_core) begin
+        if (core_rst || flush) begin
+            record_valid <= 1'b0;
+            extent_marked <= 1'b0;
+        end else begin
+            record_valid <= merge_valid && merge_record;
+            if (merge_valid && merge_record && merge_end) begin
+                extent_marked <= 1'b0;
+            end else if (merge_valid && chunk_bad) begin
+                extent_marked <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (merge_valid && merge_record) begin
+            record_count <= merge_close ? {1'b0, start_lane} : 6'd32;
+            record_end <= merge_end;
+            record_format <= merge_format;
+            record_mark <= extent_marked || chunk_bad;
+        end
+    end
+
+    genvar byte_lane;
+    generate
+        for (byte_lane = 0; byte_lane < 32; byte_lane = byte_lane + 1) begin : g_record
+            assign record_data[8*byte_lane +: 8] = beat1[9*byte_lane +: 8];
+            assign record_parity[byte_lane] = beat1[9*byte_lane + 8];
+        end
+    endgenerate
+
+endmodule
