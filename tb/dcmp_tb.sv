@@ -158,6 +158,8 @@ module dcmp_tb;
     // HALTED INPUT
     bit              counting_halted;
     int              halted_beats;
+    int              drop_base;
+    bit              sink_hold;
 
     // FAILURE
     function automatic void fail(input string why);
@@ -743,7 +745,7 @@ module dcmp_tb;
         sink_previous_valid <= m_axis_tvalid;
         sink_previous_ready <= m_axis_tready;
         sink_previous_beat <= {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser};
-        m_axis_tready <= !chance(output_stall_percent);
+        m_axis_tready <= !sink_hold && !chance(output_stall_percent);
     end
 
     // Take the open packet and queued extents away after a core reset.
@@ -1025,9 +1027,11 @@ module dcmp_tb;
         while (source_position < source_order.size()) @(posedge clk_core);
         repeat (32) @(posedge clk_core);
         read_register(ADDRESS_DROP_COUNT, drops);
-        $display("DROP_COUNT %0d, %0d beats taken while halted", drops[15:0], halted_beats);
-        if (int'(drops[15:0]) != halted_beats)
-            fail($sformatf("DROP_COUNT %0d after %0d beats taken while halted", drops[15:0], halted_beats));
+        $display("DROP_COUNT %0d, %0d before the reset, %0d beats taken while halted", drops[15:0], drop_base,
+                 halted_beats);
+        if (int'(drops[15:0]) - drop_base != halted_beats)
+            fail($sformatf("DROP_COUNT rose by %0d after %0d beats taken while halted", int'(drops[15:0]) - drop_base,
+                           halted_beats));
         if (sb_beats_of_extent[first] != 0) fail("output of a new extent before RESTART");
         for (int index = first; index <= last; index++) begin
             source_order.push_back(index);
@@ -1044,10 +1048,18 @@ module dcmp_tb;
         for (int index = first; index <= last; index++) expect_completion_of(index);
     endtask
 
+    task automatic read_drop_base();
+        logic [31:0] value;
+        read_register(ADDRESS_DROP_COUNT, value);
+        drop_base = int'(value[15:0]);
+    endtask
+
     task automatic test_reset_core();
+        int earlier;
         restart();
         start_traffic_for_reset(0, 3);
         push_descriptor(3, extent_tag(3));
+        read_drop_base();
         // the next beat of C waits on the port through the reset
         core_reset(8);
         $display("core reset: k=%0d m=%0d, first input transfer at m+%0d", core_reset_k, core_reset_m,
@@ -1063,6 +1075,40 @@ module dcmp_tb;
         wait_output_quiet(200);
         if (sb_close_pending) fail("no close beat after the core reset");
         resume_after_reset(3, 4, 4);
+
+        // a core reset while a replay request is pending: the extent is aborted, no second request
+        replay_ack_enable = 1'b0;
+        earlier = replay_handshakes;
+        source_order.push_back(5);
+        sb_queue.push_back(5);
+        push_descriptor(5, extent_tag(5));
+        while (!(s_axis_replay_req && sb_pass[5] > 0)) @(posedge clk_core);
+        repeat (16) @(posedge clk_core);
+        read_drop_base();
+        core_reset(8);
+        replay_seen = 1'b0;
+        replay_ack_enable = 1'b1;
+        source_replay_position = -1;
+        expect_completion_of(5);
+        check_status(32'h1F_1F05, 32'h0000_0001, "after a core reset with a replay pending");
+        resume_after_reset(6, 6, 6);
+        if (replay_handshakes != earlier) fail("replay request acknowledged after a core reset");
+
+        // a core reset once the last beat is staged but not taken: close beat, ABORTED
+        source_order.push_back(7);
+        sb_queue.push_back(7);
+        push_descriptor(7, extent_tag(7));
+        while (sb_beats_of_extent[7] == 0) @(posedge clk_core);
+        sink_hold = 1'b1;
+        repeat (300) @(posedge clk_core);
+        if (sb_open_extent != 7) fail("extent before the staged-reset case was not left open");
+        read_drop_base();
+        core_reset(8);
+        sink_hold = 1'b0;
+        expect_completion_of(7);
+        wait_output_quiet(200);
+        if (sb_close_pending) fail("no close beat for a packet cut with its last beat staged");
+        resume_after_reset(8, 8, 8);
     endtask
 
     task automatic test_reset_lite();
@@ -1079,6 +1125,7 @@ module dcmp_tb;
         popped_count = 0;
         counting_halted = 1'b1;
         halted_beats = 0;
+        drop_base = 0;
         source_hold_position = -1;
         while (source_position < source_order.size()) @(posedge clk_core);
         wait_output_quiet(300);
@@ -1118,6 +1165,7 @@ module dcmp_tb;
         source_replay_position = -1;
         counting_halted = 1'b1;
         halted_beats = 0;
+        drop_base = 0;
         resume_after_reset(7, 7, 7);
         if (replay_handshakes != earlier) fail("a withdrawn replay request was acknowledged");
     endtask

@@ -435,10 +435,15 @@ def case_reset(name, seed, lite):
     reused = case.add_plan(random_plan(rng, 6000, 300, 40), status=model.ABORTED, flags=aborted)[0]
     case.add_plan(random_plan(rng, 1000))
     case.add_plan(random_plan(rng, 1500), tag=reused)
+    plan = late_read_plan(rng, 6000)
     if lite:
-        plan = late_read_plan(rng, 6000)
         case.add_plan(plan, inject=inject_value(0, 9), inject_mode=INJECT_FIRST_PASS, flags=FLAG_NO_COMPLETION)
         case.add_plan(random_plan(rng, 800))
+    else:
+        case.add_plan(plan, inject=inject_value(0, 9), inject_mode=INJECT_FIRST_PASS, status=model.ABORTED)
+        case.add_plan(random_plan(rng, 800))
+        case.add_plan(random_plan(rng, 600), status=model.ABORTED)
+        case.add_plan(random_plan(rng, 700))
     return case
 
 
