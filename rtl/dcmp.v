@@ -138,6 +138,16 @@ module dcmp #(
     wire [31:0]  lit_parity;
     wire [5:0]   lit_take;
 
+    // BEAT RECORDS
+    wire         rec_valid;
+    wire [255:0] rec_data;
+    wire [31:0]  rec_parity;
+    wire [5:0]   rec_count;
+    wire         rec_end;
+    wire         rec_format;
+    wire         rec_mark;
+    wire         rec_credit;
+
     // EXTENT INFORMATION
     wire         ext_valid;
     wire [7:0]   ext_tag;
@@ -353,7 +363,15 @@ module dcmp #(
         .cp_chk_err      (cp_chk_err),
         .par_lanes       (par_lanes[9*32-1:0]),
         .par_live        (par_live[31:0]),
-        .par_err         (par_err[31:0])
+        .par_err         (par_err[31:0]),
+        .rec_valid       (rec_valid),
+        .rec_data        (rec_data),
+        .rec_parity      (rec_parity),
+        .rec_count       (rec_count),
+        .rec_end         (rec_end),
+        .rec_format      (rec_format),
+        .rec_mark        (rec_mark),
+        .rec_credit      (rec_credit)
     );
 
     // OUTPUT ASSEMBLER
@@ -365,6 +383,14 @@ module dcmp #(
         .scan_en         (scan_en),
         .flush           (flush),
         .flush_all       (flush_all),
+        .rec_valid       (rec_valid),
+        .rec_data        (rec_data),
+        .rec_parity      (rec_parity),
+        .rec_count       (rec_count),
+        .rec_end         (rec_end),
+        .rec_format      (rec_format),
+        .rec_mark        (rec_mark),
+        .rec_credit      (rec_credit),
         .ext_valid       (ext_valid),
         .ext_tag         (ext_tag),
         .ext_dlen        (ext_dlen),
