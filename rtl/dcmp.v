@@ -153,6 +153,7 @@ module dcmp #(
     wire [7:0]   ext_tag;
     wire [23:0]  ext_dlen;
     wire         ext_replay;
+    wire [3:0]   ext_index;
     wire         ext_take;
 
     // COMPLETIONS AND FAILURES
@@ -164,6 +165,7 @@ module dcmp #(
     wire         fail_valid;
     wire [7:0]   fail_tag;
     wire         fail_first_pass;
+    wire [3:0]   fail_index;
     wire         fail_ack;
 
     // ERROR INJECTION
@@ -238,6 +240,7 @@ module dcmp #(
         .ext_tag           (ext_tag),
         .ext_dlen          (ext_dlen),
         .ext_replay        (ext_replay),
+        .ext_index         (ext_index),
         .ext_take          (ext_take),
         .done_valid        (done_valid),
         .done_tag          (done_tag),
@@ -247,6 +250,7 @@ module dcmp #(
         .fail_valid        (fail_valid),
         .fail_tag          (fail_tag),
         .fail_first_pass   (fail_first_pass),
+        .fail_index        (fail_index),
         .fail_ack          (fail_ack),
         .flush             (flush),
         .flush_all         (flush_all),
