@@ -1,0 +1,119 @@
+# LAYOUT
+# Runs the flow's stages with the router as OPENROAD_EXE on the synthesized netlist. A stage
+# reruns when the content of its inputs or settings changed, not their dates.
+LAYOUT_WORK ?= build/flow
+LAYOUT_NETLIST ?= build/synth/dcmp.v
+LAYOUT_SDC ?= constraints/dcmp_flow.sdc
+LAYOUT_DONT_USE ?= build/cells/dont_use.txt
+LAYOUT_PIN_ORDER ?= flow/south_pin_order.txt
+LAYOUT_CORES ?= 8
+LAYOUT_EXE ?= $(shell command -v laypnr)
+FLOW_HOME ?= /opt/orfs/flow
+
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/dcmp/base
+LAYOUT_STAMPS = $(LAYOUT_WORK)/stamps
+LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# The platform sets its own DONT_USE_CELLS, so the approved list goes on the command line.
+# DFFHQx4 and DFFLQx4 have no scan twin with the same output. Flops and clock gates stay LVT,
+# so repair may not swap them to RVT.
+LAYOUT_DONT_USE_CELLS = $(shell cat $(LAYOUT_DONT_USE)) DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
+  SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R ICG*_ASAP7_75t_R
+
+LAYOUT_MAKE = taskset -c 0-$$(($(LAYOUT_CORES) - 1)) $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(LAYOUT_WORK)) \
+  OPENROAD_EXE=$(LAYOUT_EXE) \
+  NUM_CORES=$(LAYOUT_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+  SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  SOUTH_PIN_ORDER=$(abspath $(LAYOUT_PIN_ORDER)) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)"
+
+# INPUT STAMPS
+# $(1) stage, $(2) input files, $(3) settings
+define layout_stamp
+$(LAYOUT_STAMPS)/$(1).inputs: layout-always $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: layout-always
+layout-always:
+
+$(eval $(call layout_stamp,synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC),$(LAYOUT_EXE)))
+$(eval $(call layout_stamp,floorplan,flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),))
+$(eval $(call layout_stamp,place,flow/config.mk flow/scan_stitch.tcl $(LAYOUT_DONT_USE),))
+$(eval $(call layout_stamp,cts,flow/config.mk,))
+$(eval $(call layout_stamp,route,flow/config.mk,))
+
+# STAGES
+$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_STAMPS)/synth.inputs
+	$(LAYOUT_MAKE) do-yosys do-1_synth
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_STAMPS)/floorplan.inputs
+	$(LAYOUT_MAKE) do-floorplan
+
+# Placement ends with the flow's timing repair; its database becomes 3_place.odb.
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_STAMPS)/place.inputs
+	$(LAYOUT_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb $@
+
+# The placed DEF and netlist are for the open tools, which cannot read the database.
+$(LAYOUT_WORK)/dcmp_placed.def $(LAYOUT_WORK)/dcmp_placed.v &: $(LAYOUT_RESULTS)/3_place.odb flow/write_def.tcl
+	LAYOUT_DB=$(abspath $<) LAYOUT_DEF=$(abspath $(LAYOUT_WORK)/dcmp_placed.def) \
+	  LAYOUT_VERILOG=$(abspath $(LAYOUT_WORK)/dcmp_placed.v) TAP_CELL_NAME=TAPCELL_ASAP7_75t_L \
+	  $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_STAMPS)/cts.inputs
+	$(LAYOUT_MAKE) do-cts
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_STAMPS)/route.inputs
+	$(LAYOUT_MAKE) do-route
+
+$(LAYOUT_WORK)/dcmp_routed.def: $(LAYOUT_RESULTS)/5_route.odb
+	LAYOUT_DB=$(abspath $<) LAYOUT_DEF=$(abspath $@) $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
+
+.PHONY: floorplan place cts route
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
+place: $(LAYOUT_WORK)/dcmp_placed.def
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+route: $(LAYOUT_WORK)/dcmp_routed.def
+
+# CHECKS AND PICTURE
+LAYOUT_LEFS = $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach ram,2048x39 64x256 128x64,$(LAYOUT_PLATFORM)/lef/fakeram7_$(ram).lef)
+
+.PHONY: floorplan-check floorplan-check-bad layout-picture
+floorplan-check: $(LAYOUT_WORK)/dcmp_placed.def
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< LAYOUT_CONFIG=flow/config.mk \
+	  LAYOUT_PIN_ORDER=$(LAYOUT_PIN_ORDER) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail a placed design with bank 0 unmirrored and two stream pins swapped.
+LAYOUT_BAD = $(LAYOUT_WORK)/check_bad
+floorplan-check-bad: $(LAYOUT_WORK)/dcmp_placed.def
+	@mkdir -p $(LAYOUT_BAD)
+	sed -e '/u_history_bank0.* fakeram7_2048x39 /s/ FN ;/ N ;/' $< > $(LAYOUT_BAD)/placed.def
+	awk '!/^#/ && ++n == 1 { held = $$0; next } !/^#/ && n == 2 { print; print held; next } { print }' \
+	  $(LAYOUT_PIN_ORDER) > $(LAYOUT_BAD)/south_pin_order.txt
+	! LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_BAD)/placed.def LAYOUT_CONFIG=flow/config.mk \
+	  LAYOUT_PIN_ORDER=$(LAYOUT_BAD)/south_pin_order.txt \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_BAD)/check.txt 2>&1
+	grep -q "^FAIL bank_pair: [^ ]*u_history_bank0[^ ]* R0" $(LAYOUT_BAD)/check.txt
+	grep -q "^FAIL south_order: .* first difference at position 0" $(LAYOUT_BAD)/check.txt
+	@echo "floorplan-check-bad: the check failed the bad layout as expected"
+
+layout-picture: runs/dcmp_placed.png
+
+runs/dcmp_placed.png: $(LAYOUT_WORK)/dcmp_placed.def scripts/layout_picture.tcl
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# PIN ORDER
+flow/south_pin_order.txt: rtl/dcmp.v scripts/south_pin_order.py
+	python3 scripts/south_pin_order.py rtl/dcmp.v $@
