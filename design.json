@@ -27,6 +27,12 @@
     "rtl/dcmp_assembler_output.v",
     "rtl/dcmp_assembler_queue.v",
     "rtl/dcmp_assembler.v",
+    "rtl/dcmp_jobctl_events.v",
+    "rtl/dcmp_jobctl_extent.v",
+    "rtl/dcmp_jobctl_gate.v",
+    "rtl/dcmp_jobctl_queue.v",
+    "rtl/dcmp_jobctl_registers.v",
+    "rtl/dcmp_jobctl_slave.v",
     "rtl/dcmp_jobctl.v",
     "rtl/dcmp.v"
   ],
