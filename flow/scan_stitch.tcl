@@ -1,0 +1,198 @@
+# Chains are cut from a serpentine walk over the first global placement, one clock domain per
+# chain, and run from scan_in[i] to scan_out[i].
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chain_count 16
+set chain_limit 700
+set band 10.8
+
+# FIRST PLACEMENT
+# With every pin fixed the flow skips its first placement, so the chains get one of their own.
+set placed 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] && [$inst isPlaced] } {
+    incr placed
+  }
+}
+if { $placed == 0 } {
+  global_placement -density $::env(PLACE_DENSITY)
+}
+
+proc net_driver { net } {
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "INPUT" } {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [list cell $iterm]
+    }
+  }
+  return [list none ""]
+}
+
+# Trace back through buffers, inverters and clock gates to a port.
+proc source_port { net } {
+  for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
+    lassign [net_driver $net] kind driver
+    if { $kind ne "cell" } {
+      return [expr { $kind eq "port" ? $driver : "" }]
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if { [regexp {^ICG} $cell] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $cell] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# SCAN FLOPS BY DOMAIN
+set domains [dict create]
+set first_stage [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^SDF} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set domain [source_port [[$inst findITerm CLK] getNet]]
+  if { $domain eq "" } {
+    utl::error FLW 930 "scan flop [$inst getName] has no clock from a port"
+  }
+  dict lappend domains $domain $inst
+  # a flop fed straight from a port is the first stage of a synchronizer
+  set data_net [[$inst findITerm D] getNet]
+  if { $data_net ne "NULL" && [source_port $data_net] ne "" } {
+    dict set first_stage $inst 1
+  }
+}
+
+set total 0
+dict for {domain flops} $domains {
+  incr total [llength $flops]
+}
+if { [dict size $domains] > $chain_count } {
+  utl::error FLW 931 "[dict size $domains] clock domains for $chain_count chains"
+}
+
+# CHAINS PER DOMAIN
+# Each domain gets chains in proportion to its flops, at least one; the largest takes the rest.
+set shares [dict create]
+set largest ""
+set given 0
+dict for {domain flops} $domains {
+  set share [expr { max(1, round(double($chain_count) * [llength $flops] / $total)) }]
+  dict set shares $domain $share
+  incr given $share
+  if { $largest eq "" || [llength $flops] > [llength [dict get $domains $largest]] } {
+    set largest $domain
+  }
+}
+dict set shares $largest [expr { [dict get $shares $largest] + $chain_count - $given }]
+
+proc serpentine_key { inst band } {
+  lassign [$inst getLocation] x y
+  set row [expr { int(floor([ord::dbu_to_microns $y] / $band)) }]
+  set position [ord::dbu_to_microns $x]
+  if { $row % 2 } {
+    set position [expr { -$position }]
+  }
+  return [list $row $position]
+}
+
+set chains {}
+foreach domain [lsort [dict keys $domains]] {
+  set keyed {}
+  foreach inst [dict get $domains $domain] {
+    lappend keyed [list {*}[serpentine_key $inst $band] $inst]
+  }
+  set walk {}
+  foreach item [lsort -command { apply {{a b} {
+      set row [expr { [lindex $a 0] - [lindex $b 0] }]
+      if { $row != 0 } { return $row }
+      return [expr { [lindex $a 1] < [lindex $b 1] ? -1 : ([lindex $a 1] > [lindex $b 1]) }]
+    }} } $keyed] {
+    lappend walk [lindex $item 2]
+  }
+  set parts [dict get $shares $domain]
+  set size [llength $walk]
+  for { set part 0 } { $part < $parts } { incr part } {
+    set from [expr { $part * $size / $parts }]
+    set to [expr { ($part + 1) * $size / $parts - 1 }]
+    set chain [lrange $walk $from $to]
+    if { [llength $chain] > $chain_limit } {
+      utl::warn FLW 932 "chain of $domain holds [llength $chain] flops, over $chain_limit"
+    }
+    # never end a chain on a synchronizer's first stage
+    set last [expr { [llength $chain] - 1 }]
+    if { [dict exists $first_stage [lindex $chain $last]] } {
+      for { set j [expr { $last - 1 }] } { $j >= 0 } { incr j -1 } {
+        if { ![dict exists $first_stage [lindex $chain $j]] } {
+          set moved [lindex $chain $j]
+          lset chain $j [lindex $chain $last]
+          lset chain $last $moved
+          break
+        }
+      }
+    }
+    lappend chains [list $domain $chain]
+  }
+}
+
+# STITCHING
+proc scan_port_net { block name } {
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" } {
+    utl::error FLW 933 "no port $name"
+  }
+  return [$bterm getNet]
+}
+
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set index 0
+foreach entry $chains {
+  lassign $entry domain chain
+  set previous [scan_port_net $block "scan_in\[$index\]"]
+  foreach flop $chain {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if { $previous eq "NULL" } {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  # scan_out[i] is tied low in the netlist: drop the tie and drive it from the chain's end
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set out_net [$port getNet]
+  foreach iterm [$out_net getITerms] {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    if { [regexp {^TIE} [[$driver getMaster] getName]] } {
+      set others 0
+      foreach term [$driver getITerms] {
+        if { [$term isConnected] && [[$term getMTerm] getSigType] eq "SIGNAL" } {
+          incr others
+        }
+      }
+      if { $others == 0 } {
+        odb::dbInst_destroy $driver
+      }
+    }
+  }
+  if { [llength [$out_net getBTerms]] > 1 } {
+    set out_net [odb::dbNet_create $block "scan_out_$index"]
+    $port connect $out_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  utl::info FLW 934 "chain $index: $domain, [llength $chain] flops"
+  incr index
+}
