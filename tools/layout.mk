@@ -17,8 +17,9 @@ LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 # The platform sets its own DONT_USE_CELLS, so the approved list goes on the command line.
 # DFFHQx4 and DFFLQx4 have no scan twin with the same output. Flops and clock gates stay LVT,
 # so repair may not swap them to RVT.
-LAYOUT_DONT_USE_CELLS = $(shell cat $(LAYOUT_DONT_USE)) DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
+LAYOUT_DONT_USE_EXTRA = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
   SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R ICG*_ASAP7_75t_R
+LAYOUT_DONT_USE_CELLS = $(shell cat $(LAYOUT_DONT_USE)) $(LAYOUT_DONT_USE_EXTRA)
 
 LAYOUT_MAKE = taskset -c 0-$$(($(LAYOUT_CORES) - 1)) $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile \
@@ -43,10 +44,10 @@ endef
 .PHONY: layout-always
 layout-always:
 
-$(eval $(call layout_stamp,synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC),$(LAYOUT_EXE)))
+$(eval $(call layout_stamp,synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk,$(LAYOUT_EXE)))
 $(eval $(call layout_stamp,floorplan,flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
-  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),))
-$(eval $(call layout_stamp,place,flow/config.mk flow/scan_stitch.tcl $(LAYOUT_DONT_USE),))
+  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA)))
+$(eval $(call layout_stamp,place,flow/config.mk flow/scan_stitch.tcl $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA)))
 $(eval $(call layout_stamp,cts,flow/config.mk,))
 $(eval $(call layout_stamp,route,flow/config.mk,))
 
