@@ -44,3 +44,6 @@ export HOLD_SLACK_MARGIN = 20
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# REPORTS
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
