@@ -168,27 +168,33 @@ foreach entry $chains {
     }
   }
 
-  # scan_out[i] is tied low in the netlist: drop the tie and drive it from the chain's end
+  # scan_out[i] is tied low in the netlist. A net it shares with other ports or loads keeps its
+  # tie and the port moves to a net of its own; otherwise the tie goes.
   set port [$block findBTerm "scan_out\[$index\]"]
   set out_net [$port getNet]
+  set shared [expr { [llength [$out_net getBTerms]] > 1 }]
   foreach iterm [$out_net getITerms] {
-    set driver [$iterm getInst]
-    $iterm disconnect
-    if { [regexp {^TIE} [[$driver getMaster] getName]] } {
-      set others 0
+    if { [$iterm isInputSignal] } {
+      set shared 1
+    }
+  }
+  if { $shared } {
+    set out_net [odb::dbNet_create $block "scan_out_$index"]
+    $port connect $out_net
+  } else {
+    foreach iterm [$out_net getITerms] {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      set connected 0
       foreach term [$driver getITerms] {
-        if { [$term isConnected] && [[$term getMTerm] getSigType] eq "SIGNAL" } {
-          incr others
+        if { [$term getNet] ne "NULL" && [[$term getMTerm] getSigType] eq "SIGNAL" } {
+          incr connected
         }
       }
-      if { $others == 0 } {
+      if { $connected == 0 } {
         odb::dbInst_destroy $driver
       }
     }
-  }
-  if { [llength [$out_net getBTerms]] > 1 } {
-    set out_net [odb::dbNet_create $block "scan_out_$index"]
-    $port connect $out_net
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
   [$buffer findITerm A] connect $previous
