@@ -51,29 +51,29 @@ module dcmp_copier_plan #(
 );
 
     // RESIDUE HELPERS
-    function [1:0] res_add;
+    function [1:0] residue_add;
         input [1:0] left;
         input [1:0] right;
         reg   [2:0] sum;
         begin
             sum = {1'b0, left} + {1'b0, right};
-            res_add = (sum >= 3'd3) ? sum[1:0] - 2'd3 : sum[1:0];
+            residue_add = (sum >= 3'd3) ? sum[1:0] - 2'd3 : sum[1:0];
         end
     endfunction
 
-    function [1:0] res_neg;
+    function [1:0] residue_negate;
         input [1:0] value;
         begin
-            res_neg = (value == 2'd0) ? 2'd0 : 2'd3 - value;
+            residue_negate = (value == 2'd0) ? 2'd0 : 2'd3 - value;
         end
     endfunction
 
-    function [1:0] res_small;
+    function [1:0] residue_of;
         input [5:0] value;
         reg   [5:0] remainder;
         begin
             remainder = value % 6'd3;
-            res_small = remainder[1:0];
+            residue_of = remainder[1:0];
         end
     endfunction
 
@@ -100,29 +100,33 @@ module dcmp_copier_plan #(
     reg [1:0]   sp_res_q;
     reg         sp_loaded;
 
+    reg [15:0]  total_q;
     reg [2:0]   credits;
     reg [4:0]   error_seen;
     reg         fault_pending;
     reg         wp_fault;
 
     // LITERAL AND MATCH SIZES
-    wire        lit_done = lit_len_q[10:0] <= {5'd0, lit_avail};
-    wire [5:0]  lit_now = lit_done ? lit_len_q[5:0] : lit_avail;
+    // Only one compare against lit_avail and one mux sit before the pointer adder; the cap and
+    // the capped remaining total come from registers.
+    wire        lit_fits = (lit_len_q[15:6] == 10'd0) && (lit_len_q[5:0] <= lit_avail);
+    wire        lit_short = (lit_len_q[15:2] == 14'd0);
+    wire [5:0]  far_cap = match_started ? 6'd32 - {4'd0, sp_q[1:0]}
+                        : lit_short ? 6'd29 + {4'd0, lit_len_q[1:0]}
+                        : 6'd32;
+    wire [5:0]  chunk_cap = entry_far ? far_cap : 6'd32;
+    wire        total_over = (total_q[15:6] != 10'd0) || (total_q[5:0] > chunk_cap);
+    wire [5:0]  total_capped = total_over ? chunk_cap : total_q[5:0];
+    wire [5:0]  bytes_now = lit_fits ? total_capped : lit_avail;
+    wire [5:0]  lit_now = lit_fits ? lit_len_q[5:0] : lit_avail;
+    wire [5:0]  match_now = lit_fits ? total_capped - lit_len_q[5:0] : 6'd0;
+    wire        match_done = lit_fits && !total_over;
 
     wire [15:0] wp_plus_lit = wp_q + lit_len_q;
     wire        start_carry = (wp_plus_lit < wp_q);
     wire [16:0] start_diff = {1'b0, wp_plus_lit} - {1'b0, offset_q};
     wire        start_borrow = start_diff[16];
     wire [15:0] source_now = match_started ? sp_q : start_diff[15:0];
-
-    wire [5:0]  room = 6'd32 - lit_now;
-    wire [5:0]  read_cap = 6'd32 - {4'd0, source_now[1:0]};
-    wire [5:0]  match_cap = (entry_far && read_cap < room) ? read_cap : room;
-    wire [5:0]  match_now = !lit_done ? 6'd0
-                          : (match_len_q[10:0] < {5'd0, match_cap}) ? match_len_q[5:0]
-                          : match_cap;
-    wire [5:0]  bytes_now = lit_now + match_now;
-    wire        match_done = lit_done && (match_len_q[10:0] == {5'd0, match_now});
 
     // CHUNK KIND
     wire        zero_end = entry_end && (lit_len_q == 16'd0) && (match_len_q == 16'd0);
@@ -137,7 +141,7 @@ module dcmp_copier_plan #(
     wire [5:0]  pad = {1'b0, (5'd0 - wp_q[4:0])};
     wire [5:0]  advance = is_close ? pad : bytes_now;
     wire [16:0] wp_sum = {1'b0, wp_q} + {11'd0, advance};
-    wire [1:0]  wp_sum_res = res_add(res_add(wp_res_q, res_small(advance)), wp_sum[16] ? 2'd2 : 2'd0);
+    wire [1:0]  wp_sum_res = residue_add(residue_add(wp_res_q, residue_of(advance)), wp_sum[16] ? 2'd2 : 2'd0);
     wire        wp_resync = is_close && wp_fault;
     wire [15:0] wp_next = wp_resync ? 16'd0 : wp_sum[15:0];
     wire [1:0]  wp_next_res = wp_resync ? 2'd0 : wp_sum_res;
@@ -150,18 +154,18 @@ module dcmp_copier_plan #(
     assign lit_take = launch_bytes ? lit_now : 6'd0;
 
     // SOURCE POINTER
-    wire [1:0]  start_res = res_add(res_add(res_add(wp_res_q, lit_len_res_q), start_carry ? 2'd2 : 2'd0),
-                                    res_add(res_neg(offset_res_q), start_borrow ? 2'd1 : 2'd0));
+    wire [1:0]  start_res = residue_add(residue_add(residue_add(wp_res_q, lit_len_res_q), start_carry ? 2'd2 : 2'd0),
+                                    residue_add(residue_negate(offset_res_q), start_borrow ? 2'd1 : 2'd0));
     wire [1:0]  source_res = match_started ? sp_res_q : start_res;
     wire [16:0] sp_sum = {1'b0, source_now} + {11'd0, match_now};
-    wire [1:0]  sp_next_res = res_add(res_add(source_res, res_small(match_now)), sp_sum[16] ? 2'd2 : 2'd0);
+    wire [1:0]  sp_next_res = residue_add(residue_add(source_res, residue_of(match_now)), sp_sum[16] ? 2'd2 : 2'd0);
     wire        sp_update = launch_bytes && (match_now != 6'd0);
 
     // LENGTH UPDATES
     wire [15:0] lit_next = lit_len_q - {10'd0, lit_now};
-    wire [1:0]  lit_next_res = res_add(lit_len_res_q, res_neg(res_small(lit_now)));
+    wire [1:0]  lit_next_res = residue_add(lit_len_res_q, residue_negate(residue_of(lit_now)));
     wire [15:0] match_next = match_len_q - {10'd0, match_now};
-    wire [1:0]  match_next_res = res_add(match_len_res_q, res_neg(res_small(match_now)));
+    wire [1:0]  match_next_res = residue_add(match_len_res_q, residue_negate(residue_of(match_now)));
 
     // RESIDUE INJECTION
     wire [1:0]  inj_mask = inj_bit ? 2'b10 : 2'b01;
@@ -192,6 +196,7 @@ module dcmp_copier_plan #(
             lit_len_res_q <= 2'd0;
             match_len_q <= 16'd0;
             match_len_res_q <= 2'd0;
+            total_q <= 16'd0;
         end else if (load) begin
             entry_valid <= 1'b1;
             closing <= 1'b0;
@@ -203,6 +208,7 @@ module dcmp_copier_plan #(
             lit_len_res_q <= seq_entry[30:29] ^ (hit_lit ? inj_mask : 2'b00);
             match_len_q <= {5'd0, seq_entry[41:31]};
             match_len_res_q <= seq_entry[43:42] ^ (hit_match ? inj_mask : 2'b00);
+            total_q <= {5'd0, seq_entry[28:18]} + {5'd0, seq_entry[41:31]};
         end else begin
             if (release_entry) begin
                 entry_valid <= 1'b0;
@@ -221,6 +227,7 @@ module dcmp_copier_plan #(
                 lit_len_res_q <= lit_next_res ^ (hit_lit ? inj_mask : 2'b00);
                 match_len_q <= match_next;
                 match_len_res_q <= match_next_res ^ (hit_match ? inj_mask : 2'b00);
+                total_q <= total_q - {10'd0, bytes_now};
             end
         end
     end
@@ -291,15 +298,21 @@ module dcmp_copier_plan #(
 
     // LITERAL ROTATION
     reg [287:0] lanes_in;
-    reg [575:0] lanes_shifted;
+    reg [287:0] rotate1;
+    reg [287:0] rotate2;
+    reg [287:0] rotate4;
+    reg [287:0] rotate8;
     reg [287:0] lanes_rotated;
     integer     lane;
     always @* begin
         for (lane = 0; lane < 32; lane = lane + 1) begin
             lanes_in[9*lane +: 9] = {lit_parity[lane], lit_data[8*lane +: 8]};
         end
-        lanes_shifted = {lanes_in, lanes_in} << (9 * wp_q[4:0]);
-        lanes_rotated = lanes_shifted[575:288];
+        rotate1 = wp_q[0] ? {lanes_in[278:0], lanes_in[287:279]} : lanes_in;
+        rotate2 = wp_q[1] ? {rotate1[269:0], rotate1[287:270]} : rotate1;
+        rotate4 = wp_q[2] ? {rotate2[251:0], rotate2[287:252]} : rotate2;
+        rotate8 = wp_q[3] ? {rotate4[215:0], rotate4[287:216]} : rotate4;
+        lanes_rotated = wp_q[4] ? {rotate8[143:0], rotate8[287:144]} : rotate8;
     end
 
     // CHUNK REGISTER

@@ -68,7 +68,10 @@ module dcmp_copier_select (
     end
 
     // LANE SELECTS
-    reg  [319:0] table_shifted;
+    reg  [159:0] table1;
+    reg  [159:0] table2;
+    reg  [159:0] table4;
+    reg  [159:0] table8;
     reg  [159:0] table_rotated;
     reg  [159:0] select_next;
     reg  [127:0] code_next;
@@ -76,8 +79,11 @@ module dcmp_copier_select (
     reg  [4:0]   source_index;
     integer      lane;
     always @* begin
-        table_shifted = {repeat_table, repeat_table} << (5 * match_lane);
-        table_rotated = table_shifted[319:160];
+        table1 = match_lane[0] ? {repeat_table[154:0], repeat_table[159:155]} : repeat_table;
+        table2 = match_lane[1] ? {table1[149:0], table1[159:150]} : table1;
+        table4 = match_lane[2] ? {table2[139:0], table2[159:140]} : table2;
+        table8 = match_lane[3] ? {table4[119:0], table4[159:120]} : table4;
+        table_rotated = match_lane[4] ? {table8[79:0], table8[159:80]} : table8;
         for (lane = 0; lane < 32; lane = lane + 1) begin
             distance = table_rotated[5*lane +: 5];
             select_next[5*lane +: 5] = lane[4:0] - distance;

@@ -82,36 +82,62 @@ module dcmp_copier_window (
 
     // SOURCE LANES
     // The pre-merge lanes hold the 32 bytes before the match start, literals of this chunk included.
+    // They enter the source tree last, as they depend on the previous cycle's merge.
     reg  [287:0] premerge;
     reg  [287:0] source;
+    reg  [3:0]   code;
+    reg  [8:0]   pair01;
+    reg  [8:0]   pair23;
+    reg  [8:0]   pair45;
+    reg  [8:0]   pair67;
+    reg  [8:0]   quad03;
+    reg  [8:0]   quad47;
+    reg  [8:0]   octet07;
+    reg  [8:0]   upper;
+    always @* begin
+        for (lane = 0; lane < 32; lane = lane + 1) begin
+            code = merge_code[4*lane +: 4];
+            premerge[9*lane +: 9] = lit_mask[lane] ? merge_lanes[9*lane +: 9] : recent[9*lane +: 9];
+            pair01 = code[0] ? beat1[9*lane +: 9] : recent[9*lane +: 9];
+            pair23 = code[0] ? beat3[9*lane +: 9] : beat2[9*lane +: 9];
+            pair45 = code[0] ? beat5[9*lane +: 9] : beat4[9*lane +: 9];
+            pair67 = code[0] ? beat7[9*lane +: 9] : beat6[9*lane +: 9];
+            quad03 = code[1] ? pair23 : pair01;
+            quad47 = code[1] ? pair67 : pair45;
+            octet07 = code[2] ? quad47 : quad03;
+            upper = code[1] ? bank_lanes[9*lane +: 9] : (code[0] ? premerge[9*lane +: 9] : beat8[9*lane +: 9]);
+            source[9*lane +: 9] = code[3] ? upper : octet07;
+        end
+    end
+
+    // REPLICATE
+    // One 32-to-1 selector per output bit, on bit planes of the source lanes.
+    reg  [31:0]  plane [0:8];
+    reg  [287:0] picked;
+    integer      bit_index;
+    always @* begin
+        for (bit_index = 0; bit_index < 9; bit_index = bit_index + 1) begin
+            for (lane = 0; lane < 32; lane = lane + 1) begin
+                plane[bit_index][lane] = source[9*lane + bit_index];
+            end
+        end
+        for (lane = 0; lane < 32; lane = lane + 1) begin
+            for (bit_index = 0; bit_index < 9; bit_index = bit_index + 1) begin
+                picked[9*lane + bit_index] = plane[bit_index][merge_select[5*lane +: 5]];
+            end
+        end
+    end
+
+    // MERGE
     reg  [287:0] merged;
     reg  [287:0] completed;
     reg  [287:0] words;
-    reg  [8:0]   picked;
     always @* begin
         for (lane = 0; lane < 32; lane = lane + 1) begin
-            premerge[9*lane +: 9] = lit_mask[lane] ? merge_lanes[9*lane +: 9] : recent[9*lane +: 9];
-            case (merge_code[4*lane +: 4])
-                4'd0:    source[9*lane +: 9] = recent[9*lane +: 9];
-                4'd1:    source[9*lane +: 9] = beat1[9*lane +: 9];
-                4'd2:    source[9*lane +: 9] = beat2[9*lane +: 9];
-                4'd3:    source[9*lane +: 9] = beat3[9*lane +: 9];
-                4'd4:    source[9*lane +: 9] = beat4[9*lane +: 9];
-                4'd5:    source[9*lane +: 9] = beat5[9*lane +: 9];
-                4'd6:    source[9*lane +: 9] = beat6[9*lane +: 9];
-                4'd7:    source[9*lane +: 9] = beat7[9*lane +: 9];
-                4'd8:    source[9*lane +: 9] = beat8[9*lane +: 9];
-                4'd9:    source[9*lane +: 9] = premerge[9*lane +: 9];
-                default: source[9*lane +: 9] = bank_lanes[9*lane +: 9];
-            endcase
-        end
-        // REPLICATE AND MERGE
-        for (lane = 0; lane < 32; lane = lane + 1) begin
-            picked = source[9*merge_select[5*lane +: 5] +: 9];
             if (lit_mask[lane]) begin
                 merged[9*lane +: 9] = merge_lanes[9*lane +: 9];
             end else if (match_mask[lane]) begin
-                merged[9*lane +: 9] = picked;
+                merged[9*lane +: 9] = picked[9*lane +: 9];
             end else begin
                 merged[9*lane +: 9] = recent[9*lane +: 9];
             end
