@@ -50,7 +50,7 @@ proc port_bits { block base } {
     set name [$bterm getName]
     if { $name eq $base } {
       lappend bits [list -1 $name]
-    } elseif { [regexp "^[string map {[ \\[ ] \\]} $base]\\\[(\\d+)\\\]\$" $name -> bit] } {
+    } elseif { [regexp "^${base}\\\[(\\d+)\\\]\$" $name -> bit] } {
       lappend bits [list $bit $name]
     }
   }
