@@ -1,0 +1,1130 @@
+// LZ4 sequence parser writing queue entries and literal runs.
+module dcmp_parser #(
+    parameter PARSER_LANES = 2
+) (
+    input  wire                          clk_core,
+    input  wire                          core_rst,
+    input  wire                          scan_en,
+    input  wire                          flush,
+    input  wire                          pb_valid,
+    input  wire [255:0]                  pb_data,
+    input  wire [31:0]                   pb_keep,
+    input  wire                          pb_last,
+    input  wire                          pb_first,
+    input  wire [6:0]                    pb_index,
+    input  wire [23:0]                   pb_clen,
+    input  wire [23:0]                   pb_dlen,
+    output reg                           pb_ready,
+    output wire                          lr_valid,
+    output wire [11:0]                   lr_pos,
+    output wire [10:0]                   lr_len,
+    input  wire                          lr_ready,
+    output reg  [11:0]                   ps_hold_pos,
+    output reg                           ps_lit_issued,
+    output wire                          seq_valid,
+    output wire [63:0]                   seq_entry,
+    input  wire                          seq_ready,
+    output wire [16*3*PARSER_LANES-1:0]  ps_chk_value,
+    output wire [2*3*PARSER_LANES-1:0]   ps_chk_res,
+    output wire [3*PARSER_LANES-1:0]     ps_chk_live,
+    input  wire [3*PARSER_LANES-1:0]     ps_chk_err
+);
+
+    localparam LANES = PARSER_LANES;
+
+    // PARSE MODES
+    localparam [2:0] MODE_TOKEN      = 3'd0;
+    localparam [2:0] MODE_LIT_EXT    = 3'd1;
+    localparam [2:0] MODE_LENGTH     = 3'd2;
+    localparam [2:0] MODE_LITERALS   = 3'd3;
+    localparam [2:0] MODE_MATCH_EXT  = 3'd4;
+    localparam [2:0] MODE_MATCH_EMIT = 3'd5;
+    localparam [2:0] MODE_ERROR      = 3'd6;
+    localparam [2:0] MODE_SKIP       = 3'd7;
+
+    wire clear = core_rst | flush;
+
+    genvar g;
+    integer i;
+
+    // RESIDUE HELPERS
+    function [1:0] residue_of_nibble;
+        input [3:0] value;
+        begin
+            case (value)
+                4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: residue_of_nibble = 2'd0;
+                4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       residue_of_nibble = 2'd1;
+                default:                              residue_of_nibble = 2'd2;
+            endcase
+        end
+    endfunction
+
+    function [1:0] residue_add;
+        input [1:0] left;
+        input [1:0] right;
+        reg   [2:0] sum;
+        begin
+            sum = {1'b0, left} + {1'b0, right};
+            residue_add = (sum >= 3'd3) ? sum[1:0] - 2'd3 : sum[1:0];
+        end
+    endfunction
+
+    // 16 mod 3 = 1, so a byte's residue is that of the sum of its nibbles
+    function [1:0] residue_of_byte;
+        input [7:0] value;
+        begin
+            residue_of_byte = residue_add(residue_of_nibble(value[7:4]), residue_of_nibble(value[3:0]));
+        end
+    endfunction
+
+    // residue after one 1 KiB piece, since 1024 mod 3 = 1
+    function [1:0] residue_less_piece;
+        input [1:0] value;
+        begin
+            residue_less_piece = residue_add(value, 2'd2);
+        end
+    endfunction
+
+    // INPUT BEAT CHECKS
+    reg [5:0] keep_count;
+
+    always @* begin
+        keep_count = 6'd0;
+        for (i = 0; i < 32; i = i + 1) begin
+            keep_count = keep_count + {5'd0, pb_keep[i]};
+        end
+    end
+
+    reg  [23:0] input_bytes;
+    reg  [23:0] input_clen;
+    wire [23:0] input_base = pb_first ? 24'd0 : input_bytes;
+    wire [23:0] input_limit = pb_first ? pb_clen : input_clen;
+    wire [23:0] input_total = input_base + {18'd0, keep_count};
+    wire        short_beat = ~pb_last & (keep_count != 6'd32);
+    wire        beat_error = short_beat | (input_total > input_limit) | (pb_last & (input_total != input_limit));
+
+    always @(posedge clk_core) begin
+        if (pb_valid) begin
+            input_bytes <= input_total;
+        end
+        if (pb_valid && pb_first) begin
+            input_clen <= pb_clen;
+        end
+    end
+
+    // BEAT WINDOW
+    // Four beat slots shift down by at most one beat per cycle, and the parse reads slots 0 and 1.
+    reg  [2:0]    occupancy;
+    wire [23:0]   slot_bytes;
+    wire [3:0]    slot_last;
+    wire [3:0]    slot_first;
+    wire [3:0]    slot_error;
+    wire [27:0]   slot_index;
+    wire [95:0]   slot_dlen;
+    wire [1023:0] window_data;
+    wire          window_shift;
+    wire          arrive = pb_valid & ~flush;
+    wire [23:0]   above_bytes = {6'd0, slot_bytes[23:6]};
+    wire [3:0]    above_last = {1'b0, slot_last[3:1]};
+    wire [3:0]    above_first = {1'b0, slot_first[3:1]};
+    wire [3:0]    above_error = {1'b0, slot_error[3:1]};
+    wire [27:0]   above_index = {7'd0, slot_index[27:7]};
+    wire [95:0]   above_dlen = {24'd0, slot_dlen[95:24]};
+    wire [2:0]    occupancy_kept = occupancy - {2'd0, window_shift};
+    wire [2:0]    occupancy_next = occupancy_kept + {2'd0, arrive};
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : gen_slot
+            localparam [2:0] SLOT = g;
+            localparam [2:0] ABOVE = g + 1;
+            wire          from_input = arrive & (occupancy_kept == SLOT);
+            wire          from_above = window_shift & (occupancy > ABOVE);
+            wire          slot_clock;
+            wire [255:0]  above_data;
+            reg  [255:0]  data;
+
+            if (g < 3) begin : gen_above
+                assign above_data = window_data[256*(g+1) +: 256];
+            end else begin : gen_top
+                assign above_data = pb_data;
+            end
+
+            dcmp_clock_gate u_slot_gate (
+                .clk         (clk_core),
+                .enable      (from_input | from_above | core_rst),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clock)
+            );
+
+            always @(posedge slot_clock) begin
+                data <= from_input ? pb_data : above_data;
+            end
+
+            assign window_data[256*g +: 256] = data;
+
+            // beat side information
+            reg  [5:0]  bytes;
+            reg         last;
+            reg         first;
+            reg         error;
+            reg  [6:0]  index;
+            reg  [23:0] dlen;
+
+            always @(posedge clk_core) begin
+                if (from_input) begin
+                    bytes <= keep_count;
+                    last <= pb_last;
+                    first <= pb_first;
+                    error <= beat_error;
+                    index <= pb_index;
+                    dlen <= pb_dlen;
+                end else if (from_above) begin
+                    bytes <= above_bytes[6*g +: 6];
+                    last <= above_last[g];
+                    first <= above_first[g];
+                    error <= above_error[g];
+                    index <= above_index[7*g +: 7];
+                    dlen <= above_dlen[24*g +: 24];
+                end
+            end
+
+            assign slot_bytes[6*g +: 6] = bytes;
+            assign slot_last[g] = last;
+            assign slot_first[g] = first;
+            assign slot_error[g] = error;
+            assign slot_index[7*g +: 7] = index;
+            assign slot_dlen[24*g +: 24] = dlen;
+        end
+    endgenerate
+
+    // pb_ready leaves room for a beat in this cycle and one in the next
+    always @(posedge clk_core) begin
+        if (clear) begin
+            occupancy <= 3'd0;
+            pb_ready <= 1'b0;
+        end else begin
+            occupancy <= occupancy_next;
+            pb_ready <= occupancy_next <= 3'd2;
+        end
+    end
+
+    // WINDOW VIEW
+    wire         w0_valid = occupancy != 3'd0;
+    wire         w1_valid = occupancy > 3'd1;
+    wire [5:0]   w0_bytes = slot_bytes[5:0];
+    wire [5:0]   w1_bytes = slot_bytes[11:6];
+    wire         w0_last = slot_last[0];
+    wire         w1_last = slot_last[1];
+    wire         w0_first = slot_first[0];
+    wire         w0_error = slot_error[0];
+    wire         w1_error = slot_error[1];
+    wire [6:0]   w0_index = slot_index[6:0];
+    wire [23:0]  w0_dlen = slot_dlen[23:0];
+    wire [511:0] view = window_data[511:0];
+    wire [527:0] view_padded = {16'd0, view};
+    wire         w1_usable = w0_valid & w1_valid & ~w0_last & ~w1_error;
+    wire         beat_bad = w0_error | (w1_valid & ~w0_last & w1_error);
+    wire [6:0]   avail = ~w0_valid ? 7'd0 : (w1_usable ? 7'd32 + {1'b0, w1_bytes} : {1'b0, w0_bytes});
+    wire         ends_in_window = w0_valid & (w0_last | (w1_usable & w1_last));
+    wire [6:0]   limit = avail[6] ? 7'd63 : avail;
+    wire [6:0]   fast_limit = (ends_in_window && avail != 7'd0) ? avail - 7'd1 : limit;
+
+    // PARSE STATE
+    reg  [2:0]  mode;
+    reg         started;
+    reg  [5:0]  position;
+    reg  [1:0]  extent_tag;
+    reg         first_pending;
+    reg  [23:0] extent_dlen;
+    reg  [3:0]  match_code;
+    reg  [23:0] skip_left;
+    reg  [23:0] emit_left;
+    reg  [1:0]  emit_residue;
+    reg  [11:0] emit_pos;
+    reg  [15:0] match_offset;
+    reg  [24:0] ext_sum;
+    reg  [5:0]  ext_count;
+    reg  [7:0]  ext_byte;
+    reg         length_is_match;
+    reg  [6:0]  next_index;
+    reg         skip_request;
+    reg  [1:0]  skip_request_tag;
+    wire        output_ready;
+
+    // FIFO byte position of a window byte
+    function [11:0] window_pos;
+        input [6:0] index;
+        input [6:0] offset;
+        begin
+            window_pos = {index + {5'd0, offset[6:5]}, offset[4:0]};
+        end
+    endfunction
+
+    // TOKEN PREDECODE
+    // For a token at window byte g, the next token position and whether the whole sequence
+    // fits in the window without length extensions.
+    wire [64*7-1:0] next_at;
+    wire [63:0]     fast_at;
+
+    generate
+        for (g = 0; g < 64; g = g + 1) begin : gen_predecode
+            wire [7:0] token = view[8*g +: 8];
+            wire [6:0] next_token = g + 3 + {3'd0, token[7:4]};
+            assign next_at[7*g +: 7] = next_token;
+            assign fast_at[g] = (token[7:4] != 4'hf) & (token[3:0] != 4'hf) & (next_token <= fast_limit);
+        end
+    endgenerate
+
+    // LANE 0 SELECTS
+    // In the literal mode the offset select reads the offset and extension byte after the literals.
+    wire [15:0] token0_pair = view_padded[8*position +: 16];
+    wire [7:0]  token0 = token0_pair[7:0];
+    wire [7:0]  token0_extension = token0_pair[15:8];
+    wire [6:0]  lane0_next = next_at[7*position +: 7];
+    wire [6:0]  skip_stop;
+    wire [5:0]  shared_index = (mode == MODE_LITERALS) ? skip_stop[5:0] : lane0_next[5:0] - 6'd2;
+    wire [23:0] shared_bytes = view_padded[8*shared_index +: 24];
+
+    // FAST LANES
+    wire                 skip_hit = skip_request & (skip_request_tag == extent_tag) & (mode != MODE_SKIP);
+    wire                 token_go = started & w0_valid & ~beat_bad & ~skip_hit & (mode == MODE_TOKEN) & output_ready;
+    wire [7*(LANES+1)-1:0] lane_start;
+    wire [LANES:0]       lane_go;
+    wire [LANES*11-1:0]  lane_lit_len;
+    wire [LANES*2-1:0]   lane_lit_res;
+    wire [LANES*12-1:0]  lane_lit_pos;
+    wire [LANES*11-1:0]  lane_match_len;
+    wire [LANES*2-1:0]   lane_match_res;
+    wire [LANES*16-1:0]  lane_offset;
+
+    assign lane_start[6:0] = {1'b0, position};
+    assign lane_go[0] = token_go;
+
+    generate
+        for (g = 0; g < LANES; g = g + 1) begin : gen_lane
+            wire [6:0]  start = lane_start[7*g +: 7];
+            wire [6:0]  next_token;
+            wire [7:0]  token;
+            wire        fast;
+            wire [6:0]  literal_start = start + 7'd1;
+
+            // lane 0 starts inside slot 0 and shares its offset select with the literal path
+            if (g == 0) begin : gen_first
+                assign next_token = lane0_next;
+                assign token = token0;
+                assign fast = fast_at[position];
+                assign lane_offset[15:0] = shared_bytes[15:0];
+            end else begin : gen_next
+                wire [5:0] offset_index = next_token[5:0] - 6'd2;
+                assign next_token = next_at[7*start[5:0] +: 7];
+                assign token = view[8*start[5:0] +: 8];
+                assign fast = fast_at[start[5:0]] & ~start[6];
+                assign lane_offset[16*g +: 16] = view[8*offset_index +: 16];
+            end
+
+            assign lane_go[g+1] = lane_go[g] & fast;
+            assign lane_start[7*(g+1) +: 7] = next_token;
+            assign lane_lit_len[11*g +: 11] = {7'd0, token[7:4]};
+            assign lane_lit_res[2*g +: 2] = residue_of_nibble(token[7:4]);
+            assign lane_lit_pos[12*g +: 12] = window_pos(w0_index, literal_start);
+            assign lane_match_len[11*g +: 11] = {7'd0, token[3:0]} + 11'd4;
+            assign lane_match_res[2*g +: 2] = residue_add(residue_of_nibble(token[3:0]), 2'd1);
+        end
+    endgenerate
+
+    reg [6:0] fast_position;
+
+    always @* begin
+        fast_position = {1'b0, position};
+        for (i = 0; i < LANES; i = i + 1) begin
+            if (lane_go[i+1]) begin
+                fast_position = lane_start[7*(i+1) +: 7];
+            end
+        end
+    end
+
+    // EXTENSION SCAN
+    // Finds the first byte other than 255 in slot 0 from the scan start on.
+    wire [5:0]  scan_start = position + {5'd0, mode == MODE_TOKEN};
+    reg  [31:0] scan_stop;
+    reg         scan_found;
+    reg  [4:0]  scan_index;
+
+    always @* begin
+        for (i = 0; i < 32; i = i + 1) begin
+            scan_stop[i] = (i >= scan_start) & (i < w0_bytes) & (view[8*i +: 8] != 8'hff);
+        end
+    end
+
+    always @* begin
+        scan_found = 1'b0;
+        scan_index = 5'd0;
+        for (i = 31; i >= 0; i = i - 1) begin
+            if (scan_stop[i]) begin
+                scan_found = 1'b1;
+                scan_index = i[4:0];
+            end
+        end
+    end
+
+    wire [5:0]  scan_end = scan_found ? {1'b0, scan_index} : w0_bytes;
+    wire [5:0]  scan_count = scan_end - scan_start;
+    wire [7:0]  scan_byte = view[8*scan_index +: 8];
+    wire [6:0]  scan_after = scan_found ? {2'd0, scan_index} + 7'd1 : {1'b0, w0_bytes};
+
+    // LENGTH ARITHMETIC
+    wire [13:0] ext_weight = {ext_count, 8'd0} - {8'd0, ext_count};
+    wire [24:0] ext_sum_next_scan = ext_sum + {11'd0, ext_weight};
+    wire [24:0] length_total = ext_sum_next_scan + {17'd0, ext_byte};
+    wire [23:0] length_value = length_total[24] ? 24'hffffff : length_total[23:0];
+    wire        piece_due = emit_left > 24'd1024;
+    wire        piece_near = skip_left <= emit_left + 24'd1024;
+    wire        emit_over = emit_left > extent_dlen;
+    wire        ext_over = ext_sum > {1'b0, extent_dlen};
+    wire [6:0]  room = limit - {1'b0, position};
+    wire        skip_fits = (skip_left[23:7] == 17'd0) & (skip_left[6:0] <= room);
+    assign      skip_stop = {1'b0, position} + skip_left[6:0];
+    wire [23:0] stop_bytes = shared_bytes;
+    wire [15:0] stop_offset = stop_bytes[15:0];
+    wire [7:0]  stop_extension = stop_bytes[23:16];
+    wire        stop_short_match = (skip_stop + 7'd3 <= limit) & (stop_extension != 8'hff);
+    wire        token0_short_lit = ({1'b0, position} + 7'd1 < avail) & (token0_extension != 8'hff);
+
+    // SLOW PATH AND MODE CONTROL
+    reg  [2:0]  mode_next;
+    reg  [6:0]  position_new;
+    reg         started_next;
+    reg         first_pending_next;
+    reg         fast_taken;
+    reg         drop_beat;
+    reg  [3:0]  match_code_next;
+    reg  [23:0] skip_left_next;
+    reg  [23:0] emit_left_next;
+    reg  [1:0]  emit_residue_next;
+    reg  [11:0] emit_pos_next;
+    reg  [15:0] match_offset_next;
+    reg  [24:0] ext_sum_next;
+    reg  [5:0]  ext_count_next;
+    reg  [7:0]  ext_byte_next;
+    reg         length_is_match_next;
+    reg         extent_start;
+    reg         slow_valid;
+    reg         slow_end;
+    reg         slow_error;
+    reg  [10:0] slow_lit_len;
+    reg  [1:0]  slow_lit_res;
+    reg  [11:0] slow_lit_pos;
+    reg  [10:0] slow_match_len;
+    reg  [1:0]  slow_match_res;
+    reg  [15:0] slow_offset;
+
+    always @* begin
+        mode_next = mode;
+        position_new = {1'b0, position};
+        started_next = started;
+        first_pending_next = first_pending;
+        fast_taken = 1'b0;
+        drop_beat = 1'b0;
+        extent_start = 1'b0;
+        match_code_next = match_code;
+        skip_left_next = skip_left;
+        emit_left_next = emit_left;
+        emit_residue_next = emit_residue;
+        emit_pos_next = emit_pos;
+        match_offset_next = match_offset;
+        ext_sum_next = ext_sum;
+        ext_count_next = ext_count;
+        ext_byte_next = ext_byte;
+        length_is_match_next = length_is_match;
+        slow_valid = 1'b0;
+        slow_end = 1'b0;
+        slow_error = 1'b0;
+        slow_lit_len = emit_left[10:0];
+        slow_lit_res = emit_residue;
+        slow_lit_pos = emit_pos;
+        slow_match_len = 11'd0;
+        slow_match_res = 2'd0;
+        slow_offset = match_offset;
+
+        if (started && skip_hit) begin
+            mode_next = MODE_SKIP;
+        end else if (w0_valid && !started) begin
+            if (w0_first) begin
+                extent_start = 1'b1;
+                started_next = 1'b1;
+                first_pending_next = 1'b1;
+                mode_next = MODE_TOKEN;
+                position_new = 7'd0;
+            end else begin
+                drop_beat = 1'b1;
+            end
+        end else if (w0_valid && beat_bad && mode != MODE_SKIP && mode != MODE_ERROR) begin
+            mode_next = MODE_ERROR;
+        end else if (w0_valid) begin
+            case (mode)
+                MODE_TOKEN: begin
+                    if (fast_at[position]) begin
+                        if (lane_go[1]) begin
+                            fast_taken = 1'b1;
+                            position_new = fast_position;
+                        end
+                    end else if ({1'b0, position} < avail) begin
+                        match_code_next = token0[3:0];
+                        if (token0[7:4] == 4'hf && token0_short_lit) begin
+                            // one extension byte: the length is known at once
+                            skip_left_next = {16'd0, token0_extension} + 24'd15;
+                            emit_left_next = {16'd0, token0_extension} + 24'd15;
+                            emit_residue_next = residue_of_byte(token0_extension);
+                            emit_pos_next = window_pos(w0_index, {1'b0, position} + 7'd2);
+                            mode_next = MODE_LITERALS;
+                            position_new = {1'b0, position} + 7'd2;
+                        end else if (token0[7:4] == 4'hf) begin
+                            ext_sum_next = 25'd15;
+                            ext_count_next = scan_count;
+                            ext_byte_next = scan_byte;
+                            length_is_match_next = 1'b0;
+                            if (scan_found) begin
+                                mode_next = MODE_LENGTH;
+                                position_new = scan_after;
+                            end else if (w0_last) begin
+                                mode_next = MODE_ERROR;
+                            end else begin
+                                mode_next = MODE_LIT_EXT;
+                                position_new = scan_after;
+                            end
+                        end else begin
+                            skip_left_next = {20'd0, token0[7:4]};
+                            emit_left_next = {20'd0, token0[7:4]};
+                            emit_residue_next = residue_of_nibble(token0[7:4]);
+                            emit_pos_next = window_pos(w0_index, {1'b0, position} + 7'd1);
+                            mode_next = MODE_LITERALS;
+                            position_new = {1'b0, position} + 7'd1;
+                        end
+                    end else if (ends_in_window) begin
+                        mode_next = MODE_ERROR;
+                    end
+                end
+
+                MODE_LIT_EXT, MODE_MATCH_EXT: begin
+                    ext_sum_next = ext_sum_next_scan;
+                    ext_count_next = scan_count;
+                    ext_byte_next = scan_byte;
+                    length_is_match_next = mode == MODE_MATCH_EXT;
+                    if (ext_over) begin
+                        mode_next = MODE_ERROR;
+                    end else if (scan_found) begin
+                        mode_next = MODE_LENGTH;
+                        position_new = scan_after;
+                    end else if (w0_last) begin
+                        mode_next = MODE_ERROR;
+                    end else begin
+                        position_new = scan_after;
+                    end
+                end
+
+                MODE_LENGTH: begin
+                    skip_left_next = length_value;
+                    emit_left_next = length_value;
+                    emit_pos_next = window_pos(w0_index, {1'b0, position});
+                    if (length_is_match) begin
+                        emit_residue_next = residue_add(residue_of_byte(ext_byte), 2'd1);
+                        mode_next = MODE_MATCH_EMIT;
+                    end else begin
+                        emit_residue_next = residue_of_byte(ext_byte);
+                        mode_next = MODE_LITERALS;
+                    end
+                end
+
+                MODE_LITERALS: begin
+                    if (emit_over) begin
+                        mode_next = MODE_ERROR;
+                    end else begin
+                        // whole pieces leave as soon as the length is known
+                        if (piece_due && piece_near && output_ready) begin
+                            slow_valid = 1'b1;
+                            slow_lit_len = 11'd1024;
+                            slow_lit_res = 2'd1;
+                            emit_left_next = emit_left - 24'd1024;
+                            emit_pos_next = emit_pos + 12'd1024;
+                            emit_residue_next = residue_less_piece(emit_residue);
+                        end
+                        if (skip_fits) begin
+                            if (ends_in_window && skip_stop == avail) begin
+                                position_new = skip_stop;
+                                skip_left_next = 24'd0;
+                                if (!piece_due && output_ready) begin
+                                    slow_valid = 1'b1;
+                                    slow_end = 1'b1;
+                                    mode_next = MODE_SKIP;
+                                end
+                            end else if (skip_stop + 7'd2 <= limit) begin
+                                if (!piece_due && output_ready) begin
+                                    slow_offset = stop_offset;
+                                    position_new = skip_stop + 7'd2;
+                                    skip_left_next = 24'd0;
+                                    if (match_code != 4'hf) begin
+                                        slow_valid = 1'b1;
+                                        slow_match_len = {7'd0, match_code} + 11'd4;
+                                        slow_match_res = residue_add(residue_of_nibble(match_code), 2'd1);
+                                        mode_next = MODE_TOKEN;
+                                    end else if (stop_short_match) begin
+                                        slow_valid = 1'b1;
+                                        slow_match_len = {3'd0, stop_extension} + 11'd19;
+                                        slow_match_res = residue_add(residue_of_byte(stop_extension), 2'd1);
+                                        position_new = skip_stop + 7'd3;
+                                        mode_next = MODE_TOKEN;
+                                    end else begin
+                                        // the literals leave alone so the input drains during the extension
+                                        slow_valid = emit_left != 24'd0;
+                                        match_offset_next = stop_offset;
+                                        ext_sum_next = 25'd19;
+                                        ext_count_next = 6'd0;
+                                        mode_next = MODE_MATCH_EXT;
+                                    end
+                                end else begin
+                                    position_new = skip_stop;
+                                    skip_left_next = 24'd0;
+                                end
+                            end else if (ends_in_window && skip_stop + 7'd1 == avail) begin
+                                mode_next = MODE_ERROR;
+                            end else begin
+                                position_new = skip_stop;
+                                skip_left_next = 24'd0;
+                            end
+                        end else if (ends_in_window) begin
+                            mode_next = MODE_ERROR;
+                        end else begin
+                            position_new = limit;
+                            skip_left_next = skip_left - {17'd0, room};
+                        end
+                    end
+                end
+
+                MODE_MATCH_EMIT: begin
+                    if (emit_over) begin
+                        mode_next = MODE_ERROR;
+                    end else if (output_ready) begin
+                        slow_valid = 1'b1;
+                        slow_lit_len = 11'd0;
+                        slow_lit_res = 2'd0;
+                        if (piece_due) begin
+                            slow_match_len = 11'd1024;
+                            slow_match_res = 2'd1;
+                            emit_left_next = emit_left - 24'd1024;
+                            emit_residue_next = residue_less_piece(emit_residue);
+                        end else begin
+                            slow_match_len = emit_left[10:0];
+                            slow_match_res = emit_residue;
+                            mode_next = MODE_TOKEN;
+                        end
+                    end
+                end
+
+                MODE_ERROR: begin
+                    if (output_ready) begin
+                        slow_valid = 1'b1;
+                        slow_end = 1'b1;
+                        slow_error = 1'b1;
+                        slow_lit_len = 11'd0;
+                        slow_lit_res = 2'd0;
+                        mode_next = MODE_SKIP;
+                    end
+                end
+
+                default: begin
+                    drop_beat = 1'b1;
+                end
+            endcase
+        end
+
+        if (fast_taken || slow_valid) begin
+            first_pending_next = 1'b0;
+        end
+
+        // the extent ends when its last beat is skipped
+        if (drop_beat && started && w0_last) begin
+            started_next = 1'b0;
+            mode_next = MODE_TOKEN;
+        end
+    end
+
+    assign window_shift = drop_beat | (position_new[6:5] != 2'd0 & ~w0_last);
+
+    always @(posedge clk_core) begin
+        if (clear) begin
+            mode <= MODE_TOKEN;
+            started <= 1'b0;
+            position <= 6'd0;
+            extent_tag <= 2'd0;
+            first_pending <= 1'b0;
+            next_index <= 7'd0;
+        end else begin
+            mode <= mode_next;
+            started <= started_next;
+            first_pending <= first_pending_next;
+            if (drop_beat) begin
+                position <= 6'd0;
+            end else if (window_shift) begin
+                position <= position_new[5:0] - 6'd32;
+            end else begin
+                position <= position_new[5:0];
+            end
+            if (extent_start) begin
+                extent_tag <= extent_tag + 2'd1;
+            end
+            if (window_shift) begin
+                next_index <= w0_index + 7'd1;
+            end
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (extent_start) begin
+            extent_dlen <= w0_dlen;
+        end
+        match_code <= match_code_next;
+        skip_left <= skip_left_next;
+        emit_left <= emit_left_next;
+        emit_residue <= emit_residue_next;
+        emit_pos <= emit_pos_next;
+        match_offset <= match_offset_next;
+        ext_sum <= ext_sum_next;
+        ext_count <= ext_count_next;
+        ext_byte <= ext_byte_next;
+        length_is_match <= length_is_match_next;
+    end
+
+    // DECODED ITEMS
+    reg  [LANES-1:0]    item_valid;
+    reg                 item_first;
+    reg                 item_end;
+    reg                 item_error;
+    reg  [1:0]          item_tag;
+    reg  [23:0]         item_dlen;
+    reg  [LANES*11-1:0] item_lit_len;
+    reg  [LANES*2-1:0]  item_lit_res;
+    reg  [LANES*12-1:0] item_lit_pos;
+    reg  [LANES*11-1:0] item_match_len;
+    reg  [LANES*2-1:0]  item_match_res;
+    reg  [LANES*16-1:0] item_offset;
+    wire                entry_accept;
+    wire                item_take = entry_accept & (item_valid != {LANES{1'b0}});
+
+    reg  [LANES-1:0]    item_valid_new;
+
+    always @* begin
+        item_valid_new = lane_go[LANES:1] & {LANES{fast_taken}};
+        item_valid_new[0] = item_valid_new[0] | slow_valid;
+    end
+
+    assign output_ready = (item_valid == {LANES{1'b0}}) | entry_accept;
+
+    always @(posedge clk_core) begin
+        if (clear) begin
+            item_valid <= {LANES{1'b0}};
+        end else if (output_ready) begin
+            item_valid <= item_valid_new;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (output_ready) begin
+            item_first <= first_pending;
+            item_end <= slow_end & ~fast_taken;
+            item_error <= slow_error & ~fast_taken;
+            item_tag <= extent_tag;
+            item_dlen <= extent_dlen;
+            if (fast_taken) begin
+                item_lit_len <= lane_lit_len;
+                item_lit_res <= lane_lit_res;
+                item_lit_pos <= lane_lit_pos;
+                item_match_len <= lane_match_len;
+                item_match_res <= lane_match_res;
+                item_offset <= lane_offset;
+            end else begin
+                item_lit_len[10:0] <= slow_lit_len;
+                item_lit_res[1:0] <= slow_lit_res;
+                item_lit_pos[11:0] <= slow_lit_pos;
+                item_match_len[10:0] <= slow_match_len;
+                item_match_res[1:0] <= slow_match_res;
+                item_offset[15:0] <= slow_offset;
+            end
+        end
+    end
+
+    // FORMAT CHECKS
+    // Output bytes are counted per extent, so an offset can be checked against the extent start.
+    reg  [23:0]      produced;
+    reg  [23:0]      remaining;
+    reg              discard;
+    wire [23:0]      base_produced = item_first ? 24'd0 : produced;
+    wire [23:0]      base_remaining = item_first ? item_dlen : remaining;
+    wire             drop_items = discard & ~item_first;
+    reg  [13:0]      lane_before;
+    reg  [13:0]      lane_pre_match;
+    reg  [13:0]      lane_after;
+    reg  [13:0]      items_total;
+    reg  [LANES-1:0] lane_bad;
+    reg  [LANES-1:0] lane_keep;
+    reg              any_bad;
+    reg              check_bad;
+    reg  [15:0]      check_offset;
+    reg  [10:0]      check_match;
+    reg  [10:0]      check_lit;
+
+    always @* begin
+        lane_before = 14'd0;
+        items_total = 14'd0;
+        any_bad = 1'b0;
+        check_bad = 1'b0;
+        lane_bad = {LANES{1'b0}};
+        lane_keep = {LANES{1'b0}};
+        lane_pre_match = 14'd0;
+        lane_after = 14'd0;
+        for (i = 0; i < LANES; i = i + 1) begin
+            check_offset = item_offset[16*i +: 16];
+            check_match = item_match_len[11*i +: 11];
+            check_lit = item_lit_len[11*i +: 11];
+            lane_pre_match = lane_before + {3'd0, check_lit};
+            lane_after = lane_pre_match + {3'd0, check_match};
+            check_bad = (check_match != 11'd0) & ((check_offset == 16'd0) | ({8'd0, check_offset} > base_produced + {10'd0, lane_pre_match}));
+            check_bad = check_bad | ({10'd0, lane_after} > base_remaining);
+            if (i == 0) begin
+                check_bad = check_bad | item_error | (item_end & ({10'd0, lane_after} != base_remaining));
+            end
+            lane_keep[i] = item_valid[i] & ~drop_items & ~any_bad;
+            lane_bad[i] = lane_keep[i] & check_bad;
+            any_bad = any_bad | lane_bad[i];
+            if (item_valid[i]) begin
+                items_total = lane_after;
+            end
+            lane_before = lane_after;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (clear) begin
+            discard <= 1'b0;
+            skip_request <= 1'b0;
+        end else begin
+            skip_request <= item_take & any_bad & ~item_error;
+            if (item_take) begin
+                if (any_bad) begin
+                    discard <= 1'b1;
+                end else if (item_first) begin
+                    discard <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (item_take) begin
+            skip_request_tag <= item_tag;
+            produced <= base_produced + {10'd0, items_total};
+            remaining <= base_remaining - {10'd0, items_total};
+        end
+    end
+
+    // ENTRY LANES
+    wire [LANES-1:0]    entry_valid;
+    wire [LANES*47-1:0] entry_fields;
+    wire [LANES*12-1:0] entry_lit_pos;
+    wire [LANES-1:0]    entry_has_lit;
+    wire [LANES-1:0]    entry_marked;
+
+    generate
+        for (g = 0; g < LANES; g = g + 1) begin : gen_entry
+            wire [15:0] item_offset_value = item_offset[16*g +: 16];
+            wire        bad = lane_bad[g];
+            wire [15:0] offset_value;
+            wire [1:0]  offset_residue;
+            wire [10:0] lit_len_value;
+            wire [1:0]  lit_len_residue;
+            wire [10:0] match_len_value;
+            wire [1:0]  match_len_residue;
+
+            dcmp_parser_entry u_entry (
+                .clk_core             (clk_core),
+                .clear                (clear),
+                .load                 (entry_accept),
+                .in_valid             (lane_keep[g]),
+                .in_offset            (bad ? 16'd0 : item_offset_value),
+                .in_offset_residue    (bad ? 2'd0 : residue_add(residue_of_byte(item_offset_value[15:8]), residue_of_byte(item_offset_value[7:0]))),
+                .in_lit_len           (bad ? 11'd0 : item_lit_len[11*g +: 11]),
+                .in_lit_len_residue   (bad ? 2'd0 : item_lit_res[2*g +: 2]),
+                .in_match_len         (bad ? 11'd0 : item_match_len[11*g +: 11]),
+                .in_match_len_residue (bad ? 2'd0 : item_match_res[2*g +: 2]),
+                .in_first             ((g == 0) & item_first),
+                .in_end               (bad | ((g == 0) & item_end)),
+                .in_format_error      (bad),
+                .in_lit_pos           (item_lit_pos[12*g +: 12]),
+                .valid                (entry_valid[g]),
+                .fields               (entry_fields[47*g +: 47]),
+                .lit_pos              (entry_lit_pos[12*g +: 12]),
+                .offset_value         (offset_value),
+                .offset_residue       (offset_residue),
+                .lit_len_value        (lit_len_value),
+                .lit_len_residue      (lit_len_residue),
+                .match_len_value      (match_len_value),
+                .match_len_residue    (match_len_residue)
+            );
+
+            assign entry_has_lit[g] = entry_valid[g] & (lit_len_value != 11'd0);
+            assign entry_marked[g] = ps_chk_err[3*g] | ps_chk_err[3*g+1] | ps_chk_err[3*g+2];
+
+            assign ps_chk_value[48*g +: 48] = {5'd0, match_len_value, 5'd0, lit_len_value, offset_value};
+            assign ps_chk_res[6*g +: 6] = {match_len_residue, lit_len_residue, offset_residue};
+            assign ps_chk_live[3*g +: 3] = {3{entry_valid[g]}};
+        end
+    endgenerate
+
+    // QUEUE WRITE
+    // Entry n goes to queue n mod 2, so the lanes alternate from the queue that takes the next entry.
+    reg         write_turn;
+    reg  [2:0]  lr_count;
+    wire [1:0]  skid_count0;
+    wire [1:0]  skid_count1;
+    reg  [1:0]  to_turn;
+    reg  [1:0]  to_other;
+    reg  [2:0]  lit_lanes;
+    reg  [2:0]  valid_lanes;
+    reg  [47:0] turn_first;
+    reg  [47:0] turn_second;
+    reg  [47:0] other_first;
+
+    always @* begin
+        to_turn = 2'd0;
+        to_other = 2'd0;
+        lit_lanes = 3'd0;
+        valid_lanes = 3'd0;
+        turn_first = {entry_marked[0], entry_fields[46:0]};
+        turn_second = {entry_marked[0], entry_fields[46:0]};
+        other_first = {entry_marked[0], entry_fields[46:0]};
+        for (i = 0; i < LANES; i = i + 1) begin
+            if (entry_valid[i]) begin
+                valid_lanes = valid_lanes + 3'd1;
+                if (i % 2 == 0) begin
+                    to_turn = to_turn + 2'd1;
+                end else begin
+                    to_other = to_other + 2'd1;
+                end
+            end
+            if (entry_has_lit[i]) begin
+                lit_lanes = lit_lanes + 3'd1;
+            end
+            if (i == 1) begin
+                other_first = {entry_marked[i], entry_fields[47*i +: 47]};
+            end
+            if (i == 2) begin
+                turn_second = {entry_marked[i], entry_fields[47*i +: 47]};
+            end
+        end
+    end
+
+    wire [1:0] skid_turn = write_turn ? skid_count1 : skid_count0;
+    wire [1:0] skid_other = write_turn ? skid_count0 : skid_count1;
+    wire       entry_any = entry_valid != {LANES{1'b0}};
+    wire       skid_fits = ({1'b0, skid_turn} + {1'b0, to_turn} <= 3'd2) & ({1'b0, skid_other} + {1'b0, to_other} <= 3'd2);
+    wire       lr_fits = lr_count + lit_lanes <= 3'd4;
+    wire       entry_drain = entry_any & skid_fits & lr_fits;
+    wire [1:0] push_count0 = entry_drain ? (write_turn ? to_other : to_turn) : 2'd0;
+    wire [1:0] push_count1 = entry_drain ? (write_turn ? to_turn : to_other) : 2'd0;
+
+    assign entry_accept = ~entry_any | entry_drain;
+
+    always @(posedge clk_core) begin
+        if (clear) begin
+            write_turn <= 1'b0;
+        end else if (entry_drain) begin
+            write_turn <= write_turn ^ valid_lanes[0];
+        end
+    end
+
+    // LITERAL RUNS
+    reg  [1:0]  run_write;
+    reg  [1:0]  run_read;
+    reg  [2*LANES-1:0] run_slot;
+    reg  [3:0]  run_load;
+    reg  [91:0] run_in;
+    wire [91:0] run_store;
+    wire        lr_take = lr_valid & lr_ready;
+    wire [2:0]  lr_pushes = entry_drain ? lit_lanes : 3'd0;
+
+    // each literal lane takes the next free run slot in lane order
+    always @* begin
+        run_slot[1:0] = run_write;
+        for (i = 1; i < LANES; i = i + 1) begin
+            run_slot[2*i +: 2] = run_slot[2*(i-1) +: 2] + {1'b0, entry_has_lit[i-1]};
+        end
+        run_load = 4'd0;
+        run_in = 92'd0;
+        for (i = 0; i < LANES; i = i + 1) begin
+            if (entry_drain && entry_has_lit[i]) begin
+                run_load[run_slot[2*i +: 2]] = 1'b1;
+                run_in[23*run_slot[2*i +: 2] +: 23] = {entry_lit_pos[12*i +: 12], entry_fields[47*i+18 +: 11]};
+            end
+        end
+    end
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : gen_run
+            reg [22:0] run;
+            always @(posedge clk_core) begin
+                if (run_load[g]) begin
+                    run <= run_in[23*g +: 23];
+                end
+            end
+            assign run_store[23*g +: 23] = run;
+        end
+    endgenerate
+
+    always @(posedge clk_core) begin
+        if (clear) begin
+            run_write <= 2'd0;
+            run_read <= 2'd0;
+            lr_count <= 3'd0;
+            ps_lit_issued <= 1'b0;
+        end else begin
+            run_write <= run_write + lr_pushes[1:0];
+            run_read <= run_read + {1'b0, lr_take};
+            lr_count <= lr_count + lr_pushes - {2'd0, lr_take};
+            ps_lit_issued <= lr_take;
+        end
+    end
+
+    assign lr_valid = lr_count != 3'd0;
+    wire [22:0] run_head = run_store[23*run_read +: 23];
+
+    assign lr_pos = run_head[22:11];
+    assign lr_len = run_head[10:0];
+
+    // HOLD POSITION
+    // The oldest literal run not yet handed over, unless it lies ahead of the parse position.
+    reg         oldest_valid;
+    reg  [11:0] oldest_pos;
+    reg  [11:0] parse_hold;
+
+    always @* begin
+        if (started && w0_valid) begin
+            parse_hold = window_pos(w0_index, {1'b0, position});
+        end else if (w0_valid) begin
+            parse_hold = {w0_index, 5'd0};
+        end else begin
+            parse_hold = {next_index, 5'd0};
+        end
+        oldest_valid = started & (mode == MODE_LITERALS) & (emit_left != 24'd0);
+        oldest_pos = emit_pos;
+        for (i = LANES - 1; i >= 0; i = i - 1) begin
+            if (item_valid[i] && item_lit_len[11*i +: 11] != 11'd0) begin
+                oldest_valid = 1'b1;
+                oldest_pos = item_lit_pos[12*i +: 12];
+            end
+        end
+        for (i = LANES - 1; i >= 0; i = i - 1) begin
+            if (entry_has_lit[i]) begin
+                oldest_valid = 1'b1;
+                oldest_pos = entry_lit_pos[12*i +: 12];
+            end
+        end
+        if (lr_valid) begin
+            oldest_valid = 1'b1;
+            oldest_pos = lr_pos;
+        end
+    end
+
+    // pieces run at most 1 KiB ahead of the parse, so the signed distance decides
+    wire [11:0] oldest_distance = oldest_pos - parse_hold;
+    wire [11:0] hold_next = (oldest_valid & (oldest_distance[11] | (oldest_distance == 12'd0))) ? oldest_pos : parse_hold;
+
+    always @(posedge clk_core) begin
+        if (clear) begin
+            ps_hold_pos <= 12'd0;
+        end else begin
+            ps_hold_pos <= hold_next;
+        end
+    end
+
+    // SEQUENCE QUEUES
+    reg         read_turn;
+    wire        head_valid0;
+    wire        head_valid1;
+    wire [47:0] head_entry0;
+    wire [47:0] head_entry1;
+    wire        pop0 = seq_ready & ~read_turn & head_valid0;
+    wire        pop1 = seq_ready & read_turn & head_valid1;
+    wire        ram_chip_enable0;
+    wire        ram_write_enable0;
+    wire [6:0]  ram_address0;
+    wire [63:0] ram_write_data0;
+    wire [63:0] ram_read_data0;
+    wire        ram_chip_enable1;
+    wire        ram_write_enable1;
+    wire [6:0]  ram_address1;
+    wire [63:0] ram_write_data1;
+    wire [63:0] ram_read_data1;
+
+    dcmp_parser_queue u_queue_control0 (
+        .clk_core         (clk_core),
+        .clear            (clear),
+        .push_count       (push_count0),
+        .push_first       (write_turn ? other_first : turn_first),
+        .push_second      (turn_second),
+        .skid_count       (skid_count0),
+        .pop              (pop0),
+        .head_valid       (head_valid0),
+        .head_entry       (head_entry0),
+        .ram_chip_enable  (ram_chip_enable0),
+        .ram_write_enable (ram_write_enable0),
+        .ram_address      (ram_address0),
+        .ram_write_data   (ram_write_data0),
+        .ram_read_data    (ram_read_data0)
+    );
+
+    dcmp_parser_queue u_queue_control1 (
+        .clk_core         (clk_core),
+        .clear            (clear),
+        .push_count       (push_count1),
+        .push_first       (write_turn ? turn_first : other_first),
+        .push_second      (turn_second),
+        .skid_count       (skid_count1),
+        .pop              (pop1),
+        .head_valid       (head_valid1),
+        .head_entry       (head_entry1),
+        .ram_chip_enable  (ram_chip_enable1),
+        .ram_write_enable (ram_write_enable1),
+        .ram_address      (ram_address1),
+        .ram_write_data   (ram_write_data1),
+        .ram_read_data    (ram_read_data1)
+    );
+
+    dcmp_ram_128x64 u_queue0 (
+        .clk          (clk_core),
+        .chip_enable  (ram_chip_enable0),
+        .write_enable (ram_write_enable0),
+        .address      (ram_address0),
+        .write_data   (ram_write_data0),
+        .read_data    (ram_read_data0)
+    );
+
+    dcmp_ram_128x64 u_queue1 (
+        .clk          (clk_core),
+        .chip_enable  (ram_chip_enable1),
+        .write_enable (ram_write_enable1),
+        .address      (ram_address1),
+        .write_data   (ram_write_data1),
+        .read_data    (ram_read_data1)
+    );
+
+    always @(posedge clk_core) begin
+        if (clear) begin
+            read_turn <= 1'b0;
+        end else if (pop0 | pop1) begin
+            read_turn <= ~read_turn;
+        end
+    end
+
+    assign seq_valid = read_turn ? head_valid1 : head_valid0;
+    assign seq_entry = {16'd0, read_turn ? head_entry1 : head_entry0};
+
+endmodule

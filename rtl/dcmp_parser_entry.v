@@ -1,0 +1,73 @@
+// One lane of queue entries with its residue-checked offset and lengths.
+module dcmp_parser_entry (
+    input  wire        clk_core,
+    input  wire        clear,
+    input  wire        load,
+    input  wire        in_valid,
+    input  wire [15:0] in_offset,
+    input  wire [1:0]  in_offset_residue,
+    input  wire [10:0] in_lit_len,
+    input  wire [1:0]  in_lit_len_residue,
+    input  wire [10:0] in_match_len,
+    input  wire [1:0]  in_match_len_residue,
+    input  wire        in_first,
+    input  wire        in_end,
+    input  wire        in_format_error,
+    input  wire [11:0] in_lit_pos,
+    output reg         valid,
+    output wire [46:0] fields,
+    output reg  [11:0] lit_pos,
+    output wire [15:0] offset_value,
+    output wire [1:0]  offset_residue,
+    output wire [10:0] lit_len_value,
+    output wire [1:0]  lit_len_residue,
+    output wire [10:0] match_len_value,
+    output wire [1:0]  match_len_residue
+);
+
+    // CHECKED REGISTERS
+    reg [15:0] offset_q;
+    reg [1:0]  offset_res_q;
+    reg [10:0] lit_len_q;
+    reg [1:0]  lit_len_res_q;
+    reg [10:0] match_len_q;
+    reg [1:0]  match_len_res_q;
+
+    // FLAGS
+    reg first;
+    reg last;
+    reg format_error;
+
+    always @(posedge clk_core) begin
+        if (clear) begin
+            valid <= 1'b0;
+        end else if (load) begin
+            valid <= in_valid;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (load) begin
+            offset_q <= in_offset;
+            offset_res_q <= in_offset_residue;
+            lit_len_q <= in_lit_len;
+            lit_len_res_q <= in_lit_len_residue;
+            match_len_q <= in_match_len;
+            match_len_res_q <= in_match_len_residue;
+            first <= in_first;
+            last <= in_end;
+            format_error <= in_format_error;
+            lit_pos <= in_lit_pos;
+        end
+    end
+
+    assign fields = {format_error, last, first, match_len_res_q, match_len_q, lit_len_res_q, lit_len_q, offset_res_q, offset_q};
+
+    assign offset_value = offset_q;
+    assign offset_residue = offset_res_q;
+    assign lit_len_value = lit_len_q;
+    assign lit_len_residue = lit_len_res_q;
+    assign match_len_value = match_len_q;
+    assign match_len_residue = match_len_res_q;
+
+endmodule
