@@ -288,8 +288,6 @@ module dcmp #(
         .in_extent_start (in_extent_start),
         .in_ext_clen     (in_ext_clen),
         .in_ext_dlen     (in_ext_dlen),
-        .in_ext_tag      (in_ext_tag),
-        .in_ext_replay   (in_ext_replay),
         .pb_valid        (pb_valid),
         .pb_data         (pb_data),
         .pb_keep         (pb_keep),
