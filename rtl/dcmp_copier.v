@@ -71,8 +71,9 @@ module dcmp_copier (
     wire [5:0]   chunk_match;
     wire [15:0]  chunk_offset;
     wire [15:0]  chunk_source;
-    wire [16:0]  chunk_distance;
+    wire [7:0]   chunk_banks;
     wire         chunk_far;
+    wire         chunk_short;
     wire         chunk_close;
     wire         chunk_record;
     wire         chunk_end;
@@ -109,8 +110,9 @@ module dcmp_copier (
         .chunk_match    (chunk_match),
         .chunk_offset   (chunk_offset),
         .chunk_source   (chunk_source),
-        .chunk_distance (chunk_distance),
+        .chunk_banks    (chunk_banks),
         .chunk_far      (chunk_far),
+        .chunk_short    (chunk_short),
         .chunk_close    (chunk_close),
         .chunk_record   (chunk_record),
         .chunk_end      (chunk_end),
@@ -134,6 +136,8 @@ module dcmp_copier (
     wire [15:0]  stage_offset;
     wire [4:0]   stage_source;
     wire [3:0]   stage_beats_back;
+    wire [4:0]   stage_match_lane;
+    wire [159:0] stage_table;
     wire         stage_far;
     wire         stage_close;
     wire         stage_record;
@@ -154,8 +158,9 @@ module dcmp_copier (
         .chunk_match      (chunk_match),
         .chunk_offset     (chunk_offset),
         .chunk_source     (chunk_source),
-        .chunk_distance   (chunk_distance),
+        .chunk_banks      (chunk_banks),
         .chunk_far        (chunk_far),
+        .chunk_short      (chunk_short),
         .chunk_close      (chunk_close),
         .chunk_record     (chunk_record),
         .chunk_end        (chunk_end),
@@ -165,7 +170,6 @@ module dcmp_copier (
         .hold             (hold),
         .must_drain       (must_drain),
         .buffer_depth     (buffer_depth),
-        .merge_bytes      (merge_bytes),
         .read_fire        (read_fire),
         .read_banks       (read_banks),
         .read_rows        (read_rows),
@@ -177,6 +181,8 @@ module dcmp_copier (
         .stage_offset     (stage_offset),
         .stage_source     (stage_source),
         .stage_beats_back (stage_beats_back),
+        .stage_match_lane (stage_match_lane),
+        .stage_table      (stage_table),
         .stage_far        (stage_far),
         .stage_close      (stage_close),
         .stage_record     (stage_record),
@@ -216,6 +222,8 @@ module dcmp_copier (
         .stage_offset     (stage_offset),
         .stage_source     (stage_source),
         .stage_beats_back (stage_beats_back),
+        .stage_match_lane (stage_match_lane),
+        .stage_table      (stage_table),
         .stage_far        (stage_far),
         .stage_close      (stage_close),
         .stage_record     (stage_record),

@@ -160,6 +160,7 @@ module dcmp_copier_history (
 
     // DEEPEST BUFFER
     reg [2:0] deepest;
+    reg [2:0] deepest_q;
     integer   index;
     always @* begin
         deepest = 3'd0;
@@ -170,7 +171,15 @@ module dcmp_copier_history (
         end
     end
 
-    assign buffer_depth = deepest;
+    always @(posedge clk_core) begin
+        if (core_rst || flush) begin
+            deepest_q <= 3'd0;
+        end else begin
+            deepest_q <= deepest;
+        end
+    end
+
+    assign buffer_depth = deepest_q;
 
     // TAIL STATE
     wire       new_tail = land_valid && (land_wp[1:0] != 2'd0) && (!tail_open || (land_wp[15:2] != tail_word));

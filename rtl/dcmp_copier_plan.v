@@ -40,8 +40,9 @@ module dcmp_copier_plan #(
     output reg  [5:0]   chunk_match,
     output reg  [15:0]  chunk_offset,
     output reg  [15:0]  chunk_source,
-    output reg  [16:0]  chunk_distance,
+    output reg  [7:0]   chunk_banks,
     output reg          chunk_far,
+    output reg          chunk_short,
     output reg          chunk_close,
     output reg          chunk_record,
     output reg          chunk_end,
@@ -89,8 +90,11 @@ module dcmp_copier_plan #(
     reg         entry_format;
     reg         entry_marked;
     reg         entry_far;
+    reg         entry_short;
     reg         match_started;
     reg         closing;
+    reg         closing_format;
+    reg         closing_mark;
     reg         entries_loaded;
 
     // POINTERS
@@ -101,6 +105,7 @@ module dcmp_copier_plan #(
     reg         sp_loaded;
 
     reg [15:0]  total_q;
+    reg [15:0]  match_issued;
     reg [2:0]   credits;
     reg [4:0]   error_seen;
     reg         fault_pending;
@@ -111,7 +116,8 @@ module dcmp_copier_plan #(
     // the capped remaining total come from registers.
     wire        lit_fits = (lit_len_q[15:6] == 10'd0) && (lit_len_q[5:0] <= lit_avail);
     wire        lit_short = (lit_len_q[15:2] == 14'd0);
-    wire [5:0]  far_cap = match_started ? 6'd32 - {4'd0, sp_q[1:0]}
+    wire [1:0]  source_low = sp_q[1:0] + match_issued[1:0];
+    wire [5:0]  far_cap = match_started ? 6'd32 - {4'd0, source_low}
                         : lit_short ? 6'd29 + {4'd0, lit_len_q[1:0]}
                         : 6'd32;
     wire [5:0]  chunk_cap = entry_far ? far_cap : 6'd32;
@@ -122,15 +128,19 @@ module dcmp_copier_plan #(
     wire [5:0]  match_now = lit_fits ? total_capped - lit_len_q[5:0] : 6'd0;
     wire        match_done = lit_fits && !total_over;
 
+    // The source pointer register holds the match's first source byte for the whole entry;
+    // later chunks add the match bytes already issued.
     wire [15:0] wp_plus_lit = wp_q + lit_len_q;
     wire        start_carry = (wp_plus_lit < wp_q);
     wire [16:0] start_diff = {1'b0, wp_plus_lit} - {1'b0, offset_q};
     wire        start_borrow = start_diff[16];
-    wire [15:0] source_now = match_started ? sp_q : start_diff[15:0];
+    wire [15:0] source_now = match_started ? sp_q + match_issued : start_diff[15:0];
 
     // CHUNK KIND
+    // An extent that ends inside a beat gets a close step of its own, after its last entry
+    // has left, so the next entry can load meanwhile and seq_ready does not wait on the adder.
     wire        zero_end = entry_end && (lit_len_q == 16'd0) && (match_len_q == 16'd0);
-    wire        is_close = entry_valid && (closing || zero_end);
+    wire        is_close = closing || (entry_valid && zero_end);
     wire        can_go = !hold && (credits != 3'd0);
     wire        launch_bytes = entry_valid && !is_close && can_go && (bytes_now != 6'd0);
     wire        launch_close = is_close && can_go;
@@ -138,34 +148,50 @@ module dcmp_copier_plan #(
     wire        entry_finish = entry_valid && !is_close && can_go && match_done;
 
     // WRITE POINTER LOOP
+    // Carry select over the three possible advances: the capped remaining total and the
+    // close padding come from registers, only the literal count comes late. Each candidate
+    // gets its low sum and its residue in parallel; lit_fits and is_close pick one.
     wire [5:0]  pad = {1'b0, (5'd0 - wp_q[4:0])};
-    wire [5:0]  advance = is_close ? pad : bytes_now;
-    wire [16:0] wp_sum = {1'b0, wp_q} + {11'd0, advance};
-    wire [1:0]  wp_sum_res = residue_add(residue_add(wp_res_q, residue_of(advance)), wp_sum[16] ? 2'd2 : 2'd0);
+    wire [9:0]  high_next = wp_q[15:6] + 10'd1;
+    wire        high_full = (wp_q[15:6] == 10'h3ff);
+    wire [6:0]  low_total = {1'b0, wp_q[5:0]} + {1'b0, total_capped};
+    wire [6:0]  low_lit = {1'b0, wp_q[5:0]} + {1'b0, lit_avail};
+    wire [6:0]  low_pad = {1'b0, wp_q[5:0]} + {1'b0, pad};
+    wire [1:0]  res_total = residue_add(residue_add(wp_res_q, residue_of(total_capped)), (low_total[6] && high_full) ? 2'd2 : 2'd0);
+    wire [1:0]  res_lit = residue_add(residue_add(wp_res_q, residue_of(lit_avail)), (low_lit[6] && high_full) ? 2'd2 : 2'd0);
+    wire [1:0]  res_pad = residue_add(residue_add(wp_res_q, residue_of(pad)), (low_pad[6] && high_full) ? 2'd2 : 2'd0);
+    wire [6:0]  low_sum = is_close ? low_pad : lit_fits ? low_total : low_lit;
+    wire [1:0]  wp_sum_res = is_close ? res_pad : lit_fits ? res_total : res_lit;
+    wire [15:0] wp_sum = {low_sum[6] ? high_next : wp_q[15:6], low_sum[5:0]};
     wire        wp_resync = is_close && wp_fault;
-    wire [15:0] wp_next = wp_resync ? 16'd0 : wp_sum[15:0];
+    wire [15:0] wp_next = wp_resync ? 16'd0 : wp_sum;
     wire [1:0]  wp_next_res = wp_resync ? 2'd0 : wp_sum_res;
     wire        end_unaligned = (wp_sum[4:0] != 5'd0);
     wire        to_closing = entry_finish && entry_end && end_unaligned;
-    wire        release_entry = launch_close || (entry_finish && !(entry_end && end_unaligned));
-    wire        makes_record = is_close || ({1'b0, wp_q[4:0]} + bytes_now >= 6'd32);
+    wire        release_entry = entry_finish || (launch_close && !closing);
+    wire        makes_record = is_close || (low_sum[6:5] != {1'b0, wp_q[5]});
 
     assign seq_ready = !entry_valid || release_entry;
     assign lit_take = launch_bytes ? lit_now : 6'd0;
 
     // SOURCE POINTER
     wire [1:0]  start_res = residue_add(residue_add(residue_add(wp_res_q, lit_len_res_q), start_carry ? 2'd2 : 2'd0),
-                                    residue_add(residue_negate(offset_res_q), start_borrow ? 2'd1 : 2'd0));
-    wire [1:0]  source_res = match_started ? sp_res_q : start_res;
-    wire [16:0] sp_sum = {1'b0, source_now} + {11'd0, match_now};
-    wire [1:0]  sp_next_res = residue_add(residue_add(source_res, residue_of(match_now)), sp_sum[16] ? 2'd2 : 2'd0);
-    wire        sp_update = launch_bytes && (match_now != 6'd0);
+                                        residue_add(residue_negate(offset_res_q), start_borrow ? 2'd1 : 2'd0));
+    wire        sp_update = launch_bytes && (match_now != 6'd0) && !match_started;
 
     // LENGTH UPDATES
-    wire [15:0] lit_next = lit_len_q - {10'd0, lit_now};
-    wire [1:0]  lit_next_res = residue_add(lit_len_res_q, residue_negate(residue_of(lit_now)));
-    wire [15:0] match_next = match_len_q - {10'd0, match_now};
-    wire [1:0]  match_next_res = residue_add(match_len_res_q, residue_negate(residue_of(match_now)));
+    // Both outcomes are formed from registers; lit_fits only picks one.
+    wire [5:0]  match_fit = total_capped - lit_len_q[5:0];
+    wire [15:0] lit_left = lit_len_q - {10'd0, lit_avail};
+    wire [1:0]  lit_left_res = residue_add(lit_len_res_q, residue_negate(residue_of(lit_avail)));
+    wire [15:0] lit_next = lit_fits ? 16'd0 : lit_left;
+    wire [1:0]  lit_next_res = lit_fits ? 2'd0 : lit_left_res;
+    wire [15:0] match_left = match_len_q - {10'd0, match_fit};
+    wire [1:0]  match_left_res = residue_add(match_len_res_q, residue_negate(residue_of(match_fit)));
+    wire [15:0] match_next = lit_fits ? match_left : match_len_q;
+    wire [1:0]  match_next_res = lit_fits ? match_left_res : match_len_res_q;
+    wire [15:0] total_left_fit = total_q - {10'd0, total_capped};
+    wire [15:0] total_left_lit = total_q - {10'd0, lit_avail};
 
     // RESIDUE INJECTION
     wire [1:0]  inj_mask = inj_bit ? 2'b10 : 2'b01;
@@ -187,7 +213,6 @@ module dcmp_copier_plan #(
     always @(posedge clk_core) begin
         if (core_rst || flush) begin
             entry_valid <= 1'b0;
-            closing <= 1'b0;
             match_started <= 1'b0;
             entries_loaded <= 1'b0;
             offset_q <= 16'd0;
@@ -199,7 +224,6 @@ module dcmp_copier_plan #(
             total_q <= 16'd0;
         end else if (load) begin
             entry_valid <= 1'b1;
-            closing <= 1'b0;
             match_started <= 1'b0;
             entries_loaded <= 1'b1;
             offset_q <= seq_entry[15:0];
@@ -213,13 +237,7 @@ module dcmp_copier_plan #(
             if (release_entry) begin
                 entry_valid <= 1'b0;
             end
-            if (to_closing) begin
-                closing <= 1'b1;
-            end
-            if (launch_close) begin
-                closing <= 1'b0;
-            end
-            if (sp_update) begin
+            if (launch_bytes && (match_now != 6'd0)) begin
                 match_started <= 1'b1;
             end
             if (lengths_update) begin
@@ -227,8 +245,26 @@ module dcmp_copier_plan #(
                 lit_len_res_q <= lit_next_res ^ (hit_lit ? inj_mask : 2'b00);
                 match_len_q <= match_next;
                 match_len_res_q <= match_next_res ^ (hit_match ? inj_mask : 2'b00);
-                total_q <= total_q - {10'd0, bytes_now};
+                total_q <= lit_fits ? total_left_fit : total_left_lit;
             end
+        end
+    end
+
+    // CLOSE STEP
+    always @(posedge clk_core) begin
+        if (core_rst || flush) begin
+            closing <= 1'b0;
+        end else if (to_closing) begin
+            closing <= 1'b1;
+        end else if (launch_close && closing) begin
+            closing <= 1'b0;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (to_closing) begin
+            closing_format <= entry_format;
+            closing_mark <= entry_marked;
         end
     end
 
@@ -239,6 +275,7 @@ module dcmp_copier_plan #(
             entry_format <= seq_entry[46];
             entry_marked <= seq_entry[47];
             entry_far <= (seq_entry[15:0] > 16'd256);
+            entry_short <= (seq_entry[15:0] < 16'd32);
         end
     end
 
@@ -259,9 +296,17 @@ module dcmp_copier_plan #(
             sp_res_q <= 2'd0;
             sp_loaded <= 1'b0;
         end else if (sp_update) begin
-            sp_q <= sp_sum[15:0];
-            sp_res_q <= sp_next_res ^ (hit_sp ? inj_mask : 2'b00);
+            sp_q <= start_diff[15:0];
+            sp_res_q <= start_res ^ (hit_sp ? inj_mask : 2'b00);
             sp_loaded <= 1'b1;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (load) begin
+            match_issued <= 16'd0;
+        end else if (launch_bytes) begin
+            match_issued <= match_issued + {10'd0, match_now};
         end
     end
 
@@ -315,6 +360,12 @@ module dcmp_copier_plan #(
         lanes_rotated = wp_q[4] ? {rotate8[143:0], rotate8[287:144]} : rotate8;
     end
 
+    // BANKS OF A FAR READ
+    wire [5:0]  word_span = ({4'd0, source_now[1:0]} + match_now + 6'd3) >> 2;
+    wire [7:0]  span_mask = (word_span[3]) ? 8'hff : ((8'd1 << word_span[2:0]) - 8'd1);
+    wire [15:0] span_doubled = {span_mask, span_mask} << source_now[4:2];
+    wire [7:0]  banks_now = span_doubled[15:8];
+
     // CHUNK REGISTER
     always @(posedge clk_core) begin
         if (core_rst || flush) begin
@@ -324,21 +375,23 @@ module dcmp_copier_plan #(
         end
     end
 
+    // The data fields load whenever the read stage moves; chunk_valid qualifies them.
     always @(posedge clk_core) begin
-        if (launch && !hold) begin
+        if (!hold) begin
             chunk_wp <= wp_q;
             chunk_wp_end <= wp_next;
             chunk_lit <= is_close ? 6'd0 : lit_now;
             chunk_match <= is_close ? 6'd0 : match_now;
             chunk_offset <= offset_q;
             chunk_source <= source_now;
-            chunk_distance <= {1'b0, offset_q} + 17'd1 - {11'd0, bytes_now};
+            chunk_banks <= banks_now;
             chunk_far <= entry_far && !is_close && (match_now != 6'd0);
+            chunk_short <= entry_short;
             chunk_close <= is_close;
             chunk_record <= makes_record;
             chunk_end <= is_close || (entry_finish && entry_end && !end_unaligned);
-            chunk_format <= entry_format;
-            chunk_mark <= entry_marked || fault_now;
+            chunk_format <= closing ? closing_format : entry_format;
+            chunk_mark <= (closing ? closing_mark : entry_marked) || fault_now;
         end
     end
 

@@ -13,8 +13,9 @@ module dcmp_copier_read (
     input  wire [5:0]   chunk_match,
     input  wire [15:0]  chunk_offset,
     input  wire [15:0]  chunk_source,
-    input  wire [16:0]  chunk_distance,
+    input  wire [7:0]   chunk_banks,
     input  wire         chunk_far,
+    input  wire         chunk_short,
     input  wire         chunk_close,
     input  wire         chunk_record,
     input  wire         chunk_end,
@@ -26,7 +27,6 @@ module dcmp_copier_read (
     // history state
     input  wire [7:0]   must_drain,
     input  wire [2:0]   buffer_depth,
-    input  wire [5:0]   merge_bytes,
 
     // bank read request
     output wire         read_fire,
@@ -42,6 +42,8 @@ module dcmp_copier_read (
     output reg  [15:0]  stage_offset,
     output reg  [4:0]   stage_source,
     output reg  [3:0]   stage_beats_back,
+    output reg  [4:0]   stage_match_lane,
+    output reg  [159:0] stage_table,
     output reg          stage_far,
     output reg          stage_close,
     output reg          stage_record,
@@ -51,40 +53,67 @@ module dcmp_copier_read (
     output reg  [287:0] stage_lanes
 );
 
-    // WORDS OF THE READ
-    wire [15:0] source_last = chunk_source + {10'd0, chunk_match} - 16'd1;
-    wire [13:0] first_word = chunk_source[15:2];
-    wire [13:0] last_word = source_last[15:2];
-    wire [3:0]  word_count = {1'b0, last_word[2:0] - first_word[2:0]} + 4'd1;
-    wire [2:0]  first_bank = first_word[2:0];
+    // ROWS OF THE READ
+    wire [2:0]  first_bank = chunk_source[4:2];
     wire [10:0] first_row = chunk_source[15:5];
     wire [10:0] next_row = first_row + 11'd1;
 
-    reg  [7:0]  banks_needed;
     reg  [87:0] rows_needed;
     integer     bank;
     always @* begin
         for (bank = 0; bank < 8; bank = bank + 1) begin
-            banks_needed[bank] = ({1'b0, bank[2:0] - first_bank} < word_count);
             rows_needed[11*bank +: 11] = (bank[2:0] < first_bank) ? next_row : first_row;
         end
     end
 
     // INTERLOCK
-    // Every byte not yet in a bank lies above the oldest buffered word, which is at most
-    // 32 bytes per buffered word below the word being filled, plus the chunks in flight.
-    reg  [5:0]  select_bytes;
-    wire [8:0]  lag = {buffer_depth, 5'd0} + {3'd0, select_bytes} + {3'd0, merge_bytes} + 9'd3;
-    wire        committed = chunk_distance > {8'd0, lag};
-    wire        bank_busy = (banks_needed & must_drain) != 8'd0;
+    // Every byte not yet in a bank lies above the oldest buffered word, which is at most 32
+    // bytes per buffered word below the word being filled, plus the chunks in flight and the
+    // filled part of that word. The bound is formed a cycle early from a depth that is itself
+    // a cycle old, and a buffer gains at most one word per cycle, so 64 bytes more cover both.
+    // A read ends at most 31 bytes after its first byte, so the offset is compared with the
+    // bound plus 31.
+    reg  [9:0]  lag;
+    wire [5:0]  chunk_bytes = chunk_valid ? chunk_lit + chunk_match : 6'd0;
+    wire        committed = chunk_offset > {6'd0, lag};
+    wire        bank_busy = (chunk_banks & must_drain) != 8'd0;
     wire        far_read = chunk_valid && chunk_far;
 
     assign hold = far_read && (!committed || bank_busy);
     assign read_fire = far_read && !hold;
-    assign read_banks = banks_needed;
+    assign read_banks = chunk_banks;
     assign read_rows = rows_needed;
 
+    always @(posedge clk_core) begin
+        if (core_rst || flush) begin
+            lag <= 10'd1023;
+        end else begin
+            lag <= {2'd0, buffer_depth, 5'd0} + 10'd98 + {4'd0, chunk_bytes} + {4'd0, select_bytes};
+        end
+    end
+
+    // REPEAT DISTANCE TABLE
+    // Entry j holds the smallest multiple of the offset above j, modulo 32; output byte j of
+    // the match repeats the byte that many positions back.
+    reg  [159:0] repeat_table;
+    reg  [31:0]  repeat_multiple;
+    integer      position;
+    integer      divisor;
+    always @* begin
+        repeat_multiple = 32'd0;
+        for (position = 0; position < 32; position = position + 1) begin
+            repeat_table[5*position +: 5] = chunk_offset[4:0];
+            for (divisor = 1; divisor < 32; divisor = divisor + 1) begin
+                if (chunk_short && ({27'd0, chunk_offset[4:0]} == divisor)) begin
+                    repeat_multiple = ((position / divisor) + 1) * divisor;
+                    repeat_table[5*position +: 5] = repeat_multiple[4:0];
+                end
+            end
+        end
+    end
+
     // STAGE REGISTER
+    reg  [5:0]  select_bytes;
     always @(posedge clk_core) begin
         if (core_rst || flush) begin
             stage_valid <= 1'b0;
@@ -98,7 +127,7 @@ module dcmp_copier_read (
     wire [10:0] beats_back = chunk_wp[15:5] - chunk_source[15:5];
 
     always @(posedge clk_core) begin
-        if (chunk_valid && !hold) begin
+        if (!hold) begin
             stage_wp <= chunk_wp;
             stage_wp_end <= chunk_wp_end;
             stage_lit <= chunk_lit;
@@ -106,6 +135,7 @@ module dcmp_copier_read (
             stage_offset <= chunk_offset;
             stage_source <= chunk_source[4:0];
             stage_beats_back <= beats_back[3:0];
+            stage_match_lane <= chunk_wp[4:0] + chunk_lit[4:0];
             stage_far <= chunk_far;
             stage_close <= chunk_close;
             stage_record <= chunk_record;
@@ -125,6 +155,7 @@ module dcmp_copier_read (
 
     always @(posedge lanes_clock) begin
         stage_lanes <= chunk_lanes;
+        stage_table <= repeat_table;
     end
 
 endmodule

@@ -14,6 +14,8 @@ module dcmp_copier_select (
     input  wire [15:0]  stage_offset,
     input  wire [4:0]   stage_source,
     input  wire [3:0]   stage_beats_back,
+    input  wire [4:0]   stage_match_lane,
+    input  wire [159:0] stage_table,
     input  wire         stage_far,
     input  wire         stage_close,
     input  wire         stage_record,
@@ -41,31 +43,10 @@ module dcmp_copier_select (
     output wire [5:0]   merge_bytes
 );
 
-    // MATCH START LANE
-    wire [4:0]  match_lane = stage_wp[4:0] + stage_lit[4:0];
+    // OFFSET CLASSES
     wire        short_offset = (stage_offset < 16'd32);
     wire        near_offset = (stage_offset < 16'd64);
     wire [5:0]  near_edge = stage_offset[5:0] - 6'd32;
-
-    // REPEAT DISTANCE TABLE
-    // Entry j holds the smallest multiple of the offset above j, modulo 32; output byte j of
-    // the match repeats the byte that many positions back.
-    reg  [159:0] repeat_table;
-    integer      position;
-    integer      divisor;
-    reg  [31:0]  repeat_multiple;
-    always @* begin
-        repeat_multiple = 32'd0;
-        for (position = 0; position < 32; position = position + 1) begin
-            repeat_table[5*position +: 5] = stage_offset[4:0];
-            for (divisor = 1; divisor < 32; divisor = divisor + 1) begin
-                if (short_offset && ({27'd0, stage_offset[4:0]} == divisor)) begin
-                    repeat_multiple = ((position / divisor) + 1) * divisor;
-                    repeat_table[5*position +: 5] = repeat_multiple[4:0];
-                end
-            end
-        end
-    end
 
     // LANE SELECTS
     reg  [159:0] table1;
@@ -79,11 +60,11 @@ module dcmp_copier_select (
     reg  [4:0]   source_index;
     integer      lane;
     always @* begin
-        table1 = match_lane[0] ? {repeat_table[154:0], repeat_table[159:155]} : repeat_table;
-        table2 = match_lane[1] ? {table1[149:0], table1[159:150]} : table1;
-        table4 = match_lane[2] ? {table2[139:0], table2[159:140]} : table2;
-        table8 = match_lane[3] ? {table4[119:0], table4[159:120]} : table4;
-        table_rotated = match_lane[4] ? {table8[79:0], table8[159:80]} : table8;
+        table1 = stage_match_lane[0] ? {stage_table[154:0], stage_table[159:155]} : stage_table;
+        table2 = stage_match_lane[1] ? {table1[149:0], table1[159:150]} : table1;
+        table4 = stage_match_lane[2] ? {table2[139:0], table2[159:140]} : table2;
+        table8 = stage_match_lane[3] ? {table4[119:0], table4[159:120]} : table4;
+        table_rotated = stage_match_lane[4] ? {table8[79:0], table8[159:80]} : table8;
         for (lane = 0; lane < 32; lane = lane + 1) begin
             distance = table_rotated[5*lane +: 5];
             select_next[5*lane +: 5] = lane[4:0] - distance;
@@ -112,19 +93,17 @@ module dcmp_copier_select (
     assign merge_bytes = merge_valid ? merge_lit + merge_match : 6'd0;
 
     always @(posedge clk_core) begin
-        if (stage_valid) begin
-            merge_wp <= stage_wp;
-            merge_wp_end <= stage_wp_end;
-            merge_lit <= stage_lit;
-            merge_match <= stage_match;
-            merge_source <= stage_source;
-            merge_far <= stage_far;
-            merge_close <= stage_close;
-            merge_record <= stage_record;
-            merge_end <= stage_end;
-            merge_format <= stage_format;
-            merge_mark <= stage_mark;
-        end
+        merge_wp <= stage_wp;
+        merge_wp_end <= stage_wp_end;
+        merge_lit <= stage_lit;
+        merge_match <= stage_match;
+        merge_source <= stage_source;
+        merge_far <= stage_far;
+        merge_close <= stage_close;
+        merge_record <= stage_record;
+        merge_end <= stage_end;
+        merge_format <= stage_format;
+        merge_mark <= stage_mark;
     end
 
     wire select_clock;
