@@ -159,16 +159,26 @@ module dcmp_copier_history (
     assign inj_flip = (bank_flip != 8'd0);
 
     // DEEPEST BUFFER
+    // Per-bank thermometer codes ORed together, instead of a comparator tree.
+    reg [5:0] fill_levels;
     reg [2:0] deepest;
     reg [2:0] deepest_q;
     integer   index;
+    integer   level;
     always @* begin
-        deepest = 3'd0;
+        fill_levels = 6'd0;
         for (index = 0; index < 8; index = index + 1) begin
-            if (buffer_count[index] > deepest) begin
-                deepest = buffer_count[index];
+            for (level = 0; level < 6; level = level + 1) begin
+                fill_levels[level] = fill_levels[level] | (buffer_count[index] > level[2:0]);
             end
         end
+        deepest = fill_levels[5] ? 3'd6
+                : fill_levels[4] ? 3'd5
+                : fill_levels[3] ? 3'd4
+                : fill_levels[2] ? 3'd3
+                : fill_levels[1] ? 3'd2
+                : fill_levels[0] ? 3'd1
+                : 3'd0;
     end
 
     always @(posedge clk_core) begin

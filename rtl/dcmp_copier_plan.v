@@ -105,7 +105,7 @@ module dcmp_copier_plan #(
     reg         sp_loaded;
 
     reg [15:0]  total_q;
-    reg [15:0]  match_issued;
+    reg [10:0]  match_issued;
     reg [2:0]   credits;
     reg [4:0]   error_seen;
     reg         fault_pending;
@@ -117,6 +117,7 @@ module dcmp_copier_plan #(
     wire        lit_fits = (lit_len_q[15:6] == 10'd0) && (lit_len_q[5:0] <= lit_avail);
     wire        lit_short = (lit_len_q[15:2] == 14'd0);
     wire [1:0]  source_low = sp_q[1:0] + match_issued[1:0];
+    wire [15:0] source_next = sp_q + {5'd0, match_issued};
     wire [5:0]  far_cap = match_started ? 6'd32 - {4'd0, source_low}
                         : lit_short ? 6'd29 + {4'd0, lit_len_q[1:0]}
                         : 6'd32;
@@ -134,7 +135,7 @@ module dcmp_copier_plan #(
     wire        start_carry = (wp_plus_lit < wp_q);
     wire [16:0] start_diff = {1'b0, wp_plus_lit} - {1'b0, offset_q};
     wire        start_borrow = start_diff[16];
-    wire [15:0] source_now = match_started ? sp_q + match_issued : start_diff[15:0];
+    wire [15:0] source_now = match_started ? source_next : start_diff[15:0];
 
     // CHUNK KIND
     // An extent that ends inside a beat gets a close step of its own, after its last entry
@@ -154,10 +155,14 @@ module dcmp_copier_plan #(
     wire [5:0]  pad = {1'b0, (5'd0 - wp_q[4:0])};
     wire [9:0]  high_next = wp_q[15:6] + 10'd1;
     wire        high_full = (wp_q[15:6] == 10'h3ff);
-    wire [6:0]  low_total = {1'b0, wp_q[5:0]} + {1'b0, total_capped};
+    wire [6:0]  low_cap = {1'b0, wp_q[5:0]} + {1'b0, chunk_cap};
+    wire [6:0]  low_rest = {1'b0, wp_q[5:0]} + {1'b0, total_q[5:0]};
+    wire [6:0]  low_total = total_over ? low_cap : low_rest;
     wire [6:0]  low_lit = {1'b0, wp_q[5:0]} + {1'b0, lit_avail};
     wire [6:0]  low_pad = {1'b0, wp_q[5:0]} + {1'b0, pad};
-    wire [1:0]  res_total = residue_add(residue_add(wp_res_q, residue_of(total_capped)), (low_total[6] && high_full) ? 2'd2 : 2'd0);
+    wire [1:0]  res_cap = residue_add(residue_add(wp_res_q, residue_of(chunk_cap)), (low_cap[6] && high_full) ? 2'd2 : 2'd0);
+    wire [1:0]  res_rest = residue_add(residue_add(wp_res_q, residue_of(total_q[5:0])), (low_rest[6] && high_full) ? 2'd2 : 2'd0);
+    wire [1:0]  res_total = total_over ? res_cap : res_rest;
     wire [1:0]  res_lit = residue_add(residue_add(wp_res_q, residue_of(lit_avail)), (low_lit[6] && high_full) ? 2'd2 : 2'd0);
     wire [1:0]  res_pad = residue_add(residue_add(wp_res_q, residue_of(pad)), (low_pad[6] && high_full) ? 2'd2 : 2'd0);
     wire [6:0]  low_sum = is_close ? low_pad : lit_fits ? low_total : low_lit;
@@ -181,7 +186,11 @@ module dcmp_copier_plan #(
 
     // LENGTH UPDATES
     // Both outcomes are formed from registers; lit_fits only picks one.
-    wire [5:0]  match_fit = total_capped - lit_len_q[5:0];
+    wire [5:0]  match_fit_cap = chunk_cap - lit_len_q[5:0];
+    wire [5:0]  match_fit_rest = total_q[5:0] - lit_len_q[5:0];
+    wire [5:0]  match_fit = total_over ? match_fit_cap : match_fit_rest;
+    wire [10:0] issued_cap = match_issued + {5'd0, match_fit_cap};
+    wire [10:0] issued_rest = match_issued + {5'd0, match_fit_rest};
     wire [15:0] lit_left = lit_len_q - {10'd0, lit_avail};
     wire [1:0]  lit_left_res = residue_add(lit_len_res_q, residue_negate(residue_of(lit_avail)));
     wire [15:0] lit_next = lit_fits ? 16'd0 : lit_left;
@@ -304,9 +313,9 @@ module dcmp_copier_plan #(
 
     always @(posedge clk_core) begin
         if (load) begin
-            match_issued <= 16'd0;
-        end else if (launch_bytes) begin
-            match_issued <= match_issued + {10'd0, match_now};
+            match_issued <= 11'd0;
+        end else if (launch_bytes && lit_fits) begin
+            match_issued <= total_over ? issued_cap : issued_rest;
         end
     end
 
