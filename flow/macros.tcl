@@ -66,11 +66,12 @@ set strip 21.6
 set south_y [expr { [snap_down $core_bottom $grid] + $strip }]
 
 # Sequence queues at the west edge, facing the parser; input FIFO east of the parser,
-# facing the literal path and the copier.
+# facing the literal path and the copier. The queues stand one grid step apart: abutted, the
+# upper one's lowest read pin has no room to leave past the lower one's corner.
 set queue0 [find_macro $block fakeram7_128x64 {u_queue0\M}]
 set queue1 [find_macro $block fakeram7_128x64 {u_queue1\M}]
 put_macro $queue0 $core_left $south_y MY
-put_macro $queue1 $core_left [expr { $south_y + [macro_height $queue0] }] MY
+put_macro $queue1 $core_left [expr { $south_y + [macro_height $queue0] + $grid }] MY
 
 set parser_width 27.0
 set fifo [find_macro $block fakeram7_64x256 {u_input_fifo\M}]
