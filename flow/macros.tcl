@@ -43,9 +43,21 @@ proc macro_height { inst } {
 # Four facing pairs along the north edge. The west bank of a pair is mirrored so that both
 # face the channel between them with their pins; pairs stand back to back.
 set channel 20.0
-set banks {}
-for { set i 0 } { $i < 8 } { incr i } {
-  lappend banks [find_macro $block fakeram7_2048x39 "u_history_bank${i}\\M"]
+# A bank's number stands in its name, as u_history_bank3 or as g_bank[3] above u_history_bank.
+set numbered {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "fakeram7_2048x39" } {
+    continue
+  }
+  if { ![regexp {u_history_bank(\d+)} [$inst getName] -> number]
+       && ![regexp {\[(\d+)\]\W+u_history_bank\M} [$inst getName] -> number] } {
+    utl::error FLW 911 "history bank [$inst getName] has no bank number in its name"
+  }
+  lappend numbered [list $number $inst]
+}
+set banks [lmap item [lsort -integer -index 0 $numbered] { lindex $item 1 }]
+if { [llength $banks] != 8 || [lsort -unique -integer [lmap item $numbered { lindex $item 0 }]] ne {0 1 2 3 4 5 6 7} } {
+  utl::error FLW 912 "expected history banks 0 to 7, found [llength $banks]"
 }
 set bank_width [macro_width [lindex $banks 0]]
 set bank_height [macro_height [lindex $banks 0]]
