@@ -95,17 +95,17 @@ floorplan-check: $(LAYOUT_WORK)/dcmp_placed.def
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< LAYOUT_CONFIG=flow/config.mk \
 	  LAYOUT_PIN_ORDER=$(LAYOUT_PIN_ORDER) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The check must fail a placed design with bank 0 unmirrored and two stream pins swapped.
+# The check must fail a placed design with one mirrored bank unmirrored and two stream pins swapped.
 LAYOUT_BAD = $(LAYOUT_WORK)/check_bad
 floorplan-check-bad: $(LAYOUT_WORK)/dcmp_placed.def
 	@mkdir -p $(LAYOUT_BAD)
-	sed -e '/u_history_bank0.* fakeram7_2048x39 /s/ FN ;/ N ;/' $< > $(LAYOUT_BAD)/placed.def
+	sed -e '0,/\( fakeram7_2048x39 .*\) FN ;/s//\1 N ;/' $< > $(LAYOUT_BAD)/placed.def
 	awk '!/^#/ && ++n == 1 { held = $$0; next } !/^#/ && n == 2 { print; print held; next } { print }' \
 	  $(LAYOUT_PIN_ORDER) > $(LAYOUT_BAD)/south_pin_order.txt
 	! LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_BAD)/placed.def LAYOUT_CONFIG=flow/config.mk \
 	  LAYOUT_PIN_ORDER=$(LAYOUT_BAD)/south_pin_order.txt \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_BAD)/check.txt 2>&1
-	grep -q "^FAIL bank_pair: [^ ]*u_history_bank0[^ ]* R0" $(LAYOUT_BAD)/check.txt
+	grep -q "^FAIL bank_pair: [^ ]* R0, " $(LAYOUT_BAD)/check.txt
 	grep -q "^FAIL south_order: .* first difference at position 0" $(LAYOUT_BAD)/check.txt
 	@echo "floorplan-check-bad: the check failed the bad layout as expected"
 
