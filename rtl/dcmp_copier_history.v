@@ -162,7 +162,6 @@ module dcmp_copier_history (
     // Per-bank thermometer codes ORed together, instead of a comparator tree.
     reg [5:0] fill_levels;
     reg [2:0] deepest;
-    reg [2:0] deepest_q;
     integer   index;
     integer   level;
     always @* begin
@@ -181,15 +180,7 @@ module dcmp_copier_history (
                 : 3'd0;
     end
 
-    always @(posedge clk_core) begin
-        if (core_rst || flush) begin
-            deepest_q <= 3'd0;
-        end else begin
-            deepest_q <= deepest;
-        end
-    end
-
-    assign buffer_depth = deepest_q;
+    assign buffer_depth = deepest;
 
     // TAIL STATE
     wire       new_tail = land_valid && (land_wp[1:0] != 2'd0) && (!tail_open || (land_wp[15:2] != tail_word));

@@ -69,8 +69,8 @@ module dcmp_copier_read (
     // INTERLOCK
     // Every byte not yet in a bank lies above the oldest buffered word, which is at most 32
     // bytes per buffered word below the word being filled, plus the chunks in flight and the
-    // filled part of that word. The bound is formed a cycle early from a depth that is itself
-    // a cycle old, and a buffer gains at most one word per cycle, so 64 bytes more cover both.
+    // filled part of that word. The bound is formed a cycle early, and a buffer gains at most
+    // one word per cycle, so 32 bytes more cover that cycle.
     // A read ends at most 31 bytes after its first byte, so the offset is compared with the
     // bound plus 31.
     reg  [9:0]  lag;
@@ -88,7 +88,7 @@ module dcmp_copier_read (
         if (core_rst || flush) begin
             lag <= 10'd1023;
         end else begin
-            lag <= {2'd0, buffer_depth, 5'd0} + 10'd98 + {4'd0, chunk_bytes} + {4'd0, select_bytes};
+            lag <= {2'd0, buffer_depth, 5'd0} + 10'd66 + {4'd0, chunk_bytes} + {4'd0, select_bytes};
         end
     end
 
