@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if { ![regexp {u_history_bank(\d+)} [$inst getName] -> number]
-       && ![regexp {\[(\d+)\]\W+u_history_bank\M} [$inst getName] -> number] } {
+       && ![regexp {\[(\d+)\\?\]\W+u_history_bank\M} [$inst getName] -> number] } {
     utl::error FLW 911 "history bank [$inst getName] has no bank number in its name"
   }
   lappend numbered [list $number $inst]
