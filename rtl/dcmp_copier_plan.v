@@ -194,7 +194,8 @@ module dcmp_copier_plan #(
     wire [15:0] lit_left = lit_len_q - {10'd0, lit_avail};
     wire [1:0]  lit_left_res = residue_add(lit_len_res_q, residue_negate(residue_of(lit_avail)));
     wire [15:0] lit_next = lit_fits ? 16'd0 : lit_left;
-    wire [1:0]  lit_next_res = lit_fits ? 2'd0 : lit_left_res;
+    wire [1:0]  lit_done_res = residue_add(lit_len_res_q, residue_negate(residue_of(lit_len_q[5:0])));
+    wire [1:0]  lit_next_res = lit_fits ? lit_done_res : lit_left_res;
     wire [15:0] match_left = match_len_q - {10'd0, match_fit};
     wire [1:0]  match_left_res = residue_add(match_len_res_q, residue_negate(residue_of(match_fit)));
     wire [15:0] match_next = lit_fits ? match_left : match_len_q;
