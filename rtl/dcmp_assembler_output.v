@@ -26,7 +26,7 @@ module dcmp_assembler_output (
 );
 
     // BEAT SIDE DATA
-    // Poisoned beats are never written to the staging buffer; their data is zero at the port.
+    // Poisoned beats are never written to the staging buffer, and their data is zero at the port.
     reg  [63:0]  side_last;
     reg  [63:0]  side_poison;
     reg  [6:0]   write_pointer;

@@ -112,7 +112,7 @@ module dcmp_copier_plan #(
     reg         wp_fault;
 
     // LITERAL AND MATCH SIZES
-    // Only one compare against lit_avail and one mux sit before the pointer adder; the cap and
+    // Only one compare against lit_avail and one mux sit before the pointer adder. The cap and
     // the capped remaining total come from registers.
     wire        lit_fits = (lit_len_q[15:6] == 10'd0) && (lit_len_q[5:0] <= lit_avail);
     wire        lit_short = (lit_len_q[15:2] == 14'd0);
@@ -129,8 +129,8 @@ module dcmp_copier_plan #(
     wire [5:0]  match_now = lit_fits ? total_capped - lit_len_q[5:0] : 6'd0;
     wire        match_done = lit_fits && !total_over;
 
-    // The source pointer register holds the match's first source byte for the whole entry;
-    // later chunks add the match bytes already issued.
+    // The source pointer register holds the match's first source byte for the whole entry,
+    // and later chunks add the match bytes already issued.
     wire [15:0] wp_plus_lit = wp_q + lit_len_q;
     wire        start_carry = (wp_plus_lit < wp_q);
     wire [16:0] start_diff = {1'b0, wp_plus_lit} - {1'b0, offset_q};
@@ -151,7 +151,7 @@ module dcmp_copier_plan #(
     // WRITE POINTER LOOP
     // Carry select over the three possible advances: the capped remaining total and the
     // close padding come from registers, only the literal count comes late. Each candidate
-    // gets its low sum and its residue in parallel; lit_fits and is_close pick one.
+    // gets its low sum and its residue in parallel, and lit_fits and is_close pick one.
     wire [5:0]  pad = {1'b0, (5'd0 - wp_q[4:0])};
     wire [9:0]  high_next = wp_q[15:6] + 10'd1;
     wire        high_full = (wp_q[15:6] == 10'h3ff);
@@ -185,7 +185,7 @@ module dcmp_copier_plan #(
     wire        sp_update = launch_bytes && (match_now != 6'd0) && !match_started;
 
     // LENGTH UPDATES
-    // Both outcomes are formed from registers; lit_fits only picks one.
+    // Both outcomes come from registers, and lit_fits only picks one.
     wire [5:0]  match_fit_cap = chunk_cap - lit_len_q[5:0];
     wire [5:0]  match_fit_rest = total_q[5:0] - lit_len_q[5:0];
     wire [5:0]  match_fit = total_over ? match_fit_cap : match_fit_rest;
@@ -385,7 +385,7 @@ module dcmp_copier_plan #(
         end
     end
 
-    // The data fields load whenever the read stage moves; chunk_valid qualifies them.
+    // The data fields load whenever the read stage moves, and chunk_valid qualifies them.
     always @(posedge clk_core) begin
         if (!hold) begin
             chunk_wp <= wp_q;

@@ -93,7 +93,7 @@ module dcmp_copier_read (
     end
 
     // REPEAT DISTANCE TABLE
-    // Entry j holds the smallest multiple of the offset above j, modulo 32; output byte j of
+    // Entry j holds the smallest multiple of the offset above j, modulo 32. Output byte j of
     // the match repeats the byte that many positions back.
     reg  [159:0] repeat_table;
     reg  [31:0]  repeat_multiple;

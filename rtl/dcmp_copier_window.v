@@ -203,7 +203,7 @@ module dcmp_copier_window (
     end
 
     // RECORDS
-    // A record's data is the newest window beat; a record of no bytes carries none.
+    // A record's data is the newest window beat. A record of no bytes carries none.
     always @(posedge clk_core) begin
         if (core_rst || flush) begin
             record_valid <= 1'b0;
