@@ -424,8 +424,12 @@ for { set index 0 } { $index < $chain_count } { incr index } {
       dict set domains [source_port [[$flop findITerm CLK] getNet]] 1
       set last $flop
       set net [[$flop findITerm QN] getNet]
-    } elseif { [llength $flops] == 0 && [llength $ports] == 1 } {
+    } elseif { [llength $flops] == 0 && [llength $ports] > 0 } {
+      # the last flop may also drive a functional output port
       set end [lindex $ports 0 1]
+      if { [lsearch -exact -index 1 $ports "scan_out\[$index\]"] >= 0 } {
+        set end "scan_out\[$index\]"
+      }
       break
     } else {
       set problem "forks into [llength $flops] scan inputs and [llength $ports] ports"
