@@ -69,12 +69,17 @@ module dcmp_copier_plan #(
         end
     endfunction
 
+    // base-4 digits are each worth themselves modulo 3
     function [1:0] residue_of;
         input [5:0] value;
-        reg   [5:0] remainder;
+        reg   [1:0] digit0;
+        reg   [1:0] digit1;
+        reg   [1:0] digit2;
         begin
-            remainder = value % 6'd3;
-            residue_of = remainder[1:0];
+            digit0 = (value[1:0] == 2'd3) ? 2'd0 : value[1:0];
+            digit1 = (value[3:2] == 2'd3) ? 2'd0 : value[3:2];
+            digit2 = (value[5:4] == 2'd3) ? 2'd0 : value[5:4];
+            residue_of = residue_add(residue_add(digit0, digit1), digit2);
         end
     endfunction
 
@@ -371,10 +376,16 @@ module dcmp_copier_plan #(
     end
 
     // BANKS OF A FAR READ
-    wire [5:0]  word_span = ({4'd0, source_now[1:0]} + match_now + 6'd3) >> 2;
-    wire [7:0]  span_mask = (word_span[3]) ? 8'hff : ((8'd1 << word_span[2:0]) - 8'd1);
-    wire [15:0] span_doubled = {span_mask, span_mask} << source_now[4:2];
-    wire [7:0]  banks_now = span_doubled[15:8];
+    wire [2:0]  span_low = {1'b0, match_now[1:0]} + {1'b0, source_now[1:0]};
+    wire [3:0]  word_span = match_now[5:2] + {3'd0, span_low != 3'd0} + {3'd0, span_low > 3'd4};
+    wire [7:0]  span_mask = word_span[3] ? 8'hff : ((8'd1 << word_span[2:0]) - 8'd1);
+    reg  [7:0]  banks_now;
+    integer     bank;
+    always @* begin
+        for (bank = 0; bank < 8; bank = bank + 1) begin
+            banks_now[bank] = span_mask[bank[2:0] - source_now[4:2]];
+        end
+    end
 
     // CHUNK REGISTER
     always @(posedge clk_core) begin

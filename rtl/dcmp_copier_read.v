@@ -96,17 +96,20 @@ module dcmp_copier_read (
     // Entry j holds the smallest multiple of the offset above j, modulo 32. Output byte j of
     // the match repeats the byte that many positions back.
     reg  [159:0] repeat_table;
-    reg  [31:0]  repeat_multiple;
+    reg  [5:0]   boundary;
     integer      position;
     integer      divisor;
     always @* begin
-        repeat_multiple = 32'd0;
-        for (position = 0; position < 32; position = position + 1) begin
-            repeat_table[5*position +: 5] = chunk_offset[4:0];
-            for (divisor = 1; divisor < 32; divisor = divisor + 1) begin
-                if (chunk_short && ({27'd0, chunk_offset[4:0]} == divisor)) begin
-                    repeat_multiple = ((position / divisor) + 1) * divisor;
-                    repeat_table[5*position +: 5] = repeat_multiple[4:0];
+        repeat_table = {32{chunk_offset[4:0]}};
+        boundary = 6'd0;
+        for (divisor = 1; divisor < 32; divisor = divisor + 1) begin
+            if (chunk_short && (chunk_offset[4:0] == divisor[4:0])) begin
+                boundary = divisor[5:0];
+                for (position = 0; position < 32; position = position + 1) begin
+                    if (position[5:0] == boundary) begin
+                        boundary = boundary + divisor[5:0];
+                    end
+                    repeat_table[5*position +: 5] = boundary[4:0];
                 end
             end
         end
@@ -124,7 +127,8 @@ module dcmp_copier_read (
         end
     end
 
-    wire [10:0] beats_back = chunk_wp[15:5] - chunk_source[15:5];
+    // a window source is at most 8 beats back, so 4 bits of the beat numbers suffice
+    wire [3:0]  beats_back = chunk_wp[8:5] - chunk_source[8:5];
 
     always @(posedge clk_core) begin
         if (!hold) begin
@@ -134,7 +138,7 @@ module dcmp_copier_read (
             stage_match <= chunk_match;
             stage_offset <= chunk_offset;
             stage_source <= chunk_source[4:0];
-            stage_beats_back <= beats_back[3:0];
+            stage_beats_back <= beats_back;
             stage_match_lane <= chunk_wp[4:0] + chunk_lit[4:0];
             stage_far <= chunk_far;
             stage_close <= chunk_close;
