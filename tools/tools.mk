@@ -44,8 +44,11 @@ eqcheck: $(SYNTH_DIR)/dcmp.v
 	  -o $(EQCHECK_DIR)/in/ref.v $(RTL_SOURCES) > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck/remove_ports.py $(NETLIST) $(EQCHECK_DIR)/in/net.v dcmp scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	@# An x, undriven net or full or parallel case in the RTL lets the netlist take any value there.
+	if grep -E "^(x|undriven|full_case|parallel_case) " $(EQCHECK_DIR)/in/ref.findings; then \
+	  golden_x=dont_care; else golden_x=free; fi; \
 	sed -e "s|@LIBERTY@|$(EQCHECK_LIBERTY_LIST)|" -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" \
-	    -e "s|@THREADS@|$(EQCHECK_THREADS)|" tools/eqcheck/job.yaml.in > $(EQCHECK_DIR)/job.yaml
+	    -e "s|@THREADS@|$(EQCHECK_THREADS)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck/job.yaml.in > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -15 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence FAIL (exit $$status)"; exit 1; fi; echo "equivalence PASS"
