@@ -96,6 +96,7 @@ module dcmp_copier_plan #(
     reg         entry_marked;
     reg         entry_far;
     reg         entry_short;
+    reg         lit_short;
     reg         match_started;
     reg         closing;
     reg         closing_format;
@@ -120,7 +121,6 @@ module dcmp_copier_plan #(
     // Only one compare against lit_avail and one mux sit before the pointer adder. The cap and
     // the capped remaining total come from registers.
     wire        lit_fits = (lit_len_q[15:6] == 10'd0) && (lit_len_q[5:0] <= lit_avail);
-    wire        lit_short = (lit_len_q[15:2] == 14'd0);
     wire [1:0]  source_low = sp_q[1:0] + match_issued[1:0];
     wire [15:0] source_next = sp_q + {5'd0, match_issued};
     wire [5:0]  far_cap = match_started ? 6'd32 - {4'd0, source_low}
@@ -195,13 +195,13 @@ module dcmp_copier_plan #(
     wire [5:0]  match_fit_rest = total_q[5:0] - lit_len_q[5:0];
     wire [5:0]  match_fit = total_over ? match_fit_cap : match_fit_rest;
     wire [10:0] issued_cap = match_issued + {5'd0, match_fit_cap};
-    wire [10:0] issued_rest = match_issued + {5'd0, match_fit_rest};
     wire [15:0] lit_left = lit_len_q - {10'd0, lit_avail};
     wire [1:0]  lit_left_res = residue_add(lit_len_res_q, residue_negate(residue_of(lit_avail)));
     wire [15:0] lit_next = lit_fits ? 16'd0 : lit_left;
     wire [1:0]  lit_done_res = residue_add(lit_len_res_q, residue_negate(residue_of(lit_len_q[5:0])));
     wire [1:0]  lit_next_res = lit_fits ? lit_done_res : lit_left_res;
-    wire [15:0] match_left = match_len_q - {10'd0, match_fit};
+    // a remaining total under the cap ends the entry, so its match length becomes zero
+    wire [15:0] match_left = total_over ? match_len_q - {10'd0, match_fit_cap} : 16'd0;
     wire [1:0]  match_left_res = residue_add(match_len_res_q, residue_negate(residue_of(match_fit)));
     wire [15:0] match_next = lit_fits ? match_left : match_len_q;
     wire [1:0]  match_next_res = lit_fits ? match_left_res : match_len_res_q;
@@ -234,6 +234,7 @@ module dcmp_copier_plan #(
             offset_res_q <= 2'd0;
             lit_len_q <= 16'd0;
             lit_len_res_q <= 2'd0;
+            lit_short <= 1'b1;
             match_len_q <= 16'd0;
             match_len_res_q <= 2'd0;
             total_q <= 16'd0;
@@ -244,6 +245,7 @@ module dcmp_copier_plan #(
             offset_q <= seq_entry[15:0];
             offset_res_q <= seq_entry[17:16] ^ (hit_offset ? inj_mask : 2'b00);
             lit_len_q <= {5'd0, seq_entry[28:18]};
+            lit_short <= (seq_entry[28:20] == 9'd0);
             lit_len_res_q <= seq_entry[30:29] ^ (hit_lit ? inj_mask : 2'b00);
             match_len_q <= {5'd0, seq_entry[41:31]};
             match_len_res_q <= seq_entry[43:42] ^ (hit_match ? inj_mask : 2'b00);
@@ -257,6 +259,7 @@ module dcmp_copier_plan #(
             end
             if (lengths_update) begin
                 lit_len_q <= lit_next;
+                lit_short <= lit_fits || (lit_left[15:2] == 14'd0);
                 lit_len_res_q <= lit_next_res ^ (hit_lit ? inj_mask : 2'b00);
                 match_len_q <= match_next;
                 match_len_res_q <= match_next_res ^ (hit_match ? inj_mask : 2'b00);
@@ -320,8 +323,8 @@ module dcmp_copier_plan #(
     always @(posedge clk_core) begin
         if (load) begin
             match_issued <= 11'd0;
-        end else if (launch_bytes && lit_fits) begin
-            match_issued <= total_over ? issued_cap : issued_rest;
+        end else if (launch_bytes && lit_fits && total_over) begin
+            match_issued <= issued_cap;
         end
     end
 
