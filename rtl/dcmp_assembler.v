@@ -23,17 +23,19 @@ module dcmp_assembler (
     input  wire [7:0]    ext_tag,
     input  wire [23:0]   ext_dlen,
     input  wire          ext_replay,
+    input  wire [3:0]    ext_index,
     output wire          ext_take,
 
     // completions and failures
-    output reg           done_valid,
-    output reg  [7:0]    done_tag,
-    output reg  [1:0]    done_status,
-    output reg           done_replayed,
+    output wire          done_valid,
+    output wire [7:0]    done_tag,
+    output wire [1:0]    done_status,
+    output wire          done_replayed,
     input  wire          done_ready,
     output reg           fail_valid,
     output reg  [7:0]    fail_tag,
     output reg           fail_first_pass,
+    output reg  [3:0]    fail_index,
     input  wire          fail_ack,
 
     // staging write parity checks
@@ -100,6 +102,7 @@ module dcmp_assembler (
     reg  [7:0]   extent_tag;
     reg  [23:0]  extent_dlen;
     reg          extent_replay;
+    reg  [3:0]   extent_index;
     reg  [23:0]  sent;
     reg          status_format;
     reg          status_integrity;
@@ -112,9 +115,11 @@ module dcmp_assembler (
     reg          beat_last;
     reg  [5:0]   beat_keep;
     reg  [7:0]   beat_tag;
+    reg          beat_done;
+    reg  [1:0]   beat_status;
+    reg          beat_replayed;
     wire         beat_taken;
     wire         beat_free = !beat_valid || beat_taken;
-    wire         done_free = !done_valid || done_ready;
 
     // PARITY BEFORE STAGING
     reg  [31:0]  lane_live;
@@ -145,11 +150,11 @@ module dcmp_assembler (
     // ACTIONS
     wire         running = (state == RUN) || (state == POISON);
     wire         first_fail = running && head_valid && bad && !extent_replay;
-    wire         completes_now = head_end && (!has_bytes ? (sent == extent_dlen) : reaches);
-    wire         record_step = running && head_valid && !first_fail && beat_free && (!completes_now || done_free);
-    wire         excess_step = (state == EXCESS) && head_valid && (!head_end || done_free);
+    wire         completes_now = head_end && has_bytes && reaches;
+    wire         record_step = running && head_valid && !first_fail && beat_free;
+    wire         excess_step = (state == EXCESS) && head_valid;
     wire         discard_step = (state == DISCARD) && head_valid;
-    wire         fill_step = (state == FILL) && beat_free && (!reaches || !fill_completes || done_free);
+    wire         fill_step = (state == FILL) && beat_free;
 
     assign pop = first_fail || record_step || excess_step || discard_step;
     assign ext_take = (state == IDLE) && ext_valid && !flush && !flush_all;
@@ -168,6 +173,7 @@ module dcmp_assembler (
             extent_tag <= ext_tag;
             extent_dlen <= ext_dlen;
             extent_replay <= ext_replay;
+            extent_index <= ext_index;
             sent <= 24'd0;
             status_format <= 1'b0;
             status_integrity <= 1'b0;
@@ -203,8 +209,11 @@ module dcmp_assembler (
     end
 
     // STAGED BEAT
+    // A last beat that reaches dlen before the end record waits here in
+    // EXCESS, since the end record still decides its completion status.
     wire emit_record = record_step && has_bytes;
     wire poison_record = (state == POISON) || bad || format_seen;
+    wire beat_offered = beat_valid && (state != EXCESS);
 
     always @(posedge clk_core) begin
         if (core_rst || flush_all) begin
@@ -232,34 +241,29 @@ module dcmp_assembler (
         beat_tag <= extent_tag;
     end
 
-    // COMPLETIONS
+    // COMPLETION RECORD OF THE LAST BEAT
     wire complete_record = record_step && completes_now;
     wire complete_excess = excess_step && head_end;
     wire complete_fill = fill_step && reaches && fill_completes;
 
     always @(posedge clk_core) begin
-        if (core_rst || flush_all) begin
-            done_valid <= 1'b0;
-        end else if (complete_record || complete_excess || complete_fill) begin
-            done_valid <= 1'b1;
-        end else if (done_ready) begin
-            done_valid <= 1'b0;
+        if (emit_record || fill_step) begin
+            beat_done <= complete_record || complete_fill;
+        end else if (complete_excess) begin
+            beat_done <= 1'b1;
         end
     end
 
     always @(posedge clk_core) begin
         if (complete_record) begin
-            done_tag <= extent_tag;
-            done_status <= final_status;
-            done_replayed <= extent_replay || integrity_seen;
+            beat_status <= final_status;
+            beat_replayed <= extent_replay || integrity_seen;
         end else if (complete_excess) begin
-            done_tag <= extent_tag;
-            done_status <= status_integrity ? STATUS_INTEGRITY : (status_format || has_bytes) ? STATUS_FORMAT : STATUS_OK;
-            done_replayed <= extent_replay || status_integrity;
+            beat_status <= status_integrity ? STATUS_INTEGRITY : (status_format || has_bytes) ? STATUS_FORMAT : STATUS_OK;
+            beat_replayed <= extent_replay || status_integrity;
         end else if (complete_fill) begin
-            done_tag <= extent_tag;
-            done_status <= status_integrity ? STATUS_INTEGRITY : STATUS_FORMAT;
-            done_replayed <= extent_replay || status_integrity;
+            beat_status <= status_integrity ? STATUS_INTEGRITY : STATUS_FORMAT;
+            beat_replayed <= extent_replay || status_integrity;
         end
     end
 
@@ -280,6 +284,7 @@ module dcmp_assembler (
         if (first_fail || replay_fail) begin
             fail_tag <= extent_tag;
             fail_first_pass <= first_fail;
+            fail_index <= extent_index;
         end
     end
 
@@ -291,13 +296,21 @@ module dcmp_assembler (
         .lite_rst      (lite_rst),
         .scan_en       (scan_en),
         .flush_all     (flush_all),
-        .beat_valid    (beat_valid),
+        .beat_valid    (beat_offered),
         .beat_data     (beat_data),
         .beat_poison   (beat_poison),
         .beat_last     (beat_last),
         .beat_keep     (beat_keep),
         .beat_tag      (beat_tag),
+        .beat_done     (beat_done),
+        .beat_status   (beat_status),
+        .beat_replayed (beat_replayed),
         .beat_taken    (beat_taken),
+        .done_valid    (done_valid),
+        .done_tag      (done_tag),
+        .done_status   (done_status),
+        .done_replayed (done_replayed),
+        .done_ready    (done_ready),
         .m_axis_tdata  (m_axis_tdata),
         .m_axis_tkeep  (m_axis_tkeep),
         .m_axis_tlast  (m_axis_tlast),

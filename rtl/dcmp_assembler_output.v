@@ -1,4 +1,4 @@
-// Output staging buffer, beat side data, m_axis port registers, open-packet record and close beat.
+// Output staging buffer, beat side data, m_axis port registers, open-packet record, close beat and completions.
 module dcmp_assembler_output (
     input  wire         clk_core,
     input  wire         core_rst,
@@ -14,7 +14,17 @@ module dcmp_assembler_output (
     input  wire         beat_last,
     input  wire [5:0]   beat_keep,
     input  wire [7:0]   beat_tag,
+    input  wire         beat_done,
+    input  wire [1:0]   beat_status,
+    input  wire         beat_replayed,
     output wire         beat_taken,
+
+    // completions
+    output wire         done_valid,
+    output wire [7:0]   done_tag,
+    output wire [1:0]   done_status,
+    output wire         done_replayed,
+    input  wire         done_ready,
 
     // m_axis
     output wire [255:0] m_axis_tdata,
@@ -33,6 +43,9 @@ module dcmp_assembler_output (
     reg  [6:0]   read_pointer;
     reg  [7:0]   extent_tag [0:7];
     reg  [5:0]   extent_keep [0:7];
+    reg  [7:0]   extent_done;
+    reg  [1:0]   extent_status [0:7];
+    reg          extent_replayed [0:7];
     reg  [3:0]   extent_write;
     reg  [3:0]   extent_read;
     reg          extent_open;
@@ -51,17 +64,35 @@ module dcmp_assembler_output (
     reg          out_last;
     reg  [31:0]  out_mask;
     reg  [7:0]   out_tag;
+    reg          out_done;
+    reg  [1:0]   out_status;
+    reg          out_replayed;
     reg          skid_valid;
     reg  [255:0] skid_data;
     reg          skid_poison;
     reg          skid_last;
     reg  [31:0]  skid_mask;
     reg  [7:0]   skid_tag;
+    reg          skid_done;
+    reg  [1:0]   skid_status;
+    reg          skid_replayed;
     reg          fetch_valid;
     reg          fetch_poison;
     reg          fetch_last;
     reg  [31:0]  fetch_mask;
     reg  [7:0]   fetch_tag;
+    reg          fetch_done;
+    reg  [1:0]   fetch_status;
+    reg          fetch_replayed;
+
+    // COMPLETION QUEUE
+    reg  [7:0]   done_entry_tag [0:3];
+    reg  [1:0]   done_entry_status [0:3];
+    reg          done_entry_replayed [0:3];
+    reg  [1:0]   done_write;
+    reg  [1:0]   done_read;
+    reg  [2:0]   done_count;
+    reg  [2:0]   done_reserved;
 
     // OPEN PACKET RECORD
     reg          open_packet;
@@ -82,7 +113,10 @@ module dcmp_assembler_output (
         end
     end
 
-    wire         front_wanted = !side_empty && (held < 2'd2);
+    // A beat that completes its extent leaves staging only with a queue entry reserved
+    wire         front_done = front_last && extent_done[front_extent];
+    wire         done_room = (done_reserved != 3'd4);
+    wire         front_wanted = !side_empty && (held < 2'd2) && (!front_done || done_room);
 
     // STAGING PORT
     wire         write_wanted = beat_valid && !beat_poison && can_stage;
@@ -139,6 +173,17 @@ module dcmp_assembler_output (
             side_poison[write_pointer[5:0]] <= beat_poison;
             extent_tag[extent_write[2:0]] <= beat_tag;
             extent_keep[extent_write[2:0]] <= beat_keep;
+            extent_status[extent_write[2:0]] <= beat_status;
+            extent_replayed[extent_write[2:0]] <= beat_replayed;
+        end
+    end
+
+    // A lite reset drops the completions of staged beats
+    always @(posedge clk_core) begin
+        if (core_rst || flush_all) begin
+            extent_done <= 8'd0;
+        end else if (beat_taken) begin
+            extent_done[extent_write[2:0]] <= beat_done;
         end
     end
 
@@ -165,6 +210,16 @@ module dcmp_assembler_output (
             fetch_last <= front_last;
             fetch_mask <= front_mask;
             fetch_tag <= extent_tag[front_extent];
+            fetch_status <= extent_status[front_extent];
+            fetch_replayed <= extent_replayed[front_extent];
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (core_rst || flush_all) begin
+            fetch_done <= 1'b0;
+        end else begin
+            fetch_done <= front_issue && front_done;
         end
     end
 
@@ -218,6 +273,18 @@ module dcmp_assembler_output (
         skid_last <= fetch_last;
         skid_mask <= fetch_mask;
         skid_tag <= fetch_tag;
+        skid_status <= fetch_status;
+        skid_replayed <= fetch_replayed;
+    end
+
+    always @(posedge clk_core) begin
+        if (core_rst || flush_all) begin
+            skid_done <= 1'b0;
+        end else if (skid_from_fetch) begin
+            skid_done <= fetch_done;
+        end else if (out_from_skid) begin
+            skid_done <= 1'b0;
+        end
     end
 
     wire out_load = out_from_skid || out_from_fetch || (out_free && send_close);
@@ -236,18 +303,30 @@ module dcmp_assembler_output (
             out_last <= skid_last;
             out_mask <= skid_mask;
             out_tag <= skid_tag;
+            out_status <= skid_status;
+            out_replayed <= skid_replayed;
         end else if (out_from_fetch) begin
             out_data <= fetch_data;
             out_poison <= fetch_poison;
             out_last <= fetch_last;
             out_mask <= fetch_mask;
             out_tag <= fetch_tag;
+            out_status <= fetch_status;
+            out_replayed <= fetch_replayed;
         end else begin
             out_data <= 256'd0;
             out_poison <= 1'b1;
             out_last <= 1'b1;
             out_mask <= 32'hffffffff;
             out_tag <= open_tag;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (core_rst || flush_all) begin
+            out_done <= 1'b0;
+        end else if (out_free) begin
+            out_done <= out_from_skid ? skid_done : (out_from_fetch && fetch_done);
         end
     end
 
@@ -261,6 +340,47 @@ module dcmp_assembler_output (
             open_tag <= out_tag;
         end
     end
+
+    // COMPLETIONS AT THE PORT
+    // done_ready comes only in core cycles that end on a lite edge, so a
+    // completion may wait a cycle. In steady flow staging issues one beat every
+    // other cycle, as fast as done_ready drains, but after an m_axis stall the
+    // fetch, skid and out registers release last beats back to back. A
+    // completing beat reserves its entry as it leaves staging; four entries
+    // hold the waiting completion and those in flight, three do not.
+    wire done_push = out_valid && m_axis_tready && out_done && !flush_all;
+    wire done_pop = done_valid && done_ready;
+
+    always @(posedge clk_core) begin
+        if (core_rst || flush_all) begin
+            done_write <= 2'd0;
+            done_read <= 2'd0;
+            done_count <= 3'd0;
+            done_reserved <= 3'd0;
+        end else begin
+            if (done_push) begin
+                done_write <= done_write + 2'd1;
+            end
+            if (done_pop) begin
+                done_read <= done_read + 2'd1;
+            end
+            done_count <= done_count + {2'd0, done_push} - {2'd0, done_pop};
+            done_reserved <= done_reserved + {2'd0, front_issue && front_done} - {2'd0, done_pop};
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (done_push) begin
+            done_entry_tag[done_write] <= out_tag;
+            done_entry_status[done_write] <= out_status;
+            done_entry_replayed[done_write] <= out_replayed;
+        end
+    end
+
+    assign done_valid = (done_count != 3'd0);
+    assign done_tag = done_entry_tag[done_read];
+    assign done_status = done_entry_status[done_read];
+    assign done_replayed = done_entry_replayed[done_read];
 
     // PORT
     assign m_axis_tdata = out_data;
