@@ -121,7 +121,10 @@ module dcmp_tb;
 
     // RUN OPTIONS
     string       test_name;
+    string       case_folder;
+    string       test_kind;
     real         period_ns;
+    real         drive_delay;
     int          input_gap_percent;
     int          output_stall_percent;
     int          timeout_cycles;
@@ -256,6 +259,7 @@ module dcmp_tb;
         lite_edge = 0;
         period_ns = 1.25;
         if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+        drive_delay = period_ns / 8.0;
         forever begin
             #(period_ns / 2.0);
             core_edge++;
@@ -307,6 +311,12 @@ module dcmp_tb;
             fail($sformatf("watchdog: no transfer or completion for %0d cycles", STALL_LIMIT));
     end
 
+    // Inputs change a little after the edge that the driving process woke on: the simulator
+    // lets such a process update a signal before the clocked blocks of that edge have read it.
+    task automatic after_edge();
+        #(drive_delay);
+    endtask
+
     // AXI4-LITE DRIVER
     bit lite_busy;
 
@@ -338,15 +348,16 @@ module dcmp_tb;
         write_response = OKAY;
         read_data = '0;
         read_response = OKAY;
-        s_axil_awaddr <= write_address;
-        s_axil_awvalid <= do_write;
-        s_axil_wdata <= data;
-        s_axil_wstrb <= strobe;
-        s_axil_wvalid <= do_write;
-        s_axil_bready <= do_write;
-        s_axil_araddr <= read_address;
-        s_axil_arvalid <= do_read;
-        s_axil_rready <= do_read;
+        after_edge();
+        s_axil_awaddr = write_address;
+        s_axil_awvalid = do_write;
+        s_axil_wdata = data;
+        s_axil_wstrb = strobe;
+        s_axil_wvalid = do_write;
+        s_axil_bready = do_write;
+        s_axil_araddr = read_address;
+        s_axil_arvalid = do_read;
+        s_axil_rready = do_read;
         waited = 0;
         while (!(write_done && read_done)) begin
             @(posedge clk_lite);
@@ -355,28 +366,23 @@ module dcmp_tb;
             if (!write_done && address_done && data_done && s_axil_bvalid) begin
                 write_response = s_axil_bresp;
                 write_done = 1'b1;
-                s_axil_bready <= 1'b0;
             end
             if (!read_done && read_address_done && s_axil_rvalid) begin
                 read_data = s_axil_rdata;
                 read_response = s_axil_rresp;
                 read_done = 1'b1;
-                s_axil_rready <= 1'b0;
             end
             if (!address_done && !data_done && s_axil_awready != s_axil_wready)
                 fail("AXI4-Lite slave took address and data in different cycles");
-            if (!address_done && s_axil_awready) begin
-                address_done = 1'b1;
-                s_axil_awvalid <= 1'b0;
-            end
-            if (!data_done && s_axil_wready) begin
-                data_done = 1'b1;
-                s_axil_wvalid <= 1'b0;
-            end
-            if (!read_address_done && s_axil_arready) begin
-                read_address_done = 1'b1;
-                s_axil_arvalid <= 1'b0;
-            end
+            if (!address_done && s_axil_awready) address_done = 1'b1;
+            if (!data_done && s_axil_wready) data_done = 1'b1;
+            if (!read_address_done && s_axil_arready) read_address_done = 1'b1;
+            after_edge();
+            s_axil_awvalid = do_write && !address_done;
+            s_axil_wvalid = do_write && !data_done;
+            s_axil_bready = do_write && !write_done;
+            s_axil_arvalid = do_read && !read_address_done;
+            s_axil_rready = do_read && !read_done;
         end
         lite_release();
     endtask
@@ -489,17 +495,19 @@ module dcmp_tb;
 
     task automatic present_beat(input logic [255:0] data, input logic [31:0] keep, input bit last,
                                 input logic [8:0] user);
-        s_axis_tdata <= data;
-        s_axis_tkeep <= keep;
-        s_axis_tlast <= last;
-        s_axis_tuser <= user;
-        s_axis_tvalid <= 1'b1;
+        after_edge();
+        s_axis_tdata = data;
+        s_axis_tkeep = keep;
+        s_axis_tlast = last;
+        s_axis_tuser = user;
+        s_axis_tvalid = 1'b1;
         do @(posedge clk_core); while (!s_axis_tready);
-        s_axis_tvalid <= 1'b0;
         source_mid_packet = !last;
         source_packet_user = user;
         last_progress_edge = core_edge;
         if (counting_halted && !(core_reset_active && core_edge <= core_reset_k + 1)) halted_beats++;
+        after_edge();
+        s_axis_tvalid = 1'b0;
     endtask
 
     task automatic wait_output_before(input int index);
@@ -527,6 +535,7 @@ module dcmp_tb;
             wait_output_before(index);
             arm_injection(index);
         end
+        if (trace && source_beat == 0) $display("trace %0d: source starts extent %0d", core_edge, index);
         line = extent_input_first(index) + source_beat;
         word = input_lines[line];
         if (word[289]) repeat (PAUSE_CYCLES) @(posedge clk_core);
@@ -545,10 +554,13 @@ module dcmp_tb;
         int index;
         logic [7:0] tag;
         tag = replay_seen_tag;
+        if (trace) $display("trace %0d: source takes the replay request for tag %0d", core_edge, tag);
         if (source_mid_packet) present_beat('0, 32'hFFFF_FFFF, 1'b1, source_packet_user);
-        s_axis_replay_ack <= 1'b1;
+        after_edge();
+        s_axis_replay_ack = 1'b1;
         do @(posedge clk_core); while (!s_axis_replay_req);
-        s_axis_replay_ack <= 1'b0;
+        after_edge();
+        s_axis_replay_ack = 1'b0;
         replay_seen = 1'b0;
         failed = -1;
         for (int position = 0; position < source_order.size() && position <= source_position; position++)
@@ -558,6 +570,7 @@ module dcmp_tb;
         source_position = failed;
         source_beat = 0;
         source_replay_position = failed;
+        if (trace) $display("trace %0d: source resends from extent %0d", core_edge, index);
         if (extent_inject_mode(index) == 2 && !replay_armed_again[index]) begin
             replay_armed_again[index] = 1'b1;
             while (sb_pass[index] == 0) @(posedge clk_core);
@@ -611,6 +624,11 @@ module dcmp_tb;
                 fail("s_axis_replay_tag changed while the request was held");
             if (!s_axis_replay_req && replay_previous && !replay_withdraw_allowed)
                 fail("replay request withdrawn without an acknowledge");
+            if (s_axis_tvalid && !s_axis_tready && core_edge % 256 == 0)
+                $display("trace %0d: in  tag %0d replay %0d waits for s_axis_tready", core_edge, s_axis_tuser[7:0],
+                         s_axis_tuser[8]);
+            if (m_axis_tvalid && !m_axis_tready && core_edge % 256 == 0)
+                $display("trace %0d: out waits for m_axis_tready", core_edge);
             if (s_axis_replay_req && s_axis_replay_ack) begin
                 replay_handshakes++;
                 replay_tags.push_back(s_axis_replay_tag);
@@ -644,7 +662,7 @@ module dcmp_tb;
         sb_last_edge[index] = core_edge;
         sb_open_extent = -1;
         if (sb_abandon) begin
-            sb_abandon = 1'b0;
+            // staged beats of the next extents may still follow
             void'(sb_queue.pop_front());
             return;
         end
@@ -697,6 +715,7 @@ module dcmp_tb;
         if (sb_abandon && is_close_beat(data, keep, last, user)) begin
             sb_close_beats++;
             finish_packet(index);
+            sb_queue.delete();
             return;
         end
         dlen = extent_dlen(index);
@@ -758,14 +777,31 @@ module dcmp_tb;
         sb_queue.delete();
     endfunction
 
+    // Staged beats still leave after a lite reset, and a close beat ends the open packet.
     function automatic void scoreboard_lite_reset();
-        int front;
-        if (sb_queue.size() == 0) return;
-        front = sb_queue[0];
-        sb_queue.delete();
-        sb_queue.push_back(front);
         sb_abandon = 1'b1;
     endfunction
+
+    // TRACE
+    bit trace;
+
+    always @(posedge clk_core) begin
+        if (trace) begin
+            if (s_axis_tvalid && s_axis_tready)
+                $display("trace %0d: in  tag %0d replay %0d keep %08x last %0d", core_edge, s_axis_tuser[7:0],
+                         s_axis_tuser[8], s_axis_tkeep, s_axis_tlast);
+            if (m_axis_tvalid && m_axis_tready)
+                $display("trace %0d: out tag %0d poison %0d keep %08x last %0d", core_edge, m_axis_tuser[7:0],
+                         m_axis_tuser[8], m_axis_tkeep, m_axis_tlast);
+            if (s_axis_tvalid && !s_axis_tready && core_edge % 256 == 0)
+                $display("trace %0d: in  tag %0d replay %0d waits for s_axis_tready", core_edge, s_axis_tuser[7:0],
+                         s_axis_tuser[8]);
+            if (m_axis_tvalid && !m_axis_tready && core_edge % 256 == 0)
+                $display("trace %0d: out waits for m_axis_tready", core_edge);
+            if (s_axis_replay_req && s_axis_replay_ack)
+                $display("trace %0d: replay request tag %0d taken", core_edge, s_axis_replay_tag);
+        end
+    end
 
     // RESET DRIVERS
     task automatic core_reset(input int cycles);
@@ -776,11 +812,13 @@ module dcmp_tb;
         core_reset_active = 1'b1;
         counting_halted = 1'b1;
         halted_beats = 0;
-        rst_core_n <= 1'b0;
+        after_edge();
+        rst_core_n = 1'b0;
         repeat (cycles) @(posedge clk_core);
         scoreboard_core_reset();
         source_hold_position = -1;
-        rst_core_n <= 1'b1;
+        after_edge();
+        rst_core_n = 1'b1;
         core_reset_m = core_edge + 1;
         wait (core_edge >= core_reset_m + 5);
     endtask
@@ -794,23 +832,28 @@ module dcmp_tb;
         lite_reset_m = 64'hFFFF_FFFF_FFFF;
         lite_reset_active = 1'b1;
         scoreboard_lite_reset();
-        rst_lite_n <= 1'b0;
+        after_edge();
+        rst_lite_n = 1'b0;
         repeat (cycles) @(posedge clk_lite);
         if (read_after) begin
-            s_axil_araddr <= ADDRESS_STATUS;
-            s_axil_arvalid <= 1'b1;
-            s_axil_rready <= 1'b1;
+            after_edge();
+            s_axil_araddr = ADDRESS_STATUS;
+            s_axil_arvalid = 1'b1;
+            s_axil_rready = 1'b1;
         end
         @(posedge clk_lite);
-        rst_lite_n <= 1'b1;
+        after_edge();
+        rst_lite_n = 1'b1;
         lite_reset_m = lite_edge + 1;
         if (read_after) begin
             do @(posedge clk_lite); while (!s_axil_arready);
             handshake_edge = lite_edge;
-            s_axil_arvalid <= 1'b0;
+            after_edge();
+            s_axil_arvalid = 1'b0;
             do @(posedge clk_lite); while (!s_axil_rvalid);
             data = s_axil_rdata;
-            s_axil_rready <= 1'b0;
+            after_edge();
+            s_axil_rready = 1'b0;
             $display("lite reset: k=%0d m=%0d, read taken at m+%0d", lite_reset_k, lite_reset_m,
                      handshake_edge - lite_reset_m);
             if (handshake_edge < lite_reset_m + 4)
@@ -1077,6 +1120,7 @@ module dcmp_tb;
         resume_after_reset(3, 4, 4);
 
         // a core reset while a replay request is pending: the extent is aborted, no second request
+        $display("phase: core reset with a replay pending at cycle %0d", core_edge);
         replay_ack_enable = 1'b0;
         earlier = replay_handshakes;
         source_order.push_back(5);
@@ -1095,6 +1139,7 @@ module dcmp_tb;
         if (replay_handshakes != earlier) fail("replay request acknowledged after a core reset");
 
         // a core reset once the last beat is staged but not taken: close beat, ABORTED
+        $display("phase: core reset with the last beat staged at cycle %0d", core_edge);
         source_order.push_back(7);
         sb_queue.push_back(7);
         push_descriptor(7, extent_tag(7));
@@ -1139,6 +1184,7 @@ module dcmp_tb;
         resume_after_reset(4, 4, 5);
 
         // a pending replay request is withdrawn by a lite reset
+        $display("phase: replay withdrawn by a lite reset at cycle %0d", core_edge);
         replay_ack_enable = 1'b0;
         earlier = replay_handshakes;
         source_order.push_back(6);
@@ -1178,6 +1224,7 @@ module dcmp_tb;
         logic [31:0] config_value;
 
         // reset values
+        $display("phase: reset values at cycle %0d", core_edge);
         read_expect(ADDRESS_ID, 32'hFFFF_FFFF, 32'h4443_4D50, OKAY);
         read_register(ADDRESS_CONFIG, config_value);
         $display("CONFIG %08x: %0d parser lanes", config_value, config_value[1:0]);
@@ -1197,6 +1244,7 @@ module dcmp_tb;
         if (irq !== 1'b0) fail("irq high after reset");
 
         // read-write fields and byte strobes
+        $display("phase: read-write fields at cycle %0d", core_edge);
         write_expect(ADDRESS_DESC_CLEN, 32'hFFFF_FFFF, OKAY);
         read_expect(ADDRESS_DESC_CLEN, 32'hFFFF_FFFF, 32'h00FF_FFFF, OKAY);
         lite_write(ADDRESS_DESC_CLEN, 32'h0012_3456, 4'b0101, response);
@@ -1215,6 +1263,7 @@ module dcmp_tb;
         read_expect(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, OKAY);
 
         // a read and a write of one register in the same cycle: the write goes first
+        $display("phase: same-cycle read and write at cycle %0d", core_edge);
         lite_access(1'b1, ADDRESS_IRQ_ENABLE, 32'h5, 4'hF, 1'b1, ADDRESS_IRQ_ENABLE, write_response, value, response);
         if (write_response !== OKAY || response !== OKAY || value !== 32'h5)
             fail($sformatf("same-cycle write and read of IRQ_ENABLE returned %08x", value));
@@ -1223,6 +1272,7 @@ module dcmp_tb;
         write_expect(ADDRESS_IRQ_ENABLE, 32'h7, OKAY);
 
         // unmapped addresses
+        $display("phase: unmapped addresses at cycle %0d", core_edge);
         read_expect(12'h018, 32'hFFFF_FFFF, 32'h0, SLVERR);
         read_expect(12'h02C, 32'hFFFF_FFFF, 32'h0, SLVERR);
         read_expect(12'h100, 32'hFFFF_FFFF, 32'h0, SLVERR);
@@ -1232,6 +1282,7 @@ module dcmp_tb;
         read_expect(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h7, OKAY);
 
         // a push with a zero length is refused
+        $display("phase: zero-length push at cycle %0d", core_edge);
         write_expect(ADDRESS_DESC_DLEN, 32'h0, OKAY);
         write_expect(ADDRESS_DESC_PUSH, 32'h1, SLVERR);
         read_expect(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h4, OKAY);
@@ -1239,6 +1290,7 @@ module dcmp_tb;
         write_expect(ADDRESS_IRQ_STATUS, 32'h4, OKAY);
 
         // beats while halted are dropped and counted
+        $display("phase: beats while halted at cycle %0d", core_edge);
         source_order.push_back(0);
         source_order.push_back(1);
         while (source_position < 2) @(posedge clk_core);
@@ -1247,6 +1299,7 @@ module dcmp_tb;
         if (sb_beats_total != 0) fail("output while halted");
 
         // fill the descriptor queue
+        $display("phase: full descriptor queue at cycle %0d", core_edge);
         for (int index = 0; index < 16; index++) push_descriptor(index, extent_tag(index));
         check_status(32'h1F_1F07, 32'h0000_1003, "16 descriptors");
         write_expect(ADDRESS_DESC_CLEN, extent_clen(16), OKAY);
@@ -1262,12 +1315,13 @@ module dcmp_tb;
         write_expect(ADDRESS_IRQ_ENABLE, 32'h0, OKAY);
 
         // run the 16 extents; completions fill the completion queue
+        $display("phase: 16 extents at cycle %0d", core_edge);
+        restart();
+        read_expect(ADDRESS_CTRL, 32'hFFFF_FFFF, 32'h0, OKAY);
         for (int index = 0; index < 16; index++) begin
             source_order.push_back(index);
             sb_queue.push_back(index);
         end
-        restart();
-        read_expect(ADDRESS_CTRL, 32'hFFFF_FFFF, 32'h0, OKAY);
         while (sb_queue.size() > 0) @(posedge clk_core);
         repeat (200) @(posedge clk_core);
         check_status(32'h1F_1F07, 32'h0010_0002, "16 completions queued");
@@ -1278,6 +1332,7 @@ module dcmp_tb;
         if (irq !== 1'b1) fail("irq low with COMP set and enabled");
 
         // COMP_POP read with a DESC_PUSH write: the refused push acts first, then the pop
+        $display("phase: pop with push at cycle %0d", core_edge);
         lite_access(1'b1, ADDRESS_DESC_PUSH, {24'h0, extent_tag(16)}, 4'hF, 1'b1, ADDRESS_COMP_POP, write_response,
                     value, response);
         if (write_response !== SLVERR) fail("DESC_PUSH accepted with 16 completions queued");
@@ -1293,6 +1348,7 @@ module dcmp_tb;
         if (irq !== 1'b0) fail("irq high after IRQ_STATUS was cleared");
 
         // a format error sets ERROR
+        $display("phase: ERROR interrupt at cycle %0d", core_edge);
         write_expect(ADDRESS_IRQ_ENABLE, 32'h2, OKAY);
         source_order.push_back(16);
         sb_queue.push_back(16);
@@ -1317,11 +1373,13 @@ module dcmp_tb;
         if (!$value$plusargs("out_stall=%d", output_stall_percent)) output_stall_percent = 0;
         if (!$value$plusargs("timeout=%d", timeout_cycles)) timeout_cycles = 400000;
         if (!$value$plusargs("seed=%d", random_state)) random_state = 1;
+        trace = $test$plusargs("trace");
         random_state = random_state * 32'h9E37_79B9 + 32'h1234_5678;
         for (int index = 0; index < EXTENTS; index++) extent_table[index] = '0;
-        $readmemh({"tests/cases/", test_name, "_ext.hex"}, extent_table);
-        $readmemh({"tests/cases/", test_name, "_in.hex"}, input_lines);
-        $readmemh({"tests/cases/", test_name, "_out.hex"}, output_lines);
+        if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+        $readmemh({case_folder, "/", test_name, "_ext.hex"}, extent_table);
+        $readmemh({case_folder, "/", test_name, "_in.hex"}, input_lines);
+        $readmemh({case_folder, "/", test_name, "_out.hex"}, output_lines);
         extent_count = 0;
         while (extent_count < EXTENTS && extent_table[extent_count][31:0] != 0) extent_count++;
         if (extent_count == 0) fail({"no extents read for test ", test_name});
@@ -1344,12 +1402,14 @@ module dcmp_tb;
         s_axil_rready = 1'b0;
         sb_open_extent = -1;
         repeat (8) @(posedge clk_lite);
-        rst_core_n <= 1'b1;
-        rst_lite_n <= 1'b1;
+        after_edge();
+        rst_core_n = 1'b1;
+        rst_lite_n = 1'b1;
         repeat (8) @(posedge clk_lite);
         last_progress_edge = core_edge;
 
-        case (test_name)
+        if (!$value$plusargs("kind=%s", test_kind)) test_kind = test_name;
+        case (test_kind)
             "workload": test_workload();
             "short": test_short();
             "boundary": test_boundary();
@@ -1359,7 +1419,7 @@ module dcmp_tb;
             "reset_core": test_reset_core();
             "reset_lite": test_reset_lite();
             "regs": test_regs();
-            default: fail({"unknown test ", test_name});
+            default: fail({"unknown test ", test_kind});
         endcase
 
         wait_output_quiet(100);

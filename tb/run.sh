@@ -37,7 +37,8 @@ for entry in "${runs[@]}"; do
     read -r -a arguments <<< "$entry"
     status=0
     "$build/obj/$top" "${arguments[@]}" "+period_ns=$period" > "$log" 2>&1 || status=$?
-    last=$(tail -n 1 "$log")
+    # the simulator reports its own finish after the bench's last line
+    last=$(grep -vE '^- |^FIGURE ' "$log" | tail -n 1 || true)
     if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
         verdict="PASS"
         passed=$((passed + 1))
