@@ -1,0 +1,124 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+rtl=rtl
+build=build/fault
+jobs=4
+site_seconds=60
+break_checker=0
+
+usage() {
+    echo "usage: scripts/fault/run.sh [--break-checker] [--rtl DIR] [--jobs N]" >&2
+    exit 2
+}
+
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --break-checker) break_checker=1 ;;
+        --rtl) [ $# -ge 2 ] || usage; rtl=$2; shift ;;
+        --jobs) [ $# -ge 2 ] || usage; jobs=$2; shift ;;
+        *) usage ;;
+    esac
+    shift
+done
+
+# BROKEN CHECKER
+# A copy of the RTL with the copier's match-length comparison tied off. Nothing downstream
+# checks that register again, so its sites must end undetected and be reported as failures.
+if [ "$break_checker" -eq 1 ]; then
+    build=build/fault/broken
+    rm -rf "$build/rtl"
+    mkdir -p "$build"
+    cp -r "$rtl" "$build/rtl"
+    rtl=$build/rtl
+    compare='assign cp_chk_err\[site\] = cp_chk_live\[site\] & (residue != cp_chk_res\[2\*site +: 2\]);'
+    if [ "$(grep -c "$compare" "$rtl/dcmp_check.v" || true)" -ne 1 ]; then
+        echo "FAIL the copier comparison to tie off was not found in dcmp_check.v"
+        exit 1
+    fi
+    sed -i "s/$compare/assign cp_chk_err[site] = cp_chk_live[site] \& (residue != cp_chk_res[2*site +: 2]) \& (site != 4);/" \
+        "$rtl/dcmp_check.v"
+    grep -q '(site != 4);' "$rtl/dcmp_check.v" || { echo "FAIL the tie-off patch did not apply"; exit 1; }
+    echo "checker broken: copier match length (check site 4) tied off in $rtl/dcmp_check.v"
+fi
+
+generated=$build/generated
+logs=$build/logs
+rm -rf "$logs"
+mkdir -p "$generated" "$logs"
+
+# SITES AND JOB
+python3 scripts/fault/find_sites.py --rtl "$rtl" --out "$generated"
+python3 scripts/fault/make_job.py --out "$generated"
+sites_file=$generated/sites.txt
+[ -r "$sites_file" ] || { echo "FAIL site list $sites_file unreadable"; exit 1; }
+mapfile -t sites < <(grep -v '^#' "$sites_file" || true)
+if [ "${#sites[@]}" -eq 0 ]; then
+    echo "FAIL site list $sites_file is empty"
+    exit 1
+fi
+
+# BUILD
+sources=("$rtl"/model/*.v "$rtl"/*.v)
+start=$SECONDS
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module dcmp_fault_tb -I"$generated" -Mdir "$build/obj" -o dcmp_fault_tb \
+    "${sources[@]}" tb/fault/dcmp_fault_tb.sv > "$build/build.log" 2>&1 || {
+    tail -n 30 "$build/build.log"
+    echo "FAIL bench build"
+    exit 1
+}
+echo "built in $((SECONDS - start)) s, ${#sites[@]} sites"
+
+# RUNS
+# Each site runs in the generated folder, where the job's data files are, under a time limit.
+binary=$(realpath "$build/obj/dcmp_fault_tb")
+run_site() {
+    local index=$1
+    local log
+    log=$(realpath "$2")/site_$index.log
+    local status=0
+    (cd "$3" && timeout "$4" "$5" "+site=$index") > "$log" 2>&1 || status=$?
+    if [ "$status" -eq 124 ]; then
+        echo "FAULT FAIL time limit of $4 s reached" >> "$log"
+    fi
+}
+export -f run_site
+start=$SECONDS
+printf '%s\n' "${sites[@]}" | awk '{print $1}' |
+    xargs -P "$jobs" -I{} bash -c 'run_site "$@"' _ {} "$logs" "$generated" "$site_seconds" "$binary"
+
+# REPORT
+passed=0
+failed=0
+summary=$build/summary.txt
+: > "$summary"
+for line in "${sites[@]}"; do
+    read -r index kind module instance register bit <<< "$line"
+    verdict=$(grep -m 1 '^FAULT ' "$logs/site_$index.log" 2>/dev/null | sed 's/^FAULT //' || true)
+    [ -n "$verdict" ] || verdict="FAIL no verdict: $(tail -n 1 "$logs/site_$index.log" 2>/dev/null || echo 'no log')"
+    case "$verdict" in
+        PASS*) passed=$((passed + 1)); result=PASS ;;
+        *) failed=$((failed + 1)); result=FAIL ;;
+    esac
+    printf 'site %3d  %-7s %s.%s[%d]  %s\n' "$index" "$kind" "$instance" "$register" "$bit" "$verdict"
+    echo "$kind $instance.${register%_q} $result" >> "$summary"
+done
+echo "ran in $((SECONDS - start)) s"
+echo
+printf '%-8s %-62s %6s %6s %6s\n' kind register sites passed failed
+awk '{
+    key = $1 " " $2
+    if (!(key in total)) order[++count] = key
+    total[key]++
+    if ($3 == "PASS") good[key]++
+} END {
+    for (i = 1; i <= count; i++) {
+        split(order[i], part, " ")
+        printf "%-8s %-62s %6d %6d %6d\n", part[1], part[2], total[order[i]], good[order[i]], total[order[i]] - good[order[i]]
+    }
+}' "$summary"
+echo
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
