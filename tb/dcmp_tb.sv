@@ -142,6 +142,7 @@ module dcmp_tb;
     longint unsigned last_progress_edge;
     int              errors;
     bit              run_done;
+    bit              trace;
 
     // SCOREBOARD STATE
     int              sb_queue [$];
@@ -783,7 +784,6 @@ module dcmp_tb;
     endfunction
 
     // TRACE
-    bit trace;
 
     always @(posedge clk_core) begin
         if (trace) begin
