@@ -128,6 +128,14 @@ def sized_plan(rng, total, sizes, match_share, near=0.2, minimum_offset=1, lead=
     return plan
 
 
+def pad_to_beat(plan):
+    """Lengthen the final literals so that the extent ends on a full beat."""
+    produced = sum(literal_length + match_length for literal_length, match_length, _ in plan)
+    literal_length, match_length, offset = plan[-1]
+    plan[-1] = (literal_length + (-produced) % BEAT, match_length, offset)
+    return plan
+
+
 def plan_figures(plan):
     """Read words per 32 bytes, the cycle-rule bound and 256/(8+R), each times 1000."""
     produced = 0
@@ -189,7 +197,7 @@ def text_like(rng, size):
 def case_workload():
     case = Case("workload", 101)
     rng = case.rng
-    plan = sized_plan(rng, 96 * 1024, lambda: rng.randrange(8, 41), 0.5)
+    plan = pad_to_beat(sized_plan(rng, 96 * 1024, lambda: rng.randrange(8, 41), 0.5))
     case.add_plan(plan, figures=plan_figures(plan))
     return case
 
@@ -205,7 +213,7 @@ def case_short():
         offset = random_offset(rng, produced + size - match_length)
         plan.append((size - match_length, match_length, offset))
         produced += size
-    plan.append((4, 0, 0))
+    plan = pad_to_beat(plan + [(4, 0, 0)])
     case.add_plan(plan, figures=plan_figures(plan))
     return case
 
@@ -228,9 +236,9 @@ def case_boundary():
         return plan
 
     for pattern in ([(8, 8)], [(0, 16)], [(0, 4), (0, 4), (0, 4), (26, 26)]):
-        plan = far_plan(pattern)
+        plan = pad_to_beat(far_plan(pattern))
         case.add_plan(plan, figures=plan_figures(plan))
-    plan = [(40, 0, 0)] + [(0, 24, 40)] * (size // 24) + [(4, 0, 0)]
+    plan = pad_to_beat([(40, 0, 0)] + [(0, 24, 40)] * (size // 24) + [(4, 0, 0)])
     case.add_plan(plan, figures=plan_figures(plan))
     return case
 
