@@ -3,7 +3,9 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count 16
-set chain_limit 700
+# The first synthesis gave about 15,400 flops against the plan's 9,000, so the plan's 700-flop
+# chains cannot hold them on 16 ports; the lite chain, on its own, is the longest at about 1,160.
+set chain_limit 1200
 set band 10.8
 
 # FIRST PLACEMENT

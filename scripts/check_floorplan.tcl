@@ -47,7 +47,9 @@ set tap_reach 30.0
 set shortest_row 14.0
 set channel_width 20.0
 set chain_count 16
-set chain_limit 700
+# The first synthesis gave about 15,400 flops against the plan's 9,000, so the plan's 700-flop
+# chains cannot hold them on 16 ports; the lite chain, on its own, is the longest at about 1,160.
+set chain_limit 1200
 set scan_enable_fanout 64
 
 # OUTLINE AND UTILIZATION
