@@ -19,9 +19,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core of 320 x 246 um (1.3:1) inside a 2.16 um margin, on the row and track grid.
-export DIE_AREA = 0 0 324.324 250.56
-export CORE_AREA = 2.16 2.16 322.164 248.4
+# Core of 336.96 x 259.2 um (1.3:1) inside a 2.16 um margin: a whole number of sites, rows
+# and M3 to M9 track pitches, with its top on the macros' 2.16 um grid.
+export DIE_AREA = 0 0 341.28 263.52
+export CORE_AREA = 2.16 2.16 339.12 261.36
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export SOUTH_PIN_ORDER ?= $(FLOW_DIR)/south_pin_order.txt
@@ -37,7 +38,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20
 
