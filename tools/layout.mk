@@ -47,7 +47,7 @@ layout-always:
 $(eval $(call layout_stamp,synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk,$(LAYOUT_EXE)))
 $(eval $(call layout_stamp,floorplan,flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA)))
-$(eval $(call layout_stamp,place,flow/config.mk flow/scan_stitch.tcl $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA)))
+$(eval $(call layout_stamp,place,flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA)))
 $(eval $(call layout_stamp,cts,flow/config.mk,))
 $(eval $(call layout_stamp,route,flow/config.mk,))
 
@@ -58,10 +58,12 @@ $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_STAMPS)/synth.inputs
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_STAMPS)/floorplan.inputs
 	$(LAYOUT_MAKE) do-floorplan
 
-# Placement ends with the flow's timing repair; its database becomes 3_place.odb.
+# Placement ends with a setup repair of the project's own (hold waits for the clock tree);
+# its database becomes 3_place.odb.
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_STAMPS)/place.inputs
 	$(LAYOUT_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
-	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/place_repair.tcl) RUN_LOG_NAME_STEM=3_6_place_repair_timing
 	cp $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb $@
 
 # The placed DEF and netlist are for the open tools, which cannot read the database.
