@@ -1,0 +1,146 @@
+=====================
+Project test scripts
+=====================
+
+Two of the checks that the requirements give to the project's own scripts: the four-state reset
+simulation and the scan shift simulation. Both run in the simulator through ``tools/``, fail on a
+missing file, a crash, a time-out or a bench line they cannot parse, and print a verdict and
+``N passed, N failed``. Their output goes to ``build/reset4/`` and ``build/scan/``.
+
+Four-state reset simulation
+===========================
+
+``scripts/sim/reset4.sh`` with the bench ``tb/reset4/dcmp_reset4_tb.sv`` (commit 592dca5).
+
+What it checks
+--------------
+
+The design starts from X. ``clk_lite`` rises with every other ``clk_core`` edge. Three phases:
+
+- ``both``: both resets held low for 16 core cycles (8 lite cycles) and released;
+- ``core_alone``: after traffic, the core reset alone;
+- ``lite_alone``: after traffic, the lite reset alone.
+
+The traffic writes IRQ_ENABLE, CTRL.RESTART and two descriptors, sends a 6-byte literal-only
+extent and leaves a second one open after its first beat. From 8 core cycles after each release,
+every core cycle for 64 cycles, none of these 14 outputs may hold X or Z: ``s_axis_tready``,
+``s_axis_replay_req``, ``s_axis_replay_tag``, ``m_axis_tvalid``, ``m_axis_tlast``,
+``m_axis_tuser``, ``m_axis_tkeep``, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+``s_axil_arready``, ``s_axil_rvalid``, ``irq`` and ``scan_out``. That gives 42 checks. Outputs
+that are unknown while the traffic runs are printed as information only.
+
+How it is run
+-------------
+
+- ``scripts/sim/reset4.sh``: the RTL as ``design.json`` lists it;
+- ``scripts/sim/reset4.sh --netlist build/flow/dcmp_placed.v``: a netlist, with the kit's cell
+  models (copied to ``build/`` under each threshold suffix by ``scripts/sim/cell_models.py``), the
+  clock gate and macro models of ``rtl/model``, and no specify paths;
+- ``scripts/sim/reset4.sh --bad``: a copy of the RTL in ``build/`` with the reset of
+  ``s_axil_bvalid`` removed. It passes only if the bench fails that output.
+
+Results
+-------
+
+=======================================  =====================  ========
+run                                      result                 time
+=======================================  =====================  ========
+RTL                                      42 passed, 0 failed    1 s
+RTL without the ``s_axil_bvalid`` reset  41 passed, 1 failed    1 s
+placed netlist                           31 passed, 11 failed   3 s
+=======================================  =====================  ========
+
+The placed netlist was built from commit eed27d9 (sha256 37c3585e...). Its failures:
+
+- ``scan_out`` after every reset. Stitching ends 12 of the 16 chains on a flop that is still
+  unknown after reset, a data flop without reset such as ``u_assembler.u_output.side_last[23]`` (chain 0),
+  ``u_copier.u_window.beat3[163]`` (chain 7) and ``u_jobctl.u_slave.write_strobe[2]`` (chain 15).
+  Proposed fix, in the stitching script: end each chain on a flop with reset.
+- ``m_axis_tuser`` and ``irq`` after the core reset alone; ``s_axis_tready``,
+  ``s_axis_replay_tag``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` and
+  ``m_axis_tkeep`` after the lite reset alone. All of them come from the parser X described
+  next. In a copy of the bench whose first extent has a long match, which loads that register,
+  the netlist's only failures are the three ``scan_out`` checks.
+
+X source in the RTL
+-------------------
+
+In the RTL all control outputs are known after every reset, but the traffic runs into an X that
+nothing clears. ``u_parser.match_offset`` has no reset and is loaded only when a match length
+runs into extension bytes. An entry from the slow path takes it as its offset (``slow_offset``
+defaults to ``match_offset``), and so does the literal-only last sequence of an extent. Before any
+long match the path is:
+
+``u_parser.match_offset`` (X) -> ``slow_offset`` -> ``item_offset`` ->
+``gen_entry[0].u_entry.offset_q`` and ``offset_res_q`` (a residue of X) -> ``ps_chk_err[0]``
+(``ps_chk_live`` is the entry's valid) -> ``entry_marked[0]`` -> queue entry bit 47 ->
+``seq_entry[47]`` -> ``u_copier.u_plan.entry_marked`` -> ``chunk_mark`` -> ``rec_mark`` ->
+``u_assembler.u_queue`` ``head_mark`` -> ``bad`` -> ``first_fail`` and ``record_step`` ->
+``pop`` (X) -> the record queue's ``count`` and ``head_valid`` (X).
+
+A second branch runs ``seq_entry[15:0]`` -> ``u_copier.u_plan.offset_q`` -> ``cp_chk_err[2]``
+(live with ``entries_loaded``) -> ``fault_now`` -> ``fault_pending``, which holds the X until a
+reset or flush. With real values the stored residue always fits the value, so the check passes;
+in four states the residue of X compared with itself is X.
+
+Proposed fix, for the parser's owner: ``match_offset <= clear ? 16'd0 : match_offset_next;`` in
+``dcmp_parser.v``. With that line changed in a copy under ``build/``, the traffic completes with
+OK, and 10 of the top-level bench's 11 hanging runs pass (below).
+
+The top-level bench in the simulator
+------------------------------------
+
+The hang of ``tb/dcmp_tb.sv`` in the four-state simulator (input beats taken, no output ever) is
+this X, not a scheduling difference. In run ``random`` the first extent (tag 11) is 8 literals.
+Its end entry leaves the parser with bit 47 unknown at 86.9 ns, the copier's record reaches the
+assembler with ``rec_mark`` unknown at 93.1 ns, the assembler's ``pop`` turns X at 94.4 ns and
+its ``head_valid`` at 95.6 ns. An ``if`` on X takes its else branch, so ``m_axis_tvalid`` stays 0 and the
+watchdog ends the run after 20,000 cycles. 11 of the 12 runs hang this way; ``wrap`` passes (its
+entries were not traced).
+
+With the one-line fix in a copy, 11 runs pass in the simulator with the same cycle counts as in
+the bench's Verilator build of the unchanged RTL (for example ``random`` 7,307, ``regs`` 1,655,
+``literal`` 74,955 cycles). ``boundary`` fails in both alike: 24-byte matches at offset 40 run at
+12.237 B/cycle, below the bench's 15.5.
+
+Scan shift simulation
+=====================
+
+``scripts/scan/shift_sim.sh`` with the bench ``tb/scan/dcmp_scan_tb.sv`` (commit a29b1c3).
+
+What it checks
+--------------
+
+``scripts/scan/trace_chains.py`` follows each chain in the netlist from ``scan_out[i]`` back
+to ``scan_in[i]`` through the SI pins, through buffers and inverters. It counts the stages and
+the inverters, finds each stage's clock port, and fails on a chain that reaches another
+``scan_in``, a loop, a driver that is not a scan flop, buffer or inverter, a chain with two
+clock domains, or a scan flop on no chain. Each chain's length and inversion (stages plus
+inverters, modulo 2, as an ``SDFH`` stage drives only ``QN``) go to ``build/scan/*/chains.hex``.
+With ``scan_en`` = 1 and both clocks at the 10 ns shift period, the bench shifts 256 bits into
+every chain: 0011 repeated, a walking one, a walking zero and 01 repeated, with the phase and
+the walking bit's place differing by chain. Each chain's output must show those bits,
+inverted as traced, after exactly its length. For a failing chain it also prints any length
+that fits.
+
+How it is run
+-------------
+
+- ``scripts/scan/shift_sim.sh``: ``build/flow/dcmp_placed.v`` (``--netlist FILE`` for another);
+- ``scripts/scan/shift_sim.sh --bad``: a copy with the SI pins of the 101st flops of chains 0
+  and 1 swapped, simulated against the good netlist's chain table. It passes only if both
+  chains fail.
+
+Results
+-------
+
+On the placed netlist of commit eed27d9: 15,435 scan flops, all on chains. Chains 0 to 14 are
+``clk_core`` (chain 0: 951 stages, inversion 1; chains 1 to 14: 952 stages, inversion 0) and
+chain 15 is ``clk_lite`` (1,156 stages, inversion 0). 16 passed, 0 failed, in 5 s (1,412 shift
+cycles). The swapped copy: chains 0 and 1 fail, 100 of 256 bits wrong each and no length fits,
+and the trace of the copy fails both chains; 14 passed, 2 failed, in 8 s.
+
+Not run
+=======
+
+The netlist after the clock tree or routing, and the reset simulation from all ones.
