@@ -38,8 +38,24 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# REPAIR
+# Setup at placement; setup and hold at both corners after the tree and at global route. The
+# hold margin covers the gap between estimated and extracted wires on the short scan paths,
+# which make up most hold ends.
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+
+# CLOCK TREE
+# Separate LVT buffer trees for clk_core and clk_lite, balanced to each other. The skew bound
+# keeps port registers near the mean arrival, and the slew aim at the slow corner keeps the
+# typical corner's clock slew under the specification's 60 ps.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L -max_skew 25 -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
