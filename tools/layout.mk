@@ -29,27 +29,30 @@ LAYOUT_MAKE = taskset -c 0-$$(($(LAYOUT_CORES) - 1)) $(MAKE) --no-print-director
   NUM_CORES=$(LAYOUT_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  LAYOUT_FLOW_SDC=$(abspath $(LAYOUT_SDC)) \
   SOUTH_PIN_ORDER=$(abspath $(LAYOUT_PIN_ORDER)) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)"
 
 # INPUT STAMPS
-# $(1) stage, $(2) input files, $(3) settings
+# $(1) stage, $(2) input files, $(3) settings, $(4) sections of flow/config.mk (its headings in
+# capitals) that the stage reads; the libraries count for every stage.
 define layout_stamp
-$(LAYOUT_STAMPS)/$(1).inputs: layout-always $(2)
+$(LAYOUT_STAMPS)/$(1).inputs: layout-always $(2) flow/config.mk
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@{ sha256sum $(2); echo '$(3)'; \
+	  awk '/^# [A-Z ]+$$$$/ { section = substr($$$$0, 3) } section ~ /^(LIBRARIES|$(4))$$$$/' flow/config.mk; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 .PHONY: layout-always
 layout-always:
 
-$(eval $(call layout_stamp,synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk,$(LAYOUT_EXE)))
-$(eval $(call layout_stamp,floorplan,flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
-  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA)))
-$(eval $(call layout_stamp,place,flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA)))
-$(eval $(call layout_stamp,cts,flow/config.mk,))
-$(eval $(call layout_stamp,route,flow/config.mk,))
+$(eval $(call layout_stamp,synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC),$(LAYOUT_EXE),LIBRARIES))
+$(eval $(call layout_stamp,floorplan,flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),FLOORPLAN))
+$(eval $(call layout_stamp,place,flow/scan_stitch.tcl flow/place_repair.tcl $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),PLACEMENT|REPAIR))
+$(eval $(call layout_stamp,cts,flow/clock_prepare.tcl flow/clock_finish.tcl $(LAYOUT_SDC),,CLOCK TREE|REPAIR))
+$(eval $(call layout_stamp,route,,,ROUTING|REPAIR))
 
 # STAGES
 $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_STAMPS)/synth.inputs
