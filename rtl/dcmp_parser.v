@@ -85,6 +85,24 @@ module dcmp_parser #(
         end
     endfunction
 
+    // token reach: next token position from a slot's byte, all 1s when the token takes the slow path
+    function [6:0] token_reach;
+        input [4:0] at;
+        input [7:0] token;
+        input [7:0] extension;
+        reg   [9:0] reach;
+        reg         slow;
+        begin
+            if (token[7:4] == 4'hf) begin
+                reach = {5'd0, at} + 10'd19 + {2'd0, extension} + {9'd0, token[3:0] == 4'hf};
+            end else begin
+                reach = {5'd0, at} + 10'd3 + {6'd0, token[7:4]} + {9'd0, token[3:0] == 4'hf};
+            end
+            slow = (token[7:4] == 4'hf) & ((at == 5'd31) | (extension == 8'hff));
+            token_reach = (slow | (reach[9:6] != 4'd0)) ? 7'h7f : {1'b0, reach[5:0]};
+        end
+    endfunction
+
     // INPUT BEAT CHECKS
     reg [5:0] keep_count;
 
@@ -95,25 +113,25 @@ module dcmp_parser #(
         end
     end
 
-    reg  [23:0] input_bytes;
-    reg  [23:0] input_clen;
-    wire [23:0] input_base = pb_first ? 24'd0 : input_bytes;
-    wire [23:0] input_limit = pb_first ? pb_clen : input_clen;
-    wire [23:0] input_total = input_base + {18'd0, keep_count};
+    // input bytes still due by clen
+    reg  [23:0] input_left;
+    wire [23:0] left_base = pb_first ? pb_clen : input_left;
+    wire        left_small = left_base[23:6] == 18'd0;
+    wire        beat_over = left_small & (left_base[5:0] < keep_count);
+    wire        beat_exact = left_small & (left_base[5:0] == keep_count);
     wire        short_beat = ~pb_last & (keep_count != 6'd32);
-    wire        beat_error = short_beat | (input_total > input_limit) | (pb_last & (input_total != input_limit));
+    wire        beat_error = short_beat | beat_over | (pb_last & ~beat_exact);
 
     always @(posedge clk_core) begin
         if (pb_valid) begin
-            input_bytes <= input_total;
-        end
-        if (pb_valid && pb_first) begin
-            input_clen <= pb_clen;
+            input_left <= beat_over ? 24'd0 : left_base - {18'd0, keep_count};
         end
     end
 
     // BEAT WINDOW
     // Four beat slots shift down by at most one beat per cycle, and the parse reads slots 0 and 1.
+    // The shift is decided by the registered position alone, so the parse may run one cycle in
+    // slot 1 before slot 0 leaves. Slots 0 and 1 keep the token reach of each byte.
     reg  [2:0]    occupancy;
     wire [23:0]   slot_bytes;
     wire [3:0]    slot_last;
@@ -122,6 +140,7 @@ module dcmp_parser #(
     wire [27:0]   slot_index;
     wire [95:0]   slot_dlen;
     wire [1023:0] window_data;
+    wire [64*7-1:0] slot_reach;
     wire          window_shift;
     wire          arrive = pb_valid & ~flush;
     wire [23:0]   above_bytes = {6'd0, slot_bytes[23:6]};
@@ -132,6 +151,24 @@ module dcmp_parser #(
     wire [95:0]   above_dlen = {24'd0, slot_dlen[95:24]};
     wire [2:0]    occupancy_kept = occupancy - {2'd0, window_shift};
     wire [2:0]    occupancy_next = occupancy_kept + {2'd0, arrive};
+
+    // ENTERING REACH
+    // Slot 1 loads from slot 2 only while three slots are full, and from the input otherwise, so
+    // one reach decoder serves both; slot 0 loads from the input only when the window is empty.
+    wire [255:0]    entering_data = (occupancy > 3'd2) ? window_data[767:512] : pb_data;
+    wire [32*7-1:0] entering_reach;
+
+    generate
+        for (g = 0; g < 32; g = g + 1) begin : gen_entering_reach
+            wire [7:0] extension;
+            if (g < 31) begin : gen_inside
+                assign extension = entering_data[8*(g+1) +: 8];
+            end else begin : gen_edge
+                assign extension = 8'd0;
+            end
+            assign entering_reach[7*g +: 7] = token_reach(g, entering_data[8*g +: 8], extension);
+        end
+    endgenerate
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : gen_slot
@@ -161,6 +198,23 @@ module dcmp_parser #(
             end
 
             assign window_data[256*g +: 256] = data;
+
+            // token reach of the parsed slots
+            if (g < 2) begin : gen_reach
+                reg [32*7-1:0] reach;
+
+                if (g == 0) begin : gen_lower
+                    always @(posedge slot_clock) begin
+                        reach <= from_input ? entering_reach : slot_reach[32*7 +: 32*7];
+                    end
+                end else begin : gen_upper
+                    always @(posedge slot_clock) begin
+                        reach <= entering_reach;
+                    end
+                end
+
+                assign slot_reach[32*7*g +: 32*7] = reach;
+            end
 
             // beat side information
             reg  [5:0]  bytes;
@@ -229,10 +283,23 @@ module dcmp_parser #(
     wire [6:0]   limit = avail[6] ? 7'd63 : avail;
     wire [6:0]   fast_limit = (ends_in_window && avail != 7'd0) ? avail - 7'd1 : limit;
 
+    // reach in window positions; slot 1 reaches past the window are slow
+    wire [64*7-1:0] view_reach;
+
+    generate
+        for (g = 0; g < 32; g = g + 1) begin : gen_view_reach
+            wire [6:0] upper = slot_reach[7*(32+g) +: 7];
+            assign view_reach[7*g +: 7] = slot_reach[7*g +: 7];
+            assign view_reach[7*(32+g) +: 7] = {upper[6] | upper[5], 1'b1, upper[4:0]};
+        end
+    endgenerate
+
     // PARSE STATE
+    // The position is kept in binary and one-hot; the one-hot form drives the byte selects.
     reg  [2:0]  mode;
     reg         started;
     reg  [5:0]  position;
+    reg  [63:0] position_hot;
     reg  [1:0]  extent_tag;
     reg         first_pending;
     reg  [23:0] extent_dlen;
@@ -250,6 +317,7 @@ module dcmp_parser #(
     reg         skip_request;
     reg  [1:0]  skip_request_tag;
     wire        output_ready;
+    wire        shift_pending = started & position[5] & ~w0_last;
 
     // FIFO byte position of a window byte
     function [11:0] window_pos;
@@ -260,42 +328,63 @@ module dcmp_parser #(
         end
     endfunction
 
-    // TOKEN PREDECODE
-    // For a token at window byte g, the next token position and whether the whole sequence
-    // fits in the window without length extensions.
-    wire [64*7-1:0] next_at;
-    wire [63:0]     fast_at;
+    // POSITION SELECTS
+    // Bytes at the position and after it for the token, and before it for the offset and the
+    // match extension of the sequence decoded in the previous cycle.
+    reg [6:0] here_reach;
+    reg [7:0] here_byte;
+    reg [7:0] next_byte;
+    reg [7:0] third_byte;
+    reg [7:0] back_byte1;
+    reg [7:0] back_byte2;
+    reg [7:0] back_byte3;
 
-    generate
-        for (g = 0; g < 64; g = g + 1) begin : gen_predecode
-            wire [7:0] token = view[8*g +: 8];
-            wire [6:0] next_token = g + 3 + {3'd0, token[7:4]};
-            assign next_at[7*g +: 7] = next_token;
-            assign fast_at[g] = (token[7:4] != 4'hf) & (token[3:0] != 4'hf) & (next_token <= fast_limit);
+    always @* begin
+        here_reach = 7'd0;
+        here_byte = 8'd0;
+        next_byte = 8'd0;
+        third_byte = 8'd0;
+        back_byte1 = 8'd0;
+        back_byte2 = 8'd0;
+        back_byte3 = 8'd0;
+        for (i = 0; i < 64; i = i + 1) begin
+            here_reach = here_reach | ({7{position_hot[i]}} & view_reach[7*i +: 7]);
+            here_byte = here_byte | ({8{position_hot[i]}} & view_padded[8*i +: 8]);
+            next_byte = next_byte | ({8{position_hot[i]}} & view_padded[8*i+8 +: 8]);
+            third_byte = third_byte | ({8{position_hot[i]}} & view_padded[8*i+16 +: 8]);
+            if (i >= 1) begin
+                back_byte1 = back_byte1 | ({8{position_hot[i]}} & view[8*i-8 +: 8]);
+            end
+            if (i >= 2) begin
+                back_byte2 = back_byte2 | ({8{position_hot[i]}} & view[8*i-16 +: 8]);
+            end
+            if (i >= 3) begin
+                back_byte3 = back_byte3 | ({8{position_hot[i]}} & view[8*i-24 +: 8]);
+            end
         end
-    endgenerate
+    end
 
-    // LANE 0 SELECTS
-    // In the literal mode the offset select reads the offset and extension byte after the literals.
-    wire [15:0] token0_pair = view_padded[8*position +: 16];
-    wire [7:0]  token0 = token0_pair[7:0];
-    wire [7:0]  token0_extension = token0_pair[15:8];
-    wire [6:0]  lane0_next = next_at[7*position +: 7];
-    wire [6:0]  skip_stop;
-    wire [5:0]  shared_index = (mode == MODE_LITERALS) ? skip_stop[5:0] : lane0_next[5:0] - 6'd2;
-    wire [23:0] shared_bytes = view_padded[8*shared_index +: 24];
+    wire [7:0] token0 = here_byte;
+    wire [7:0] token0_extension = next_byte;
 
     // FAST LANES
-    wire                 skip_hit = skip_request & (skip_request_tag == extent_tag) & (mode != MODE_SKIP);
-    wire                 token_go = started & w0_valid & ~beat_bad & ~skip_hit & (mode == MODE_TOKEN) & output_ready;
+    // A lane takes a token with at most one literal extension byte and one match extension byte
+    // when the sequence ends in the window. The match extension byte is read in the next cycle;
+    // if it is 255 that cycle turns into the slow extension scan. Only the last lane of a cycle
+    // may carry a match extension, so every lane starts on a real token.
+    wire                   redirect;
+    wire                   skip_hit = skip_request & (skip_request_tag == extent_tag) & (mode != MODE_SKIP);
+    wire                   token_go = started & w0_valid & ~beat_bad & ~skip_hit & ~redirect & (mode == MODE_TOKEN) & output_ready;
     wire [7*(LANES+1)-1:0] lane_start;
-    wire [LANES:0]       lane_go;
-    wire [LANES*11-1:0]  lane_lit_len;
-    wire [LANES*2-1:0]   lane_lit_res;
-    wire [LANES*12-1:0]  lane_lit_pos;
-    wire [LANES*11-1:0]  lane_match_len;
-    wire [LANES*2-1:0]   lane_match_res;
-    wire [LANES*16-1:0]  lane_offset;
+    wire [LANES:0]         lane_go;
+    wire [LANES-1:0]       lane_fast;
+    wire [LANES-1:0]       lane_extended;
+    wire [LANES*11-1:0]    lane_lit_len;
+    wire [LANES*2-1:0]     lane_lit_res;
+    wire [LANES*12-1:0]    lane_lit_pos;
+    wire [LANES*11-1:0]    lane_match_len;
+    wire [LANES*2-1:0]     lane_match_res;
+    wire [LANES*16-1:0]    lane_offset;
 
     assign lane_start[6:0] = {1'b0, position};
     assign lane_go[0] = token_go;
@@ -305,27 +394,39 @@ module dcmp_parser #(
             wire [6:0]  start = lane_start[7*g +: 7];
             wire [6:0]  next_token;
             wire [7:0]  token;
-            wire        fast;
-            wire [6:0]  literal_start = start + 7'd1;
+            wire [7:0]  extension;
+            wire        literal_extended = token[7:4] == 4'hf;
+            wire [6:0]  literal_start = start + 7'd1 + {6'd0, literal_extended};
 
-            // lane 0 starts inside slot 0 and shares its offset select with the literal path
+            // lane 0 reads through the one-hot position
             if (g == 0) begin : gen_first
-                assign next_token = lane0_next;
+                assign next_token = here_reach;
                 assign token = token0;
-                assign fast = fast_at[position];
-                assign lane_offset[15:0] = shared_bytes[15:0];
+                assign extension = token0_extension;
             end else begin : gen_next
-                wire [5:0] offset_index = next_token[5:0] - 6'd2;
-                assign next_token = next_at[7*start[5:0] +: 7];
+                assign next_token = start[6] ? 7'h7f : view_reach[7*start[5:0] +: 7];
                 assign token = view[8*start[5:0] +: 8];
-                assign fast = fast_at[start[5:0]] & ~start[6];
-                assign lane_offset[16*g +: 16] = view[8*offset_index +: 16];
+                assign extension = view_padded[8*start[5:0]+8 +: 8];
             end
 
-            assign lane_go[g+1] = lane_go[g] & fast;
+            // a lane followed by another has no match extension, so its offset ends before the next token
+            if (g < LANES - 1) begin : gen_inner_offset
+                wire [5:0] offset_index = next_token[5:0] - 6'd2;
+                assign lane_offset[16*g +: 16] = view[8*offset_index +: 16];
+            end else begin : gen_last_offset
+                assign lane_offset[16*g +: 16] = 16'd0;
+            end
+
+            assign lane_fast[g] = next_token <= fast_limit;
+            assign lane_extended[g] = token[3:0] == 4'hf;
+            if (g == 0) begin : gen_go_first
+                assign lane_go[g+1] = lane_go[g] & lane_fast[g];
+            end else begin : gen_go_next
+                assign lane_go[g+1] = lane_go[g] & lane_fast[g] & ~lane_extended[g-1];
+            end
             assign lane_start[7*(g+1) +: 7] = next_token;
-            assign lane_lit_len[11*g +: 11] = {7'd0, token[7:4]};
-            assign lane_lit_res[2*g +: 2] = residue_of_nibble(token[7:4]);
+            assign lane_lit_len[11*g +: 11] = literal_extended ? {3'd0, extension} + 11'd15 : {7'd0, token[7:4]};
+            assign lane_lit_res[2*g +: 2] = literal_extended ? residue_of_byte(extension) : residue_of_nibble(token[7:4]);
             assign lane_lit_pos[12*g +: 12] = window_pos(w0_index, literal_start);
             assign lane_match_len[11*g +: 11] = {7'd0, token[3:0]} + 11'd4;
             assign lane_match_res[2*g +: 2] = residue_add(residue_of_nibble(token[3:0]), 2'd1);
@@ -381,14 +482,78 @@ module dcmp_parser #(
     wire        piece_near = skip_left <= emit_left + 24'd1024;
     wire        emit_over = emit_left > extent_dlen;
     wire        ext_over = ext_sum > {1'b0, extent_dlen};
+    wire        skip_done = skip_left == 24'd0;
     wire [6:0]  room = limit - {1'b0, position};
+    wire [6:0]  skip_stop = {1'b0, position} + skip_left[6:0];
     wire        skip_fits = (skip_left[23:7] == 17'd0) & (skip_left[6:0] <= room);
-    assign      skip_stop = {1'b0, position} + skip_left[6:0];
-    wire [23:0] stop_bytes = shared_bytes;
-    wire [15:0] stop_offset = stop_bytes[15:0];
-    wire [7:0]  stop_extension = stop_bytes[23:16];
-    wire        stop_short_match = (skip_stop + 7'd3 <= limit) & (stop_extension != 8'hff);
+    wire [15:0] stop_offset = {next_byte, here_byte};
+    wire [7:0]  stop_extension = third_byte;
+    wire        stop_offset_fits = {1'b0, position} + 7'd2 <= limit;
+    wire        stop_short_match = ({1'b0, position} + 7'd3 <= limit) & (stop_extension != 8'hff);
     wire        token0_short_lit = ({1'b0, position} + 7'd1 < avail) & (token0_extension != 8'hff);
+
+    // PENDING SEQUENCES
+    // Decoded items wait here one cycle, where the last fast lane takes its offset and match
+    // extension from the bytes before the new position.
+    reg  [LANES-1:0]    pending_valid;
+    reg                 pending_fresh;
+    reg  [LANES-1:0]    pending_extended;
+    reg                 pending_first;
+    reg                 pending_end;
+    reg                 pending_error;
+    reg  [1:0]          pending_tag;
+    reg  [23:0]         pending_dlen;
+    reg  [LANES*11-1:0] pending_lit_len;
+    reg  [LANES*2-1:0]  pending_lit_res;
+    reg  [LANES*12-1:0] pending_lit_pos;
+    reg  [LANES*11-1:0] pending_match_len;
+    reg  [LANES*2-1:0]  pending_match_res;
+    reg  [LANES*16-1:0] pending_offset;
+
+    wire        back_extended = back_byte1 == 8'hff;
+    wire [15:0] back_offset_short = {back_byte1, back_byte2};
+    wire [15:0] back_offset_long = {back_byte2, back_byte3};
+    wire [10:0] back_match_len = {3'd0, back_byte1} + 11'd19;
+    wire [1:0]  back_match_res = residue_add(residue_of_byte(back_byte1), 2'd1);
+
+    reg  [LANES-1:0]    settled_valid;
+    reg  [LANES*11-1:0] settled_match_len;
+    reg  [LANES*2-1:0]  settled_match_res;
+    reg  [LANES*16-1:0] settled_offset;
+    reg                 redirect_found;
+    reg  [15:0]         redirect_offset;
+
+    wire [LANES:0] pending_valid_above = {1'b0, pending_valid};
+
+    always @* begin
+        settled_valid = pending_valid;
+        settled_match_len = pending_match_len;
+        settled_match_res = pending_match_res;
+        settled_offset = pending_offset;
+        redirect_found = 1'b0;
+        redirect_offset = back_offset_long;
+        for (i = 0; i < LANES; i = i + 1) begin
+            if (pending_fresh && pending_valid[i] && !pending_valid_above[i+1]) begin
+                if (!pending_extended[i]) begin
+                    settled_offset[16*i +: 16] = back_offset_short;
+                end else if (!back_extended) begin
+                    settled_offset[16*i +: 16] = back_offset_long;
+                    settled_match_len[11*i +: 11] = back_match_len;
+                    settled_match_res[2*i +: 2] = back_match_res;
+                end else begin
+                    // the match continues: the literals leave alone and the scan takes the rest
+                    redirect_found = 1'b1;
+                    settled_offset[16*i +: 16] = 16'd0;
+                    settled_match_len[11*i +: 11] = 11'd0;
+                    settled_match_res[2*i +: 2] = 2'd0;
+                    settled_valid[i] = pending_lit_len[11*i +: 11] != 11'd0;
+                end
+            end
+        end
+    end
+
+    assign redirect = redirect_found;
+    wire redirect_first = pending_first & (settled_valid == {LANES{1'b0}});
 
     // SLOW PATH AND MODE CONTROL
     reg  [2:0]  mode_next;
@@ -448,6 +613,16 @@ module dcmp_parser #(
 
         if (started && skip_hit) begin
             mode_next = MODE_SKIP;
+        end else if (redirect) begin
+            // the extension byte read back was 255 and has been consumed
+            match_offset_next = redirect_offset;
+            ext_sum_next = 25'd274;
+            ext_count_next = 6'd0;
+            length_is_match_next = 1'b1;
+            mode_next = MODE_MATCH_EXT;
+            if (redirect_first) begin
+                first_pending_next = 1'b1;
+            end
         end else if (w0_valid && !started) begin
             if (w0_first) begin
                 extent_start = 1'b1;
@@ -463,11 +638,13 @@ module dcmp_parser #(
         end else if (w0_valid) begin
             case (mode)
                 MODE_TOKEN: begin
-                    if (fast_at[position]) begin
+                    if (lane_fast[0]) begin
                         if (lane_go[1]) begin
                             fast_taken = 1'b1;
                             position_new = fast_position;
                         end
+                    end else if (shift_pending) begin
+                        // the rest of the window comes with the shift
                     end else if ({1'b0, position} < avail) begin
                         match_code_next = token0[3:0];
                         if (token0[7:4] == 4'hf && token0_short_lit) begin
@@ -506,19 +683,21 @@ module dcmp_parser #(
                 end
 
                 MODE_LIT_EXT, MODE_MATCH_EXT: begin
-                    ext_sum_next = ext_sum_next_scan;
-                    ext_count_next = scan_count;
-                    ext_byte_next = scan_byte;
-                    length_is_match_next = mode == MODE_MATCH_EXT;
                     if (ext_over) begin
                         mode_next = MODE_ERROR;
-                    end else if (scan_found) begin
-                        mode_next = MODE_LENGTH;
-                        position_new = scan_after;
-                    end else if (w0_last) begin
-                        mode_next = MODE_ERROR;
-                    end else begin
-                        position_new = scan_after;
+                    end else if (!shift_pending) begin
+                        ext_sum_next = ext_sum_next_scan;
+                        ext_count_next = scan_count;
+                        ext_byte_next = scan_byte;
+                        length_is_match_next = mode == MODE_MATCH_EXT;
+                        if (scan_found) begin
+                            mode_next = MODE_LENGTH;
+                            position_new = scan_after;
+                        end else if (w0_last) begin
+                            mode_next = MODE_ERROR;
+                        end else begin
+                            position_new = scan_after;
+                        end
                     end
                 end
 
@@ -548,54 +727,49 @@ module dcmp_parser #(
                             emit_pos_next = emit_pos + 12'd1024;
                             emit_residue_next = residue_less_piece(emit_residue);
                         end
-                        if (skip_fits) begin
-                            if (ends_in_window && skip_stop == avail) begin
+                        // the skip and the offset read that follows it take one cycle each
+                        if (!skip_done) begin
+                            if (skip_fits) begin
                                 position_new = skip_stop;
                                 skip_left_next = 24'd0;
-                                if (!piece_due && output_ready) begin
-                                    slow_valid = 1'b1;
-                                    slow_end = 1'b1;
-                                    mode_next = MODE_SKIP;
-                                end
-                            end else if (skip_stop + 7'd2 <= limit) begin
-                                if (!piece_due && output_ready) begin
-                                    slow_offset = stop_offset;
-                                    position_new = skip_stop + 7'd2;
-                                    skip_left_next = 24'd0;
-                                    if (match_code != 4'hf) begin
-                                        slow_valid = 1'b1;
-                                        slow_match_len = {7'd0, match_code} + 11'd4;
-                                        slow_match_res = residue_add(residue_of_nibble(match_code), 2'd1);
-                                        mode_next = MODE_TOKEN;
-                                    end else if (stop_short_match) begin
-                                        slow_valid = 1'b1;
-                                        slow_match_len = {3'd0, stop_extension} + 11'd19;
-                                        slow_match_res = residue_add(residue_of_byte(stop_extension), 2'd1);
-                                        position_new = skip_stop + 7'd3;
-                                        mode_next = MODE_TOKEN;
-                                    end else begin
-                                        // the literals leave alone so the input drains during the extension
-                                        slow_valid = emit_left != 24'd0;
-                                        match_offset_next = stop_offset;
-                                        ext_sum_next = 25'd19;
-                                        ext_count_next = 6'd0;
-                                        mode_next = MODE_MATCH_EXT;
-                                    end
-                                end else begin
-                                    position_new = skip_stop;
-                                    skip_left_next = 24'd0;
-                                end
-                            end else if (ends_in_window && skip_stop + 7'd1 == avail) begin
+                            end else if (ends_in_window) begin
                                 mode_next = MODE_ERROR;
                             end else begin
-                                position_new = skip_stop;
-                                skip_left_next = 24'd0;
+                                position_new = limit;
+                                skip_left_next = skip_left - {17'd0, room};
                             end
-                        end else if (ends_in_window) begin
+                        end else if (ends_in_window && {1'b0, position} == avail) begin
+                            if (!piece_due && output_ready) begin
+                                slow_valid = 1'b1;
+                                slow_end = 1'b1;
+                                mode_next = MODE_SKIP;
+                            end
+                        end else if (stop_offset_fits) begin
+                            if (!piece_due && output_ready) begin
+                                slow_offset = stop_offset;
+                                position_new = {1'b0, position} + 7'd2;
+                                if (match_code != 4'hf) begin
+                                    slow_valid = 1'b1;
+                                    slow_match_len = {7'd0, match_code} + 11'd4;
+                                    slow_match_res = residue_add(residue_of_nibble(match_code), 2'd1);
+                                    mode_next = MODE_TOKEN;
+                                end else if (stop_short_match) begin
+                                    slow_valid = 1'b1;
+                                    slow_match_len = {3'd0, stop_extension} + 11'd19;
+                                    slow_match_res = residue_add(residue_of_byte(stop_extension), 2'd1);
+                                    position_new = {1'b0, position} + 7'd3;
+                                    mode_next = MODE_TOKEN;
+                                end else begin
+                                    // the literals leave alone so the input drains during the extension
+                                    slow_valid = emit_left != 24'd0;
+                                    match_offset_next = stop_offset;
+                                    ext_sum_next = 25'd19;
+                                    ext_count_next = 6'd0;
+                                    mode_next = MODE_MATCH_EXT;
+                                end
+                            end
+                        end else if (ends_in_window && {1'b0, position} + 7'd1 == avail) begin
                             mode_next = MODE_ERROR;
-                        end else begin
-                            position_new = limit;
-                            skip_left_next = skip_left - {17'd0, room};
                         end
                     end
                 end
@@ -648,13 +822,16 @@ module dcmp_parser #(
         end
     end
 
-    assign window_shift = drop_beat | (position_new[6:5] != 2'd0 & ~w0_last);
+    assign window_shift = drop_beat | shift_pending;
+
+    wire [5:0] position_next = drop_beat ? 6'd0 : {position_new[5] & ~shift_pending, position_new[4:0]};
 
     always @(posedge clk_core) begin
         if (clear) begin
             mode <= MODE_TOKEN;
             started <= 1'b0;
             position <= 6'd0;
+            position_hot <= 64'd1;
             extent_tag <= 2'd0;
             first_pending <= 1'b0;
             next_index <= 7'd0;
@@ -662,12 +839,9 @@ module dcmp_parser #(
             mode <= mode_next;
             started <= started_next;
             first_pending <= first_pending_next;
-            if (drop_beat) begin
-                position <= 6'd0;
-            end else if (window_shift) begin
-                position <= position_new[5:0] - 6'd32;
-            end else begin
-                position <= position_new[5:0];
+            position <= position_next;
+            for (i = 0; i < 64; i = i + 1) begin
+                position_hot[i] <= position_next == i;
             end
             if (extent_start) begin
                 extent_tag <= extent_tag + 2'd1;
@@ -709,46 +883,82 @@ module dcmp_parser #(
     reg  [LANES*16-1:0] item_offset;
     wire                entry_accept;
     wire                item_take = entry_accept & (item_valid != {LANES{1'b0}});
+    wire                item_room = (item_valid == {LANES{1'b0}}) | entry_accept;
+    wire                pending_any = pending_valid != {LANES{1'b0}};
 
-    reg  [LANES-1:0]    item_valid_new;
+    reg  [LANES-1:0]    pending_valid_new;
 
     always @* begin
-        item_valid_new = lane_go[LANES:1] & {LANES{fast_taken}};
-        item_valid_new[0] = item_valid_new[0] | slow_valid;
+        pending_valid_new = lane_go[LANES:1] & {LANES{fast_taken}};
+        pending_valid_new[0] = pending_valid_new[0] | slow_valid;
     end
 
-    assign output_ready = (item_valid == {LANES{1'b0}}) | entry_accept;
+    assign output_ready = ~pending_any | item_room;
 
     always @(posedge clk_core) begin
         if (clear) begin
-            item_valid <= {LANES{1'b0}};
+            pending_valid <= {LANES{1'b0}};
+            pending_fresh <= 1'b0;
         end else if (output_ready) begin
-            item_valid <= item_valid_new;
+            pending_valid <= pending_valid_new;
+            pending_fresh <= fast_taken;
+        end else begin
+            pending_valid <= settled_valid;
+            pending_fresh <= 1'b0;
         end
     end
 
     always @(posedge clk_core) begin
         if (output_ready) begin
-            item_first <= first_pending;
-            item_end <= slow_end & ~fast_taken;
-            item_error <= slow_error & ~fast_taken;
-            item_tag <= extent_tag;
-            item_dlen <= extent_dlen;
+            pending_first <= first_pending;
+            pending_end <= slow_end & ~fast_taken;
+            pending_error <= slow_error & ~fast_taken;
+            pending_tag <= extent_tag;
+            pending_dlen <= extent_dlen;
+            pending_extended <= lane_extended;
             if (fast_taken) begin
-                item_lit_len <= lane_lit_len;
-                item_lit_res <= lane_lit_res;
-                item_lit_pos <= lane_lit_pos;
-                item_match_len <= lane_match_len;
-                item_match_res <= lane_match_res;
-                item_offset <= lane_offset;
+                pending_lit_len <= lane_lit_len;
+                pending_lit_res <= lane_lit_res;
+                pending_lit_pos <= lane_lit_pos;
+                pending_match_len <= lane_match_len;
+                pending_match_res <= lane_match_res;
+                pending_offset <= lane_offset;
             end else begin
-                item_lit_len[10:0] <= slow_lit_len;
-                item_lit_res[1:0] <= slow_lit_res;
-                item_lit_pos[11:0] <= slow_lit_pos;
-                item_match_len[10:0] <= slow_match_len;
-                item_match_res[1:0] <= slow_match_res;
-                item_offset[15:0] <= slow_offset;
+                pending_lit_len[10:0] <= slow_lit_len;
+                pending_lit_res[1:0] <= slow_lit_res;
+                pending_lit_pos[11:0] <= slow_lit_pos;
+                pending_match_len[10:0] <= slow_match_len;
+                pending_match_res[1:0] <= slow_match_res;
+                pending_offset[15:0] <= slow_offset;
             end
+        end else begin
+            pending_match_len <= settled_match_len;
+            pending_match_res <= settled_match_res;
+            pending_offset <= settled_offset;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (clear) begin
+            item_valid <= {LANES{1'b0}};
+        end else if (item_room) begin
+            item_valid <= settled_valid;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (item_room) begin
+            item_first <= pending_first;
+            item_end <= pending_end;
+            item_error <= pending_error;
+            item_tag <= pending_tag;
+            item_dlen <= pending_dlen;
+            item_lit_len <= pending_lit_len;
+            item_lit_res <= pending_lit_res;
+            item_lit_pos <= pending_lit_pos;
+            item_match_len <= settled_match_len;
+            item_match_res <= settled_match_res;
+            item_offset <= settled_offset;
         end
     end
 
@@ -1015,6 +1225,12 @@ module dcmp_parser #(
         end
         oldest_valid = started & (mode == MODE_LITERALS) & (emit_left != 24'd0);
         oldest_pos = emit_pos;
+        for (i = LANES - 1; i >= 0; i = i - 1) begin
+            if (pending_valid[i] && pending_lit_len[11*i +: 11] != 11'd0) begin
+                oldest_valid = 1'b1;
+                oldest_pos = pending_lit_pos[12*i +: 12];
+            end
+        end
         for (i = LANES - 1; i >= 0; i = i - 1) begin
             if (item_valid[i] && item_lit_len[11*i +: 11] != 11'd0) begin
                 oldest_valid = 1'b1;
