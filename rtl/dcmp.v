@@ -105,8 +105,6 @@ module dcmp #(
     wire         in_extent_start;
     wire [23:0]  in_ext_clen;
     wire [23:0]  in_ext_dlen;
-    wire [7:0]   in_ext_tag;
-    wire         in_ext_replay;
 
     // PARSER BEATS
     wire         pb_valid;
@@ -234,8 +232,6 @@ module dcmp #(
         .in_extent_start   (in_extent_start),
         .in_ext_clen       (in_ext_clen),
         .in_ext_dlen       (in_ext_dlen),
-        .in_ext_tag        (in_ext_tag),
-        .in_ext_replay     (in_ext_replay),
         .ext_valid         (ext_valid),
         .ext_tag           (ext_tag),
         .ext_dlen          (ext_dlen),

@@ -49,8 +49,6 @@ module dcmp_jobctl #(
     output wire        in_extent_start,
     output wire [23:0] in_ext_clen,
     output wire [23:0] in_ext_dlen,
-    output wire [7:0]  in_ext_tag,
-    output wire        in_ext_replay,
 
     // EXTENT INFORMATION
     output wire        ext_valid,
@@ -88,6 +86,10 @@ module dcmp_jobctl #(
 
     // no clock gate in job control
     wire unused_scan_en = scan_en;
+
+    // ADMITTED EXTENT
+    wire [7:0]  in_ext_tag;
+    wire        in_ext_replay;
 
     // REGISTER ACCESS
     wire        write_go;

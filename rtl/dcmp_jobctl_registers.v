@@ -72,7 +72,7 @@ module dcmp_jobctl_registers #(
     localparam WORD_DROP_COUNT = 10'h012;
 
     localparam [31:0] IDENTIFIER = 32'h44434D50;
-    localparam [1:0] LANES = PARSER_LANES;
+    localparam [1:0] LANES = PARSER_LANES[1:0];
 
     // DECODE
     // an address off a word boundary is unmapped
