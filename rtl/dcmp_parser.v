@@ -841,7 +841,7 @@ module dcmp_parser #(
             first_pending <= first_pending_next;
             position <= position_next;
             for (i = 0; i < 64; i = i + 1) begin
-                position_hot[i] <= position_next == i;
+                position_hot[i] <= (position_next == i[5:0]);
             end
             if (extent_start) begin
                 extent_tag <= extent_tag + 2'd1;
@@ -861,11 +861,19 @@ module dcmp_parser #(
         emit_left <= emit_left_next;
         emit_residue <= emit_residue_next;
         emit_pos <= emit_pos_next;
-        match_offset <= match_offset_next;
         ext_sum <= ext_sum_next;
         ext_count <= ext_count_next;
         ext_byte <= ext_byte_next;
         length_is_match <= length_is_match_next;
+    end
+
+    // a literal-only last sequence takes this offset, so it must be known from reset on
+    always @(posedge clk_core) begin
+        if (clear) begin
+            match_offset <= 16'd0;
+        end else begin
+            match_offset <= match_offset_next;
+        end
     end
 
     // DECODED ITEMS

@@ -18,3 +18,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_literal.v" -match "*'fifo_used'*"
 
 // the last byte lane of the two-beat view has no successor to align
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_literal_window.v" -match "*'window'*"
+
+// the parse never moves past the two decoded slots in one cycle, so the carry of the new position is 0
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_parser.v" -match "*'position_new'*"
