@@ -57,9 +57,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
 
-# ROUTING
+# GLOBAL ROUTE
+# Signals on M2 to M7 (M1 holds only the cells' pins), M8 and M9 for the supply alone. Clock
+# trunks stay on M4 and above, as their estimate assumed.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_finish.tcl
 
-# REPORTS
+# DETAILED ROUTE
+
+# FINISHING
+# The SRAMs have no layout in the kit: they stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram7_.*
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
