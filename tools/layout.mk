@@ -50,9 +50,11 @@ layout-always:
 $(eval $(call layout_stamp,synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC),$(LAYOUT_EXE),LIBRARIES))
 $(eval $(call layout_stamp,floorplan,flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),FLOORPLAN))
-$(eval $(call layout_stamp,place,flow/scan_stitch.tcl flow/place_repair.tcl $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),PLACEMENT|REPAIR))
+$(eval $(call layout_stamp,place,flow/scan_stitch.tcl flow/place_repair.tcl $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),PLACEMENT|REPAIR|GLOBAL ROUTE))
 $(eval $(call layout_stamp,cts,flow/clock_prepare.tcl flow/clock_finish.tcl $(LAYOUT_SDC),,CLOCK TREE|REPAIR))
-$(eval $(call layout_stamp,route,,,ROUTING|REPAIR))
+$(eval $(call layout_stamp,grt,flow/global_route_finish.tcl,,GLOBAL ROUTE|REPAIR))
+$(eval $(call layout_stamp,route,,,DETAILED ROUTE))
+$(eval $(call layout_stamp,final,flow/layer_rc.tcl,,FINISHING))
 
 # STAGES
 $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_STAMPS)/synth.inputs
@@ -78,17 +80,35 @@ $(LAYOUT_WORK)/dcmp_placed.def $(LAYOUT_WORK)/dcmp_placed.v &: $(LAYOUT_RESULTS)
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_STAMPS)/cts.inputs
 	$(LAYOUT_MAKE) do-cts
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_STAMPS)/route.inputs
-	$(LAYOUT_MAKE) do-route
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_STAMPS)/grt.inputs
+	$(LAYOUT_MAKE) do-5_1_grt
 
-$(LAYOUT_WORK)/dcmp_routed.def: $(LAYOUT_RESULTS)/5_route.odb
+# Detailed routing, then fill cells in every free site.
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_STAMPS)/route.inputs
+	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(LAYOUT_WORK)/dcmp_routed.def: $(LAYOUT_RESULTS)/5_route.odb flow/write_def.tcl
 	LAYOUT_DB=$(abspath $<) LAYOUT_DEF=$(abspath $@) $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
 
-.PHONY: floorplan place cts route
+# The final database with its report, then the GDS merged from the cells' layouts.
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_STAMPS)/final.inputs
+	$(LAYOUT_MAKE) do-finish
+	$(LAYOUT_MAKE) do-gds
+	cp $(LAYOUT_RESULTS)/6_1_merged.gds $(LAYOUT_RESULTS)/6_final.gds
+
+$(LAYOUT_WORK)/dcmp_final.def: $(LAYOUT_RESULTS)/6_final.odb flow/write_def.tcl
+	LAYOUT_DB=$(abspath $<) LAYOUT_DEF=$(abspath $@) $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
+
+$(LAYOUT_WORK)/dcmp_final.gds: $(LAYOUT_RESULTS)/6_final.odb
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
+.PHONY: floorplan place cts grt route final
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_WORK)/dcmp_placed.def
 cts: $(LAYOUT_RESULTS)/4_cts.odb
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_WORK)/dcmp_routed.def
+final: $(LAYOUT_WORK)/dcmp_final.def $(LAYOUT_WORK)/dcmp_final.gds
 
 # CHECKS AND PICTURE
 LAYOUT_LEFS = $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
