@@ -134,10 +134,16 @@ floorplan-check-bad: $(LAYOUT_WORK)/dcmp_placed.def
 	grep -q "^FAIL south_order: .* first difference at position 0" $(LAYOUT_BAD)/check.txt
 	@echo "floorplan-check-bad: the check failed the bad layout as expected"
 
-layout-picture: runs/dcmp_placed.png
+layout-picture: runs/dcmp_placed.png runs/dcmp_layout.png
 
 runs/dcmp_placed.png: $(LAYOUT_WORK)/dcmp_placed.def scripts/layout_picture.tcl
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# The small picture for the README shows the routed design once there is one.
+LAYOUT_PICTURE_DEF = $(firstword $(wildcard $(LAYOUT_WORK)/dcmp_final.def $(LAYOUT_WORK)/dcmp_routed.def) $(LAYOUT_WORK)/dcmp_placed.def)
+runs/dcmp_layout.png: $(LAYOUT_PICTURE_DEF) scripts/layout_picture.tcl
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_IMAGE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # PIN ORDER
