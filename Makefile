@@ -69,6 +69,30 @@ bench:
 model:
 	model/murphi/check.sh
 
+# PROJECT CHECKS
+lint:
+	scripts/lint.sh
+
+fault:
+	scripts/fault/run.sh
+
+reset4:
+	scripts/sim/reset4.sh
+
+reset4-netlist: $(PLACED_NETLIST)
+	scripts/sim/reset4.sh --netlist $(PLACED_NETLIST)
+
+scan-sim: $(PLACED_NETLIST)
+	scripts/scan/shift_sim.sh --netlist $(PLACED_NETLIST)
+
+# Each project check must fail its bad input; these targets pass only when it does.
+self-checks: check-scripts floorplan-check-bad
+	scripts/sim/reset4.sh --bad
+	scripts/scan/shift_sim.sh --netlist $(PLACED_NETLIST) --bad
+	! scripts/fault/run.sh --break-checker > $(BUILD)/fault_break.log 2>&1
+	grep -q "FAIL" $(BUILD)/fault_break.log
+	@echo "self-checks: every check failed its bad input"
+
 # FULL SIGN-OFF
 signoff: all
 	$(SIGNOFF) run $(CONFIG)
@@ -76,14 +100,20 @@ signoff: all
 # CONTINUOUS INTEGRATION
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(MAKE) lint
+	$(MAKE) fault
+	$(MAKE) reset4
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) eqcheck NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) check-cells NETLIST=$(PLACED_NETLIST)
+	$(MAKE) scan-sim
+	$(MAKE) self-checks
 
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/check-scripts
 
-.PHONY: all cells check-cells check-scripts synth early bench model signoff ci clean
+.PHONY: all cells check-cells check-scripts synth early bench model signoff ci clean lint fault reset4 reset4-netlist \
+  scan-sim self-checks
