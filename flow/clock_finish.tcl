@@ -144,6 +144,7 @@ utl::info FLW 945 [format "clk_lite delayed by %d buffers: mean arrival %.1f ps 
 # with the tree in place and balanced, and both corners are repaired.
 source $::env(LAYOUT_FLOW_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] port_hold.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_clock_skew
