@@ -51,7 +51,7 @@ $(eval $(call layout_stamp,synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC),$(LAYOUT_EXE),L
 $(eval $(call layout_stamp,floorplan,flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),FLOORPLAN))
 $(eval $(call layout_stamp,place,flow/scan_stitch.tcl flow/place_repair.tcl $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),PLACEMENT|REPAIR|GLOBAL ROUTE))
-$(eval $(call layout_stamp,cts,flow/clock_prepare.tcl flow/clock_finish.tcl $(LAYOUT_SDC),,CLOCK TREE|REPAIR))
+$(eval $(call layout_stamp,cts,flow/clock_prepare.tcl flow/clock_finish.tcl flow/port_hold.tcl $(LAYOUT_SDC),,CLOCK TREE|REPAIR))
 $(eval $(call layout_stamp,grt,flow/global_route_finish.tcl,,GLOBAL ROUTE|REPAIR))
 $(eval $(call layout_stamp,route,,,DETAILED ROUTE))
 $(eval $(call layout_stamp,final,flow/layer_rc.tcl,,FINISHING))
