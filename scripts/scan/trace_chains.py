@@ -101,7 +101,7 @@ def trace(chain, drivers, instances, clock_cache, order=None):
             net = pins.get("SI", "")
         elif cell.startswith(("BUF", "HB")):
             net = pins["A"]
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             inverters += 1
             net = pins["A"]
         else:
@@ -123,6 +123,7 @@ def main():
     words = []
     failed = 0
     total = 0
+    chained = set()
     orders = []
     for chain in range(args.chains):
         order = []
@@ -137,14 +138,18 @@ def main():
         inversion = (stages + inverters) % 2
         domain = "+".join(sorted(domains))
         total += stages
+        chained.update(order)
         print(f"chain {chain:2d} length {stages:5d} inverters {inverters} inversion {inversion} domain {domain}")
         if len(domains) != 1 or "unknown" in domains:
             print(f"chain {chain:2d} FAIL clock domains {domain}")
             failed += 1
         words.append(inversion << 16 | stages)
     print(f"chains: {total} stages on {args.chains} chains, {flops} scan flops in the netlist")
-    if total != flops:
-        print(f"FAIL {flops - total} scan flops are on no chain")
+    if total != len(chained):
+        print(f"FAIL {total - len(chained)} stages repeat a flop of another chain")
+        failed += 1
+    if len(chained) != flops:
+        print(f"FAIL {flops - len(chained)} scan flops are on no chain")
         failed += 1
     if args.order:
         with open(args.order, "w") as out:
