@@ -19,6 +19,7 @@ all:
 
 include tools/tools.mk
 -include tools/layout.mk
+-include tools/handoff.mk
 
 LAYOUT_WORK ?= $(BUILD)/flow
 PLACED_DEF := $(LAYOUT_WORK)/dcmp_placed.def
@@ -93,6 +94,66 @@ self-checks: check-scripts floorplan-check-bad
 	grep -q "FAIL" $(BUILD)/fault_break.log
 	@echo "self-checks: every check failed its bad input"
 
+# HAND-OFF
+# Views for the controller's top level from the final layout. The router's sessions are in
+# tools/handoff.mk; the constraints, GDS and pin order are copies.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,dcmp.gds dcmp.lef dcmp.v dcmp.sdc dcmp_shift.sdc south_pin_order.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),dcmp_$(corner).lib dcmp_$(corner).spef))
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+$(HANDOFF_DIR)/dcmp.gds: $(LAYOUT_WORK)/dcmp_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/dcmp.sdc: constraints/dcmp_func.sdc constraints/dcmp_flow.sdc scripts/handoff/inline_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/handoff/inline_sdc.tcl $< $@
+
+$(HANDOFF_DIR)/dcmp_shift.sdc: constraints/dcmp_shift.sdc scripts/handoff/inline_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/handoff/inline_sdc.tcl $< $@
+
+$(HANDOFF_WORK)/views.sdc: constraints/dcmp_func.sdc constraints/dcmp_flow.sdc scripts/handoff/inline_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/handoff/inline_sdc.tcl $< $@ -views
+
+$(HANDOFF_DIR)/south_pin_order.txt: flow/south_pin_order.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The commit and each file that differs from it, renewed when either changes
+handoff-always:
+
+$(HANDOFF_WORK)/commit.txt: handoff-always
+	@mkdir -p $(@D)
+	@{ echo "commit $$(git rev-parse HEAD)"; \
+	  git status --porcelain --untracked-files=no | awk '{ print "uncommitted", $$2 }'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_WORK)/commit.txt $(HANDOFF_VIEWS)
+	{ cat $<; cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.new
+	mv $@.new $@
+
+# The check must also fail a copy of the views whose LEF lacks the irq pin.
+HANDOFF_BAD = $(HANDOFF_WORK)/check_bad
+handoff-check: handoff
+	tclsh scripts/handoff/check_handoff.tcl $(HANDOFF_DIR) rtl/dcmp.v flow/south_pin_order.txt
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/views
+	ln -s $(addprefix $(abspath $(HANDOFF_DIR))/,$(notdir $(HANDOFF_VIEWS)) manifest.txt) $(HANDOFF_BAD)/views/
+	rm $(HANDOFF_BAD)/views/dcmp.lef
+	awk '/^  PIN irq$$/ { skip = 1 } !skip { print } /^  END irq$$/ { skip = 0 }' $(HANDOFF_DIR)/dcmp.lef \
+	  > $(HANDOFF_BAD)/views/dcmp.lef
+	! tclsh scripts/handoff/check_handoff.tcl $(HANDOFF_BAD)/views rtl/dcmp.v flow/south_pin_order.txt \
+	  > $(HANDOFF_BAD)/check.txt
+	grep -q "^FAIL lef_pins: missing from the LEF: irq$$" $(HANDOFF_BAD)/check.txt
+	grep -q "^FAIL liberty_pins/ss: not in the LEF: irq$$" $(HANDOFF_BAD)/check.txt
+	@echo "handoff-check: the check failed the LEF without irq as expected"
+
 # FULL SIGN-OFF
 signoff: all
 	$(SIGNOFF) run $(CONFIG)
@@ -116,4 +177,4 @@ clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/check-scripts
 
 .PHONY: all cells check-cells check-scripts synth early bench model signoff ci clean lint fault reset4 reset4-netlist \
-  scan-sim self-checks
+  scan-sim self-checks handoff handoff-check handoff-always

@@ -1,0 +1,253 @@
+lassign $argv dir rtl_top pin_order
+set corners {ss tt ff}
+set views [list dcmp.gds dcmp.lef dcmp.v dcmp.sdc dcmp_shift.sdc south_pin_order.txt]
+foreach corner $corners {
+  lappend views dcmp_$corner.lib dcmp_$corner.spef
+}
+set passed 0
+set failed 0
+
+proc report {ok name detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc slurp {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# {name direction} of each bit, from the ports of the top module's header
+proc rtl_ports {path} {
+  set text [slurp $path]
+  if {![regexp {module\s+dcmp\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*\(((?:[^()]|\([^()]*\))*)\)\s*;} $text -> header]} {
+    error "no module dcmp header in $path"
+  }
+  regsub -all {//[^\n]*} $header {} header
+  set ports {}
+  foreach item [split $header ,] {
+    if {![regexp {^\s*(input|output|inout)\s+(?:wire\s+|reg\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(\w+)\s*$} $item -> direction msb lsb name]} {
+      error "can't read the port '[string trim $item]' of $path"
+    }
+    if {$msb eq ""} {
+      dict set ports $name $direction
+      continue
+    }
+    for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+      dict set ports "$name\[$bit\]" $direction
+    }
+  }
+  return $ports
+}
+
+# signal pins {name direction}, supply pins {name {layers}}, and the OBS layers
+proc lef_macro {path} {
+  set signals {}
+  set supplies {}
+  set blocked {}
+  set pin ""
+  set in_obs 0
+  foreach line [split [slurp $path] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      set use SIGNAL
+      set direction ""
+      set layers {}
+    } elseif {$pin ne "" && [regexp {^\s*DIRECTION\s+(\w+)} $line -> direction]} {
+    } elseif {$pin ne "" && [regexp {^\s*USE\s+(\w+)} $line -> use]} {
+    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      if {$layer ni $layers} { lappend layers $layer }
+    } elseif {$pin ne "" && [regexp "^\\s*END\\s+[regsub -all {[][\\]} $pin {\\&}]\\s*$" $line]} {
+      if {$use in {POWER GROUND}} {
+        dict set supplies $pin $layers
+      } else {
+        dict set signals $pin [list [string tolower $direction] $layers]
+      }
+      set pin ""
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      lappend blocked $layer
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    }
+  }
+  return [list $signals $supplies $blocked]
+}
+
+# {name direction} of the signal pins of cell dcmp, with bus members by their own names
+proc liberty_pins {path} {
+  set text [slurp $path]
+  if {![regexp {\n\s*cell\s*\(\s*"?dcmp"?\s*\)} $text]} {
+    error "no cell dcmp in $path"
+  }
+  set pins {}
+  set name ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+    } elseif {$name ne "" && [regexp {^\s*direction\s*:\s*(\w+)} $line -> direction]} {
+      dict set pins $name $direction
+      set name ""
+    }
+  }
+  return $pins
+}
+
+# Through buffers and inverters, up to eight deep, to a scan input
+proc reaches_scan_flop {netlist net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[string first ".SI($net)" $netlist] >= 0} { return 1 }
+      set at 0
+      while {[set at [string first ".A($net)" $netlist $at]] >= 0} {
+        set end [string first ";" $netlist $at]
+        if {[regexp {\.Y\(([^()]+)\)} [string range $netlist $at $end] -> out]} { lappend next $out }
+        set at $end
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+proc compare {name expected found what_expected what_found} {
+  set missing [lsort [lmap key [dict keys $expected] { expr {[dict exists $found $key] ? [continue] : $key} }]]
+  set extra [lsort [lmap key [dict keys $found] { expr {[dict exists $expected $key] ? [continue] : $key} }]]
+  set turned [lsort [lmap key [dict keys $expected] {
+    expr {[dict exists $found $key] && [lindex [dict get $found $key] 0] ne [lindex [dict get $expected $key] 0] ? $key : [continue]}
+  }]]
+  if {[llength $missing] || [llength $extra] || [llength $turned]} {
+    set detail {}
+    if {[llength $missing]} { lappend detail "missing from $what_found: [lrange $missing 0 9]" }
+    if {[llength $extra]} { lappend detail "not in $what_expected: [lrange $extra 0 9]" }
+    if {[llength $turned]} { lappend detail "other direction: [lrange $turned 0 9]" }
+    report 0 $name [join $detail {; }]
+  } else {
+    report 1 $name "[dict size $found] pins as in $what_expected"
+  }
+}
+
+# VIEWS PRESENT
+set present {}
+foreach view [concat $views manifest.txt] {
+  set path [file join $dir $view]
+  if {![file isfile $path]} {
+    report 0 view "$view is missing"
+  } elseif {[file size $path] == 0} {
+    report 0 view "$view is empty"
+  } else {
+    lappend present $view
+  }
+}
+if {[llength $present] == [llength $views] + 1} {
+  report 1 views "[llength $present] files, none empty"
+}
+
+# MANIFEST
+if {"manifest.txt" in $present} {
+  set listed {}
+  set commit ""
+  foreach line [split [slurp [file join $dir manifest.txt]] \n] {
+    if {[regexp {^commit ([0-9a-f]{40})} $line -> commit]} continue
+    if {[regexp {^([0-9a-f]{64})  (\S+)$} $line -> sum view]} { dict set listed $view $sum }
+  }
+  report [expr {$commit ne ""}] manifest_commit [expr {$commit ne "" ? $commit : "no commit line"}]
+  set wrong {}
+  foreach view $views {
+    if {![dict exists $listed $view]} {
+      lappend wrong "$view not listed"
+    } elseif {$view in $present && [lindex [exec sha256sum [file join $dir $view]] 0] ne [dict get $listed $view]} {
+      lappend wrong "$view changed"
+    }
+  }
+  report [expr {![llength $wrong]}] manifest_sums [expr {[llength $wrong] ? [join $wrong {, }] : "[dict size $listed] sums match"}]
+}
+
+# ABSTRACT AGAINST THE RTL
+set rtl [rtl_ports $rtl_top]
+set rtl_pins [dict map {name direction} $rtl { list $direction }]
+if {"dcmp.lef" in $present} {
+  lassign [lef_macro [file join $dir dcmp.lef]] lef_signals lef_supplies lef_blocked
+  compare lef_pins $rtl_pins $lef_signals "the RTL" "the LEF"
+  set shapeless [lsort [lmap {name entry} $lef_signals { expr {[llength [lindex $entry 1]] ? [continue] : $name} }]]
+  report [expr {![llength $shapeless]}] lef_shapes [expr {[llength $shapeless] ? "no shape: [lrange $shapeless 0 9]" : "every signal pin has a shape"}]
+  foreach supply {VDD VSS} {
+    set layers [expr {[dict exists $lef_supplies $supply] ? [lsort [dict get $lef_supplies $supply]] : {}}]
+    report [expr {$layers eq {M8 M9}}] lef_supply "$supply on [expr {[llength $layers] ? $layers : {no layer}}]"
+  }
+  report [expr {$lef_blocked eq {M1 M2 M3 M4 M5 M6 M7}}] lef_obstructions "layers $lef_blocked"
+}
+
+# TIMING VIEWS AGAINST THE ABSTRACT
+if {[info exists lef_signals]} {
+  foreach corner $corners {
+    if {"dcmp_$corner.lib" ni $present} continue
+    set lib_pins [dict map {name direction} [liberty_pins [file join $dir dcmp_$corner.lib]] { list $direction }]
+    compare liberty_pins/$corner $lef_signals $lib_pins "the LEF" "dcmp_$corner.lib"
+  }
+}
+set voltages {}
+foreach corner $corners {
+  if {"dcmp_$corner.lib" in $present && [regexp {nom_voltage\s*:\s*([0-9.]+)} [slurp [file join $dir dcmp_$corner.lib]] -> voltage]} {
+    lappend voltages $voltage
+  }
+}
+report [expr {[llength $voltages] == 3 && [lindex $voltages 0] < [lindex $voltages 1] && [lindex $voltages 1] < [lindex $voltages 2]}] \
+  liberty_corners "nominal voltages $corners: $voltages"
+
+# NETLIST
+if {"dcmp.v" in $present} {
+  set netlist [slurp [file join $dir dcmp.v]]
+  set declared {}
+  foreach {-> direction msb lsb name} [regexp -all -inline {\n\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;} $netlist] {
+    if {$msb eq ""} {
+      dict set declared $name [list $direction]
+      continue
+    }
+    for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+      dict set declared "$name\[$bit\]" [list $direction]
+    }
+  }
+  compare netlist_ports $rtl_pins $declared "the RTL" "the netlist"
+  set unchained {}
+  foreach name [dict keys $rtl] {
+    if {[regexp {^scan_in\[\d+\]$} $name] && ![reaches_scan_flop $netlist $name]} { lappend unchained $name }
+  }
+  report [expr {![llength $unchained]}] netlist_scan [expr {[llength $unchained] ? "no scan flop on $unchained" : "every scan_in drives a scan flop"}]
+}
+
+# PARASITICS
+foreach corner $corners {
+  if {"dcmp_$corner.spef" ni $present} continue
+  set file [open [file join $dir dcmp_$corner.spef]]
+  set head [read $file 4096]
+  close $file
+  report [regexp {\*DESIGN "dcmp"} $head] spef/$corner "design dcmp in the header"
+}
+
+# CONSTRAINTS AND PIN ORDER
+foreach {view clocks} {dcmp.sdc {clk_core clk_lite} dcmp_shift.sdc {clk_core clk_lite}} {
+  if {$view ni $present} continue
+  set text [slurp [file join $dir $view]]
+  set found [lmap clock $clocks { expr {[regexp "create_clock\\s+-name\\s+$clock\\M" $text] ? $clock : [continue]} }]
+  report [expr {$found eq $clocks}] sdc/$view "clocks $found"
+}
+if {"south_pin_order.txt" in $present} {
+  set order [slurp [file join $dir south_pin_order.txt]]
+  report [expr {$order eq [slurp $pin_order]}] pin_order "the same as $pin_order"
+  if {[info exists lef_signals]} {
+    set unknown [lmap name [split $order \n] { expr {$name eq "" || [string match "#*" $name] || [dict exists $lef_signals $name] ? [continue] : $name} }]
+    report [expr {![llength $unknown]}] pin_order_pins [expr {[llength $unknown] ? "not LEF pins: [lrange $unknown 0 9]" : "every listed pin is a LEF pin"}]
+  }
+}
+
+puts "handoff-check: $passed passed, $failed failed"
+exit [expr {$failed > 0}]
