@@ -1,0 +1,91 @@
+====
+Runs
+====
+
+One row for each layout run that decided something. Setup WNS and TNS are at SS, hold WNS at FF,
+from the flow's own timing up to global route and from sign-off on the routed design. Area is the
+core's; utilization counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC count
+     - area
+     - utilization
+   * - 02
+     - a91cbb6
+     - placement
+     - +5.3 ps
+     - 0
+     - repaired with ideal clocks
+     - 0.099 (placement)
+     - not run
+     - 78,798 um2
+     - 55.3%
+   * - 10
+     - 0420f9b
+     - placement
+     - +64.2 ps
+     - 0
+     - -44.7 ps (ideal clocks, left to the tree)
+     - not run
+     - not run
+     - 87,340 um2
+     - 49.1%
+   * - 11, first tree
+     - b17fb6a, draft
+     - clock tree
+     - -18.3 ps
+     - not read
+     - -339.5 ps
+     - not run
+     - not run
+     - 87,340 um2
+     - 50.2%
+   * - 11
+     - b17fb6a
+     - clock tree
+     - +7.6 ps
+     - 0
+     - +10.0 ps
+     - not run
+     - not run
+     - 87,340 um2
+     - 49.7%
+   * - 12, global route
+     - 66a5b79, draft
+     - global route
+     - +35.4 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - not run
+     - 87,340 um2
+     - 50.0%
+   * - 12
+     - 66a5b79, bede89e
+     - final GDS
+     - +115.3 ps (global route)
+     - 0
+     - +10.0 ps (global route)
+     - 0
+     - 0 (router)
+     - 87,340 um2
+     - 50.5%
+   * - 13
+     - 373c507, 0491729
+     - final GDS, sign-off timing
+     - +47.6 ps (sign-off)
+     - 0
+     - +4.5 ps (sign-off)
+     - 0
+     - 0 (router)
+     - 87,340 um2
+     - 50.5%
