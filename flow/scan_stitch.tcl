@@ -10,9 +10,10 @@ set band 10.8
 
 # FIRST PLACEMENT
 # With every pin fixed the flow skips its first placement, so the chains get one of their own.
+# Only the flops count: the tap cells are placed already.
 set placed 0
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] && [$inst isPlaced] } {
+  if { [regexp {^SDF} [[$inst getMaster] getName]] && [$inst isPlaced] } {
     incr placed
   }
 }
