@@ -74,6 +74,138 @@ foreach inst [$block getInsts] {
   }
 }
 
+# FLOPS WITH RESET
+# A chain must end on a flop that its domain's reset sets, or scan_out is unknown after reset.
+# The reset register's asserted value (QN = 0) is carried forward through the gates it forces,
+# every other net unknown and ties known, up to reset_depth gates past buffers and inverters;
+# a flop whose D comes out known is reset.
+set reset_depth 6
+
+proc output_function { master pin } {
+  set key "$master/$pin"
+  if { ![info exists ::scan_functions($key)] } {
+    set function ""
+    set lib_pins [get_lib_pins -quiet "*/$master/$pin"]
+    if { [llength $lib_pins] > 0 } {
+      set function [get_property [lindex $lib_pins 0] function]
+    }
+    set inputs [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
+    set body [string map {* && + ||} $function]
+    set body [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $body {$value(&)}]
+    set ::scan_functions($key) [list $inputs $body]
+  }
+  return $::scan_functions($key)
+}
+
+proc net_value { net } {
+  if { [info exists ::scan_known($net)] } {
+    return $::scan_known($net)
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName] -> level] } {
+      return [expr { $level eq "HI" }]
+    }
+  }
+  return X
+}
+
+# Output value of a gate from its inputs' values, trying 0 and 1 for each unknown input.
+proc gate_value { inst pin } {
+  lassign [output_function [[$inst getMaster] getName] $pin] inputs body
+  if { $body eq "" } {
+    return X
+  }
+  set unknown {}
+  foreach input $inputs {
+    set term [$inst findITerm $input]
+    set value($input) [expr { $term eq "NULL" || [$term getNet] eq "NULL" ? "X" : [net_value [$term getNet]] }]
+    if { $value($input) eq "X" } {
+      lappend unknown $input
+    }
+  }
+  if { [llength $unknown] == [llength $inputs] } {
+    return X
+  }
+  set result ""
+  for { set code 0 } { $code < (1 << [llength $unknown]) } { incr code } {
+    set bit 0
+    foreach input $unknown {
+      set value($input) [expr { ($code >> $bit) & 1 }]
+      incr bit
+    }
+    set output [expr $body]
+    if { $result ne "" && $output != $result } {
+      return X
+    }
+    set result $output
+  }
+  return $result
+}
+
+proc reset_flops { root depth } {
+  array unset ::scan_known
+  set ::scan_known($root) 0
+  set flops [dict create]
+  set front [list $root]
+  set level 0
+  while { [llength $front] > 0 } {
+    set next {}
+    for { set i 0 } { $i < [llength $front] } { incr i } {
+      set net [lindex $front $i]
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if { [regexp {^SDF} $cell] } {
+          if { [[$iterm getMTerm] getName] eq "D" } {
+            dict set flops $inst 1
+          }
+          continue
+        }
+        if { [[$inst getMaster] isBlock] || [regexp {^(ICG|DFF|DHL|DLL)} $cell] } {
+          continue
+        }
+        foreach out [$inst getITerms] {
+          set out_net [$out getNet]
+          if { ![$out isOutputSignal] || $out_net eq "NULL" || [info exists ::scan_known($out_net)] } {
+            continue
+          }
+          set value [gate_value $inst [[$out getMTerm] getName]]
+          if { $value eq "X" } {
+            continue
+          }
+          set ::scan_known($out_net) $value
+          if { [regexp {^(BUF|HB|INV|CKINV)} $cell] } {
+            lappend front $out_net
+          } elseif { $level < $depth } {
+            lappend next $out_net
+          }
+        }
+      }
+    }
+    set front $next
+    incr level
+  }
+  return $flops
+}
+
+set resets [dict create]
+dict for {domain flops} $domains {
+  set root ""
+  foreach inst $flops {
+    if { [string match "*_reset_stage3*" [$inst getName]] } {
+      set root [[$inst findITerm QN] getNet]
+    }
+  }
+  if { $root eq "" } {
+    utl::error FLW 935 "no reset register of $domain"
+  }
+  dict set resets $domain [reset_flops $root $reset_depth]
+  utl::info FLW 936 "[dict size [dict get $resets $domain]] flops of $domain are set by its reset"
+}
+
 set total 0
 dict for {domain flops} $domains {
   incr total [llength $flops]
@@ -123,24 +255,57 @@ foreach domain [lsort [dict keys $domains]] {
   }
   set parts [dict get $shares $domain]
   set size [llength $walk]
+  set slices {}
   for { set part 0 } { $part < $parts } { incr part } {
     set from [expr { $part * $size / $parts }]
     set to [expr { ($part + 1) * $size / $parts - 1 }]
-    set chain [lrange $walk $from $to]
-    if { [llength $chain] > $chain_limit } {
-      utl::warn FLW 932 "chain of $domain holds [llength $chain] flops, over $chain_limit"
-    }
-    # never end a chain on a synchronizer's first stage
-    set last [expr { [llength $chain] - 1 }]
-    if { [dict exists $first_stage [lindex $chain $last]] } {
-      for { set j [expr { $last - 1 }] } { $j >= 0 } { incr j -1 } {
-        if { ![dict exists $first_stage [lindex $chain $j]] } {
-          set moved [lindex $chain $j]
-          lset chain $j [lindex $chain $last]
-          lset chain $last $moved
+    lappend slices [lrange $walk $from $to]
+  }
+
+  # A chain keeps its last flop if the reset sets it; otherwise the nearest free flop with
+  # reset leaves its place, on this chain or another, and ends the chain. Only a few hundred
+  # flops have reset, and whole stretches of the walk have none. A synchronizer's first stage
+  # never ends a chain.
+  set taken [dict create]
+  for { set part 0 } { $part < $parts } { incr part } {
+    set last [lindex $slices $part end]
+    set ending ""
+    if { [dict exists $resets $domain $last] && ![dict exists $first_stage $last] } {
+      set ending $last
+    } else {
+      lassign [$last getLocation] x y
+      set best_distance -1
+      foreach flop [dict keys [dict get $resets $domain]] {
+        if { [dict exists $first_stage $flop] || [dict exists $taken $flop] } {
+          continue
+        }
+        lassign [$flop getLocation] flop_x flop_y
+        set distance [expr { abs($flop_x - $x) + abs($flop_y - $y) }]
+        if { $best_distance < 0 || $distance < $best_distance } {
+          set ending $flop
+          set best_distance $distance
+        }
+      }
+      if { $ending eq "" } {
+        utl::error FLW 937 "no flop with reset left to end a chain of $domain"
+      }
+      for { set other 0 } { $other < $parts } { incr other } {
+        set position [lsearch -exact [lindex $slices $other] $ending]
+        if { $position >= 0 } {
+          lset slices $other [lreplace [lindex $slices $other] $position $position]
           break
         }
       }
+      lset slices $part [list {*}[lindex $slices $part] $ending]
+      utl::info FLW 938 [format "chain %d ends on %s, %.1f um from its last flop" \
+        [expr { [llength $chains] + $part }] [$ending getName] [ord::dbu_to_microns $best_distance]]
+    }
+    dict set taken $ending 1
+  }
+
+  foreach chain $slices {
+    if { [llength $chain] > $chain_limit } {
+      utl::warn FLW 932 "chain of $domain holds [llength $chain] flops, over $chain_limit"
     }
     lappend chains [list $domain $chain]
   }
