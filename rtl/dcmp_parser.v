@@ -1180,7 +1180,8 @@ module dcmp_parser #(
         for (i = 0; i < LANES; i = i + 1) begin
             if (entry_drain && entry_has_lit[i]) begin
                 run_load[run_slot[2*i +: 2]] = 1'b1;
-                run_in[23*run_slot[2*i +: 2] +: 23] = {entry_lit_pos[12*i +: 12], entry_fields[47*i+18 +: 11]};
+                // a shift, not a part-select at a run-time position, which some readers get wrong
+                run_in = run_in | ({69'd0, entry_lit_pos[12*i +: 12], entry_fields[47*i+18 +: 11]} << (23 * run_slot[2*i +: 2]));
             end
         end
     end
