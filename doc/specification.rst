@@ -92,6 +92,33 @@ literal path delivers literal bytes of all runs concatenated, so the copier only
 output assembler packs the bytes into aligned beats, which go to the history banks and to the staging
 buffer.
 
+Copier and assembler pipeline
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - stage
+     - work
+   * - plan
+     - takes an entry, advances the write pointer with its residue, takes the literals and rotates them into place
+   * - read
+     - bank addresses, the committed-pointer interlock and bank conflicts, and the repeat distance of short offsets
+   * - select
+     - registered per-lane selects and source codes for the next stage
+   * - merge
+     - forwarding window, replication and merge in one cycle; word pushes to the write buffers and beat records to the assembler
+   * - write
+     - the per-bank write buffers drain into the banks
+   * - assemble
+     - record queue, extent control, poison and fill, staging write, fetch and the output registers
+
+Measured in the copier's own bench without bank contention, complete words reach the banks 6 cycles
+after their entry leaves the queue and partial words 8 to 9 cycles after it, since a partial word
+first reads the old word. The first output beat leaves 10 cycles after its entry with
+``m_axis_tready`` high. The copier holds at most four beat records ahead of the assembler.
+
 FIFO release
 ------------
 
@@ -228,8 +255,10 @@ Test
 ----
 
 Every flop is replaced with a scan flop after the floorplan and stitched by location after the first
-global placement into 16 chains, each of one clock domain, the lite domain on its own chain, about 600
-flops each. The scan flop has only an inverting output, so chains invert. In shift mode both clocks run
+global placement into 16 chains, each of one clock domain, with the lite domain on its own chain. The
+design has about 16,000 flops against the 9,000 first estimated, so the 15 core chains hold about
+990 flops each and the lite chain about 1,160; the stitching and the floorplan check allow up to
+1,200. The scan flop has only an inverting output, so chains invert. In shift mode both clocks run
 at 10 ns with ``scan_en`` at 1. The flow's repair constraints leave ``scan_en`` free, so shift hold on
 gated flops is repaired; only sign-off's ``shift`` mode holds it at 1.
 
@@ -237,9 +266,11 @@ Floorplan
 =========
 
 The outline is about 1.3 times as wide as tall, fixed at RTL freeze so that the placed, scan-inserted
-and repaired design is at 50% utilization, counting cells, taps and macros over the core. With about
-30,900 um\ :sup:`2` of macros and 8,300 um\ :sup:`2` of cells, the first estimate is a core of about
-320 x 246 um.
+and repaired design is at 50% utilization, counting cells, taps and macros over the core. The first
+estimate, with about 30,900 um\ :sup:`2` of macros and 8,300 um\ :sup:`2` of cells, was a core of
+320 x 246 um. The first placement needed about 11,600 um\ :sup:`2` of cells and 415 um\ :sup:`2` of
+taps, so the core is 336.96 x 259.2 um (87,340 um\ :sup:`2`, 1.30:1) inside a die of
+341.28 x 263.52 um, with a 2.16 um margin all round.
 
 .. list-table::
    :header-rows: 1
