@@ -10,10 +10,9 @@ set band 10.8
 
 # FIRST PLACEMENT
 # With every pin fixed the flow skips its first placement, so the chains get one of their own.
-# Only the flops count: the tap cells are placed already.
 set placed 0
 foreach inst [$block getInsts] {
-  if { [regexp {^SDF} [[$inst getMaster] getName]] && [$inst isPlaced] } {
+  if { ![[$inst getMaster] isBlock] && [$inst isPlaced] } {
     incr placed
   }
 }
