@@ -162,3 +162,6 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner
 }
 report_design_area
+
+source [file join [file dirname [info script]] scan_check.tcl]
+check_scan_chains clock_tree

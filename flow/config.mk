@@ -70,4 +70,4 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_finish.tcl
 # FINISHING
 # The SRAMs have no layout in the kit: they stay empty in the GDS.
 export GDS_ALLOW_EMPTY = fakeram7_.*
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prepare.tcl

@@ -49,3 +49,6 @@ report_tns -min
 # The later stages time against the constraints as written.
 source $::env(LAYOUT_FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] scan_check.tcl]
+check_scan_chains global_route

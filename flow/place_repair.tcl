@@ -17,4 +17,7 @@ report_tns
 report_wns
 report_worst_slack -max
 report_design_area
+
+source [file join [file dirname [info script]] scan_check.tcl]
+check_scan_chains place_repair
 write_db $::env(RESULTS_DIR)/3_6_place_repair_timing.odb
