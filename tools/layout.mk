@@ -47,14 +47,17 @@ endef
 .PHONY: layout-always
 layout-always:
 
+# The chain check that ends each stage which changes the netlist.
+LAYOUT_SCAN_CHECK = flow/scan_check.tcl scripts/scan/trace_chains.py
+
 $(eval $(call layout_stamp,synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC),$(LAYOUT_EXE),LIBRARIES))
 $(eval $(call layout_stamp,floorplan,flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),FLOORPLAN))
-$(eval $(call layout_stamp,place,flow/scan_stitch.tcl flow/place_repair.tcl $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),PLACEMENT|REPAIR|GLOBAL ROUTE))
-$(eval $(call layout_stamp,cts,flow/clock_prepare.tcl flow/clock_finish.tcl flow/port_hold.tcl $(LAYOUT_SDC),,CLOCK TREE|REPAIR))
-$(eval $(call layout_stamp,grt,flow/global_route_finish.tcl,,GLOBAL ROUTE|REPAIR))
+$(eval $(call layout_stamp,place,flow/scan_stitch.tcl flow/place_repair.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),PLACEMENT|REPAIR|GLOBAL ROUTE))
+$(eval $(call layout_stamp,cts,flow/clock_prepare.tcl flow/clock_finish.tcl flow/port_hold.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_SDC),,CLOCK TREE|REPAIR))
+$(eval $(call layout_stamp,grt,flow/global_route_finish.tcl $(LAYOUT_SCAN_CHECK),,GLOBAL ROUTE|REPAIR))
 $(eval $(call layout_stamp,route,,,DETAILED ROUTE))
-$(eval $(call layout_stamp,final,flow/layer_rc.tcl,,FINISHING))
+$(eval $(call layout_stamp,final,flow/final_prepare.tcl flow/layer_rc.tcl $(LAYOUT_SCAN_CHECK),,FINISHING))
 
 # STAGES
 $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_STAMPS)/synth.inputs
@@ -133,6 +136,15 @@ floorplan-check-bad: $(LAYOUT_WORK)/dcmp_placed.def
 	grep -q "^FAIL bank_pair: [^ ]* R0, " $(LAYOUT_BAD)/check.txt
 	grep -q "^FAIL south_order: .* first difference at position 0" $(LAYOUT_BAD)/check.txt
 	@echo "floorplan-check-bad: the check failed the bad layout as expected"
+
+# The chain check must fail a placed database in which one flop is left out of its chain.
+.PHONY: scan-chain-check-bad
+scan-chain-check-bad: $(LAYOUT_RESULTS)/3_place.odb
+	! $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/scan/chain_check_bad.tcl) \
+	  RUN_LOG_NAME_STEM=scan_chain_check_bad > $(LAYOUT_WORK)/scan_chain_check_bad.log 2>&1
+	grep -q "FLW-0960\] scan chains after bad_database" $(LAYOUT_WORK)/scan_chain_check_bad.log
+	grep -q "^FAIL 1 scan flops are on no chain" $(LAYOUT_WORK)/reports/asap7/dcmp/base/scan_chains_bad_database.txt
+	@echo "scan-chain-check-bad: the check failed the bad database as expected"
 
 layout-picture: runs/dcmp_placed.png runs/dcmp_layout.png
 
