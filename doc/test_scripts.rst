@@ -48,6 +48,11 @@ run                                      result                 time
 RTL                                      42 passed, 0 failed    1 s
 RTL without the ``s_axil_bvalid`` reset  41 passed, 1 failed    1 s
 placed netlist                           31 passed, 11 failed   3 s
+placed netlist, current flow             39 passed, 3 failed    1 s
+placed netlist, chains end on reset      42 passed, 0 failed    1 s
+same after the clock tree                42 passed, 0 failed    1 s
+same after global route                  42 passed, 0 failed    1 s
+same, final                              42 passed, 0 failed    1 s
 =======================================  =====================  ========
 
 The placed netlist was built from commit eed27d9 (sha256 37c3585e...). Its failures:
@@ -55,7 +60,8 @@ The placed netlist was built from commit eed27d9 (sha256 37c3585e...). Its failu
 - ``scan_out`` after every reset. Stitching ends 12 of the 16 chains on a flop that is still
   unknown after reset, a data flop without reset such as ``u_assembler.u_output.side_last[23]`` (chain 0),
   ``u_copier.u_window.beat3[163]`` (chain 7) and ``u_jobctl.u_slave.write_strobe[2]`` (chain 15).
-  Proposed fix, in the stitching script: end each chain on a flop with reset.
+  The stitching script now ends each chain on a flop that its domain's reset sets (see
+  Chain ends, below). With the current flow and before that change, only ``scan_out`` failed.
 - ``m_axis_tuser`` and ``irq`` after the core reset alone; ``s_axis_tready``,
   ``s_axis_replay_tag``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` and
   ``m_axis_tkeep`` after the lite reset alone. All of them come from the parser X described
@@ -112,10 +118,11 @@ What it checks
 --------------
 
 ``scripts/scan/trace_chains.py`` follows each chain in the netlist from ``scan_out[i]`` back
-to ``scan_in[i]`` through the SI pins, through buffers and inverters. It counts the stages and
+to ``scan_in[i]`` through the SI pins, through buffers and inverters (``CKINVDC`` clock
+inverters included, which setup repair puts on flop outputs). It counts the stages and
 the inverters, finds each stage's clock port, and fails on a chain that reaches another
 ``scan_in``, a loop, a driver that is not a scan flop, buffer or inverter, a chain with two
-clock domains, or a scan flop on no chain. Each chain's length and inversion (stages plus
+clock domains, a flop reached by two chains, or a scan flop on no chain. Each chain's length and inversion (stages plus
 inverters, modulo 2, as an ``SDFH`` stage drives only ``QN``) go to ``build/scan/*/chains.hex``.
 With ``scan_en`` = 1 and both clocks at the 10 ns shift period, the bench shifts 256 bits into
 every chain: 0011 repeated, a walking one, a walking zero and 01 repeated, with the phase and
@@ -140,7 +147,61 @@ chain 15 is ``clk_lite`` (1,156 stages, inversion 0). 16 passed, 0 failed, in 5 
 cycles). The swapped copy: chains 0 and 1 fail, 100 of 256 bits wrong each and no length fits,
 and the trace of the copy fails both chains; 14 passed, 2 failed, in 8 s.
 
+On the netlists of the current flow (``make final LAYOUT_WORK=build/scanfix``), 16,009 scan
+flops on 15 ``clk_core`` chains of 987 to 992 stages and one ``clk_lite`` chain of 1,156:
+
+===================================  ========================  ====================
+netlist                              chain trace               shift simulation
+===================================  ========================  ====================
+after placement repair               16,009 of 16,009 flops    16 passed, 0 failed
+after the clock tree and its repair  16,009 of 16,009 flops    16 passed, 0 failed
+after global route and its repair    16,009 of 16,009 flops    16 passed, 0 failed
+final                                16,009 of 16,009 flops    16 passed, 0 failed
+===================================  ========================  ====================
+
+The netlists after the clock tree hold ``ICGx3`` to ``ICGx8DC``, which have no model in
+``rtl/model``. They were simulated from a copy with those cells renamed to ``ICGx2``, which has
+the same pins and function.
+
+Chains cut at clock inverters
+-----------------------------
+
+Before the tracer took ``CKINVDC`` as an inverter, it found 12,049 stages on the placed
+netlist against the 16,009 flops stitched, and stopped chains 0, 1, 2 and 7 at cells such as
+``CKINVDCx20_ASAP7_75t_L rebuffer1615``. Each of the 3,960 missing flops was on one of those
+four chains. No chain was cut. Setup repair at placement (it logs "Rebuilt 372 cones of logic")
+had rebuffered some flop outputs with pairs of inverters, 44 of them ``CKINVDC``. We wrote a
+netlist from the database after stitching and after each later stage, and traced them with
+``CKINVDC`` taken as an inverter. Every one had all 16,009 flops in exactly the stitched order.
+
+Chain check in the flow
+-----------------------
+
+``flow/scan_check.tcl`` writes a netlist from the database and traces it with
+``scripts/scan/trace_chains.py``. It runs at the end of placement repair, the clock tree stage and
+global route, and before the final report. A failed trace stops the stage, and the trace goes to
+``reports/.../scan_chains_STAGE.txt``. ``make scan-chain-check-bad`` takes the placed database
+and moves one flop's scan input to the output of the flop two places earlier. It passes only if
+the check fails with ``FAIL 1 scan flops are on no chain``, and it does.
+
+Chain ends
+----------
+
+Stitching now ends each chain on a flop that its domain's reset sets. The asserted value of
+``core_reset_stage3`` or ``lite_reset_stage3`` is carried forward through the gates whose
+outputs it forces, with every other net unknown. A flop whose D comes out known counts. That
+gives 672 ``clk_core`` and 172 ``clk_lite`` flops. A chain whose own flops include none of
+them takes the nearest one from another chain. A synchronizer's first stage still never ends a
+chain.
+
+The stitching script runs its own global placement only when no instance is placed. The tap
+cells are already placed, so it never runs, every flop stands at the origin and the chains
+follow the netlist's order. With that fixed, chains by location needed 15,715 hold buffers
+against 8,503, and the final setup slack went from -77 to -99 ps in one run each. The netlist
+order stays until that trade is settled.
+
 Not run
 =======
 
-The netlist after the clock tree or routing, and the reset simulation from all ones.
+The reset simulation from all ones, and the shift simulation of the routed netlists with the
+kit's own clock gate models.
