@@ -26,9 +26,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # Every macro carries its supply as M4 strips across its width; M5 straps of both nets cross
-# each one, the 16.7 um queues included, and meet the core grid's M6.
+# each one, the 16.7 um queues included, and meet the core grid's M6. At a 4.32 um pitch the
+# queues' current ran up to 2.2 um along the thin M4 strips to the nearest strap of its net and
+# their supply dropped 4% at sign-off; at 2.16 um no point of a macro is over 1.1 um from one.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram7_2048x39 fakeram7_64x256 fakeram7_128x64} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
