@@ -42,6 +42,18 @@ def main():
             out.write(text + "\n\n")
         for cell, text in sorted(modules.items()):
             if cell.startswith(args.skip):
+                # every other drive of the clock gate runs on the project's own model of ICGx2
+                base = cell[: -len("_R")]
+                for suffix in SUFFIXES:
+                    name = f"{base}_{suffix}"
+                    if name == "ICGx2_ASAP7_75t_L":
+                        continue
+                    out.write(f"module {name} (GCLK, ENA, SE, CLK);\n"
+                              "    output GCLK;\n"
+                              "    input ENA, SE, CLK;\n"
+                              "    ICGx2_ASAP7_75t_L u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\n"
+                              "endmodule\n\n")
+                    written += 1
                 continue
             base = cell[: -len("_R")]
             for suffix in SUFFIXES:
