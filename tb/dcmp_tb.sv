@@ -3,8 +3,8 @@
 module dcmp_tb;
 
     localparam int EXTENTS = 64;
-    localparam int INPUT_LINES = 4096;
-    localparam int OUTPUT_LINES = 4096;
+    localparam int INPUT_LINES = 16384;
+    localparam int OUTPUT_LINES = 16384;
     localparam int PAUSE_CYCLES = 200;
     localparam int STALL_LIMIT = 20000;
 
@@ -164,6 +164,7 @@ module dcmp_tb;
     int              halted_beats;
     int              drop_base;
     bit              sink_hold;
+    longint unsigned sink_release_edge;
 
     // FAILURE
     function automatic void fail(input string why);
@@ -765,6 +766,10 @@ module dcmp_tb;
         sink_previous_valid <= m_axis_tvalid;
         sink_previous_ready <= m_axis_tready;
         sink_previous_beat <= {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser};
+        if (sink_release_edge != 0 && core_edge >= sink_release_edge) begin
+            sink_hold = 1'b0;
+            sink_release_edge = 0;
+        end
         m_axis_tready <= !sink_hold && !chance(output_stall_percent);
     end
 
@@ -815,11 +820,14 @@ module dcmp_tb;
         after_edge();
         rst_core_n = 1'b0;
         repeat (cycles) @(posedge clk_core);
-        scoreboard_core_reset();
         source_hold_position = -1;
         after_edge();
         rst_core_n = 1'b1;
         core_reset_m = core_edge + 1;
+        // a beat can still be taken at edge k+1, even in a reset of one cycle
+        while (core_edge < core_reset_k + 1) @(posedge clk_core);
+        after_edge();
+        scoreboard_core_reset();
         wait (core_edge >= core_reset_m + 5);
     endtask
 
@@ -1099,6 +1107,7 @@ module dcmp_tb;
 
     task automatic test_reset_core();
         int earlier;
+        int first;
         restart();
         start_traffic_for_reset(0, 3);
         push_descriptor(3, extent_tag(3));
@@ -1154,10 +1163,67 @@ module dcmp_tb;
         wait_output_quiet(200);
         if (sb_close_pending) fail("no close beat for a packet cut with its last beat staged");
         resume_after_reset(8, 8, 8);
+
+        // a one-beat extent taken at edge k: its OK completion comes before the abort
+        $display("phase: core reset with a last beat taken at edge k at cycle %0d", core_edge);
+        reset_with_last_beat(9, 0);
+
+        // core resets one and three cycles long with three started extents
+        for (int step = 0; step < 2; step++) begin
+            first = 15 + 4 * step;
+            $display("phase: core reset of %0d cycles at cycle %0d", 1 + 2 * step, core_edge);
+            start_traffic_for_reset(first, 3);
+            read_drop_base();
+            core_reset(1 + 2 * step);
+            for (int index = first; index < first + 3; index++) expect_completion_of(index);
+            wait_output_quiet(200);
+            if (sb_close_pending) fail("no close beat after a short core reset");
+            resume_after_reset(first + 3, first + 3, first + 3);
+        end
+
+        // the same with the beat taken at edge k+1
+        $display("phase: core reset with a last beat taken at edge k+1 at cycle %0d", core_edge);
+        reset_with_last_beat(12, 1);
+    endtask
+
+    // The one output beat of first waits at m_axis while first + 1 has started; the beat is
+    // taken at edge k + step of a core reset.
+    task automatic reset_with_last_beat(input int first, input int step);
+        int saved_stall;
+        saved_stall = output_stall_percent;
+        output_stall_percent = 0;
+        sink_hold = 1'b1;
+        for (int index = first; index < first + 2; index++) begin
+            source_order.push_back(index);
+            sb_queue.push_back(index);
+        end
+        source_hold_position = source_order.size() - 1;
+        source_hold_beat = 1;
+        for (int index = first; index < first + 2; index++) push_descriptor(index, extent_tag(index));
+        while (!(m_axis_tvalid && m_axis_tuser[7:0] == extent_tag(first) && source_parked
+                 && source_position == source_hold_position))
+            @(posedge clk_core);
+        repeat (32) @(posedge clk_core);
+        read_drop_base();
+        @(posedge clk_core);
+        after_edge();
+        // the reset is first sampled at the second edge from here
+        sink_release_edge = core_edge + 1 + longint'(step);
+        core_reset(4);
+        if (sb_beats_of_extent[first] != 1 || sb_last_edge[first] != core_reset_k + longint'(step))
+            fail($sformatf("beat of extent %0d taken at edge k+%0d, expected k+%0d", first,
+                           sb_last_edge[first] - core_reset_k, step));
+        expect_completion_of(first);
+        expect_completion_of(first + 1);
+        output_stall_percent = saved_stall;
+        wait_output_quiet(200);
+        if (sb_close_pending) fail("close beat expected after a packet that had ended");
+        resume_after_reset(first + 2, first + 2, first + 2);
     endtask
 
     task automatic test_reset_lite();
         int earlier;
+        int first;
         write_expect(ADDRESS_IRQ_ENABLE, 32'h1, OKAY);
         restart();
         run_extents(0, 0);
@@ -1214,6 +1280,33 @@ module dcmp_tb;
         drop_base = 0;
         resume_after_reset(7, 7, 7);
         if (replay_handshakes != earlier) fail("a withdrawn replay request was acknowledged");
+
+        // lite resets stepped across the beats of an extent that streams in without gaps; the
+        // extent after RESTART must decode cleanly
+        for (int step = 0; step < 6; step++) begin
+            first = 8 + 2 * step;
+            $display("phase: lite reset near input beat %0d at cycle %0d", 10 + step, core_edge);
+            source_order.push_back(first);
+            sb_queue.push_back(first);
+            push_descriptor(first, extent_tag(first));
+            while (!(source_position == source_order.size() - 1 && source_beat >= 10 + step)) @(posedge clk_core);
+            // input beats are taken in a pattern of four core cycles
+            repeat (step % 4) @(posedge clk_core);
+            lite_reset(1 + step % 3, 1'b0);
+            while (source_position < source_order.size()) @(posedge clk_core);
+            wait_output_quiet(300);
+            if (sb_open_extent >= 0) fail("output packet left open after a lite reset mid-input");
+            sb_queue.delete();
+            sb_abandon = 1'b0;
+            read_expect(ADDRESS_COMP_POP, 32'hFFFF_FFFF, 32'h0, OKAY);
+            check_status(32'h1F_1F07, 32'h0000_0001, "after a lite reset mid-input");
+            pushed_count = 0;
+            popped_count = 0;
+            read_drop_base();
+            counting_halted = 1'b1;
+            halted_beats = 0;
+            resume_after_reset(first + 1, first + 1, first + 1);
+        end
     endtask
 
     // TEST: REGISTERS
@@ -1258,6 +1351,13 @@ module dcmp_tb;
         write_expect(ADDRESS_ERR_INJECT, 32'hFFFF_FFFE, OKAY);
         read_expect(ADDRESS_ERR_INJECT, 32'hFFFF_FFFF, 32'hFE, OKAY);
         write_expect(ADDRESS_ERR_INJECT, 32'h0, OKAY);
+        read_expect(ADDRESS_ERR_INJECT, 32'hFFFF_FFFF, 32'h0, OKAY);
+        // BIT keeps its value through writes of other registers
+        write_expect(ADDRESS_ERR_INJECT, 32'h80, OKAY);
+        write_expect(ADDRESS_DESC_CLEN, 32'h0000_0040, OKAY);
+        read_expect(ADDRESS_ERR_INJECT, 32'hFFFF_FFFF, 32'h80, OKAY);
+        write_expect(ADDRESS_ERR_INJECT, 32'h0, OKAY);
+        write_expect(ADDRESS_DESC_CLEN, 32'h00FF_FFFF, OKAY);
         read_expect(ADDRESS_ERR_INJECT, 32'hFFFF_FFFF, 32'h0, OKAY);
         write_expect(ADDRESS_IRQ_STATUS, 32'h7, OKAY);
         read_expect(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, OKAY);

@@ -184,6 +184,95 @@ def late_read_plan(rng, size):
     return plan
 
 
+def sequence_bytes(sequence):
+    """Encoded bytes of one sequence that is not the last."""
+    return model.encode_sequences([sequence, (b"", 0, 0)])[:-1]
+
+
+def extension_ends(sequences):
+    """Stream position and kind of the last byte of every length extension."""
+    ends = []
+    position = 0
+    for literals, match_length, offset in sequences:
+        literal_length = len(literals)
+        position += 1
+        if literal_length >= 15:
+            position += len(model.length_extension(literal_length - 15))
+            ends.append((position - 1, "literal"))
+        position += literal_length
+        if match_length:
+            position += 2
+            if match_length - model.MIN_MATCH >= 15:
+                position += len(model.length_extension(match_length - model.MIN_MATCH - 15))
+                ends.append((position - 1, "match"))
+    return ends
+
+
+def alone_in_beat(stream, position):
+    """True when every byte after position up to the end of its input beat is 255."""
+    end = min(position - position % BEAT + BEAT, len(stream))
+    return all(byte == 255 for byte in stream[position + 1:end])
+
+
+def extension_scan_block(rng):
+    """Length extensions whose last byte sits at every offset of an input beat.
+
+    The bytes after each last byte up to the end of its beat are 255 (literals of 255 or
+    the next token and its extension), so that byte is the only one in the beat where the
+    scan for the end of the extension stops. Literal extensions of one to three bytes and
+    match extensions of one or two bytes end at each offset 0 to 31.
+    """
+    sequences = []
+    produced = 0
+    position = 0
+
+    def append(sequence):
+        nonlocal produced, position
+        sequences.append(sequence)
+        produced += len(sequence[0]) + sequence[1]
+        position += len(sequence_bytes(sequence))
+
+    def any_offset(literal_length):
+        return rng.randrange(1, min(produced + literal_length, model.MAX_OFFSET) + 1)
+
+    def align(target):
+        # fillers of 3 to 17 bytes: a few literals and a short match
+        while position % BEAT != target % BEAT:
+            step = (target - position) % BEAT
+            count = min(step, 17) if step >= 3 else step + 15
+            literals = bytes(rng.randrange(256) for _ in range(count - 3))
+            append((literals, model.MIN_MATCH, rng.randrange(1, min(produced + len(literals), 300) + 1)))
+
+    append((bytes(rng.randrange(256) for _ in range(40)), model.MIN_MATCH, 7))
+    for offset in range(BEAT):
+        for repeats in (0, 1, 2):
+            # literal extension: token, repeats bytes of 255, the last byte, literals of 255
+            align(offset - 1 - repeats)
+            literal_length = 15 + 255 * repeats + rng.randrange(20, 120)
+            append((bytes([255]) * literal_length, model.MIN_MATCH + rng.randrange(15), any_offset(literal_length)))
+        # match extension, then a token of 255 whose literal extension fills the beat
+        repeats = offset % 2
+        count = rng.randrange(4)
+        align(offset - 3 - count - repeats)
+        match_length = model.MIN_MATCH + 15 + 255 * repeats + rng.randrange(0, 200)
+        literals = bytes(rng.randrange(256) for _ in range(count))
+        append((literals, match_length, any_offset(count)))
+        fill = max(30 - offset, 0)
+        literal_length = 15 + 255 * fill + rng.randrange(0, 200)
+        append((bytes([255]) * literal_length, model.MIN_MATCH + 15 + rng.randrange(10), any_offset(literal_length)))
+    sequences.append((bytes(rng.randrange(256) for _ in range(9)), 0, 0))
+    block = model.encode_sequences(sequences)
+    placed = set()
+    for end, kind in extension_ends(sequences):
+        if alone_in_beat(block, end):
+            placed.add((end % BEAT, kind))
+    missing = [(offset, kind) for offset in range(BEAT) for kind in ("literal", "match")
+               if (offset, kind) not in placed]
+    if missing:
+        raise AssertionError("extension ends not placed: %s" % missing)
+    return block
+
+
 def text_like(rng, size):
     words = [bytes(rng.randrange(97, 123) for _ in range(rng.randrange(2, 9))) for _ in range(300)]
     out = bytearray()
@@ -275,6 +364,9 @@ def case_random():
         produced += plan[-1][0] + match_length
     plan += [(3, 40, model.MAX_OFFSET), (0, 16, 65000), (0, 12, 257), (6, 0, 0)]
     case.add_plan(plan)
+    block = extension_scan_block(rng)
+    data = model.decode_stream(block, model.MAX_LENGTH).data
+    case.add(model.split_beats(block), len(data), expected=data)
     return case
 
 
@@ -300,6 +392,12 @@ def case_literal():
     zero = model.encode_sequences([(b"\0", (1 << 20) - 1, 1), (b"", 0, 0)])
     case.add(model.split_beats(zero), 1 << 20, zero_output=True)
     case.add_plan(random_plan(rng, 600))
+    # A long match holds the copier while 40 sequences with literals follow it; then 800
+    # sequences without literals, 3 bytes each, fill more than the 2 KiB input FIFO, which
+    # must drain while no literal is outstanding.
+    plan = [(64, 20000, 1)] + [(3, 4, rng.randrange(1, 64)) for _ in range(40)]
+    plan += [(0, 4 + rng.randrange(12), rng.randrange(1, 20000)) for _ in range(800)]
+    case.add_plan(plan + [(5, 0, 0)])
     return case
 
 
@@ -398,6 +496,19 @@ def case_format():
     stream = bytes([0xF0]) + bytes([255]) * 200
     case.add(model.split_beats(stream), 1000)
     good()
+
+    # dlen ends exactly where a sequence ends and one more sequence follows (the last one with
+    # literals only, one with a match and no literals, one with both); the last two cases end
+    # on a beat boundary
+    for plan, cut in (([(50, 30, 20), (7, 20, 40), (9, 0, 0)], 2),
+                      ([(50, 30, 20), (0, 24, 60), (4, 0, 0)], 1),
+                      ([(30, 40, 10), (6, 12, 3), (3, 0, 0)], 1),
+                      ([(40, 24, 8), (0, 8, 16), (12, 0, 0)], 1),
+                      ([(10, 22, 8), (5, 0, 0)], 1)):
+        block, data, sequences = model.build_block(plan, rng)
+        dlen = sum(len(literals) + match_length for literals, match_length, _ in sequences[:cut])
+        case.add(model.split_beats(block), dlen, expected=data[:dlen])
+        good()
     return case
 
 
@@ -447,11 +558,26 @@ def case_reset(name, seed, lite):
     if lite:
         case.add_plan(plan, inject=inject_value(0, 9), inject_mode=INJECT_FIRST_PASS, flags=FLAG_NO_COMPLETION)
         case.add_plan(random_plan(rng, 800))
+        # lite resets at stepped points of a streaming literal extent
+        for _ in range(6):
+            case.add_plan([(6000, 0, 0)], flags=FLAG_NO_COMPLETION)
+            case.add_plan(random_plan(rng, 800))
     else:
         case.add_plan(plan, inject=inject_value(0, 9), inject_mode=INJECT_FIRST_PASS, status=model.ABORTED)
         case.add_plan(random_plan(rng, 800))
         case.add_plan(random_plan(rng, 600), status=model.ABORTED)
         case.add_plan(random_plan(rng, 700))
+        # a one-beat extent whose beat is taken at edge k or k+1, with the next one started
+        for _ in range(2):
+            case.add_plan([(rng.randrange(8, 32), 0, 0)])
+            case.add_plan(random_plan(rng, 3000, 200, 40), status=model.ABORTED)
+            case.add_plan(random_plan(rng, 700))
+        # short core resets with three started extents
+        for _ in range(2):
+            case.add_plan(long_output_plan(rng), status=model.ABORTED)
+            case.add_plan(random_plan(rng, 2000, 60, 40), status=model.ABORTED)
+            case.add_plan(random_plan(rng, 6000, 300, 40), status=model.ABORTED)
+            case.add_plan(random_plan(rng, 700))
     return case
 
 
