@@ -76,3 +76,34 @@ The worst setup path runs from u_copier.u_plan.sp_q[0] to match_len_res_q[1] (th
 pointer and residue loop); the worst hold path at FF from u_check.err_class[3] to
 u_jobctl.u_registers.capture_class[3], a core-to-lite path, which the balance of the two trees
 leaves narrow. Paths through the SRAMs rest on their typical-only views and are estimates.
+
+Third run
+---------
+
+The same checks on the layout of commit 3f264ed, rebuilt with the scan stitching that ends every
+chain on a reset-set flop and with the denser macro grid of run 14. Every item passed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup WNS, func
+     - +88.7 ps
+     - +343.5 ps
+     - +424.3 ps
+   * - hold WNS, func and shift
+     - +25.5 ps
+     - +11.6 ps
+     - +0.6 ps
+   * - TNS, setup and hold
+     - 0
+     - 0
+     - 0
+
+The worst setup path now ends at a bank's write data (u_copier.u_select.merge_match[0] to bank 0's
+wd_in). The worst hold path at FF, +0.6 ps, runs from bank 7's write buffer into the bank's own
+input: the 10 ps margin of the flow left less than a picosecond there after extraction, which is
+the thinnest figure of the block.

@@ -89,3 +89,13 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router)
      - 87,340 um2
      - 50.5%
+   * - 14
+     - 5aee131, 3f264ed
+     - final GDS, sign-off drop
+     - +88.7 ps (sign-off)
+     - 0
+     - +0.6 ps (sign-off)
+     - 0
+     - 0 (router)
+     - 87,340 um2
+     - 50.2%
