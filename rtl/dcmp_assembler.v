@@ -155,6 +155,7 @@ module dcmp_assembler (
     wire         excess_step = (state == EXCESS) && head_valid;
     wire         discard_step = (state == DISCARD) && head_valid;
     wire         fill_step = (state == FILL) && beat_free;
+    wire         excess_format = status_format || has_bytes || head_format;
 
     assign pop = first_fail || record_step || excess_step || discard_step;
     assign ext_take = (state == IDLE) && ext_valid && !flush && !flush_all;
@@ -196,7 +197,7 @@ module dcmp_assembler (
                 state <= POISON;
             end
         end else if (excess_step) begin
-            status_format <= status_format || has_bytes;
+            status_format <= excess_format;
             if (head_end) begin
                 state <= IDLE;
             end
@@ -259,7 +260,7 @@ module dcmp_assembler (
             beat_status <= final_status;
             beat_replayed <= extent_replay || integrity_seen;
         end else if (complete_excess) begin
-            beat_status <= status_integrity ? STATUS_INTEGRITY : (status_format || has_bytes) ? STATUS_FORMAT : STATUS_OK;
+            beat_status <= status_integrity ? STATUS_INTEGRITY : excess_format ? STATUS_FORMAT : STATUS_OK;
             beat_replayed <= extent_replay || status_integrity;
         end else if (complete_fill) begin
             beat_status <= status_integrity ? STATUS_INTEGRITY : STATUS_FORMAT;
