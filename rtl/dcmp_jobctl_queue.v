@@ -102,10 +102,12 @@ module dcmp_jobctl_queue (
 
     // COMPLETION INTAKE
     // A completion with no started descriptor left is dropped; it belongs to
-    // beats staged before a lite reset.
+    // beats staged before a lite reset. core_rst does not hold done_ready low:
+    // a last beat taken at edge k+1 of a core reset may wait for the lite
+    // edge k+3, and the core queue is empty from its leaf reset at k+3 on.
     wire done_push = done_valid & done_ready & ~lite_rst & outstanding;
 
-    assign done_ready = lite_edge_next & ~core_rst & ~(abort_pending & ~core_port_rst);
+    assign done_ready = lite_edge_next & ~(abort_pending & ~core_port_rst);
     assign comp_push = done_push | abort_push;
     assign comp_error = abort_push | (done_push & (done_status != 2'd0));
 
