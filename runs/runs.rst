@@ -99,3 +99,13 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router)
      - 87,340 um2
      - 50.2%
+   * - 15
+     - 3f264ed
+     - final GDS, sign-off layout and decks
+     - +88.7 ps (sign-off)
+     - 0
+     - +0.6 ps (sign-off)
+     - 0
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 50.1%

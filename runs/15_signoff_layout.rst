@@ -1,0 +1,37 @@
+=================================
+Run 15: sign-off layout and decks
+=================================
+
+``signoff run signoff/dcmp.toml --only placement,macros,grid,antenna,drc,lvs -j 8`` on the
+routed design of commit 3f264ed (30 minutes, 25 of them in drc on 189 windows of 10 um). Every
+item passed; each check fails only on its row in the open-items list, which is to be removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 341.28 x 263.52 um, 89,934 um2
+   * - core
+     - 336.96 x 259.2 um, 87,340 um2 (1.30:1)
+   * - placed cells, their area
+     - 85,409, 12,541 um2 (no fill, decap or tap)
+   * - macros
+     - 30,930 um2
+   * - utilization (cells, taps and macros over the core)
+     - 50.1%
+   * - farthest cell from a tap
+     - 12.4 um (at most 30)
+   * - drc
+     - 0 violations on 258 rules (69,695 markers of the classes that stock blocks break)
+   * - lvs
+     - 0 opens on 87,410 nets, 0 shorts, every one of 756 ports labelled, every n-well tapped
+
+The GDS that the flow merges carries its pins as the platform's layer map gives them, and lvs
+found every port's label, so no copy of the pin shapes to another datatype was needed.
+
+The antenna check has nothing to judge, since the kit has no antenna rules. The routing and clocks
+checks were started last (``--only routing,clocks``); in the first run, on the layout of run 12,
+the router's checker took over 8 minutes on its tiles and the clocks check over 15, and neither
+had ended when it was stopped.
