@@ -31,6 +31,13 @@ item passed; each check fails only on its row in the open-items list, which is t
 The GDS that the flow merges carries its pins as the platform's layer map gives them, and lvs
 found every port's label, so no copy of the pin shapes to another datatype was needed.
 
+Global route on this layout ended with 23 tracks of overflow on 23 gcell edges (0.1% of the die
+over capacity, the tightest at 108% around (201, 68) um, horizontal, in the copier's datapath
+under the banks), where the layouts of runs 12 and 13 had none; the detailed router cleared it and
+left no violation. The change between them was the scan stitching that ends each chain on a
+reset-set flop and the denser macro grid. This is open: the next step is a soft blockage or a
+lower placement density over that spot, judged at global route.
+
 The antenna check has nothing to judge, since the kit has no antenna rules. The routing and clocks
 checks were started last (``--only routing,clocks``); in the first run, on the layout of run 12,
 the router's checker took over 8 minutes on its tiles and the clocks check over 15, and neither

@@ -95,7 +95,7 @@ core's; utilization counts cells, taps and macros over the core.
      - +88.7 ps (sign-off)
      - 0
      - +0.6 ps (sign-off)
-     - 0
+     - 23 tracks on 23 gcell edges
      - 0 (router)
      - 87,340 um2
      - 50.2%
@@ -105,7 +105,7 @@ core's; utilization counts cells, taps and macros over the core.
      - +88.7 ps (sign-off)
      - 0
      - +0.6 ps (sign-off)
-     - 0
+     - 23 tracks on 23 gcell edges
      - 0 (router and sign-off drc)
      - 87,340 um2
      - 50.1%
