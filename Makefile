@@ -160,7 +160,7 @@ signoff: all
 
 # CONTINUOUS INTEGRATION
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) lint
 	$(MAKE) fault
 	$(MAKE) reset4
