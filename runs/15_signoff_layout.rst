@@ -38,7 +38,13 @@ left no violation. The change between them was the scan stitching that ends each
 reset-set flop and the denser macro grid. This is open: the next step is a soft blockage or a
 lower placement density over that spot, judged at global route.
 
-The antenna check has nothing to judge, since the kit has no antenna rules. The routing and clocks
-checks were started last (``--only routing,clocks``); in the first run, on the layout of run 12,
-the router's checker took over 8 minutes on its tiles and the clocks check over 15, and neither
-had ended when it was stopped.
+The antenna check has nothing to judge, since the kit has no antenna rules.
+
+``--only routing,clocks`` followed on the same layout. The routing check passed all its items in
+15 minutes (the router's checker run afresh on the technology LEF's rules, then opens, shorts and
+wires outside the die). The clocks check had not ended when the time for this work ran out and
+was stopped, so the sign-off figures for clock slew at TT and for the port registers' spread
+around the mean arrival are still open. The flow's own figures at the slow corner are a core
+tree of 339 to 349 ps with 9.6 ps of skew and at most 59.4 ps of slew at a register, and a lite
+tree of 140 to 142 ps, delayed by 8 root buffers to a mean arrival of 355 ps against the core's
+365 ps.
