@@ -40,11 +40,32 @@ lower placement density over that spot, judged at global route.
 
 The antenna check has nothing to judge, since the kit has no antenna rules.
 
-``--only routing,clocks`` followed on the same layout. The routing check passed all its items in
-15 minutes (the router's checker run afresh on the technology LEF's rules, then opens, shorts and
-wires outside the die). The clocks check had not ended when the time for this work ran out and
-was stopped, so the sign-off figures for clock slew at TT and for the port registers' spread
-around the mean arrival are still open. The flow's own figures at the slow corner are a core
-tree of 339 to 349 ps with 9.6 ps of skew and at most 59.4 ps of slew at a register, and a lite
-tree of 140 to 142 ps, delayed by 8 root buffers to a mean arrival of 355 ps against the core's
-365 ps.
+``--only routing,clocks`` followed on the same layout (27 minutes). Both passed every item: the
+router's checker found no violation (678,748 um of signal wire, 835,946 vias, none on M8 or M9),
+and the clocks check found a built tree on all 16,021 clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock figure
+     - SS
+     - TT
+     - FF
+   * - mean arrival, clk_core and clk_lite
+     - 340, 344 ps
+     - 257, 251 ps
+     - 211, 198 ps
+   * - port registers' largest distance from the mean, clk_core (limit 62.5 ps)
+     - 11.2 ps
+     - 6.3 ps
+     - 6.0 ps
+   * - same, clk_lite (limit 125 ps)
+     - 4.5 ps
+     - 3.3 ps
+     - 2.8 ps
+   * - clock slew at a register (limit 60 ps at TT)
+     -
+     - 41.1 ps
+     -
+
+Sign-off's skew figure is 37.4 ps.
