@@ -32,18 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement, so the synthesized netlist has neither; scan_out is tied low in the RTL"
 
-# RESETS
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_lite_n"]
-modes = ["func"]
-reason = "each reset port is registered once and piped through three stages of its own clock before any leaf logic sees it"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_lite_n"]
-modes = ["shift"]
-reason = "in shift the reset stages are links of the scan chains, fed through the scan multiplexers"
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "no register has a writable field in bits 31:24, so the top data byte and its strobe are read by nothing"
 
 # POWER
 # The controller feeds the M9 supply pins from bumps in a checkerboard, about 43 um apart in
