@@ -282,6 +282,10 @@ module dcmp_tb;
     bit              core_reset_active;
     bit              lite_reset_active;
 
+    // Outputs are judged only once the first reset has acted: gate-level runs start from random
+    // state, so the outputs may show anything before it.
+    bit           outputs_live;
+
     function automatic bit in_core_reset_window();
         return core_reset_active && core_edge >= core_reset_k && core_edge <= core_reset_m + 4;
     endfunction
@@ -617,7 +621,7 @@ module dcmp_tb;
     bit          replay_withdraw_allowed;
 
     always @(posedge clk_core) begin
-        if (!in_core_reset_window()) begin
+        if (outputs_live && !in_core_reset_window()) begin
             if (s_axis_replay_req && !replay_previous) begin
                 replay_seen = 1'b1;
                 replay_seen_tag = s_axis_replay_tag;
@@ -754,11 +758,11 @@ module dcmp_tb;
     logic [297:0] sink_previous_beat;
 
     always @(posedge clk_core) begin
-        if (m_axis_tvalid && m_axis_tready) begin
+        if (outputs_live && m_axis_tvalid && m_axis_tready) begin
             last_progress_edge = core_edge;
             output_beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser);
         end
-        if (sink_previous_valid && !sink_previous_ready && !in_core_reset_window()) begin
+        if (outputs_live && sink_previous_valid && !sink_previous_ready && !in_core_reset_window()) begin
             if (!m_axis_tvalid) fail("m_axis_tvalid fell before the beat was taken");
             else if ({m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser} !== sink_previous_beat)
                 fail("m_axis beat changed before it was taken");
@@ -770,7 +774,7 @@ module dcmp_tb;
             sink_hold = 1'b0;
             sink_release_edge = 0;
         end
-        m_axis_tready <= !sink_hold && !chance(output_stall_percent);
+        m_axis_tready <= (!sink_hold && !chance(output_stall_percent)) && outputs_live;
     end
 
     // Take the open packet and queued extents away after a core reset.
@@ -1506,6 +1510,7 @@ module dcmp_tb;
         rst_core_n = 1'b1;
         rst_lite_n = 1'b1;
         repeat (8) @(posedge clk_lite);
+        outputs_live = 1'b1;
         last_progress_edge = core_edge;
 
         if (!$value$plusargs("kind=%s", test_kind)) test_kind = test_name;
