@@ -109,3 +109,13 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router and sign-off drc)
      - 87,340 um2
      - 50.1%
+   * - 16
+     - 6aef72f
+     - final GDS, full sign-off
+     - +52.3 ps (sign-off)
+     - 0
+     - +1.5 ps (sign-off)
+     - 5 tracks on 5 gcell edges
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 50.2%
