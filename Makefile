@@ -15,7 +15,7 @@ $(shell [ -e $(BUILD) ] || [ -L $(BUILD) ] || mkdir $(BUILD))
 # The layout's settings read the cell list when make starts, so each stage is a make of its own.
 all:
 	$(MAKE) synth
-	$(MAKE) route
+	$(MAKE) final
 
 include tools/tools.mk
 -include tools/layout.mk
@@ -156,7 +156,8 @@ handoff-check: handoff
 
 # FULL SIGN-OFF
 signoff: all
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) -j 8
+	$(MAKE) reset4 reset4-netlist scan-sim fault
 
 # CONTINUOUS INTEGRATION
 ci:
