@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000
+cells = 146000                 # ceiling: twice the 73,000 estimated after trial synthesis at one parser lane
 
 related_clocks = [["clk_core", "clk_lite"]]   # clk_lite is a synchronous divide-by-two of the same source
 
@@ -91,3 +91,9 @@ min = 16.0
 [[goal]]
 figure = "bench_seq_per_cycle"
 min = 1.0
+
+# OUTLINE
+# Fixed at RTL freeze: die 341.28 x 263.52 um (1.30:1), core at 50% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 89935.0
