@@ -31,11 +31,11 @@ $(SYNTH_DIR)/dcmp.v: tools/synth.tcl $(RTL_SOURCES) $(SYNTH_SDC) $(CELLS_DIR)/do
 
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its working folder, so it runs in the
-# real folder behind build/eqcheck with its inputs in in/.
-EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
+# real folder behind build/equiv with its inputs in in/.
+EQCHECK_DIR = $(realpath $(BUILD))/equiv
 
-eqcheck: $(SYNTH_DIR)/dcmp.v
-	@test -n "$(NETLIST)" || { echo "usage: make eqcheck NETLIST=netlist.v"; exit 1; }
+equiv: $(SYNTH_DIR)/dcmp.v
+	@test -n "$(NETLIST)" || { echo "usage: make equiv NETLIST=netlist.v"; exit 1; }
 	@test -f "$(NETLIST)" || { echo "eqcheck: no netlist $(NETLIST)"; exit 1; }
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
@@ -53,7 +53,7 @@ eqcheck: $(SYNTH_DIR)/dcmp.v
 	  status=$$?; tail -15 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence FAIL (exit $$status)"; exit 1; fi; echo "equivalence PASS"
 
-.PHONY: eqcheck
+.PHONY: equiv
 
 # TOOLS PRESENT
 tools-check:
