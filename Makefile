@@ -167,7 +167,7 @@ ci:
 	$(MAKE) reset4
 	$(MAKE) synth
 	$(MAKE) place
-	$(MAKE) eqcheck NETLIST=$(PLACED_NETLIST)
+	$(MAKE) equiv NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) check-cells NETLIST=$(PLACED_NETLIST)
@@ -175,7 +175,7 @@ ci:
 	$(MAKE) self-checks
 
 clean:
-	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/check-scripts
+	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/equiv $(BUILD)/check-scripts
 
 .PHONY: all cells check-cells check-scripts synth early bench model signoff ci clean lint fault reset4 reset4-netlist \
   scan-sim self-checks handoff handoff-check handoff-always
