@@ -262,6 +262,17 @@ design has about 16,000 flops against the 9,000 first estimated, so the 15 core 
 at 10 ns with ``scan_en`` at 1. The flow's repair constraints leave ``scan_en`` free, so shift hold on
 gated flops is repaired; only sign-off's ``shift`` mode holds it at 1.
 
+Size
+====
+
+The plan's estimate of about 50,000 cells does not hold on the approved cell list. The first
+synthesis of the full RTL gave 70,238 cells at one parser lane, 73,107 at two and 75,017 at three
+(runs/01_first_synthesis.rst). The list has no 2:1 multiplexer and bans AND-OR gates with three input
+groups, so each multiplexer bit costs about two cells, and the copier alone holds about 7,000 flops
+for its window, buffered history words and literal stages. We run one parser lane, which meets both
+rate figures, and the frozen RTL synthesizes to 72,775 cells with 16,009 flops. The sign-off limit
+on cells is 146,000, twice the corrected estimate of 73,000.
+
 Floorplan
 =========
 

@@ -62,5 +62,7 @@ Why the count is 40% over the estimate
 - The literal path's four-beat read queue and aligner, which keep 32 literal bytes per cycle, are
   about 4,000 cells.
 
-The count stays under the specification's ceiling of 100,000 cells and under 1.5 times that for the
-synthesized netlist. We kept the structure and resized the scan chains for the flop count (run 02).
+The count stayed under the ceiling of 100,000 cells that the limits then held (twice the plan's
+estimate), and under 1.5 times that for the synthesized netlist. We kept the structure and resized
+the scan chains for the flop count (run 02). At RTL freeze the ceiling became 146,000, twice the
+corrected estimate of 73,000 at one parser lane.
