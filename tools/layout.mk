@@ -118,7 +118,7 @@ LAYOUT_LEFS = $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach ram,2048x39 64x256 128x64,$(LAYOUT_PLATFORM)/lef/fakeram7_$(ram).lef)
 
-.PHONY: floorplan-check floorplan-check-bad layout-picture
+.PHONY: floorplan-check floorplan-check-bad
 floorplan-check: $(LAYOUT_WORK)/dcmp_placed.def
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< LAYOUT_CONFIG=flow/config.mk \
 	  LAYOUT_PIN_ORDER=$(LAYOUT_PIN_ORDER) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -145,18 +145,6 @@ scan-chain-check-bad: $(LAYOUT_RESULTS)/3_place.odb
 	grep -q "FLW-0960\] scan chains after bad_database" $(LAYOUT_WORK)/scan_chain_check_bad.log
 	grep -q "^FAIL 1 scan flops are on no chain" $(LAYOUT_WORK)/reports/asap7/dcmp/base/scan_chains_bad_database.txt
 	@echo "scan-chain-check-bad: the check failed the bad database as expected"
-
-layout-picture: runs/dcmp_placed.png runs/dcmp_layout.png
-
-runs/dcmp_placed.png: $(LAYOUT_WORK)/dcmp_placed.def scripts/layout_picture.tcl
-	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
-
-# The small picture for the README shows the routed design once there is one.
-LAYOUT_PICTURE_DEF = $(firstword $(wildcard $(LAYOUT_WORK)/dcmp_final.def $(LAYOUT_WORK)/dcmp_routed.def) $(LAYOUT_WORK)/dcmp_placed.def)
-runs/dcmp_layout.png: $(LAYOUT_PICTURE_DEF) scripts/layout_picture.tcl
-	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_IMAGE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # PIN ORDER
 flow/south_pin_order.txt: rtl/dcmp.v scripts/south_pin_order.py
