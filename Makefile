@@ -94,6 +94,15 @@ self-checks: check-scripts floorplan-check-bad
 	grep -q "FAIL" $(BUILD)/fault_break.log
 	@echo "self-checks: every check failed its bad input"
 
+# LAYOUT PICTURE
+# Drawn from the final DEF once there is one, else from the placed DEF
+LAYOUT_PICTURE_DEF = $(firstword $(wildcard $(LAYOUT_WORK)/dcmp_final.def $(LAYOUT_WORK)/dcmp_routed.def) $(LAYOUT_WORK)/dcmp_placed.def)
+
+layout-picture: runs/dcmp_layout.png
+
+runs/dcmp_layout.png: $(LAYOUT_PICTURE_DEF) scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --lef $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS)) --def $< --width 560 --out $@
+
 # HAND-OFF
 # Views for the controller's top level from the final layout. The router's sessions are in
 # tools/handoff.mk; the constraints, GDS and pin order are copies.
@@ -178,4 +187,4 @@ clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/equiv $(BUILD)/check-scripts
 
 .PHONY: all cells check-cells check-scripts synth early bench model signoff ci clean lint fault reset4 reset4-netlist \
-  scan-sim self-checks handoff handoff-check handoff-always
+  scan-sim self-checks handoff handoff-check handoff-always layout-picture

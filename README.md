@@ -8,7 +8,13 @@ mismatch poisons the extent and asks the upstream for one replay. It is one hard
 at 800 MHz, closed flat, with 12 SRAM macros, on a restricted cell list. The controller places it
 twice.
 
-![routed layout](runs/dcmp_layout.png)
+![routed layout, cells coloured by unit](runs/dcmp_layout.png)
+
+The routed block with its wiring hidden (`make layout-picture`): the eight history banks along the
+north edge, the input FIFO and the two sequence queues in the south-west, the staging buffer in the
+south-east. Cells are coloured by unit: parser orange, literal path light blue, copier green,
+assembler pink, job control yellow, checker red, clock tree white. Gates take the unit of the
+registers they connect to, since the netlist is flat.
 
 **Status: not signed off.** The first full sign-off run (run 16, at commit 6aef72f, RTL frozen at
 8397eaf) passed every check but the static drop at the two sequence queues, and three checks that
