@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# --record for the run whose figures go into runs/signoff.csv
+SIGNOFF_FLAGS ?=
 export FLOW_HOME
 
 BUILD := build
@@ -165,7 +167,7 @@ handoff-check: handoff
 
 # FULL SIGN-OFF
 signoff: all
-	$(SIGNOFF) run $(CONFIG) -j 8
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) reset4 reset4-netlist scan-sim fault
 
 # CONTINUOUS INTEGRATION
