@@ -149,21 +149,34 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_WORK)/commit.txt $(HANDOFF_VIEWS)
 	{ cat $<; cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.new
 	mv $@.new $@
 
-# The check must also fail a copy of the views whose LEF lacks the irq pin.
-HANDOFF_BAD = $(HANDOFF_WORK)/check_bad
-handoff-check: handoff
-	tclsh scripts/handoff/check_handoff.tcl $(HANDOFF_DIR) rtl/dcmp.v flow/south_pin_order.txt
-	rm -rf $(HANDOFF_BAD)
-	mkdir -p $(HANDOFF_BAD)/views
-	ln -s $(addprefix $(abspath $(HANDOFF_DIR))/,$(notdir $(HANDOFF_VIEWS)) manifest.txt) $(HANDOFF_BAD)/views/
-	rm $(HANDOFF_BAD)/views/dcmp.lef
+# The check reads each corner's views as a top does and compares their arcs with the routed
+# block's own timing at SS and FF. It must also fail a bad copy.
+HANDOFF_READINGS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/top_$(corner).txt) \
+  $(HANDOFF_WORK)/block_ss.txt $(HANDOFF_WORK)/block_ff.txt
+
+handoff-check: handoff-check-views handoff-check-bad
+
+handoff-check-views: handoff $(HANDOFF_READINGS)
+	tclsh scripts/handoff/check_handoff.tcl $(HANDOFF_DIR) rtl/dcmp.v flow/south_pin_order.txt $(HANDOFF_WORK) $(HANDOFF_WORK)
+
+# The bad copy's LEF lacks the irq pin, its fast view was written without the parasitics, and
+# both copies are placed exactly where asked, off the tracks.
+handoff-check-bad: handoff $(HANDOFF_WORK)/block_ss.txt $(HANDOFF_WORK)/block_ff.txt $(HANDOFF_BAD)/views/dcmp_ff.lib
+	find $(HANDOFF_BAD)/views -type l -delete
+	ln -s $(addprefix $(abspath $(HANDOFF_DIR))/,$(filter-out dcmp.lef dcmp_ff.lib,$(notdir $(HANDOFF_VIEWS))) manifest.txt) \
+	  $(HANDOFF_BAD)/views/
 	awk '/^  PIN irq$$/ { skip = 1 } !skip { print } /^  END irq$$/ { skip = 0 }' $(HANDOFF_DIR)/dcmp.lef \
 	  > $(HANDOFF_BAD)/views/dcmp.lef
-	! tclsh scripts/handoff/check_handoff.tcl $(HANDOFF_BAD)/views rtl/dcmp.v flow/south_pin_order.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_PLACE_EXACT=1 $(call handoff_top_read,$(HANDOFF_BAD)/views,$(corner),$(HANDOFF_BAD)/top_$(corner).txt);)
+	! tclsh scripts/handoff/check_handoff.tcl $(HANDOFF_BAD)/views rtl/dcmp.v flow/south_pin_order.txt $(HANDOFF_BAD) $(HANDOFF_WORK) \
 	  > $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL lef_pins: missing from the LEF: irq$$" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL liberty_pins/ss: not in the LEF: irq$$" $(HANDOFF_BAD)/check.txt
-	@echo "handoff-check: the check failed the LEF without irq as expected"
+	grep -q "^FAIL top_tracks/ff: [0-9]* pins off the tracks" $(HANDOFF_BAD)/check.txt
+	grep -q "^FAIL arcs/ff/u_west: .*, 4 missing: irq/.*, [0-9]* differ by more than 2.0 ps" $(HANDOFF_BAD)/check.txt
+	grep -q "^FAIL latency/ff/clk_core/max: view" $(HANDOFF_BAD)/check.txt
+	@grep "^FAIL" $(HANDOFF_BAD)/check.txt
+	@echo "handoff-check: the check failed the bad copy as expected"
 
 # FULL SIGN-OFF
 signoff: all
@@ -189,4 +202,4 @@ clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/equiv $(BUILD)/check-scripts
 
 .PHONY: all cells check-cells check-scripts synth early bench model signoff ci clean lint fault reset4 reset4-netlist \
-  scan-sim self-checks handoff handoff-check handoff-always layout-picture
+  scan-sim self-checks handoff handoff-check handoff-check-views handoff-check-bad handoff-always layout-picture

@@ -1,5 +1,6 @@
-lassign $argv dir rtl_top pin_order
+lassign $argv dir rtl_top pin_order top_dir block_dir
 set corners {ss tt ff}
+set timed_corners {ss ff}
 set views [list dcmp.gds dcmp.lef dcmp.v dcmp.sdc dcmp_shift.sdc south_pin_order.txt]
 foreach corner $corners {
   lappend views dcmp_$corner.lib dcmp_$corner.spef
@@ -246,6 +247,171 @@ if {"south_pin_order.txt" in $present} {
   if {[info exists lef_signals]} {
     set unknown [lmap name [split $order \n] { expr {$name eq "" || [string match "#*" $name] || [dict exists $lef_signals $name] ? [continue] : $name} }]
     report [expr {![llength $unknown]}] pin_order_pins [expr {[llength $unknown] ? "not LEF pins: [lrange $unknown 0 9]" : "every listed pin is a LEF pin"}]
+  }
+}
+
+# VIEWS AS A TOP READS THEM
+# Each corner's LEF and Liberty were read in a session of their own with two copies placed,
+# the east one mirrored (top_CORNER.txt). A mirrored copy must show the pin order reversed.
+set order_pins [lmap name [split [slurp $pin_order] \n] { expr {$name eq "" || [string match "#*" $name] ? [continue] : $name} }]
+set top_arcs {}
+foreach corner $corners {
+  set path [file join $top_dir top_$corner.txt]
+  if {![file isfile $path]} {
+    report 0 top/$corner "no reading of the views at $corner ($path)"
+    continue
+  }
+  set placed {}
+  set off_track {}
+  set south {}
+  foreach line [split [slurp $path] \n] {
+    switch -- [lindex $line 0] {
+      placed { dict set placed [lindex $line 1] [lrange $line 2 end] }
+      off_track { lappend off_track "[lindex $line 1]/[lindex $line 2] [lindex $line 3] [lindex $line 4]=[lindex $line 5]" }
+      south { dict set south [lindex $line 1] [lrange $line 2 end] }
+      input - output {
+        lassign $line kind copy pin clock check edge value
+        dict set top_arcs $corner $copy [list $kind $pin $clock $check $edge] $value
+      }
+      "" {}
+      default { report 0 top/$corner "unread line: [string range $line 0 60]" }
+    }
+  }
+  set orientations [lmap copy {u_west u_east} { expr {[dict exists $placed $copy] ? [lindex [dict get $placed $copy] 0] : "none"} }]
+  report [expr {$orientations eq {R0 MY}}] top_placed/$corner \
+    "[join [lmap {copy entry} $placed { string cat "$copy [lindex $entry 0] at ([lindex $entry 1], [lindex $entry 2])" }] {, }]"
+  report [expr {![llength $off_track]}] top_tracks/$corner \
+    [expr {[llength $off_track] ? "[llength $off_track] pins off the tracks: [lrange $off_track 0 3]" : "every signal pin of both copies on a track of its layer"}]
+  set west_order [expr {[dict exists $south u_west] ? [dict get $south u_west] : {}}]
+  set east_order [expr {[dict exists $south u_east] ? [dict get $south u_east] : {}}]
+  report [expr {[llength $order_pins] && $west_order eq $order_pins && $east_order eq [lreverse $order_pins]}] top_south_order/$corner \
+    "u_west (R0) [expr {$west_order eq $order_pins ? "keeps" : "breaks"}] the switch's order west to east, u_east (MY) [expr {$east_order eq [lreverse $order_pins] ? "reverses it" : "neither keeps nor reverses it"}]"
+  if {![dict exists $top_arcs $corner]} {
+    report 0 top_arcs/$corner "no arc was read"
+  }
+}
+
+# {kind pin clock check edge} -> value, from the routed block's own timing at one corner
+proc block_timing {path} {
+  set arcs {}
+  set latency {}
+  foreach line [split [slurp $path] \n] {
+    switch -- [lindex $line 0] {
+      input - output { dict set arcs [lrange $line 0 4] [lindex $line 5] }
+      latency { dict set latency [lindex $line 1] [lindex $line 2] [lindex $line 3] }
+      "" {}
+      default { error "unread line in $path: [string range $line 0 60]" }
+    }
+  }
+  return [list $arcs $latency]
+}
+
+# rise value of a clock pin's min or max_clock_tree_path at no input slew
+proc liberty_latency {text clock type} {
+  set start [string first "pin(\"$clock\")" $text]
+  if {$start < 0} { return "" }
+  set body [string range $text $start [string first "\n    \}\n" $text $start]]
+  set at [string first "timing_type : ${type}_clock_tree_path;" $body]
+  if {$at < 0 || ![regexp -start $at {cell_rise\(\w+\)\s*\{\s*values\("([^,"]+)} $body -> value]} { return "" }
+  return [format %.2f $value]
+}
+
+# TIMING VIEWS AGAINST THE BLOCK
+# Each arc that the top read must equal the routed block's own timing of the same path, with
+# the same derates, within 2 ps. Rounding to 0.01 ps and the view's linear interpolation between
+# its load points account for under 1 ps. 2 ps stays well under what the known faults of a view
+# cost (25 ps for a driving cell counted into the arcs, the slow corner's clock-to-output in a
+# fast view) and under the 4 to 6 ps by which flat timing at a top has read worse.
+set tolerance 2.0
+foreach corner $timed_corners {
+  set path [file join $block_dir block_$corner.txt]
+  if {![file isfile $path]} {
+    report 0 block_arcs/$corner "no timing of the routed block at $corner ($path)"
+    continue
+  }
+  lassign [block_timing $path] block_arcs block_latency
+  foreach copy {u_west u_east} {
+    set read [expr {[dict exists $top_arcs $corner $copy] ? [dict get $top_arcs $corner $copy] : {}}]
+    set missing {}
+    set worst 0.0
+    set worst_key ""
+    set over 0
+    dict for {key value} $block_arcs {
+      if {![dict exists $read $key]} {
+        lappend missing [join [lrange $key 1 4] /]
+        continue
+      }
+      set difference [expr {[dict get $read $key] - $value}]
+      if {abs($difference) > $tolerance} { incr over }
+      if {abs($difference) > abs($worst)} {
+        set worst $difference
+        set worst_key $key
+      }
+    }
+    set extra [lmap key [dict keys $read] { expr {[dict exists $block_arcs $key] ? [continue] : [join [lrange $key 1 4] /]} }]
+    set detail "[dict size $read] arcs against [dict size $block_arcs] of the block"
+    if {[llength $missing]} { append detail ", [llength $missing] missing: [lrange $missing 0 3]" }
+    if {[llength $extra]} { append detail ", [llength $extra] not in the block: [lrange $extra 0 3]" }
+    if {$worst_key ne ""} {
+      append detail ", [expr {$over ? "$over differ by more than $tolerance ps" : "all within $tolerance ps"}], worst [format %+.2f $worst] ps at [join [lrange $worst_key 1 4] /]"
+    }
+    report [expr {[dict size $read] && ![llength $missing] && ![llength $extra] && !$over}] arcs/$corner/$copy $detail
+  }
+  if {"dcmp_$corner.lib" in $present} {
+    set text [slurp [file join $dir dcmp_$corner.lib]]
+    dict for {clock entry} $block_latency {
+      foreach type {min max} {
+        set view [liberty_latency $text $clock $type]
+        set own [dict get $entry $type]
+        if {$view eq ""} {
+          report 0 latency/$corner/$clock/$type "no ${type}_clock_tree_path in the view, block $own ps"
+        } else {
+          report [expr {abs($view - $own) <= $tolerance}] latency/$corner/$clock/$type "view $view ps, block $own ps"
+        }
+      }
+    }
+  }
+}
+
+# FIGURES
+# Per corner and port group, as the top read them: the latest setup and hold arcs at the pins
+# (against the clock edge at the block's clock pin) and the clock-to-output range at the
+# constraints' port load; then each tree's latency from the views.
+proc port_group {pin} {
+  foreach {group pattern} {
+    stream {^(s_axis_|m_axis_)}
+    register {^(s_axil_|irq$)}
+    reset {^rst_}
+    scan {^scan_}
+  } {
+    if {[regexp $pattern $pin]} { return $group }
+  }
+  return other
+}
+foreach corner $corners {
+  if {![dict exists $top_arcs $corner u_west]} continue
+  set figures {}
+  dict for {key value} [dict get $top_arcs $corner u_west] {
+    lassign $key kind pin clock check edge
+    set name "[port_group $pin] $kind $clock $check"
+    if {![dict exists $figures $name]} {
+      dict set figures $name [list $value $pin]
+      continue
+    }
+    set held [lindex [dict get $figures $name] 0]
+    if {$check eq "early" ? $value < $held : $value > $held} {
+      dict set figures $name [list $value $pin]
+    }
+  }
+  foreach name [lsort [dict keys $figures]] {
+    lassign [dict get $figures $name] value pin
+    puts "FIGURE $corner $name [format %.1f $value] ps ($pin)"
+  }
+  if {"dcmp_$corner.lib" in $present} {
+    set text [slurp [file join $dir dcmp_$corner.lib]]
+    foreach clock {clk_core clk_lite} {
+      puts "FIGURE $corner latency $clock [liberty_latency $text $clock min] to [liberty_latency $text $clock max] ps"
+    }
   }
 }
 
