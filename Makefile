@@ -158,6 +158,8 @@ handoff-check: handoff-check-views handoff-check-bad
 
 handoff-check-views: handoff $(HANDOFF_READINGS)
 	tclsh scripts/handoff/check_handoff.tcl $(HANDOFF_DIR) rtl/dcmp.v flow/south_pin_order.txt $(HANDOFF_WORK) $(HANDOFF_WORK)
+	$(PYTHON) scripts/scan/trace_chains.py $(HANDOFF_DIR)/dcmp.v > $(HANDOFF_WORK)/scan_chains.txt
+	sed 's/^/FIGURE scan /' $(HANDOFF_WORK)/scan_chains.txt
 
 # The bad copy's LEF lacks the irq pin, its fast view was written without the parasitics, and
 # both copies are placed exactly where asked, off the tracks.

@@ -7,6 +7,27 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 
+set out [open $::env(HANDOFF_BLOCK_TIMING) w]
+
+# PORT BUDGETS
+# Worst setup and hold slack of each port's paths under the block's own constraints.
+foreach port [all_inputs -no_clocks] {
+  foreach delay {max min} {
+    set ends [find_timing_paths -from $port -path_delay $delay]
+    if {[llength $ends]} {
+      puts $out "budget [get_full_name $port] $delay [format %.2f [sta::time_sta_ui [[lindex $ends 0] slack]]]"
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach delay {max min} {
+    set ends [find_timing_paths -to $port -path_delay $delay]
+    if {[llength $ends]} {
+      puts $out "budget [get_full_name $port] $delay [format %.2f [sta::time_sta_ui [[lindex $ends 0] slack]]]"
+    }
+  }
+}
+
 # PORTS AGAINST AN IDEAL EDGE
 # A timing view counts from the clock's edge at its port, so the source latency and the port
 # budgets of the constraints are taken off. Each clock in turn gets every data port at 0 ps.
@@ -22,7 +43,6 @@ foreach clock [all_clocks] {
   unset_output_delay -clock $clock $outputs
 }
 
-set out [open $::env(HANDOFF_BLOCK_TIMING) w]
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set_input_delay 0 -clock $clock $inputs
