@@ -67,6 +67,7 @@ four-state reset simulation and the scan shift simulation.
 | `make place`, `make final` | the layout through placement, or to the final DEF and GDS |
 | `make signoff` | rebuilds every result from a clean checkout and runs the full sign-off |
 | `make handoff` | the views for the controller's top level |
+| `make handoff-check` | reads the views as a top does, compares their arcs with the routed block's timing, and prints the figures of the integration notes |
 | `make fault` | the fault-injection bench |
 | `make model` | the Murphi models of the replay rules (needs Debian's `rumur`; not in CI) |
 
