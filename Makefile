@@ -110,6 +110,7 @@ runs/dcmp_layout.png: $(LAYOUT_PICTURE_DEF) scripts/layout_picture.py
 # tools/handoff.mk; the constraints, GDS and pin order are copies.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_BAD ?= $(HANDOFF_WORK)/check_bad
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,dcmp.gds dcmp.lef dcmp.v dcmp.sdc dcmp_shift.sdc south_pin_order.txt \
   $(foreach corner,$(HANDOFF_CORNERS),dcmp_$(corner).lib dcmp_$(corner).spef))
