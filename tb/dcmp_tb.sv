@@ -28,6 +28,7 @@ module dcmp_tb;
 
     // COMPLETION STATUS
     localparam int STATUS_FORMAT = 1;
+    localparam int STATUS_ABORTED = 3;
 
     // EXTENT FLAGS
     localparam int FLAG_REPLAYED = 1;
@@ -127,6 +128,8 @@ module dcmp_tb;
     real         drive_delay;
     int          input_gap_percent;
     int          output_stall_percent;
+    int          output_stall_period;
+    int          output_stall_length;
     int          timeout_cycles;
     int unsigned random_state;
 
@@ -236,6 +239,10 @@ module dcmp_tb;
 
     function automatic real extent_figure(input int index, input int field);
         return real'(extent_table[index][256 + 32 * field +: 32]) / 1000.0;
+    endfunction
+
+    function automatic int extent_decoded_status(input int index);
+        return int'(extent_table[index][359:352]);
     endfunction
 
     function automatic int beats_of(input int dlen);
@@ -441,16 +448,30 @@ module dcmp_tb;
         pushed_count++;
     endtask
 
+    // An extent that the case expects ABORTED keeps its decoded status when the packet that
+    // completes it ended at edge k+1 of the last core reset or before: that transfer took place,
+    // and its completion was queued with it.
+    function automatic bit packet_ended_before_reset(input int index);
+        int needed;
+        needed = (extent_inject_mode(index) == 0) ? 1 : 2;
+        return core_reset_active && sb_pass[index] >= needed && sb_last_edge[index] <= core_reset_k + 1;
+    endfunction
+
     function automatic logic [31:0] completion_word(input int index);
         logic [31:0] word;
         word = 32'h8000_0000;
         word[11] = (extent_flags(index) & FLAG_REPLAYED) != 0;
         word[10:8] = 3'(extent_status(index));
+        if (extent_status(index) == STATUS_ABORTED && packet_ended_before_reset(index))
+            word[10:8] = 3'(extent_decoded_status(index));
         word[7:0] = extent_tag(index);
         return word;
     endfunction
 
     task automatic check_completion(input logic [31:0] word, input int index);
+        if (extent_status(index) == STATUS_ABORTED && packet_ended_before_reset(index))
+            $display("extent %0d (tag %0d): packet ended at edge %0d, before edge k+2 of the core reset at k=%0d, so status %0d, not ABORTED",
+                     index, extent_tag(index), sb_last_edge[index], core_reset_k, extent_decoded_status(index));
         if (word !== completion_word(index))
             fail($sformatf("completion %08x for extent %0d, expected %08x", word, index, completion_word(index)));
     endtask
@@ -753,6 +774,12 @@ module dcmp_tb;
     endfunction
 
     // OUTPUT SINK
+    // The fixed pattern holds m_axis_tready low in the first cycles of every period, and draws
+    // no random numbers.
+    function automatic bit pattern_stall();
+        return output_stall_period > 0 && core_edge % longint'(output_stall_period) < longint'(output_stall_length);
+    endfunction
+
     bit           sink_previous_valid;
     bit           sink_previous_ready;
     logic [297:0] sink_previous_beat;
@@ -774,7 +801,7 @@ module dcmp_tb;
             sink_hold = 1'b0;
             sink_release_edge = 0;
         end
-        m_axis_tready <= (!sink_hold && !chance(output_stall_percent)) && outputs_live;
+        m_axis_tready <= (!sink_hold && !chance(output_stall_percent) && !pattern_stall()) && outputs_live;
     end
 
     // Take the open packet and queued extents away after a core reset.
@@ -1188,14 +1215,58 @@ module dcmp_tb;
         // the same with the beat taken at edge k+1
         $display("phase: core reset with a last beat taken at edge k+1 at cycle %0d", core_edge);
         reset_with_last_beat(12, 1);
+
+        // the first extent's packet has ended before the reset, under a fixed stall pattern
+        $display("phase: core reset after a whole packet at cycle %0d", core_edge);
+        reset_after_whole_packet(23);
+    endtask
+
+    // CORE RESET AFTER A WHOLE PACKET
+    // A, B and C start and the source stops inside C. m_axis_tready follows a fixed pattern
+    // until A's packet has ended; the reset then aborts B and C, and A completes OK.
+    task automatic reset_after_whole_packet(input int first);
+        int saved_stall;
+        int saved_period;
+        int saved_length;
+        saved_stall = output_stall_percent;
+        saved_period = output_stall_period;
+        saved_length = output_stall_length;
+        output_stall_percent = 0;
+        output_stall_period = 4;
+        output_stall_length = 1;
+        for (int index = first; index < first + 3; index++) begin
+            source_order.push_back(index);
+            sb_queue.push_back(index);
+        end
+        source_hold_position = source_order.size() - 1;
+        source_hold_beat = 8;
+        for (int index = first; index < first + 3; index++) push_descriptor(index, extent_tag(index));
+        while (!(source_parked && source_position == source_hold_position && sb_pass[first] > 0))
+            @(posedge clk_core);
+        read_drop_base();
+        core_reset(8);
+        $display("core reset: k=%0d, packet of extent %0d ended at edge %0d", core_reset_k, first,
+                 sb_last_edge[first]);
+        if (!packet_ended_before_reset(first))
+            fail($sformatf("packet of extent %0d had not ended before the core reset", first));
+        for (int index = first; index < first + 3; index++) expect_completion_of(index);
+        output_stall_percent = saved_stall;
+        output_stall_period = saved_period;
+        output_stall_length = saved_length;
+        wait_output_quiet(200);
+        if (sb_close_pending) fail("no close beat after a core reset with a packet open");
+        resume_after_reset(first + 3, first + 3, first + 3);
     endtask
 
     // The one output beat of first waits at m_axis while first + 1 has started; the beat is
     // taken at edge k + step of a core reset.
     task automatic reset_with_last_beat(input int first, input int step);
         int saved_stall;
+        int saved_period;
         saved_stall = output_stall_percent;
+        saved_period = output_stall_period;
         output_stall_percent = 0;
+        output_stall_period = 0;
         sink_hold = 1'b1;
         for (int index = first; index < first + 2; index++) begin
             source_order.push_back(index);
@@ -1220,6 +1291,7 @@ module dcmp_tb;
         expect_completion_of(first);
         expect_completion_of(first + 1);
         output_stall_percent = saved_stall;
+        output_stall_period = saved_period;
         wait_output_quiet(200);
         if (sb_close_pending) fail("close beat expected after a packet that had ended");
         resume_after_reset(first + 2, first + 2, first + 2);
@@ -1475,6 +1547,8 @@ module dcmp_tb;
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         if (!$value$plusargs("in_gap=%d", input_gap_percent)) input_gap_percent = 0;
         if (!$value$plusargs("out_stall=%d", output_stall_percent)) output_stall_percent = 0;
+        if (!$value$plusargs("out_stall_period=%d", output_stall_period)) output_stall_period = 0;
+        if (!$value$plusargs("out_stall_length=%d", output_stall_length)) output_stall_length = 0;
         if (!$value$plusargs("timeout=%d", timeout_cycles)) timeout_cycles = 400000;
         if (!$value$plusargs("seed=%d", random_state)) random_state = 1;
         trace = $test$plusargs("trace");
@@ -1489,6 +1563,9 @@ module dcmp_tb;
         if (extent_count == 0) fail({"no extents read for test ", test_name});
         $display("test %s: %0d extents, period %0.3f ns, input gaps %0d%%, output stalls %0d%%", test_name,
                  extent_count, period_ns, input_gap_percent, output_stall_percent);
+        if (output_stall_period > 0)
+            $display("output stall pattern: m_axis_tready low in %0d of every %0d cycles", output_stall_length,
+                     output_stall_period);
 
         rst_core_n = 1'b0;
         rst_lite_n = 1'b0;
@@ -1534,6 +1611,7 @@ module dcmp_tb;
         for (int index = 0; index < extent_count; index++) count += sb_pass[index];
         $display("%0d output packets, %0d beats, %0d close beats, %0d replay requests", count, sb_beats_total,
                  sb_close_beats, replay_handshakes);
+
         run_done = 1'b1;
         $display("FIGURE cycles %0d", core_edge);
         if (errors == 0) $display("BENCH PASS");

@@ -53,6 +53,8 @@ class Case:
             raise AssertionError("%s: round trip failed" % self.name)
         if status is None:
             status = outcome.status
+        # an extent expected ABORTED keeps its decoded status for a packet that ends before the reset
+        decoded_status = outcome.status if status == model.ABORTED else 0
         if zero_output:
             flags |= FLAG_ZERO_OUTPUT
             if any(outcome.expected) or outcome.status != model.OK:
@@ -77,7 +79,7 @@ class Case:
             (dlen, 32), (clen, 32), (first_input, 32), (len(beats), 32), (first_output, 32),
             (len(outcome.expected), 32), (tag, 8), (status, 8), (flags | (inject_mode << 2), 8),
             (inject, 8), (outcome.sequences, 32), (figures[0], 32), (figures[1], 32),
-            (figures[2], 32), (0, 32),
+            (figures[2], 32), (decoded_status, 8), (0, 24),
         ]
         value = 0
         shift = 0
@@ -578,6 +580,11 @@ def case_reset(name, seed, lite):
             case.add_plan(random_plan(rng, 2000, 60, 40), status=model.ABORTED)
             case.add_plan(random_plan(rng, 6000, 300, 40), status=model.ABORTED)
             case.add_plan(random_plan(rng, 700))
+        # a core reset after the first extent's packet has ended, under a fixed stall pattern
+        case.add_plan(long_output_plan(rng), status=model.ABORTED)
+        case.add_plan(random_plan(rng, 2000, 60, 40), status=model.ABORTED)
+        case.add_plan(random_plan(rng, 6000, 300, 40), status=model.ABORTED)
+        case.add_plan(random_plan(rng, 700))
     return case
 
 
