@@ -1219,9 +1219,25 @@ module dcmp_tb;
         // the first extent's packet has ended before the reset, under a fixed stall pattern
         $display("phase: core reset after a whole packet at cycle %0d", core_edge);
         reset_after_whole_packet(23);
+
+        // last beats of two extents taken at edges k and k+1, in both clk_lite phases
+        $display("phase: core reset with last beats at edges k and k+1, clk_lite edges on k+1 and k+3, at cycle %0d",
+                 core_edge);
+        reset_with_two_last_beats(27, 1'b0);
+        $display("phase: core reset with last beats at edges k and k+1, clk_lite edges on k and k+2, at cycle %0d",
+                 core_edge);
+        reset_with_two_last_beats(31, 1'b1);
     endtask
 
-    // CORE RESET AFTER A WHOLE PACKET
+    // CORE RESET AROUND ENDED PACKETS
+    longint unsigned last_lite_rise_edge;
+
+    always @(posedge clk_lite) last_lite_rise_edge = core_edge;
+
+    function automatic bit lite_rises_at(input longint unsigned edge_number);
+        return (edge_number - last_lite_rise_edge) % 2 == 0;
+    endfunction
+
     // A, B and C start and the source stops inside C. m_axis_tready follows a fixed pattern
     // until A's packet has ended; the reset then aborts B and C, and A completes OK.
     task automatic reset_after_whole_packet(input int first);
@@ -1255,6 +1271,60 @@ module dcmp_tb;
         output_stall_length = saved_length;
         wait_output_quiet(200);
         if (sb_close_pending) fail("no close beat after a core reset with a packet open");
+        resume_after_reset(first + 3, first + 3, first + 3);
+    endtask
+
+    // The one-beat packets of A and B wait at m_axis while C has started. A's beat is taken at
+    // edge k of a core reset and B's at k+1, so both transfers took place: A and B complete OK
+    // and C is ABORTED, whichever core edges clk_lite rises on.
+    task automatic reset_with_two_last_beats(input int first, input bit lite_on_k);
+        int saved_stall;
+        int saved_period;
+        logic [31:0] word;
+        string phase;
+        saved_stall = output_stall_percent;
+        saved_period = output_stall_period;
+        output_stall_percent = 0;
+        output_stall_period = 0;
+        sink_hold = 1'b1;
+        for (int index = first; index < first + 3; index++) begin
+            source_order.push_back(index);
+            sb_queue.push_back(index);
+        end
+        source_hold_position = source_order.size() - 1;
+        source_hold_beat = 1;
+        for (int index = first; index < first + 3; index++) push_descriptor(index, extent_tag(index));
+        while (!(m_axis_tvalid && m_axis_tuser[7:0] == extent_tag(first) && source_parked
+                 && source_position == source_hold_position))
+            @(posedge clk_core);
+        repeat (32) @(posedge clk_core);
+        read_drop_base();
+        // edge k is the second edge from here
+        @(posedge clk_core);
+        while (lite_rises_at(core_edge + 2) != lite_on_k) @(posedge clk_core);
+        after_edge();
+        sink_release_edge = core_edge + 1;
+        core_reset(4);
+        phase = lite_rises_at(core_reset_k) ? "k and k+2" : "k+1 and k+3";
+        $display("core reset: k=%0d, clk_lite edges on %s, last beats of extents %0d and %0d at edges k+%0d and k+%0d",
+                 core_reset_k, phase, first, first + 1, longint'(sb_last_edge[first]) - longint'(core_reset_k),
+                 longint'(sb_last_edge[first + 1]) - longint'(core_reset_k));
+        if (lite_rises_at(core_reset_k) != lite_on_k) fail("clk_lite phase at edge k is not the one intended");
+        if (sb_beats_of_extent[first] != 1 || sb_last_edge[first] != core_reset_k)
+            fail($sformatf("beat of extent %0d not taken at edge k", first));
+        if (sb_beats_of_extent[first + 1] != 1 || sb_last_edge[first + 1] != core_reset_k + 1)
+            fail($sformatf("beat of extent %0d not taken at edge k+1", first + 1));
+        for (int index = first; index < first + 3; index++) begin
+            pop_completion(word, 20000);
+            if (word !== completion_word(index))
+                fail($sformatf("last beats at edges k and k+1 of a core reset, clk_lite edges on %s: extent %0d (tag %0d) completed %08x (status %0d), expected %08x (status %0d)",
+                               phase, index, extent_tag(index), word, word[10:8], completion_word(index),
+                               (completion_word(index) >> 8) & 32'h7));
+        end
+        output_stall_percent = saved_stall;
+        output_stall_period = saved_period;
+        wait_output_quiet(200);
+        if (sb_close_pending) fail("close beat expected after packets that had ended");
         resume_after_reset(first + 3, first + 3, first + 3);
     endtask
 

@@ -585,6 +585,12 @@ def case_reset(name, seed, lite):
         case.add_plan(random_plan(rng, 2000, 60, 40), status=model.ABORTED)
         case.add_plan(random_plan(rng, 6000, 300, 40), status=model.ABORTED)
         case.add_plan(random_plan(rng, 700))
+        # two one-beat extents whose beats are taken at edges k and k+1, for both clk_lite phases
+        for _ in range(2):
+            case.add_plan([(rng.randrange(8, 32), 0, 0)])
+            case.add_plan([(rng.randrange(8, 32), 0, 0)])
+            case.add_plan(random_plan(rng, 3000, 200, 40), status=model.ABORTED)
+            case.add_plan(random_plan(rng, 700))
     return case
 
 
