@@ -140,6 +140,7 @@ module dcmp_tb;
     int           extent_count;
 
     // RUN STATE
+    event            run_closing;
     longint unsigned core_edge;
     longint unsigned lite_edge;
     longint unsigned last_progress_edge;
@@ -1682,6 +1683,9 @@ module dcmp_tb;
         $display("%0d output packets, %0d beats, %0d close beats, %0d replay requests", count, sb_beats_total,
                  sb_close_beats, replay_handshakes);
 
+        // monitors bound into the bench make their closing checks here
+        -> run_closing;
+        @(posedge clk_core);
         run_done = 1'b1;
         $display("FIGURE cycles %0d", core_edge);
         if (errors == 0) $display("BENCH PASS");
