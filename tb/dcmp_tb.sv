@@ -1003,6 +1003,9 @@ module dcmp_tb;
             $display("FIGURE %s_out_bytes_per_cycle %0.3f", names[index], rate);
             $display("bound %s: R = %0.2f read words per 32 bytes, 256/(8+R) = %0.2f, cycle rule max(1, ceil(L/32)) gives %0.2f, staging 16.00, expected at most %0.2f B/cycle",
                      names[index], extent_figure(index, 0), extent_figure(index, 2), extent_figure(index, 1), bound);
+`ifdef STALL_ACCOUNT
+            account_report(index, names[index]);
+`endif
         end
         if (output_rate(3) < 15.5)
             fail($sformatf("24-byte matches at offset 40 ran at %0.3f B/cycle, below 15.5", output_rate(3)));
@@ -1611,6 +1614,122 @@ module dcmp_tb;
         run_extents(17, 17);
         check_status(32'h1F_1F07, 32'h0, "at the end");
     endtask
+
+`ifdef STALL_ACCOUNT
+    // STALL ACCOUNTING
+    // Every copier cycle between the launch that completes an extent's first beat and the launch of
+    // its last byte is a launch or a stall with one cause, the cause nearest the output first. Lost
+    // cycles count against 16 bytes a cycle, so a chunk of fewer bytes loses its share and a wider
+    // one gains. A match read wins its banks, so bank conflicts show as full write buffers.
+    // The block reaches inside the design, so only tb/run.sh defines STALL_ACCOUNT. The sign-off
+    // bench also runs on netlists, which lack these names.
+    localparam int CAUSES = 11;
+    localparam int CAUSE_CREDIT_PORT = 0;
+    localparam int CAUSE_CREDIT_FULL = 1;
+    localparam int CAUSE_CREDIT_FLIGHT = 2;
+    localparam int CAUSE_INTERLOCK = 3;
+    localparam int CAUSE_FULL_BUFFER = 4;
+    localparam int CAUSE_CLOSE = 5;
+    localparam int CAUSE_PARSER = 6;
+    localparam int CAUSE_LITERAL = 7;
+    localparam int CAUSE_NARROW = 8;
+    localparam int CAUSE_WIDE = 9;
+    localparam int CAUSE_OTHER = 10;
+
+    int account_extent;
+    int account_bytes;
+    bit account_open;
+    longint unsigned account_start [EXTENTS];
+    longint unsigned account_end [EXTENTS];
+    int account_window_bytes [EXTENTS];
+    int account_deficit [EXTENTS][CAUSES];
+
+    wire account_launch = dut.u_copier.u_plan.launch_bytes;
+    wire account_close = dut.u_copier.u_plan.launch_close;
+    wire [5:0] account_launched = dut.u_copier.u_plan.lit_now + dut.u_copier.u_plan.match_now;
+    wire account_extent_done = account_close || (account_launch && dut.u_copier.u_plan.entry_finish
+                                                 && dut.u_copier.u_plan.entry_end
+                                                 && !dut.u_copier.u_plan.end_unaligned);
+
+    function automatic int account_cause();
+        if (dut.u_copier.u_plan.credits == 0) begin
+            if (dut.u_assembler.beat_valid && !dut.u_assembler.beat_taken) begin
+                if (dut.u_assembler.u_output.can_stage) return CAUSE_CREDIT_PORT;
+                return CAUSE_CREDIT_FULL;
+            end
+            return CAUSE_CREDIT_FLIGHT;
+        end
+        if (dut.u_copier.u_plan.hold) begin
+            if (!dut.u_copier.u_read.committed) return CAUSE_INTERLOCK;
+            return CAUSE_FULL_BUFFER;
+        end
+        if (dut.u_copier.u_plan.is_close) return CAUSE_CLOSE;
+        if (!dut.u_copier.u_plan.entry_valid) return CAUSE_PARSER;
+        if (!dut.u_copier.u_plan.lit_fits && dut.u_copier.u_plan.lit_avail == 6'd0) return CAUSE_LITERAL;
+        return CAUSE_OTHER;
+    endfunction
+
+    // Sampled at the falling edge, when the planner's decision is settled.
+    always @(negedge clk_core) begin
+        int launched;
+        int cause;
+        if (!rst_core_n || !outputs_live) begin
+            account_extent = 0;
+            account_bytes = 0;
+            account_open = 1'b0;
+        end else if (account_extent < EXTENTS) begin
+            launched = account_launch ? int'(account_launched) : 0;
+            if (account_open) begin
+                if (launched == 0) begin
+                    cause = account_cause();
+                    account_deficit[account_extent][cause] += 16;
+                end else if (launched < 16) begin
+                    if (!dut.u_copier.u_plan.lit_fits) account_deficit[account_extent][CAUSE_LITERAL] += 16 - launched;
+                    else account_deficit[account_extent][CAUSE_NARROW] += 16 - launched;
+                end else begin
+                    account_deficit[account_extent][CAUSE_WIDE] += 16 - launched;
+                end
+                account_window_bytes[account_extent] += launched;
+            end
+            account_bytes += launched;
+            if (!account_open && account_bytes >= 32 && account_bytes < extent_dlen(account_extent)) begin
+                account_open = 1'b1;
+                account_start[account_extent] = core_edge;
+            end
+            if (account_bytes >= extent_dlen(account_extent) && account_end[account_extent] == 0) begin
+                account_open = 1'b0;
+                account_end[account_extent] = core_edge;
+            end
+            if (account_extent_done) begin
+                account_extent++;
+                account_bytes = 0;
+                account_open = 1'b0;
+            end
+        end
+    end
+
+    function automatic void account_report(input int index, input string name);
+        string labels [CAUSES];
+        real output_lost;
+        real copier_lost;
+        real classified;
+        labels = '{"credit_staging_port", "credit_staging_full", "credit_in_flight", "interlock", "full_buffer",
+                   "close_step", "parser", "literal_path", "narrow_chunk", "wide_chunk", "unknown"};
+        copier_lost = real'(account_end[index] - account_start[index]) - real'(account_window_bytes[index]) / 16.0;
+        output_lost = real'(sb_last_edge[index] - sb_first_edge[index])
+                      - real'(extent_dlen(index) - 32) / 16.0;
+        $display("FIGURE %s_lost_cycles %0.1f", name, output_lost);
+        classified = 0.0;
+        for (int cause = 0; cause < CAUSES; cause++) begin
+            $display("FIGURE %s_lost_%s %0.1f", name, labels[cause], real'(account_deficit[index][cause]) / 16.0);
+            classified += real'(account_deficit[index][cause]) / 16.0;
+        end
+        $display("FIGURE %s_lost_unclassified %0.1f", name, output_lost - classified);
+        $display("lost %s: output window %0d cycles for %0d bytes, copier window %0d cycles for %0d bytes, %0.1f lost at the copier",
+                 name, sb_last_edge[index] - sb_first_edge[index], extent_dlen(index) - 32,
+                 account_end[index] - account_start[index], account_window_bytes[index], copier_lost);
+    endfunction
+`endif
 
     // MAIN
     initial begin : main

@@ -24,7 +24,8 @@ sources+=(tb/dcmp_history_probe.sv)
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
-verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+# The stall accounting reaches inside the design, so only this build defines it.
+verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps +define+STALL_ACCOUNT \
     --top-module "$top" -Mdir "$build/obj" -o "$top" "${sources[@]}" > "$build/logs/build.log" 2>&1 || {
     tail -n 30 "$build/logs/build.log"
     echo "build failed"
