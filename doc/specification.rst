@@ -92,6 +92,11 @@ literal path delivers literal bytes of all runs concatenated, so the copier only
 output assembler packs the bytes into aligned beats, which go to the history banks and to the staging
 buffer.
 
+The literal path holds up to four literal runs and a window of four FIFO beats. It reads only the
+beats that a run needs, in order and one per cycle, and a run that lies inside the previous run's last
+beat needs no read. The reads therefore run ahead of the copier's one run per cycle, and an input beat
+that takes the FIFO port ahead of a read costs the copier no cycle.
+
 Copier and assembler pipeline
 -----------------------------
 

@@ -177,26 +177,30 @@ module dcmp_literal (
   end
 
   // LITERAL RUN QUEUE
-  // An entry is freed once both the fetch and the output side have passed it.
   reg [11:0] run_pos [0:3];
   reg [10:0] run_len [0:3];
-  reg [6:0] run_first_fetch [0:3];
-  reg [6:0] run_last_beat [0:3];
   reg run_shares [0:3];
-  reg run_skip [0:3];
   reg [2:0] run_write_pointer;
-  reg [2:0] run_fetch_pointer;
   reg [2:0] run_load_pointer;
   reg previous_valid;
   reg [6:0] previous_last_beat;
   wire [2:0] runs_unloaded = run_write_pointer - run_load_pointer;
-  wire [2:0] runs_unfetched = run_write_pointer - run_fetch_pointer;
-  wire fetch_advance;
   wire run_load;
   reg run_active;
   wire load_available = run_load_pointer != run_write_pointer;
 
-  assign lr_ready = ~runs_unloaded[2] & ~runs_unfetched[2];
+  // BEAT FETCH QUEUE
+  // Only runs that need a beat of their own enter it. A run that lies inside the previous run's
+  // last beat costs the fetch no cycle, so the fetch gets ahead of the copier's one run per cycle
+  // and a lost FIFO port cycle does not stall the copier.
+  reg [6:0] fetch_first [0:3];
+  reg [6:0] fetch_last_beat [0:3];
+  reg [2:0] fetch_write_pointer;
+  reg [2:0] fetch_read_pointer;
+  wire [2:0] fetches_waiting = fetch_write_pointer - fetch_read_pointer;
+  wire fetch_advance;
+
+  assign lr_ready = ~runs_unloaded[2] & ~fetches_waiting[2];
 
   wire lr_fire = lr_valid & lr_ready;
   wire [11:0] lr_end = lr_pos + {1'b0, lr_len} - 12'd1;
@@ -211,28 +215,38 @@ module dcmp_literal (
   wire previous_passed = previous_valid & runs_consumed & (previous_distance != 7'd0) & (previous_distance <= 7'd64);
   wire lr_shares = previous_valid & ~previous_passed & (lr_start_beat == previous_last_beat);
 
+  wire lr_fetches = lr_fire & ~(lr_shares & (lr_last_beat == lr_start_beat));
+
   always @(posedge clk_core) begin
     if (lr_fire) begin
       run_pos[run_write_pointer[1:0]] <= lr_pos;
       run_len[run_write_pointer[1:0]] <= lr_len;
-      run_first_fetch[run_write_pointer[1:0]] <= lr_start_beat + {6'd0, lr_shares};
-      run_last_beat[run_write_pointer[1:0]] <= lr_last_beat;
       run_shares[run_write_pointer[1:0]] <= lr_shares;
-      run_skip[run_write_pointer[1:0]] <= lr_shares & (lr_last_beat == lr_start_beat);
+    end
+  end
+
+  // The slot is written on every run and kept only by one that fetches, so the skip test
+  // drives the pointer alone and not the enables of the slot registers.
+  always @(posedge clk_core) begin
+    if (lr_fire) begin
+      fetch_first[fetch_write_pointer[1:0]] <= lr_start_beat + {6'd0, lr_shares};
+      fetch_last_beat[fetch_write_pointer[1:0]] <= lr_last_beat;
     end
   end
 
   always @(posedge clk_core) begin
     if (core_rst | flush) begin
       run_write_pointer <= 3'd0;
-      run_fetch_pointer <= 3'd0;
       run_load_pointer <= 3'd0;
+      fetch_write_pointer <= 3'd0;
+      fetch_read_pointer <= 3'd0;
       previous_valid <= 1'b0;
       previous_last_beat <= 7'd0;
     end else begin
       run_write_pointer <= run_write_pointer + {2'd0, lr_fire};
-      run_fetch_pointer <= run_fetch_pointer + {2'd0, fetch_advance};
       run_load_pointer <= run_load_pointer + {2'd0, run_load};
+      fetch_write_pointer <= fetch_write_pointer + {2'd0, lr_fetches};
+      fetch_read_pointer <= fetch_read_pointer + {2'd0, fetch_advance};
       if (lr_fire) begin
         previous_valid <= 1'b1;
         previous_last_beat <= lr_last_beat;
@@ -246,18 +260,17 @@ module dcmp_literal (
   // Beats are read in order, each once, skipping beats between runs.
   reg fetch_started;
   reg [6:0] fetch_next;
-  wire [1:0] fetch_slot = run_fetch_pointer[1:0];
-  wire fetch_valid = run_fetch_pointer != run_write_pointer;
-  wire fetch_skip = fetch_valid & run_skip[fetch_slot];
-  wire fetch_last = fetch_beat == run_last_beat[fetch_slot];
+  wire [1:0] fetch_slot = fetch_read_pointer[1:0];
+  wire fetch_valid = fetch_read_pointer != fetch_write_pointer;
+  wire fetch_last = fetch_beat == fetch_last_beat[fetch_slot];
   wire [6:0] unwritten_distance = written_pointer - fetch_beat;
   wire beat_written = (unwritten_distance != 7'd0) & (unwritten_distance <= 7'd64);
   reg [2:0] window_claimed;
   wire window_space = window_claimed != 3'd4;
 
-  assign fetch_beat = fetch_started ? fetch_next : run_first_fetch[fetch_slot];
-  assign read_request = fetch_valid & ~run_skip[fetch_slot] & beat_written & window_space;
-  assign fetch_advance = fetch_skip | (read_grant & fetch_last);
+  assign fetch_beat = fetch_started ? fetch_next : fetch_first[fetch_slot];
+  assign read_request = fetch_valid & beat_written & window_space;
+  assign fetch_advance = read_grant & fetch_last;
 
   always @(posedge clk_core) begin
     if (core_rst | flush) begin
