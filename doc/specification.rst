@@ -216,6 +216,10 @@ rate is at most 256 / (8 + R) bytes per cycle, and 16 B/cycle needs R of 8 or le
 
 The staging port caps the output at one beat every two cycles, so the units before it need headroom.
 
+The bench's ``boundary`` run fails when the 16-byte sequences with 8 literals run below 15.84 B/cycle
+(1% under their bound), or the 24-byte matches at offset 40 below 15.5 B/cycle. It prints the
+all-match and skewed figures beside their bounds.
+
 Integrity
 =========
 

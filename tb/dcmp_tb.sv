@@ -1007,6 +1007,9 @@ module dcmp_tb;
             account_report(index, names[index]);
 `endif
         end
+        if (output_rate(0) < 15.84)
+            fail($sformatf("16-byte sequences with half their bytes in matches ran at %0.3f B/cycle, below 15.84",
+                           output_rate(0)));
         if (output_rate(3) < 15.5)
             fail($sformatf("24-byte matches at offset 40 ran at %0.3f B/cycle, below 15.5", output_rate(3)));
     endtask

@@ -34,6 +34,7 @@ so its timing is flat timing.
 | clock tree | slew <= 60 ps at TT, port registers within 30 ps of the mean | 36.3 ps slew, 10.6 ps port skew, 23.8 ps skew | 16 |
 | output rate, sequences of 8 to 40 bytes | >= 16.0 B/cycle | 16.0 B/cycle | bench `workload` |
 | sequence rate, sequences of 4 to 12 bytes | >= 1.0 per cycle | 1.0 per cycle | bench `short` |
+| 16-byte sequences, 8 literals and an 8-byte match | >= 15.84 B/cycle | 16.00 B/cycle | bench `boundary` |
 | 24-byte matches at offset 40 | >= 15.5 B/cycle | 16.01 B/cycle | bench `boundary` |
 | bank latency without contention | <= 9 cycles | 9 cycles worst (copier's unit bench only) | open item |
 | outline | about 1.3:1, 50% utilization | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 50.2% | 16 |
