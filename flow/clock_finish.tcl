@@ -139,6 +139,8 @@ estimate_parasitics -placement
 utl::info FLW 945 [format "clk_lite delayed by %d buffers: mean arrival %.1f ps against clk_core %.1f ps" \
   $step [mean_clock_arrival clk_lite slow] [mean_clock_arrival clk_core slow]]
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival: the constraints are read again
 # with the tree in place and balanced, and both corners are repaired.

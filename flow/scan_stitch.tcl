@@ -1,5 +1,6 @@
-# Chains are cut from a serpentine walk over the first global placement, one clock domain per
-# chain, and run from scan_in[i] to scan_out[i].
+# Chains for placement, one clock domain per chain, from scan_in[i] to scan_out[i]. The flops
+# are not placed yet, so the serpentine walk keeps the netlist's order. scan_restitch.tcl
+# stitches the chains again in clock-leaf order once the clock tree stands.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count 16
@@ -20,39 +21,7 @@ if { $placed == 0 } {
   global_placement -density $::env(PLACE_DENSITY)
 }
 
-proc net_driver { net } {
-  foreach bterm [$net getBTerms] {
-    if { [$bterm getIoType] eq "INPUT" } {
-      return [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [list cell $iterm]
-    }
-  }
-  return [list none ""]
-}
-
-# Trace back through buffers, inverters and clock gates to a port.
-proc source_port { net } {
-  for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
-    lassign [net_driver $net] kind driver
-    if { $kind ne "cell" } {
-      return [expr { $kind eq "port" ? $driver : "" }]
-    }
-    set inst [$driver getInst]
-    set cell [[$inst getMaster] getName]
-    if { [regexp {^ICG} $cell] } {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $cell] } {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] scan_domains.tcl]
 
 # SCAN FLOPS BY DOMAIN
 set domains [dict create]
@@ -61,147 +30,22 @@ foreach inst [$block getInsts] {
   if { ![regexp {^SDF} [[$inst getMaster] getName]] } {
     continue
   }
-  set domain [source_port [[$inst findITerm CLK] getNet]]
+  set domain [scan::source_port [[$inst findITerm CLK] getNet]]
   if { $domain eq "" } {
     utl::error FLW 930 "scan flop [$inst getName] has no clock from a port"
   }
   dict lappend domains $domain $inst
-  # a flop fed straight from a port is the first stage of a synchronizer
-  set data_net [[$inst findITerm D] getNet]
-  if { $data_net ne "NULL" && [source_port $data_net] ne "" } {
+  if { [scan::is_first_stage $inst] } {
     dict set first_stage $inst 1
   }
 }
 
 # FLOPS WITH RESET
 # A chain must end on a flop that its domain's reset sets, or scan_out is unknown after reset.
-# The reset register's asserted value (QN = 0) is carried forward through the gates it forces,
-# every other net unknown and ties known, up to reset_depth gates past buffers and inverters;
-# a flop whose D comes out known is reset.
 set reset_depth 6
-
-proc output_function { master pin } {
-  set key "$master/$pin"
-  if { ![info exists ::scan_functions($key)] } {
-    set function ""
-    set lib_pins [get_lib_pins -quiet "*/$master/$pin"]
-    if { [llength $lib_pins] > 0 } {
-      set function [get_property [lindex $lib_pins 0] function]
-    }
-    set inputs [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
-    set body [string map {* && + ||} $function]
-    set body [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $body {$value(&)}]
-    set ::scan_functions($key) [list $inputs $body]
-  }
-  return $::scan_functions($key)
-}
-
-proc net_value { net } {
-  if { [info exists ::scan_known($net)] } {
-    return $::scan_known($net)
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName] -> level] } {
-      return [expr { $level eq "HI" }]
-    }
-  }
-  return X
-}
-
-# Output value of a gate from its inputs' values, trying 0 and 1 for each unknown input.
-proc gate_value { inst pin } {
-  lassign [output_function [[$inst getMaster] getName] $pin] inputs body
-  if { $body eq "" } {
-    return X
-  }
-  set unknown {}
-  foreach input $inputs {
-    set term [$inst findITerm $input]
-    set value($input) [expr { $term eq "NULL" || [$term getNet] eq "NULL" ? "X" : [net_value [$term getNet]] }]
-    if { $value($input) eq "X" } {
-      lappend unknown $input
-    }
-  }
-  if { [llength $unknown] == [llength $inputs] } {
-    return X
-  }
-  set result ""
-  for { set code 0 } { $code < (1 << [llength $unknown]) } { incr code } {
-    set bit 0
-    foreach input $unknown {
-      set value($input) [expr { ($code >> $bit) & 1 }]
-      incr bit
-    }
-    set output [expr $body]
-    if { $result ne "" && $output != $result } {
-      return X
-    }
-    set result $output
-  }
-  return $result
-}
-
-proc reset_flops { root depth } {
-  array unset ::scan_known
-  set ::scan_known($root) 0
-  set flops [dict create]
-  set front [list $root]
-  set level 0
-  while { [llength $front] > 0 } {
-    set next {}
-    for { set i 0 } { $i < [llength $front] } { incr i } {
-      set net [lindex $front $i]
-      foreach iterm [$net getITerms] {
-        if { ![$iterm isInputSignal] } {
-          continue
-        }
-        set inst [$iterm getInst]
-        set cell [[$inst getMaster] getName]
-        if { [regexp {^SDF} $cell] } {
-          if { [[$iterm getMTerm] getName] eq "D" } {
-            dict set flops $inst 1
-          }
-          continue
-        }
-        if { [[$inst getMaster] isBlock] || [regexp {^(ICG|DFF|DHL|DLL)} $cell] } {
-          continue
-        }
-        foreach out [$inst getITerms] {
-          set out_net [$out getNet]
-          if { ![$out isOutputSignal] || $out_net eq "NULL" || [info exists ::scan_known($out_net)] } {
-            continue
-          }
-          set value [gate_value $inst [[$out getMTerm] getName]]
-          if { $value eq "X" } {
-            continue
-          }
-          set ::scan_known($out_net) $value
-          if { [regexp {^(BUF|HB|INV|CKINV)} $cell] } {
-            lappend front $out_net
-          } elseif { $level < $depth } {
-            lappend next $out_net
-          }
-        }
-      }
-    }
-    set front $next
-    incr level
-  }
-  return $flops
-}
-
 set resets [dict create]
 dict for {domain flops} $domains {
-  set root ""
-  foreach inst $flops {
-    if { [string match "*_reset_stage3*" [$inst getName]] } {
-      set root [[$inst findITerm QN] getNet]
-    }
-  }
-  if { $root eq "" } {
-    utl::error FLW 935 "no reset register of $domain"
-  }
-  dict set resets $domain [reset_flops $root $reset_depth]
+  dict set resets $domain [scan::domain_reset_flops $domain $flops $reset_depth]
   utl::info FLW 936 "[dict size [dict get $resets $domain]] flops of $domain are set by its reset"
 }
 
