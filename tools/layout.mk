@@ -53,8 +53,9 @@ LAYOUT_SCAN_CHECK = flow/scan_check.tcl scripts/scan/trace_chains.py
 $(eval $(call layout_stamp,synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC),$(LAYOUT_EXE),LIBRARIES))
 $(eval $(call layout_stamp,floorplan,flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),FLOORPLAN))
-$(eval $(call layout_stamp,place,flow/scan_stitch.tcl flow/place_repair.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),PLACEMENT|REPAIR|GLOBAL ROUTE))
-$(eval $(call layout_stamp,cts,flow/clock_prepare.tcl flow/clock_finish.tcl flow/port_hold.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_SDC),,CLOCK TREE|REPAIR))
+$(eval $(call layout_stamp,place,flow/scan_stitch.tcl flow/scan_domains.tcl flow/place_repair.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),PLACEMENT|REPAIR|GLOBAL ROUTE))
+$(eval $(call layout_stamp,cts,flow/clock_prepare.tcl flow/clock_finish.tcl flow/port_hold.tcl \
+  flow/scan_restitch.tcl flow/scan_domains.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_SDC),,CLOCK TREE|REPAIR))
 $(eval $(call layout_stamp,grt,flow/global_route_finish.tcl $(LAYOUT_SCAN_CHECK),,GLOBAL ROUTE|REPAIR))
 $(eval $(call layout_stamp,route,,,DETAILED ROUTE))
 $(eval $(call layout_stamp,final,flow/final_prepare.tcl flow/layer_rc.tcl $(LAYOUT_SCAN_CHECK),,FINISHING))
