@@ -8,8 +8,9 @@ set chain_count 16
 set chain_limit 1200
 set band 10.8
 set reset_depth 6
-# A chain may end up to this many flops from an even cut, on a flop that reset sets.
-set cut_window 64
+# A flop that drives more loads than this through repeaters, such as a reset register, never
+# starts or ends a chain: a far scan load on its net would slow the tree behind it.
+set ::scan_port_fanout 8
 
 proc scan::centre { inst } {
   set box [$inst getBBox]
@@ -30,8 +31,8 @@ proc scan::is_repeater { inst } {
 }
 
 # PRESENT CHAINS
-# Each chain is traced back from scan_out[i]: the input pin that the last flop drives on the
-# way to the port, and the net on the first flop's scan input, which the port feeds.
+# Each chain is traced back from scan_out[i] to scan_in[i] for its clock domain and for the input
+# pin that the last flop drives on the way to the port.
 set heads {}
 set tails {}
 set old_domains {}
@@ -52,8 +53,8 @@ for { set index 0 } { $index < $chain_count } { incr index } {
       }
       set domain [scan::source_port [[$driver findITerm CLK] getNet]]
       incr flops
-      set head [[$driver findITerm SI] getNet]
-      set net $head
+      set net [[$driver findITerm SI] getNet]
+      set head $net
     } elseif { [scan::is_repeater $driver] } {
       if { $tail eq "" } {
         set tail [list pin [$driver findITerm A]]
@@ -65,6 +66,18 @@ for { set index 0 } { $index < $chain_count } { incr index } {
   }
   if { $flops == 0 || [scan::source_port $head] ne "scan_in\[$index\]" } {
     utl::error FLW 970 "chain $index does not trace back from scan_out\[$index\] to scan_in\[$index\]"
+  }
+  # The new first flop takes the output of the port's own buffer, so the repeaters that led to
+  # the old first flop go with it.
+  set head [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set loads {}
+  foreach iterm [$head getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if { [llength $loads] == 1 && [scan::is_repeater [lindex $loads 0]] } {
+    set head [[[lindex $loads 0] findITerm Y] getNet]
   }
   lappend heads $head
   lappend tails $tail
@@ -104,6 +117,59 @@ if { [lsort [dict keys $domain_indices]] ne [lsort [dict keys $domain_flops]] } 
 
 proc scan::can_end { resets flop } {
   return [expr { [dict exists $resets $flop] && ![scan::is_first_stage $flop] }]
+}
+
+proc scan::port_centre { block name } {
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Loads that a flop drives through repeaters, counted up to just past a limit.
+proc scan::fanout { flop limit } {
+  set nets [list [[$flop findITerm QN] getNet]]
+  set loads 0
+  while { [llength $nets] > 0 && $loads <= $limit } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [scan::is_repeater $inst] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        incr loads
+      }
+    }
+  }
+  return $loads
+}
+
+# Free flop nearest a point; with resets given, only one that can end a chain.
+proc scan::nearest_flop { flops taken point resets } {
+  lassign $point x y
+  set best ""
+  set best_distance -1
+  foreach flop $flops {
+    if { [dict exists $taken $flop] || ($resets ne "" && ![scan::can_end $resets $flop])
+         || [scan::fanout $flop $::scan_port_fanout] > $::scan_port_fanout } {
+      continue
+    }
+    lassign [scan::centre $flop] flop_x flop_y
+    set distance [expr { abs($flop_x - $x) + abs($flop_y - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 974 "no free flop left to start or end a chain"
+  }
+  return $best
 }
 
 proc scan::serpentine_key { point band } {
@@ -181,60 +247,40 @@ dict for {domain leaf_list} $domain_leaves {
     set point [scan::centre [lindex $leaf_flops end]]
   }
 
-  # Each chain ends near its even share on a flop that reset sets and that is no first stage.
-  # Such flops are few and bunched, so where none lies within the window the nearest one
-  # further on in the walk is moved to the chain's end.
+  # The ports sit together at the middle of the west edge. Each chain starts on the free flop
+  # nearest its scan_in port and ends on the free flop nearest its scan_out port that reset
+  # sets and that is no first stage; the rest of the walk is cut into even shares between them.
   set indices [dict get $domain_indices $domain]
+  set taken [dict create]
+  set heads_of [dict create]
+  set ends_of [dict create]
+  foreach index $indices {
+    dict set ends_of $index [scan::nearest_flop $walk $taken \
+      [scan::port_centre $block "scan_out\[$index\]"] $resets]
+    dict set taken [dict get $ends_of $index] 1
+  }
+  foreach index $indices {
+    dict set heads_of $index [scan::nearest_flop $walk $taken \
+      [scan::port_centre $block "scan_in\[$index\]"] ""]
+    dict set taken [dict get $heads_of $index] 1
+  }
+  set rest {}
+  foreach flop $walk {
+    if { ![dict exists $taken $flop] } {
+      lappend rest $flop
+    }
+  }
   set parts [llength $indices]
-  set size [llength $walk]
-  set from 0
+  set size [llength $rest]
   for { set part 0 } { $part < $parts } { incr part } {
-    set last [expr { $part == $parts - 1 }]
-    set even [expr { $last ? $size - 1 : $from + ($size - $from) / ($parts - $part) - 1 }]
-    set cut -1
-    set window [expr { $last ? 0 : $cut_window }]
-    for { set offset 0 } { $offset <= $window && $cut < 0 } { incr offset } {
-      foreach position [list [expr { $even - $offset }] [expr { $even + $offset }]] {
-        if { $cut < 0 && $position >= $from && $position < $size && [scan::can_end $resets [lindex $walk $position]] } {
-          set cut $position
-        }
-      }
-    }
-    if { $cut < 0 } {
-      lassign [scan::centre [lindex $walk $even]] x y
-      set best -1
-      set best_distance -1
-      for { set position $from } { $position < $size } { incr position } {
-        set flop [lindex $walk $position]
-        if { ![scan::can_end $resets $flop] } {
-          continue
-        }
-        lassign [scan::centre $flop] flop_x flop_y
-        set distance [expr { abs($flop_x - $x) + abs($flop_y - $y) }]
-        if { $best < 0 || $distance < $best_distance } {
-          set best $position
-          set best_distance $distance
-        }
-      }
-      if { $best < 0 } {
-        utl::error FLW 974 "no flop that reset sets is left to end chain $part of $domain"
-      }
-      set flop [lindex $walk $best]
-      set walk [lreplace $walk $best $best]
-      if { $best <= $even } {
-        incr even -1
-      }
-      set cut [expr { $even + 1 }]
-      set walk [linsert $walk $cut $flop]
-      utl::info FLW 978 [format "chain %d ends on %s, moved %.1f um" \
-        [lindex $indices $part] [$flop getName] [ord::dbu_to_microns $best_distance]]
-    }
-    set chain [lrange $walk $from $cut]
+    set index [lindex $indices $part]
+    set from [expr { $part * $size / $parts }]
+    set to [expr { ($part + 1) * $size / $parts - 1 }]
+    set chain [list [dict get $heads_of $index] {*}[lrange $rest $from $to] [dict get $ends_of $index]]
     if { [llength $chain] > $chain_limit } {
       utl::error FLW 975 "chain of $domain holds [llength $chain] flops, over $chain_limit"
     }
-    dict set chains [lindex $indices $part] $chain
-    set from [expr { $cut + 1 }]
+    dict set chains $index $chain
   }
 }
 
