@@ -85,8 +85,10 @@ reset4:
 reset4-netlist: $(PLACED_NETLIST)
 	scripts/sim/reset4.sh --netlist $(PLACED_NETLIST)
 
-scan-sim: $(PLACED_NETLIST)
-	scripts/scan/shift_sim.sh --netlist $(PLACED_NETLIST)
+# The chains are stitched again after the clock tree, so the full run simulates the hand-off netlist.
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+scan-sim: $(SCAN_NETLIST)
+	scripts/scan/shift_sim.sh --netlist $(SCAN_NETLIST)
 
 # Each project check must fail its bad input; these targets pass only when it does.
 self-checks: check-scripts floorplan-check-bad
@@ -184,7 +186,8 @@ handoff-check-bad: handoff $(HANDOFF_WORK)/block_ss.txt $(HANDOFF_WORK)/block_ff
 # FULL SIGN-OFF
 signoff: all
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) reset4 reset4-netlist scan-sim fault
+	$(MAKE) reset4 reset4-netlist fault
+	$(MAKE) scan-sim SCAN_NETLIST=$(HANDOFF_DIR)/dcmp.v
 
 # CONTINUOUS INTEGRATION
 ci:
