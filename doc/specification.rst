@@ -263,11 +263,16 @@ domain's reset.
 Test
 ----
 
-Every flop is replaced with a scan flop after the floorplan and stitched by location after the first
-global placement into 16 chains, each of one clock domain, with the lite domain on its own chain. The
-design has about 16,000 flops against the 9,000 first estimated, so the 15 core chains hold about
-990 flops each and the lite chain about 1,160; the stitching and the floorplan check allow up to
-1,200. The scan flop has only an inverting output, so chains invert. In shift mode both clocks run
+Every flop is replaced with a scan flop after the floorplan and stitched into 16 chains, each of one
+clock domain, with the lite domain on its own chain. The chains are first stitched in the netlist's
+order before placement and stitched again once the clock tree stands. The second stitching puts the
+flops of one leaf buffer or clock gate in a row, so that a shift path shares its clock path down to
+the leaf, and takes the leaves in a serpentine over the die. Each chain starts on the flop nearest
+its ``scan_in`` port and ends on the flop nearest its ``scan_out`` port that its domain's reset sets
+and that is no synchronizer's first stage, so no scan port path crosses the die. The design has
+about 16,000 flops against the 9,000 first estimated, so the 15 core chains hold 990 or 991 flops
+each and the lite chain 1,156 (run 23); the stitching and the floorplan check allow up to 1,200.
+The scan flop has only an inverting output, so chains invert. In shift mode both clocks run
 at 10 ns with ``scan_en`` at 1. The flow's repair constraints leave ``scan_en`` free, so shift hold on
 gated flops is repaired; only sign-off's ``shift`` mode holds it at 1.
 

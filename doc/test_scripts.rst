@@ -198,7 +198,12 @@ The stitching script runs its own global placement only when no instance is plac
 cells are already placed, so it never runs, every flop stands at the origin and the chains
 follow the netlist's order. With that fixed, chains by location needed 15,715 hold buffers
 against 8,503, and the final setup slack went from -77 to -99 ps in one run each. The netlist
-order stays until that trade is settled.
+order stays for placement.
+
+Since run 23 the chains are stitched a second time once the clock tree stands, in clock-leaf
+order, with both rules kept. On the final netlist of run 23 the chain trace finds 16,009 of
+16,009 flops, the shift simulation passes 16 of 16 chains and the four-state reset simulation 42
+of 42 checks. ``make signoff`` now simulates the hand-off netlist instead of the placed one.
 
 Not run
 =======

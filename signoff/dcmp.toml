@@ -30,7 +30,7 @@ sdc = ["constraints/dcmp_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched by location after global placement, so the synthesized netlist has neither; scan_out is tied low in the RTL"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement and again after the clock tree, so the synthesized netlist has neither; scan_out is tied low in the RTL"
 
 # STRUCTURE
 [[allow]]
