@@ -350,9 +350,14 @@ module dcmp_assembler_output (
     // hold the waiting completion and those in flight, three do not.
     wire done_push = out_valid && m_axis_tready && out_done && !flush_all;
     wire done_pop = done_valid && done_ready;
+    wire [2:0] done_count_next = done_count + {2'd0, done_push} - {2'd0, done_pop};
 
+    // These entries are part of the completion queue, so only a lite reset
+    // clears them. Completions of last beats taken up to edge k+1 of a core
+    // reset drain at the lite edges after the leaf reset; the core reset drops
+    // only the reservations of beats in flight.
     always @(posedge clk_core) begin
-        if (core_rst || flush_all) begin
+        if (lite_rst) begin
             done_write <= 2'd0;
             done_read <= 2'd0;
             done_count <= 3'd0;
@@ -364,8 +369,12 @@ module dcmp_assembler_output (
             if (done_pop) begin
                 done_read <= done_read + 2'd1;
             end
-            done_count <= done_count + {2'd0, done_push} - {2'd0, done_pop};
-            done_reserved <= done_reserved + {2'd0, front_issue && front_done} - {2'd0, done_pop};
+            done_count <= done_count_next;
+            if (core_rst) begin
+                done_reserved <= done_count_next;
+            end else begin
+                done_reserved <= done_reserved + {2'd0, front_issue && front_done} - {2'd0, done_pop};
+            end
         end
     end
 

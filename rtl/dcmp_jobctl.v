@@ -313,6 +313,7 @@ module dcmp_jobctl #(
     dcmp_jobctl_events u_events (
         .clk_core          (clk_core),
         .core_rst          (core_rst),
+        .lite_rst          (lite_rst),
         .in_pop            (in_pop),
         .in_keep           (in_keep),
         .err_event         (err_event),

@@ -2,6 +2,7 @@
 module dcmp_jobctl_events (
     input  wire       clk_core,
     input  wire       core_rst,
+    input  wire       lite_rst,
 
     // CORE EVENTS
     input  wire       in_pop,
@@ -25,13 +26,22 @@ module dcmp_jobctl_events (
             drop_older <= 1'b0;
             error_older <= 1'b0;
             error_older_class <= 5'd0;
-            core_phase <= 1'b0;
         end
         else begin
             drop_recent <= in_pop & ~in_keep;
             drop_older <= drop_recent;
             error_older <= err_event;
             error_older_class <= err_class;
+        end
+    end
+
+    // The phase toggle runs through a core reset, while the lite side still
+    // takes completions, and stops only when both domains are in reset.
+    always @(posedge clk_core) begin
+        if (core_rst & lite_rst) begin
+            core_phase <= 1'b0;
+        end
+        else begin
             core_phase <= ~core_phase;
         end
     end

@@ -63,8 +63,8 @@ module dcmp_jobctl_queue (
 
     // LITE EDGE PHASE
     // The sample of the core toggle equals the toggle in every core cycle that
-    // ends on a clk_lite edge. The toggle stops in core reset, when no
-    // completion is offered.
+    // ends on a clk_lite edge. The toggle runs through a reset of one domain,
+    // because the core offers completions during its own reset.
     reg lite_sample;
     wire lite_edge_next = core_phase == lite_sample;
 
@@ -75,9 +75,10 @@ module dcmp_jobctl_queue (
     // ABORTS AFTER A CORE RESET
     // The started copy follows the core until its leaf reset; the gate pops
     // nothing from the first cycle of the port reset, so the last copy is final.
-    // Aborts wait until the core is out of reset, after its last completions.
+    // Aborts wait until the core is out of reset and its completion queue has
+    // drained, so they follow the completions of last beats taken up to k+1.
     wire outstanding = complete != lite_started;
-    wire abort_push = abort_pending & ~core_port_rst & outstanding;
+    wire abort_push = abort_pending & ~core_port_rst & outstanding & ~done_valid;
 
     always @(posedge clk_lite) begin
         if (lite_rst) begin
@@ -102,12 +103,12 @@ module dcmp_jobctl_queue (
 
     // COMPLETION INTAKE
     // A completion with no started descriptor left is dropped; it belongs to
-    // beats staged before a lite reset. core_rst does not hold done_ready low:
-    // a last beat taken at edge k+1 of a core reset may wait for the lite
-    // edge k+3, and the core queue is empty from its leaf reset at k+3 on.
+    // beats staged before a lite reset. A core reset does not hold done_ready
+    // low: the core queue keeps its completions through the reset and drains
+    // at every lite edge.
     wire done_push = done_valid & done_ready & ~lite_rst & outstanding;
 
-    assign done_ready = lite_edge_next & ~(abort_pending & ~core_port_rst);
+    assign done_ready = lite_edge_next;
     assign comp_push = done_push | abort_push;
     assign comp_error = abort_push | (done_push & (done_status != 2'd0));
 
