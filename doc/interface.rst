@@ -186,7 +186,7 @@ input gate.
      - a mismatch in the replayed pass; the output from the mismatch on is poisoned and filled to dlen
    * - 3
      - ABORTED
-     - the extent's input had started when a core reset came
+     - the extent's input had started when a core reset came, and its last beat had not been accepted at ``m_axis``
 
 ``REPLAYED`` is set in the completion of an extent whose first pass failed a check and that was sent
 again. OK with ``REPLAYED`` means that the replay was clean.
@@ -254,7 +254,8 @@ Resets of one domain alone
 Core reset
 ----------
 
-All core state is reset. Job control completes, in order and with status ABORTED, every descriptor
+All core state is reset but the completions already queued, which belong to the register side and
+are read as usual, and the open-packet record below. Job control completes, in order and with status ABORTED, every descriptor
 whose input had started and that had no completion. This includes an extent rewound for a pending
 replay and the later extents flushed with it, and an extent whose last beat had not been accepted at
 ``m_axis``. If an output packet was open at the ``m_axis``
