@@ -272,6 +272,10 @@ completions, and a beat on the
 ``m_axis`` port stays there until it is accepted. If the packet is still open after that, one close
 beat ends it. A pending replay request is withdrawn. The block is then halted.
 
+The core is halted from lite edge k+3 on. From that edge until ``CTRL.RESTART``, ``s_axis_tready``
+is high and every input beat is dropped, also a beat that was waiting for a descriptor or for
+space when the reset came.
+
 Registers
 =========
 

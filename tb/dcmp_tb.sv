@@ -1462,6 +1462,83 @@ module dcmp_tb;
         end
     endtask
 
+    // TEST: HALTED INPUT PORT AFTER A LITE RESET
+    // From lite edge k+3 of a lite reset until software writes CTRL the core is halted, so
+    // s_axis_tready is high and every input beat is dropped. The watch covers every lite reset of a run.
+    longint unsigned ctrl_write_lite_edge;
+
+    always @(posedge clk_lite) begin
+        if (s_axil_awvalid && s_axil_awaddr == ADDRESS_CTRL) ctrl_write_lite_edge = lite_edge;
+    end
+
+    always @(posedge clk_core) begin
+        if (outputs_live && lite_reset_active && lite_edge >= lite_reset_k + 3 && ctrl_write_lite_edge <= lite_reset_k
+            && !in_core_reset_window() && !s_axis_tready)
+            fail($sformatf("s_axis_tready low at lite edge k+%0d of a lite reset, before RESTART",
+                           lite_edge - lite_reset_k));
+    end
+
+    // The port is low before the reset, so the reset itself has to raise it.
+    task automatic wait_input_blocked(input int cycles);
+        int low;
+        low = 0;
+        while (low < cycles) begin
+            @(posedge clk_core);
+            if (s_axis_tvalid && !s_axis_tready) low++;
+            else low = 0;
+        end
+    endtask
+
+    task automatic clear_after_lite_reset(input string where);
+        while (source_position < source_order.size()) @(posedge clk_core);
+        wait_output_quiet(300);
+        if (sb_open_extent >= 0) fail({"output packet left open after a lite reset ", where});
+        sb_queue.delete();
+        sb_abandon = 1'b0;
+        read_expect(ADDRESS_COMP_POP, 32'hFFFF_FFFF, 32'h0, OKAY);
+        check_status(32'h1F_1F07, 32'h0000_0001, {"after a lite reset ", where});
+        pushed_count = 0;
+        popped_count = 0;
+    endtask
+
+    // One more pass of an extent that ran before, after RESTART.
+    task automatic run_again_after_restart(input int index);
+        source_order.push_back(index);
+        sb_queue.push_back(index);
+        source_hold_position = source_order.size() - 1;
+        source_hold_beat = 0;
+        push_descriptor(index, extent_tag(index));
+        restart();
+        source_hold_position = -1;
+        expect_completion_of(index);
+    endtask
+
+    task automatic test_lite_reset_blocked_input();
+        int beats_before;
+
+        // a packet start with no descriptor holds the port low
+        $display("phase: lite reset with the port held by a packet without descriptor at cycle %0d", core_edge);
+        beats_before = sb_beats_total;
+        source_order.push_back(17);
+        wait_input_blocked(32);
+        lite_reset(8, 1'b0);
+        clear_after_lite_reset("with the port held by a packet without descriptor");
+        if (sb_beats_total != beats_before) fail("output from a packet that had no descriptor");
+        run_again_after_restart(19);
+
+        // with the output held, the input backs up and holds the port low inside a packet
+        $display("phase: lite reset with the input backed up at cycle %0d", core_edge);
+        sink_hold = 1'b1;
+        source_order.push_back(18);
+        sb_queue.push_back(18);
+        push_descriptor(18, extent_tag(18));
+        wait_input_blocked(64);
+        lite_reset(8, 1'b0);
+        sink_hold = 1'b0;
+        clear_after_lite_reset("with the input backed up");
+        run_again_after_restart(19);
+    endtask
+
     // TEST: REGISTERS
     task automatic test_regs();
         logic [31:0] value;
@@ -1792,7 +1869,10 @@ module dcmp_tb;
             "format": test_format();
             "inject": test_inject();
             "reset_core": test_reset_core();
-            "reset_lite": test_reset_lite();
+            "reset_lite": begin
+                test_reset_lite();
+                test_lite_reset_blocked_input();
+            end
             "regs": test_regs();
             default: fail({"unknown test ", test_kind});
         endcase
