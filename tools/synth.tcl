@@ -47,12 +47,19 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 set_keep_hierarchy -all -across
-if {[info exists ::env(PARSER_LANES)] && $::env(PARSER_LANES) ne ""} {
-    read_rtl -top dcmp -parameter PARSER_LANES=$::env(PARSER_LANES) $::env(SYNTH_SOURCES)
-} else {
-    read_rtl -top dcmp $::env(SYNTH_SOURCES)
+# A unit alone (SYNTH_TOP) is built without constraints, for the equivalence proofs of mutants.
+set top dcmp
+if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
+    set top $::env(SYNTH_TOP)
 }
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+if {[info exists ::env(PARSER_LANES)] && $::env(PARSER_LANES) ne ""} {
+    read_rtl -top $top -parameter PARSER_LANES=$::env(PARSER_LANES) $::env(SYNTH_SOURCES)
+} else {
+    read_rtl -top $top $::env(SYNTH_SOURCES)
+}
+if {$top eq "dcmp"} {
+    read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+}
 
 # BUILD
 synthesize -stages $out/stages
