@@ -90,6 +90,15 @@ SCAN_NETLIST ?= $(PLACED_NETLIST)
 scan-sim: $(SCAN_NETLIST)
 	scripts/scan/shift_sim.sh --netlist $(SCAN_NETLIST)
 
+# MUTANTS
+# MUTANT is an entry of tests/cases/mutants.json. mutant-bench passes when a bench run catches the
+# mutant, mutant-equiv when the mutant is proved to change no output.
+mutant-bench:
+	scripts/mutants/run_bench.sh $(MUTANT)
+
+mutant-equiv: $(CELLS_DIR)/approved.txt
+	tools/mutant_equiv.sh $(MUTANT)
+
 # Each project check must fail its bad input; these targets pass only when it does.
 self-checks: check-scripts floorplan-check-bad
 	scripts/sim/reset4.sh --bad
@@ -208,4 +217,5 @@ clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/equiv $(BUILD)/check-scripts
 
 .PHONY: all cells check-cells check-scripts synth early bench model signoff ci clean lint fault reset4 reset4-netlist \
-  scan-sim self-checks handoff handoff-check handoff-check-views handoff-check-bad handoff-always layout-picture
+  scan-sim self-checks handoff handoff-check handoff-check-views handoff-check-bad handoff-always layout-picture \
+  mutant-bench mutant-equiv
