@@ -205,6 +205,75 @@ order, with both rules kept. On the final netlist of run 23 the chain trace find
 16,009 flops, the shift simulation passes 16 of 16 chains and the four-state reset simulation 42
 of 42 checks. ``make signoff`` now simulates the hand-off netlist instead of the placed one.
 
+Mutant survivors
+================
+
+The mutants check of the full sign-off run of commit 6aef72f (run 16) left four of the 30 mutants
+drawn over all modules alive. Each is kept in ``tests/cases/mutants.json`` as a text edit of the
+RTL that must match exactly once. ``make mutant-bench MUTANT=N`` applies one to a copy of ``rtl/``
+in ``build/mutant/N`` and runs every bench run on it, and passes when a run fails.
+``make mutant-equiv MUTANT=N`` synthesizes the copy and proves its netlist equal to the original
+RTL and to the mutated RTL with the equivalence tool (``tools/README.rst``). Only exit 0 of both
+proofs counts. Entry 910 is not a sign-off mutant: it holds bit 3 of the captured class at 0, and
+the proof fails on it (exit 1), as it must. Every figure below comes from runs on the RTL of
+commit f30a52f.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 60
+
+   * - mutant
+     - what it changes
+     - outcome and evidence
+   * - 4
+     - ``dcmp_parser.v``: bit 0 of the parse position cleared when a literal length extension
+       runs into the end of the extent, a format error
+     - open, no test and no proof (see below). ``make mutant-equiv MUTANT=4`` on the whole design
+       ended with exit 2 after 1,706 s (no relation between the registers found), while the
+       netlist against the mutated RTL passed. A trial on ``dcmp_parser`` alone, wrapped so that
+       only bits 11 to 5 of the hold position leave it, also ended with exit 2, after 1,052 s,
+       and after 1,137 s with ``unset_registers: chosen_after_reset``. An undecided proof is not
+       a proof, so it stays a survivor.
+   * - 10
+     - ``dcmp_check.v``: bit 4 of the captured error class held at 0 outside reset
+     - equivalent: classes run from 0 to 9, so the bit is 0 from reset on. Proved on
+       ``dcmp_check`` alone, both proofs exit 0 in 14 s. The same proof on the whole design
+       ended with exit 2 after 1,658 s (no relation between the registers found), so it is
+       not used.
+   * - 15
+     - ``dcmp_jobctl_gate.v``: a lite reset no longer drops input beats in its first core cycle,
+       before the gate is halted, so a beat waiting for a descriptor or for space stays and
+       ``s_axis_tready`` stays low one more cycle
+     - killed by the ``reset_lite`` run, which now watches ``s_axis_tready`` from lite edge k+3
+       of every lite reset until ``CTRL.RESTART`` (the rule is added to the interface's lite
+       reset). On the mutated copy: ``BENCH FAIL s_axis_tready low at lite edge k+3 of a lite
+       reset, before RESTART (core cycle 4835, 6043000)``, in a stepped lite reset of the run,
+       while the other 11 runs pass. Each of the two new cases alone (a packet without descriptor holding the
+       port, and the input backed up behind a held output) fails it the same way with seeds 11,
+       21 and 31, and the original passes all 12 runs.
+   * - 17
+     - ``dcmp_literal.v``: bit 4 of the outstanding literal entry count inverted at every update
+     - open, no test and no proof (see below). The proof on ``dcmp_literal`` alone ended with
+       exit 1: the designs differ at ``in_space``, the unit's free-space signal to the input gate,
+       in frame 6,180 of the tool's trace. So the unit's own outputs do change; whether the parser can
+       drive it into that case in the whole design is not settled.
+
+Notes:
+
+- Mutant 4 is reached by a token with literal nibble 15 whose extension bytes are all 255 up to
+  ``tlast``. In the error and skip states that follow, the position reaches no output but through
+  the parser's hold position, which the cleared bit moves by at most one byte inside the same
+  beat, and the literal path reads only the beat (bits 11 to 5). We therefore expect no output to
+  change, and no test can kill it.
+- Mutant 17 sets bit 4 of the count in every other cycle, so the literal path counts as busy while
+  idle and frees input FIFO beats up to its last consumed position instead of the parser's hold
+  position for that cycle. Release is then at most one cycle later and never earlier, and no data
+  changes. The transfers at both streams (every ``s_axis`` and ``m_axis`` handshake with its edge)
+  are identical to the original's in all 12 bench runs and in 8 further runs of extents with long
+  literal runs followed by literal-free matches. The interface gives no cycle at which an input
+  beat is accepted, so no test written from it can see a one-cycle delay, and the mutant is not
+  shown equivalent either.
+
 Not run
 =======
 
