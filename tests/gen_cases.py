@@ -511,6 +511,18 @@ def case_format():
         dlen = sum(len(literals) + match_length for literals, match_length, _ in sequences[:cut])
         case.add(model.split_beats(block), dlen, expected=data[:dlen])
         good()
+
+    # a literal length extension that runs into tlast, with its token at an odd byte of the last
+    # beat: byte 9 of a single beat, then byte 9 of the second beat
+    for lead in (6, 37):
+        literals = bytes(rng.randrange(256) for _ in range(lead))
+        if lead < 15:
+            head = bytes([lead << 4]) + literals
+        else:
+            head = bytes([0xF0, lead - 15]) + literals
+        stream = head + bytes([3, 0, 0xF0]) + bytes([255]) * 20
+        case.add(model.split_beats(stream), 200)
+        good()
     return case
 
 
