@@ -264,7 +264,11 @@ Notes:
   ``tlast``. In the error and skip states that follow, the position reaches no output but through
   the parser's hold position, which the cleared bit moves by at most one byte inside the same
   beat, and the literal path reads only the beat (bits 11 to 5). We therefore expect no output to
-  change, and no test can kill it.
+  change, and no test can kill it. The format run had no such token at an odd byte, so the
+  mutated branch was never reached with bit 0 set. Two extents that do this now end the format
+  run. A copy of the mutant that prints each time the branch is reached with bit 0 set prints
+  twice in the format run and in three more seeds of it, every run passes, and every ``s_axis``
+  and ``m_axis`` transfer falls on the same edge as with the original RTL.
 - Mutant 17 sets bit 4 of the count in every other cycle, so the literal path counts as busy while
   idle and frees input FIFO beats up to its last consumed position instead of the parser's hold
   position for that cycle. Release is then at most one cycle later and never earlier, and no data
