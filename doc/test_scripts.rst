@@ -273,8 +273,9 @@ Notes:
   idle and frees input FIFO beats up to its last consumed position instead of the parser's hold
   position for that cycle. Release is then at most one cycle later and never earlier, and no data
   changes. The transfers at both streams (every ``s_axis`` and ``m_axis`` handshake with its edge)
-  are identical to the original's in all 12 bench runs and in 8 further runs of extents with long
-  literal runs followed by literal-free matches. The interface gives no cycle at which an input
+  are identical to the original's in all 12 bench runs and in 12 further runs of extents made
+  for it: long literal runs followed by literal-free matches, or by a match extension of about
+  1,570 bytes, which fills the input FIFO while the literals drain. The interface gives no cycle at which an input
   beat is accepted, so no test written from it can see a one-cycle delay, and the mutant is not
   shown equivalent either.
 
