@@ -258,6 +258,10 @@ commit f30a52f.
        in frame 6,180 of the tool's trace. So the unit's own outputs do change; whether the parser can
        drive it into that case in the whole design is not settled.
 
+With these tests, the sign-off command's bench and mutants checks (``--only bench,mutants`` at
+commit 5f40c13) pass: 16 of 16 bench items, 27 of the 30 mutants over all modules caught (90.0%)
+and 20 of the 20 in control logic, in 569 s. The draw is the same, and 4, 10 and 17 survive.
+
 Notes:
 
 - Mutant 4 is reached by a token with literal nibble 15 whose extension bytes are all 255 up to
