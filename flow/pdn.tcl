@@ -26,11 +26,26 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # Every macro carries its supply as M4 strips across its width; M5 straps of both nets cross
-# each one, the 16.7 um queues included, and meet the core grid's M6. At a 4.32 um pitch the
-# queues' current ran up to 2.2 um along the thin M4 strips to the nearest strap of its net and
-# their supply dropped 4% at sign-off; at 2.16 um no point of a macro is over 1.1 um from one.
+# each one at a 2.16 um pitch, so no point of a macro is over 1.1 um from one, and meet the
+# core grid's M6.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram7_2048x39 fakeram7_64x256 fakeram7_128x64} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeram7_2048x39 fakeram7_64x256} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# QUEUE GRID
+# A sequence queue draws 6 mA in 16.7 x 21.6 um, and sign-off takes it at the centre of its
+# pins. Fed only by the core grid, that current ran up to 16 um along two thin M6 straps from
+# the nearest M7 strap, 12 to 16 mV of a 26 mV drop. Each queue gets its own M6 and M7 straps
+# at 2.16 and 4.32 um, tied to the M8 straps that cross it, so the current comes down on the
+# spot.
+define_pdn_grid -name queues -voltage_domains CORE -macro -cells {fakeram7_128x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid queues -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid queues -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid queues -layer M7 -width 0.544 -spacing 0.128 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid queues -layers {M4 M5}
+add_pdn_connect -grid queues -layers {M5 M6}
+add_pdn_connect -grid queues -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid queues -layers {M7 M8}
