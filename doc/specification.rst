@@ -333,11 +333,11 @@ committed pin-order file. The west edge carries the AXI4-Lite port, ``irq``, clo
 Power grid
 ==========
 
-Signals use M1 to M7, and M8 and M9 carry supply only. Rails run on M1 and M2 under the rows. Sparse M5
-and M6 straps join them to an M7, M8 and M9 mesh. A macro grid of M5 straps of both nets crosses every
-macro over the macros' M4 supply strips. Each sequence queue draws about 6 mA in 16.7 x 21.6 um, so
-its grid also has M6 and M7 straps of its own, tied to the M8 straps that cross it. The block's
-supply pins are M9 straps.
+Signals use M1 to M7, and M8 and M9 carry supply only. Rails run on M1 and M2 under the rows. Sparse
+M5 and M6 straps join them to an M7, M8 and M9 mesh, whose M8 straps stand twice as dense as its M9
+straps. A macro grid of M5 straps of both nets crosses every macro over the macros' M4 supply strips.
+Each sequence queue draws about 6 mA in 16.7 x 21.6 um, so its grid also has M6 and M7 straps of its
+own, tied to the M8 straps that cross it. The block's supply pins are M9 straps.
 
 The static drop limit is 3% per rail at TT, with 3 mW for each history bank and 2 mW for each other
 macro. We add these figures to each macro's Liberty power rather than take them as the whole macro
