@@ -77,8 +77,8 @@ Results
 -------
 
 Drop figures are sign-off's (``--only power,ir,grid,routing``) on the final layout of each
-attempt; timing and overflow are the flow's own at global route, all with the same netlist and four
-threads.
+attempt; timing and overflow are the flow's own at global route, all from the netlist synthesized at
+commit f30a52f and with four threads.
 
 .. list-table::
    :header-rows: 1
