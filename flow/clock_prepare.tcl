@@ -1,7 +1,3 @@
-# Clock wires are estimated on M5, where the global router takes the trunks; the platform's
-# figure (51 ohm/um) is that of M2 and M3 and would make the tree look slow.
-set_wire_rc -clock -layer M5
-
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well before the
 # registers around them. Their clock pins leave the tree for now and join the register tree
