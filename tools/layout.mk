@@ -21,6 +21,9 @@ LAYOUT_DONT_USE_EXTRA = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
   SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R ICG*_ASAP7_75t_R
 LAYOUT_DONT_USE_CELLS = $(shell cat $(LAYOUT_DONT_USE)) $(LAYOUT_DONT_USE_EXTRA)
 
+# The flow's wire values, with the router's estimates following the extraction rules.
+LAYOUT_PARASITICS = tools/layout_parasitics.tcl
+
 LAYOUT_MAKE = taskset -c 0-$$(($(LAYOUT_CORES) - 1)) $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -31,6 +34,7 @@ LAYOUT_MAKE = taskset -c 0-$$(($(LAYOUT_CORES) - 1)) $(MAKE) --no-print-director
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   LAYOUT_FLOW_SDC=$(abspath $(LAYOUT_SDC)) \
   SOUTH_PIN_ORDER=$(abspath $(LAYOUT_PIN_ORDER)) \
+  LAYER_PARASITICS_FILE=$(abspath $(LAYOUT_PARASITICS)) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)"
 
 # INPUT STAMPS
@@ -51,7 +55,7 @@ layout-always:
 LAYOUT_SCAN_CHECK = flow/scan_check.tcl scripts/scan/trace_chains.py
 
 $(eval $(call layout_stamp,synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC),$(LAYOUT_EXE),LIBRARIES))
-$(eval $(call layout_stamp,floorplan,flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
+$(eval $(call layout_stamp,floorplan,$(LAYOUT_PARASITICS) flow/wire_rc.tcl flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),FLOORPLAN))
 $(eval $(call layout_stamp,place,flow/scan_stitch.tcl flow/scan_domains.tcl flow/place_repair.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),PLACEMENT|REPAIR|GLOBAL ROUTE))
 $(eval $(call layout_stamp,cts,flow/clock_prepare.tcl flow/clock_finish.tcl flow/port_hold.tcl \
