@@ -11,6 +11,7 @@ LAYOUT_EXE ?= $(shell command -v laypnr)
 FLOW_HOME ?= /opt/orfs/flow
 
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/dcmp/base
+LAYOUT_ECO_RESULTS = $(LAYOUT_WORK)/results/asap7/dcmp/eco
 LAYOUT_STAMPS = $(LAYOUT_WORK)/stamps
 LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
@@ -63,6 +64,8 @@ $(eval $(call layout_stamp,cts,flow/clock_prepare.tcl flow/clock_finish.tcl flow
 $(eval $(call layout_stamp,grt,flow/global_route_finish.tcl $(LAYOUT_SCAN_CHECK),,GLOBAL ROUTE|REPAIR))
 $(eval $(call layout_stamp,route,,,DETAILED ROUTE))
 $(eval $(call layout_stamp,final,flow/final_prepare.tcl flow/layer_rc.tcl $(LAYOUT_SCAN_CHECK),,FINISHING))
+$(eval $(call layout_stamp,eco,flow/eco.tcl flow/port_hold.tcl flow/final_prepare.tcl flow/layer_rc.tcl \
+  $(LAYOUT_SCAN_CHECK) $(LAYOUT_SDC),,REPAIR|DETAILED ROUTE|FINISHING))
 
 # STAGES
 $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_STAMPS)/synth.inputs
@@ -104,18 +107,26 @@ $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_STAMPS)/fi
 	$(LAYOUT_MAKE) do-gds
 	cp $(LAYOUT_RESULTS)/6_1_merged.gds $(LAYOUT_RESULTS)/6_final.gds
 
-$(LAYOUT_WORK)/dcmp_final.def: $(LAYOUT_RESULTS)/6_final.odb flow/write_def.tcl
+# The ECO stage repairs the routed design on extracted wires, as its own flow variant, and
+# the final report and GDS are made again from its database.
+$(LAYOUT_ECO_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_STAMPS)/eco.inputs
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco LAYOUT_ECO_DB=$(abspath $<) run \
+	  RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+
+$(LAYOUT_WORK)/dcmp_final.def: $(LAYOUT_ECO_RESULTS)/6_final.odb flow/write_def.tcl
 	LAYOUT_DB=$(abspath $<) LAYOUT_DEF=$(abspath $@) $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
 
-$(LAYOUT_WORK)/dcmp_final.gds: $(LAYOUT_RESULTS)/6_final.odb
-	cp $(LAYOUT_RESULTS)/6_final.gds $@
+$(LAYOUT_WORK)/dcmp_final.gds: $(LAYOUT_ECO_RESULTS)/6_final.odb
+	cp $(LAYOUT_ECO_RESULTS)/6_final.gds $@
 
-.PHONY: floorplan place cts grt route final
+.PHONY: floorplan place cts grt route eco final
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_WORK)/dcmp_placed.def
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_WORK)/dcmp_routed.def
+eco: $(LAYOUT_ECO_RESULTS)/6_final.odb
 final: $(LAYOUT_WORK)/dcmp_final.def $(LAYOUT_WORK)/dcmp_final.gds
 
 # CHECKS AND PICTURE
