@@ -94,12 +94,13 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Only the ends under the margin are padded; those that meet it get nothing more.
+# Only the ends under the margin are to be padded. A tool whose hold repair also pads ends that
+# meet the margin gets the option that stops it in LAYOUT_ECO_HOLD_ARGS.
 global_route -start_incremental
 if { $limit_misses > 0 } {
   repair_design_helper
 }
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
+repair_timing -hold -hold_margin $hold_margin {*}[env_var_or_empty LAYOUT_ECO_HOLD_ARGS] -verbose
 if { $setup_miss } {
   repair_timing -setup -setup_margin 0 -verbose
 }
