@@ -64,8 +64,11 @@ $(eval $(call layout_stamp,cts,flow/clock_prepare.tcl flow/clock_finish.tcl flow
 $(eval $(call layout_stamp,grt,flow/global_route_finish.tcl $(LAYOUT_SCAN_CHECK),,GLOBAL ROUTE|REPAIR))
 $(eval $(call layout_stamp,route,,,DETAILED ROUTE))
 $(eval $(call layout_stamp,final,flow/final_prepare.tcl flow/layer_rc.tcl $(LAYOUT_SCAN_CHECK),,FINISHING))
+# The router's hold repair also pads ends that meet the margin unless told not to: on the ECO
+# stage's first run it put in 1,856 buffers for 20 ends, against 24.
+LAYOUT_ECO_HOLD_ARGS = -hold_missed_only
 $(eval $(call layout_stamp,eco,flow/eco.tcl flow/port_hold.tcl flow/final_prepare.tcl flow/layer_rc.tcl \
-  $(LAYOUT_SCAN_CHECK) $(LAYOUT_SDC),,REPAIR|DETAILED ROUTE|FINISHING))
+  $(LAYOUT_SCAN_CHECK) $(LAYOUT_SDC),$(LAYOUT_ECO_HOLD_ARGS),REPAIR|DETAILED ROUTE|FINISHING))
 
 # STAGES
 $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_STAMPS)/synth.inputs
@@ -110,7 +113,7 @@ $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_STAMPS)/fi
 # The ECO stage repairs the routed design on extracted wires, as its own flow variant, and
 # the final report and GDS are made again from its database.
 $(LAYOUT_ECO_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_STAMPS)/eco.inputs
-	$(LAYOUT_MAKE) FLOW_VARIANT=eco LAYOUT_ECO_DB=$(abspath $<) run \
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco LAYOUT_ECO_DB=$(abspath $<) LAYOUT_ECO_HOLD_ARGS="$(LAYOUT_ECO_HOLD_ARGS)" run \
 	  RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
 	$(LAYOUT_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 
