@@ -78,8 +78,9 @@ Results
 ``make final`` at commit 83a6c3c. The new estimates are faster on the clock trees
 too (mean arrival of ``clk_core`` at SS 323 ps after the tree, against 359 ps), so the tree stage
 added 4,714 hold buffers against 5,881, and global route 1,209 against 2,035. On the routed design,
-before the ECO stage of run 21, the router read +8.5 ps at FF on its own extraction, where it read
-+1.6 ps on the layout of run 16 with sign-off's SPEF. The ends named above then read +14.6 ps (bank 6's
+before the ECO stage of run 21, the router read +8.5 ps at FF on its own extraction, where it reads
++3.7 ps on the layout of run 16. Its extraction reads hold at FF 2.2 ps better than sign-off's on
+that layout (+3.7 against +1.5 ps), and setup at SS 8.7 ps worse (+43.6 against +52.3 ps). The ends named above then read +14.6 ps (bank 6's
 ``wd_in[28]``, the worst SRAM pin) and +16.7 ps (``s_axil_wdata[5]``, the worst lite input). The
 worst ends left were scan shift hops and an ``s_axis_tdata`` input at +8.5 ps to +10 ps, which run
 21 pads.
@@ -96,12 +97,15 @@ worst ends left were scan shift hops and an ``s_axis_tdata`` input at +8.5 ps to
    * - hold buffers, tree and global route
      - 5,881 and 2,035
      - 4,714 and 1,209
-   * - FF hold, routed, router on extracted wires
-     - +1.6 ps
+   * - FF hold, routed, router on its own extraction
+     - +3.7 ps
      - +8.5 ps
    * - worst SRAM data pin, worst lite input, FF (same)
-     - +1.6 ps, +9.6 ps
+     - +3.7 ps, +10.4 ps
      - +14.6 ps, +16.7 ps
+   * - SS setup, routed (same)
+     - +43.6 ps
+     - +107.7 ps
    * - design area
      - 43,887 um2
      - 43,685 um2
