@@ -1,6 +1,4 @@
-# Scan wire figures of a database: each link from the net that reaches a scan input, back
-# through repeaters, to the flop that launches it.
-# usage: SCAN_DB=file.odb laypnr -exit -no_init scripts/scan/scan_wire.tcl
+# usage: SCAN_DB=file.odb, run in the router with -exit -no_init
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
