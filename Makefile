@@ -82,8 +82,9 @@ fault:
 reset4:
 	scripts/sim/reset4.sh
 
-reset4-netlist: $(PLACED_NETLIST)
-	scripts/sim/reset4.sh --netlist $(PLACED_NETLIST)
+RESET_NETLIST ?= $(PLACED_NETLIST)
+reset4-netlist: $(RESET_NETLIST)
+	scripts/sim/reset4.sh --netlist $(RESET_NETLIST)
 
 # The chains are stitched again after the clock tree, so the full run simulates the hand-off netlist.
 SCAN_NETLIST ?= $(PLACED_NETLIST)
@@ -193,10 +194,14 @@ handoff-check-bad: handoff $(HANDOFF_WORK)/block_ss.txt $(HANDOFF_WORK)/block_ff
 	@echo "handoff-check: the check failed the bad copy as expected"
 
 # FULL SIGN-OFF
+# The project's own checks run on the hand-off netlist, the routed one with its final chains.
 signoff: all
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) reset4 reset4-netlist fault
+	$(MAKE) handoff
+	$(MAKE) reset4 fault floorplan-check
+	$(MAKE) reset4-netlist RESET_NETLIST=$(HANDOFF_DIR)/dcmp.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(HANDOFF_DIR)/dcmp.v
+	$(MAKE) check-cells NETLIST=$(HANDOFF_DIR)/dcmp.v
 
 # CONTINUOUS INTEGRATION
 ci:
