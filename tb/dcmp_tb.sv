@@ -2,7 +2,7 @@
 
 module dcmp_tb;
 
-    localparam int EXTENTS = 64;
+    localparam int EXTENTS = 80;
     localparam int INPUT_LINES = 16384;
     localparam int OUTPUT_LINES = 16384;
     localparam int PAUSE_CYCLES = 200;
@@ -1146,6 +1146,7 @@ module dcmp_tb;
     task automatic test_reset_core();
         int earlier;
         int first;
+        string edges;
         restart();
         start_traffic_for_reset(0, 3);
         push_descriptor(3, extent_tag(3));
@@ -1234,6 +1235,144 @@ module dcmp_tb;
         $display("phase: core reset with last beats at edges k and k+1, clk_lite edges on k and k+2, at cycle %0d",
                  core_edge);
         reset_with_two_last_beats(31, 1'b1);
+
+        // The lite side finds its edges from a core toggle that must keep running through a
+        // core reset. Idle resets of four and five cycles, with edge k on a clk_lite edge, leave
+        // a toggle that restarted on the reset in either phase; the k and k+1 case follows.
+        for (int round = 0; round < 4; round++) begin
+            edges = (round < 2) ? "k and k+2" : "k+1 and k+3";
+            $display("phase: idle core reset of %0d cycles, then last beats at edges k and k+1, clk_lite edges on %s, at cycle %0d",
+                     4 + round % 2, edges, core_edge);
+            idle_core_reset(4 + round % 2);
+            reset_with_two_last_beats(35 + 4 * round, round < 2);
+        end
+
+        $display("phase: one-cycle core reset with last beats at edges k and k+1 and no started extent, at cycle %0d",
+                 core_edge);
+        reset_with_two_last_beats_alone(51);
+
+        $display("phase: eight core resets with a last beat waiting at m_axis, then normal extents, at cycle %0d",
+                 core_edge);
+        resets_with_beat_at_port(54, 8);
+    endtask
+
+    // A core reset with nothing in flight. Edge k is on a clk_lite edge.
+    task automatic idle_core_reset(input int cycles);
+        @(posedge clk_core);
+        while (!lite_rises_at(core_edge + 2)) @(posedge clk_core);
+        core_reset(cycles);
+        if (!lite_rises_at(core_reset_k)) fail("idle core reset: edge k is not on a clk_lite edge");
+        check_status(32'h1F_1F01, 32'h0000_0001, "after an idle core reset");
+        counting_halted = 1'b0;
+        restart();
+    endtask
+
+    // A and B are one-beat extents and no extent after them has started. A's beat is taken at
+    // edge k of a one-cycle core reset and B's at k+1, with clk_lite edges on k and k+2. Both
+    // transfers took place, so exactly two completions, both OK, are queued, and
+    // IRQ_STATUS.ERROR stays clear because none is ABORTED or failed.
+    task automatic reset_with_two_last_beats_alone(input int first);
+        int saved_stall;
+        int saved_period;
+        logic [31:0] word;
+        logic [31:0] value;
+        saved_stall = output_stall_percent;
+        saved_period = output_stall_period;
+        output_stall_percent = 0;
+        output_stall_period = 0;
+        sink_hold = 1'b1;
+        for (int index = first; index < first + 2; index++) begin
+            source_order.push_back(index);
+            sb_queue.push_back(index);
+        end
+        source_hold_position = -1;
+        for (int index = first; index < first + 2; index++) push_descriptor(index, extent_tag(index));
+        while (!(m_axis_tvalid && m_axis_tuser[7:0] == extent_tag(first) && source_parked
+                 && source_position == source_order.size()))
+            @(posedge clk_core);
+        repeat (32) @(posedge clk_core);
+        write_expect(ADDRESS_IRQ_STATUS, 32'h7, OKAY);
+        read_expect(ADDRESS_IRQ_STATUS, 32'h7, 32'h0, OKAY);
+        read_drop_base();
+        @(posedge clk_core);
+        while (!lite_rises_at(core_edge + 2)) @(posedge clk_core);
+        after_edge();
+        sink_release_edge = core_edge + 1;
+        core_reset(1);
+        $display("core reset: k=%0d m=%0d, last beats of extents %0d and %0d at edges k+%0d and k+%0d",
+                 core_reset_k, core_reset_m, first, first + 1,
+                 longint'(sb_last_edge[first]) - longint'(core_reset_k),
+                 longint'(sb_last_edge[first + 1]) - longint'(core_reset_k));
+        if (!lite_rises_at(core_reset_k)) fail("clk_lite does not rise at edge k");
+        if (sb_beats_of_extent[first] != 1 || sb_last_edge[first] != core_reset_k)
+            fail($sformatf("beat of extent %0d not taken at edge k", first));
+        if (sb_beats_of_extent[first + 1] != 1 || sb_last_edge[first + 1] != core_reset_k + 1)
+            fail($sformatf("beat of extent %0d not taken at edge k+1", first + 1));
+        for (int index = first; index < first + 2; index++) begin
+            pop_completion(word, 20000);
+            if (word !== completion_word(index))
+                fail($sformatf("last beats at edges k and k+1 of a one-cycle core reset: extent %0d (tag %0d) completed %08x (status %0d), expected %08x",
+                               index, extent_tag(index), word, word[10:8], completion_word(index)));
+        end
+        // time for a stray abort to arrive
+        repeat (64) @(posedge clk_lite);
+        read_register(ADDRESS_COMP_POP, word);
+        if (word !== 32'h0) fail($sformatf("a third completion %08x after two transfers at edges k and k+1", word));
+        check_status(32'h1F_1F01, 32'h0000_0001, "after two completions at edges k and k+1");
+        read_register(ADDRESS_IRQ_STATUS, value);
+        if (value[1] !== 1'b0)
+            fail($sformatf("IRQ_STATUS %08x: ERROR set with only OK completions queued", value));
+        if (value[0] !== 1'b1) fail($sformatf("IRQ_STATUS %08x: COMP clear after two completions", value));
+        output_stall_percent = saved_stall;
+        output_stall_period = saved_period;
+        wait_output_quiet(200);
+        if (sb_close_pending) fail("close beat expected after packets that had ended");
+        resume_after_reset(first + 2, first + 2, first + 2);
+    endtask
+
+    // Each round a one-beat extent's beat waits at m_axis with m_axis_tready low when a core
+    // reset of 1 to rounds cycles comes, so the extent is ABORTED. The output must then still
+    // carry normal extents: a completion entry held for a beat that the reset dropped would
+    // stop the output once the entries run out.
+    task automatic resets_with_beat_at_port(input int first, input int rounds);
+        int saved_stall;
+        int saved_period;
+        int index;
+        longint unsigned start;
+        saved_stall = output_stall_percent;
+        saved_period = output_stall_period;
+        output_stall_percent = 0;
+        output_stall_period = 0;
+        for (int round = 0; round < rounds; round++) begin
+            index = first + round;
+            sink_hold = 1'b1;
+            source_order.push_back(index);
+            sb_queue.push_back(index);
+            source_hold_position = -1;
+            push_descriptor(index, extent_tag(index));
+            start = core_edge;
+            while (!(m_axis_tvalid && m_axis_tuser[7:0] == extent_tag(index) && source_parked
+                     && source_position == source_order.size())) begin
+                @(posedge clk_core);
+                if (core_edge - start > 2000)
+                    fail($sformatf("beat of extent %0d not at m_axis 2000 cycles after its descriptor, after %0d core resets with a last beat at m_axis",
+                                   index, round));
+            end
+            repeat (16 + round) @(posedge clk_core);
+            if (!m_axis_tvalid || m_axis_tready || m_axis_tuser[7:0] != extent_tag(index))
+                fail($sformatf("beat of extent %0d not waiting at m_axis before the reset", index));
+            read_drop_base();
+            core_reset(1 + round);
+            sink_hold = 1'b0;
+            if (sb_beats_of_extent[index] != 0) fail($sformatf("beat of extent %0d taken in the core reset", index));
+            expect_completion_of(index);
+            check_status(32'h1F_1F01, 32'h0000_0001, "after a core reset with a beat at m_axis");
+            counting_halted = 1'b0;
+            restart();
+        end
+        output_stall_percent = saved_stall;
+        output_stall_period = saved_period;
+        run_extents(first + rounds, first + rounds + 1);
     endtask
 
     // CORE RESET AROUND ENDED PACKETS

@@ -603,6 +603,21 @@ def case_reset(name, seed, lite):
             case.add_plan([(rng.randrange(8, 32), 0, 0)])
             case.add_plan(random_plan(rng, 3000, 200, 40), status=model.ABORTED)
             case.add_plan(random_plan(rng, 700))
+        # the same after idle core resets of four and five cycles, for both clk_lite phases
+        for _ in range(4):
+            case.add_plan([(rng.randrange(8, 32), 0, 0)])
+            case.add_plan([(rng.randrange(8, 32), 0, 0)])
+            case.add_plan(random_plan(rng, 3000, 200, 40), status=model.ABORTED)
+            case.add_plan(random_plan(rng, 700))
+        # two one-beat extents at edges k and k+1 of a one-cycle core reset, none started after them
+        case.add_plan([(rng.randrange(8, 32), 0, 0)])
+        case.add_plan([(rng.randrange(8, 32), 0, 0)])
+        case.add_plan(random_plan(rng, 700))
+        # eight core resets with a last beat waiting at m_axis, then normal extents
+        for _ in range(8):
+            case.add_plan([(rng.randrange(8, 32), 0, 0)], status=model.ABORTED)
+        case.add_plan(random_plan(rng, 3000, 200, 40))
+        case.add_plan(random_plan(rng, 700))
     return case
 
 
