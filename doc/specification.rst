@@ -165,6 +165,15 @@ when its bank is idle, so that a sequence's bytes are readable in the banks with
 the queue without contention. Before a word's first partial write, its old contents are read in an
 idle cycle of that bank, and the lanes not yet produced keep their old bytes and parity. Without that,
 a match at offset 65,533 to 65,535 after an input pause in an extent over 64 KiB would read filler.
+The old read is issued as early as the cycle in which the word's first bytes land.
+
+An extent that ends inside a word leaves that word partly filled, and its close step moves the write
+pointer to the next beat. The copier holds that last word apart, with its own old read, until its
+partial write. It holds one such word, so a second extent that closes before the first word is
+written loses its last partial word. Without match reads or buffered words in its bank, the held word
+is written by the cycle in which the next extent can close, so only such accesses can cost a word. A
+held word is also given up when a newer write reaches its address. No match reads these bytes, as an
+offset never reaches before its own extent's first byte.
 
 A match with an offset over 256 interlocks on the committed pointer, compared modulo 2\ :sup:`16`, so
 that it never reads a word still in a write buffer.
