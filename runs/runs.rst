@@ -119,3 +119,53 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router and sign-off drc)
      - 87,340 um2
      - 50.2%
+   * - 17, attempt 1
+     - e0ba3f2
+     - final GDS, sign-off drop
+     - +121.4 ps (global route)
+     - 0
+     - +10.0 ps (global route)
+     - 3 tracks on 3 gcell edges
+     - 0 (router)
+     - 87,340 um2
+     - 50.4%
+   * - 17
+     - e0ba3f2, a29f48f
+     - final GDS, sign-off drop
+     - +69.3 ps (global route)
+     - 0
+     - +10.0 ps (global route)
+     - 3 tracks on 3 gcell edges
+     - 0 (router)
+     - 87,340 um2
+     - 50.3%
+   * - 20
+     - bee90a0
+     - final GDS before the ECO stage
+     - +107.7 ps (router's extraction)
+     - 0
+     - +8.5 ps (router's extraction)
+     - 1 track on 1 gcell edge
+     - 0 (router)
+     - 87,340 um2
+     - 50.0%
+   * - 21
+     - f6e5624
+     - final GDS with the ECO stage, sign-off slack, electrical, clocks
+     - +119.6 ps (sign-off)
+     - 0
+     - +9.1 ps (sign-off)
+     - 1 track on 1 gcell edge
+     - 0 (router)
+     - 87,340 um2
+     - 50.0%
+   * - 23
+     - d4fd01e
+     - final GDS, sign-off slack
+     - +81.5 ps (sign-off)
+     - 0
+     - +2.4 ps (sign-off)
+     - 3 tracks on 3 gcell edges
+     - 0 (router)
+     - 87,340 um2
+     - 50.2%
