@@ -139,3 +139,69 @@ A second reading of the plan against the requirements gave five more cases, none
      - serious
      - The stall option is removed; the loop closes in one cycle.
      - bench ``boundary``: offset-40 run held to 15.5 B/cycle or more
+
+Closure
+=======
+
+The first full sign-off run (run 16) and the work after it left ten classes of misses. Each was fixed
+where it arose. The closing run is the last column's reference where no other run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Gate-level simulation, structure and crossings failed in run 16 and were mended after it without a rerun.
+     - serious
+     - The bench judges the output only after the first reset has acted; the unread register byte is listed; the resets are timed inputs, not crossings.
+     - run 18 (all three pass on the run-16 layout); closing run
+   * - C2
+     - Static drop of 3.72% (VDD) and 3.18% (VSS) at the two sequence queues. The drop sat in two thin core M6 straps carried 6 to 16 um sideways to the queues, and in one M8 strap far from a bump.
+     - serious
+     - Each queue gets its own M6 and M7 straps tied to the M8 straps above it, and the core M8 straps are laid at 10.8 um so every bump has an M8 strap of its net under its pad.
+     - run 17 (1.68% and 1.55%); sign-off ``ir`` in the closing run
+   * - C3
+     - Two last beats accepted at edges k and k+1 of a core reset, with ``clk_lite`` edges on k and k+2, lost the second completion, which read ABORTED.
+     - serious
+     - The completion queue belongs to the register side and only a lite reset clears it; the core/lite phase toggle runs through a core reset; aborts wait for the queue to empty.
+     - bench ``reset_core``: both ``clk_lite`` phases, after idle core resets of 4 and 5 cycles, ``IRQ_STATUS.ERROR`` after a 1-cycle reset, and eight resets with a beat held at ``m_axis``
+   * - C4
+     - With another output-stall pattern, ``reset_core``'s first extent completed OK where the bench expected ABORTED.
+     - minor
+     - No RTL change. Its last beat had been accepted before the reset, so the interface requires OK; the bench now derives the status from the beat's edge, and the interface's status table says so.
+     - bench ``reset_core`` with a fixed stall pattern (1 cycle in 4)
+   * - C5
+     - ``half_match_16`` ran at 14.29 B/cycle against a bound of 16. The literal fetch took one run per cycle, runs inside the previous run's last beat included, and cost the copier 168 of 184 lost cycles.
+     - serious
+     - Runs that need a beat go into a fetch queue of their own.
+     - bench ``boundary`` fails below 15.84 B/cycle (16.000 now); ``make bench`` counts lost cycles by cause
+   * - C6
+     - The 9-cycle bank latency of the fixed latencies was measured only in a unit bench. The probe then found that an extent's last partial word was never written.
+     - serious
+     - The copier holds a closed extent's last word with its own old read until its partial write. Old reads in flight each keep their own word address.
+     - ``make bench``'s history probe (7 cycles worst, no unwritten tail)
+   * - C7
+     - Mutants 4, 10, 15 and 17 survived.
+     - minor
+     - 15 is killed by a ``s_axis_tready`` check after a lite reset; 10 is proved equal to the design; 4 and 17 stay open (see the test scripts).
+     - sign-off ``mutants``; ``make mutant-bench``, ``make mutant-equiv``
+   * - C8
+     - Scan chains followed the netlist's order; by location they cost 15,715 hold buffers.
+     - minor
+     - The chains are stitched again after the clock tree in clock-leaf order, each starting and ending at the flops nearest its ports.
+     - run 23 (24% less scan wire, half the hold buffers on scan links); ``make scan-sim`` on the hand-off netlist
+   * - C9
+     - Hold at FF was +1.5 ps at the banks' data pins and the register inputs, while flat timing at a top reads 4 to 6 ps worse.
+     - serious
+     - The router's estimates follow the kit's extraction rules, which the flow's own wire values had overstated by 25 ps on lone upper-metal nets; an ECO stage on the routed design pads the ends left under 10 ps.
+     - runs 20 and 21 (+9.1 ps at FF); sign-off ``slack`` in the closing run
+   * - C10
+     - A make target outside the tool files named a tool.
+     - minor
+     - The equivalence step is ``make equiv``.
+     - CI
