@@ -2,10 +2,12 @@
 Project test scripts
 =====================
 
-Two of the checks that the requirements give to the project's own scripts: the four-state reset
-simulation and the scan shift simulation. Both run in the simulator through ``tools/``, fail on a
-missing file, a crash, a time-out or a bench line they cannot parse, and print a verdict and
-``N passed, N failed``. Their output goes to ``build/reset4/`` and ``build/scan/``.
+The project's own scripts cover what the sign-off command does not: the four-state reset
+simulation, the scan shift simulation, and the runs that settle each mutant that survived the
+sign-off bench. The two simulations run in the simulator through ``tools/``, fail on a missing file,
+a crash, a time-out or a bench line they cannot parse, and print a verdict and ``N passed, N
+failed``. Their output goes to ``build/reset4/`` and ``build/scan/``. The fault-injection bench, the
+cell-list check and the floorplan check have their own notes.
 
 Four-state reset simulation
 ===========================
