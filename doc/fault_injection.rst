@@ -24,25 +24,67 @@ residue is one site. The history parity lanes are found the same way, from the i
 history macro: bit 32 + lane of the stored word of each of the eight banks. A new checked register
 therefore appears in the list without any change to the bench.
 
+At commit c8c6bdd the design has one parser lane, so the parser's registers appear once, in
+``u_parser.gen_entry[0].u_entry``, and the copier's in ``u_copier.u_plan``. The list has 166 sites:
+
 .. list-table::
    :header-rows: 1
 
-   * - kind
-     - registers or banks
+   * - register or banks
+     - value bits
+     - residue bits
+     - parity lanes
      - sites
-   * - value bits
-     - parser lanes 0 and 1 (offset, literal length, match length), copier offset, literal length,
-       match length, write pointer, source pointer
-     - 156
-   * - residue bits
-     - the same 11 registers
-     - 22
-   * - parity lanes
-     - 8 banks x 4 byte lanes
+   * - parser offset (``offset_q``)
+     - 16
+     - 2
+     -
+     - 18
+   * - parser literal length (``lit_len_q``)
+     - 11
+     - 2
+     -
+     - 13
+   * - parser match length (``match_len_q``)
+     - 11
+     - 2
+     -
+     - 13
+   * - copier offset (``offset_q``)
+     - 16
+     - 2
+     -
+     - 18
+   * - copier literal length (``lit_len_q``)
+     - 16
+     - 2
+     -
+     - 18
+   * - copier match length (``match_len_q``)
+     - 16
+     - 2
+     -
+     - 18
+   * - copier write pointer (``wp_q``)
+     - 16
+     - 2
+     -
+     - 18
+   * - copier source pointer (``sp_q``)
+     - 16
+     - 2
+     -
+     - 18
+   * - history banks 0 to 7 (``u_copier.u_history``)
+     -
+     -
+     - 8 x 4
      - 32
    * - total
-     -
-     - 210
+     - 118
+     - 16
+     - 32
+     - 166
 
 The list (``build/fault/generated/sites.txt``) and the bench include made from it are build output and
 are not committed.
@@ -51,12 +93,12 @@ The job
 -------
 
 Each job writes two descriptors and sends two extents, built by ``scripts/fault/make_job.py`` with the
-reference model, which also gives the expected output. Extent A decodes 795 input bytes to 1,105
-output bytes. It opens with a 640-byte literal run that a 96-byte match at offset 600 reads back, so
-every lane of history row 2 is read from the banks. Sequences with length extensions follow, then
-short ones that the parser decodes two per cycle, so that both parser lanes carry entries with
-literals and matches. Extent B (157 bytes in five beats, 180 bytes out) is sent only after the flip,
-so the flip always lands in A, and a replay request can arrive in the middle of B.
+reference model, which also gives the expected output. Extent A decodes 795 input bytes to 1,105 output
+bytes. It opens with a 640-byte literal run that a 96-byte match at offset 600 reads back, so every
+lane of history row 2 is read from the banks. Sequences with length extensions follow, then short ones
+without (literals under 15, matches under 19), so that the parser and the copier see entries of both
+kinds. Extent B (157 bytes in five beats, 180 bytes out) is sent only after the flip, so the flip
+always lands in A, and a replay request can arrive in the middle of B.
 
 The upstream model honours a replay: after the acknowledge it ends the packet in progress with
 ``tlast``, resends A with the replay bit on every beat, then resends B with the replay bit clear.
@@ -74,7 +116,7 @@ overwrites it.
    * - register
      - flipped at the first cycle in which
    * - parser offset, literal length, match length
-     - the lane's entry is valid and the field (for the offset, the match length) is nonzero
+     - the parser's entry is valid and the field (for the offset, the match length) is nonzero
    * - copier offset, match length
      - an entry is loaded and its match length is nonzero
    * - copier literal length
@@ -107,7 +149,7 @@ prints the class of the first mismatch.
 Results
 -------
 
-Run on commit b753ed8, from a clean export of that commit.
+Run on commit c8c6bdd, with the job above (2 extents, 30 input beats, 41 output beats).
 
 .. list-table::
    :header-rows: 1
@@ -118,35 +160,64 @@ Run on commit b753ed8, from a clean export of that commit.
      - failed
      - time
    * - ``scripts/fault/run.sh``
-     - 210
-     - 210
+     - 166
+     - 166
      - 0
-     - 27 s (build 23 s)
+     - 6 s (build 29 s)
    * - ``scripts/fault/run.sh --break-checker``
-     - 210
-     - 191
-     - 19
-     - 28 s
+     - 166
+     - 148
+     - 18
+     - 6 s (build 29 s)
 
-In every passing site the first mismatch captured was that of the flipped register's own checker
-(classes 0 to 7), or history parity (class 8) for the parity lanes.
+In every passing site the first mismatch captured was that of the flipped register's own checker, or
+history parity for the parity lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - error class
+     - flip at cycle
+   * - parser offset, literal length, match length
+     - 0, 1, 2
+     - 151
+   * - copier write pointer
+     - 3
+     - 154
+   * - copier source pointer
+     - 4
+     - 191
+   * - copier offset, literal length, match length
+     - 5, 6, 7
+     - 154
+   * - history parity
+     - 8
+     - 191 (bank 0), 193 (banks 1 to 7)
 
 The ``--break-checker`` run builds a copy of the RTL under ``build/fault/broken`` with the copier's
 match-length comparison in ``dcmp_check`` tied off, and shows that the bench fails when a check is
-missing:
+missing. The 18 sites that fail are exactly those of the copier's match length, its 16 value bits and
+2 residue bits. Each ends undetected. No replay is asked for, none of the 35 beats of A or the 6 beats
+of B is poisoned, and both extents complete OK with ``REPLAYED`` clear. The bench stops at the missing
+replay, so it does not compare the data of these passes.
 
-- all 18 copier match-length sites end undetected. The output is correct (the copy length comes from
-  a separate total), so nothing is poisoned, no replay is asked for and both extents complete OK.
-- parser lane 1 match-length bit 4 also fails. The flip turns that entry's match length from 16 to 0,
-  and the copier launches no chunk for an entry with nothing to copy, so the parser's mark is lost with
-  it. A completes FORMAT without a replay and the last beat of B is poisoned although B completes OK.
-  With every checker connected the copier's own match-length check catches this entry.
+The parser's match-length sites pass in this run, with class 2 from the parser's own check, which the
+tie-off leaves in place. The first runs, on commit b753ed8 with two parser lanes, had 210 sites, and
+there one of them (parser lane 1, match-length bit 4) failed as well, because the flip turned a match
+length of 16 into 0 and the copier launched nothing for that entry. With one parser lane that site no
+longer exists, and no parser site fails.
 
 Not covered
 -----------
 
-- The staging-write parity lanes are not flipped; they see only parity carried from the literal path
-  and the history.
+- The input FIFO and the output staging buffer (the two 64x256 macros) carry neither parity nor
+  residues, so they are not protected, and the bench flips nothing in them.
+- The parity lanes at the staging write are not flipped. They see only parity carried from the literal
+  path and the history.
 - One moment per site is tried. A flip at another moment (for example, on a literal-only entry of
   one byte) may take a different path through the copier.
-- The partial-word write of the history (old bytes carried into a word written early) is not probed.
+- Parity is flipped only in row 2 of A, which a far match reads. An extent's last partial word, written
+  after its close step, is left out of the parity flips, because no match reads it again (an offset
+  never reaches before its own extent's first byte). The partial-word write itself (old bytes and
+  parity carried into a word written early) is not probed.
