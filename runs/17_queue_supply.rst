@@ -51,7 +51,7 @@ for queue0's VDD.
 Fixes
 -----
 
-- Attempt 1 (commit 4b2b6f8): the queues get a grid of their own, with the M5 straps as before, M6
+- Attempt 1 (commit e0ba3f2): the queues get a grid of their own, with the M5 straps as before, M6
   straps of both nets at a 2.16 um pitch and M7 straps at 4.32 um, joined M6 to M7 with the core
   grid's cut pitch and M7 to the M8 straps that cross each queue. The core grid's M6 and M7 straps
   no longer cross the queues. The path below M8 then costs about 2 mV, and the drop passes, with
@@ -60,7 +60,7 @@ Fixes
   comes the long way too: in sign-off's model a bump's points on an M9 strap join the M8 strap above
   them, but the M8 strap below them only by way of the next crossing, 21.6 um away, so the bump over
   queue1 feeds its M8 strap at y = 52 through 20 um of M9.
-- Attempt 2 (commit c57a3f5): the core M8 straps, which carry no signals, stand at a 10.8 um pitch
+- Attempt 2 (commit a29f48f): the core M8 straps, which carry no signals, stand at a 10.8 um pitch
   instead of 21.6, so that each bump has an M8 strap of its net under its pad and two M8 straps
   share the current from a bump to the queues. The queues then read 9.1 mV at worst, and the worst
   drop on either rail moves to cells in the centre of the core, under 1.7%.

@@ -17,7 +17,7 @@ ROW_BYTES = 32
 # PLANS
 # A opens with a long literal run read back by a far match that covers the whole of
 # PARITY_ROW, then sequences with length extensions, then short ones without (literals
-# under 15, matches under 19) that the parser decodes two at a time, so both lanes fill.
+# under 15, matches under 19) that the parser takes in its fast lane.
 # B follows A over several beats, so that a replay request can come in the middle of it and
 # the replay has a later extent to resend.
 PARITY_ROW = 2
