@@ -12,6 +12,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_parser_queue.v" -match "*'ram_read_
 // only the beat index of these byte positions and counts is compared
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_literal.v" -match "*'runs_unloaded'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_literal.v" -match "*'runs_unfetched'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_literal.v" -match "*'fetches_waiting'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_literal.v" -match "*'lr_end'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_literal.v" -match "*'ps_hold_pos'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_literal.v" -match "*'fifo_used'*"
