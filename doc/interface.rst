@@ -245,7 +245,9 @@ Error injection
 
 ``ERR_INJECT`` makes one fault so that the checks, the poison and the replay can be tested from
 outside. A parity injection inverts one parity bit of the next word written to one history bank. That
-word must later be read by a match with an offset over 256 for the fault to be seen. A residue
+word must later be read by a match with an offset over 256 for the fault to be seen. The held last
+word of a closed extent (the specification's History and forwarding) is passed over, since no match
+reads it, and the injection stays armed. A residue
 injection inverts one residue bit of a copier register at its next update.
 
 Resets of one domain alone

@@ -1832,6 +1832,23 @@ module dcmp_tb;
         popped_count = 0;
         run_extents(17, 17);
         check_status(32'h1F_1F07, 32'h0, "at the end");
+
+        // Extent 0 is one byte, so its only word is a held last word in bank 0, which no match
+        // reads. An armed parity injection for bank 0 must pass over it and stay armed.
+        $display("phase: parity injection past held last words at cycle %0d", core_edge);
+        repeat (200) @(posedge clk_core);
+        write_expect(ADDRESS_ERR_INJECT, 32'h09, OKAY);
+        for (int round = 0; round < 4; round++) begin
+            run_extents(0, 0);
+            repeat (100) @(posedge clk_core);
+            read_register(ADDRESS_ERR_INJECT, value);
+            if (value !== 32'h09)
+                fail($sformatf("ERR_INJECT %08x after held last word %0d in bank 0, expected 00000009", value, round));
+        end
+        write_expect(ADDRESS_ERR_INJECT, 32'h0, OKAY);
+        read_expect(ADDRESS_ERR_INJECT, 32'hFFFF_FFFF, 32'h0, OKAY);
+        read_expect(ADDRESS_ERR_CAPTURE, 32'hFFFF_FFFF, 32'h0, OKAY);
+        check_status(32'h1F_1F07, 32'h0, "after the held words");
     endtask
 
 `ifdef STALL_ACCOUNT
