@@ -210,15 +210,16 @@ of 42 checks. ``make signoff`` now simulates the hand-off netlist instead of the
 Mutant survivors
 ================
 
-The mutants check of the full sign-off run of commit 6aef72f (run 16) left four of the 30 mutants
-drawn over all modules alive. Each is kept in ``tests/cases/mutants.json`` as a text edit of the
-RTL that must match exactly once. ``make mutant-bench MUTANT=N`` applies one to a copy of ``rtl/``
-in ``build/mutant/N`` and runs every bench run on it, and passes when a run fails.
-``make mutant-equiv MUTANT=N`` synthesizes the copy and proves its netlist equal to the original
-RTL and to the mutated RTL with the equivalence tool (``tools/README.rst``). Only exit 0 of both
-proofs counts. Entry 910 is not a sign-off mutant: it holds bit 3 of the captured class at 0, and
-the proof fails on it (exit 1), as it must. Every figure below comes from runs on the RTL of
-commit f30a52f.
+The mutants check of the sign-off command on commit 641a1e1 draws a new set and leaves four mutants
+alive: 2, 5, 10 and 106. Mutants 5 and 10 are the same mutations as 4 and 10 of the older draw
+(commit 6aef72f, run 16), and the older draw's 15 and 17 are not drawn now; their tests stay in the
+bench. Each survivor is kept in ``tests/cases/mutants.json`` as a text edit of the RTL that must
+match exactly once; entries 4, 10, 15 and 17 keep their numbers from the older draw.
+``make mutant-bench MUTANT=N`` applies one to a copy of ``rtl/`` in ``build/mutant/N`` and runs
+every bench run on it, and passes when a run fails. ``make mutant-equiv MUTANT=N`` synthesizes the
+copy and proves its netlist equal to the original RTL and to the mutated RTL with the equivalence
+tool (``tools/README.rst``). Only exit 0 of both proofs counts. Entry 910 is not a sign-off mutant:
+it holds bit 3 of the captured class at 0, and the proof fails on it (exit 1), as it must.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +228,16 @@ commit f30a52f.
    * - mutant
      - what it changes
      - outcome and evidence
-   * - 4
+   * - 2
+     - ``dcmp_copier_history.v``: a parity injection also flips the held last word of a closed
+       extent at its partial write, so it is spent on a word that no match reads
+     - killed by the ``regs`` run, which now ends by arming a parity injection for bank 0 and running
+       its one-byte extent four times: that extent's only word is a held last word in bank 0, so
+       ``ERR_INJECT`` must still read armed after each (the rule is added to the interface's error
+       injection). On the mutated copy: ``BENCH FAIL ERR_INJECT 00000008 after held last word 0
+       in bank 0, expected 00000009 (core cycle 1993, 2491000)``; the original passes all 12
+       runs (``make bench``), on commit 9e073ad.
+   * - 5 (older 4)
      - ``dcmp_parser.v``: bit 0 of the parse position cleared when a literal length extension
        runs into the end of the extent, a format error
      - open, no test and no proof (see below). ``make mutant-equiv MUTANT=4`` on the whole design
@@ -235,30 +245,33 @@ commit f30a52f.
        netlist against the mutated RTL passed. A trial on ``dcmp_parser`` alone, wrapped so that
        only bits 11 to 5 of the hold position leave it, also ended with exit 2, after 1,052 s,
        and after 1,137 s with ``unset_registers: chosen_after_reset``. An undecided proof is not
-       a proof, so it stays a survivor.
+       a proof, so it stays a survivor. These figures come from the RTL of commit f30a52f.
    * - 10
      - ``dcmp_check.v``: bit 4 of the captured error class held at 0 outside reset
      - equivalent: classes run from 0 to 9, so the bit is 0 from reset on. Proved on
-       ``dcmp_check`` alone, both proofs exit 0 in 14 s. The same proof on the whole design
-       ended with exit 2 after 1,658 s (no relation between the registers found), so it is
-       not used.
-   * - 15
+       ``dcmp_check`` alone, both proofs exit 0 in 14 s, on the RTL of commit f30a52f. The same
+       proof on the whole design ended with exit 2 after 1,658 s (no relation between the
+       registers found), so it is not used.
+   * - 106
+     - ``dcmp_copier_history.v``: the held word's old-read request is set again in every cycle
+       from the request of the word being filled, instead of only at the close step and until
+       it is issued
+     - open, no test and no proof (see below). The ``regs`` run passes on it. ``make mutant-equiv
+       MUTANT=106`` on ``dcmp_copier_history`` alone ends with exit 1: the netlist differs from
+       the original RTL at the chip enable of bank 0, while it matches the mutated RTL.
+   * - 15 (older draw)
      - ``dcmp_jobctl_gate.v``: a lite reset no longer drops input beats in its first core cycle,
        before the gate is halted, so a beat waiting for a descriptor or for space stays and
        ``s_axis_tready`` stays low one more cycle
-     - killed by the ``reset_lite`` run, which now watches ``s_axis_tready`` from lite edge k+3
-       of every lite reset until ``CTRL.RESTART`` (the rule is added to the interface's lite
-       reset). On the mutated copy: ``BENCH FAIL s_axis_tready low at lite edge k+3 of a lite
-       reset, before RESTART (core cycle 4835, 6043000)``, in a stepped lite reset of the run,
-       while the other 11 runs pass. Each of the two new cases alone (a packet without descriptor holding the
-       port, and the input backed up behind a held output) fails it the same way with seeds 11,
-       21 and 31, and the original passes all 12 runs.
-   * - 17
+     - not drawn now. Killed by the ``reset_lite`` run, which watches ``s_axis_tready`` from lite
+       edge k+3 of every lite reset until ``CTRL.RESTART``: ``BENCH FAIL s_axis_tready low at
+       lite edge k+3 of a lite reset, before RESTART (core cycle 4835, 6043000)`` on the RTL of
+       commit f30a52f.
+   * - 17 (older draw)
      - ``dcmp_literal.v``: bit 4 of the outstanding literal entry count inverted at every update
-     - open, no test and no proof (see below). The proof on ``dcmp_literal`` alone ended with
-       exit 1: the designs differ at ``in_space``, the unit's free-space signal to the input gate,
-       in frame 6,180 of the tool's trace. So the unit's own outputs do change; whether the parser can
-       drive it into that case in the whole design is not settled.
+     - not drawn now; open, no test and no proof (see below). The proof on ``dcmp_literal`` alone
+       ended with exit 1: the designs differ at ``in_space``, the unit's free-space signal to the
+       input gate, in frame 6,180 of the tool's trace.
 
 With these tests, the sign-off command's bench and mutants checks (``--only bench,mutants`` at
 commit 5f40c13) pass: 16 of 16 bench items, 27 of the 30 mutants over all modules caught (90.0%)
@@ -266,7 +279,7 @@ and 20 of the 20 in control logic, in 569 s. The draw is the same, and 4, 10 and
 
 Notes:
 
-- Mutant 4 is reached by a token with literal nibble 15 whose extension bytes are all 255 up to
+- Mutant 5 (older 4) is reached by a token with literal nibble 15 whose extension bytes are all 255 up to
   ``tlast``. In the error and skip states that follow, the position reaches no output but through
   the parser's hold position, which the cleared bit moves by at most one byte inside the same
   beat, and the literal path reads only the beat (bits 11 to 5). We therefore expect no output to
@@ -275,7 +288,17 @@ Notes:
   run. A copy of the mutant that prints each time the branch is reached with bit 0 set prints
   twice in the format run and in three more seeds of it, every run passes, and every ``s_axis``
   and ``m_axis`` transfer falls on the same edge as with the original RTL.
-- Mutant 17 sets bit 4 of the count in every other cycle, so the literal path counts as busy while
+- Mutant 106 leaves the held word one cycle, the one after the close step, to start its old
+  read. When a match read or a buffered word holds its bank in that cycle, the read may never be
+  issued and the word never written. It is then given up when a newer write reaches its address,
+  and until then every later extent's last partial word is lost, as the holder stays taken. The
+  request comes back only in a cycle when a later word's own old read waits. The specification
+  allows such losses, and no match reads a held word, since an offset never reaches before its own
+  extent's first byte. What changes is the order of old reads and partial writes in the banks,
+  so at most which word a parity injection lands on; no test written from the interface can
+  force that order. The proof on ``dcmp_copier_history`` alone fails (exit 1), as it must: the
+  bank macros' chip enables differ, because the old reads differ.
+- Mutant 17 of the older draw sets bit 4 of the count in every other cycle, so the literal path counts as busy while
   idle and frees input FIFO beats up to its last consumed position instead of the parser's hold
   position for that cycle. Release is then at most one cycle later and never earlier, and no data
   changes. The transfers at both streams (every ``s_axis`` and ``m_axis`` handshake with its edge)
