@@ -1833,19 +1833,22 @@ module dcmp_tb;
         run_extents(17, 17);
         check_status(32'h1F_1F07, 32'h0, "at the end");
 
-        // Extent 0 is one byte, so its only word is a held last word in bank 0, which no match
-        // reads. An armed parity injection for bank 0 must pass over it and stay armed.
+        // Extents 18 to 25 end 2 bytes into bank 0 to 7, which hold only their held last words.
+        // No match reads those, so a parity injection for that bank must pass over it and stay armed.
         $display("phase: parity injection past held last words at cycle %0d", core_edge);
         repeat (200) @(posedge clk_core);
-        write_expect(ADDRESS_ERR_INJECT, 32'h09, OKAY);
-        for (int round = 0; round < 4; round++) begin
-            run_extents(0, 0);
-            repeat (100) @(posedge clk_core);
-            read_register(ADDRESS_ERR_INJECT, value);
-            if (value !== 32'h09)
-                fail($sformatf("ERR_INJECT %08x after held last word %0d in bank 0, expected 00000009", value, round));
+        for (int bank = 0; bank < 8; bank++) begin
+            write_expect(ADDRESS_ERR_INJECT, 32'h09 + 32'h10 * bank, OKAY);
+            for (int round = 0; round < 2; round++) begin
+                run_extents(18 + bank, 18 + bank);
+                repeat (100) @(posedge clk_core);
+                read_register(ADDRESS_ERR_INJECT, value);
+                if (value !== 32'h09 + 32'h10 * bank)
+                    fail($sformatf("ERR_INJECT %08x after a held last word in bank %0d, expected %08x", value, bank,
+                                   32'h09 + 32'h10 * bank));
+            end
+            write_expect(ADDRESS_ERR_INJECT, 32'h0, OKAY);
         end
-        write_expect(ADDRESS_ERR_INJECT, 32'h0, OKAY);
         read_expect(ADDRESS_ERR_INJECT, 32'hFFFF_FFFF, 32'h0, OKAY);
         read_expect(ADDRESS_ERR_CAPTURE, 32'hFFFF_FFFF, 32'h0, OKAY);
         check_status(32'h1F_1F07, 32'h0, "after the held words");

@@ -629,6 +629,9 @@ def case_regs():
     literals = bytes(rng.randrange(256) for _ in range(20))
     case.add(model.split_beats(model.encode_sequences([(literals, 8, 0), (b"q", 0, 0)])), 29)
     case.add_plan(random_plan(rng, 100))
+    # literals only, ending inside a word of each bank in turn
+    for bank in range(8):
+        case.add_plan([(4 * bank + 2, 0, 0)])
     return case
 
 
