@@ -231,12 +231,15 @@ it holds bit 3 of the captured class at 0, and the proof fails on it (exit 1), a
    * - 2
      - ``dcmp_copier_history.v``: a parity injection also flips the held last word of a closed
        extent at its partial write, so it is spent on a word that no match reads
-     - killed by the ``regs`` run, which now ends by arming a parity injection for bank 0 and running
-       its one-byte extent four times: that extent's only word is a held last word in bank 0, so
-       ``ERR_INJECT`` must still read armed after each (the rule is added to the interface's error
-       injection). On the mutated copy: ``BENCH FAIL ERR_INJECT 00000008 after held last word 0
-       in bank 0, expected 00000009 (core cycle 1993, 2491000)``; the original passes all 12
-       runs (``make bench``), on commit 9e073ad.
+     - open. The ``regs`` run now ends by arming a parity injection for each bank in turn and
+       running an extent that ends 2 bytes into that bank twice: the bank holds only that
+       extent's held last word, so ``ERR_INJECT`` must still read armed after each (the rule is
+       added to the interface's error injection). The first form of the check, at commit
+       9e073ad, used bank 0 alone; an edit that applied the mutation to all eight banks failed
+       it with ``BENCH FAIL ERR_INJECT 00000008 after held last word 0 in bank 0, expected
+       00000009 (core cycle 1993, 2491000)``, while the drawn mutant, in bank 3, passed it in the
+       sign-off run below. The eight-bank check of commit dfb1a00 is not yet run on the bank 3
+       edit.
    * - 5 (older 4)
      - ``dcmp_parser.v``: bit 0 of the parse position cleared when a literal length extension
        runs into the end of the extent, a format error
@@ -273,9 +276,10 @@ it holds bit 3 of the captured class at 0, and the proof fails on it (exit 1), a
        ended with exit 1: the designs differ at ``in_space``, the unit's free-space signal to the
        input gate, in frame 6,180 of the tool's trace.
 
-With these tests, the sign-off command's bench and mutants checks (``--only bench,mutants`` at
-commit 5f40c13) pass: 16 of 16 bench items, 27 of the 30 mutants over all modules caught (90.0%)
-and 20 of the 20 in control logic, in 569 s. The draw is the same, and 4, 10 and 17 survive.
+The sign-off command's bench and mutants checks (``--only bench,mutants``) on commit 9e073ad,
+whose check covered bank 0 alone, pass: 16 of 16 bench items in 539 s, and 46 of the 50 mutants
+caught in 743 s, with 2, 5, 10 and 106 left. The drawn mutant 2 sits in bank 3 only, hence the
+check over all eight banks.
 
 Notes:
 
