@@ -231,15 +231,17 @@ it holds bit 3 of the captured class at 0, and the proof fails on it (exit 1), a
    * - 2
      - ``dcmp_copier_history.v``: a parity injection also flips the held last word of a closed
        extent at its partial write, so it is spent on a word that no match reads
-     - open. The ``regs`` run now ends by arming a parity injection for each bank in turn and
+     - killed (bench). The ``regs`` run now ends by arming a parity injection for each bank in turn and
        running an extent that ends 2 bytes into that bank twice: the bank holds only that
        extent's held last word, so ``ERR_INJECT`` must still read armed after each (the rule is
        added to the interface's error injection). The first form of the check, at commit
        9e073ad, used bank 0 alone; an edit that applied the mutation to all eight banks failed
        it with ``BENCH FAIL ERR_INJECT 00000008 after held last word 0 in bank 0, expected
        00000009 (core cycle 1993, 2491000)``, while the drawn mutant, in bank 3, passed it in the
-       sign-off run below. The eight-bank check of commit dfb1a00 is not yet run on the bank 3
-       edit.
+       sign-off run below. The eight-bank check of commit dfb1a00 fails the bank 3 edit with
+       ``BENCH FAIL ERR_INJECT 00000038 after a held last word in bank 3, expected 00000039
+       (core cycle 3073, 3841000)``, and the original passes all 12 runs; a sign-off run of it
+       is still due.
    * - 5 (older 4)
      - ``dcmp_parser.v``: bit 0 of the parse position cleared when a literal length extension
        runs into the end of the extent, a format error
