@@ -169,3 +169,13 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router)
      - 87,340 um2
      - 50.2%
+   * - 30
+     - c8c6bdd
+     - final GDS, full sign-off, SIGNOFF PASS
+     - +110.9 ps (sign-off)
+     - 0
+     - +10.0 ps (sign-off)
+     - not read (global route)
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 50.2%
