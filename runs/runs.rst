@@ -175,7 +175,7 @@ core's; utilization counts cells, taps and macros over the core.
      - +110.9 ps (sign-off)
      - 0
      - +10.0 ps (sign-off)
-     - not read (global route)
+     - 1 track on 1 gcell edge
      - 0 (router and sign-off drc)
      - 87,340 um2
      - 50.2%
