@@ -293,7 +293,7 @@ synthesis of the full RTL gave 70,238 cells at one parser lane, 73,107 at two an
 (runs/01_first_synthesis.rst). The list has no 2:1 multiplexer and bans AND-OR gates with three input
 groups, so each multiplexer bit costs about two cells, and the copier alone holds about 7,000 flops
 for its window, buffered history words and literal stages. We run one parser lane, which meets both
-rate figures, and the frozen RTL synthesizes to 72,775 cells with 16,009 flops. The sign-off limit
+rate figures. The RTL of the closing run synthesizes to 74,785 cells with 16,077 flops (run 30). The sign-off limit
 on cells is 146,000, twice the corrected estimate of 73,000.
 
 Floorplan
