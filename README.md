@@ -16,39 +16,54 @@ south-east. Cells are coloured by unit: parser orange, literal path light blue, 
 assembler pink, job control yellow, checker red, clock tree white. Gates take the unit of the
 registers they connect to, since the netlist is flat.
 
-**Status: not signed off.** The first full sign-off run (run 16, at commit 6aef72f, RTL frozen at
-8397eaf) passed every check but the static drop at the two sequence queues, and three checks that
-were mended after the run and not rerun (gate-level simulation, structure, crossings). Open items
-are in `signoff/pending`, each with its figure. The block is closed flat: `dcmp` is the only level,
-so its timing is flat timing.
+**Status: signed off.** The closing run (run 30, commit c8c6bdd, from an empty build folder) gave
+`SIGNOFF PASS dcmp: 28 passed` at both corners and in both modes, and the project's own checks passed
+on its layout. `signoff/pending` is empty. The block is closed flat: `dcmp` is the only level, so its
+timing is flat timing.
 
 ## Targets and results
 
+All figures are from run 30 unless the last column names a bench run or a make target.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C with 5% OCV | 800 MHz, setup slack >= 0 | +52.3 ps setup at SS (TT +322.6, FF +419.4) | 16 |
-| hold, SS and FF | >= 0 | +25.0 ps at SS, +1.5 ps at FF | 16 |
-| register clock | 400 MHz, synchronous to the core clock | met in the same run | 16 |
-| scan shift | 100 MHz | shift mode: setup +5.25 ns at SS, hold +1.5 ps at FF; 16 of 16 chains shift in simulation | 16, `make scan-sim` |
-| uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 16 |
-| clock tree | slew <= 60 ps at TT, port registers within 30 ps of the mean | 36.3 ps slew, 10.6 ps port skew, 23.8 ps skew | 16 |
+| core clock, SS 0.63 V 100 C with 5% OCV | 800 MHz, setup slack >= 0 | +110.9 ps setup at SS (TT +315.4, FF +404.9) | 30 |
+| hold, SS and FF | >= 0 | +30.7 ps at SS, +10.0 ps at FF | 30 |
+| register clock | 400 MHz, synchronous to the core clock | met in the same run | 30 |
+| scan shift | 100 MHz | shift mode: setup +5.22 ns at SS, hold +10.0 ps at FF; 16 of 16 chains shift in simulation | 30, `make scan-sim` |
+| uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 30 |
+| clock tree | slew <= 60 ps at TT, port registers within 30 ps of the mean | 42.8 ps slew, 6.9 ps port skew, 30.0 ps skew | 30 |
 | output rate, sequences of 8 to 40 bytes | >= 16.0 B/cycle | 16.0 B/cycle | bench `workload` |
 | sequence rate, sequences of 4 to 12 bytes | >= 1.0 per cycle | 1.0 per cycle | bench `short` |
-| 16-byte sequences, 8 literals and an 8-byte match | >= 15.84 B/cycle | 16.00 B/cycle | bench `boundary` |
+| 16-byte sequences, 8 literals and an 8-byte match | >= 15.84 B/cycle (within 1% of 16) | 16.00 B/cycle | bench `boundary` |
 | 24-byte matches at offset 40 | >= 15.5 B/cycle | 16.01 B/cycle | bench `boundary` |
-| bank latency without contention | <= 9 cycles | 9 cycles worst (copier's unit bench only) | open item |
-| outline | about 1.3:1, 50% utilization | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 50.2% | 16 |
-| layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 16 |
-| static IR drop at TT | <= 3% per rail | **3.72% VDD, 3.18% VSS** at the sequence queues; 2.1% worst cell | 16 (open) |
-| cells | approved list only, SLVT <= 32% | list check passes; SLVT 2.8% | 14, 16 |
-| cell count | about 50,000 (estimate), ceiling 100,000 | 72,775 synthesized, one parser lane | 16, runs/01 |
-| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS passes | 16 |
-| fault injection | every injected fault detected | 166 of 166 sites poisoned and replayed once | `make fault` |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.2% lines, 97.9% branches; 26 of 30, 20 of 20 | CI |
-| power at TT on the workload | recorded | 88.8 mW (60.0 mW in the macros, estimates from typical-only SRAM views) | 16 |
+| bank latency without contention | <= 9 cycles | 7 cycles worst | `make bench` history probe |
+| outline | about 1.3:1, 50% utilization | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 50.2% | 30 |
+| layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 30 |
+| static IR drop at TT | <= 3% per rail | 1.79% VDD, 1.77% VSS | 30 |
+| cells | approved list only, SLVT <= 32% | list check passes; SLVT 2.29% of 86,963 | 30 |
+| cell count | about 50,000 (estimate, wrong for this cell list), ceiling 146,000 | 74,785 synthesized, one parser lane (70,238 at first synthesis) | 30, runs/01 |
+| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS passes | 30 |
+| fault injection | every injected fault detected | 166 of 166 sites poisoned and replayed once | 30, `make fault` |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.26% lines, 98.01% branches; 27 of 30, 19 of 20 | 30 |
+| power at TT on the workload | recorded | 88.8 mW (60.0 mW in the macros) | 30 |
 
 Figures that rest on the SRAMs' typical-only views or on the specification's stated macro power
-(power, drop, bank read timing) are estimates.
+(power, drop, bank read timing) are estimates. The plan's estimate of 50,000 cells does not hold on
+the approved list, which has no 2:1 multiplexer and no AND-OR gates with three input groups; the
+first synthesis gave 70,238 cells at one parser lane, 73,107 at two and 75,017 at three.
+
+### Rates at 16-byte sequences
+
+The requirement asks for one 32-byte beat every two cycles (16 B/cycle) while sequences average
+16 bytes or more. Two of the bench's 16-byte cases stay below it, as the specification's rate
+bounds predict:
+
+| case | measured | bound | why |
+|---|---|---|---|
+| `half_match_16`: 8 literals and an 8-byte match | 16.00 B/cycle | 16.00 (staging port) | meets the requirement |
+| `all_match_16`: 16-byte matches | 13.98 B/cycle | 14.81 (banks, 256 / (8 + R)) | below the requirement: the eight single-ported banks need about 9.3 read words per 32 bytes, and a read always wins its bank, so write buffers fill |
+| `skewed_16`: lengths mixed to a 16-byte mean | 12.87 B/cycle | 12.97 (cycle rule max(1, ceil(L / 32))) | below the requirement: the copier takes one entry a cycle, so short sequences cost a whole cycle each |
 
 ## Build and test
 
@@ -81,7 +96,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 signed off. Synthesis, layout, simulation and equivalence run on the installed tools named in
 [tools/README.rst](tools/README.rst), which also gives their versions and which tool runs each step.
 The rest are open tools: OpenROAD-flow-scripts on its ASAP7 platform, Verilator, OpenROAD for the
-pictures, and Python 3 for the project's own scripts.
+floorplan check, and Python 3 for the project's own scripts (with NumPy for the layout picture).
 
 ## Documents
 
