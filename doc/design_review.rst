@@ -83,7 +83,7 @@ Findings on the plan
      - 4-byte sequences reach the banks only when a beat completes, and never while input starves.
      - minor
      - Complete words are written at once; a partial word is also written when its bank is idle, carrying the old bytes of the lanes not yet produced (see R2-1).
-     - the copier's unit bench measured 9 cycles worst; a committed probe is open (the sign-off bench sees only ports)
+     - ``make bench``'s history probe on every run without contention: 7 cycles worst, run 30's commit (the sign-off bench sees only ports)
    * - DR14
      - The 64x256 macros hold no parity and the staging buffer no ``tkeep``, ``tlast``, tag or poison.
      - minor
