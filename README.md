@@ -65,6 +65,21 @@ bounds predict:
 | `all_match_16`: 16-byte matches | 13.98 B/cycle | 14.81 (banks, 256 / (8 + R)) | below the requirement: the eight single-ported banks need about 9.3 read words per 32 bytes, and a read always wins its bank, so write buffers fill |
 | `skewed_16`: lengths mixed to a 16-byte mean | 12.87 B/cycle | 12.97 (cycle rule max(1, ceil(L / 32))) | below the requirement: the copier takes one entry a cycle, so short sequences cost a whole cycle each |
 
+## Known limits
+
+- Two 16-byte rate cases stay below the requirement, as the table above gives.
+- Mutants 5 (a parser hold position bit that the literal path never reads) and 106 (when the held
+  last word of an extent starts its old read) survive the bench; mutant 10 is proved equal to the
+  design. [doc/test_scripts.rst](doc/test_scripts.rst) has the cases.
+- The copier holds one closed extent's last partial word. If a second extent closes before that word
+  is written, which needs match reads or buffered words in its bank, the second extent's last partial
+  word is not written. No match can read it, as an offset never reaches before its own extent.
+- A parity injection spent on a partial write is lost when that word is later written whole, so the
+  injected fault is never seen at the ports.
+- The hand-off constraints source the sign-off command's SDC helper for the port budgets, so they
+  need that command's installation at the top. Hold at the ports is negative without a driver at FF
+  (the integration notes give each figure and the margin the top must keep).
+
 ## Build and test
 
 The test command is
