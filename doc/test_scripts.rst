@@ -240,8 +240,8 @@ it holds bit 3 of the captured class at 0, and the proof fails on it (exit 1), a
        00000009 (core cycle 1993, 2491000)``, while the drawn mutant, in bank 3, passed it in the
        sign-off run below. The eight-bank check of commit dfb1a00 fails the bank 3 edit with
        ``BENCH FAIL ERR_INJECT 00000038 after a held last word in bank 3, expected 00000039
-       (core cycle 3073, 3841000)``, and the original passes all 12 runs; a sign-off run of it
-       is still due.
+       (core cycle 3073, 3841000)``, and the original passes all 12 runs. The release run at
+       commit 7ce4b50 catches it: its survivors are 5, 10 and 106.
    * - 5 (older 4)
      - ``dcmp_parser.v``: bit 0 of the parse position cleared when a literal length extension
        runs into the end of the extent, a format error
