@@ -179,3 +179,13 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router and sign-off drc)
      - 87,340 um2
      - 50.2%
+   * - 31
+     - 7ce4b50
+     - final GDS, full sign-off with the release bars, SIGNOFF PASS
+     - +110.9 ps (sign-off)
+     - 0
+     - +10.0 ps (sign-off)
+     - 1 track on 1 gcell edge
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 50.2%

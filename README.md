@@ -16,9 +16,10 @@ south-east. Cells are coloured by unit: parser orange, literal path light blue, 
 assembler pink, job control yellow, checker red, clock tree white. Gates take the unit of the
 registers they connect to, since the netlist is flat.
 
-**Status: signed off.** The closing run (run 30, commit c8c6bdd, from an empty build folder) gave
-`SIGNOFF PASS dcmp: 28 passed` at both corners and in both modes, and the project's own checks passed
-on its layout. `signoff/pending` is empty. The block is closed flat: `dcmp` is the only level, so its
+**Status: signed off, release 1.0.** The closing run (run 30, commit c8c6bdd, from an empty build
+folder) gave `SIGNOFF PASS dcmp: 28 passed` at both corners and in both modes, and the release run
+(run 31, commit 7ce4b50, from a fresh clone with `--release`) gave `SIGNOFF PASS dcmp: 29 passed`
+with the same figures. The project's own checks passed on both layouts. `signoff/pending` is empty. The block is closed flat: `dcmp` is the only level, so its
 timing is flat timing.
 
 ## Targets and results
@@ -122,3 +123,15 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
 - [doc/replay_model.rst](doc/replay_model.rst): the model-checked replay and ordering rules
 - [doc/fault_injection.rst](doc/fault_injection.rst), [doc/test_scripts.rst](doc/test_scripts.rst): the project's own checks
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and a record of each run that decided something
+
+## Release 1.0
+
+- Commit 7ce4b50, signed off by run 31 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone,
+  85 min at 8 threads; `runs/31_release.rst`). The commits after it change documents only.
+- Closed: every target of the table above but the two 16-byte rate cases that the banks and the
+  cycle rule bound; the static drop, the fast-corner hold margin, the reset completion queue, the
+  16-byte boundary rate, the history latency probe and the scan order, each with its run in
+  [doc/design_review.rst](doc/design_review.rst).
+- Open: the limits listed above; `signoff/pending` is empty.
+- `make signoff` and `make handoff` rebuild the signed-off layout and the hand-off views from that
+  commit.
