@@ -19,12 +19,14 @@ registers they connect to, since the netlist is flat.
 **Status: signed off, release 1.0.** The closing run (run 30, commit c8c6bdd, from an empty build
 folder) gave `SIGNOFF PASS dcmp: 28 passed` at both corners and in both modes, and the release run
 (run 31, commit 7ce4b50, from a fresh clone with `--release`) gave `SIGNOFF PASS dcmp: 29 passed`
-with the same figures. The project's own checks passed on both layouts. `signoff/pending` is empty. The block is closed flat: `dcmp` is the only level, so its
+with the same figures. The project's own checks passed on both layouts. `signoff/pending` holds no
+sign-off check, only the project's two rate rows below, added after run 31. The block is closed flat: `dcmp` is the only level, so its
 timing is flat timing.
 
 ## Targets and results
 
-All figures are from run 30 unless the last column names a bench run or a make target.
+All figures are from run 30 (commit c8c6bdd), and run 31 (commit 7ce4b50) read the same, unless the
+last column names a make target.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,12 +35,12 @@ All figures are from run 30 unless the last column names a bench run or a make t
 | register clock | 400 MHz, synchronous to the core clock | met in the same run | 30 |
 | scan shift | 100 MHz | shift mode: setup +5.22 ns at SS, hold +10.0 ps at FF; 16 of 16 chains shift in simulation | 30, `make scan-sim` |
 | uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 30 |
-| clock tree | slew <= 60 ps at TT, port registers within 30 ps of the mean | 42.8 ps slew, 6.9 ps port skew, 30.0 ps skew | 30 |
-| output rate, sequences of 8 to 40 bytes | >= 16.0 B/cycle | 16.0 B/cycle | bench `workload` |
-| sequence rate, sequences of 4 to 12 bytes | >= 1.0 per cycle | 1.0 per cycle | bench `short` |
-| 16-byte sequences, 8 literals and an 8-byte match | >= 15.84 B/cycle (within 1% of 16) | 16.00 B/cycle | bench `boundary` |
-| 24-byte matches at offset 40 | >= 15.5 B/cycle | 16.01 B/cycle | bench `boundary` |
-| bank latency without contention | <= 9 cycles | 7 cycles worst | `make bench` history probe |
+| clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 42.8 ps slew, 6.9 ps port skew, 30.0 ps skew | 30 |
+| output rate, sequences of 8 to 40 bytes | >= 16.0 B/cycle | 16.0 B/cycle | 30, bench `workload` |
+| sequence rate, sequences of 4 to 12 bytes | >= 1.0 per cycle | 1.0 per cycle | 30, bench `short` |
+| 16-byte sequences, 8 literals and an 8-byte match | >= 15.84 B/cycle (within 1% of 16) | 16.00 B/cycle | 30, bench `boundary` |
+| 24-byte matches at offset 40 | >= 15.5 B/cycle | 16.01 B/cycle | 30, bench `boundary` |
+| bank latency without contention | <= 9 cycles | 7 cycles worst, 12 of 12 runs pass the probe | `make bench` at commit a3e3ca0 |
 | outline | about 1.3:1, 50% utilization | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 50.2% | 30 |
 | layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 30 |
 | static IR drop at TT | <= 3% per rail | 1.79% VDD, 1.77% VSS | 30 |
@@ -58,7 +60,8 @@ first synthesis gave 70,238 cells at one parser lane, 73,107 at two and 75,017 a
 
 The requirement asks for one 32-byte beat every two cycles (16 B/cycle) while sequences average
 16 bytes or more. Two of the bench's 16-byte cases stay below it, as the specification's rate
-bounds predict:
+bounds predict. The figures are from the bench run `boundary` in run 30 (commit c8c6bdd), and run 31
+read the same:
 
 | case | measured | bound | why |
 |---|---|---|---|
@@ -132,6 +135,6 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
   cycle rule bound; the static drop, the fast-corner hold margin, the reset completion queue, the
   16-byte boundary rate, the history latency probe and the scan order, each with its run in
   [doc/design_review.rst](doc/design_review.rst).
-- Open: the limits listed above; `signoff/pending` is empty.
+- Open: the limits listed above; the two rate cases stand in `signoff/pending` as project rows.
 - `make signoff` and `make handoff` rebuild the signed-off layout and the hand-off views from that
   commit.
