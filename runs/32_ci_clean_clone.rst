@@ -14,7 +14,7 @@ closing run.
    * - c8c6bdd
      - failed in ``make lint``: ``fetches_waiting`` of the literal path's new fetch queue has bits 1:0
        unread (only bit 2, queue full, is read)
-     - 13 min to the failure, beside run 30
+     - about 23 min to the failure, beside run 30
    * - 641a1e1
      - passed, after the lint settings listed that count with its reason
      - 36 min, beside run 30
