@@ -24,7 +24,7 @@ Units
      - macros
    * - input aligner and parser
      - ``dcmp_parser``
-     - decodes tokens, length extensions and offsets of up to ``PARSER_LANES`` sequences per cycle, checks the format, writes queue entries and literal runs
+     - decodes tokens, length extensions and offsets of up to ``PARSER_LANES`` sequences per cycle, checks the format, writes queue entries and literal runs, hands the copier the heads of both queues
      - 2 x 128x64 sequence queues
    * - literal path
      - ``dcmp_literal``
@@ -32,7 +32,7 @@ Units
      - 64x256 input FIFO
    * - back-reference copier
      - ``dcmp_copier``
-     - write pointer, source pointer, forwarding window, replication for short offsets, history banks with their write buffers and arbiter
+     - two entry slots and their pairing, write pointer, source pointers, forwarding window, replication for short offsets, history banks with their write buffers and arbiter
      - 8 x 2048x39 history banks
    * - output assembler
      - ``dcmp_assembler``
@@ -49,7 +49,7 @@ Units
 
 SRAMs and clock gates sit behind wrappers: ``dcmp_ram_2048x39``,
 ``dcmp_ram_64x256``, ``dcmp_ram_128x64`` and ``dcmp_clock_gate``. ``PARSER_LANES`` is the one sizing
-parameter, legal from 1 to 3.
+parameter, legal from 1 to 3. It is 2 from release 1.1 on (see Size).
 
 Data flow
 =========
@@ -87,10 +87,10 @@ the same window. Without that, a literal run longer than the 2 KiB input FIFO wo
 before its sequence could be queued. Matches are split at 1 KiB into entries with the same offset,
 which copies the same bytes.
 
-The copier takes one entry per cycle and places at most 32 bytes per cycle, literals first. The
-literal path delivers literal bytes of all runs concatenated, so the copier only counts them. The
-output assembler packs the bytes into aligned beats, which go to the history banks and to the staging
-buffer.
+The copier places at most 32 bytes per cycle from at most two entries, each entry's literals before
+its match (see Pairing). The literal path delivers literal bytes of all runs concatenated, without the
+sequence headers, so the copier only counts them. The output assembler packs the bytes into aligned
+beats, which go to the history banks and to the staging buffer.
 
 The literal path holds up to four literal runs and a window of four FIFO beats. It reads only the
 beats that a run needs, in order and one per cycle, and a run that lies inside the previous run's last
@@ -107,13 +107,13 @@ Copier and assembler pipeline
    * - stage
      - work
    * - plan
-     - takes an entry, advances the write pointer with its residue, takes the literals and rotates them into place
+     - takes up to two entries, decides the pair, advances the write pointer with its residue, loads B's source pointer, takes the literals and rotates them into place
    * - read
-     - bank addresses, the committed-pointer interlock and bank conflicts, and the repeat distance of short offsets
+     - bank addresses for A and B, each bank's row from its owner, the committed-pointer interlock and bank conflicts, and the repeat distance of short offsets
    * - select
-     - registered per-lane selects and source codes for the next stage
+     - registered per-lane selects and source codes for A, and B's source codes and rotation
    * - merge
-     - forwarding window, replication and merge in one cycle; word pushes to the write buffers and beat records to the assembler
+     - A's forwarding window, replication and merge in one cycle, B's selected and rotated bytes into the final merge; word pushes to the write buffers and beat records to the assembler
    * - write
      - the per-bank write buffers drain into the banks
    * - assemble
@@ -122,7 +122,105 @@ Copier and assembler pipeline
 Measured in the copier's own bench without bank contention, complete words reach the banks 6 cycles
 after their entry leaves the queue and partial words 8 to 9 cycles after it, since a partial word
 first reads the old word. The first output beat leaves 10 cycles after its entry with
-``m_axis_tready`` high. The copier holds at most four beat records ahead of the assembler.
+``m_axis_tready`` high. The copier holds at most four beat records ahead of the assembler. These
+figures are release 1.0's, and the history probe measures B's bytes against the same 9 cycles.
+
+Pairing
+-------
+
+The planner holds two entry slots. Slot A holds the entry being placed, in release 1.0's registers
+(``entry_valid``, ``offset_q``, ``lit_len_q``, ``match_len_q``, ``total_q`` and the rest). Slot B holds
+the next entry (``b_valid``, ``b_offset``, ``b_lit``, ``b_match``, their residues ``b_offset_res``,
+``b_lit_res`` and ``b_match_res``, and the flags ``b_end`` and ``b_far``). Entries alternate between
+the queues, so A and B come from different queues.
+
+A launch that ends entry A may also place the first bytes of B, up to 32 bytes in all. This is a
+paired launch (``pair_launch``). If B does not fit, it continues in the next cycle as entry A. B joins
+only when all of these hold:
+
+#. A ends in this cycle (its remaining bytes fit), A is not the last entry of its extent and the
+   launch is not a close step, so A and B belong to the same extent.
+#. B is not the last entry of its extent.
+#. B's offset is 64 or more.
+#. At most one of A's bytes in this cycle and B's bytes carries literals.
+#. B's literals in this cycle are all available from the literal path.
+#. If B's offset is over 256, the words B reads in this cycle fit in one read (B's source byte within
+   its word plus B's match bytes in the cycle is at most 32), and B reads no bank that A reads in
+   this cycle.
+#. No flush, replay or reset is in progress. Each of these clears both slots, so no pair spans one.
+
+A refused pair waits, and B is placed as entry A in the next cycle, as in release 1.0.
+
+The conditions keep the paired cycle inside release 1.0's structures:
+
+- B's bytes lie at most 31 bytes after the cycle's first byte, so at an offset of 64 or more B's
+  source ends at least 33 bytes before it. That is before the bytes merged in the previous cycle and
+  before the beat under assembly. B's source therefore lies in the eight completed window beats
+  (offsets 64 to 256) or in the banks (over 256), B needs no replication, and its select and
+  rotation run from registers outside the single-cycle merge loop. At offsets 32 to 63 B would read
+  bytes merged in the previous cycle and would join that loop, so such a B waits.
+- The merge has one literal region and one literal rotation. A pair with literals on both sides
+  would need a second region after A's match bytes. Every pair of the skewed mix (see Rates) has
+  literals on one side at most.
+- In this release an extent's last entry never joins as B, and a close step never pairs, so no
+  paired launch needs a close step. The next extent's first entry never joins either, since A is
+  then the last entry of its extent.
+- Each bank gives one read per cycle. B's banks must be disjoint from A's, and each bank takes its
+  row from the entry that reads it.
+
+The write pointer advances by the bytes of the cycle, A's and B's together and at most 32, with its
+residue, so the loop keeps release 1.0's width. The join decision must not lengthen that loop.
+The conditions on slot B alone (2, 3 and whether B carries literals) are formed a cycle ahead from
+B's registers.
+
+The read stage takes A's and B's banks, disjoint by condition 6, and gives each bank the row of its
+owner. The committed-pointer interlock checks B against the bound plus 32, because B's bytes follow
+A's in the same cycle.
+
+In the merge stage A uses release 1.0's window select, replication and merge. B's match bytes come
+from the eight completed window beats or from the bank read lanes through B's own source select and
+one rotation by B's offset, all from registers, and enter the final merge only. The literal region is
+A's or B's, rotated to its place by the planner.
+
+The bench observes the pairing through these signals of ``dcmp_copier_plan``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - signal
+     - meaning
+   * - ``pair_launch``
+     - a paired launch in this cycle
+   * - ``pair_refused``
+     - A ended with B valid and no pair was made
+   * - ``pair_cause[2:0]``
+     - why: 0 none, 1 extent end (A or B last of its extent), 2 offset under 64, 3 literals on both sides, 4 B's literals not yet available, 5 bank conflict or read too wide, 6 other
+   * - ``pair_bytes``
+     - B's bytes placed in the paired cycle, literals and match
+   * - ``lit_now``, ``match_now``
+     - A's literal and match bytes in the cycle, as in release 1.0
+
+Sequence queues
+---------------
+
+Each queue has a 128x64 macro, a two-entry write skid and a four-entry prefetch register. An entry
+passes from the skid straight into the prefetch (bypass) when the prefetch has room and the macro holds
+nothing older, that is when the macro stores no entry and no read is in flight. Otherwise the entry is
+written to the macro, and the macro is read whenever the prefetch, counting a read in flight, has
+room. A read in flight counts as older, so entries leave each queue in the order written.
+
+Every entry that passes through a macro costs one write and one read of its single port. At one entry
+per cycle each macro would then be busy in every cycle, while the output rate of 15.84 B/cycle allows
+idle in only 1% of them. Two parser lanes write both queues in one cycle and a paired copier cycle
+takes from both, so writes and refills would also collide. The bypass therefore carries the normal
+flow, and the macros take only the bursts in which the parser runs ahead of the copier.
+
+The parser hands the copier two entries. ``seq_valid`` and ``seq_entry`` are the head of the queue
+whose turn it is, and ``seq_valid2`` and ``seq_entry2`` the head of the other queue, which is the
+entry after it. ``seq_valid2`` is set only with ``seq_valid``. The copier answers ``seq_take``
+(0, 1 or 2 entries taken in the cycle), which replaces release 1.0's ``seq_ready``. The turn passes to
+the other queue when one entry is taken and stays when two are.
 
 FIFO release
 ------------
@@ -155,6 +253,9 @@ sequence, minus the offset. The copier serves a match from one of three places:
      - the forwarding window, the last 8 beats and the beat under assembly
    * - 257 to 65,535
      - the history banks, after the committed-pointer interlock
+
+Entry B of a paired cycle is served only at offsets of 64 or more, from the completed window beats or
+the banks (see Pairing).
 
 Window select, replication and merge form one single-cycle loop, as does the write-pointer advance
 with its residue. Neither can be pipelined. A match at offset 32 to 256 that needs bytes merged in the
@@ -200,12 +301,14 @@ Every memory is single-ported.
      - one write per beat, one read per beat sent
      - one access per cycle
    * - sequence queues (2)
-     - one write and one read per queue every two cycles, with a two-entry prefetch register per queue
-     - one access per cycle
+     - one write and one read for each entry that passes through the macro, none for an entry that takes the bypass into the queue's four-entry prefetch register
+     - one entry per cycle through the prefetch registers, the macros only in bursts
 
-The copier places at most one entry and 32 bytes per cycle, so an entry of L bytes takes
-max(1, ceil(L / 32)) cycles. Per 32 output bytes the banks take 8 write words and R read words, so the
-rate is at most 256 / (8 + R) bytes per cycle, and 16 B/cycle needs R of 8 or less.
+The copier places at most two entries and 32 bytes per cycle. An entry of L bytes placed alone takes
+max(1, ceil(L / 32)) cycles, and each paired launch saves one cycle, since it places the last bytes of
+one entry and the first bytes of the next. Release 1.0 placed one entry per cycle. Per 32 output
+bytes the banks take 8 write words and R read words, so the rate is at most 256 / (8 + R) bytes per
+cycle, and 16 B/cycle needs R of 8 or less.
 
 .. list-table::
    :header-rows: 1
@@ -216,18 +319,50 @@ rate is at most 256 / (8 + R) bytes per cycle, and 16 B/cycle needs R of 8 or le
      - 16 B/cycle, set by the staging port
    * - 16-byte sequences, 8 literals and an 8-byte match
      - about 16 B/cycle
-   * - 16-byte all-match sequences (R about 9.5)
-     - about 14.6 B/cycle
-   * - three 4-byte and one 52-byte sequence
-     - 64 bytes in 5 cycles, 12.8 B/cycle
+   * - 16-byte all-match sequences
+     - 256 / (8 + R), which is 14.6 B/cycle at R = 9.5 (random alignment, where a 16-byte match reads 4.75 words on average) and 14.8 at the 9.28 measured in release 1.0's bench
+   * - skewed mix: three 4-byte matches and one sequence of 26 literals and a 26-byte match, repeated, far offsets
+     - 16 B/cycle, set by the staging port (12.8 without pairing, 64 bytes in 5 cycles)
    * - 4 to 12-byte sequences
      - one sequence per cycle
 
-The staging port caps the output at one beat every two cycles, so the units before it need headroom.
+The all-match case stays below the required 16 B/cycle. Eight single-ported 4-byte banks give 16
+accesses in two cycles, while 32 bytes of 16-byte matches need 8 writes and about 9.5 reads, and the
+kit has only single-ported RAMs. Pairing recovers only losses below that bound whose cause is not the
+banks.
 
-The bench's ``boundary`` run fails when the 16-byte sequences with 8 literals run below 15.84 B/cycle
-(1% under their bound), or the 24-byte matches at offset 40 below 15.5 B/cycle. It prints the
-all-match and skewed figures beside their bounds.
+The staging port caps the output at one beat every two cycles, so the units before it need headroom.
+At the skewed mix and 16 B/cycle the loads are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - resource
+     - load
+     - headroom
+   * - output staging port
+     - one write and one read per two cycles
+     - none, as in every run at 16 B/cycle
+   * - history banks
+     - 4 write words and about 3.3 read words per cycle, against 8. The 26-byte match spans two copier cycles and is read in two pieces, 13.25 read words per 64 bytes.
+     - about 9%
+   * - parser, two lanes
+     - one sequence per cycle, against two
+     - 50%
+   * - copier
+     - about 3.5 cycles per 64 bytes, against 4, since bank conflicts refuse about a third of the joins
+     - about 12%
+   * - sequence queues
+     - one entry per cycle through the prefetch registers
+     - set by the prefetch depth and the bypass
+
+The bench's ``boundary`` run fails when the 16-byte sequences with 8 literals or the skewed mix run
+below 15.84 B/cycle (1% under their bound), or the 24-byte matches at offset 40 below 15.5 B/cycle.
+It prints the all-match figure beside its bound and each queue macro's idle cycles. The queue
+signals it reads are ``ram_chip_enable`` (the macro is busy in the cycle), ``ram_write_enable``,
+``bypass``, ``do_read``, ``stored`` (entries in the macro) and ``prefetch_count`` of
+``u_parser.u_queue_control0`` and ``u_parser.u_queue_control1``.
 
 Integrity
 =========
@@ -240,6 +375,21 @@ with the value's own residue in every cycle in which the register holds a live v
 pointer's prediction sums the write pointer, the literal length and the offset with one carry and one
 borrow. A residue code of 3 is a mismatch.
 
+Slot B adds four checked registers:
+
+- B's offset, literal length and match length (``b_offset``, ``b_lit``, ``b_match``) take their
+  residues (``b_offset_res``, ``b_lit_res``, ``b_match_res``) from the queue entry when slot B loads.
+  They are checked while slot B is valid and slot A holds a valid entry of the same extent. When B
+  moves into slot A its fields move with their residues and are checked as A's.
+- B's source pointer ``spb_q`` is loaded at each paired launch in which B has match bytes, with the
+  write pointer plus A's bytes in the cycle plus B's literal length, minus B's offset. Its residue is
+  predicted from the residues of the write pointer, A's bytes, B's literal length and B's offset, with
+  the carries and the borrow of the 16-bit sums, and it is checked from its first load on.
+
+The write pointer still advances by the bytes of the cycle, at most 32, with its residue. Each
+injected flip at one of B's registers ends, like every other, in one poisoned extent and one replay.
+The error-injection sites and their capture classes are in :doc:`interface`.
+
 Every history byte has one even-parity bit, generated as literals leave the input FIFO and carried with
 the bytes through the copier, the window, the banks and the assembler. It is checked on every history
 read and before every staging write. The input FIFO and the staging buffer hold no parity, because the
@@ -251,7 +401,9 @@ the output. Replay, poison and completion rules are in :doc:`interface`; the rep
 model-checked before job control was written (:doc:`replay_model`).
 
 Every residue-checked register is named ``NAME_q`` with its residue in ``NAME_res_q`` in the same
-module. The fault-injection bench finds its flip sites by that rule.
+module. The fault-injection bench finds its flip sites by that rule. Slot B's fields (``b_offset``,
+``b_lit``, ``b_match`` with ``b_offset_res``, ``b_lit_res``, ``b_match_res``) do not follow it, so the
+site list will miss them unless it names them or they are renamed to the rule.
 
 Clocking and reset
 ==================
