@@ -444,9 +444,139 @@ The plan's estimate of about 50,000 cells does not hold on the approved cell lis
 synthesis of the full RTL gave 70,238 cells at one parser lane, 73,107 at two and 75,017 at three
 (runs/01_first_synthesis.rst). The list has no 2:1 multiplexer and bans AND-OR gates with three input
 groups, so each multiplexer bit costs about two cells, and the copier alone holds about 7,000 flops
-for its window, buffered history words and literal stages. We run one parser lane, which meets both
-rate figures. The RTL of the closing run synthesizes to 74,785 cells with 16,077 flops (run 30). The sign-off limit
-on cells is 146,000, twice the corrected estimate of 73,000.
+for its window, buffered history words and literal stages. Release 1.0 ran one parser lane, which met
+both rate figures, and its RTL synthesizes to 74,785 cells with 16,077 flops (run 30). Release 1.1
+runs two lanes, the requirements' planned value, so that the parser runs ahead of one sequence per
+cycle. The sign-off limit on cells is 146,000, twice the corrected estimate of 73,000.
+
+Release 1.1 estimate
+--------------------
+
+We estimated pairing, the second lane and the deeper prefetch before their RTL from the parts of
+release 1.0's synthesized netlist that they resemble. The netlist is run 30's (commit c8c6bdd, built
+from an empty build folder). Synthesis moved most of the merge loop out of its module (its per-module report
+gives the copier's own level 13,812 cells, though that RTL has almost no logic), so the parts are
+found by structure.
+``scripts/area/count_copier_cells.py`` traces each gate's input and output cones to the registers and
+assigns the gate to a part by the registers it reads and feeds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - release 1.0 part
+     - cells
+     - of them flops
+   * - select stage, per-lane replication selects
+     - 1,096
+     -
+   * - select stage, per-lane window source codes
+     - 517
+     -
+   * - select stage registers (288 of them literal lanes)
+     - 632
+     - 632
+   * - window source tree, 11 sources per byte lane
+     - 3,094
+     -
+   * - replication selectors and merge, 32 to 1 per bit
+     - 9,398
+     -
+   * - lane masks from the chunk's pointer and lengths
+     - 1,084
+     -
+   * - literal rotation, five levels of 288 bits
+     - 1,450
+     -
+   * - source adder and residue predictor
+     - 170
+     -
+   * - source pointer registers and residue checker
+     - 19 and 72
+     - 19
+   * - offset, literal length and match length checkers
+     - 78, 84 and 74
+     -
+   * - queue heads to the copier
+     - 173
+     -
+   * - entry slot registers, load and update
+     - 77 and 323
+     - 77
+   * - interlock compare and bound, bank set, read rows
+     - 35, 66, 47 and 100
+     -
+   * - the planner's other chunk control
+     - 387
+     -
+   * - one queue's two-entry prefetch, registers and load
+     - 94 and 241
+     - 94
+
+The literal rotation's output cone also holds 1,901 gates of the literal path's alignment, which
+synthesis merged into it. We count as rotation only the 1,450 gates that read the write pointer,
+about one gate per selected bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - added part
+     - basis
+     - cells
+   * - B's source select, 9 sources per byte lane
+     - A's source tree, 8 of its 10 selections per bit
+     - 2,475
+   * - B's rotation by its offset
+     - the literal rotation
+     - 1,450
+   * - B's select stage, source codes and rotation amount
+     - A's source codes, and 145 registers
+     - 662
+   * - B's lane masks and its input to the final merge
+     - two of A's six masks (361), one selection per bit (288)
+     - 649
+   * - B's fields through the read and select stages
+     - 84 flops and as many gates
+     - 168
+   * - B's source adder, residue predictor, register and checker
+     - A's adder and predictor times 1.5 for the third operand (255), 19 flops, A's checker (72)
+     - 346
+   * - slot B: registers, loads, second queue head, three checkers
+     - 47 flops, half of A's load (160), the queue heads (173), A's checkers (236)
+     - 616
+   * - interlock and bank-set compares for B, B's rows
+     - A's compare, bound, bank set and rows (248), bank-disjoint and word-fit checks and each bank's row owner (128)
+     - 376
+   * - pairing decision and ``seq_take``
+     - about the planner's other chunk control
+     - 390
+   * - second parser lane
+     - first synthesis, 73,107 less 70,238 (runs/01_first_synthesis.rst)
+     - 2,869
+   * - four-entry prefetch
+     - two more entries per queue, 335 cells each
+     - 670
+   * - total
+     -
+     - 10,671
+
+Pairing takes about 7,100 of these cells and the parser about 3,500, so release 1.1 should
+synthesize to about 85,500 cells, at the low end of the plan's 10,000 to 15,000 and well under the
+ceiling. B's select, source codes and rotation come to about 4,600 cells. The figure assumes that
+B's rotation is built as five levels of 2:1 selections, like the literal rotation. Built as a 32 to 1
+selector per output bit, like A's replication, it would cost about 8,900 cells and the total would be
+about 18,000.
+
+The outline stays as frozen (die 341.28 x 263.52 um), because the controller has reserved it twice.
+In run 30 the placed design covered 43,865 um\ :sup:`2` of the 87,340 um\ :sup:`2` core (50.2%),
+of which 30,930 um\ :sup:`2` are macros. The 12,935 um\ :sup:`2` of cells and taps are 1.244 times
+the 10,398 um\ :sup:`2` of synthesized cells, which adds scan flops, taps, repair and the clock
+trees. At release 1.0's mean synthesized cell area (0.139 um\ :sup:`2`, high for selector gates)
+the 10,671 cells add about 1,850 um\ :sup:`2` placed, so utilization rises to about 52.3%. The
+plan's 54 to 56% corresponds to about 0.36 um\ :sup:`2` per added cell, the area of a scan flop,
+while the added cells are mostly selector gates of about 0.11 um\ :sup:`2`. The first synthesis and
+placement of release 1.1 replace these figures.
 
 Floorplan
 =========
@@ -456,7 +586,8 @@ and repaired design is at 50% utilization, counting cells, taps and macros over 
 estimate, with about 30,900 um\ :sup:`2` of macros and 8,300 um\ :sup:`2` of cells, was a core of
 320 x 246 um. The first placement needed about 11,600 um\ :sup:`2` of cells and 415 um\ :sup:`2` of
 taps, so the core is 336.96 x 259.2 um (87,340 um\ :sup:`2`, 1.30:1) inside a die of
-341.28 x 263.52 um, with a 2.16 um margin all round.
+341.28 x 263.52 um, with a 2.16 um margin all round. Release 1.1 keeps this outline, and Size gives
+its estimated utilization.
 
 .. list-table::
    :header-rows: 1
