@@ -248,7 +248,10 @@ outside. A parity injection inverts one parity bit of the next word written to o
 word must later be read by a match with an offset over 256 for the fault to be seen. The held last
 word of a closed extent (the specification's History and forwarding) is passed over, since no match
 reads it, and the injection stays armed. A residue
-injection inverts one residue bit of a copier register at its next update.
+injection inverts one residue bit of a copier register at its next update. For the registers of the
+next entry (SITE 5 to 8, the specification's Pairing) that update is the next load of the next-entry
+slot for SITE 6 to 8, and the next paired launch in which the next entry has match bytes for SITE 5.
+The injection stays armed until that update comes, so SITE 5 needs a job whose entries pair.
 
 Resets of one domain alone
 ==========================
@@ -349,12 +352,46 @@ counts completions not yet read. ``DESC_FULL`` is set when ``DESC_COUNT`` + ``CO
   OK is queued, and ``OVERFLOW`` when a ``DESC_PUSH`` is refused. ``irq`` is the OR of the enabled
   status bits, from a flip-flop, one ``clk_lite`` cycle after the status bit changes.
 - ``ERR_INJECT.ARM`` clears itself when the injection has been made. KIND 0 is a parity injection:
-  SITE[4:2] is the bank and SITE[1:0] the byte lane. KIND 1 is a residue injection: SITE 0 to 4 selects
-  the write pointer, source pointer, offset, literal length or match length register, and BIT the
-  residue bit.
+  SITE[4:2] is the bank and SITE[1:0] the byte lane. KIND 1 is a residue injection, BIT is the residue
+  bit, and SITE selects the copier register:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - SITE
+       - register
+       - ``ERR_CAPTURE`` class
+     * - 0
+       - write pointer
+       - 3
+     * - 1
+       - source pointer
+       - 4
+     * - 2
+       - offset
+       - 5
+     * - 3
+       - literal length
+       - 6
+     * - 4
+       - match length
+       - 7
+     * - 5
+       - next entry's source pointer
+       - 4
+     * - 6
+       - next entry's offset
+       - 5
+     * - 7
+       - next entry's literal length
+       - 6
+     * - 8
+       - next entry's match length
+       - 7
+
 - ``ERR_CAPTURE`` classes: 0 to 2 parser offset, literal length, match length; 3 write pointer;
   4 source pointer; 5 to 7 copier offset, literal length, match length; 8 history parity; 9 staging
-  parity.
+  parity. The next entry's registers report the classes of the current entry's.
 
 Access rules
 ------------
