@@ -642,6 +642,10 @@ At SS with 5% OCV and 35 ps of setup uncertainty, a core stage has about 1.05 ns
 A bank read is 218 ps from the clock in a typical-only model, derated 10% to 240 ps, and is registered
 beside the bank.
 
+Release 1.1 adds B's select and rotation ahead of the final merge, and the join decision ahead of the
+write pointer's adder. The path from the planner to the read stage and the per-lane selects are
+placed and timed first at SS, against release 1.0's +110.9 ps of setup slack (run 30).
+
 .. list-table::
    :header-rows: 1
 
