@@ -192,10 +192,12 @@ The bench observes the pairing through these signals of ``dcmp_copier_plan``:
      - meaning
    * - ``pair_launch``
      - a paired launch in this cycle
-   * - ``pair_refused``
-     - A ended with B valid and no pair was made
-   * - ``pair_cause[2:0]``
-     - why: 0 none, 1 extent end (A or B last of its extent), 2 offset under 64, 3 literals on both sides, 4 B's literals not yet available, 5 bank conflict or read too wide, 6 other
+   * - ``entry_finish``, ``b_valid``
+     - A ends in this cycle, and B is waiting; without ``pair_launch`` the pair was refused
+   * - ``pair_extent``, ``b_joins``, ``pair_one_literal``, ``pair_bank_free``, ``pair_static``, ``pair_go``
+     - the join conditions: neither entry is the last of its extent, B's offset is 64 or more, one
+       literal region, B's read fits and shares no bank with A's, all of these with A ending, and B's
+       literals available; the bench names a refusal's cause by the first condition that fails
    * - ``pair_bytes``
      - B's bytes placed in the paired cycle, literals and match
    * - ``lit_now``, ``match_now``
@@ -204,7 +206,8 @@ The bench observes the pairing through these signals of ``dcmp_copier_plan``:
 Sequence queues
 ---------------
 
-Each queue has a 128x64 macro, a two-entry write skid and a four-entry prefetch register. An entry
+Each queue has a 128x64 macro, a two-entry write skid and a four-entry prefetch ring, in which a take
+moves only the read pointer, so the copier's late take decision drives no data register. An entry
 passes from the skid straight into the prefetch (bypass) when the prefetch has room and the macro holds
 nothing older, that is when the macro stores no entry and no read is in flight. Otherwise the entry is
 written to the macro, and the macro is read whenever the prefetch, counting a read in flight, has
