@@ -1,6 +1,6 @@
 // LZ4 decompression copy engine with residue-checked copy arithmetic.
 module dcmp #(
-    parameter PARSER_LANES = 1
+    parameter PARSER_LANES = 2
 ) (
     // CLOCKS AND RESETS
     input  wire         clk_core,

@@ -27,16 +27,19 @@ module dcmp_parser_queue (
     reg       read_pending;
 
     // PREFETCH
-    reg [47:0] prefetch_head;
-    reg [47:0] prefetch_tail;
-    reg [1:0]  prefetch_count;
+    // A ring of four entries, so that one macro port carries a write and a read per entry while the
+    // copier takes an entry a cycle from each queue in bursts. A pop moves only the read pointer.
+    reg [47:0] prefetch_slot [0:3];
+    reg [1:0]  prefetch_read;
+    reg [1:0]  prefetch_write;
+    reg [2:0]  prefetch_count;
 
     // PORT ARBITRATION
     // A read for the prefetch wins the single port, and the skid writes in the other cycles.
     wire skid_ready = skid_count != 2'd0;
-    wire prefetch_room = ({1'b0, prefetch_count} + {2'd0, read_pending}) < 3'd2;
+    wire prefetch_room = (prefetch_count + {2'd0, read_pending}) < 3'd4;
     wire do_read = (stored != 8'd0) & prefetch_room;
-    wire bypass = skid_ready & (stored == 8'd0) & ~read_pending & (prefetch_count != 2'd2);
+    wire bypass = skid_ready & (stored == 8'd0) & ~read_pending & (prefetch_count != 3'd4);
     wire do_write = skid_ready & ~bypass & ~do_read & ~stored[7];
     wire skid_pop = bypass | do_write;
 
@@ -93,29 +96,30 @@ module dcmp_parser_queue (
     // PREFETCH UPDATE
     wire        prefetch_push = bypass | read_pending;
     wire [47:0] prefetch_in = read_pending ? ram_read_data[47:0] : skid_head;
-    wire [1:0]  prefetch_kept = prefetch_count - {1'b0, pop};
 
     always @(posedge clk_core) begin
         if (clear) begin
-            prefetch_count <= 2'd0;
+            prefetch_count <= 3'd0;
+            prefetch_read <= 2'd0;
+            prefetch_write <= 2'd0;
         end else begin
-            prefetch_count <= prefetch_kept + {1'b0, prefetch_push};
+            prefetch_count <= prefetch_count - {2'd0, pop} + {2'd0, prefetch_push};
+            if (pop) begin
+                prefetch_read <= prefetch_read + 2'd1;
+            end
+            if (prefetch_push) begin
+                prefetch_write <= prefetch_write + 2'd1;
+            end
         end
     end
 
     always @(posedge clk_core) begin
-        if (pop) begin
-            prefetch_head <= prefetch_tail;
-        end
-        if (prefetch_push && prefetch_kept == 2'd0) begin
-            prefetch_head <= prefetch_in;
-        end
-        if (prefetch_push && prefetch_kept == 2'd1) begin
-            prefetch_tail <= prefetch_in;
+        if (prefetch_push) begin
+            prefetch_slot[prefetch_write] <= prefetch_in;
         end
     end
 
-    assign head_valid = prefetch_count != 2'd0;
-    assign head_entry = prefetch_head;
+    assign head_valid = prefetch_count != 3'd0;
+    assign head_entry = prefetch_slot[prefetch_read];
 
 endmodule
