@@ -128,7 +128,9 @@ module dcmp #(
     // SEQUENCE ENTRIES
     wire         seq_valid;
     wire [63:0]  seq_entry;
-    wire         seq_ready;
+    wire         seq_valid2;
+    wire [63:0]  seq_entry2;
+    wire [1:0]   seq_take;
 
     // LITERAL STREAM
     wire [5:0]   lit_avail;
@@ -178,10 +180,10 @@ module dcmp #(
     wire [2*PARSER_SITES-1:0]  ps_chk_res;
     wire [PARSER_SITES-1:0]    ps_chk_live;
     wire [PARSER_SITES-1:0]    ps_chk_err;
-    wire [16*5-1:0]            cp_chk_value;
-    wire [2*5-1:0]             cp_chk_res;
-    wire [4:0]                 cp_chk_live;
-    wire [4:0]                 cp_chk_err;
+    wire [16*9-1:0]            cp_chk_value;
+    wire [2*9-1:0]             cp_chk_res;
+    wire [8:0]                 cp_chk_live;
+    wire [8:0]                 cp_chk_err;
     wire [9*64-1:0]            par_lanes;
     wire [63:0]                par_live;
     wire [63:0]                par_err;
@@ -330,7 +332,9 @@ module dcmp #(
         .ps_lit_issued (ps_lit_issued),
         .seq_valid     (seq_valid),
         .seq_entry     (seq_entry),
-        .seq_ready     (seq_ready),
+        .seq_valid2    (seq_valid2),
+        .seq_entry2    (seq_entry2),
+        .seq_take      (seq_take),
         .ps_chk_value  (ps_chk_value),
         .ps_chk_res    (ps_chk_res),
         .ps_chk_live   (ps_chk_live),
@@ -345,7 +349,9 @@ module dcmp #(
         .flush           (flush),
         .seq_valid       (seq_valid),
         .seq_entry       (seq_entry),
-        .seq_ready       (seq_ready),
+        .seq_valid2      (seq_valid2),
+        .seq_entry2      (seq_entry2),
+        .seq_take        (seq_take),
         .lit_avail       (lit_avail),
         .lit_data        (lit_data),
         .lit_parity      (lit_parity),

@@ -12,10 +12,10 @@ module dcmp_check #(
     output wire [3*PARSER_LANES-1:0]    ps_chk_err,
 
     // COPIER SITES
-    input  wire [16*5-1:0]              cp_chk_value,
-    input  wire [2*5-1:0]               cp_chk_res,
-    input  wire [4:0]                   cp_chk_live,
-    output wire [4:0]                   cp_chk_err,
+    input  wire [16*9-1:0]              cp_chk_value,
+    input  wire [2*9-1:0]               cp_chk_res,
+    input  wire [8:0]                   cp_chk_live,
+    output wire [8:0]                   cp_chk_err,
 
     // PARITY LANES
     input  wire [9*64-1:0]              par_lanes,
@@ -28,7 +28,7 @@ module dcmp_check #(
 );
 
     localparam PARSER_SITES = 3 * PARSER_LANES;
-    localparam COPIER_SITES = 5;
+    localparam COPIER_SITES = 9;
     localparam CLASSES = 10;
 
     genvar site;
@@ -80,7 +80,8 @@ module dcmp_check #(
             class_hit[1] = class_hit[1] | ps_chk_err[3*parser_lane+1];
             class_hit[2] = class_hit[2] | ps_chk_err[3*parser_lane+2];
         end
-        class_hit[7:3] = cp_chk_err;
+        // the paired entry's source pointer, offset and lengths report as the current entry's
+        class_hit[7:3] = cp_chk_err[4:0] | {cp_chk_err[8:5], 1'b0};
         class_hit[8] = |par_err[31:0];
         class_hit[9] = |par_err[63:32];
     end

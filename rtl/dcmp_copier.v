@@ -8,7 +8,9 @@ module dcmp_copier (
     // sequence entries
     input  wire          seq_valid,
     input  wire [63:0]   seq_entry,
-    output wire          seq_ready,
+    input  wire          seq_valid2,
+    input  wire [63:0]   seq_entry2,
+    output wire [1:0]    seq_take,
 
     // literal stream
     input  wire [5:0]    lit_avail,
@@ -24,10 +26,10 @@ module dcmp_copier (
     output wire          inj_done,
 
     // residue checks
-    output wire [79:0]   cp_chk_value,
-    output wire [9:0]    cp_chk_res,
-    output wire [4:0]    cp_chk_live,
-    input  wire [4:0]    cp_chk_err,
+    output wire [143:0]  cp_chk_value,
+    output wire [17:0]   cp_chk_res,
+    output wire [8:0]    cp_chk_live,
+    input  wire [8:0]    cp_chk_err,
 
     // history read parity checks
     output wire [287:0]  par_lanes,
@@ -80,6 +82,12 @@ module dcmp_copier (
     wire         chunk_format;
     wire         chunk_mark;
     wire [287:0] chunk_lanes;
+    wire [5:0]   chunk_pair_lit;
+    wire [5:0]   chunk_pair_match;
+    wire [15:0]  chunk_pair_offset;
+    wire [15:0]  chunk_pair_source;
+    wire [7:0]   chunk_pair_banks;
+    wire         chunk_pair_far;
 
     dcmp_copier_plan u_plan (
         .clk_core       (clk_core),
@@ -88,7 +96,9 @@ module dcmp_copier (
         .flush          (flush),
         .seq_valid      (seq_valid),
         .seq_entry      (seq_entry),
-        .seq_ready      (seq_ready),
+        .seq_valid2     (seq_valid2),
+        .seq_entry2     (seq_entry2),
+        .seq_take       (seq_take),
         .lit_avail      (lit_avail),
         .lit_data       (lit_data),
         .lit_parity     (lit_parity),
@@ -96,7 +106,7 @@ module dcmp_copier (
         .hold           (hold),
         .credit_return  (rec_credit),
         .inj_arm        (inj_residue_arm && !inj_done_q),
-        .inj_site       (inj_site[2:0]),
+        .inj_site       (inj_site[3:0]),
         .inj_bit        (inj_bit),
         .inj_flip       (residue_flip),
         .chk_value      (cp_chk_value),
@@ -118,7 +128,13 @@ module dcmp_copier (
         .chunk_end      (chunk_end),
         .chunk_format   (chunk_format),
         .chunk_mark     (chunk_mark),
-        .chunk_lanes    (chunk_lanes)
+        .chunk_lanes    (chunk_lanes),
+        .chunk_pair_lit    (chunk_pair_lit),
+        .chunk_pair_match  (chunk_pair_match),
+        .chunk_pair_offset (chunk_pair_offset),
+        .chunk_pair_source (chunk_pair_source),
+        .chunk_pair_banks  (chunk_pair_banks),
+        .chunk_pair_far    (chunk_pair_far)
     );
 
     // READ STAGE
@@ -145,6 +161,12 @@ module dcmp_copier (
     wire         stage_format;
     wire         stage_mark;
     wire [287:0] stage_lanes;
+    wire [5:0]   stage_pair_lit;
+    wire [5:0]   stage_pair_match;
+    wire [4:0]   stage_pair_rotate;
+    wire [4:0]   stage_pair_source;
+    wire [3:0]   stage_pair_beats_back;
+    wire         stage_pair_far;
 
     dcmp_copier_read u_read (
         .clk_core         (clk_core),
@@ -167,6 +189,12 @@ module dcmp_copier (
         .chunk_format     (chunk_format),
         .chunk_mark       (chunk_mark),
         .chunk_lanes      (chunk_lanes),
+        .chunk_pair_lit    (chunk_pair_lit),
+        .chunk_pair_match  (chunk_pair_match),
+        .chunk_pair_offset (chunk_pair_offset),
+        .chunk_pair_source (chunk_pair_source),
+        .chunk_pair_banks  (chunk_pair_banks),
+        .chunk_pair_far    (chunk_pair_far),
         .hold             (hold),
         .must_drain       (must_drain),
         .buffer_depth     (buffer_depth),
@@ -189,7 +217,13 @@ module dcmp_copier (
         .stage_end        (stage_end),
         .stage_format     (stage_format),
         .stage_mark       (stage_mark),
-        .stage_lanes      (stage_lanes)
+        .stage_lanes      (stage_lanes),
+        .stage_pair_lit        (stage_pair_lit),
+        .stage_pair_match      (stage_pair_match),
+        .stage_pair_rotate     (stage_pair_rotate),
+        .stage_pair_source     (stage_pair_source),
+        .stage_pair_beats_back (stage_pair_beats_back),
+        .stage_pair_far        (stage_pair_far)
     );
 
     // SELECT STAGE
@@ -208,6 +242,12 @@ module dcmp_copier (
     wire [287:0] merge_lanes;
     wire [159:0] merge_select;
     wire [127:0] merge_code;
+    wire [5:0]   merge_pair_lit;
+    wire [5:0]   merge_pair_match;
+    wire [4:0]   merge_pair_rotate;
+    wire [4:0]   merge_pair_source;
+    wire         merge_pair_far;
+    wire [127:0] merge_pair_code;
 
     dcmp_copier_select u_select (
         .clk_core         (clk_core),
@@ -231,6 +271,12 @@ module dcmp_copier (
         .stage_format     (stage_format),
         .stage_mark       (stage_mark),
         .stage_lanes      (stage_lanes),
+        .stage_pair_lit        (stage_pair_lit),
+        .stage_pair_match      (stage_pair_match),
+        .stage_pair_rotate     (stage_pair_rotate),
+        .stage_pair_source     (stage_pair_source),
+        .stage_pair_beats_back (stage_pair_beats_back),
+        .stage_pair_far        (stage_pair_far),
         .merge_valid      (merge_valid),
         .merge_wp         (merge_wp),
         .merge_wp_end     (merge_wp_end),
@@ -246,6 +292,12 @@ module dcmp_copier (
         .merge_lanes      (merge_lanes),
         .merge_select     (merge_select),
         .merge_code       (merge_code),
+        .merge_pair_lit    (merge_pair_lit),
+        .merge_pair_match  (merge_pair_match),
+        .merge_pair_rotate (merge_pair_rotate),
+        .merge_pair_source (merge_pair_source),
+        .merge_pair_far    (merge_pair_far),
+        .merge_pair_code   (merge_pair_code),
         .merge_bytes      (merge_bytes)
     );
 
@@ -275,6 +327,12 @@ module dcmp_copier (
         .merge_lanes   (merge_lanes),
         .merge_select  (merge_select),
         .merge_code    (merge_code),
+        .merge_pair_lit    (merge_pair_lit),
+        .merge_pair_match  (merge_pair_match),
+        .merge_pair_rotate (merge_pair_rotate),
+        .merge_pair_source (merge_pair_source),
+        .merge_pair_far    (merge_pair_far),
+        .merge_pair_code   (merge_pair_code),
         .bank_lanes    (bank_lanes),
         .bank_live     (par_live),
         .bank_error    (par_err),

@@ -10,7 +10,9 @@ module dcmp_copier_plan #(
     // sequence entries
     input  wire         seq_valid,
     input  wire [63:0]  seq_entry,
-    output wire         seq_ready,
+    input  wire         seq_valid2,
+    input  wire [63:0]  seq_entry2,
+    output wire [1:0]   seq_take,
 
     // literal stream
     input  wire [5:0]   lit_avail,
@@ -24,13 +26,13 @@ module dcmp_copier_plan #(
 
     // residue injection and checks
     input  wire         inj_arm,
-    input  wire [2:0]   inj_site,
+    input  wire [3:0]   inj_site,
     input  wire         inj_bit,
     output wire         inj_flip,
-    output wire [79:0]  chk_value,
-    output wire [9:0]   chk_res,
-    output wire [4:0]   chk_live,
-    input  wire [4:0]   chk_err,
+    output wire [143:0] chk_value,
+    output wire [17:0]  chk_res,
+    output wire [8:0]   chk_live,
+    input  wire [8:0]   chk_err,
 
     // chunk to the read stage
     output reg          chunk_valid,
@@ -48,7 +50,13 @@ module dcmp_copier_plan #(
     output reg          chunk_end,
     output reg          chunk_format,
     output reg          chunk_mark,
-    output reg  [287:0] chunk_lanes
+    output reg  [287:0] chunk_lanes,
+    output reg  [5:0]   chunk_pair_lit,
+    output reg  [5:0]   chunk_pair_match,
+    output reg  [15:0]  chunk_pair_offset,
+    output reg  [15:0]  chunk_pair_source,
+    output reg  [7:0]   chunk_pair_banks,
+    output reg          chunk_pair_far
 );
 
     // RESIDUE HELPERS
@@ -113,9 +121,39 @@ module dcmp_copier_plan #(
     reg [15:0]  total_q;
     reg [10:0]  match_issued;
     reg [2:0]   credits;
-    reg [4:0]   error_seen;
+    reg [8:0]   error_seen;
     reg         fault_pending;
     reg         wp_fault;
+
+    // SLOT B
+    // The next entry as the parser wrote it, with sums and flags formed at its load.
+    reg         b_valid;
+    reg [15:0]  b_offset_q;
+    reg [1:0]   b_offset_res_q;
+    reg [10:0]  b_lit_q;
+    reg [1:0]   b_lit_res_q;
+    reg [10:0]  b_match_q;
+    reg [1:0]   b_match_res_q;
+    reg         b_end;
+    reg         b_format;
+    reg         b_marked;
+    reg [11:0]  b_total;
+    reg [15:0]  b_back;
+    reg         b_back_borrow;
+    reg         b_far;
+    reg         b_joins;
+    reg [15:0]  spb_q;
+    reg [1:0]   spb_res_q;
+    reg         spb_loaded;
+
+    wire [15:0] b_offset = b_offset_q;
+    wire [1:0]  b_offset_res = b_offset_res_q;
+    wire [10:0] b_lit = b_lit_q;
+    wire [1:0]  b_lit_res = b_lit_res_q;
+    wire [10:0] b_match = b_match_q;
+    wire [1:0]  b_match_res = b_match_res_q;
+    wire [47:0] b_entry = {b_marked, b_format, b_end, 1'b0, b_match_res_q, b_match_q,
+                           b_lit_res_q, b_lit_q, b_offset_res_q, b_offset_q};
 
     // LITERAL AND MATCH SIZES
     // Only one compare against lit_avail and one mux sit before the pointer adder. The cap and
@@ -153,6 +191,56 @@ module dcmp_copier_plan #(
     wire        launch = launch_bytes || launch_close;
     wire        entry_finish = entry_valid && !is_close && can_go && match_done;
 
+    // PAIRING
+    // A cycle that ends entry A may also place the first bytes of B. Everything but the literal
+    // count comes from registers, and B's literal count is compared with lit_avail beside A's.
+    wire [5:0]  a_bytes = total_q[5:0];
+    wire [5:0]  room = 6'd32 - a_bytes;
+    wire        b_lit_over = ({1'b0, b_lit} >= {6'd0, room});
+    wire [5:0]  b_lit_now = b_lit_over ? room : b_lit[5:0];
+    wire [5:0]  b_match_room = room - b_lit_now;
+    wire        b_match_over = ({1'b0, b_match} > {6'd0, b_match_room});
+    wire [5:0]  b_match_now = b_match_over ? b_match_room : b_match[5:0];
+    wire        b_fits = (b_total <= {6'd0, room});
+    wire [5:0]  pair_bytes = b_lit_now + b_match_now;
+    wire [5:0]  pair_advance = b_fits ? a_bytes + b_total[5:0] : 6'd32;
+
+    // B's match source: A's end plus B's literals minus B's offset, with its own residue
+    wire [15:0] a_end = {low_rest[6] ? high_next : wp_q[15:6], low_rest[5:0]};
+    wire [16:0] pair_diff = {1'b0, a_end} - {1'b0, b_back};
+    wire [15:0] pair_source = pair_diff[15:0];
+    wire [1:0]  pair_source_res = residue_add(residue_add(res_rest, b_lit_res),
+                                              residue_add(residue_negate(b_offset_res),
+                                                          residue_add(b_back_borrow ? 2'd2 : 2'd0, pair_diff[16] ? 2'd1 : 2'd0)));
+
+    // banks of B's read and of A's read in the same cycle
+    wire [2:0]  pair_span_low = {1'b0, b_match_now[1:0]} + {1'b0, pair_source[1:0]};
+    wire [3:0]  pair_word_span = b_match_now[5:2] + {3'd0, pair_span_low != 3'd0} + {3'd0, pair_span_low > 3'd4};
+    wire [7:0]  pair_span_mask = pair_word_span[3] ? 8'hff : ((8'd1 << pair_word_span[2:0]) - 8'd1);
+    wire        pair_too_wide = ({4'd0, pair_source[1:0]} + b_match_now) > 6'd32;
+    wire [5:0]  a_match_end = total_q[5:0] - lit_len_q[5:0];
+    wire [2:0]  a_span_low = {1'b0, a_match_end[1:0]} + {1'b0, source_now[1:0]};
+    wire [3:0]  a_word_span = a_match_end[5:2] + {3'd0, a_span_low != 3'd0} + {3'd0, a_span_low > 3'd4};
+    wire [7:0]  a_span_mask = a_word_span[3] ? 8'hff : ((8'd1 << a_word_span[2:0]) - 8'd1);
+    reg  [7:0]  pair_banks;
+    reg  [7:0]  a_end_banks;
+    integer     pair_bank;
+    always @* begin
+        for (pair_bank = 0; pair_bank < 8; pair_bank = pair_bank + 1) begin
+            pair_banks[pair_bank] = pair_span_mask[pair_bank[2:0] - pair_source[4:2]];
+            a_end_banks[pair_bank] = a_span_mask[pair_bank[2:0] - source_now[4:2]];
+        end
+    end
+
+    wire        pair_reads = b_far && (b_match_now != 6'd0);
+    wire        a_reads = entry_far && (a_match_end != 6'd0);
+    wire        pair_bank_free = !pair_reads || (!pair_too_wide && !(a_reads && ((a_end_banks & pair_banks) != 8'd0)));
+    wire        a_ends = entry_valid && !is_close && !total_over && (a_bytes != 6'd32);
+    wire        pair_extent = !entry_end && !b_end;
+    wire        pair_one_literal = (lit_len_q == 16'd0) || (b_lit == 11'd0);
+    wire        pair_static = a_ends && b_valid && pair_extent && b_joins && pair_one_literal && pair_bank_free;
+    wire        pair_go = pair_static && (b_lit_now <= lit_avail);
+
     // WRITE POINTER LOOP
     // Carry select over the three possible advances: the capped remaining total and the
     // close padding come from registers, only the literal count comes late. Each candidate
@@ -170,8 +258,12 @@ module dcmp_copier_plan #(
     wire [1:0]  res_total = total_over ? res_cap : res_rest;
     wire [1:0]  res_lit = residue_add(residue_add(wp_res_q, residue_of(lit_avail)), (low_lit[6] && high_full) ? 2'd2 : 2'd0);
     wire [1:0]  res_pad = residue_add(residue_add(wp_res_q, residue_of(pad)), (low_pad[6] && high_full) ? 2'd2 : 2'd0);
-    wire [6:0]  low_sum = is_close ? low_pad : lit_fits ? low_total : low_lit;
-    wire [1:0]  wp_sum_res = is_close ? res_pad : lit_fits ? res_total : res_lit;
+    wire [6:0]  low_pair = {1'b0, wp_q[5:0]} + {1'b0, pair_advance};
+    wire [1:0]  res_pair = residue_add(residue_add(wp_res_q, residue_of(pair_advance)), (low_pair[6] && high_full) ? 2'd2 : 2'd0);
+    wire [6:0]  low_fit = pair_go ? low_pair : low_total;
+    wire [1:0]  res_fit = pair_go ? res_pair : res_total;
+    wire [6:0]  low_sum = is_close ? low_pad : lit_fits ? low_fit : low_lit;
+    wire [1:0]  wp_sum_res = is_close ? res_pad : lit_fits ? res_fit : res_lit;
     wire [15:0] wp_sum = {low_sum[6] ? high_next : wp_q[15:6], low_sum[5:0]};
     wire        wp_resync = is_close && wp_fault;
     wire [15:0] wp_next = wp_resync ? 16'd0 : wp_sum;
@@ -181,13 +273,30 @@ module dcmp_copier_plan #(
     wire        release_entry = entry_finish || (launch_close && !closing);
     wire        makes_record = is_close || (low_sum[6:5] != {1'b0, wp_q[5]});
 
-    assign seq_ready = !entry_valid || release_entry;
-    assign lit_take = launch_bytes ? lit_now : 6'd0;
+    // SLOT MOVES
+    // A takes B when A leaves, B advanced when B did not fit its paired cycle, or the parser's
+    // next entry when B is empty or ended in the pair. B refills from the parser's next entry
+    // not taken by A.
+    wire        pair_launch = launch_bytes && lit_fits && pair_go;
+    wire        a_free = !entry_valid || release_entry;
+    wire        a_from_b = a_free && b_valid && !pair_launch;
+    wire        a_from_pair = pair_launch && !b_fits;
+    wire        a_from_head = a_free && !a_from_b && !a_from_pair && seq_valid;
+    wire        b_free = !b_valid || a_from_b || pair_launch;
+    wire        b_from_first = b_free && !a_from_head && seq_valid;
+    wire        b_from_second = b_free && a_from_head && seq_valid2;
+    wire        b_load = b_from_first || b_from_second;
+    wire [47:0] b_load_entry = b_from_second ? seq_entry2[47:0] : seq_entry[47:0];
+    wire [47:0] a_load_entry = a_from_b ? b_entry : seq_entry[47:0];
+
+    assign seq_take = {1'b0, a_from_head} + {1'b0, b_load};
+    assign lit_take = launch_bytes ? lit_now + (pair_launch ? b_lit_now : 6'd0) : 6'd0;
 
     // SOURCE POINTER
     wire [1:0]  start_res = residue_add(residue_add(residue_add(wp_res_q, lit_len_res_q), start_carry ? 2'd2 : 2'd0),
                                         residue_add(residue_negate(offset_res_q), start_borrow ? 2'd1 : 2'd0));
     wire        sp_update = launch_bytes && (match_now != 6'd0) && !match_started;
+    wire        spb_update = pair_launch && (b_match_now != 6'd0);
 
     // LENGTH UPDATES
     // Both outcomes come from registers, and lit_fits only picks one.
@@ -208,21 +317,34 @@ module dcmp_copier_plan #(
     wire [15:0] total_left_fit = total_q - {10'd0, total_capped};
     wire [15:0] total_left_lit = total_q - {10'd0, lit_avail};
 
+    // B AFTER ITS PAIRED CYCLE
+    wire [10:0] b_lit_left = b_lit - {5'd0, b_lit_now};
+    wire [1:0]  b_lit_left_res = residue_add(b_lit_res, residue_negate(residue_of(b_lit_now)));
+    wire [10:0] b_match_left = b_match - {5'd0, b_match_now};
+    wire [1:0]  b_match_left_res = residue_add(b_match_res, residue_negate(residue_of(b_match_now)));
+    wire [11:0] b_total_left = b_total - {6'd0, pair_bytes};
+
     // RESIDUE INJECTION
     wire [1:0]  inj_mask = inj_bit ? 2'b10 : 2'b01;
-    wire        load = seq_valid && seq_ready;
+    wire        load_raw = a_from_b || a_from_head;
+    wire        load = load_raw || a_from_pair;
     wire        wp_update = launch;
     wire        lengths_update = launch_bytes;
-    wire        hit_wp = inj_arm && (inj_site == 3'd0) && wp_update;
-    wire        hit_sp = inj_arm && (inj_site == 3'd1) && sp_update;
-    wire        hit_offset = inj_arm && (inj_site == 3'd2) && load;
-    wire        hit_lit = inj_arm && (inj_site == 3'd3) && (load || lengths_update);
-    wire        hit_match = inj_arm && (inj_site == 3'd4) && (load || lengths_update);
-    assign inj_flip = hit_wp || hit_sp || hit_offset || hit_lit || hit_match;
+    wire        hit_wp = inj_arm && (inj_site == 4'd0) && wp_update;
+    wire        hit_sp = inj_arm && (inj_site == 4'd1) && sp_update;
+    wire        hit_offset = inj_arm && (inj_site == 4'd2) && load;
+    wire        hit_lit = inj_arm && (inj_site == 4'd3) && (load || lengths_update);
+    wire        hit_match = inj_arm && (inj_site == 4'd4) && (load || lengths_update);
+    wire        hit_spb = inj_arm && (inj_site == 4'd5) && spb_update;
+    wire        hit_b_offset = inj_arm && (inj_site == 4'd6) && b_load;
+    wire        hit_b_lit = inj_arm && (inj_site == 4'd7) && b_load;
+    wire        hit_b_match = inj_arm && (inj_site == 4'd8) && b_load;
+    assign inj_flip = hit_wp || hit_sp || hit_offset || hit_lit || hit_match
+                      || hit_spb || hit_b_offset || hit_b_lit || hit_b_match;
 
     // ERROR EVENTS
-    wire [4:0]  error_rise = chk_err & ~error_seen;
-    wire        fault_now = fault_pending || (error_rise != 5'd0);
+    wire [8:0]  error_rise = chk_err & ~error_seen;
+    wire        fault_now = fault_pending || (error_rise != 9'd0);
 
     // ENTRY STATE
     always @(posedge clk_core) begin
@@ -238,18 +360,30 @@ module dcmp_copier_plan #(
             match_len_q <= 16'd0;
             match_len_res_q <= 2'd0;
             total_q <= 16'd0;
-        end else if (load) begin
+        end else if (a_from_pair) begin
+            entry_valid <= 1'b1;
+            match_started <= (b_match_now != 6'd0);
+            entries_loaded <= 1'b1;
+            offset_q <= b_offset;
+            offset_res_q <= b_offset_res ^ (hit_offset ? inj_mask : 2'b00);
+            lit_len_q <= {5'd0, b_lit_left};
+            lit_short <= (b_lit_left[10:2] == 9'd0);
+            lit_len_res_q <= b_lit_left_res ^ (hit_lit ? inj_mask : 2'b00);
+            match_len_q <= {5'd0, b_match_left};
+            match_len_res_q <= b_match_left_res ^ (hit_match ? inj_mask : 2'b00);
+            total_q <= {4'd0, b_total_left};
+        end else if (load_raw) begin
             entry_valid <= 1'b1;
             match_started <= 1'b0;
             entries_loaded <= 1'b1;
-            offset_q <= seq_entry[15:0];
-            offset_res_q <= seq_entry[17:16] ^ (hit_offset ? inj_mask : 2'b00);
-            lit_len_q <= {5'd0, seq_entry[28:18]};
-            lit_short <= (seq_entry[28:20] == 9'd0);
-            lit_len_res_q <= seq_entry[30:29] ^ (hit_lit ? inj_mask : 2'b00);
-            match_len_q <= {5'd0, seq_entry[41:31]};
-            match_len_res_q <= seq_entry[43:42] ^ (hit_match ? inj_mask : 2'b00);
-            total_q <= {5'd0, seq_entry[28:18]} + {5'd0, seq_entry[41:31]};
+            offset_q <= a_load_entry[15:0];
+            offset_res_q <= a_load_entry[17:16] ^ (hit_offset ? inj_mask : 2'b00);
+            lit_len_q <= {5'd0, a_load_entry[28:18]};
+            lit_short <= (a_load_entry[28:20] == 9'd0);
+            lit_len_res_q <= a_load_entry[30:29] ^ (hit_lit ? inj_mask : 2'b00);
+            match_len_q <= {5'd0, a_load_entry[41:31]};
+            match_len_res_q <= a_load_entry[43:42] ^ (hit_match ? inj_mask : 2'b00);
+            total_q <= {5'd0, a_load_entry[28:18]} + {5'd0, a_load_entry[41:31]};
         end else begin
             if (release_entry) begin
                 entry_valid <= 1'b0;
@@ -288,12 +422,62 @@ module dcmp_copier_plan #(
 
     // entry flags
     always @(posedge clk_core) begin
-        if (load) begin
-            entry_end <= seq_entry[45];
-            entry_format <= seq_entry[46];
-            entry_marked <= seq_entry[47];
-            entry_far <= (seq_entry[15:0] > 16'd256);
-            entry_short <= (seq_entry[15:0] < 16'd32);
+        if (a_from_pair) begin
+            entry_end <= b_end;
+            entry_format <= b_format;
+            entry_marked <= b_marked;
+            entry_far <= b_far;
+            entry_short <= 1'b0;
+        end else if (load_raw) begin
+            entry_end <= a_load_entry[45];
+            entry_format <= a_load_entry[46];
+            entry_marked <= a_load_entry[47];
+            entry_far <= (a_load_entry[15:0] > 16'd256);
+            entry_short <= (a_load_entry[15:0] < 16'd32);
+        end
+    end
+
+    // SLOT B REGISTERS
+    always @(posedge clk_core) begin
+        if (core_rst || flush) begin
+            b_valid <= 1'b0;
+        end else if (b_load) begin
+            b_valid <= 1'b1;
+        end else if (b_free) begin
+            b_valid <= 1'b0;
+        end
+    end
+
+    wire [16:0] b_load_back = {1'b0, b_load_entry[15:0]} - {6'd0, b_load_entry[28:18]};
+
+    always @(posedge clk_core) begin
+        if (b_load) begin
+            b_offset_q <= b_load_entry[15:0];
+            b_offset_res_q <= b_load_entry[17:16] ^ (hit_b_offset ? inj_mask : 2'b00);
+            b_lit_q <= b_load_entry[28:18];
+            b_lit_res_q <= b_load_entry[30:29] ^ (hit_b_lit ? inj_mask : 2'b00);
+            b_match_q <= b_load_entry[41:31];
+            b_match_res_q <= b_load_entry[43:42] ^ (hit_b_match ? inj_mask : 2'b00);
+            b_end <= b_load_entry[45];
+            b_format <= b_load_entry[46];
+            b_marked <= b_load_entry[47];
+            b_total <= {1'b0, b_load_entry[28:18]} + {1'b0, b_load_entry[41:31]};
+            b_back <= b_load_back[15:0];
+            b_back_borrow <= b_load_back[16];
+            b_far <= (b_load_entry[15:0] > 16'd256);
+            b_joins <= (b_load_entry[15:0] >= 16'd64);
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (core_rst || flush) begin
+            spb_q <= 16'd0;
+            spb_res_q <= 2'd0;
+            spb_loaded <= 1'b0;
+        end else if (spb_update) begin
+            spb_q <= pair_source;
+            spb_res_q <= pair_source_res ^ (hit_spb ? inj_mask : 2'b00);
+            spb_loaded <= 1'b1;
         end
     end
 
@@ -313,6 +497,10 @@ module dcmp_copier_plan #(
             sp_q <= 16'd0;
             sp_res_q <= 2'd0;
             sp_loaded <= 1'b0;
+        end else if (a_from_pair && (b_match_now != 6'd0)) begin
+            sp_q <= pair_source;
+            sp_res_q <= pair_source_res;
+            sp_loaded <= 1'b1;
         end else if (sp_update) begin
             sp_q <= start_diff[15:0];
             sp_res_q <= start_res ^ (hit_sp ? inj_mask : 2'b00);
@@ -321,7 +509,9 @@ module dcmp_copier_plan #(
     end
 
     always @(posedge clk_core) begin
-        if (load) begin
+        if (a_from_pair) begin
+            match_issued <= {5'd0, b_match_now};
+        end else if (load_raw) begin
             match_issued <= 11'd0;
         end else if (launch_bytes && lit_fits && total_over) begin
             match_issued <= issued_cap;
@@ -340,7 +530,7 @@ module dcmp_copier_plan #(
     // Residue errors are taken once per rising edge so a stale wrong residue marks one extent only.
     always @(posedge clk_core) begin
         if (core_rst || flush) begin
-            error_seen <= 5'd0;
+            error_seen <= 9'd0;
             fault_pending <= 1'b0;
             wp_fault <= 1'b0;
         end else begin
@@ -355,9 +545,12 @@ module dcmp_copier_plan #(
     end
 
     // CHECKED REGISTERS
-    assign chk_value = {match_len_q, lit_len_q, offset_q, sp_q, wp_q};
-    assign chk_res = {match_len_res_q, lit_len_res_q, offset_res_q, sp_res_q, wp_res_q};
-    assign chk_live = {entries_loaded, entries_loaded, entries_loaded, sp_loaded, 1'b1};
+    // B's fields are checked while A holds an entry of the same extent, so that a mismatch marks
+    // B's extent; otherwise A's checks see them after the move.
+    wire        b_live = b_valid && entry_valid && !entry_end && !closing;
+    assign chk_value = {5'd0, b_match, 5'd0, b_lit, b_offset, spb_q, match_len_q, lit_len_q, offset_q, sp_q, wp_q};
+    assign chk_res = {b_match_res, b_lit_res, b_offset_res, spb_res_q, match_len_res_q, lit_len_res_q, offset_res_q, sp_res_q, wp_res_q};
+    assign chk_live = {b_live, b_live, b_live, spb_loaded, entries_loaded, entries_loaded, entries_loaded, sp_loaded, 1'b1};
 
     // LITERAL ROTATION
     reg [287:0] lanes_in;
@@ -367,15 +560,17 @@ module dcmp_copier_plan #(
     reg [287:0] rotate8;
     reg [287:0] lanes_rotated;
     integer     lane;
+    // With no literals left in A, any literals of the cycle are B's and start after A's bytes.
+    wire [4:0]  lit_lane = wp_q[4:0] + ((lit_len_q == 16'd0) ? total_q[4:0] : 5'd0);
     always @* begin
         for (lane = 0; lane < 32; lane = lane + 1) begin
             lanes_in[9*lane +: 9] = {lit_parity[lane], lit_data[8*lane +: 8]};
         end
-        rotate1 = wp_q[0] ? {lanes_in[278:0], lanes_in[287:279]} : lanes_in;
-        rotate2 = wp_q[1] ? {rotate1[269:0], rotate1[287:270]} : rotate1;
-        rotate4 = wp_q[2] ? {rotate2[251:0], rotate2[287:252]} : rotate2;
-        rotate8 = wp_q[3] ? {rotate4[215:0], rotate4[287:216]} : rotate4;
-        lanes_rotated = wp_q[4] ? {rotate8[143:0], rotate8[287:144]} : rotate8;
+        rotate1 = lit_lane[0] ? {lanes_in[278:0], lanes_in[287:279]} : lanes_in;
+        rotate2 = lit_lane[1] ? {rotate1[269:0], rotate1[287:270]} : rotate1;
+        rotate4 = lit_lane[2] ? {rotate2[251:0], rotate2[287:252]} : rotate2;
+        rotate8 = lit_lane[3] ? {rotate4[215:0], rotate4[287:216]} : rotate4;
+        lanes_rotated = lit_lane[4] ? {rotate8[143:0], rotate8[287:144]} : rotate8;
     end
 
     // BANKS OF A FAR READ
@@ -415,7 +610,13 @@ module dcmp_copier_plan #(
             chunk_record <= makes_record;
             chunk_end <= is_close || (entry_finish && entry_end && !end_unaligned);
             chunk_format <= closing ? closing_format : entry_format;
-            chunk_mark <= (closing ? closing_mark : entry_marked) || fault_now;
+            chunk_mark <= (closing ? closing_mark : entry_marked) || fault_now || (pair_launch && b_marked);
+            chunk_pair_lit <= pair_launch ? b_lit_now : 6'd0;
+            chunk_pair_match <= pair_launch ? b_match_now : 6'd0;
+            chunk_pair_offset <= b_offset;
+            chunk_pair_source <= pair_source;
+            chunk_pair_banks <= pair_banks;
+            chunk_pair_far <= pair_launch && pair_reads;
         end
     end
 

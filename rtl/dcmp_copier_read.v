@@ -22,6 +22,12 @@ module dcmp_copier_read (
     input  wire         chunk_format,
     input  wire         chunk_mark,
     input  wire [287:0] chunk_lanes,
+    input  wire [5:0]   chunk_pair_lit,
+    input  wire [5:0]   chunk_pair_match,
+    input  wire [15:0]  chunk_pair_offset,
+    input  wire [15:0]  chunk_pair_source,
+    input  wire [7:0]   chunk_pair_banks,
+    input  wire         chunk_pair_far,
     output wire         hold,
 
     // history state
@@ -50,19 +56,35 @@ module dcmp_copier_read (
     output reg          stage_end,
     output reg          stage_format,
     output reg          stage_mark,
-    output reg  [287:0] stage_lanes
+    output reg  [287:0] stage_lanes,
+    output reg  [5:0]   stage_pair_lit,
+    output reg  [5:0]   stage_pair_match,
+    output reg  [4:0]   stage_pair_rotate,
+    output reg  [4:0]   stage_pair_source,
+    output reg  [3:0]   stage_pair_beats_back,
+    output reg          stage_pair_far
 );
 
     // ROWS OF THE READ
     wire [2:0]  first_bank = chunk_source[4:2];
     wire [10:0] first_row = chunk_source[15:5];
     wire [10:0] next_row = first_row + 11'd1;
+    wire [2:0]  pair_first_bank = chunk_pair_source[4:2];
+    wire [10:0] pair_first_row = chunk_pair_source[15:5];
+    wire [10:0] pair_next_row = pair_first_row + 11'd1;
+    wire [7:0]  own_banks = chunk_far ? chunk_banks : 8'd0;
+    wire [7:0]  pair_banks = chunk_pair_far ? chunk_pair_banks : 8'd0;
 
+    // A and B read disjoint banks, each bank at its owner's row
     reg  [87:0] rows_needed;
     integer     bank;
     always @* begin
         for (bank = 0; bank < 8; bank = bank + 1) begin
-            rows_needed[11*bank +: 11] = (bank[2:0] < first_bank) ? next_row : first_row;
+            if (pair_banks[bank]) begin
+                rows_needed[11*bank +: 11] = (bank[2:0] < pair_first_bank) ? pair_next_row : pair_first_row;
+            end else begin
+                rows_needed[11*bank +: 11] = (bank[2:0] < first_bank) ? next_row : first_row;
+            end
         end
     end
 
@@ -73,22 +95,29 @@ module dcmp_copier_read (
     // one word per cycle, so 32 bytes more cover that cycle.
     // A read ends at most 31 bytes after its first byte, so the offset is compared with the
     // bound plus 31.
+    // B starts up to 31 bytes after A, so its offset is compared with the bound plus 32.
     reg  [9:0]  lag;
-    wire [5:0]  chunk_bytes = chunk_valid ? chunk_lit + chunk_match : 6'd0;
+    reg  [10:0] pair_lag;
+    wire [5:0]  chunk_bytes = chunk_valid ? chunk_lit + chunk_match + chunk_pair_lit + chunk_pair_match : 6'd0;
     wire        committed = chunk_offset > {6'd0, lag};
-    wire        bank_busy = (chunk_banks & must_drain) != 8'd0;
-    wire        far_read = chunk_valid && chunk_far;
+    wire        pair_committed = chunk_pair_offset > {5'd0, pair_lag};
+    wire        bank_busy = ((own_banks | pair_banks) & must_drain) != 8'd0;
+    wire        far_read = chunk_valid && (chunk_far || chunk_pair_far);
 
-    assign hold = far_read && (!committed || bank_busy);
+    assign hold = far_read && ((chunk_far && !committed) || (chunk_pair_far && !pair_committed) || bank_busy);
     assign read_fire = far_read && !hold;
-    assign read_banks = chunk_banks;
+    assign read_banks = own_banks | pair_banks;
     assign read_rows = rows_needed;
+
+    wire [9:0]  lag_next = {2'd0, buffer_depth, 5'd0} + 10'd66 + {4'd0, chunk_bytes} + {4'd0, select_bytes};
 
     always @(posedge clk_core) begin
         if (core_rst || flush) begin
             lag <= 10'd1023;
+            pair_lag <= 11'd2047;
         end else begin
-            lag <= {2'd0, buffer_depth, 5'd0} + 10'd66 + {4'd0, chunk_bytes} + {4'd0, select_bytes};
+            lag <= lag_next;
+            pair_lag <= {1'b0, lag_next} + 11'd32;
         end
     end
 
@@ -123,7 +152,7 @@ module dcmp_copier_read (
             select_bytes <= 6'd0;
         end else begin
             stage_valid <= chunk_valid && !hold;
-            select_bytes <= (chunk_valid && !hold) ? chunk_lit + chunk_match : 6'd0;
+            select_bytes <= (chunk_valid && !hold) ? chunk_bytes : 6'd0;
         end
     end
 
@@ -146,6 +175,12 @@ module dcmp_copier_read (
             stage_end <= chunk_end;
             stage_format <= chunk_format;
             stage_mark <= chunk_mark;
+            stage_pair_lit <= chunk_pair_lit;
+            stage_pair_match <= chunk_pair_match;
+            stage_pair_rotate <= chunk_pair_offset[4:0];
+            stage_pair_source <= chunk_pair_source[4:0];
+            stage_pair_beats_back <= chunk_wp[8:5] - chunk_pair_source[8:5];
+            stage_pair_far <= chunk_pair_far;
         end
     end
 

@@ -23,6 +23,12 @@ module dcmp_copier_select (
     input  wire         stage_format,
     input  wire         stage_mark,
     input  wire [287:0] stage_lanes,
+    input  wire [5:0]   stage_pair_lit,
+    input  wire [5:0]   stage_pair_match,
+    input  wire [4:0]   stage_pair_rotate,
+    input  wire [4:0]   stage_pair_source,
+    input  wire [3:0]   stage_pair_beats_back,
+    input  wire         stage_pair_far,
 
     // chunk to the merge loop
     output reg          merge_valid,
@@ -40,6 +46,12 @@ module dcmp_copier_select (
     output reg  [287:0] merge_lanes,
     output reg  [159:0] merge_select,
     output reg  [127:0] merge_code,
+    output reg  [5:0]   merge_pair_lit,
+    output reg  [5:0]   merge_pair_match,
+    output reg  [4:0]   merge_pair_rotate,
+    output reg  [4:0]   merge_pair_source,
+    output reg          merge_pair_far,
+    output reg  [127:0] merge_pair_code,
     output wire [5:0]   merge_bytes
 );
 
@@ -81,6 +93,21 @@ module dcmp_copier_select (
         end
     end
 
+    // B'S SOURCE CODES
+    // B's source lies in the completed window beats or in the bank read, never in this cycle's bytes.
+    reg  [127:0] pair_code_next;
+    always @* begin
+        for (lane = 0; lane < 32; lane = lane + 1) begin
+            if (stage_pair_far) begin
+                pair_code_next[4*lane +: 4] = 4'd10;
+            end else if (lane[4:0] >= stage_pair_source) begin
+                pair_code_next[4*lane +: 4] = stage_pair_beats_back;
+            end else begin
+                pair_code_next[4*lane +: 4] = stage_pair_beats_back - 4'd1;
+            end
+        end
+    end
+
     // MERGE REGISTER
     always @(posedge clk_core) begin
         if (core_rst || flush) begin
@@ -90,7 +117,7 @@ module dcmp_copier_select (
         end
     end
 
-    assign merge_bytes = merge_valid ? merge_lit + merge_match : 6'd0;
+    assign merge_bytes = merge_valid ? merge_lit + merge_match + merge_pair_lit + merge_pair_match : 6'd0;
 
     always @(posedge clk_core) begin
         merge_wp <= stage_wp;
@@ -104,6 +131,11 @@ module dcmp_copier_select (
         merge_end <= stage_end;
         merge_format <= stage_format;
         merge_mark <= stage_mark;
+        merge_pair_lit <= stage_pair_lit;
+        merge_pair_match <= stage_pair_match;
+        merge_pair_rotate <= stage_pair_rotate;
+        merge_pair_source <= stage_pair_source;
+        merge_pair_far <= stage_pair_far;
     end
 
     wire select_clock;
@@ -118,6 +150,7 @@ module dcmp_copier_select (
         merge_lanes <= stage_lanes;
         merge_select <= select_next;
         merge_code <= code_next;
+        merge_pair_code <= pair_code_next;
     end
 
 endmodule

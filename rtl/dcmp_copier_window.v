@@ -20,6 +20,12 @@ module dcmp_copier_window (
     input  wire [287:0]  merge_lanes,
     input  wire [159:0]  merge_select,
     input  wire [127:0]  merge_code,
+    input  wire [5:0]    merge_pair_lit,
+    input  wire [5:0]    merge_pair_match,
+    input  wire [4:0]    merge_pair_rotate,
+    input  wire [4:0]    merge_pair_source,
+    input  wire          merge_pair_far,
+    input  wire [127:0]  merge_pair_code,
 
     // history read data and its parity check
     input  wire [287:0]  bank_lanes,
@@ -57,9 +63,18 @@ module dcmp_copier_window (
     // LANE MASKS
     wire [4:0]   start_lane = merge_wp[4:0];
     wire [4:0]   match_lane = merge_wp[4:0] + merge_lit[4:0];
-    wire [5:0]   bytes = merge_lit + merge_match;
+    wire [5:0]   own_bytes = merge_lit + merge_match;
+    wire [5:0]   bytes = own_bytes + merge_pair_lit + merge_pair_match;
+    wire [4:0]   pair_lit_lane = merge_wp[4:0] + own_bytes[4:0];
+    wire [4:0]   pair_match_lane = pair_lit_lane + merge_pair_lit[4:0];
+    reg  [31:0]  own_lit_mask;
     reg  [31:0]  lit_mask;
     reg  [31:0]  match_mask;
+    reg  [31:0]  pair_match_mask;
+    reg  [31:0]  pair_used;
+    reg  [4:0]   offset_from_pair_lit;
+    reg  [4:0]   offset_from_pair_match;
+    reg  [4:0]   offset_from_pair_source;
     reg  [31:0]  beat_old_mask;
     reg  [31:0]  word_old_mask;
     reg  [31:0]  source_used;
@@ -72,7 +87,13 @@ module dcmp_copier_window (
             offset_from_start = lane[4:0] - start_lane;
             offset_from_match = lane[4:0] - match_lane;
             offset_from_source = lane[4:0] - merge_source;
-            lit_mask[lane] = ({1'b0, offset_from_start} < merge_lit);
+            offset_from_pair_lit = lane[4:0] - pair_lit_lane;
+            offset_from_pair_match = lane[4:0] - pair_match_lane;
+            offset_from_pair_source = lane[4:0] - merge_pair_source;
+            own_lit_mask[lane] = ({1'b0, offset_from_start} < merge_lit);
+            lit_mask[lane] = own_lit_mask[lane] || ({1'b0, offset_from_pair_lit} < merge_pair_lit);
+            pair_match_mask[lane] = ({1'b0, offset_from_pair_match} < merge_pair_match);
+            pair_used[lane] = merge_pair_far && ({1'b0, offset_from_pair_source} < merge_pair_match);
             match_mask[lane] = ({1'b0, offset_from_match} < merge_match);
             beat_old_mask[lane] = (lane[4:0] < start_lane);
             word_old_mask[lane] = (lane[4:2] == start_lane[4:2]) && (lane[1:0] < start_lane[1:0]);
@@ -97,7 +118,7 @@ module dcmp_copier_window (
     always @* begin
         for (lane = 0; lane < 32; lane = lane + 1) begin
             code = merge_code[4*lane +: 4];
-            premerge[9*lane +: 9] = lit_mask[lane] ? merge_lanes[9*lane +: 9] : recent[9*lane +: 9];
+            premerge[9*lane +: 9] = own_lit_mask[lane] ? merge_lanes[9*lane +: 9] : recent[9*lane +: 9];
             pair01 = code[0] ? beat1[9*lane +: 9] : recent[9*lane +: 9];
             pair23 = code[0] ? beat3[9*lane +: 9] : beat2[9*lane +: 9];
             pair45 = code[0] ? beat5[9*lane +: 9] : beat4[9*lane +: 9];
@@ -109,6 +130,36 @@ module dcmp_copier_window (
             source[9*lane +: 9] = code[3] ? upper : octet07;
         end
     end
+
+    // B'S SOURCE AND ROTATION
+    // Registers only: the completed beats or the bank read, then one rotation by B's offset.
+    reg  [287:0] pair_source_lanes;
+    reg  [3:0]   pair_code;
+    reg  [8:0]   pair_low;
+    reg  [8:0]   pair_high;
+    always @* begin
+        for (lane = 0; lane < 32; lane = lane + 1) begin
+            pair_code = merge_pair_code[4*lane +: 4];
+            case (pair_code[2:0])
+                3'd0: pair_low = recent[9*lane +: 9];
+                3'd1: pair_low = beat1[9*lane +: 9];
+                3'd2: pair_low = beat2[9*lane +: 9];
+                3'd3: pair_low = beat3[9*lane +: 9];
+                3'd4: pair_low = beat4[9*lane +: 9];
+                3'd5: pair_low = beat5[9*lane +: 9];
+                3'd6: pair_low = beat6[9*lane +: 9];
+                default: pair_low = beat7[9*lane +: 9];
+            endcase
+            pair_high = pair_code[1] ? bank_lanes[9*lane +: 9] : beat8[9*lane +: 9];
+            pair_source_lanes[9*lane +: 9] = pair_code[3] ? pair_high : pair_low;
+        end
+    end
+
+    wire [287:0] pair_rotate1 = merge_pair_rotate[0] ? {pair_source_lanes[278:0], pair_source_lanes[287:279]} : pair_source_lanes;
+    wire [287:0] pair_rotate2 = merge_pair_rotate[1] ? {pair_rotate1[269:0], pair_rotate1[287:270]} : pair_rotate1;
+    wire [287:0] pair_rotate4 = merge_pair_rotate[2] ? {pair_rotate2[251:0], pair_rotate2[287:252]} : pair_rotate2;
+    wire [287:0] pair_rotate8 = merge_pair_rotate[3] ? {pair_rotate4[215:0], pair_rotate4[287:216]} : pair_rotate4;
+    wire [287:0] pair_picked = merge_pair_rotate[4] ? {pair_rotate8[143:0], pair_rotate8[287:144]} : pair_rotate8;
 
     // REPLICATE
     // One 32-to-1 selector per output bit, on bit planes of the source lanes.
@@ -138,6 +189,8 @@ module dcmp_copier_window (
                 merged[9*lane +: 9] = merge_lanes[9*lane +: 9];
             end else if (match_mask[lane]) begin
                 merged[9*lane +: 9] = picked[9*lane +: 9];
+            end else if (pair_match_mask[lane]) begin
+                merged[9*lane +: 9] = pair_picked[9*lane +: 9];
             end else begin
                 merged[9*lane +: 9] = recent[9*lane +: 9];
             end
@@ -148,9 +201,10 @@ module dcmp_copier_window (
 
     // BEAT COMPLETION
     wire         shift = merge_valid && (merge_close ? (start_lane != 5'd0) : ({1'b0, start_lane} + bytes >= 6'd32));
-    wire         chunk_bad = merge_mark || (merge_far && ((bank_error & source_used) != 32'd0));
+    wire [31:0]  own_used = merge_far ? source_used : 32'd0;
+    wire         chunk_bad = merge_mark || ((bank_error & (own_used | pair_used)) != 32'd0);
 
-    assign bank_live = (merge_valid && merge_far) ? source_used : 32'd0;
+    assign bank_live = merge_valid ? (own_used | pair_used) : 32'd0;
 
     // COMPLETE WORDS
     reg  [7:0]   push_mask;

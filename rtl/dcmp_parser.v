@@ -23,7 +23,9 @@ module dcmp_parser #(
     output reg                           ps_lit_issued,
     output wire                          seq_valid,
     output wire [63:0]                   seq_entry,
-    input  wire                          seq_ready,
+    output wire                          seq_valid2,
+    output wire [63:0]                   seq_entry2,
+    input  wire [1:0]                    seq_take,
     output wire [16*3*PARSER_LANES-1:0]  ps_chk_value,
     output wire [2*3*PARSER_LANES-1:0]   ps_chk_res,
     output wire [3*PARSER_LANES-1:0]     ps_chk_live,
@@ -1276,8 +1278,12 @@ module dcmp_parser #(
     wire        head_valid1;
     wire [47:0] head_entry0;
     wire [47:0] head_entry1;
-    wire        pop0 = seq_ready & ~read_turn & head_valid0;
-    wire        pop1 = seq_ready & read_turn & head_valid1;
+    // The copier takes the entry whose turn it is, and with it the other queue's head, which is
+    // the next entry, as entries alternate between the queues.
+    wire        take_any = (seq_take != 2'd0);
+    wire        take_both = (seq_take == 2'd2);
+    wire        pop0 = (take_any & ~read_turn & head_valid0) | (take_both & read_turn & head_valid0);
+    wire        pop1 = (take_any & read_turn & head_valid1) | (take_both & ~read_turn & head_valid1);
     wire        ram_chip_enable0;
     wire        ram_write_enable0;
     wire [6:0]  ram_address0;
@@ -1344,12 +1350,14 @@ module dcmp_parser #(
     always @(posedge clk_core) begin
         if (clear) begin
             read_turn <= 1'b0;
-        end else if (pop0 | pop1) begin
+        end else if (take_any & ~take_both & (pop0 | pop1)) begin
             read_turn <= ~read_turn;
         end
     end
 
     assign seq_valid = read_turn ? head_valid1 : head_valid0;
     assign seq_entry = {16'd0, read_turn ? head_entry1 : head_entry0};
+    assign seq_valid2 = read_turn ? (head_valid1 & head_valid0) : (head_valid0 & head_valid1);
+    assign seq_entry2 = {16'd0, read_turn ? head_entry0 : head_entry1};
 
 endmodule
