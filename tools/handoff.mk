@@ -48,18 +48,68 @@ $(HANDOFF_WORK)/block_%.txt: $(HANDOFF_DB) $(HANDOFF_DIR)/dcmp_%.spef $(HANDOFF_
 	  > $(HANDOFF_WORK)/block_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/block_$*.log; exit 1; }
 	mv $@.new $@
 
-# The views read as a top reads them, in an open-tool session of their own for each corner:
-# $(1) views folder, $(2) corner, $(3) output file.
+# ISOLATED READINGS
+# Each reading of the hand-off runs in a copy of the files it needs, in namespaces in which
+# /opt/signoff, the project and its build are empty (scripts/handoff/isolated.sh).
+HANDOFF_HIDDEN ?= $(realpath $(CURDIR) $(BUILD))
 HANDOFF_TOP_EXE ?= $(shell command -v openroad)
-handoff_top_read = HANDOFF_VIEWS=$(1) HANDOFF_CORNER=$(2) HANDOFF_SCRATCH=$(dir $(3))top_scratch \
-  HANDOFF_TECH_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
-  HANDOFF_SITE=asap7sc7p5t HANDOFF_TRACKS=$(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl HANDOFF_TOP_OUT=$(3).new \
-  $(HANDOFF_TOP_EXE) -no_init -no_splash -exit scripts/handoff/top_read.tcl > $(3:.txt=.log) 2>&1 \
-  || { tail -20 $(3:.txt=.log); exit 1; }; mv $(3).new $(3)
+HANDOFF_STA_EXE ?= $(shell command -v sta)
+handoff_sdc = dcmp_$(if $(filter shift,$(1)),shift_)$(2).sdc
 
-$(HANDOFF_WORK)/top_%.txt: $(HANDOFF_DIR)/manifest.txt scripts/handoff/top_read.tcl
+# The views read as a top reads them, in an open-tool session of its own for each corner:
+# $(1) views folder, $(2) corner, $(3) output file.
+handoff_top_read = HANDOFF_HIDDEN="$(HANDOFF_HIDDEN)" HANDOFF_CORNER=$(2) \
+  HANDOFF_TECH_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+  HANDOFF_SITE=asap7sc7p5t HANDOFF_TRACKS=$(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl \
+  scripts/handoff/isolated.sh $(3:.txt=) $(1)/dcmp.lef $(1)/dcmp_$(2).lib $(1)/$(call handoff_sdc,func,$(2)) \
+  scripts/handoff/top_read.tcl scripts/handoff/isolation.tcl \
+  -- $(HANDOFF_TOP_EXE) -no_init -no_splash -exit top_read.tcl > $(3:.txt=.log) 2>&1 \
+  || { tail -20 $(3:.txt=.log); exit 1; }; mv $(3:.txt=)/reading.txt $(3); rm -rf $(3:.txt=)
+
+$(HANDOFF_WORK)/top_%.txt: $(HANDOFF_DIR)/manifest.txt scripts/handoff/top_read.tcl scripts/handoff/isolation.tcl scripts/handoff/isolated.sh
 	@mkdir -p $(HANDOFF_WORK)
 	$(call handoff_top_read,$(HANDOFF_DIR),$*,$@)
+
+# The netlist, parasitics and constraints as an integrator's timer reads them, one mode at one
+# corner: $(1) views folder, $(2) mode, $(3) corner, $(4) scratch folder, with its log beside it.
+handoff_isolated_read = HANDOFF_HIDDEN="$(HANDOFF_HIDDEN)" HANDOFF_CORNER=$(3) HANDOFF_SDC=$(call handoff_sdc,$(2),$(3)) \
+  HANDOFF_LIBS="$(strip $(call handoff_libs,$(handoff_kit_corner_$(3))))" \
+  scripts/handoff/isolated.sh $(4) $(1)/dcmp.v $(1)/dcmp_$(3).spef $(1)/$(call handoff_sdc,$(2),$(3)) \
+  scripts/handoff/block_read.tcl scripts/handoff/isolation.tcl scripts/handoff/port_slacks.tcl \
+  -- $(HANDOFF_STA_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) block_read.tcl > $(4).log 2>&1
+
+$(HANDOFF_WORK)/isolated_%.txt $(HANDOFF_WORK)/isolated_%.read.sdc: $(HANDOFF_DIR)/manifest.txt scripts/handoff/block_read.tcl \
+  scripts/handoff/isolation.tcl scripts/handoff/port_slacks.tcl scripts/handoff/isolated.sh
+	@mkdir -p $(HANDOFF_WORK)
+	$(call handoff_isolated_read,$(HANDOFF_DIR),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(HANDOFF_WORK)/isolated_$*) \
+	  || { tail -20 $(HANDOFF_WORK)/isolated_$*.log; exit 1; }
+	mv $(HANDOFF_WORK)/isolated_$*/reading.sdc $(HANDOFF_WORK)/isolated_$*.read.sdc
+	mv $(HANDOFF_WORK)/isolated_$*/reading.txt $(HANDOFF_WORK)/isolated_$*.txt
+	rm -rf $(HANDOFF_WORK)/isolated_$*
+
+# The same session without the namespaces, which must stop before it reads anything: $(1) folder
+handoff_exposed_read = ( rm -rf $(1) && mkdir -p $(1) && cp scripts/handoff/block_read.tcl scripts/handoff/isolation.tcl $(1)/ \
+  && cd $(1) && HANDOFF_HIDDEN="$(HANDOFF_HIDDEN)" $(HANDOFF_STA_EXE) -no_init -no_splash -exit block_read.tcl )
+
+# SIGN-OFF READINGS
+# The sign-off constraints of each mode as sign-off's own timer reads them at each corner: the
+# final DEF with only that corner's libraries, the hand-off's parasitics, then the constraints,
+# which read the helper. The helper's mean clock arrival resolves the hand-off's budgets.
+HANDOFF_READ_EXE ?= $(shell command -v openroad)
+handoff_signoff_read = HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_LIBS="$(strip $(call handoff_libs,$(handoff_kit_corner_$(2))))" \
+  HANDOFF_DEF=$(LAYOUT_WORK)/dcmp_final.def HANDOFF_SPEF=$(HANDOFF_DIR)/dcmp_$(2).spef HANDOFF_SDC=$(HANDOFF_WORK)/signoff_$(1).sdc \
+  HANDOFF_READING=$(HANDOFF_WORK)/signoff_$(1)_$(2).txt HANDOFF_READING_SDC=$(HANDOFF_WORK)/signoff_$(1)_$(2).read.sdc \
+  HANDOFF_PORT_SLACKS=scripts/handoff/port_slacks.tcl \
+  $(HANDOFF_READ_EXE) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/handoff/signoff_reading.tcl \
+  > $(HANDOFF_WORK)/signoff_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/signoff_$(1)_$(2).log; exit 1; }
+
+$(HANDOFF_WORK)/signoff_func_%.txt $(HANDOFF_WORK)/signoff_func_%.read.sdc: $(LAYOUT_WORK)/dcmp_final.def $(HANDOFF_DIR)/dcmp_%.spef \
+  $(HANDOFF_WORK)/signoff_func.sdc flow/handoff/signoff_reading.tcl scripts/handoff/port_slacks.tcl
+	$(call handoff_signoff_read,func,$*)
+
+$(HANDOFF_WORK)/signoff_shift_%.txt $(HANDOFF_WORK)/signoff_shift_%.read.sdc: $(LAYOUT_WORK)/dcmp_final.def $(HANDOFF_DIR)/dcmp_%.spef \
+  $(HANDOFF_WORK)/signoff_shift.sdc flow/handoff/signoff_reading.tcl scripts/handoff/port_slacks.tcl
+	$(call handoff_signoff_read,shift,$*)
 
 # A bad copy for the check: the fast view written without the parasitics.
 HANDOFF_BAD ?= $(HANDOFF_WORK)/check_bad
