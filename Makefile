@@ -118,14 +118,17 @@ runs/dcmp_layout.png: $(LAYOUT_PICTURE_DEF) scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --lef $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS)) --def $< --width 560 --out $@
 
 # HAND-OFF
-# Views for the controller's top level from the final layout. The router's sessions are in
-# tools/handoff.mk; the constraints, GDS and pin order are copies.
+# Views for the controller's top level from the final layout. The router's and the timers'
+# sessions are in tools/handoff.mk; the GDS and pin order are copies.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_BAD ?= $(HANDOFF_WORK)/check_bad
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,dcmp.gds dcmp.lef dcmp.v dcmp.sdc dcmp_shift.sdc south_pin_order.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),dcmp_$(corner).lib dcmp_$(corner).spef))
+HANDOFF_MODES := func shift
+HANDOFF_FUNC_SDCS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dcmp_$(corner).sdc)
+HANDOFF_SHIFT_SDCS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dcmp_shift_$(corner).sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,dcmp.gds dcmp.lef dcmp.v south_pin_order.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),dcmp_$(corner).lib dcmp_$(corner).spef)) $(HANDOFF_FUNC_SDCS) $(HANDOFF_SHIFT_SDCS)
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
@@ -133,17 +136,30 @@ $(HANDOFF_DIR)/dcmp.gds: $(LAYOUT_WORK)/dcmp_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/dcmp.sdc: constraints/dcmp_func.sdc constraints/dcmp_flow.sdc scripts/handoff/inline_sdc.tcl
+# The sign-off constraints of each mode, with the project's own sourced files inlined
+$(HANDOFF_WORK)/signoff_func.sdc: constraints/dcmp_func.sdc constraints/dcmp_flow.sdc scripts/handoff/inline_sdc.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/handoff/inline_sdc.tcl $< $@
 
-$(HANDOFF_DIR)/dcmp_shift.sdc: constraints/dcmp_shift.sdc scripts/handoff/inline_sdc.tcl
+$(HANDOFF_WORK)/signoff_shift.sdc: constraints/dcmp_shift.sdc scripts/handoff/inline_sdc.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/handoff/inline_sdc.tcl $< $@
 
 $(HANDOFF_WORK)/views.sdc: constraints/dcmp_func.sdc constraints/dcmp_flow.sdc scripts/handoff/inline_sdc.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/handoff/inline_sdc.tcl $< $@ -views
+
+# The hand-off's constraints stand alone: each corner's copy has the budgets resolved at the
+# mean clock arrival that the sign-off helper gives at that corner.
+$(HANDOFF_FUNC_SDCS): $(HANDOFF_DIR)/dcmp_%.sdc: $(HANDOFF_WORK)/signoff_func_%.txt $(HANDOFF_WORK)/signoff_func.sdc \
+  scripts/handoff/standalone_sdc.tcl
+	tclsh scripts/handoff/standalone_sdc.tcl $(HANDOFF_WORK)/signoff_func.sdc $< $@ \
+	  "dcmp functional constraints at $(handoff_kit_corner_$*), written by make handoff from constraints/dcmp_func.sdc"
+
+$(HANDOFF_SHIFT_SDCS): $(HANDOFF_DIR)/dcmp_shift_%.sdc: $(HANDOFF_WORK)/signoff_shift_%.txt $(HANDOFF_WORK)/signoff_shift.sdc \
+  scripts/handoff/standalone_sdc.tcl
+	tclsh scripts/handoff/standalone_sdc.tcl $(HANDOFF_WORK)/signoff_shift.sdc $< $@ \
+	  "dcmp scan shift constraints at $(handoff_kit_corner_$*), written by make handoff from constraints/dcmp_shift.sdc"
 
 $(HANDOFF_DIR)/south_pin_order.txt: flow/south_pin_order.txt
 	@mkdir -p $(@D)
@@ -162,9 +178,13 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_WORK)/commit.txt $(HANDOFF_VIEWS)
 	{ cat $<; cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.new
 	mv $@.new $@
 
-# The check reads each corner's views as a top does and compares their arcs with the routed
-# block's own timing at SS and FF. It must also fail a bad copy.
-HANDOFF_READINGS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/top_$(corner).txt) \
+# The check reads each corner's views as a top does, and the netlist, parasitics and constraints
+# of each mode and corner as an integrator's timer does, each in a session that can reach neither
+# the sign-off command's files nor the project. It compares the arcs with the routed block's own
+# timing at SS and FF, and the constraints as read with the sign-off constraints as read. It must
+# also fail a bad copy.
+HANDOFF_READINGS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/top_$(corner).txt \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/isolated_$(mode)_$(corner).txt $(HANDOFF_WORK)/signoff_$(mode)_$(corner).txt)) \
   $(HANDOFF_WORK)/block_ss.txt $(HANDOFF_WORK)/block_ff.txt
 
 handoff-check: handoff-check-views handoff-check-bad
@@ -174,15 +194,27 @@ handoff-check-views: handoff $(HANDOFF_READINGS)
 	$(PYTHON) scripts/scan/trace_chains.py $(HANDOFF_DIR)/dcmp.v > $(HANDOFF_WORK)/scan_chains.txt
 	sed 's/^/FIGURE scan /' $(HANDOFF_WORK)/scan_chains.txt
 
-# The bad copy's LEF lacks the irq pin, its fast view was written without the parasitics, and
-# both copies are placed exactly where asked, off the tracks.
-handoff-check-bad: handoff $(HANDOFF_WORK)/block_ss.txt $(HANDOFF_WORK)/block_ff.txt $(HANDOFF_BAD)/views/dcmp_ff.lib
+# The bad copy's LEF lacks the irq pin, its fast view was written without the parasitics, both
+# copies are placed exactly where asked, off the tracks, and its SS constraints are the sign-off
+# constraints, which read the sign-off helper from outside the hand-off. The isolated session
+# must refuse to run where the sign-off command's files can be read.
+HANDOFF_BAD_READINGS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),isolated_$(mode)_$(corner).txt isolated_$(mode)_$(corner).read.sdc))
+
+handoff-check-bad: handoff $(HANDOFF_READINGS) $(HANDOFF_BAD)/views/dcmp_ff.lib
 	find $(HANDOFF_BAD)/views -type l -delete
-	ln -s $(addprefix $(abspath $(HANDOFF_DIR))/,$(filter-out dcmp.lef dcmp_ff.lib,$(notdir $(HANDOFF_VIEWS))) manifest.txt) \
+	rm -rf $(HANDOFF_BAD)/isolated_* $(HANDOFF_BAD)/exposed
+	ln -s $(addprefix $(abspath $(HANDOFF_DIR))/,$(filter-out dcmp.lef dcmp_ff.lib dcmp_ss.sdc,$(notdir $(HANDOFF_VIEWS))) manifest.txt) \
 	  $(HANDOFF_BAD)/views/
 	awk '/^  PIN irq$$/ { skip = 1 } !skip { print } /^  END irq$$/ { skip = 0 }' $(HANDOFF_DIR)/dcmp.lef \
 	  > $(HANDOFF_BAD)/views/dcmp.lef
+	cp $(HANDOFF_WORK)/signoff_func.sdc $(HANDOFF_BAD)/views/dcmp_ss.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_PLACE_EXACT=1 $(call handoff_top_read,$(HANDOFF_BAD)/views,$(corner),$(HANDOFF_BAD)/top_$(corner).txt);)
+	! $(call handoff_isolated_read,$(HANDOFF_BAD)/views,func,ss,$(HANDOFF_BAD)/isolated_func_ss)
+	grep -q 'couldn.t read file "/opt/signoff/sdc.tcl"' $(HANDOFF_BAD)/isolated_func_ss.log
+	rm -rf $(HANDOFF_BAD)/isolated_func_ss
+	ln -s $(addprefix $(abspath $(HANDOFF_WORK))/,$(filter-out isolated_func_ss.%,$(HANDOFF_BAD_READINGS))) $(HANDOFF_BAD)/
+	! $(call handoff_exposed_read,$(HANDOFF_BAD)/exposed) > $(HANDOFF_BAD)/exposed.log 2>&1
+	grep -q "^isolation: not isolated, /opt/signoff/sdc.tcl can be read$$" $(HANDOFF_BAD)/exposed.log
 	! tclsh scripts/handoff/check_handoff.tcl $(HANDOFF_BAD)/views rtl/dcmp.v flow/south_pin_order.txt $(HANDOFF_BAD) $(HANDOFF_WORK) \
 	  > $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL lef_pins: missing from the LEF: irq$$" $(HANDOFF_BAD)/check.txt
@@ -190,6 +222,8 @@ handoff-check-bad: handoff $(HANDOFF_WORK)/block_ss.txt $(HANDOFF_WORK)/block_ff
 	grep -q "^FAIL top_tracks/ff: [0-9]* pins off the tracks" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL arcs/ff/u_west: .*, 4 missing: irq/.*, [0-9]* differ by more than 2.0 ps" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL latency/ff/clk_core/max: view" $(HANDOFF_BAD)/check.txt
+	grep -q "^FAIL sdc_alone/dcmp_ss.sdc: line [0-9]* is no plain constraint: source /opt/signoff/sdc.tcl$$" $(HANDOFF_BAD)/check.txt
+	grep -q "^FAIL sdc_read/func/ss: no isolated reading" $(HANDOFF_BAD)/check.txt
 	@grep "^FAIL" $(HANDOFF_BAD)/check.txt
 	@echo "handoff-check: the check failed the bad copy as expected"
 

@@ -1,9 +1,13 @@
 lassign $argv dir rtl_top pin_order top_dir block_dir
 set corners {ss tt ff}
 set timed_corners {ss ff}
-set views [list dcmp.gds dcmp.lef dcmp.v dcmp.sdc dcmp_shift.sdc south_pin_order.txt]
+set modes {func shift}
+set views [list dcmp.gds dcmp.lef dcmp.v south_pin_order.txt]
 foreach corner $corners {
-  lappend views dcmp_$corner.lib dcmp_$corner.spef
+  lappend views dcmp_$corner.lib dcmp_$corner.spef dcmp_$corner.sdc dcmp_shift_$corner.sdc
+}
+proc sdc_name {mode corner} {
+  return dcmp_[expr {$mode eq "shift" ? "shift_" : ""}]$corner.sdc
 }
 set passed 0
 set failed 0
@@ -235,11 +239,55 @@ foreach corner $corners {
 }
 
 # CONSTRAINTS AND PIN ORDER
-foreach {view clocks} {dcmp.sdc {clk_core clk_lite} dcmp_shift.sdc {clk_core clk_lite}} {
-  if {$view ni $present} continue
-  set text [slurp [file join $dir $view]]
-  set found [lmap clock $clocks { expr {[regexp "create_clock\\s+-name\\s+$clock\\M" $text] ? $clock : [continue]} }]
-  report [expr {$found eq $clocks}] sdc/$view "clocks $found"
+# Each constraint file must stand alone: every command is run in an interpreter that knows only
+# the plain constraint commands and object queries, so that a file which reads, runs or sets
+# anything else fails at that command.
+proc plain_stub {args} {
+  return ""
+}
+proc plain_fault {text} {
+  set interp [interp create]
+  foreach command [$interp eval {info commands}] {
+    $interp hide $command
+  }
+  foreach command {create_clock set_clock_latency set_clock_uncertainty set_propagated_clock set_timing_derate
+                   set_driving_cell set_load set_case_analysis set_input_delay set_output_delay
+                   get_ports get_clocks get_lib_cells all_inputs all_outputs all_clocks} {
+    $interp alias $command plain_stub
+  }
+  set number 0
+  set first 0
+  set command ""
+  set fault ""
+  foreach line [split $text \n] {
+    incr number
+    if {$command eq ""} { set first $number }
+    append command $line \n
+    if {![info complete $command]} continue
+    if {[catch {$interp eval $command}]} {
+      set fault "line $first is no plain constraint: [string trim $command]"
+      break
+    }
+    set command ""
+  }
+  if {$fault eq "" && [string trim $command] ne ""} {
+    set fault "line $first starts a command that never ends"
+  }
+  interp delete $interp
+  return $fault
+}
+foreach corner $corners {
+  foreach mode $modes {
+    set view [sdc_name $mode $corner]
+    if {$view ni $present} continue
+    set text [slurp [file join $dir $view]]
+    set clocks {clk_core clk_lite}
+    set found [lmap clock $clocks { expr {[regexp "create_clock\\s+-name\\s+$clock\\M" $text] ? $clock : [continue]} }]
+    report [expr {$found eq $clocks}] sdc/$view "clocks $found"
+    set fault [plain_fault $text]
+    set count [llength [lmap line [split $text \n] { expr {[regexp {^\s*(#.*)?$} $line] ? [continue] : $line} }]]
+    report [expr {$fault eq ""}] sdc_alone/$view [expr {$fault eq "" ? "$count plain constraints, nothing read, run or set" : $fault}]
+  }
 }
 if {"south_pin_order.txt" in $present} {
   set order [slurp [file join $dir south_pin_order.txt]]
@@ -255,6 +303,7 @@ if {"south_pin_order.txt" in $present} {
 # the east one mirrored (top_CORNER.txt). A mirrored copy must show the pin order reversed.
 set order_pins [lmap name [split [slurp $pin_order] \n] { expr {$name eq "" || [string match "#*" $name] ? [continue] : $name} }]
 set top_arcs {}
+set isolated {}
 foreach corner $corners {
   set path [file join $top_dir top_$corner.txt]
   if {![file isfile $path]} {
@@ -267,6 +316,7 @@ foreach corner $corners {
   foreach line [split [slurp $path] \n] {
     switch -- [lindex $line 0] {
       placed { dict set placed [lindex $line 1] [lrange $line 2 end] }
+      isolation { lappend isolated $corner }
       off_track { lappend off_track "[lindex $line 1]/[lindex $line 2] [lindex $line 3] [lindex $line 4]=[lindex $line 5]" }
       south { dict set south [lindex $line 1] [lrange $line 2 end] }
       input - output {
@@ -289,6 +339,8 @@ foreach corner $corners {
   if {![dict exists $top_arcs $corner]} {
     report 0 top_arcs/$corner "no arc was read"
   }
+  report [expr {$corner in $isolated}] top_isolation/$corner \
+    [expr {$corner in $isolated ? "read where the sign-off command's files, the project and its build are hidden" : "no isolation line in the reading"}]
 }
 
 # {kind pin clock check edge} -> value, from the routed block's own timing at one corner
@@ -377,6 +429,147 @@ foreach corner $timed_corners {
   }
 }
 
+# CONSTRAINTS AS THE TIMERS READ THEM
+# Both timers wrote the constraints as they read them. The sign-off reading (signoff_MODE_CORNER)
+# read the sign-off constraints on the final layout, with the helper's mean clock arrival; the
+# isolated reading (isolated_MODE_CORNER) read the hand-off's constraints alone on the hand-off's
+# netlist. Every constraint must be the same in both, except that each port delay of the hand-off
+# is the sign-off budget plus (inputs) or minus (outputs) the mean arrival of its clock. Supply
+# ports are only in the layout. Values are written with 4 decimals and resolved with 2.
+
+# {{direction clock flags port} {value referenced}} and the other lines, from a timer's constraints
+proc read_constraints {path} {
+  set delays {}
+  set others {}
+  foreach line [split [slurp $path] \n] {
+    if {$line eq "" || [string match "#*" $line] || [string match "current_design *" $line]} continue
+    if {[regexp {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{(\w+)\}\](.*) \[get_ports \{([^\}]+)\}\]$} $line -> direction value clock flags port]} {
+      set referenced [regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $flags {} flags]
+      regsub { -add_delay} $flags {} flags
+      dict set delays [list $direction $clock [string trim $flags] $port] [list $value $referenced]
+    } elseif {![regexp {\[get_ports \{(VDD|VSS)\}\]$} $line]} {
+      lappend others $line
+    }
+  }
+  return [list $delays $others]
+}
+
+# {arrival {clock ps}} {slack {{port check} ps}} and whether the session reported its isolation
+proc read_reading {path} {
+  set arrivals {}
+  set slacks {}
+  set isolation ""
+  foreach line [split [slurp $path] \n] {
+    switch -- [lindex $line 0] {
+      arrival { dict set arrivals [lindex $line 1] [lindex $line 2] }
+      slack { dict set slacks [lrange $line 1 2] [lindex $line 3] }
+      isolation { set isolation $line }
+      "" {}
+      default { error "unread line in $path: [string range $line 0 60]" }
+    }
+  }
+  return [list $arrivals $slacks $isolation]
+}
+
+set read_slacks {}
+set sdc_figures {}
+foreach mode $modes {
+  foreach corner $corners {
+    set signoff [file join $block_dir signoff_${mode}_$corner]
+    set isolated [file join $top_dir isolated_${mode}_$corner]
+    if {![file isfile $signoff.txt] || ![file isfile $signoff.read.sdc]} {
+      report 0 sdc_signoff/$mode/$corner "no sign-off reading ($signoff.txt)"
+      continue
+    }
+    if {![file isfile $isolated.txt] || ![file isfile $isolated.read.sdc]} {
+      report 0 sdc_read/$mode/$corner "no isolated reading ($isolated.txt)"
+      continue
+    }
+    lassign [read_reading $signoff.txt] arrivals signoff_slacks
+    lassign [read_reading $isolated.txt] -> isolated_slacks isolation
+    report [expr {$isolation ne ""}] sdc_read/$mode/$corner \
+      [expr {$isolation ne "" ? "[sdc_name $mode $corner] read alone with the netlist and parasitics, [lrange $isolation 1 end]" : "no isolation line in the reading"}]
+    dict set read_slacks $mode $corner $isolated_slacks
+
+    # Values
+    lassign [read_constraints $signoff.read.sdc] signoff_delays signoff_others
+    lassign [read_constraints $isolated.read.sdc] isolated_delays isolated_others
+    set faults {}
+    set missing [lmap line [lsort $signoff_others] { expr {$line in $isolated_others ? [continue] : $line} }]
+    set extra [lmap line [lsort $isolated_others] { expr {$line in $signoff_others ? [continue] : $line} }]
+    if {[llength $missing]} { lappend faults "[llength $missing] missing, such as '[lindex $missing 0]'" }
+    if {[llength $extra]} { lappend faults "[llength $extra] not in the sign-off constraints, such as '[lindex $extra 0]'" }
+    set groups {}
+    set clock_of {}
+    dict for {key entry} $signoff_delays {
+      lassign $key direction clock flags port
+      lassign $entry budget referenced
+      dict set clock_of $port [list $clock $direction]
+      if {![dict exists $isolated_delays $key]} {
+        lappend faults "no $direction delay $flags on $port"
+        continue
+      }
+      set arrival 0.0
+      if {$referenced} {
+        if {![dict exists $arrivals $clock]} {
+          lappend faults "no mean arrival of $clock"
+          continue
+        }
+        set arrival [expr {$direction eq "input" ? [dict get $arrivals $clock] : -[dict get $arrivals $clock]}]
+      }
+      set value [lindex [dict get $isolated_delays $key] 0]
+      if {abs($budget + $arrival - $value) > 0.006} {
+        lappend faults "$direction delay $flags on $port is $value ps, the budget $budget ps and the arrival [format %+.2f $arrival] ps give [format %.2f [expr {$budget + $arrival}]]"
+      }
+      dict set groups [list $clock $direction $flags [format %.2f $budget]] [format %.2f $value] 1
+    }
+    dict for {key entry} $isolated_delays {
+      if {![dict exists $signoff_delays $key]} { lappend faults "[lindex $key 0] delay [lindex $key 2] on [lindex $key 3] is not in the sign-off constraints" }
+    }
+    set arrival_text [join [lmap {clock arrival} $arrivals { string cat "$clock $arrival ps" }] {, }]
+    report [expr {![llength $faults]}] sdc_values/$mode/$corner [expr {[llength $faults]
+      ? "[llength $faults] differ: [join [lrange $faults 0 2] {; }]"
+      : "[llength $isolated_others] constraints as read are the same, and [dict size $isolated_delays] port delays are the sign-off budgets resolved at the mean arrival ($arrival_text)"}]
+    foreach clock [dict keys $arrivals] {
+      set parts {}
+      foreach key [lsort [dict keys $groups]] {
+        lassign $key group_clock direction flags budget
+        if {$group_clock ne $clock} continue
+        lappend parts "$direction $flags $budget -> [join [dict keys [dict get $groups $key]] /]"
+      }
+      lappend sdc_figures "FIGURE sdc $mode $corner $clock mean arrival [dict get $arrivals $clock] ps; sign-off budget -> hand-off delay: [join $parts {, }]"
+    }
+
+    # Slack at the ports
+    # The sign-off constraints count each budget from one register near the mean, whose own
+    # early and late edges the OCV spreads, so each clock's ports differ by one offset for inputs
+    # and its negative for outputs. The offset must be the same at every port.
+    set missing [lmap key [dict keys $signoff_slacks] { expr {[dict exists $isolated_slacks $key] ? [continue] : [join $key /]} }]
+    set extra [lmap key [dict keys $isolated_slacks] { expr {[dict exists $signoff_slacks $key] ? [continue] : [join $key /]} }]
+    report [expr {![llength $missing] && ![llength $extra]}] sdc_ports/$mode/$corner [expr {[llength $missing] || [llength $extra]
+      ? "not constrained by the hand-off: [lrange $missing 0 3]; only by the hand-off: [lrange $extra 0 3]"
+      : "the same [dict size $signoff_slacks] port checks are constrained"}]
+    set offsets {}
+    dict for {key slack} $signoff_slacks {
+      lassign $key port check
+      if {![dict exists $isolated_slacks $key] || ![dict exists $clock_of $port]} continue
+      set name "[lindex [dict get $clock_of $port] 0] [lindex [dict get $clock_of $port] 1] $check"
+      dict lappend offsets $name [expr {[dict get $isolated_slacks $key] - $slack}]
+    }
+    set spread 0.0
+    set parts {}
+    foreach name [lsort [dict keys $offsets]] {
+      set values [dict get $offsets $name]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set spread [expr {max($spread, $high - $low)}]
+      lappend parts "$name [format %+.2f $low] to [format %+.2f $high]"
+    }
+    report [expr {[dict size $offsets] && $spread <= 0.1}] slack_offset/$mode/$corner \
+      "hand-off minus sign-off slack, ps: [join $parts {, }]"
+  }
+}
+
 # FIGURES
 # The block's own worst slack at each port group under its constraints (the budgets count from
 # the registers' mean clock arrival). Then per corner and port group, as the top read them: the latest setup and hold arcs at the pins
@@ -430,6 +623,28 @@ foreach corner $corners {
     set text [slurp [file join $dir dcmp_$corner.lib]]
     foreach clock {clk_core clk_lite} {
       puts "FIGURE $corner latency $clock [liberty_latency $text $clock min] to [liberty_latency $text $clock max] ps"
+    }
+  }
+}
+
+foreach line $sdc_figures {
+  puts $line
+}
+dict for {mode entry} $read_slacks {
+  if {$mode ne "func"} continue
+  dict for {corner slacks} $entry {
+    if {$corner ni $timed_corners} continue
+    set worst {}
+    dict for {key slack} $slacks {
+      lassign $key pin delay
+      set name "[port_group $pin] [expr {$delay eq "max" ? "setup" : "hold"}]"
+      if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
+        dict set worst $name [list $slack $pin]
+      }
+    }
+    foreach name [lsort [dict keys $worst]] {
+      lassign [dict get $worst $name] slack pin
+      puts "FIGURE $corner hand-off constraints $name slack [format %+.1f $slack] ps ($pin)"
     }
   }
 }

@@ -1,6 +1,6 @@
 lassign $argv source_sdc out_sdc option
 
-# The project's own sourced files are inlined, so that the copy stands alone.
+# The project's own sourced files are inlined; the sign-off helper stays sourced.
 proc inline {path} {
   set lines {}
   set file [open $path]

@@ -1,13 +1,15 @@
-set views $::env(HANDOFF_VIEWS)
+source isolation.tcl
+
+# The views lie in the working folder; the reading goes to reading.txt.
 set corner $::env(HANDOFF_CORNER)
-set scratch $::env(HANDOFF_SCRATCH)
+set scratch top_scratch
 file mkdir $scratch
 
 foreach lef $::env(HANDOFF_TECH_LEFS) {
   read_lef $lef
 }
-read_lef [file join $views dcmp.lef]
-read_liberty [file join $views dcmp_$corner.lib]
+read_lef dcmp.lef
+read_liberty dcmp_$corner.lib
 
 # TEST TOP
 # Two copies, each pin on a top port of its own: west_NAME and east_NAME.
@@ -76,7 +78,8 @@ set bottom [expr {$margin + $channel}]
 place_macro -macro_name u_west -location [list $margin $bottom] -orientation R0 {*}$exact
 place_macro -macro_name u_east -location [list [expr {2 * $margin + $width}] $bottom] -orientation MY {*}$exact
 
-set out [open $::env(HANDOFF_TOP_OUT) w]
+set out [open reading.txt w]
+puts $out $isolation
 foreach copy $copies {
   set inst [$block findInst u_$copy]
   lassign [$inst getLocation] x y
@@ -124,7 +127,7 @@ foreach copy $copies {
 # TIMING
 # The block's clocks, OCV derates and port load, from its constraints; data at the top ports at
 # 0 ps against an ideal clock, so that each arc is read as the view gives it.
-set sdc [open [file join $views dcmp.sdc]]
+set sdc [open dcmp_$corner.sdc]
 set sdc_lines [split [read $sdc] \n]
 close $sdc
 set clocks {}
@@ -137,7 +140,7 @@ foreach line $sdc_lines {
   }
 }
 if {![dict size $clocks]} {
-  error "top_read: no clock in [file join $views dcmp.sdc]"
+  error "top_read: no clock in dcmp_$corner.sdc"
 }
 proc arc_lines {out copy clocks} {
   set clock_ports {}
