@@ -9,25 +9,6 @@ read_spef $::env(HANDOFF_SPEF)
 
 set out [open $::env(HANDOFF_BLOCK_TIMING) w]
 
-# PORT BUDGETS
-# Worst setup and hold slack of each port's paths under the block's own constraints.
-foreach port [all_inputs -no_clocks] {
-  foreach delay {max min} {
-    set ends [find_timing_paths -from $port -path_delay $delay]
-    if {[llength $ends]} {
-      puts $out "budget [get_full_name $port] $delay [format %.2f [sta::time_sta_ui [[lindex $ends 0] slack]]]"
-    }
-  }
-}
-foreach port [all_outputs] {
-  foreach delay {max min} {
-    set ends [find_timing_paths -to $port -path_delay $delay]
-    if {[llength $ends]} {
-      puts $out "budget [get_full_name $port] $delay [format %.2f [sta::time_sta_ui [[lindex $ends 0] slack]]]"
-    }
-  }
-}
-
 # PORTS AGAINST AN IDEAL EDGE
 # A timing view counts from the clock's edge at its port, so the source latency and the port
 # budgets of the constraints are taken off. Each clock in turn gets every data port at 0 ps.

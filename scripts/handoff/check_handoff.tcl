@@ -347,17 +347,15 @@ foreach corner $corners {
 proc block_timing {path} {
   set arcs {}
   set latency {}
-  set budgets {}
   foreach line [split [slurp $path] \n] {
     switch -- [lindex $line 0] {
       input - output { dict set arcs [lrange $line 0 4] [lindex $line 5] }
       latency { dict set latency [lindex $line 1] [lindex $line 2] [lindex $line 3] }
-      budget { dict set budgets [lrange $line 1 2] [lindex $line 3] }
       "" {}
       default { error "unread line in $path: [string range $line 0 60]" }
     }
   }
-  return [list $arcs $latency $budgets]
+  return [list $arcs $latency]
 }
 
 # rise value of a clock pin's min or max_clock_tree_path at no input slew
@@ -377,15 +375,13 @@ proc liberty_latency {text clock type} {
 # cost (25 ps for a driving cell counted into the arcs, the slow corner's clock-to-output in a
 # fast view) and under the 4 to 6 ps by which flat timing at a top has read worse.
 set tolerance 2.0
-set port_budgets {}
 foreach corner $timed_corners {
   set path [file join $block_dir block_$corner.txt]
   if {![file isfile $path]} {
     report 0 block_arcs/$corner "no timing of the routed block at $corner ($path)"
     continue
   }
-  lassign [block_timing $path] block_arcs block_latency block_budgets
-  dict set port_budgets $corner $block_budgets
+  lassign [block_timing $path] block_arcs block_latency
   foreach copy {u_west u_east} {
     set read [expr {[dict exists $top_arcs $corner $copy] ? [dict get $top_arcs $corner $copy] : {}}]
     set missing {}
@@ -571,10 +567,11 @@ foreach mode $modes {
 }
 
 # FIGURES
-# The block's own worst slack at each port group under its constraints (the budgets count from
-# the registers' mean clock arrival). Then per corner and port group, as the top read them: the latest setup and hold arcs at the pins
-# (against the clock edge at the block's clock pin) and the clock-to-output range at the
-# constraints' port load; then each tree's latency from the views.
+# The block's own worst slack at each port group under the hand-off's functional constraints, from
+# the isolated reading (the budgets count from the registers' mean clock arrival). Then per corner
+# and port group, as the top read them: the latest setup and hold arcs at the pins (against the
+# clock edge at the block's clock pin) and the clock-to-output range at the constraints' port load;
+# then each tree's latency from the views; then the constraints' budgets and delays.
 proc port_group {pin} {
   foreach {group pattern} {
     stream {^(s_axis_|m_axis_)}
@@ -586,18 +583,22 @@ proc port_group {pin} {
   }
   return other
 }
-dict for {corner budgets} $port_budgets {
-  set worst {}
-  dict for {key slack} $budgets {
-    lassign $key pin delay
-    set name "[port_group $pin] [expr {$delay eq "max" ? "setup" : "hold"}]"
-    if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
-      dict set worst $name [list $slack $pin]
+dict for {mode entry} $read_slacks {
+  if {$mode ne "func"} continue
+  dict for {corner slacks} $entry {
+    if {$corner ni $timed_corners} continue
+    set worst {}
+    dict for {key slack} $slacks {
+      lassign $key pin delay
+      set name "[port_group $pin] [expr {$delay eq "max" ? "setup" : "hold"}]"
+      if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
+        dict set worst $name [list $slack $pin]
+      }
     }
-  }
-  foreach name [lsort [dict keys $worst]] {
-    lassign [dict get $worst $name] slack pin
-    puts "FIGURE $corner budget $name slack [format %+.1f $slack] ps ($pin)"
+    foreach name [lsort [dict keys $worst]] {
+      lassign [dict get $worst $name] slack pin
+      puts "FIGURE $corner hand-off constraints $name slack [format %+.1f $slack] ps ($pin)"
+    }
   }
 }
 foreach corner $corners {
@@ -629,24 +630,6 @@ foreach corner $corners {
 
 foreach line $sdc_figures {
   puts $line
-}
-dict for {mode entry} $read_slacks {
-  if {$mode ne "func"} continue
-  dict for {corner slacks} $entry {
-    if {$corner ni $timed_corners} continue
-    set worst {}
-    dict for {key slack} $slacks {
-      lassign $key pin delay
-      set name "[port_group $pin] [expr {$delay eq "max" ? "setup" : "hold"}]"
-      if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
-        dict set worst $name [list $slack $pin]
-      }
-    }
-    foreach name [lsort [dict keys $worst]] {
-      lassign [dict get $worst $name] slack pin
-      puts "FIGURE $corner hand-off constraints $name slack [format %+.1f $slack] ps ($pin)"
-    }
-  }
 }
 
 puts "handoff-check: $passed passed, $failed failed"
