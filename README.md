@@ -80,8 +80,9 @@ read the same:
   word is not written. No match can read it, as an offset never reaches before its own extent.
 - A parity injection spent on a partial write is lost when that word is later written whole, so the
   injected fault is never seen at the ports.
-- The hand-off constraints source the sign-off command's SDC helper for the port budgets, so they
-  need that command's installation at the top. Hold at the ports is negative without a driver at FF
+- The hand-off's constraints carry the port budgets resolved at each corner's mean clock arrival,
+  one file for each mode and corner. The sign-off constraints count the same budgets from one
+  register near the mean, so the block's port slack under the two differs by up to 24.3 ps at SS
   (the integration notes give each figure and the margin the top must keep).
 
 ## Build and test
@@ -102,7 +103,7 @@ four-state reset simulation and the scan shift simulation.
 | `make place`, `make final` | the layout through placement, or to the final DEF and GDS |
 | `make signoff` | rebuilds every result from a clean checkout and runs the full sign-off |
 | `make handoff` | the views for the controller's top level |
-| `make handoff-check` | reads the views as a top does, compares their arcs with the routed block's timing, and prints the figures of the integration notes |
+| `make handoff-check` | reads the views and constraints as a top does, where the sign-off command's files cannot be reached, compares their arcs with the routed block's timing and the constraints with the sign-off constraints, and prints the figures of the integration notes |
 | `make fault` | the fault-injection bench |
 | `make model` | the Murphi models of the replay rules (needs Debian's `rumur`; not in CI) |
 
