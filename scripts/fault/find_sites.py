@@ -28,6 +28,10 @@ LIVE_RULES = {
     ("dcmp_copier_plan", "match_len"): "{inst}.entry_valid && {inst}.match_len_q != 0",
     ("dcmp_copier_plan", "wp"): "{inst}.entry_valid",
     ("dcmp_copier_plan", "sp"): "{inst}.entry_valid && {inst}.match_started",
+    ("dcmp_copier_plan", "b_offset"): "{inst}.b_live && ({inst}.pair_launch || {inst}.a_from_b) && {inst}.b_match_q != 0",
+    ("dcmp_copier_plan", "b_lit"): "{inst}.b_live && ({inst}.pair_launch || {inst}.a_from_b) && {inst}.b_lit_q != 0",
+    ("dcmp_copier_plan", "b_match"): "{inst}.b_live && ({inst}.pair_launch || {inst}.a_from_b) && {inst}.b_match_q != 0",
+    ("dcmp_copier_plan", "spb"): "{inst}.spb_loaded",
 }
 DEFAULT_RULE = "{inst}.{name}_q != 0"
 
@@ -158,6 +162,9 @@ def main():
     registers = checked_registers(sources)
     if not registers:
         fail("no residue-checked register in %s" % options.rtl)
+    stale = sorted("%s.%s" % key for key in LIVE_RULES if key[1] not in dict(registers.get(key[0], [])))
+    if stale:
+        fail("live rules for registers that are not residue-checked: %s" % ", ".join(stale))
     instances = hierarchy(sources, os.path.join(options.out, "hierarchy"), options.simulator)
 
     # REGISTER SITES
@@ -258,6 +265,10 @@ def main():
     for site in sites:
         counts[site[0]] = counts.get(site[0], 0) + 1
     print("find_sites: %d sites (%s)" % (len(sites), ", ".join("%s %d" % item for item in sorted(counts.items()))))
+    unruled = sorted("%s.%s" % (module, name) for module in registers for name, _ in registers[module]
+                     if (module, name) not in LIVE_RULES)
+    if unruled:
+        print("find_sites: flipped once nonzero, without a live rule: %s" % ", ".join(unruled))
 
 
 if __name__ == "__main__":
