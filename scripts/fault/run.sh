@@ -6,16 +6,22 @@ rtl=rtl
 build=build/fault
 jobs=4
 site_seconds=60
-break_checker=0
+broken_sites=
 
 usage() {
-    echo "usage: scripts/fault/run.sh [--break-checker] [--rtl DIR] [--jobs N]" >&2
+    echo "usage: scripts/fault/run.sh [--break-checker [SITES]] [--rtl DIR] [--jobs N]" >&2
     exit 2
 }
 
 while [ $# -gt 0 ]; do
     case "$1" in
-        --break-checker) break_checker=1 ;;
+        --break-checker)
+            broken_sites=4
+            if [ $# -ge 2 ] && [[ $2 =~ ^[0-8](,[0-8])*$ ]]; then
+                broken_sites=$2
+                shift
+            fi
+            ;;
         --rtl) [ $# -ge 2 ] || usage; rtl=$2; shift ;;
         --jobs) [ $# -ge 2 ] || usage; jobs=$2; shift ;;
         *) usage ;;
@@ -24,10 +30,12 @@ while [ $# -gt 0 ]; do
 done
 
 # BROKEN CHECKER
-# A copy of the RTL with the copier's match-length comparison tied off. Nothing downstream
-# checks that register again, so its sites must end undetected and be reported as failures.
-if [ "$break_checker" -eq 1 ]; then
-    build=build/fault/broken
+# A copy of the RTL with some of the copier's residue comparisons tied off, by check site
+# (0 write pointer, 1 source pointer, 2 offset, 3 literal length, 4 match length, 5 to 8 the
+# next entry's source pointer, offset, literal length and match length). A flip that only
+# that comparison would see must end undetected and be reported as a failure.
+if [ -n "$broken_sites" ]; then
+    build=build/fault/broken_${broken_sites//,/_}
     rm -rf "$build/rtl"
     mkdir -p "$build"
     cp -r "$rtl" "$build/rtl"
@@ -37,10 +45,14 @@ if [ "$break_checker" -eq 1 ]; then
         echo "FAIL the copier comparison to tie off was not found in dcmp_check.v"
         exit 1
     fi
-    sed -i "s/$compare/assign cp_chk_err[site] = cp_chk_live[site] \& (residue != cp_chk_res[2*site +: 2]) \& (site != 4);/" \
+    tie=
+    for number in ${broken_sites//,/ }; do
+        tie="$tie \\& (site != $number)"
+    done
+    sed -i "s/$compare/assign cp_chk_err[site] = cp_chk_live[site] \\& (residue != cp_chk_res[2*site +: 2])$tie;/" \
         "$rtl/dcmp_check.v"
-    grep -q '(site != 4);' "$rtl/dcmp_check.v" || { echo "FAIL the tie-off patch did not apply"; exit 1; }
-    echo "checker broken: copier match length (check site 4) tied off in $rtl/dcmp_check.v"
+    grep -q "(site != ${broken_sites##*,});" "$rtl/dcmp_check.v" || { echo "FAIL the tie-off patch did not apply"; exit 1; }
+    echo "checker broken: copier check sites $broken_sites tied off in $rtl/dcmp_check.v"
 fi
 
 generated=$build/generated
