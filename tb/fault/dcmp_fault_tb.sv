@@ -475,17 +475,26 @@ module dcmp_fault_tb;
         if (request_rises != 1 || handshakes != 1) begin
             string seen = "";
             for (int number = 0; number < packets.size(); number++) begin
-                int poisoned = 0;
+                int poisoned;
+                poisoned = 0;
                 foreach (packets[number].user[beat]) poisoned += packets[number].user[beat][8];
                 seen = {seen, $sformatf(" tag 0x%02x with %0d of %0d beats poisoned;", packets[number].user[0][7:0], poisoned,
                                         packets[number].user.size())};
+            end
+            if (open_packet.data.size() > 0) begin
+                int poisoned;
+                poisoned = 0;
+                foreach (open_packet.user[beat]) poisoned += open_packet.user[beat][8];
+                seen = {seen, $sformatf(" open packet of tag 0x%02x with %0d of %0d beats poisoned;", open_packet.user[0][7:0],
+                                        poisoned, open_packet.user.size())};
             end
             for (int extent = 0; extent < EXTENTS + 1; extent++) begin
                 lite_read(ADDRESS_COMP_POP, word, response);
                 if (word[31]) seen = {seen, " completion ", completion_text(word), ";"};
             end
-            finish_with($sformatf("FAIL %0d replay requests and %0d handshakes, expected one; %0d packets out:%s",
-                                  request_rises, handshakes, packets.size(), seen));
+            seen = {seen, $sformatf(" last transfer at cycle %0d", last_activity)};
+            finish_with($sformatf("FAIL flip at cycle %0d, %0d replay requests and %0d handshakes, expected one; %0d packets out:%s",
+                                  flip_cycle, request_rises, handshakes, packets.size(), seen));
         end
         if (handshake_tag != 8'(EXTENT_TAG[TARGET])) begin
             finish_with($sformatf("FAIL replay requested for tag 0x%02x, expected 0x%02x", handshake_tag, EXTENT_TAG[TARGET]));
