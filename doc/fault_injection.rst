@@ -24,8 +24,11 @@ residue is one site. The history parity lanes are found the same way, from the i
 history macro: bit 32 + lane of the stored word of each of the eight banks. A new checked register
 therefore appears in the list without any change to the bench.
 
-At commit c8c6bdd the design has one parser lane, so the parser's registers appear once, in
-``u_parser.gen_entry[0].u_entry``, and the copier's in ``u_copier.u_plan``. The list has 166 sites:
+The design has two parser lanes since commit 9d18047, so the parser's registers appear twice, in
+``u_parser.gen_entry[0].u_entry`` and ``u_parser.gen_entry[1].u_entry``. The copier's are in
+``u_copier.u_plan``. Since commit 23c5bc9 the copier holds a second entry slot (B, the next entry)
+with its own checked offset and lengths and the source pointer of its paired cycle. The list has 272
+sites (166 at commit c8c6bdd, release 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -35,21 +38,21 @@ At commit c8c6bdd the design has one parser lane, so the parser's registers appe
      - residue bits
      - parity lanes
      - sites
-   * - parser offset (``offset_q``)
-     - 16
-     - 2
+   * - parser offset (``offset_q``), lanes 0 and 1
+     - 2 x 16
+     - 2 x 2
      -
-     - 18
-   * - parser literal length (``lit_len_q``)
-     - 11
-     - 2
+     - 36
+   * - parser literal length (``lit_len_q``), lanes 0 and 1
+     - 2 x 11
+     - 2 x 2
      -
-     - 13
-   * - parser match length (``match_len_q``)
-     - 11
-     - 2
+     - 26
+   * - parser match length (``match_len_q``), lanes 0 and 1
+     - 2 x 11
+     - 2 x 2
      -
-     - 13
+     - 26
    * - copier offset (``offset_q``)
      - 16
      - 2
@@ -75,16 +78,36 @@ At commit c8c6bdd the design has one parser lane, so the parser's registers appe
      - 2
      -
      - 18
+   * - next entry's offset (``b_offset_q``)
+     - 16
+     - 2
+     -
+     - 18
+   * - next entry's literal length (``b_lit_q``)
+     - 11
+     - 2
+     -
+     - 13
+   * - next entry's match length (``b_match_q``)
+     - 11
+     - 2
+     -
+     - 13
+   * - next entry's source pointer (``spb_q``)
+     - 16
+     - 2
+     -
+     - 18
    * - history banks 0 to 7 (``u_copier.u_history``)
      -
      -
      - 8 x 4
      - 32
    * - total
-     - 118
-     - 16
+     - 210
+     - 30
      - 32
-     - 166
+     - 272
 
 The list (``build/fault/generated/sites.txt``) and the bench include made from it are build output and
 are not committed.
@@ -93,12 +116,22 @@ The job
 -------
 
 Each job writes two descriptors and sends two extents, built by ``scripts/fault/make_job.py`` with the
-reference model, which also gives the expected output. Extent A decodes 795 input bytes to 1,105 output
+reference model, which also gives the expected output. Extent A decodes 907 input bytes to 1,373 output
 bytes. It opens with a 640-byte literal run that a 96-byte match at offset 600 reads back, so every
-lane of history row 2 is read from the banks. Sequences with length extensions follow, then short ones
-without (literals under 15, matches under 19), so that the parser and the copier see entries of both
-kinds. Extent B (157 bytes in five beats, 180 bytes out) is sent only after the flip, so the flip
-always lands in A, and a replay request can arrive in the middle of B.
+lane of history row 2 is read from the banks.
+
+Two groups of eight entries follow that the copier pairs (two entries in one cycle). They are mostly
+matches without literals, 4 bytes at offsets over 256 and 16 bytes at offsets 64 to 256. Among them are
+a sequence of 8 literals and an 8-byte match at offset 200, which fits the cycle it is paired into, and
+two of 26 literals and a 26-byte match, which do not fit and continue as the current entry. The far
+4-byte matches and the 26-byte sequences are those of the skewed mix in the bench's ``boundary`` run. In this job the first entry taken from slot B while its
+checks are live is a far 4-byte match placed whole in a paired cycle, and the first such entry with
+literals is the 8-literal one, also placed whole.
+
+Sequences with length extensions follow, then short ones without (literals under 15, matches under 19),
+so that the parser and the copier see entries of both kinds. Extent B (157 bytes in five beats, 180
+bytes out) is sent only after the flip, so the flip always lands in A, and a replay request can arrive
+in the middle of B.
 
 The upstream model honours a replay: after the acknowledge it ends the packet in progress with
 ``tlast``, resends A with the replay bit on every beat, then resends B with the replay bit clear.
@@ -125,8 +158,19 @@ overwrites it.
      - an entry is loaded
    * - copier source pointer
      - an entry's match has started
+   * - next entry's offset, match length
+     - slot B's checks are live (``b_live``: B holds an entry, A holds one of the same extent, not its
+       last and not closing), B is taken in this cycle by a paired launch (``pair_launch``) or a move
+       into slot A, and B's match length is nonzero
+   * - next entry's literal length
+     - as for the offset, with B's literal length nonzero
+   * - next entry's source pointer
+     - it has been loaded once (``spb_loaded``), at a paired launch in which B has match bytes
    * - any other checked register
      - its value is nonzero
+
+The rules are in ``scripts/fault/find_sites.py``. A rule that names a register which is not
+residue-checked stops the script, and a checked register without a rule is listed when the script runs.
 
 A parity lane is flipped in the stored word of the bank's memory model, row 2, at the falling edge
 before the first far match read of that row, after the row has been written. The read then returns
@@ -149,7 +193,8 @@ prints the class of the first mismatch.
 Results
 -------
 
-Run on commit c8c6bdd, with the job above (2 extents, 30 input beats, 41 output beats).
+Run on commit 2783a43 (the RTL of commit 23c5bc9), with the job above (2 extents, 34 input beats, 49
+output beats).
 
 .. list-table::
    :header-rows: 1
@@ -159,19 +204,25 @@ Run on commit c8c6bdd, with the job above (2 extents, 30 input beats, 41 output 
      - passed
      - failed
      - time
-   * - ``scripts/fault/run.sh``
-     - 166
-     - 166
-     - 0
-     - 6 s (build 29 s)
+   * - ``scripts/fault/run.sh`` (``make fault``)
+     - 272
+     - 271
+     - 1
+     - 4 s (build 37 s)
    * - ``scripts/fault/run.sh --break-checker``
-     - 166
-     - 148
-     - 18
-     - 6 s (build 29 s)
+     - 272
+     - 252
+     - 20
+     - 5 s (build 28 s)
+   * - ``scripts/fault/run.sh --break-checker 5,6,7,8``
+     - 272
+     - 227
+     - 45
+     - 5 s (build 31 s)
 
-In every passing site the first mismatch captured was that of the flipped register's own checker, or
-history parity for the parity lanes:
+In every passing site of the first run the first mismatch captured was that of the flipped register's
+own checker, or history parity for the parity lanes. Slot B's checks report in the classes of the
+current entry's (:doc:`interface`, Error injection).
 
 .. list-table::
    :header-rows: 1
@@ -179,9 +230,12 @@ history parity for the parity lanes:
    * - register
      - error class
      - flip at cycle
-   * - parser offset, literal length, match length
+   * - parser offset, literal length, match length, lane 0
      - 0, 1, 2
      - 151
+   * - parser offset, literal length, match length, lane 1
+     - 0, 1, 2
+     - 152, 153, 152
    * - copier write pointer
      - 3
      - 154
@@ -191,22 +245,88 @@ history parity for the parity lanes:
    * - copier offset, literal length, match length
      - 5, 6, 7
      - 154
+   * - next entry's offset, match length
+     - 5, 7
+     - 196 (a far 4-byte match placed whole in a paired cycle)
+   * - next entry's literal length
+     - 6
+     - 198 (8 literals and an 8-byte match placed whole in a paired cycle)
+   * - next entry's source pointer
+     - 4
+     - 197 (after its first load at 196)
    * - history parity
      - 8
      - 191 (bank 0), 193 (banks 1 to 7)
 
-The ``--break-checker`` run builds a copy of the RTL under ``build/fault/broken`` with the copier's
-match-length comparison in ``dcmp_check`` tied off, and shows that the bench fails when a check is
-missing. The 18 sites that fail are exactly those of the copier's match length, its 16 value bits and
-2 residue bits. Each ends undetected. No replay is asked for, none of the 35 beats of A or the 6 beats
-of B is poisoned, and both extents complete OK with ``REPLAYED`` clear. The bench stops at the missing
-replay, so it does not compare the data of these passes.
+Undetected site
+---------------
 
-The parser's match-length sites pass in this run, with class 2 from the parser's own check, which the
-tie-off leaves in place. The first runs, on commit b753ed8 with two parser lanes, had 210 sites, and
-there one of them (parser lane 1, match-length bit 4) failed as well, because the flip turned a match
-length of 16 into 0 and the copier launched nothing for that entry. With one parser lane that site no
-longer exists, and no parser site fails.
+``u_copier.u_plan.b_offset_q[8]`` fails, as a hang. The flip turns B's offset of 300 into 44 in the
+cycle that places B beside A. B's check fires in that cycle and marks the paired chunk, but B's far
+flag was formed when B was loaded, so the read stage still treats the chunk as a bank read. Its
+interlock waits until the offset exceeds the committed bound (``pair_lag``, never below 98 bytes),
+which 44 never does, so the marked chunk is held for good. Output stops after 22 beats of A, none of
+them poisoned, and no replay is requested. Every far B offset from 257 to 354 whose bit 8 is flipped
+in its paired cycle ends the same way. The current entry has the same exposure. In a trial on commit
+2783a43 with the copier offset's rule changed to the cycle of A's first far match chunk (not part of
+the bench), bit 9 of the offset 600 gave 88 and the same hang. At the bench's own moment for A the
+mark rides on an earlier chunk, which leaves and starts the replay. The RTL is unchanged. The site
+stays in the list as a failure.
+
+Broken checker
+--------------
+
+``--break-checker`` builds a copy of the RTL under ``build/fault/broken_SITES`` with the named copier
+comparisons in ``dcmp_check`` tied off (site 4, the copier's match length, when no list is given), and
+shows that the bench fails when a check is missing.
+
+With site 4 tied off, 20 sites fail. 18 are those of the copier's match length, its 16 value bits and
+2 residue bits, each undetected as in release 1.0: no replay is asked for, no beat of A or B is
+poisoned, and both extents complete OK with ``REPLAYED`` clear. The bench stops at the missing replay,
+so it does not compare the data of these passes. The 19th is ``b_offset_q[8]``, which hangs in every
+run. The 20th is parser lane 1's match-length bit 2, flipped on an entry of a 4-byte match without
+literals. The flip makes the match length 0, so the entry has no bytes and the copier releases it
+without a launch, and the parser's mark, which travels with the entry, is lost with it. A then ends 4
+bytes short, which the block reports as FORMAT with its last beat poisoned and no replay. With the
+checker whole, the copier's match-length check sees the zero length against the residue of 4 and the
+site passes. The same cause failed parser lane 1's match-length bit 4 on commit b753ed8. The other
+parser sites pass with their own classes.
+
+With sites 5 to 8 tied off (slot B's checks), 45 sites fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - sites
+     - undetected
+     - why
+   * - next entry's source pointer
+     - 18
+     - 18
+     - nothing else reads ``spb_q``, so only its own check can see a flip
+   * - next entry's offset
+     - 18
+     - 18
+     - B is placed whole in its paired cycle and never reaches slot A (bit 8 hangs, as above)
+   * - next entry's match length
+     - 13
+     - 6
+     - bits 0 to 3 and both residue bits leave B short enough to be placed whole; bits 4 to 10 make it
+       too long, so B continues as the current entry and A's check sees it (class 7)
+   * - next entry's literal length
+     - 13
+     - 3
+     - bit 3 (8 literals become 0) and both residue bits keep the pair; the other bits ask for more
+       literals than the 8 available, the pair is refused, B moves into slot A and A's check sees it
+       (class 6)
+
+Register interface
+------------------
+
+The bench deposits each flip directly and never writes ``ERR_INJECT``, so it does not cover the
+residue injection through the register interface (KIND 1, SITE 0 to 8). At commit 23c5bc9 the
+top-level bench's ``inject`` run covers SITE 0 and 2 and parity lanes, and none of SITE 5 to 8.
 
 Not covered
 -----------
@@ -216,7 +336,12 @@ Not covered
 - The parity lanes at the staging write are not flipped. They see only parity carried from the literal
   path and the history.
 - One moment per site is tried. A flip at another moment (for example, on a literal-only entry of
-  one byte) may take a different path through the copier.
+  one byte, or on slot B when it moves into slot A without a pair) may take a different path through
+  the copier.
+- The source pointers carried with a chunk to the read stage (``chunk_source``, ``chunk_pair_source``)
+  are not residue-checked. B's checked source pointer ``spb_q`` is a copy of the paired cycle's source
+  that only its checker reads, so a fault in B's source adder is seen one cycle after B's chunk has
+  left, and marks the next launch of the same extent.
 - Parity is flipped only in row 2 of A, which a far match reads. An extent's last partial word, written
   after its close step, is left out of the parity flips, because no match reads it again (an offset
   never reaches before its own extent's first byte). The partial-word write itself (old bytes and
