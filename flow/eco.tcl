@@ -11,6 +11,9 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+# Into SRAM pins sign-off read hold up to 5.1 ps below this extraction (5.8 ps against at least
+# 10.9 at FF on a bank's write data, release 1.1's first layout), so those ends keep a wider margin.
+set macro_hold_margin 20
 set spef_before $::env(RESULTS_DIR)/7_eco_before.spef
 set spef_after $::env(RESULTS_DIR)/7_eco_after.spef
 
@@ -31,6 +34,21 @@ proc hold_misses { margin } {
                     -endpoint_path_count 1 -slack_max $margin] {
       dict set ends [get_full_name [get_property $path endpoint]] 1
     }
+  }
+  return [dict keys $ends]
+}
+
+# Ends on SRAM pins under the wider margin, and every end under the common one
+proc all_hold_misses { } {
+  set ends {}
+  foreach end [hold_misses $::macro_hold_margin] {
+    set iterm [$::block findITerm $end]
+    if { $iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] } {
+      dict set ends $end 1
+    }
+  }
+  foreach end [hold_misses $::hold_margin] {
+    dict set ends $end 1
   }
   return [dict keys $ends]
 }
@@ -71,10 +89,10 @@ proc report_state { label } {
 # EXTRACTED TIMING
 extract_and_read $spef_before
 report_state "routed design on extracted wires"
-set hold_ends [hold_misses $hold_margin]
+set hold_ends [all_hold_misses]
 set limit_misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 set setup_miss [expr { [sta::worst_slack_cmd max] < 0 }]
-utl::info FLW 971 "[llength $hold_ends] ends under the hold margin of $hold_margin ps, $limit_misses pins over a slew or load limit, setup [expr { $setup_miss ? "missed" : "met" }]"
+utl::info FLW 971 "[llength $hold_ends] ends under the hold margin of $hold_margin ps ($macro_hold_margin ps on SRAM pins), $limit_misses pins over a slew or load limit, setup [expr { $setup_miss ? "missed" : "met" }]"
 
 if { [llength $hold_ends] == 0 && $limit_misses == 0 && !$setup_miss } {
   utl::info FLW 972 "nothing to fix: the routed design is written out unchanged"
@@ -108,7 +126,7 @@ if { $setup_miss } {
 # repair_timing can leave a few ends; each gets a buffer of its own in front of its pin.
 set hold_cell BUFx2_ASAP7_75t_R
 for { set round 1 } { $round <= 3 } { incr round } {
-  set left [hold_misses $hold_margin]
+  set left [all_hold_misses]
   if { [llength $left] == 0 } {
     break
   }
@@ -190,11 +208,11 @@ check_placement
 # EXTRACTED TIMING AFTER
 extract_and_read $spef_after
 report_state "after the changes, on extracted wires"
-set left [llength [hold_misses $hold_margin]]
+set left [llength [all_hold_misses]]
 if { $left > 0 } {
-  utl::warn FLW 976 "$left ends still under the hold margin of $hold_margin ps after the changes"
+  utl::warn FLW 976 "$left ends still under the hold margin of $hold_margin ps ($macro_hold_margin ps on SRAM pins) after the changes"
 } else {
-  utl::info FLW 975 "every end meets the hold margin of $hold_margin ps after the changes"
+  utl::info FLW 975 "every end meets the hold margin of $hold_margin ps ($macro_hold_margin ps on SRAM pins) after the changes"
 }
 
 source [file join [file dirname [info script]] scan_check.tcl]
