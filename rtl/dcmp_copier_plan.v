@@ -123,6 +123,7 @@ module dcmp_copier_plan #(
     reg [2:0]   credits;
     reg [8:0]   error_seen;
     reg         fault_pending;
+    reg         fault_marked;
     reg         wp_fault;
 
     // SLOT B
@@ -528,14 +529,22 @@ module dcmp_copier_plan #(
     end
 
     // Residue errors are taken once per rising edge so a stale wrong residue marks one extent only.
+    // Every later chunk of that extent is marked too, so that none waits on a faulty offset.
+    wire        extent_ends = is_close || (entry_finish && entry_end && !end_unaligned);
     always @(posedge clk_core) begin
         if (core_rst || flush) begin
             error_seen <= 9'd0;
             fault_pending <= 1'b0;
+            fault_marked <= 1'b0;
             wp_fault <= 1'b0;
         end else begin
             error_seen <= chk_err;
             fault_pending <= fault_now && !launch;
+            if (launch && extent_ends) begin
+                fault_marked <= 1'b0;
+            end else if (fault_now) begin
+                fault_marked <= 1'b1;
+            end
             if (chk_err[0]) begin
                 wp_fault <= 1'b1;
             end else if (launch_close) begin
@@ -608,9 +617,9 @@ module dcmp_copier_plan #(
             chunk_short <= entry_short;
             chunk_close <= is_close;
             chunk_record <= makes_record;
-            chunk_end <= is_close || (entry_finish && entry_end && !end_unaligned);
+            chunk_end <= extent_ends;
             chunk_format <= closing ? closing_format : entry_format;
-            chunk_mark <= (closing ? closing_mark : entry_marked) || fault_now || (pair_launch && b_marked);
+            chunk_mark <= (closing ? closing_mark : entry_marked) || fault_now || fault_marked || (pair_launch && b_marked);
             chunk_pair_lit <= pair_launch ? b_lit_now : 6'd0;
             chunk_pair_match <= pair_launch ? b_match_now : 6'd0;
             chunk_pair_offset <= b_offset;

@@ -104,7 +104,11 @@ module dcmp_copier_read (
     wire        bank_busy = ((own_banks | pair_banks) & must_drain) != 8'd0;
     wire        far_read = chunk_valid && (chunk_far || chunk_pair_far);
 
-    assign hold = far_read && ((chunk_far && !committed) || (chunk_pair_far && !pair_committed) || bank_busy);
+    // A marked chunk is poisoned whatever it reads, so it does not wait for the commit: a residue
+    // fault can turn a far offset into one the interlock would never release.
+    wire        commit_wait = !chunk_mark && ((chunk_far && !committed) || (chunk_pair_far && !pair_committed));
+
+    assign hold = far_read && (commit_wait || bank_busy);
     assign read_fire = far_read && !hold;
     assign read_banks = own_banks | pair_banks;
     assign read_rows = rows_needed;

@@ -7,6 +7,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp.v" -match "*'scan_in'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_copier_plan.v" -match "*'seq_entry'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_copier_plan.v" -match "*'seq_entry2'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_copier_plan.v" -match "*'a_load_entry'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_copier_plan.v" -match "*'b_load_entry'*"
 
 // the queues store 48 of the macro's 64 bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_parser_queue.v" -match "*'ram_read_data'*"
