@@ -1,5 +1,7 @@
-// Four-record queue between the copier's merge loop and the assembler's extent control.
-module dcmp_assembler_queue (
+// Record queue between the copier's merge loop and the assembler's extent control, one slot a credit.
+module dcmp_assembler_queue #(
+    parameter DEPTH = 6
+) (
     input  wire         clk_core,
     input  wire         core_rst,
     input  wire         scan_en,
@@ -21,34 +23,31 @@ module dcmp_assembler_queue (
     output wire         head_mark
 );
 
-    reg  [1:0]   head;
-    reg  [1:0]   tail;
-    reg  [2:0]   count;
-    reg  [8:0]   side0;
-    reg  [8:0]   side1;
-    reg  [8:0]   side2;
-    reg  [8:0]   side3;
-    reg  [287:0] lanes0;
-    reg  [287:0] lanes1;
-    reg  [287:0] lanes2;
-    reg  [287:0] lanes3;
+    reg  [2:0]   head;
+    reg  [2:0]   tail;
+    reg  [3:0]   count;
+    wire [9*DEPTH-1:0]   sides;
+    wire [288*DEPTH-1:0] slots;
 
-    assign head_valid = (count != 3'd0);
+    assign head_valid = (count != 4'd0);
 
     // POINTERS
+    wire [2:0] head_next = (head == DEPTH - 1) ? 3'd0 : head + 3'd1;
+    wire [2:0] tail_next = (tail == DEPTH - 1) ? 3'd0 : tail + 3'd1;
+
     always @(posedge clk_core) begin
         if (core_rst || clear) begin
-            head <= 2'd0;
-            tail <= 2'd0;
-            count <= 3'd0;
+            head <= 3'd0;
+            tail <= 3'd0;
+            count <= 4'd0;
         end else begin
             if (pop) begin
-                head <= head + 2'd1;
+                head <= head_next;
             end
             if (push) begin
-                tail <= tail + 2'd1;
+                tail <= tail_next;
             end
-            count <= count + (push ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
+            count <= count + (push ? 4'd1 : 4'd0) - (pop ? 4'd1 : 4'd0);
         end
     end
 
@@ -56,67 +55,38 @@ module dcmp_assembler_queue (
     wire [8:0]   push_side = {push_count, push_end, push_format, push_mark};
     wire [287:0] push_lanes = {push_parity, push_data};
 
-    always @(posedge clk_core) begin
-        if (push && (tail == 2'd0)) begin
-            side0 <= push_side;
-        end
-        if (push && (tail == 2'd1)) begin
-            side1 <= push_side;
-        end
-        if (push && (tail == 2'd2)) begin
-            side2 <= push_side;
-        end
-        if (push && (tail == 2'd3)) begin
-            side3 <= push_side;
-        end
-    end
-
-    wire [3:0] lanes_clock;
     genvar slot;
     generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : g_gate
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_slot
+            reg  [8:0]   side;
+            reg  [287:0] lanes;
+            wire         lanes_clock;
+
+            always @(posedge clk_core) begin
+                if (push && (tail == slot)) begin
+                    side <= push_side;
+                end
+            end
+
             dcmp_clock_gate u_slot_gate (
                 .clk         (clk_core),
                 .enable      ((push && (tail == slot)) || core_rst),
                 .test_enable (scan_en),
-                .gated_clk   (lanes_clock[slot])
+                .gated_clk   (lanes_clock)
             );
+
+            always @(posedge lanes_clock) begin
+                lanes <= push_lanes;
+            end
+
+            assign sides[9*slot +: 9] = side;
+            assign slots[288*slot +: 288] = lanes;
         end
     endgenerate
 
-    always @(posedge lanes_clock[0]) begin
-        lanes0 <= push_lanes;
-    end
-
-    always @(posedge lanes_clock[1]) begin
-        lanes1 <= push_lanes;
-    end
-
-    always @(posedge lanes_clock[2]) begin
-        lanes2 <= push_lanes;
-    end
-
-    always @(posedge lanes_clock[3]) begin
-        lanes3 <= push_lanes;
-    end
-
     // HEAD
-    reg [8:0]   head_side;
-    reg [287:0] head_lanes;
-    always @* begin
-        case (head)
-            2'd0:    head_side = side0;
-            2'd1:    head_side = side1;
-            2'd2:    head_side = side2;
-            default: head_side = side3;
-        endcase
-        case (head)
-            2'd0:    head_lanes = lanes0;
-            2'd1:    head_lanes = lanes1;
-            2'd2:    head_lanes = lanes2;
-            default: head_lanes = lanes3;
-        endcase
-    end
+    wire [8:0]   head_side = sides[9*head +: 9];
+    wire [287:0] head_lanes = slots[288*head +: 288];
 
     assign head_data = head_lanes[255:0];
     assign head_parity = head_lanes[287:256];

@@ -1,6 +1,6 @@
 // Copier chunk planner: entry intake, write and source pointers with residues, literal intake.
 module dcmp_copier_plan #(
-    parameter CREDITS = 4
+    parameter CREDITS = 6
 ) (
     input  wire         clk_core,
     input  wire         core_rst,
@@ -520,6 +520,7 @@ module dcmp_copier_plan #(
     end
 
     // CREDITS
+    // One for each slot of the assembler's record queue, whose depth is the same six.
     always @(posedge clk_core) begin
         if (core_rst || flush) begin
             credits <= CREDITS;
