@@ -189,3 +189,23 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router and sign-off drc)
      - 87,340 um2
      - 50.2%
+   * - 33
+     - 23c5bc9
+     - final GDS, sign-off slack and electrical
+     - +36.8 ps (sign-off)
+     - 0
+     - +5.8 ps (sign-off)
+     - not read
+     - 0 (router)
+     - 87,340 um2
+     - 52.1%
+   * - 34
+     - 0b407aa
+     - ECO stage again on run 33, sign-off slack
+     - +36.8 ps (sign-off)
+     - 0
+     - +10.5 ps (sign-off)
+     - not read
+     - 0 (router)
+     - 87,340 um2
+     - 52.1%
