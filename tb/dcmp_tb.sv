@@ -1007,11 +1007,15 @@ module dcmp_tb;
             account_report(index, names[index]);
 `endif
         end
+        $display("FIGURE all_match_16_bound_bytes_per_cycle %0.3f", extent_figure(1, 2));
+        $display("FIGURE all_match_16_read_words_per_32_bytes %0.2f", extent_figure(1, 0));
         if (output_rate(0) < 15.84)
             fail($sformatf("16-byte sequences with half their bytes in matches ran at %0.3f B/cycle, below 15.84",
                            output_rate(0)));
         if (output_rate(3) < 15.5)
             fail($sformatf("24-byte matches at offset 40 ran at %0.3f B/cycle, below 15.5", output_rate(3)));
+        if (output_rate(2) < 15.84)
+            fail($sformatf("skewed lengths with a 16-byte mean ran at %0.3f B/cycle, below 15.84", output_rate(2)));
     endtask
 
     // TEST: PLAIN RUNS
@@ -1947,6 +1951,18 @@ module dcmp_tb;
         end
     end
 
+    // QUEUE MACRO IDLE CYCLES
+    // Counted from the first output beat of an extent's first pass to its last, in cycles in
+    // which a queue macro is neither read nor written.
+    int queue_idle [EXTENTS][2];
+
+    always @(negedge clk_core) begin
+        if (outputs_live && sb_open_extent >= 0 && sb_pass[sb_open_extent] == 0) begin
+            if (!dut.u_parser.u_queue_control0.ram_chip_enable) queue_idle[sb_open_extent][0]++;
+            if (!dut.u_parser.u_queue_control1.ram_chip_enable) queue_idle[sb_open_extent][1]++;
+        end
+    end
+
     function automatic void account_report(input int index, input string name);
         string labels [CAUSES];
         real output_lost;
@@ -1964,6 +1980,10 @@ module dcmp_tb;
             classified += real'(account_deficit[index][cause]) / 16.0;
         end
         $display("FIGURE %s_lost_unclassified %0.1f", name, output_lost - classified);
+        $display("FIGURE %s_queue0_idle_cycles %0d", name, queue_idle[index][0]);
+        $display("FIGURE %s_queue1_idle_cycles %0d", name, queue_idle[index][1]);
+        $display("queues %s: macro 0 idle in %0d and macro 1 in %0d of the %0d cycles of the output window", name,
+                 queue_idle[index][0], queue_idle[index][1], sb_last_edge[index] - sb_first_edge[index]);
         $display("lost %s: output window %0d cycles for %0d bytes, copier window %0d cycles for %0d bytes, %0.1f lost at the copier",
                  name, sb_last_edge[index] - sb_first_edge[index], extent_dlen(index) - 32,
                  account_end[index] - account_start[index], account_window_bytes[index], copier_lost);
