@@ -35,6 +35,17 @@ module dcmp_tb;
     localparam int FLAG_ZERO_OUTPUT = 2;
     localparam int FLAG_NO_COMPLETION = 16;
 
+    // INJECTION MODES
+    localparam int INJECT_FIRST_PASS = 1;
+    localparam int INJECT_BOTH_PASSES = 2;
+    localparam int INJECT_RUNNING = 3;
+
+    // PAIR CHECKS
+    localparam int PAIR_NEEDED = 1;
+    localparam int PAIR_NONE = 2;
+    localparam int PAIR_JOIN_NEXT = 4;
+    localparam int PAIR_AFTER_STALL = 8;
+
     // DUT PORTS
     logic         clk_core;
     logic         clk_lite;
@@ -244,6 +255,16 @@ module dcmp_tb;
 
     function automatic int extent_decoded_status(input int index);
         return int'(extent_table[index][359:352]);
+    endfunction
+
+    function automatic int extent_pair_check(input int index);
+        return int'(extent_table[index][383:360]);
+    endfunction
+
+    // An extent with a pair check holds the output beats at which m_axis_tready is held low
+    // in the figure fields.
+    function automatic int extent_stall_beat(input int index, input int field);
+        return int'(extent_table[index][256 + 32 * field +: 32]);
     endfunction
 
     function automatic int beats_of(input int dlen);
@@ -554,12 +575,39 @@ module dcmp_tb;
             fail($sformatf("ERR_INJECT reads %08x after arming %02x", value, extent_inject(index)));
     endtask
 
+    // A running injection is armed once the first pass has sent a few beats, so the flip lands
+    // inside the extent. The flip may come before the read-back, which then shows ARM clear.
+    localparam int RUNNING_ARM_BEAT = 8;
+    bit running_armed [EXTENTS];
+
+    task automatic arm_running_injection(input int index);
+        logic [31:0] value;
+        read_register(ADDRESS_ERR_CAPTURE, value);
+        write_expect(ADDRESS_ERR_INJECT, {24'h0, extent_inject(index)}, OKAY);
+        read_register(ADDRESS_ERR_INJECT, value);
+        if (value[7:1] !== extent_inject(index) >> 1)
+            fail($sformatf("ERR_INJECT reads %08x after arming %02x", value, extent_inject(index)));
+        if (trace) $display("trace %0d: injection %02x armed at output beat %0d of extent %0d", core_edge,
+                            extent_inject(index), sb_beats_of_extent[index], index);
+    endtask
+
+    always @(posedge clk_core) begin
+        int index;
+        index = sb_open_extent;
+        if (outputs_live && index >= 0 && extent_inject_mode(index) == INJECT_RUNNING && sb_pass[index] == 0
+            && sb_beats_of_extent[index] >= RUNNING_ARM_BEAT && !running_armed[index]) begin
+            running_armed[index] = 1'b1;
+            arm_running_injection(index);
+        end
+    end
+
     task automatic source_send_next();
         int index;
         int line;
         logic [291:0] word;
         index = source_order[source_position];
-        if (source_beat == 0 && source_position != source_replay_position && extent_inject_mode(index) != 0) begin
+        if (source_beat == 0 && source_position != source_replay_position && extent_inject_mode(index) != 0
+            && extent_inject_mode(index) != INJECT_RUNNING) begin
             wait_output_before(index);
             arm_injection(index);
         end
@@ -599,7 +647,7 @@ module dcmp_tb;
         source_beat = 0;
         source_replay_position = failed;
         if (trace) $display("trace %0d: source resends from extent %0d", core_edge, index);
-        if (extent_inject_mode(index) == 2 && !replay_armed_again[index]) begin
+        if (extent_inject_mode(index) == INJECT_BOTH_PASSES && !replay_armed_again[index]) begin
             replay_armed_again[index] = 1'b1;
             while (sb_pass[index] == 0) @(posedge clk_core);
             repeat (64) @(posedge clk_core);
@@ -696,7 +744,7 @@ module dcmp_tb;
         end
         if (extent_status(index) == STATUS_FORMAT) begin
             void'(sb_queue.pop_front());
-        end else if (mode == 0 || (mode == 1 && sb_pass[index] == 1)) begin
+        end else if (mode == 0 || (mode != INJECT_BOTH_PASSES && sb_pass[index] == 1)) begin
             if (sb_poisoned) fail($sformatf("extent %0d (tag %0d) pass %0d poisoned", index, extent_tag(index),
                                             sb_pass[index]));
             void'(sb_queue.pop_front());
@@ -803,6 +851,29 @@ module dcmp_tb;
             sink_release_edge = 0;
         end
         m_axis_tready <= (!sink_hold && !chance(output_stall_percent) && !pattern_stall()) && outputs_live;
+    end
+
+    // OUTPUT STALLS AT GIVEN BEATS
+    // m_axis_tready is held low for STALL_CYCLES once the first pass of an extent has sent the
+    // given number of beats, long enough for the staging buffer to fill and the copier to stop.
+    localparam int STALL_CYCLES = 300;
+    bit output_stall_done [EXTENTS][3];
+
+    always @(posedge clk_core) begin
+        int index;
+        index = sb_open_extent;
+        if (outputs_live && index >= 0 && sb_pass[index] == 0 && (extent_pair_check(index) & PAIR_AFTER_STALL) != 0) begin
+            for (int field = 0; field < 3; field++) begin
+                if (extent_stall_beat(index, field) != 0 && !output_stall_done[index][field]
+                    && sb_beats_of_extent[index] >= extent_stall_beat(index, field)) begin
+                    output_stall_done[index][field] = 1'b1;
+                    sink_hold = 1'b1;
+                    sink_release_edge = core_edge + STALL_CYCLES;
+                    if (trace) $display("trace %0d: output held at beat %0d of extent %0d", core_edge,
+                                        sb_beats_of_extent[index], index);
+                end
+            end
+        end
     end
 
     // Take the open packet and queued extents away after a core reset.
@@ -1019,9 +1090,31 @@ module dcmp_tb;
     endtask
 
     // TEST: PLAIN RUNS
+    // Extents with a pair check come last and run alone, or with the next one when joined.
+    function automatic int first_pair_case();
+        for (int index = 0; index < extent_count; index++)
+            if (extent_pair_check(index) != 0) return index;
+        return extent_count;
+    endfunction
+
+    task automatic run_pair_cases(input int first);
+        int last;
+        int index;
+        index = first;
+        while (index < extent_count) begin
+            last = index;
+            while (last + 1 < extent_count && (extent_pair_check(last) & PAIR_JOIN_NEXT) != 0) last++;
+            run_extents(index, last);
+            index = last + 1;
+        end
+    endtask
+
     task automatic test_all_extents();
+        int first;
         restart();
-        run_extents(0, extent_count - 1);
+        first = first_pair_case();
+        if (first > 0) run_extents(0, first - 1);
+        run_pair_cases(first);
     endtask
 
     // TEST: FORMAT
@@ -1034,10 +1127,14 @@ module dcmp_tb;
     endtask
 
     // TEST: INJECT
+    // A flip in a pointer or a length can show first in a pointer's check. Sites 6 to 8 are B's
+    // offset and lengths, which report A's classes.
     function automatic bit capture_class_allowed(input logic [7:0] inject, input logic [4:0] class_code);
         if (!inject[1]) return class_code == 8 || class_code == 9;
         if (class_code == 3 || class_code == 4) return 1'b1;
-        return inject[6:2] >= 2 && class_code == 5'(inject[6:2] + 3);
+        if (inject[6:2] >= 2 && inject[6:2] <= 4) return class_code == 5'(inject[6:2] + 3);
+        if (inject[6:2] >= 6 && inject[6:2] <= 8) return class_code == 5'(inject[6:2] - 1);
+        return 1'b0;
     endfunction
 
     task automatic check_injection_outcome(input int index, input int replays_before);
@@ -1258,6 +1355,33 @@ module dcmp_tb;
         $display("phase: eight core resets with a last beat waiting at m_axis, then normal extents, at cycle %0d",
                  core_edge);
         resets_with_beat_at_port(54, 8);
+
+        $display("phase: core reset while the copier places pairs, at cycle %0d", core_edge);
+        reset_in_pairs(64);
+    endtask
+
+    // The copier places two entries a cycle through the first extent when the reset comes, with
+    // the output never stalled, so the extent is ABORTED; the next extent must decode exactly.
+    task automatic reset_in_pairs(input int first);
+        int saved_stall;
+        int saved_period;
+        saved_stall = output_stall_percent;
+        saved_period = output_stall_period;
+        output_stall_percent = 0;
+        output_stall_period = 0;
+        source_order.push_back(first);
+        sb_queue.push_back(first);
+        source_hold_position = -1;
+        push_descriptor(first, extent_tag(first));
+        while (sb_beats_of_extent[first] < 16) @(posedge clk_core);
+        read_drop_base();
+        core_reset(8);
+        expect_completion_of(first);
+        output_stall_percent = saved_stall;
+        output_stall_period = saved_period;
+        wait_output_quiet(200);
+        if (sb_close_pending) fail("no close beat after a core reset among pairs");
+        resume_after_reset(first + 1, first + 1, first + 1);
     endtask
 
     // A core reset with nothing in flight. Edge k is on a clk_lite edge.

@@ -18,6 +18,21 @@ FLAG_ZERO_OUTPUT = 2
 FLAG_NO_COMPLETION = 16
 INJECT_FIRST_PASS = 1
 INJECT_BOTH_PASSES = 2
+INJECT_RUNNING = 3
+
+# PAIR CHECKS
+# make bench counts the copier's paired launches and refused pairs while these extents run
+PAIR_NEEDED = 1
+PAIR_NONE = 2
+PAIR_JOIN_NEXT = 4
+PAIR_AFTER_STALL = 8
+PAIR_CAUSE_SHIFT = 4
+
+# REFUSAL CAUSES
+CAUSE_EXTENT_END = 1
+CAUSE_OFFSET = 2
+CAUSE_LITERALS_BOTH = 3
+CAUSE_BANK = 5
 
 NO_OUTPUT_LINE = 0xFFFFFFFF
 
@@ -40,7 +55,7 @@ class Case:
         return self.tag
 
     def add(self, beats, dlen, clen=None, tag=None, pauses=(), status=None, flags=0, inject=0,
-            inject_mode=0, figures=None, zero_output=False, expected=None):
+            inject_mode=0, figures=None, zero_output=False, expected=None, pair_check=0, stalls=None):
         stream = b"".join(beats)
         if clen is None:
             clen = len(stream)
@@ -74,12 +89,16 @@ class Case:
                 chunk = data[start:start + BEAT]
                 chunk = chunk + bytes(BEAT - len(chunk))
                 self.output_lines.append(chunk[::-1].hex())
+        if stalls is not None:
+            if figures is not None:
+                raise AssertionError("%s: output stalls use the figure fields" % self.name)
+            figures = tuple(stalls) + (0,) * (3 - len(stalls))
         figures = figures or (0, 0, 0)
         fields = [
             (dlen, 32), (clen, 32), (first_input, 32), (len(beats), 32), (first_output, 32),
             (len(outcome.expected), 32), (tag, 8), (status, 8), (flags | (inject_mode << 2), 8),
             (inject, 8), (outcome.sequences, 32), (figures[0], 32), (figures[1], 32),
-            (figures[2], 32), (decoded_status, 8), (0, 24),
+            (figures[2], 32), (decoded_status, 8), (pair_check, 24),
         ]
         value = 0
         shift = 0
@@ -184,6 +203,35 @@ def late_read_plan(rng, size):
     plan.append((0, 64, produced))
     plan.append((8, 0, 0))
     return plan
+
+
+def repeated_plan(lead, pattern, count, tail=4):
+    """Literals, then the pattern of sequences count times, then literals."""
+    plan = [(lead, 0, 0)]
+    for _ in range(count):
+        plan += pattern
+    plan.append((tail, 0, 0))
+    return plan
+
+
+def chained_plan(lead, length, steps, count, start):
+    """Matches of one length whose sources move by the steps in turn.
+
+    Each offset is the previous one plus the previous length plus the step, so each match's
+    source lies step bytes before the previous match's source.
+    """
+    plan = [(lead, 0, 0)]
+    offset = start
+    for index in range(count):
+        plan.append((0, length, offset))
+        offset += length + steps[index % len(steps)]
+    plan.append((4, 0, 0))
+    return plan
+
+
+def pair_check(needed=False, none=False, join_next=False, after_stall=False, cause=0):
+    return ((PAIR_NEEDED if needed else 0) | (PAIR_NONE if none else 0) | (PAIR_JOIN_NEXT if join_next else 0)
+            | (PAIR_AFTER_STALL if after_stall else 0) | (cause << PAIR_CAUSE_SHIFT))
 
 
 def sequence_bytes(sequence):
@@ -369,6 +417,24 @@ def case_random():
     block = extension_scan_block(rng)
     data = model.decode_stream(block, model.MAX_LENGTH).data
     case.add(model.split_beats(block), len(data), expected=data)
+
+    # Pairs of entries in one copier cycle, each extent run alone. B's offset at 64 and at 63,
+    # B after an A whose offset is under 32, B reading the banks that A reads and other banks.
+    lengths = [(0, 8), (0, 20), (0, 40), (0, 4), (0, 12)]
+    case.add_plan(repeated_plan(600, [(lit, match, 64) for lit, match in lengths], 24),
+                  pair_check=pair_check(needed=True))
+    case.add_plan(repeated_plan(600, [(lit, match, 63) for lit, match in lengths], 24),
+                  pair_check=pair_check(none=True, cause=CAUSE_OFFSET))
+    case.add_plan(repeated_plan(300, [(0, 8, 5), (0, 8, 100), (0, 12, 20), (0, 4, 200)], 40),
+                  pair_check=pair_check(needed=True))
+    case.add_plan(chained_plan(2048, 8, [0, 256, -256], 90, 1000), pair_check=pair_check(none=True, cause=CAUSE_BANK))
+    case.add_plan(chained_plan(1900, 8, [-16], 100, 1800), pair_check=pair_check(needed=True))
+    # B as the first entry of the next extent, after an unaligned and an aligned extent end
+    case.add_plan([(100, 0, 0)] + [(0, 8, 64)] * 20 + [(0, 9, 64)],
+                  pair_check=pair_check(join_next=True, cause=CAUSE_EXTENT_END))
+    case.add_plan(repeated_plan(70, [(0, 8, 64)], 20), pair_check=pair_check(needed=True))
+    case.add_plan([(96, 0, 0)] + [(0, 8, 64)] * 20, pair_check=pair_check(join_next=True, cause=CAUSE_EXTENT_END))
+    case.add_plan(repeated_plan(120, [(0, 8, 64), (0, 24, 100)], 10), pair_check=pair_check(needed=True))
     return case
 
 
@@ -400,6 +466,11 @@ def case_literal():
     plan = [(64, 20000, 1)] + [(3, 4, rng.randrange(1, 64)) for _ in range(40)]
     plan += [(0, 4 + rng.randrange(12), rng.randrange(1, 20000)) for _ in range(800)]
     case.add_plan(plan + [(5, 0, 0)])
+    # literals on both sides of a would-be pair, then on one side only
+    case.add_plan(repeated_plan(200, [(4, 4, 40), (4, 4, 100)], 60),
+                  pair_check=pair_check(none=True, cause=CAUSE_LITERALS_BOTH))
+    case.add_plan(repeated_plan(200, [(4, 4, 40), (0, 8, 100)], 60), pair_check=pair_check(needed=True))
+    case.add_plan(repeated_plan(200, [(0, 8, 40), (4, 4, 100)], 60), pair_check=pair_check(needed=True))
     return case
 
 
@@ -442,6 +513,21 @@ def case_wrap():
             raise AssertionError("pause beyond the packet")
     case.add(beats, len(data), pauses=set(pauses), expected=data)
     case.add_plan(random_plan(rng, 900))
+
+    # After 66 KiB, three stretches of pairs: A is 9 bytes at offset 100 and B 7 bytes at offset
+    # 65,535, 65,534 or 65,533, so B starts at a write position of 1 mod 4 and the word of its
+    # source holds A's last byte. The output stalls inside each stretch.
+    plan = sized_plan(rng, 66 * 1024, lambda: rng.randrange(8, 60), 0.3)
+    produced = sum(literal_length + match_length for literal_length, match_length, _ in plan)
+    plan[-1] = (plan[-1][0] + (-produced) % BEAT, 0, 0)
+    produced += (-produced) % BEAT
+    stalls = []
+    for offset in (65535, 65534, 65533):
+        stalls.append(produced // BEAT + 24)
+        plan += [(0, 9, 100), (0, 7, offset)] * 400
+        produced += 400 * 16
+    plan.append((4, 0, 0))
+    case.add_plan(plan, stalls=stalls, pair_check=pair_check(needed=True, after_stall=True))
     return case
 
 
@@ -544,6 +630,16 @@ def case_inject():
     case.add_plan(random_plan(rng, 1200, 200, 60))
     case.add_plan(random_plan(rng, 9000, 300, 40))
     case.add_plan(random_plan(rng, 700))
+
+    # A residue flip in entry A's registers (sites 0 to 4) and in B's (5 to 8), armed while
+    # the copier places pairs. These run alone, before the back-to-back group of the case
+    # above, which starts at its failing extent.
+    count = len(case.extents)
+    for site in range(9):
+        case.add_plan(repeated_plan(256, [(0, 8, 100)], 512), inject=inject_value(1, site, site % 2),
+                      inject_mode=INJECT_RUNNING, flags=FLAG_REPLAYED, pair_check=pair_check(needed=True))
+    group = 5
+    case.extents = case.extents[:group] + case.extents[count:] + case.extents[group:count]
     return case
 
 
@@ -618,6 +714,11 @@ def case_reset(name, seed, lite):
             case.add_plan([(rng.randrange(8, 32), 0, 0)], status=model.ABORTED)
         case.add_plan(random_plan(rng, 3000, 200, 40))
         case.add_plan(random_plan(rng, 700))
+        # a core reset while the copier places pairs, then an extent of pairs
+        case.add_plan(repeated_plan(256, [(0, 8, 100)], 1024), status=model.ABORTED,
+                      pair_check=pair_check(needed=True))
+        case.add_plan(repeated_plan(320, [(0, 8, 100), (0, 20, 300), (0, 4, 70)], 100),
+                      pair_check=pair_check(needed=True))
     return case
 
 
