@@ -856,7 +856,7 @@ module dcmp_tb;
     // OUTPUT STALLS AT GIVEN BEATS
     // m_axis_tready is held low for STALL_CYCLES once the first pass of an extent has sent the
     // given number of beats, long enough for the staging buffer to fill and the copier to stop.
-    localparam int STALL_CYCLES = 300;
+    localparam int STALL_CYCLES = 600;
     bit output_stall_done [EXTENTS][3];
 
     always @(posedge clk_core) begin

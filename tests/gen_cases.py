@@ -429,11 +429,13 @@ def case_random():
                   pair_check=pair_check(needed=True))
     case.add_plan(chained_plan(2048, 8, [0, 256, -256], 90, 1000), pair_check=pair_check(none=True, cause=CAUSE_BANK))
     case.add_plan(chained_plan(1900, 8, [-16], 100, 1800), pair_check=pair_check(needed=True))
-    # B as the first entry of the next extent, after an unaligned and an aligned extent end
-    case.add_plan([(100, 0, 0)] + [(0, 8, 64)] * 20 + [(0, 9, 64)],
+    # B as the first entry of the next extent, after an unaligned and an aligned extent end. The
+    # last match is long, so the next extent's first entry waits in slot B when it ends.
+    case.add_plan([(100, 0, 0)] + [(0, 8, 64)] * 20 + [(0, 600, 64)],
                   pair_check=pair_check(join_next=True, cause=CAUSE_EXTENT_END))
     case.add_plan(repeated_plan(70, [(0, 8, 64)], 20), pair_check=pair_check(needed=True))
-    case.add_plan([(96, 0, 0)] + [(0, 8, 64)] * 20, pair_check=pair_check(join_next=True, cause=CAUSE_EXTENT_END))
+    case.add_plan([(96, 0, 0)] + [(0, 8, 64)] * 20 + [(0, 608, 64)],
+                  pair_check=pair_check(join_next=True, cause=CAUSE_EXTENT_END))
     case.add_plan(repeated_plan(120, [(0, 8, 64), (0, 24, 100)], 10), pair_check=pair_check(needed=True))
     return case
 
@@ -516,7 +518,8 @@ def case_wrap():
 
     # After 66 KiB, three stretches of pairs: A is 9 bytes at offset 100 and B 7 bytes at offset
     # 65,535, 65,534 or 65,533, so B starts at a write position of 1 mod 4 and the word of its
-    # source holds A's last byte. The output stalls inside each stretch.
+    # source holds A's last byte. The output stalls 24 beats into each stretch, and the copier
+    # stops about 150 beats further on, while the staging buffer fills.
     plan = sized_plan(rng, 66 * 1024, lambda: rng.randrange(8, 60), 0.3)
     produced = sum(literal_length + match_length for literal_length, match_length, _ in plan)
     plan[-1] = (plan[-1][0] + (-produced) % BEAT, 0, 0)
@@ -524,8 +527,8 @@ def case_wrap():
     stalls = []
     for offset in (65535, 65534, 65533):
         stalls.append(produced // BEAT + 24)
-        plan += [(0, 9, 100), (0, 7, offset)] * 400
-        produced += 400 * 16
+        plan += [(0, 9, 100), (0, 7, offset)] * 800
+        produced += 800 * 16
     plan.append((4, 0, 0))
     case.add_plan(plan, stalls=stalls, pair_check=pair_check(needed=True, after_stall=True))
     return case
@@ -636,7 +639,7 @@ def case_inject():
     # above, which starts at its failing extent.
     count = len(case.extents)
     for site in range(9):
-        case.add_plan(repeated_plan(256, [(0, 8, 100)], 512), inject=inject_value(1, site, site % 2),
+        case.add_plan(repeated_plan(256, [(0, 16, 100)], 256), inject=inject_value(1, site, site % 2),
                       inject_mode=INJECT_RUNNING, flags=FLAG_REPLAYED, pair_check=pair_check(needed=True))
     group = 5
     case.extents = case.extents[:group] + case.extents[count:] + case.extents[group:count]
@@ -715,7 +718,7 @@ def case_reset(name, seed, lite):
         case.add_plan(random_plan(rng, 3000, 200, 40))
         case.add_plan(random_plan(rng, 700))
         # a core reset while the copier places pairs, then an extent of pairs
-        case.add_plan(repeated_plan(256, [(0, 8, 100)], 1024), status=model.ABORTED,
+        case.add_plan(repeated_plan(256, [(0, 16, 100)], 512), status=model.ABORTED,
                       pair_check=pair_check(needed=True))
         case.add_plan(repeated_plan(320, [(0, 8, 100), (0, 20, 300), (0, 4, 70)], 100),
                       pair_check=pair_check(needed=True))
