@@ -1104,7 +1104,13 @@ module dcmp_tb;
         while (index < extent_count) begin
             last = index;
             while (last + 1 < extent_count && (extent_pair_check(last) & PAIR_JOIN_NEXT) != 0) last++;
+`ifdef STALL_ACCOUNT
+            pair_case_start();
+`endif
             run_extents(index, last);
+`ifdef STALL_ACCOUNT
+            pair_case_check(index, last);
+`endif
             index = last + 1;
         end
     endtask
@@ -1167,7 +1173,14 @@ module dcmp_tb;
             if (extent_inject_mode(index) != 0) first = index;
         for (int index = 0; index < first; index++) begin
             earlier = replay_tags.size();
+`ifdef STALL_ACCOUNT
+            pair_case_start();
+`endif
             run_extents(index, index);
+`ifdef STALL_ACCOUNT
+            if (extent_pair_check(index) != 0) pair_case_check(index, index);
+            if (extent_inject_mode(index) == INJECT_RUNNING) flip_check(index);
+`endif
             if (extent_inject_mode(index) != 0) check_injection_outcome(index, earlier);
             else if (replay_tags.size() != earlier) fail($sformatf("replay request for clean extent %0d", index));
         end
@@ -1365,6 +1378,9 @@ module dcmp_tb;
     task automatic reset_in_pairs(input int first);
         int saved_stall;
         int saved_period;
+`ifdef STALL_ACCOUNT
+        int earlier;
+`endif
         saved_stall = output_stall_percent;
         saved_period = output_stall_period;
         output_stall_percent = 0;
@@ -1373,15 +1389,29 @@ module dcmp_tb;
         sb_queue.push_back(first);
         source_hold_position = -1;
         push_descriptor(first, extent_tag(first));
+`ifdef STALL_ACCOUNT
+        earlier = resets_in_pairs;
+        pair_case_start();
+`endif
         while (sb_beats_of_extent[first] < 16) @(posedge clk_core);
         read_drop_base();
         core_reset(8);
+`ifdef STALL_ACCOUNT
+        pair_case_check(first, first);
+        if (resets_in_pairs == earlier) fail("the core reset reached the copier outside a paired launch");
+`endif
         expect_completion_of(first);
         output_stall_percent = saved_stall;
         output_stall_period = saved_period;
         wait_output_quiet(200);
         if (sb_close_pending) fail("no close beat after a core reset among pairs");
+`ifdef STALL_ACCOUNT
+        pair_case_start();
+`endif
         resume_after_reset(first + 1, first + 1, first + 1);
+`ifdef STALL_ACCOUNT
+        pair_case_check(first + 1, first + 1);
+`endif
     endtask
 
     // A core reset with nothing in flight. Edge k is on a clk_lite edge.
@@ -1987,10 +2017,12 @@ module dcmp_tb;
     // Every copier cycle between the launch that completes an extent's first beat and the launch of
     // its last byte is a launch or a stall with one cause, the cause nearest the output first. Lost
     // cycles count against 16 bytes a cycle, so a chunk of fewer bytes loses its share and a wider
-    // one gains. A match read wins its banks, so bank conflicts show as full write buffers.
+    // one gains. A match read wins its banks, so bank conflicts show as full write buffers. A
+    // launch's bytes include those of entry B in a paired launch, and a narrow launch in which a
+    // pair was refused is counted under the refusal's cause.
     // The block reaches inside the design, so only tb/run.sh defines STALL_ACCOUNT. The sign-off
     // bench also runs on netlists, which lack these names.
-    localparam int CAUSES = 11;
+    localparam int CAUSES = 17;
     localparam int CAUSE_CREDIT_PORT = 0;
     localparam int CAUSE_CREDIT_FULL = 1;
     localparam int CAUSE_CREDIT_FLIGHT = 2;
@@ -2002,6 +2034,19 @@ module dcmp_tb;
     localparam int CAUSE_NARROW = 8;
     localparam int CAUSE_WIDE = 9;
     localparam int CAUSE_OTHER = 10;
+    localparam int REFUSALS = 7;
+
+    // REFUSAL CAUSES
+    localparam int REFUSAL_NONE = 0;
+    localparam int REFUSAL_EXTENT_END = 1;
+    localparam int REFUSAL_OFFSET = 2;
+    localparam int REFUSAL_LITERALS_BOTH = 3;
+    localparam int REFUSAL_LITERALS_LATE = 4;
+    localparam int REFUSAL_BANK = 5;
+    localparam int REFUSAL_OTHER = 6;
+
+    string refusal_labels [REFUSALS] = '{"none", "extent_end", "offset", "literals_both", "literals_late", "bank",
+                                         "other"};
 
     int account_extent;
     int account_bytes;
@@ -2010,13 +2055,31 @@ module dcmp_tb;
     longint unsigned account_end [EXTENTS];
     int account_window_bytes [EXTENTS];
     int account_deficit [EXTENTS][CAUSES];
+    int account_pairs [EXTENTS];
+    int account_refusals [EXTENTS][REFUSALS];
 
     wire account_launch = dut.u_copier.u_plan.launch_bytes;
     wire account_close = dut.u_copier.u_plan.launch_close;
-    wire [5:0] account_launched = dut.u_copier.u_plan.lit_now + dut.u_copier.u_plan.match_now;
+    wire account_pair = dut.u_copier.u_plan.pair_launch;
+    wire account_refused = dut.u_copier.u_plan.entry_finish && dut.u_copier.u_plan.b_valid && !account_pair;
+    wire [6:0] account_a_bytes = 7'(dut.u_copier.u_plan.lit_now) + 7'(dut.u_copier.u_plan.match_now);
+    wire [6:0] account_b_bytes = account_pair ? 7'(dut.u_copier.u_plan.pair_bytes) : 7'd0;
+    wire [6:0] account_launched = account_a_bytes + account_b_bytes;
     wire account_extent_done = account_close || (account_launch && dut.u_copier.u_plan.entry_finish
                                                  && dut.u_copier.u_plan.entry_end
                                                  && !dut.u_copier.u_plan.end_unaligned);
+
+    // A refused pair is named by the first join condition that fails, in the specification's order.
+    function automatic int refusal_cause();
+        if (!account_refused) return REFUSAL_NONE;
+        if (!dut.u_copier.u_plan.pair_extent) return REFUSAL_EXTENT_END;
+        if (!dut.u_copier.u_plan.b_joins) return REFUSAL_OFFSET;
+        if (!dut.u_copier.u_plan.pair_one_literal) return REFUSAL_LITERALS_BOTH;
+        if (!dut.u_copier.u_plan.pair_bank_free) return REFUSAL_BANK;
+        if (!dut.u_copier.u_plan.pair_static) return REFUSAL_OTHER;
+        if (!dut.u_copier.u_plan.pair_go) return REFUSAL_LITERALS_LATE;
+        return REFUSAL_NONE;
+    endfunction
 
     function automatic int account_cause();
         if (dut.u_copier.u_plan.credits == 0) begin
@@ -2040,24 +2103,30 @@ module dcmp_tb;
     always @(negedge clk_core) begin
         int launched;
         int cause;
+        int refusal;
         if (!rst_core_n || !outputs_live) begin
             account_extent = 0;
             account_bytes = 0;
             account_open = 1'b0;
         end else if (account_extent < EXTENTS) begin
             launched = account_launch ? int'(account_launched) : 0;
+            refusal = refusal_cause();
             if (account_open) begin
                 if (launched == 0) begin
                     cause = account_cause();
                     account_deficit[account_extent][cause] += 16;
                 end else if (launched < 16) begin
-                    if (!dut.u_copier.u_plan.lit_fits) account_deficit[account_extent][CAUSE_LITERAL] += 16 - launched;
+                    if (refusal != REFUSAL_NONE)
+                        account_deficit[account_extent][CAUSE_OTHER + refusal] += 16 - launched;
+                    else if (!dut.u_copier.u_plan.lit_fits) account_deficit[account_extent][CAUSE_LITERAL] += 16 - launched;
                     else account_deficit[account_extent][CAUSE_NARROW] += 16 - launched;
                 end else begin
                     account_deficit[account_extent][CAUSE_WIDE] += 16 - launched;
                 end
                 account_window_bytes[account_extent] += launched;
             end
+            if (account_pair) account_pairs[account_extent]++;
+            if (account_refused) account_refusals[account_extent][refusal]++;
             account_bytes += launched;
             if (!account_open && account_bytes >= 32 && account_bytes < extent_dlen(account_extent)) begin
                 account_open = 1'b1;
@@ -2093,7 +2162,8 @@ module dcmp_tb;
         real copier_lost;
         real classified;
         labels = '{"credit_staging_port", "credit_staging_full", "credit_in_flight", "interlock", "full_buffer",
-                   "close_step", "parser", "literal_path", "narrow_chunk", "wide_chunk", "unknown"};
+                   "close_step", "parser", "literal_path", "narrow_chunk", "wide_chunk", "unknown", "pair_extent_end",
+                   "pair_offset", "pair_literals_both", "pair_literals_late", "pair_bank", "pair_other"};
         copier_lost = real'(account_end[index] - account_start[index]) - real'(account_window_bytes[index]) / 16.0;
         output_lost = real'(sb_last_edge[index] - sb_first_edge[index])
                       - real'(extent_dlen(index) - 32) / 16.0;
@@ -2104,6 +2174,9 @@ module dcmp_tb;
             classified += real'(account_deficit[index][cause]) / 16.0;
         end
         $display("FIGURE %s_lost_unclassified %0.1f", name, output_lost - classified);
+        $display("FIGURE %s_pair_launches %0d", name, account_pairs[index]);
+        for (int cause = 1; cause < REFUSALS; cause++)
+            $display("FIGURE %s_pair_refused_%s %0d", name, refusal_labels[cause], account_refusals[index][cause]);
         $display("FIGURE %s_queue0_idle_cycles %0d", name, queue_idle[index][0]);
         $display("FIGURE %s_queue1_idle_cycles %0d", name, queue_idle[index][1]);
         $display("queues %s: macro 0 idle in %0d and macro 1 in %0d of the %0d cycles of the output window", name,
@@ -2112,6 +2185,151 @@ module dcmp_tb;
                  name, sb_last_edge[index] - sb_first_edge[index], extent_dlen(index) - 32,
                  account_end[index] - account_start[index], account_window_bytes[index], copier_lost);
     endfunction
+
+    // PAIRS
+    // Every paired launch is held to the join rules that the bench can see: A ends in it and is
+    // neither its extent's last entry nor a close step, B is not its extent's last entry, B's
+    // offset is 64 or more, at most one side carries literals, and at most 32 bytes are placed.
+    int pair_total;
+    int refusal_total [REFUSALS];
+    int far_pairs_after_stall [3];
+    int launch_free_cycles;
+    int flips;
+    int flips_in_pairs;
+    int resets_in_pairs;
+    bit copier_reset_previous;
+    bit pair_previous;
+
+    wire        copier_stopped = dut.u_copier.core_rst || dut.u_copier.flush;
+    wire [15:0] pair_b_start = dut.u_copier.u_plan.wp_q + 16'(account_a_bytes);
+
+    always @(negedge clk_core) begin
+        if (outputs_live && !copier_stopped && account_pair) begin
+            pair_total++;
+            if (!account_launch)
+                fail("paired launch without a launch of entry A");
+            if (!dut.u_copier.u_plan.entry_finish)
+                fail("paired launch in a cycle that does not end entry A");
+            if (dut.u_copier.u_plan.entry_end || dut.u_copier.u_plan.is_close)
+                fail("paired launch with A the last entry of its extent or a close step");
+            if (dut.u_copier.u_plan.b_end)
+                fail("paired launch with B the last entry of its extent");
+            if (dut.u_copier.u_plan.b_offset < 16'd64)
+                fail($sformatf("paired launch with B's offset %0d, under 64", dut.u_copier.u_plan.b_offset));
+            if (dut.u_copier.u_plan.lit_now != 6'd0 && dut.u_copier.u_plan.b_lit != 0)
+                fail($sformatf("paired launch with %0d literals of A and %0d of B", dut.u_copier.u_plan.lit_now,
+                               dut.u_copier.u_plan.b_lit));
+            if (account_b_bytes == 7'd0)
+                fail("paired launch that places none of B's bytes");
+            if (account_launched > 7'd32)
+                fail($sformatf("paired launch of %0d bytes", account_launched));
+        end
+        if (outputs_live && !copier_stopped && account_refused) begin
+            refusal_total[refusal_cause()]++;
+            if (refusal_cause() == REFUSAL_NONE)
+                fail("pair refused with every join condition met");
+        end
+    end
+
+    // The first launch after 16 cycles without one, with B at offset 65,533 to 65,535 starting at
+    // a write position of 1 mod 4.
+    always @(negedge clk_core) begin
+        if (!outputs_live || copier_stopped) begin
+            launch_free_cycles = 0;
+        end else if (dut.u_copier.u_plan.launch) begin
+            if (launch_free_cycles >= 16 && account_pair && dut.u_copier.u_plan.b_offset >= 16'd65533
+                && pair_b_start[1:0] == 2'd1) begin
+                far_pairs_after_stall[16'd65535 - dut.u_copier.u_plan.b_offset]++;
+                $display("first launch after %0d cycles without one at cycle %0d: A places %0d bytes, B %0d at offset %0d from write position %04x",
+                         launch_free_cycles, core_edge, account_a_bytes, account_b_bytes,
+                         dut.u_copier.u_plan.b_offset, pair_b_start);
+            end
+            launch_free_cycles = 0;
+        end else begin
+            launch_free_cycles++;
+        end
+    end
+
+    // Residue flips, and core resets that reach the copier in or just after a paired launch
+    always @(negedge clk_core) begin
+        if (outputs_live && !copier_stopped && dut.u_copier.u_plan.inj_flip) begin
+            flips++;
+            if (account_pair) flips_in_pairs++;
+            $display("residue flip at cycle %0d: paired launch %0d, A places %0d bytes, B %0d", core_edge,
+                     account_pair, account_a_bytes, account_b_bytes);
+        end
+        if (outputs_live && dut.u_copier.core_rst && !copier_reset_previous) begin
+            if (account_pair || pair_previous) resets_in_pairs++;
+            $display("core reset reaches the copier at cycle %0d: paired launch %0d in that cycle, %0d in the one before",
+                     core_edge, account_pair, pair_previous);
+        end
+        copier_reset_previous = dut.u_copier.core_rst;
+        pair_previous = account_pair;
+    end
+
+    // PAIR CASES
+    int case_pairs;
+    int case_refusals [REFUSALS];
+    int case_far [3];
+
+    int case_flips;
+    int case_flips_in_pairs;
+
+    task automatic pair_case_start();
+        case_pairs = pair_total;
+        case_refusals = refusal_total;
+        case_far = far_pairs_after_stall;
+        case_flips = flips;
+        case_flips_in_pairs = flips_in_pairs;
+    endtask
+
+    // An injection armed while pairs run flips one residue bit, in a paired launch.
+    task automatic flip_check(input int index);
+        if (flips - case_flips != 1)
+            fail($sformatf("extent %0d: %0d residue flips, expected 1", index, flips - case_flips));
+        if (flips_in_pairs - case_flips_in_pairs != 1)
+            fail($sformatf("extent %0d: the residue flip %02x came outside a paired launch", index, extent_inject(index)));
+    endtask
+
+    task automatic pair_case_check(input int first, input int last);
+        int    code;
+        int    pairs;
+        int    refused [REFUSALS];
+        string counts;
+        code = 0;
+        for (int index = first; index <= last; index++) code |= extent_pair_check(index);
+        pairs = pair_total - case_pairs;
+        counts = "";
+        for (int cause = 1; cause < REFUSALS; cause++) begin
+            refused[cause] = refusal_total[cause] - case_refusals[cause];
+            counts = {counts, $sformatf(" %s %0d", refusal_labels[cause], refused[cause])};
+        end
+        $display("pairs in extents %0d to %0d: %0d paired launches; refused:%s", first, last, pairs, counts);
+        if ((code & PAIR_NEEDED) != 0 && pairs == 0)
+            fail($sformatf("extents %0d to %0d: no paired launch", first, last));
+        if ((code & PAIR_NONE) != 0 && pairs != 0)
+            fail($sformatf("extents %0d to %0d: %0d paired launches where no pair may join", first, last, pairs));
+        for (int index = first; index <= last; index++) begin
+            code = extent_pair_check(index) >> 4;
+            if (code != 0 && refused[code] == 0)
+                fail($sformatf("extent %0d: no pair refused for cause %s", index, refusal_labels[code]));
+            if ((extent_pair_check(index) & PAIR_AFTER_STALL) != 0) begin
+                for (int field = 0; field < 3; field++) begin
+                    $display("extent %0d: %0d first launches after an output stall paired B at offset %0d", index,
+                             far_pairs_after_stall[field] - case_far[field], 65535 - field);
+                    if (far_pairs_after_stall[field] == case_far[field])
+                        fail($sformatf("extent %0d: no first launch after an output stall paired B at offset %0d from write position 1 mod 4",
+                                       index, 65535 - field));
+                end
+            end
+        end
+    endtask
+
+    always @(run_closing) begin
+        $display("FIGURE pair_launches %0d", pair_total);
+        for (int cause = 1; cause < REFUSALS; cause++)
+            $display("FIGURE pair_refused_%s %0d", refusal_labels[cause], refusal_total[cause]);
+    end
 `endif
 
     // MAIN
