@@ -420,7 +420,9 @@ def case_random():
 
     # Pairs of entries in one copier cycle, each extent run alone. B's offset at 64 and at 63,
     # B after an A whose offset is under 32, B reading the banks that A reads and other banks.
-    lengths = [(0, 8), (0, 20), (0, 40), (0, 4), (0, 12)]
+    # After the first 32 bytes of a 40-byte A, a 24-byte B fills the cycle, so at offset 63 its
+    # last byte would come from the first byte placed in the cycle before.
+    lengths = [(0, 8), (0, 20), (0, 40), (0, 24), (0, 4), (0, 12)]
     case.add_plan(repeated_plan(600, [(lit, match, 64) for lit, match in lengths], 24),
                   pair_check=pair_check(needed=True))
     case.add_plan(repeated_plan(600, [(lit, match, 63) for lit, match in lengths], 24),
