@@ -1068,12 +1068,12 @@ module dcmp_tb;
         run_extents(0, extent_count - 1);
         for (int index = 0; index < 4; index++) begin
             rate = output_rate(index);
+            // A paired launch places two entries, so one entry a cycle no longer bounds the rate.
             bound = extent_figure(index, 2);
-            if (extent_figure(index, 1) < bound) bound = extent_figure(index, 1);
             if (bound > 16.0) bound = 16.0;
             $display("FIGURE %s_out_bytes_per_cycle %0.3f", names[index], rate);
-            $display("bound %s: R = %0.2f read words per 32 bytes, 256/(8+R) = %0.2f, cycle rule max(1, ceil(L/32)) gives %0.2f, staging 16.00, expected at most %0.2f B/cycle",
-                     names[index], extent_figure(index, 0), extent_figure(index, 2), extent_figure(index, 1), bound);
+            $display("bound %s: R = %0.2f read words per 32 bytes, 256/(8+R) = %0.2f, staging 16.00, expected at most %0.2f B/cycle; one entry a cycle, max(1, ceil(L/32)), would give %0.2f",
+                     names[index], extent_figure(index, 0), extent_figure(index, 2), bound, extent_figure(index, 1));
 `ifdef STALL_ACCOUNT
             account_report(index, names[index]);
 `endif
