@@ -286,8 +286,9 @@ module dcmp_history_probe;
                                            slot_start[slot], slot_turn_edge[slot]);
                 tails_unwritten++;
             end else if (edge_number - slot_turn_edge[slot] >= longint'(bound)) begin
-                dcmp_tb.fail($sformatf("history latency: sequence of %0d bytes at %04x, counted from edge %0d, not written after %0d cycles without contention",
-                                       slot_length[slot], slot_start[slot], slot_turn_edge[slot], bound));
+                dcmp_tb.fail($sformatf("history latency: sequence of %0d bytes at %04x placed as %s, counted from edge %0d, not written after %0d cycles without contention",
+                                       slot_length[slot], slot_start[slot], slot_paired[slot] ? "B" : "A",
+                                       slot_turn_edge[slot], bound));
             end
         end
 
