@@ -3,8 +3,8 @@ Project test scripts
 =====================
 
 The project's own scripts cover what the sign-off command does not: the four-state reset
-simulation, the scan shift simulation, and the runs that settle each mutant that survived the
-sign-off bench. The two simulations run in the simulator through ``tools/``, fail on a missing file,
+simulation, the scan shift simulation, the checks that ``make bench`` adds to the top-level bench, and
+the runs that settle each mutant that survived the sign-off bench. The two simulations run in the simulator through ``tools/``, fail on a missing file,
 a crash, a time-out or a bench line they cannot parse, and print a verdict and ``N passed, N
 failed``. Their output goes to ``build/reset4/`` and ``build/scan/``. The fault-injection bench, the
 cell-list check and the floorplan check have their own notes.
@@ -206,6 +206,153 @@ Since run 23 the chains are stitched a second time once the clock tree stands, i
 order, with both rules kept. On the final netlist of run 23 the chain trace finds 16,009 of
 16,009 flops, the shift simulation passes 16 of 16 chains and the four-state reset simulation 42
 of 42 checks. ``make signoff`` now simulates the hand-off netlist instead of the placed one.
+
+Top-level bench under make bench
+================================
+
+``make bench`` (``tb/run.sh``) builds ``tb/dcmp_tb.sv`` with ``STALL_ACCOUNT`` defined and binds the
+history probe ``tb/dcmp_history_probe.sv`` into it. Both read signals inside the design, which the
+sign-off bench may not do and netlists do not have, so the sign-off bench runs the same cases with the
+port checks alone. In both builds every output beat of every extent is compared byte for byte with
+the model's output. The cases come from ``tests/gen_cases.py``, and the locked ``workload``,
+``short`` and ``boundary`` cases are unchanged.
+
+Boundary run
+------------
+
+- The run fails when ``skewed_16`` runs below 15.84 B/cycle, as it does for ``half_match_16``. On the
+  release 1.0 RTL (commit 8b5813e, with this check added) ``make bench`` fails it with ``BENCH FAIL
+  skewed lengths with a 16-byte mean ran at 12.874 B/cycle, below 15.84``.
+- ``all_match_16_bound_bytes_per_cycle`` gives the bank bound 256 / (8 + R) beside the measured
+  figure, with R in ``all_match_16_read_words_per_32_bytes``.
+- For each case, ``CASE_queue0_idle_cycles`` and ``CASE_queue1_idle_cycles`` count the cycles of
+  the output window in which that sequence queue macro is neither read nor written
+  (``ram_chip_enable`` low).
+- The stall accounting counts B's bytes (``pair_bytes``) in a paired launch. It also counts each
+  case's paired launches (``CASE_pair_launches``) and refused pairs (``CASE_pair_refused_CAUSE``). A
+  pair is refused when entry A ends with B waiting and no pair is made. The cause is the first join
+  condition that fails, in the specification's order: ``extent_end`` (``pair_extent``), ``offset``
+  (``b_joins``), ``literals_both`` (``pair_one_literal``), ``bank`` (``pair_bank_free``), ``other``
+  (``pair_static``, which also needs room after A's bytes) and ``literals_late`` (``pair_go``). A
+  launch of fewer than 16 bytes in which a pair was refused loses its share under
+  ``CASE_lost_pair_CAUSE`` instead of ``narrow_chunk``.
+
+``make bench`` at commit 7bbed46 (release 1.1 RTL of commit 23c5bc9):
+
+=================  ========  =====  ===============  ==============  ===============================
+case               B/cycle   bound  paired launches  refused pairs   queue macros idle
+=================  ========  =====  ===============  ==============  ===============================
+``half_match_16``  16.000    16.00  0                1,503 literals  1,536 and 1,536 of 1,536 cycles
+``all_match_16``   13.972    14.81  9                1,485 bank      252 and 252 of 1,759 cycles
+``skewed_16``      15.990    16.00  574              560 bank        24 and 24 of 1,537 cycles
+``offset_40``      16.010    16.00  0                1,023 offset    543 and 542 of 1,537 cycles
+=================  ========  =====  ===============  ==============  ===============================
+
+Each case also has one or two refusals at its extent's end. ``skewed_16`` loses 1.0 cycle in all:
+169.5 cycles go to launches narrowed by a bank refusal, 164.0 to other narrow launches and 207.0 to
+output credits, and wide paired launches win back 547.5. Its queue macros are accessed in 98% of the
+window's cycles, so in this case the entries pass through the macros rather than the bypass.
+
+Pairing cases
+-------------
+
+Extents with a pair check come last in their run and run alone, or with the next extent when the
+case needs two. ``make bench`` counts the paired launches and refusals while they run and fails the
+run when the case does not show what it was made for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - run
+     - case
+     - ``make bench`` requires
+     - at commit 7bbed46
+   * - ``random``
+     - B at offset 64, in matches of 4 to 40 bytes, among them a 24-byte B after the first 32 bytes of
+       a 40-byte A
+     - a paired launch
+     - 72 paired launches
+   * - ``random``
+     - the same at offset 63
+     - no paired launch, a refusal for ``offset``
+     - 0, and 143 refusals
+   * - ``random``
+     - B after an A at offset 5 or 20 (B at 100 or 200)
+     - a paired launch
+     - 19
+   * - ``random``
+     - 8-byte matches over 256 whose sources lie on A's source or 256 bytes from it, so that B reads a
+       bank that A reads
+     - no paired launch, a refusal for ``bank``
+     - 0, and 89 refusals
+   * - ``random``
+     - 8-byte matches over 256 whose sources lie 16 bytes apart, so the banks differ
+     - a paired launch
+     - 50
+   * - ``random``
+     - B as the first entry of the next extent, after an unaligned and after an aligned extent end
+     - a refusal for ``extent_end`` in each, and pairs inside the next extent
+     - 1 and 2 refusals; 19 and 18 paired launches
+   * - ``literal``
+     - A = 4 literals and a 4-byte match at offset 40, B = 4 literals and a 4-byte match at offset 100
+     - no paired launch, a refusal for ``literals_both``
+     - 0, and 60 refusals
+   * - ``literal``
+     - literals on A's side only, and on B's side only
+     - a paired launch
+     - 10 and 8
+   * - ``wrap``
+     - after 66 KiB, 800 pairs each of A = 9 bytes at offset 100 and B = 7 bytes at offset 65,535,
+       65,534 or 65,533, so B starts at a write position of 1 mod 4 and its source word holds A's
+       last byte; ``m_axis_tready`` low for 600 cycles 24 beats into each stretch
+     - for each offset, the first launch after 16 cycles without one is such a pair
+     - one each, after 329 to 330 cycles
+   * - ``inject``
+     - ``ERR_INJECT`` KIND 1 at sites 0 to 8, armed at output beat 8 of an extent of 16-byte matches
+       at offset 100; one poisoned extent and one replay each, the replay exact
+     - one residue flip, in a paired launch, and paired launches
+     - 9 of 9 flips in paired launches; classes 3, 4, 5, 6, 7, 4, 5, 6, 7
+   * - ``reset_core``
+     - a core reset 16 output beats into an extent of 16-byte matches at offset 100, then an extent of
+       pairs
+     - the reset reaches the copier in or just after a paired launch; pairs in both extents
+     - just after one; 22 and 150 paired launches
+
+Every paired launch of every run is also held to the join rules that the bench can see from the
+entries: A ends in the launch and is neither its extent's last entry nor a close step, B is not its
+extent's last entry, B's offset is 64 or more, at most one side carries literals, B places at least
+one byte and the launch at most 32. A refusal with every join condition met fails the run too.
+
+History probe
+-------------
+
+The probe follows every entry that the copier takes (``seq_take``, ``seq_entry`` and
+``seq_entry2``) through slot A or B. Bytes that a paired launch places for B (``pair_bytes``) count
+for B, so a B that fits its paired launch is measured like an entry placed in one step, against the
+same 9 cycles. Slot B holds an entry while the entries ahead of it are placed, so an entry's latency
+counts from the later of its pop and the last launch of those entries. On the release 1.0 RTL, with
+the taken entries read as its pops, the probe gives the same figures as before in the runs compared.
+
+At commit 7bbed46 the probe measured 2,262 sequences in the 12 runs, 378 of them placed as B, with 7
+cycles worst (B: 7, in ``wrap``), and no unwritten extent tail.
+
+Seen to fail
+------------
+
+=====================================================  ===================================================================
+bad input                                              result
+=====================================================  ===================================================================
+release 1.0 RTL, commit 8b5813e                        ``boundary``: ``skewed lengths with a 16-byte mean ran at 12.874 B/cycle, below 15.84``
+release 1.0 RTL of 8b5813e, new names tied to no pair  ``random``: ``no paired launch``; ``literal``: ``no pair refused for cause literals_both``; ``wrap``, ``inject`` and ``reset_core``: ``no paired launch``
+a copy of the RTL whose B joins at offset 63           ``random``: ``paired launch with B's offset 63, under 64``
+a copy of the RTL with literals allowed on both sides  ``boundary``: ``paired launch with 8 literals of A and 8 of B``; ``literal``: ``paired launch with 14 literals of A and 4 of B``
+``+history_bound=5`` on the release 1.1 RTL            ``wrap``: ``sequence of 10 bytes at 008f placed as B, counted from edge 78, not written after 5 cycles``
+=====================================================  ===================================================================
+
+The copies are made in ``build/``. The sign-off bench catches the copy with literals on both sides by
+its data (``boundary`` at beat 18 of ``half_match_16``), but passes the copy whose B joins at offset
+63 in all 12 runs, so the offset rule is checked by ``make bench`` alone.
 
 Mutant survivors
 ================
