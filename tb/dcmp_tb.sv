@@ -1369,13 +1369,23 @@ module dcmp_tb;
                  core_edge);
         resets_with_beat_at_port(54, 8);
 
-        $display("phase: core reset while the copier places pairs, at cycle %0d", core_edge);
-        reset_in_pairs(64);
+        // Pairs of 16-byte entries launch about every other cycle, so the two resets, one cycle
+        // apart, reach the copier in a paired launch and in the cycle after one.
+`ifdef STALL_ACCOUNT
+        earlier = resets_during_pairs;
+`endif
+        for (int round = 0; round < 2; round++) begin
+            $display("phase: core reset while the copier places pairs, round %0d, at cycle %0d", round, core_edge);
+            reset_in_pairs(64 + 2 * round, round);
+        end
+`ifdef STALL_ACCOUNT
+        if (resets_during_pairs == earlier) fail("neither core reset among pairs reached the copier in a paired launch");
+`endif
     endtask
 
     // The copier places two entries a cycle through the first extent when the reset comes, with
     // the output never stalled, so the extent is ABORTED; the next extent must decode exactly.
-    task automatic reset_in_pairs(input int first);
+    task automatic reset_in_pairs(input int first, input int delay);
         int saved_stall;
         int saved_period;
 `ifdef STALL_ACCOUNT
@@ -1388,13 +1398,14 @@ module dcmp_tb;
         source_order.push_back(first);
         sb_queue.push_back(first);
         source_hold_position = -1;
+        read_drop_base();
         push_descriptor(first, extent_tag(first));
 `ifdef STALL_ACCOUNT
         earlier = resets_in_pairs;
         pair_case_start();
 `endif
         while (sb_beats_of_extent[first] < 16) @(posedge clk_core);
-        read_drop_base();
+        repeat (delay) @(posedge clk_core);
         core_reset(8);
 `ifdef STALL_ACCOUNT
         pair_case_check(first, first);
@@ -2197,6 +2208,7 @@ module dcmp_tb;
     int flips;
     int flips_in_pairs;
     int resets_in_pairs;
+    int resets_during_pairs;
     bit copier_reset_previous;
     bit pair_previous;
 
@@ -2260,6 +2272,7 @@ module dcmp_tb;
         end
         if (outputs_live && dut.u_copier.core_rst && !copier_reset_previous) begin
             if (account_pair || pair_previous) resets_in_pairs++;
+            if (account_pair) resets_during_pairs++;
             $display("core reset reaches the copier at cycle %0d: paired launch %0d in that cycle, %0d in the one before",
                      core_edge, account_pair, pair_previous);
         end

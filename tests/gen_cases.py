@@ -719,11 +719,13 @@ def case_reset(name, seed, lite):
             case.add_plan([(rng.randrange(8, 32), 0, 0)], status=model.ABORTED)
         case.add_plan(random_plan(rng, 3000, 200, 40))
         case.add_plan(random_plan(rng, 700))
-        # a core reset while the copier places pairs, then an extent of pairs
-        case.add_plan(repeated_plan(256, [(0, 16, 100)], 512), status=model.ABORTED,
-                      pair_check=pair_check(needed=True))
-        case.add_plan(repeated_plan(320, [(0, 8, 100), (0, 20, 300), (0, 4, 70)], 100),
-                      pair_check=pair_check(needed=True))
+        # a core reset while the copier places pairs, then an extent of pairs; twice, the second
+        # reset one cycle later
+        for _ in range(2):
+            case.add_plan(repeated_plan(256, [(0, 16, 100)], 512), status=model.ABORTED,
+                          pair_check=pair_check(needed=True))
+            case.add_plan(repeated_plan(320, [(0, 8, 100), (0, 20, 300), (0, 4, 70)], 100),
+                          pair_check=pair_check(needed=True))
     return case
 
 
