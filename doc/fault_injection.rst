@@ -193,8 +193,9 @@ prints the class of the first mismatch.
 Results
 -------
 
-Run on commit 2783a43 (the RTL of commit 23c5bc9), with the job above (2 extents, 34 input beats, 49
-output beats).
+Run on commit 60fba7a (the RTL of commit febb05e, with the interlock fix of commit d4ba2f1), with the
+job above (2 extents, 34 input beats, 49 output beats). The first run on commit 2783a43 (the RTL of
+commit 23c5bc9) gave 271 of 272, the miss below.
 
 .. list-table::
    :header-rows: 1
@@ -206,13 +207,13 @@ output beats).
      - time
    * - ``scripts/fault/run.sh`` (``make fault``)
      - 272
-     - 271
-     - 1
+     - 272
+     - 0
      - 4 s (build 37 s)
    * - ``scripts/fault/run.sh --break-checker``
      - 272
-     - 252
-     - 20
+     - 253
+     - 19
      - 5 s (build 28 s)
    * - ``scripts/fault/run.sh --break-checker 5,6,7,8``
      - 272
@@ -258,10 +259,10 @@ current entry's (:doc:`interface`, Error injection).
      - 8
      - 191 (bank 0), 193 (banks 1 to 7)
 
-Undetected site
----------------
+Site undetected before the fix
+------------------------------
 
-``u_copier.u_plan.b_offset_q[8]`` fails, as a hang. The flip turns B's offset of 300 into 44 in the
+On commit 2783a43 ``u_copier.u_plan.b_offset_q[8]`` failed, as a hang. The flip turns B's offset of 300 into 44 in the
 cycle that places B beside A. B's check fires in that cycle and marks the paired chunk, but B's far
 flag was formed when B was loaded, so the read stage still treats the chunk as a bank read. Its
 interlock waits until the offset exceeds the committed bound (``pair_lag``, never below 98 bytes),
@@ -270,8 +271,10 @@ them poisoned, and no replay is requested. Every far B offset from 257 to 354 wh
 in its paired cycle ends the same way. The current entry has the same exposure. In a trial on commit
 2783a43 with the copier offset's rule changed to the cycle of A's first far match chunk (not part of
 the bench), bit 9 of the offset 600 gave 88 and the same hang. At the bench's own moment for A the
-mark rides on an earlier chunk, which leaves and starts the replay. The RTL is unchanged. The site
-stays in the list as a failure.
+mark rides on an earlier chunk, which leaves and starts the replay. Commit d4ba2f1 fixes the RTL:
+once a fault is seen, every later chunk of the extent is marked up to its end, and a marked chunk,
+which is poisoned whatever it reads, does not wait on the interlock. The site then passes with
+class 5, as every other offset bit.
 
 Broken checker
 --------------
@@ -280,11 +283,10 @@ Broken checker
 comparisons in ``dcmp_check`` tied off (site 4, the copier's match length, when no list is given), and
 shows that the bench fails when a check is missing.
 
-With site 4 tied off, 20 sites fail. 18 are those of the copier's match length, its 16 value bits and
+With site 4 tied off, 19 sites fail (20 on commit 2783a43, whose 20th was the hang above). 18 are those of the copier's match length, its 16 value bits and
 2 residue bits, each undetected as in release 1.0: no replay is asked for, no beat of A or B is
 poisoned, and both extents complete OK with ``REPLAYED`` clear. The bench stops at the missing replay,
-so it does not compare the data of these passes. The 19th is ``b_offset_q[8]``, which hangs in every
-run. The 20th is parser lane 1's match-length bit 2, flipped on an entry of a 4-byte match without
+so it does not compare the data of these passes. The 19th is parser lane 1's match-length bit 2, flipped on an entry of a 4-byte match without
 literals. The flip makes the match length 0, so the entry has no bytes and the copier releases it
 without a launch, and the parser's mark, which travels with the entry, is lost with it. A then ends 4
 bytes short, which the block reports as FORMAT with its last beat poisoned and no replay. With the
@@ -308,7 +310,7 @@ With sites 5 to 8 tied off (slot B's checks), 45 sites fail:
    * - next entry's offset
      - 18
      - 18
-     - B is placed whole in its paired cycle and never reaches slot A (bit 8 hangs, as above)
+     - B is placed whole in its paired cycle and never reaches slot A
    * - next entry's match length
      - 13
      - 6
