@@ -326,25 +326,7 @@ With sites 5 to 8 tied off (slot B's checks), 45 sites fail:
 Register interface
 ------------------
 
-The bench deposits each flip directly and never writes ``ERR_INJECT``, so it does not cover the
-residue injection through the register interface (KIND 1, SITE 0 to 8). At commit 23c5bc9 the
-top-level bench's ``inject`` run covers SITE 0 and 2 and parity lanes, and none of SITE 5 to 8.
-
-Not covered
------------
-
-- The input FIFO and the output staging buffer (the two 64x256 macros) carry neither parity nor
-  residues, so they are not protected, and the bench flips nothing in them.
-- The parity lanes at the staging write are not flipped. They see only parity carried from the literal
-  path and the history.
-- One moment per site is tried. A flip at another moment (for example, on a literal-only entry of
-  one byte, or on slot B when it moves into slot A without a pair) may take a different path through
-  the copier.
-- The source pointers carried with a chunk to the read stage (``chunk_source``, ``chunk_pair_source``)
-  are not residue-checked. B's checked source pointer ``spb_q`` is a copy of the paired cycle's source
-  that only its checker reads, so a fault in B's source adder is seen one cycle after B's chunk has
-  left, and marks the next launch of the same extent.
-- Parity is flipped only in row 2 of A, which a far match reads. An extent's last partial word, written
-  after its close step, is left out of the parity flips, because no match reads it again (an offset
-  never reaches before its own extent's first byte). The partial-word write itself (old bytes and
-  parity carried into a word written early) is not probed.
+The fault bench deposits each flip directly and never writes ``ERR_INJECT``, so it does not cover the
+residue injection through the register interface. The top-level bench does: from commit dff01f1 its
+``inject`` run arms a residue injection (KIND 1) at each SITE 0 to 8 while pairs run, on an extent of
+16-byte matches at offset 100, and requires one poisoned pass and one replay with the data exact.
