@@ -53,3 +53,26 @@ ps at SS and hold +10.5 ps at FF.
    [INFO FLW-0973] round 1: 34 ends given a BUFx2_ASAP7_75t_R each
    [INFO FLW-0975] every end meets the hold margin of 10 ps (20 ps on SRAM pins) after the changes
    figures: period_ns=1.25 setup_slack_ns=0.036827 hold_slack_ns=0.010514
+
+Run 35: layout of the fixed RTL
+-------------------------------
+
+The RTL of commit febb05e (the interlock fix of d4ba2f1 and the six-record queue) through synthesis
+and the whole layout at 8 threads, then the sign-off command's ``slack`` and ``electrical`` groups.
+Synthesis gave 87,820 cells (17,388 registers); the six-record queue and its credits account for
+about 600 registers of the 2,700 cells over run 33. After placement repair the worst setup slack was
++53.0 ps. Global routing ended with 15 tracks of overflow on 15 gcell edges, and detailed routing with
+0 violations. The ECO stage gave 92 ends a buffer each, with 52.5% utilization after it.
+
+.. code-block:: text
+
+   [INFO FLW-0971] 101 ends under the hold margin of 10 ps (20 ps on SRAM pins), 0 pins over a slew or load limit, setup met
+   [INFO FLW-0975] every end meets the hold margin of 10 ps (20 ps on SRAM pins) after the changes
+   PASS  electrical   13 of 13 items passed, 434 s
+   PASS  slack        36 of 36 items passed, 438 s
+   figures: period_ns=1.25 setup_slack_ns=0.068638 hold_slack_ns=0.00985
+
+Setup is +68.6 ps at SS (TT +277.7, FF +370.8) and hold +9.9 ps at FF (+30.1 at SS); shift mode
++5.23 ns setup at SS. The sign-off command's ``coverage`` and ``mutants`` groups on the same RTL with
+the release 1.1 bench passed, leaving mutants 8, 12, 21 and 107 of their draw
+(doc/test_scripts.rst).

@@ -209,3 +209,13 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router)
      - 87,340 um2
      - 52.1%
+   * - 35
+     - febb05e
+     - final GDS, sign-off slack and electrical
+     - +68.6 ps (sign-off)
+     - 0
+     - +9.9 ps (sign-off)
+     - 15 tracks on 15 gcell edges
+     - 0 (router)
+     - 87,340 um2
+     - 52.5%
