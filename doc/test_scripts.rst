@@ -237,21 +237,22 @@ Boundary run
   launch of fewer than 16 bytes in which a pair was refused loses its share under
   ``CASE_lost_pair_CAUSE`` instead of ``narrow_chunk``.
 
-``make bench`` at commit c99e04a (release 1.1 RTL of commit 23c5bc9):
+``make bench`` at commit 60fba7a (release 1.1 RTL as of commit 0c00793, with six record credits):
 
 =================  ========  =====  ===============  ==============  ===============================
 case               B/cycle   bound  paired launches  refused pairs   queue macros idle
 =================  ========  =====  ===============  ==============  ===============================
 ``half_match_16``  16.000    16.00  0                1,503 literals  1,536 and 1,536 of 1,536 cycles
-``all_match_16``   13.972    14.81  9                1,485 bank      252 and 252 of 1,759 cycles
-``skewed_16``      15.990    16.00  574              560 bank        24 and 24 of 1,537 cycles
-``offset_40``      16.010    16.00  0                1,023 offset    543 and 542 of 1,537 cycles
+``all_match_16``   14.003    14.81  9                1,485 bank      248 and 248 of 1,755 cycles
+``skewed_16``      16.000    16.00  574              560 bank        20 and 19 of 1,536 cycles
+``offset_40``      16.010    16.00  0                1,023 offset    546 and 545 of 1,537 cycles
 =================  ========  =====  ===============  ==============  ===============================
 
-Each case also has one or two refusals at its extent's end. ``skewed_16`` loses 1.0 cycle in all:
-169.5 cycles go to launches narrowed by a bank refusal, 164.0 to other narrow launches and 207.0 to
-output credits, and wide paired launches win back 547.5. Its queue macros are accessed in 98% of the
-window's cycles, so in this case the entries pass through the macros rather than the bypass.
+Each case also has one or two refusals at its extent's end. In ``skewed_16`` 169.5 cycles go to
+launches narrowed by a bank refusal, 164.0 to other narrow launches, 195.0 to output credits and 12.0
+to the interlock and full write buffers, and wide paired launches win back 547.5. Its queue macros
+are accessed in 99% of the window's cycles, so in this case the entries pass through the macros
+rather than the bypass.
 
 Pairing cases
 -------------
@@ -267,7 +268,7 @@ run when the case does not show what it was made for.
    * - run
      - case
      - ``make bench`` requires
-     - at commit c99e04a
+     - at commit 60fba7a
    * - ``random``
      - B at offset 64, in matches of 4 to 40 bytes, among them a 24-byte B after the first 32 bytes of
        a 40-byte A
@@ -280,7 +281,7 @@ run when the case does not show what it was made for.
    * - ``random``
      - B after an A at offset 5 or 20 (B at 100 or 200)
      - a paired launch
-     - 19
+     - 15
    * - ``random``
      - 8-byte matches over 256 whose sources lie on A's source or 256 bytes from it, so that B reads a
        bank that A reads
@@ -293,7 +294,7 @@ run when the case does not show what it was made for.
    * - ``random``
      - B as the first entry of the next extent, after an unaligned and after an aligned extent end
      - a refusal for ``extent_end`` in each, and pairs inside the next extent
-     - 1 and 2 refusals; 19 and 18 paired launches
+     - 1 and 2 refusals; 17 and 16 paired launches
    * - ``literal``
      - A = 4 literals and a 4-byte match at offset 40, B = 4 literals and a 4-byte match at offset 100
      - no paired launch, a refusal for ``literals_both``
@@ -301,13 +302,13 @@ run when the case does not show what it was made for.
    * - ``literal``
      - literals on A's side only, and on B's side only
      - a paired launch
-     - 10 and 8
+     - 9 and 8
    * - ``wrap``
      - after 66 KiB, 800 pairs each of A = 9 bytes at offset 100 and B = 7 bytes at offset 65,535,
        65,534 or 65,533, so B starts at a write position of 1 mod 4 and its source word holds A's
        last byte; ``m_axis_tready`` low for 600 cycles 24 beats into each stretch
      - for each offset, the first launch after 16 cycles without one is such a pair
-     - one each, after 329 to 330 cycles
+     - one each, after 321 to 322 cycles
    * - ``inject``
      - ``ERR_INJECT`` KIND 1 at sites 0 to 8, armed at output beat 8 of an extent of 16-byte matches
        at offset 100; one poisoned extent and one replay each, the replay exact
@@ -318,7 +319,7 @@ run when the case does not show what it was made for.
        pairs; twice, the second reset one cycle later
      - each reset reaches the copier in or just after a paired launch, one of them in one; pairs in
        all four extents
-     - in one, and just after one; 18, 150, 19 and 150 paired launches
+     - in one, and just after one; 20, 15, 21 and 14 paired launches
 
 Every paired launch of every run is also held to the join rules that the bench can see from the
 entries: A ends in the launch and is neither its extent's last entry nor a close step, B is not its
@@ -335,8 +336,8 @@ same 9 cycles. Slot B holds an entry while the entries ahead of it are placed, s
 counts from the later of its pop and the last launch of those entries. On the release 1.0 RTL, with
 the taken entries read as its pops, the probe gives the same figures as before in the runs compared.
 
-At commit c99e04a the probe measured 2,262 sequences in the 12 runs, 378 of them placed as B, with 7
-cycles worst (B: 7, in ``wrap``), and no unwritten extent tail.
+At commit 60fba7a the probe measured 2,810 sequences in the 12 runs, 652 of them placed as B, with 8
+cycles worst (in ``reset_core``; B: 6), and no unwritten extent tail.
 
 Seen to fail
 ------------
@@ -351,7 +352,7 @@ a copy of the RTL with literals allowed on both sides  ``boundary``: ``paired la
 ``+history_bound=5`` on the release 1.1 RTL            ``wrap``: ``sequence of 10 bytes at 008f placed as B, counted from edge 78, not written after 5 cycles``
 =====================================================  ===================================================================
 
-The copies are made in ``build/``. The sign-off bench catches the copy with literals on both sides by
+The copies are made in ``build/`` from the RTL of commit 23c5bc9. The sign-off bench catches the copy with literals on both sides by
 its data (``boundary`` at beat 18 of ``half_match_16``), but passes the copy whose B joins at offset
 63 in all 12 runs, so the offset rule is checked by ``make bench`` alone.
 
