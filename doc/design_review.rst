@@ -211,8 +211,8 @@ Release 1.1
 
 Release 1.1 places two entries in one copier cycle (the specification's Pairing). The change was
 reviewed before its RTL by a reader who had only the requirements and the plan, in one round that gave
-five findings, each with a concrete case. The plan was then fixed. The last column is filled in as the
-runs are made.
+five findings, each with a concrete case. The plan was then fixed. Results are from ``make bench`` at
+commit 60fba7a (RTL of febb05e) unless a run is named.
 
 .. list-table::
    :header-rows: 1
@@ -227,37 +227,42 @@ runs are made.
    * - R1.1-1
      - A pair in which A's last cycle and B both carry literals needs a second literal region after A's match bytes, which the merge does not have. Case: A = 4 literals and a 4-byte match at offset 40, B = 4 literals and a 4-byte match at offset 100. The finding also took B's literals to be separated from A's by sequence headers, but the literal path delivers the runs concatenated without headers, so that part does not arise.
      - high, partly rejected
-     - Such a pair does not join (join condition 4, refusal cause 3). Every pair of the skewed mix has literals on one side at most.
+     - Such a pair does not join (join condition 4). Every pair of the skewed mix has literals on one side at most.
      - bench cases: literals on both sides of a would-be pair (the case above), B's offset at 64 and at 63, B in a bank that A reads, B after an A whose match has an offset under 32
-     - run pending
+     - pass: each case exact against the model, the refusal for literals on both sides seen where expected, B joining at offset 64 and refused at 63 (runs ``literal`` and ``random``)
    * - R1.1-2
      - Every entry costs one write and one read on a single-ported queue macro, so at one entry per cycle both macros are busy in every cycle, while 15.84 B/cycle allows idle in only 1% of them. In the boundary run the input FIFO fills and about 100 entries wait in each queue, so a bypass for entries that find a queue empty never acts. Two lanes and paired reads make writes and refills collide.
      - high
      - A four-entry prefetch per queue. An entry passes straight into it when the macro holds nothing older, a read in flight counting as older, and the macros absorb only bursts.
      - bench ``boundary``: each queue macro's idle cycles, and the skewed mix held to 15.84 B/cycle
-     - run pending
+     - pass: skewed_16 16.000 B/cycle. The queue macros idle only 20 and 19 cycles of its 1,536-cycle output window: the output paces the copier, so the queues stay filled and entries pass through the macros rather than the bypass, and the prefetch keeps the copier fed
    * - R1.1-3
      - An extent over 64 KiB with W mod 4 = 1, an output stall, then a match at offset 65,535 whose source shares a word with the byte just placed. An idle-bank partial write without a byte mask would destroy the word's old lanes, or an interlock on the buffered word would hang.
      - high, rejected for release 1.0's design, cases kept
      - None needed. Release 1.0 reads a word's old contents before its first partial write and keeps the lanes not yet produced (R2-1), and its bench covers offsets 65,533 to 65,535 after an input pause. Pairing adds B to this path, so the cases are repeated with B.
      - bench cases: B at offsets 65,533 to 65,535 after an output stall in an extent over 64 KiB, and B as the first entry of the next extent
-     - run pending
+     - pass: exact against the model, the first launch after each stall a pair with B at those offsets (run ``wrap``); the next extent's first entry waits in slot B and is not paired across the boundary
    * - R1.1-4
      - The load table was wrong in three places. The 26-byte match spans two copier cycles and is read in two pieces (13.25 read words per 64 bytes), so bank headroom is about 9%, not 11%. Bank conflicts refuse about a third of the joins, so the copier needs about 3.5 cycles per 64 bytes and has 12% headroom, not 25%. The all-match bound is 14.6 B/cycle at R = 9.5 for random alignment (14.8 at the measured 9.28).
      - medium
      - Table and bound corrected in the specification's Rates.
      - bench ``boundary``: the skewed-mix figure, and the all-match figure beside its bound
-     - run pending
+     - skewed_16 16.000 B/cycle with 574 paired launches; 560 joins refused for bank conflicts, about half, not a third. all_match_16 14.003 against its bound of 14.81 (R = 9.28), 13.98 in release 1.0
    * - R1.1-5
      - Pairing was estimated at 5,000 to 8,000 cells with the second lane, and the finding put B's window select and bank rotation alone at 6,000 to 7,000 on this cell list. B at offsets 32 to 63 reads bytes merged in the previous cycle and would join the single-cycle loop.
      - medium
      - Estimate from release 1.0's copier selectors before the RTL (specification's Size). B joins only at offsets of 64 or more, so its select is registered outside the loop.
      - count of run 30's netlist (commit c8c6bdd); first synthesis of the change; placed timing at SS against release 1.0's +110.9 ps
-     - count done: about 10,700 added cells, 85,500 in all, 52.3% utilization; B's select, codes and rotation about 4,600 with a five-level rotation. Synthesis and placed timing: run pending.
+     - count: about 10,700 added cells, 85,500 in all, 52.3% utilization. First synthesis 85,120 cells, placed setup +69.7 ps after repair, sign-off setup +36.8 ps at SS (run 33). With the six-record queue 87,820 cells, 52.5%, sign-off setup +68.6 ps (run 35).
 
 The other cases of the change are a residue fault in A and one in B in a paired cycle, and a core
-reset in a paired cycle (join condition 7). The history probe covers B's bytes against the 9-cycle
-latency, and the fault-injection bench flips every new residue site (run pending for all three).
+reset in a paired cycle (join condition 7); the bench's ``inject`` and ``reset_core`` runs cover them
+and pass. The history probe covers B's bytes against the 9-cycle latency and passes: 2,810 sequences
+measured, 652 of them placed as B, worst 8 cycles (B's worst 6). Its latency now counts from the later
+of an entry's pop and the last launch of the entries ahead of it, since slot B holds an entry while
+those are placed. The
+fault-injection bench flips every new residue site: 272 of 272 pass after the interlock fix of commit
+d4ba2f1, which a flip of B's offset found (doc/fault_injection.rst).
 
 The count for R1.1-5 puts B's window select and rotation below the finding's figure, because it takes
 B's rotation as five 2:1 levels, as the literal rotation is built. The specification's Size gives the

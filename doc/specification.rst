@@ -581,6 +581,12 @@ plan's 54 to 56% corresponds to about 0.36 um\ :sup:`2` per added cell, the area
 while the added cells are mostly selector gates of about 0.11 um\ :sup:`2`. The first synthesis and
 placement of release 1.1 replace these figures.
 
+The first synthesis of the change (commit 23c5bc9) gave 85,120 cells, within 0.5% of the estimate,
+and its layout 52.1% (run 33). The assembler's record queue then grew from four records to six, with
+the copier's credits, for the all-match case's credit stalls (Rates), and the interlock fix added a
+few cells: at commit febb05e synthesis gives 87,820 cells, 17,388 of them registers, and the placed,
+repaired and routed design 52.5% utilization in the frozen outline (run 35).
+
 Floorplan
 =========
 
@@ -590,7 +596,7 @@ estimate, with about 30,900 um\ :sup:`2` of macros and 8,300 um\ :sup:`2` of cel
 320 x 246 um. The first placement needed about 11,600 um\ :sup:`2` of cells and 415 um\ :sup:`2` of
 taps, so the core is 336.96 x 259.2 um (87,340 um\ :sup:`2`, 1.30:1) inside a die of
 341.28 x 263.52 um, with a 2.16 um margin all round. Release 1.1 keeps this outline, and Size gives
-its estimated utilization.
+its utilization.
 
 .. list-table::
    :header-rows: 1
