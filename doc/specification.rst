@@ -332,7 +332,10 @@ cycle, and 16 B/cycle needs R of 8 or less.
 The all-match case stays below the required 16 B/cycle. Eight single-ported 4-byte banks give 16
 accesses in two cycles, while 32 bytes of 16-byte matches need 8 writes and about 9.5 reads, and the
 kit has only single-ported RAMs. Pairing recovers only losses below that bound whose cause is not the
-banks.
+banks. Measured by ``make bench`` at commit 60fba7a: the skewed mix runs at 16.000 B/cycle with 574 paired
+launches, while 560 joins were refused for bank conflicts (about half, more than the table's third,
+without cost, as the staging port sets the pace); the all-match case runs at 14.003 against 14.81,
+with six record credits taking its credit stalls from 11 to 7 cycles (13.98 in release 1.0).
 
 The staging port caps the output at one beat every two cycles, so the units before it need headroom.
 At the skewed mix and 16 B/cycle the loads are:
