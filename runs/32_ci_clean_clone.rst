@@ -23,3 +23,7 @@ closing run.
        synthesis, placement, equivalence of the placed netlist, early sign-off, floorplan, cell-list
        and scan shift checks, and the checks' failing inputs
      - 22 min, alone
+   * - cc162ff
+     - passed, on release 1.1's RTL and bench (sign-off bench, coverage and mutants, lint, fault bench
+       with 272 sites, four-state reset, synthesis, placement and the checks after it)
+     - 32 min, beside run 36

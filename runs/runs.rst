@@ -219,3 +219,13 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router)
      - 87,340 um2
      - 52.5%
+   * - 36
+     - 60fba7a
+     - final GDS, full sign-off from a fresh clone, SIGNOFF PASS
+     - +68.6 ps (sign-off)
+     - 0
+     - +9.9 ps (sign-off)
+     - 15 tracks on 15 gcell edges
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 52.3%
