@@ -587,8 +587,9 @@ placement of release 1.1 replace these figures.
 The first synthesis of the change (commit 23c5bc9) gave 85,120 cells, within 0.5% of the estimate,
 and its layout 52.1% (run 33). The assembler's record queue then grew from four records to six, with
 the copier's credits, for the all-match case's credit stalls (Rates), and the interlock fix added a
-few cells: at commit febb05e synthesis gives 87,820 cells, 17,388 of them registers, and the placed,
-repaired and routed design 52.5% utilization in the frozen outline (run 35).
+few cells: at commit febb05e synthesis gives 87,820 cells, 17,388 of them registers (sign-off counts
+87,808 in run 36), and the placed, repaired and routed design fills 52.3% of the frozen outline by
+sign-off's count, cells, taps and macros over the core (run 36; the flow's own count reads 52.5%).
 
 Floorplan
 =========
