@@ -253,7 +253,7 @@ commit 60fba7a (RTL of febb05e) unless a run is named.
      - medium
      - Estimate from release 1.0's copier selectors before the RTL (specification's Size). B joins only at offsets of 64 or more, so its select is registered outside the loop.
      - count of run 30's netlist (commit c8c6bdd); first synthesis of the change; placed timing at SS against release 1.0's +110.9 ps
-     - count: about 10,700 added cells, 85,500 in all, 52.3% utilization. First synthesis 85,120 cells, placed setup +69.7 ps after repair, sign-off setup +36.8 ps at SS (run 33). With the six-record queue 87,820 cells, 52.5%, sign-off setup +68.6 ps (run 35).
+     - count: about 10,700 added cells, 85,500 in all, 52.3% utilization. First synthesis 85,120 cells, placed setup +69.7 ps after repair, sign-off setup +36.8 ps at SS (run 33). With the six-record queue 87,820 cells, sign-off setup +68.6 ps (run 35), 52.3% by sign-off's count (run 36).
 
 The other cases of the change are a residue fault in A and one in B in a paired cycle, and a core
 reset in a paired cycle (join condition 7); the bench's ``inject`` and ``reset_core`` runs cover them
