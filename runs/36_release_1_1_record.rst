@@ -20,7 +20,10 @@ figures). The sign-off command ended:
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS dcmp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The clone's folder had no locked files beside it, so ``lock`` had nothing to compare; ``signoff lock``
+The hand-off manifest of this run names commit 60fba7a with ``runs/signoff.csv`` uncommitted, the file
+that the ``--record`` run itself writes before the hand-off is built. ``make handoff-check`` on this
+hand-off afterwards: 79 passed, 0 failed, and the bad copy failed as expected. The clone's folder had
+no locked files beside it, so ``lock`` had nothing to compare; ``signoff lock``
 in the working checkout passes. The project's own checks in the same ``make signoff``, on the hand-off
 netlist (the routed netlist with its final scan chains) where a netlist is read:
 
