@@ -23,6 +23,12 @@ if out.exists():
     shutil.rmtree(out)
 shutil.copytree("rtl", out / "rtl")
 
+# Proof files outside rtl/ (a unit's harness) go into the copy unchanged.
+for name in entry.get("proof", {}).get("files", []):
+    if not Path(name).resolve().is_relative_to(Path("rtl").resolve()):
+        (out / name).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(name, out / name)
+
 # The text must match exactly once, so an edit of the RTL stops the script instead of moving the mutant.
 target = out / entry["file"]
 text = target.read_text()
