@@ -90,9 +90,13 @@ for side in original mutant; do
     # the whole design takes the project's own job; a unit has one clock and one reset
     sed -e "s|@LIBERTY@|$liberty_list|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" \
         -e "s|@GOLDEN_X@|$golden_x|" tools/eqcheck/job.yaml.in > "$job/job.yaml"
-    if [ "$top" != dcmp ]; then
+    if [ "$top" != dcmp ] && [ "$clock" != - ]; then
         sed -i -e "s|'dcmp'|'$top'|g" -e "s|^clock:.*|clock: [$clock]|" -e "/^control_rule:/d" \
             -e "/^constants:/d" -e "s|^reset:.*|reset: {$reset: 1}|" -e "s|^reset_cycles:.*|reset_cycles: 2|" "$job/job.yaml"
+    elif [ "$top" != dcmp ]; then
+        # a unit without registers is compared output by output, with no clock or reset
+        sed -i -e "s|'dcmp'|'$top'|g" -e "s|^mode:.*|mode: strict|" -e "/^clock:/d" -e "/^control_rule:/d" \
+            -e "/^constants:/d" -e "/^reset:/d" -e "/^reset_cycles:/d" "$job/job.yaml"
     fi
     (cd "$job" && eqcheck --config job.yaml > run.log 2>&1)
     result=$?
