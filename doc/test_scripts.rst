@@ -359,16 +359,72 @@ its data (``boundary`` at beat 18 of ``half_match_16``), but passes the copy who
 Mutant survivors
 ================
 
-The mutants check of the sign-off command on commit 641a1e1 draws a new set and leaves four mutants
-alive: 2, 5, 10 and 106. Mutants 5 and 10 are the same mutations as 4 and 10 of the older draw
-(commit 6aef72f, run 16), and the older draw's 15 and 17 are not drawn now; their tests stay in the
-bench. Each survivor is kept in ``tests/cases/mutants.json`` as a text edit of the RTL that must
-match exactly once; entries 4, 10, 15 and 17 keep their numbers from the older draw.
-``make mutant-bench MUTANT=N`` applies one to a copy of ``rtl/`` in ``build/mutant/N`` and runs
-every bench run on it, and passes when a run fails. ``make mutant-equiv MUTANT=N`` synthesizes the
-copy and proves its netlist equal to the original RTL and to the mutated RTL with the equivalence
-tool (``tools/README.rst``). Only exit 0 of both proofs counts. Entry 910 is not a sign-off mutant:
-it holds bit 3 of the captured class at 0, and the proof fails on it (exit 1), as it must.
+Every mutant that survives the mutants check of the sign-off command is kept in
+``tests/cases/mutants.json`` as a text edit of the RTL that must match exactly once. An entry keeps
+the number of the draw in which it was first kept, and its ``drawn`` list gives the commit of each
+draw that left it alive with its number in that draw. ``make mutant-bench MUTANT=N`` applies one
+to a copy of ``rtl/`` in ``build/mutant/N`` and runs every bench run on it, and passes when a run
+fails. ``make mutant-equiv MUTANT=N`` synthesizes the copy and proves its netlist equal to the
+original RTL and to the mutated RTL with the equivalence tool (``tools/README.rst``). Only exit 0
+of both proofs counts. A proof takes the whole design or the smallest unit whose outputs hide the
+mutation. Such a unit may be a harness in ``scripts/mutants/proof/`` that joins units as the top
+level does, and a unit without registers is compared output by output. Entries 910 and 921 are
+not sign-off mutants, and their proofs must fail. Both do (exit 1, at ``err_class[3]`` and at
+``residue[0]``) on the RTL of commit febb05e.
+
+Release 1.1 draw
+----------------
+
+The mutants check (``--only coverage,mutants``, default seed) on commit 8fbc273, whose RTL is that
+of commit febb05e and whose bench is that of commit 60fba7a, passes its bars in 829 s. It catches 27
+of the 30 mutants drawn over all modules (90%, at least 85%) and 19 of the 20 in control logic (95%,
+at least 70%), and leaves four survivors: 8, 12, 21 and 107. Mutants 8 and 107 are the mutations of
+entries 10 and 106, on code that has not changed since release 1.0. The same run gives 99.30% of
+lines and 98.24% of branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 60
+
+   * - mutant
+     - what it changes
+     - outcome and evidence
+   * - 8 (entry 10)
+     - ``dcmp_check.v``: bit 4 of the captured error class held at 0 outside reset
+     - equivalent. The nine copier sites still report classes 3 to 7, so classes run from 0 to 9
+       and bit 4 is 0 from reset on. Proved on ``dcmp_check`` alone, both proofs exit 0 in 7 s.
+   * - 12
+     - ``dcmp_assembler_queue.v``: a core reset no longer opens the clock gate of slot 0's data,
+       so slot 0 keeps the record it held before the reset, where the original loads it with the
+       record data that the copier presents during the reset
+     - open, no test and the proof undecided (see below). The proof unit
+       ``dcmp_assembler_checked`` joins the assembler and the checker as the top level does. With
+       the staging buffer's own wrapper the proof ends with exit 1 at the macro's write data
+       (``wd_in[252]``). With the stand-in wrapper that the entry names, whose macro is given write
+       data only in a write, it ends with exit 2 after 1,324 s: no relation between the registers
+       found, and no trace that reaches a port.
+   * - 21
+     - ``dcmp_mod3.v``: bit 1 of ``sum[1:0] - 2'd3`` held at 0 where the residues of the two low
+       pairs are added. It was drawn in copier site 8, and the edit reaches every instance.
+     - equivalent. Both pair residues lie in 0 to 2, so the corrected sum is only taken for 3 or
+       4 and is then 0 or 1, whose bit 1 is 0. Proved on ``dcmp_mod3`` alone, output by output,
+       both proofs exit 0 in 5 s. Entry 921 holds bit 0 at 0 instead, and its proof fails.
+   * - 107 (entry 106)
+     - ``dcmp_copier_history.v``: the held word's old-read request is set again in every cycle
+       from the request of the word being filled
+     - open, no test and no proof (see below)
+
+The four mutants pass all 12 bench runs with ``make mutant-bench`` at commit 8fbc273, and the
+proofs above ran at the same commit. For 12 and 107, every ``s_axis`` and ``m_axis`` transfer of
+the 12 runs with ``+trace`` falls on the same edge as with the original RTL.
+
+Release 1.0 draws
+-----------------
+
+The mutants check on commit 641a1e1 drew a new set and left four mutants alive: 2, 5, 10 and 106.
+Mutants 5 and 10 are the same mutations as 4 and 10 of the older draw (commit 6aef72f, run 16), and
+the older draw's 15 and 17 were not drawn then. Their tests stay in the bench. The figures below
+come from the release 1.0 RTL.
 
 .. list-table::
    :header-rows: 1
@@ -432,8 +488,21 @@ whose check covered bank 0 alone, pass: 16 of 16 bench items in 539 s, and 46 of
 caught in 743 s, with 2, 5, 10 and 106 left. The drawn mutant 2 sits in bank 3 only, hence the
 check over all eight banks.
 
-Notes:
+Notes on the open survivors
+---------------------------
 
+- Mutant 12 changes slot 0's data only between a core reset and the first push after it, since
+  the reset sets head, tail and count to 0 and the first push writes slot 0. In that time the
+  head data reaches two places. The parity lanes to the checker count only where ``par_live`` is
+  set, which needs a held record. The beat register loads the head data in a record step, which
+  needs a held record, in a fill step, whose beat is poisoned, never written to the staging buffer
+  and zero at the port, and in the reset itself, which leaves the beat invalid. What differs is
+  therefore the staging buffer's write data while it is not written and the parity lanes while
+  they are not checked. The bench reaches the mutant: a copy of the RTL that keeps a second slot 0
+  as the mutant would finds the two different after 20 core resets of the ``reset_core`` run, and
+  never while slot 0 is read. A proof needs the relation that slot 0 is equal in both designs
+  whenever head, tail or count is not 0, which the equivalence tool does not find, so the mutant
+  stays a survivor.
 - Mutant 5 (older 4) is reached by a token with literal nibble 15 whose extension bytes are all 255 up to
   ``tlast``. In the error and skip states that follow, the position reaches no output but through
   the parser's hold position, which the cleared bit moves by at most one byte inside the same
@@ -453,6 +522,18 @@ Notes:
   so at most which word a parity injection lands on; no test written from the interface can
   force that order. The proof on ``dcmp_copier_history`` alone fails (exit 1), as it must: the
   bank macros' chip enables differ, because the old reads differ.
+- Release 1.1 draws mutant 106 again as 107. A copy of the RTL that computes the mutant's request
+  beside the real one finds them different in 78 cycles while a word is held: 6 in the ``format``
+  run, 20 in ``reset_core`` and 52 in ``reset_lite``. In 36 of them the original keeps a request
+  that the mutant has dropped, and in 42 the mutant raises it again while a later word's old read
+  waits, which holds that read back until the held word is written. The mutant can thus move a
+  later word's partial write to before or after the cycle in which that word is completed, and so
+  decide whether a parity flip that lands on the partial write is lost (a flip spent on a partial
+  write is lost when the word is written whole). A case that shows this must arm the injection
+  while a word is held, in the few cycles between a close step and the next word's partial write.
+  The bench arms a parity injection only once the earlier extents have left the output, when no
+  word is held, and the interface gives no cycle for either event, so no case written from the
+  ports can force it.
 - Mutant 17 of the older draw sets bit 4 of the count in every other cycle, so the literal path counts as busy while
   idle and frees input FIFO beats up to its last consumed position instead of the parser's hold
   position for that cycle. Release is then at most one cycle later and never earlier, and no data
