@@ -27,3 +27,7 @@ closing run.
      - passed, on release 1.1's RTL and bench (sign-off bench, coverage and mutants, lint, fault bench
        with 272 sites, four-state reset, synthesis, placement and the checks after it)
      - 32 min, beside run 36
+   * - e71617d
+     - passed, on the commit of the release 1.1 sign-off (run 37), with the mutant proof scripts of
+       release 1.1's draw
+     - 29 min, on 7 cores beside run 37

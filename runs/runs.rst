@@ -229,3 +229,13 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router and sign-off drc)
      - 87,340 um2
      - 52.3%
+   * - 37
+     - e71617d
+     - final GDS, full sign-off from a fresh clone with the release bars, SIGNOFF PASS
+     - +68.6 ps (sign-off)
+     - 0
+     - +9.9 ps (sign-off)
+     - 15 tracks on 15 gcell edges
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 52.3%
