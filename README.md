@@ -10,79 +10,98 @@ twice.
 
 ![routed layout, cells coloured by unit](runs/dcmp_layout.png)
 
-The routed block with its wiring hidden (`make layout-picture`): the eight history banks along the
-north edge, the input FIFO and the two sequence queues in the south-west, the staging buffer in the
-south-east. Cells are coloured by unit: parser orange, literal path light blue, copier green,
-assembler pink, job control yellow, checker red, clock tree white. Gates take the unit of the
-registers they connect to, since the netlist is flat.
+The routed block of release 1.1 with its wiring hidden (`make layout-picture`, run 35, whose layout
+run 36 rebuilt unchanged): the eight history banks along the north edge, the input FIFO and the two
+sequence queues in the south-west, the staging buffer in the south-east. Cells are coloured by unit:
+parser orange, literal path light blue, copier green, assembler pink, job control yellow, checker
+red, clock tree white. Gates take the unit of the registers they connect to, since the netlist is
+flat.
 
-**Status: signed off, release 1.0.** The closing run (run 30, commit c8c6bdd, from an empty build
-folder) gave `SIGNOFF PASS dcmp: 28 passed` at both corners and in both modes, and the release run
-(run 31, commit 7ce4b50, from a fresh clone with `--release`) gave `SIGNOFF PASS dcmp: 29 passed`
-with the same figures. The project's own checks passed on both layouts. `signoff/pending` holds no
-sign-off check, only the project's two rate rows below, added after run 31. The block is closed flat: `dcmp` is the only level, so its
-timing is flat timing.
+**Status: signed off, release 1.1.** The release run (run 37, commit e71617d, `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone with the locked limits beside it) gave `SIGNOFF PASS
+dcmp: 29 passed`, its figures equal to the recorded ones, and the project's own checks passed. The
+record run (run 36, commit 60fba7a, from a fresh clone with `--record`) gave `SIGNOFF PASS dcmp: 27
+passed` at every corner and in both modes, and the project's own checks passed on its layout.
+Requirement 4 (one 32-byte beat every two cycles while sequences average 16 bytes or more, for any
+mix of lengths) is not met in one case: `all_match_16`, 16-byte matches, runs at 14.00 B/cycle
+against 16, below the bound of 14.81 B/cycle that the eight single-ported history banks set. It
+stands in `signoff/pending` as the only row. The skewed mix that release 1.0 missed (12.87 B/cycle)
+now runs at 16.00. The block is closed flat: `dcmp` is the only level, so its timing is flat timing.
 
 ## Targets and results
 
-All figures are from run 30 (commit c8c6bdd), and run 31 (commit 7ce4b50) read the same, unless the
-last column names a make target.
+All figures are from run 36 (commit 60fba7a, RTL of commit febb05e) unless the last column names a
+make target. Run 37 (commit e71617d, the release run) read the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C with 5% OCV | 800 MHz, setup slack >= 0 | +110.9 ps setup at SS (TT +315.4, FF +404.9) | 30 |
-| hold, SS and FF | >= 0 | +30.7 ps at SS, +10.0 ps at FF | 30 |
-| register clock | 400 MHz, synchronous to the core clock | met in the same run | 30 |
-| scan shift | 100 MHz | shift mode: setup +5.22 ns at SS, hold +10.0 ps at FF; 16 of 16 chains shift in simulation | 30, `make scan-sim` |
-| uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 30 |
-| clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 42.8 ps slew, 6.9 ps port skew, 30.0 ps skew | 30 |
-| output rate, sequences of 8 to 40 bytes | >= 16.0 B/cycle | 16.0 B/cycle | 30, bench `workload` |
-| sequence rate, sequences of 4 to 12 bytes | >= 1.0 per cycle | 1.0 per cycle | 30, bench `short` |
-| 16-byte sequences, 8 literals and an 8-byte match | >= 15.84 B/cycle (within 1% of 16) | 16.00 B/cycle | 30, bench `boundary` |
-| 24-byte matches at offset 40 | >= 15.5 B/cycle | 16.01 B/cycle | 30, bench `boundary` |
-| bank latency without contention | <= 9 cycles | 7 cycles worst, 12 of 12 runs pass the probe | `make bench` at commit a3e3ca0 |
-| outline | about 1.3:1, 50% utilization | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 50.2% | 30 |
-| layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 30 |
-| static IR drop at TT | <= 3% per rail | 1.79% VDD, 1.77% VSS | 30 |
-| cells | approved list only, SLVT <= 32% | list check passes; SLVT 2.29% of 86,963 | 30 |
-| cell count | about 50,000 (estimate, wrong for this cell list), ceiling 146,000 | 74,785 synthesized, one parser lane (70,238 at first synthesis) | 30, runs/01 |
-| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS passes | 30 |
-| fault injection | every injected fault detected | 166 of 166 sites poisoned and replayed once | 30, `make fault` |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.26% lines, 98.01% branches; 27 of 30, 19 of 20 | 30 |
-| power at TT on the workload | recorded | 88.8 mW (60.0 mW in the macros) | 30 |
+| core clock, SS 0.63 V 100 C with 5% OCV | 800 MHz, setup slack >= 0 | +68.6 ps setup at SS (TT +277.7, FF +370.8) | 36 |
+| hold, SS and FF | >= 0 | +30.1 ps at SS, +9.9 ps at FF | 36 |
+| register clock | 400 MHz, synchronous to the core clock | met in the same run | 36 |
+| scan shift | 100 MHz | shift mode: setup +5.23 ns at SS, hold met at FF in the same run; 16 of 16 chains shift in simulation | 36, `make scan-sim` |
+| uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 36 |
+| clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 46.5 ps slew, 14.5 ps port skew, 22.7 ps skew | 36 |
+| output rate, sequences of 8 to 40 bytes | >= 16.0 B/cycle | 16.0 B/cycle | 36, bench `workload` |
+| sequence rate, sequences of 4 to 12 bytes | >= 1.0 per cycle | 1.002 per cycle | 36, bench `short` |
+| 16-byte sequences, 8 literals and an 8-byte match | >= 15.84 B/cycle (within 1% of 16) | 16.00 B/cycle | 36, bench `boundary` |
+| 16-byte mean of mixed lengths (`skewed_16`) | >= 15.84 B/cycle | 16.00 B/cycle | 36, bench `boundary` |
+| 16-byte matches (`all_match_16`) | 16 B/cycle | 14.00 B/cycle, not met (bound 14.81) | 36, bench `boundary` |
+| 24-byte matches at offset 40 | >= 15.5 B/cycle | 16.01 B/cycle | 36, bench `boundary` |
+| bank latency without contention | <= 9 cycles | 8 cycles worst over 2,810 sequences, 652 of them placed as entry B | `make bench` at commit 60fba7a |
+| outline | about 1.3:1, frozen since release 1.0 | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 52.3% utilization | 36 |
+| layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 36 |
+| static IR drop at TT | <= 3% per rail | 1.92% VDD, 1.77% VSS | 36 |
+| cells | approved list only, SLVT <= 32% | list check passes; SLVT 2.71% of 101,996 | 36 |
+| cell count | about 50,000 (estimate, wrong for this cell list), ceiling 146,000 | 87,808 synthesized (estimate before the RTL 85,500), 17,388 registers | 36 |
+| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS passes | 36 |
+| fault injection | every injected fault detected | 272 of 272 sites poisoned and replayed once | 36, `make fault` |
+| four-state reset | every register known after reset | 42 of 42 on the RTL and on the routed netlist | 36, `make reset4`, `make reset4-netlist` |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.30% lines, 98.24% branches; 27 of 30, 19 of 20 | 36 |
+| power at TT on the workload | recorded | 91.8 mW (60.0 mW in the macros) | 36 |
 
 Figures that rest on the SRAMs' typical-only views or on the specification's stated macro power
 (power, drop, bank read timing) are estimates. The plan's estimate of 50,000 cells does not hold on
 the approved list, which has no 2:1 multiplexer and no AND-OR gates with three input groups; the
-first synthesis gave 70,238 cells at one parser lane, 73,107 at two and 75,017 at three.
+first synthesis of release 1.0 gave 70,238 cells at one parser lane. Release 1.1 has two parser
+lanes, the queues' prefetch and the copier's second entry slot.
 
 ### Rates at 16-byte sequences
 
 The requirement asks for one 32-byte beat every two cycles (16 B/cycle) while sequences average
-16 bytes or more. Two of the bench's 16-byte cases stay below it, as the specification's rate
-bounds predict. The figures are from the bench run `boundary` in run 30 (commit c8c6bdd), and run 31
-read the same:
+16 bytes or more, for any mix of lengths. The figures are from the bench run `boundary` in run 36
+(commit 60fba7a), beside release 1.0's (run 30):
 
-| case | measured | bound | why |
-|---|---|---|---|
-| `half_match_16`: 8 literals and an 8-byte match | 16.00 B/cycle | 16.00 (staging port) | meets the requirement |
-| `all_match_16`: 16-byte matches | 13.98 B/cycle | 14.81 (banks, 256 / (8 + R)) | below the requirement: the eight single-ported banks need about 9.3 read words per 32 bytes, and a read always wins its bank, so write buffers fill |
-| `skewed_16`: lengths mixed to a 16-byte mean | 12.87 B/cycle | 12.97 (cycle rule max(1, ceil(L / 32))) | below the requirement: the copier takes one entry a cycle, so short sequences cost a whole cycle each |
+| case | release 1.0 | release 1.1 | bound | why |
+|---|---|---|---|---|
+| `half_match_16`: 8 literals and an 8-byte match | 16.00 | 16.00 B/cycle | 16.00 (staging port) | meets the requirement |
+| `skewed_16`: three 4-byte matches and one 52-byte sequence | 12.87 | 16.00 B/cycle | 16.00 (staging port) | meets the requirement: the copier now places two entries in one cycle (a paired launch) where the join conditions hold |
+| `all_match_16`: 16-byte matches | 13.98 | 14.00 B/cycle | 14.81 (banks, 256 / (8 + R), R = 9.28) | below the requirement: the eight single-ported banks need about 9.3 read words per 32 bytes, and a read always wins its bank, so write buffers fill. The largest loss that is not the banks, the copier's record credits in flight, fell from 11 to 7 cycles with six credits; the kit has only single-port RAMs |
 
 ## Known limits
 
-- Two 16-byte rate cases stay below the requirement, as the table above gives.
-- Mutants 5 (a parser hold position bit that the literal path never reads) and 106 (when the held
-  last word of an extent starts its old read) survive the bench; mutant 10 is proved equal to the
-  design. [doc/test_scripts.rst](doc/test_scripts.rst) has the cases.
+- `all_match_16` stays below the requirement, as the table above gives; `signoff/pending` holds it
+  with its figure and bound.
+- Mutants 12 (slot 0 of the assembler's record queue keeps its data through a core reset) and 107
+  (the held word's old-read request set again each cycle, drawn in release 1.0 as 106) survive the
+  bench and have no test; the proof of 12 ends undecided. Mutants 8 and 21 of the same draw are
+  proved equal to the design. [doc/test_scripts.rst](doc/test_scripts.rst) has the cases and why no
+  port test reaches 12 or 107.
 - The copier holds one closed extent's last partial word. If a second extent closes before that word
   is written, which needs match reads or buffered words in its bank, the second extent's last partial
   word is not written. No match can read it, as an offset never reaches before its own extent.
 - A parity injection spent on a partial write is lost when that word is later written whole, so the
   injected fault is never seen at the ports.
+- An extent's last entry never joins a pair as entry B, and the next extent's first entry never
+  joins either, so each extent ends with one unpaired launch (the specification's pairing rule).
+- In the skewed mix, 560 joins are refused because B's bank is one that A reads, and the queue macros
+  are busy in 99% of the output window, so the queues' bypass rarely acts; neither costs rate there.
+- The bench's sign-off items cannot see a pair joined at offset 63; only the pairing check of
+  `make bench` fails it.
+- Setup margin at SS fell from +110.9 ps (release 1.0) to +68.6 ps; the closest paths are the
+  assembler's sent count and the planner's residue predictions.
 - The hand-off's constraints carry the port budgets resolved at each corner's mean clock arrival,
   one file for each mode and corner. The sign-off constraints count the same budgets from one
-  register near the mean, so the block's port slack under the two differs by up to 24.3 ps at SS
+  register near the mean, so the block's port slack under the two differs by up to 26.4 ps at SS
   (the integration notes give each figure and the margin the top must keep).
 
 ## Build and test
@@ -91,10 +110,11 @@ The test command is
 
     make ci
 
-It runs the sign-off command on the lock, the design description and the testbench, synthesis,
+It runs the sign-off command on the lock, the design description, the testbench, coverage and
+mutants, then lint, the fault-injection bench, the four-state reset simulation, synthesis,
 placement, equivalence of the placed netlist with the RTL, the early sign-off checks on the placed
-layout, the floorplan and scan check, the cell-list check, the fault-injection bench, the
-four-state reset simulation and the scan shift simulation.
+layout, the floorplan and scan check, the cell-list check, the scan shift simulation, and the
+reset, scan, fault-injection, floorplan and script checks on bad inputs that they must fail.
 
 | target | what it does |
 |---|---|
@@ -128,14 +148,39 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
 - [doc/fault_injection.rst](doc/fault_injection.rst), [doc/test_scripts.rst](doc/test_scripts.rst): the project's own checks
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and a record of each run that decided something
 
+## Release 1.1
+
+- Commit e71617d, signed off by run 37 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone,
+  103 min at 8 threads; [runs/37_release_1_1.rst](runs/37_release_1_1.rst)). Its RTL is that of
+  commit febb05e. The commits after e71617d change documents and run records only.
+- Changed from release 1.0: the copier places two sequence entries in one cycle where the
+  specification's join conditions hold (B's offset 64 or more, one literal region, no bank that A
+  reads, same extent, no close step, flush, replay or reset), with B's own source pointer and
+  residue check; two parser lanes; a four-entry prefetch in front of each sequence queue macro;
+  a six-record assembler queue with six copier credits; a 20 ps hold margin on SRAM pins in the
+  ECO stage. The outline, keep-outs, pin sides, macro orientations and scan chains are those of
+  release 1.0.
+- Figures against release 1.0 (run 30 against run 36): `skewed_16` 12.87 to 16.00 B/cycle,
+  `all_match_16` 13.98 to 14.00, `half_match_16` 16.00 and `workload` 16.0 both, `short` 1.000 to
+  1.002 per cycle; synthesized cells 74,785 to 87,808; utilization 50.2 to 52.3%; setup at SS
+  +110.9 to +68.6 ps; hold at FF +10.0 to +9.9 ps; static drop 1.79/1.77 to 1.92/1.77%; power
+  88.8 to 91.8 mW.
+- Open: `all_match_16` (see the rates table) in `signoff/pending`, and the known limits above.
+- The hand-off constraints stand alone, one file for each mode and corner with the port budgets as
+  plain numbers; `make handoff-check` reads them where the sign-off command's files cannot be
+  reached (79 of 79 on run 37's hand-off).
+
 ## Release 1.0
 
 - Commit 7ce4b50, signed off by run 31 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone,
-  85 min at 8 threads; `runs/31_release.rst`). The commits after it change documents only.
-- Closed: every target of the table above but the two 16-byte rate cases that the banks and the
-  cycle rule bound; the static drop, the fast-corner hold margin, the reset completion queue, the
-  16-byte boundary rate, the history latency probe and the scan order, each with its run in
+  85 min at 8 threads; [runs/31_release.rst](runs/31_release.rst)), with run 30's figures
+  ([runs/30_closing_signoff.rst](runs/30_closing_signoff.rst)): setup +110.9 ps at SS, hold
+  +10.0 ps at FF, 1.79/1.77% drop, 88.8 mW, 74,785 synthesized cells, 50.2% utilization.
+- Closed then: every target but the two 16-byte rate cases that the banks and the one-entry cycle
+  rule bound; the static drop, the fast-corner hold margin, the reset completion queue, the 16-byte
+  boundary rate, the history latency probe and the scan order, each with its run in
   [doc/design_review.rst](doc/design_review.rst).
-- Open: the limits listed above; the two rate cases stand in `signoff/pending` as project rows.
-- `make signoff` and `make handoff` rebuild the signed-off layout and the hand-off views from that
-  commit.
+- Open at release 1.0: the two rate cases `skewed_16` (12.87 B/cycle) and `all_match_16` (13.98),
+  which its `signoff/pending` held as project rows, and the limits its README listed.
+- Commit 7ce4b50 stays buildable: checked out, `make signoff` and `make handoff` rebuild release
+  1.0's signed-off layout and hand-off views from its own files (run 31 did so from a fresh clone).
