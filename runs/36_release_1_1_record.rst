@@ -16,7 +16,7 @@ figures). The sign-off command ended:
    PASS  ir           2 of 2 items passed, 3090 s
    PASS  mutants      2 of 2 items passed, 4284 s
    PASS  drc          3 of 3 items passed, 4452 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked files beside the clone, so nothing was compared)
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS dcmp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
