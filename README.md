@@ -79,13 +79,14 @@ The requirement asks for one 32-byte beat every two cycles (16 B/cycle) while se
 
 ## Known limits
 
-- `all_match_16` stays below the requirement, as the table above gives; `signoff/pending` holds it
-  with its figure and bound.
-- Mutants 12 (slot 0 of the assembler's record queue keeps its data through a core reset) and 107
-  (the held word's old-read request set again each cycle, drawn in release 1.0 as 106) survive the
-  bench and have no test; the proof of 12 ends undecided. Mutants 8 and 21 of the same draw are
-  proved equal to the design. [doc/test_scripts.rst](doc/test_scripts.rst) has the cases and why no
-  port test reaches 12 or 107.
+- `all_match_16` stays below the requirement at 14.00 B/cycle (run 36), as the table above gives;
+  `signoff/pending` holds it with its figure and bound.
+- In the mutants check of run 36 (and run 37), mutants 12 (slot 0 of the assembler's record queue
+  keeps its data through a core reset) and 107 (the held word's old-read request set again each
+  cycle, drawn in release 1.0 as 106) survive the bench and have no test; the proof of 12 ends
+  undecided. Mutants 8 and 21 of the same draw are proved equal to the design on their units (commit
+  8fbc273). [doc/test_scripts.rst](doc/test_scripts.rst) has the cases and why no port test reaches
+  12 or 107.
 - The copier holds one closed extent's last partial word. If a second extent closes before that word
   is written, which needs match reads or buffered words in its bank, the second extent's last partial
   word is not written. No match can read it, as an offset never reaches before its own extent.
@@ -94,15 +95,16 @@ The requirement asks for one 32-byte beat every two cycles (16 B/cycle) while se
 - An extent's last entry never joins a pair as entry B, and the next extent's first entry never
   joins either, so each extent ends with one unpaired launch (the specification's pairing rule).
 - In the skewed mix, 560 joins are refused because B's bank is one that A reads, and the queue macros
-  are busy in 99% of the output window, so the queues' bypass rarely acts; neither costs rate there.
+  are busy in 99% of the output window, so the queues' bypass rarely acts; neither costs rate there
+  (`make bench` at commit 60fba7a).
 - The bench's sign-off items cannot see a pair joined at offset 63; only the pairing check of
   `make bench` fails it.
-- Setup margin at SS fell from +110.9 ps (release 1.0) to +68.6 ps; the closest paths are the
-  assembler's sent count and the planner's residue predictions.
+- Setup margin at SS fell from +110.9 ps (run 30, release 1.0) to +68.6 ps (run 36); the closest
+  paths are the assembler's sent count and the planner's residue predictions.
 - The hand-off's constraints carry the port budgets resolved at each corner's mean clock arrival,
   one file for each mode and corner. The sign-off constraints count the same budgets from one
   register near the mean, so the block's port slack under the two differs by up to 26.4 ps at SS
-  (the integration notes give each figure and the margin the top must keep).
+  (run 36's hand-off; the integration notes give each figure and the margin the top must keep).
 
 ## Build and test
 
