@@ -48,3 +48,7 @@ bad copy (whose constraints source a file outside the hand-off) failed as expect
 
 The test command from a clean clone of the same commit, with no HOME and a bare PATH as CI runs it,
 passed in 29 min (``ci: make ci exited with 0``), on 7 cores beside this run's layout.
+
+After run 37, the same release sign-off of release 1.0's commit 7ce4b50 was started from a fresh clone,
+to rebuild release 1.0 once more; it was stopped during placement (after its placement repair step)
+for lack of time and gave no result. Release 1.0's last complete rebuild is run 31.
