@@ -6,7 +6,7 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_EXE ?= $(shell command -v laypnr)
 HANDOFF_THREADS ?= 4
-HANDOFF_DB = $(LAYOUT_ECO_RESULTS)/6_final.odb
+HANDOFF_DB = $(LAYOUT_ECO1_RESULTS)/6_final.odb
 HANDOFF_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -97,17 +97,17 @@ handoff_exposed_read = ( rm -rf $(1) && mkdir -p $(1) && cp scripts/handoff/bloc
 # which read the helper. The helper's mean clock arrival resolves the hand-off's budgets.
 HANDOFF_READ_EXE ?= $(shell command -v openroad)
 handoff_signoff_read = HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_LIBS="$(strip $(call handoff_libs,$(handoff_kit_corner_$(2))))" \
-  HANDOFF_DEF=$(LAYOUT_WORK)/dcmp_final.def HANDOFF_SPEF=$(HANDOFF_DIR)/dcmp_$(2).spef HANDOFF_SDC=$(HANDOFF_WORK)/signoff_$(1).sdc \
+  HANDOFF_DEF=$(LAYOUT_WORK)/$(LAYOUT_FINAL).def HANDOFF_SPEF=$(HANDOFF_DIR)/dcmp_$(2).spef HANDOFF_SDC=$(HANDOFF_WORK)/signoff_$(1).sdc \
   HANDOFF_READING=$(HANDOFF_WORK)/signoff_$(1)_$(2).txt HANDOFF_READING_SDC=$(HANDOFF_WORK)/signoff_$(1)_$(2).read.sdc \
   HANDOFF_PORT_SLACKS=scripts/handoff/port_slacks.tcl \
   $(HANDOFF_READ_EXE) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/handoff/signoff_reading.tcl \
   > $(HANDOFF_WORK)/signoff_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/signoff_$(1)_$(2).log; exit 1; }
 
-$(HANDOFF_WORK)/signoff_func_%.txt $(HANDOFF_WORK)/signoff_func_%.read.sdc: $(LAYOUT_WORK)/dcmp_final.def $(HANDOFF_DIR)/dcmp_%.spef \
+$(HANDOFF_WORK)/signoff_func_%.txt $(HANDOFF_WORK)/signoff_func_%.read.sdc: $(LAYOUT_WORK)/$(LAYOUT_FINAL).def $(HANDOFF_DIR)/dcmp_%.spef \
   $(HANDOFF_WORK)/signoff_func.sdc flow/handoff/signoff_reading.tcl scripts/handoff/port_slacks.tcl
 	$(call handoff_signoff_read,func,$*)
 
-$(HANDOFF_WORK)/signoff_shift_%.txt $(HANDOFF_WORK)/signoff_shift_%.read.sdc: $(LAYOUT_WORK)/dcmp_final.def $(HANDOFF_DIR)/dcmp_%.spef \
+$(HANDOFF_WORK)/signoff_shift_%.txt $(HANDOFF_WORK)/signoff_shift_%.read.sdc: $(LAYOUT_WORK)/$(LAYOUT_FINAL).def $(HANDOFF_DIR)/dcmp_%.spef \
   $(HANDOFF_WORK)/signoff_shift.sdc flow/handoff/signoff_reading.tcl scripts/handoff/port_slacks.tcl
 	$(call handoff_signoff_read,shift,$*)
 

@@ -58,7 +58,7 @@ equiv: $(SYNTH_DIR)/dcmp.v
 # TOOLS PRESENT
 tools-check:
 	@missing=0; \
-	for tool in $(PYTHON) make verilator signoff $(GATESYN) laypnr openroad $(EQCHECK) taskset sha256sum; do \
+	for tool in $(PYTHON) make verilator signoff $(GATESYN) laypnr openroad $(EQCHECK) taskset sha256sum z3; do \
 	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; missing=1; }; \
 	done; \
 	test -d $(FLOW_HOME)/platforms/asap7 || { echo "tools-check: no ASAP7 platform in $(FLOW_HOME)"; missing=1; }; \
