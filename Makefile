@@ -14,13 +14,26 @@ CONFIG := signoff/dcmp.toml
 # build/ is normally a link made by hand; a fresh checkout gets a plain folder
 $(shell [ -e $(BUILD) ] || [ -L $(BUILD) ] || mkdir $(BUILD))
 
+# ECO 1
+# Release 1.2 is release 1.1's final layout changed by a script, and the hand-off is made from it.
+# The RTL and bench changes are patches in eco/, applied to a copy of the sources under build/,
+# whose design.json names the copy.
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := eco/eco1_rtl.patch $(wildcard eco/eco1_bench.patch)
+ECO1_COPIED := rtl tb tests scripts design.json
+ECO1_CONFIG := signoff/dcmp_eco1.toml
+LAYOUT_FINAL := dcmp_eco1
+
 # The layout's settings read the cell list when make starts, so each stage is a make of its own.
 all:
 	$(MAKE) synth
 	$(MAKE) final
+	$(MAKE) eco1
 
 include tools/tools.mk
 -include tools/layout.mk
+-include tools/eco1.mk
 -include tools/handoff.mk
 
 LAYOUT_WORK ?= $(BUILD)/flow
@@ -110,7 +123,7 @@ self-checks: check-scripts floorplan-check-bad
 
 # LAYOUT PICTURE
 # Drawn from the final DEF once there is one, else from the placed DEF
-LAYOUT_PICTURE_DEF = $(firstword $(wildcard $(LAYOUT_WORK)/dcmp_final.def $(LAYOUT_WORK)/dcmp_routed.def) $(LAYOUT_WORK)/dcmp_placed.def)
+LAYOUT_PICTURE_DEF = $(firstword $(wildcard $(LAYOUT_WORK)/$(LAYOUT_FINAL).def $(LAYOUT_WORK)/dcmp_final.def $(LAYOUT_WORK)/dcmp_routed.def) $(LAYOUT_WORK)/dcmp_placed.def)
 
 layout-picture: runs/dcmp_layout.png
 
@@ -132,7 +145,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,dcmp.gds dcmp.lef dcmp.v south_pin_
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
-$(HANDOFF_DIR)/dcmp.gds: $(LAYOUT_WORK)/dcmp_final.gds
+$(HANDOFF_DIR)/dcmp.gds: $(LAYOUT_WORK)/$(LAYOUT_FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -175,7 +188,7 @@ $(HANDOFF_WORK)/commit.txt: handoff-always
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_WORK)/commit.txt $(HANDOFF_VIEWS)
-	{ cat $<; cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.new
+	{ cat $<; echo "database $(HANDOFF_DB)"; cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.new
 	mv $@.new $@
 
 # The check reads each corner's views as a top does, and the netlist, parasitics and constraints
@@ -190,6 +203,8 @@ HANDOFF_READINGS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/top_$(cor
 handoff-check: handoff-check-views handoff-check-bad
 
 handoff-check-views: handoff $(HANDOFF_READINGS)
+	grep -q "^database .*/eco1/6_final.odb$$" $(HANDOFF_DIR)/manifest.txt
+	sed -n 's/^database /FIGURE handoff database /p' $(HANDOFF_DIR)/manifest.txt
 	tclsh scripts/handoff/check_handoff.tcl $(HANDOFF_DIR) rtl/dcmp.v flow/south_pin_order.txt $(HANDOFF_WORK) $(HANDOFF_WORK)
 	$(PYTHON) scripts/scan/trace_chains.py $(HANDOFF_DIR)/dcmp.v > $(HANDOFF_WORK)/scan_chains.txt
 	sed 's/^/FIGURE scan /' $(HANDOFF_WORK)/scan_chains.txt
@@ -227,15 +242,37 @@ handoff-check-bad: handoff $(HANDOFF_READINGS) $(HANDOFF_BAD)/views/dcmp_ff.lib
 	@grep "^FAIL" $(HANDOFF_BAD)/check.txt
 	@echo "handoff-check: the check failed the bad copy as expected"
 
+# ECO 1
+eco1-src: $(ECO1_DIR)/design.json
+
+$(ECO1_DIR)/design.json: $(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f) scripts/eco/copy_design.py
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco/copy_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) $@
+
+eco1-synth: $(ECO1_DIR)/synth/dcmp.v
+
 # FULL SIGN-OFF
 # The project's own checks run on the hand-off netlist, the routed one with its final chains.
+# Release 1.2: release 1.1 is rebuilt, the ECO applied, and the command runs on the ECO's
+# configuration; the RTL checks run on the patched copy.
 signoff: all
-	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(ECO1_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
-	$(MAKE) reset4 fault floorplan-check
+	scripts/sim/reset4.sh --rtl-dir $(ECO1_SRC)/rtl
+	scripts/fault/run.sh --rtl $(ECO1_SRC)/rtl
+	$(MAKE) floorplan-check
 	$(MAKE) reset4-netlist RESET_NETLIST=$(HANDOFF_DIR)/dcmp.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(HANDOFF_DIR)/dcmp.v
 	$(MAKE) check-cells NETLIST=$(HANDOFF_DIR)/dcmp.v
+
+# Release 1.1's own sign-off, on the database that the ECO starts from
+signoff-release-1.1:
+	$(MAKE) synth
+	$(MAKE) final
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -251,10 +288,13 @@ ci:
 	$(MAKE) check-cells NETLIST=$(PLACED_NETLIST)
 	$(MAKE) scan-sim
 	$(MAKE) self-checks
+	$(MAKE) eco1-src
+	$(ECO1_SRC)/scripts/lint.sh
+	$(SIGNOFF) run $(ECO1_CONFIG) --only design,bench -j 8 --out $(BUILD)/signoff_ci_eco1
 
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/equiv $(BUILD)/check-scripts
 
 .PHONY: all cells check-cells check-scripts synth early bench model signoff ci clean lint fault reset4 reset4-netlist \
-  scan-sim self-checks handoff handoff-check handoff-check-views handoff-check-bad handoff-always layout-picture \
+  scan-sim self-checks eco1-src eco1-synth signoff-release-1.1 handoff handoff-check handoff-check-views handoff-check-bad handoff-always layout-picture \
   mutant-bench mutant-equiv

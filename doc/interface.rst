@@ -244,14 +244,26 @@ Error injection
 ---------------
 
 ``ERR_INJECT`` makes one fault so that the checks, the poison and the replay can be tested from
-outside. A parity injection inverts one parity bit of the next word written to one history bank. That
-word must later be read by a match with an offset over 256 for the fault to be seen. The held last
-word of a closed extent (the specification's History and forwarding) is passed over, since no match
-reads it, and the injection stays armed. A residue
+outside. A parity injection inverts one parity bit of the next whole word written to one history
+bank, which is a drain of that bank's write buffer. That word must later be read by a match with an
+offset over 256 for the fault to be seen. Partial writes of the word being filled are passed over,
+because the same word is written whole a few cycles later with correct parity, and so is the held
+last word of a closed extent (the specification's History and forwarding), which no match reads. The
+injection stays armed past both. A residue
 injection inverts one residue bit of a copier register at its next update. For the registers of the
 next entry (SITE 5 to 8, the specification's Pairing) that update is the next load of the next-entry
 slot for SITE 6 to 8, and the next paired launch in which the next entry has match bytes for SITE 5.
 The injection stays armed until that update comes, so SITE 5 needs a job whose entries pair.
+
+One arm makes at most one fault. ``ERR_INJECT.ARM`` clears at the first ``clk_lite`` edge after the
+flip, one or two ``clk_core`` cycles later. A core reset in those cycles does not re-arm the
+injection: the copier keeps its record of the flip through the reset until ARM has cleared.
+
+Release 1.1 (and 1.0) differed in two ways. A parity injection was also made at a partial write of
+the word being filled, so it was lost when the word was written whole and ARM cleared with no poison,
+capture or replay, depending on input pauses. A core reset between the flip and the ``clk_lite`` edge
+cleared the copier's record of the flip, so ARM stayed set and the next matching write or residue
+update was flipped again.
 
 Resets of one domain alone
 ==========================
@@ -351,7 +363,8 @@ counts completions not yet read. ``DESC_FULL`` is set when ``DESC_COUNT`` + ``CO
 - ``IRQ_STATUS.COMP`` is set when a completion is queued, ``ERROR`` when one with a status other than
   OK is queued, and ``OVERFLOW`` when a ``DESC_PUSH`` is refused. ``irq`` is the OR of the enabled
   status bits, from a flip-flop, one ``clk_lite`` cycle after the status bit changes.
-- ``ERR_INJECT.ARM`` clears itself when the injection has been made. KIND 0 is a parity injection:
+- ``ERR_INJECT.ARM`` clears itself at the first ``clk_lite`` edge after the injection has been
+  made. KIND 0 is a parity injection:
   SITE[4:2] is the bank and SITE[1:0] the byte lane. KIND 1 is a residue injection, BIT is the residue
   bit, and SITE selects the copier register:
 

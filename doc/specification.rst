@@ -396,6 +396,16 @@ The write pointer still advances by the bytes of the cycle, at most 32, with its
 injected flip at one of B's registers ends, like every other, in one poisoned extent and one replay.
 The error-injection sites and their capture classes are in :doc:`interface`.
 
+From release 1.2 a parity injection is made only in a drain of a bank's write buffer, which writes a
+whole word. A partial write of the word being filled (the idle-bank write that makes a sequence's bytes
+readable within 9 cycles) is followed by the whole word with correct parity, so a flip there was lost
+unless a match read the word in between, and whether the next write was partial depended on input
+pauses. The copier's done flag (``inj_done_q``) is kept through a core reset until ``ERR_INJECT.ARM``
+drops. A core reset between the flip and the ``clk_lite`` edge that clears ARM would otherwise clear
+the flag first, leave ARM set and let the next matching write be flipped again. The arm is a lite
+register, cleared by the lite reset, so the flag is known once both resets have acted. Release 1.2 is
+an ECO on release 1.1's layout (the README's Release 1.2 section, ``eco/``).
+
 Every history byte has one even-parity bit, generated as literals leave the input FIFO and carried with
 the bytes through the copier, the window, the banks and the assembler. It is checked on every history
 read and before every staging write. The input FIFO and the staging buffer hold no parity, because the
