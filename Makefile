@@ -290,7 +290,8 @@ ci:
 	$(MAKE) self-checks
 	$(MAKE) eco1-src
 	$(ECO1_SRC)/scripts/lint.sh
-	$(SIGNOFF) run $(ECO1_CONFIG) --only design,bench -j 8 --out $(BUILD)/signoff_ci_eco1
+	$(SIGNOFF) run $(ECO1_CONFIG) --only design --out $(BUILD)/signoff_ci_eco1
+	$(ECO1_SRC)/tb/run.sh
 
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/equiv $(BUILD)/check-scripts

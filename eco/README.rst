@@ -40,6 +40,33 @@ Flow
   hand-off from the ``eco1`` database. ``make signoff-release-1.1`` runs release 1.1's own
   configuration.
 
+Bench patch
+-----------
+
+The three cases run inside the bench's ``inject`` run, on extents that the bench encodes itself, so
+the locked cases are unchanged and the run count stays at 12:
+
+- a parity injection in each of the eight banks whose next write is a partial write during an input
+  pause, then the word written whole and read at an offset over 256, which must give one poisoned
+  pass, capture class 8 and one replay;
+- an injection that meets a held last word and then a partial write, with ``ERR_INJECT.ARM`` read
+  in the input pause that follows the partial write, then taken by the whole-word write;
+- core resets one and two core cycles after a parity and a residue flip, at both ``clk_lite``
+  phases. Repeated trials from an idle core reset find the flip's ``clk_lite`` edge from one
+  ``ERR_INJECT`` read each, and a second timing one core cycle later gives the phase. ARM must read
+  clear after the reset, the job must complete ABORTED with no replay taken, and the same job sent
+  again after ``CTRL.RESTART`` must run clean.
+
+The bench sees only the ports. The first fault of the reset case is not visible there, because
+the aborted job never reads the flipped word, so the case shows one fault as ARM clear with no
+second flip. The second case reads ARM during the job and not after it: at the ports no job could
+be built that ends with only partial writes in the bank. ``make bench``'s own build checks the flip
+and reset edges found at the ports against the design's signals.
+
+The patch removes entry 2 from ``tests/cases/mutants.json``. That mutant edits the partial-write
+term of the parity flip select, which the RTL patch deletes, so it no longer applies to the patched
+RTL.
+
 The ECO script
 --------------
 
