@@ -20,7 +20,7 @@ $(shell [ -e $(BUILD) ] || [ -L $(BUILD) ] || mkdir $(BUILD))
 # whose design.json names the copy.
 ECO1_DIR := $(BUILD)/eco1
 ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/eco1_rtl.patch $(wildcard eco/eco1_bench.patch)
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch
 ECO1_COPIED := rtl tb tests scripts design.json
 ECO1_CONFIG := signoff/dcmp_eco1.toml
 LAYOUT_FINAL := dcmp_eco1
