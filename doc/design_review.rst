@@ -267,3 +267,69 @@ d4ba2f1, which a flip of B's offset found (doc/fault_injection.rst).
 The count for R1.1-5 puts B's window select and rotation below the finding's figure, because it takes
 B's rotation as five 2:1 levels, as the literal rotation is built. The specification's Size gives the
 count and the cost of the other structure.
+
+Release 1.2
+===========
+
+Release 1.2 changes the error-injection register as an ECO on release 1.1's signed-off layout (the
+interface's Error injection, ``eco/``). The plan of the change was reviewed with the requirements,
+the plan and release 1.1's RTL, in one round that gave six findings. The functional change was
+traced through flush, old reads near offset 65,535, full write buffers and the held last word
+without a failing case. Results are from the ECO's sign-off configuration ``dcmp_eco1`` (runs 39
+and 40) and from ``make bench`` on the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 9 25 18 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1.2-1
+     - Release 1.1 already has a layout stage named ``eco`` whose ``6_final.odb`` is the signed-off database. An ECO that starts from the base variant loses its 92 hold buffers, one that writes under variant ``eco`` overwrites its own frozen start, and a hand-off left on the old variant ships release 1.1's netlist.
+     - high
+     - The ECO has its own stage, target and flow variant (``eco1``), starts from variant ``eco``'s ``6_final.odb``, and the hand-off and the project's checks read ``eco1``.
+     - ``frozen`` against release 1.1's final DEF; the hand-off manifest
+     - pass: ports, pins, pin order, outline, placement and clock tree unchanged; 187 cells added, 103 removed, 0 resized, 0 moved; the manifest names ``eco1/6_final.odb`` and ``make handoff-check`` passes 79 checks
+   * - R1.2-2
+     - The parity write-data pins carry release 1.1's tightest SRAM-pin hold paths, from the lite injection registers, and sign-off read up to 5.1 ps below the flow there. An ECO that edits and routes without extraction and hold repair can leave them under.
+     - high
+     - After routing, the ECO extracts, checks hold at both corners against 20 ps at SRAM pins and 10 ps elsewhere, repairs in up to three rounds and fails when an end stays under. The bound on cells added allows for hold buffers.
+     - the ECO stage's log; sign-off hold at FF
+     - pass: worst hold at the parity pins at the fast corner 20.11 ps before, 13.33 ps after the edit, 21.15 ps after one round of 7 buffers (flow extraction); sign-off hold at FF +8.1 ps, at ``inj_done_q``'s D input (release 1.1 +9.9 ps)
+   * - R1.2-3
+     - The flip select also drives ``inj_flip``, which sets ``inj_done_q``. Edits found only from the banks' write-data pins would leave the partial-write term in that tree, so a partial write would spend the arm with no fault.
+     - medium-high
+     - The edit points are the cones at the 32 parity write-data pins and at ``inj_done_q``'s D input. All 33 pins changed function and were reconnected.
+     - sign-off ``equiv`` against the patched RTL's netlist; the bench's ``inject`` run on the ECO's netlist
+     - pass: equiv 6 of 6; gatesim on the final netlist
+   * - R1.2-4
+     - A core reset in the one or two core cycles between a flip and the lite edge that clears ARM clears ``inj_done_q`` first, so ARM stays set and the next matching write or residue update is flipped again.
+     - medium
+     - ``inj_done_q`` is kept through a core reset until ARM drops. ARM is a lite register, so the flag is known once both resets have acted.
+     - bench case: core reset one and two cycles after a parity and a residue flip, at both lite phases; four-state reset
+     - pass on the patched RTL; release 1.1 fails the trial with the flip on a lite edge and the reset one cycle later, for both kinds. Four-state reset 42 of 42
+   * - R1.2-5
+     - The plan said ARM clears in the cycle of the flip; the register side clears it at the next ``clk_lite`` edge, one or two core cycles later.
+     - low
+     - The interface states the rule.
+     - the interface's Error injection
+     - done; the bench's reset case relies on it
+   * - R1.2-6
+     - Kept mutant entry 2 edits exactly the partial-write term that the ECO deletes, so it cannot apply to the patched copy.
+     - low
+     - The bench patch removes entry 2, with this reason in ``eco/README.rst``.
+     - the mutants check on the patched RTL
+     - entry 2 removed; mutant entry 106 still applies and survives, as in release 1.1
+
+The first two bench cases fail on release 1.1's RTL in every bank (``injected fault not seen, first
+pass clean``, and ``ERR_INJECT 00000008 ... expected 00000009`` for the arm read). The second case
+reads ARM after a partial write during the job, not after the job has ended, because no job could be
+built at the ports that ends with only partial writes in the bank.
+
+The kept done flag has one cost: after a power-up with only the core reset applied, ``inj_done_q``
+stays unknown until the lite reset clears ARM. Both resets are applied at power-up, as the
+interface requires, and the four-state reset check applies both, so it does not see this case.
