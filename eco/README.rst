@@ -63,6 +63,12 @@ second flip. The second case reads ARM during the job and not after it: at the p
 be built that ends with only partial writes in the bank. ``make bench``'s own build checks the flip
 and reset edges found at the ports against the design's signals.
 
+The patch also adds an old-word probe that only ``make bench`` binds (``tb/run.sh``). It keeps a
+copy of each history bank from the writes at the macro's pins and checks every old-word read
+against the last write to its row, two edges after the read, unless a core reset came between. It
+fails on mutant 7 of the sign-off draw on the patched RTL, which issues bank 4's old-word read while
+the bank is busy, in 9 of the 12 runs.
+
 The patch removes entry 2 from ``tests/cases/mutants.json``. That mutant edits the partial-write
 term of the parity flip select, which the RTL patch deletes, so it no longer applies to the patched
 RTL.
