@@ -372,6 +372,29 @@ level does, and a unit without registers is compared output by output. Entries 9
 not sign-off mutants, and their proofs must fail. Both do (exit 1, at ``err_class[3]`` and at
 ``residue[0]``) on the RTL of commit febb05e.
 
+Release 1.2 draw
+----------------
+
+The mutants check of the ECO's configuration (run 39) draws from the patched copy's RTL and runs
+its bench. It catches 26 of the 30 mutants drawn over all modules (86.7%, at least 85%) and 19 of
+the 20 in control logic (95%, at least 70%). The survivors are 7, 8, 12 and 21. 8, 12 and 21 are
+those of the release 1.1 draw below, with the same reasons.
+
+Mutant 7 holds bank 4's idle term at 1 in ``bank_old``, so an old-word read can be issued in a cycle
+in which the bank is read for a match or drains its buffer, and the word kept as the old one is then
+another. The sign-off bench never reads those lanes back at the ports. ``make bench`` binds an
+old-word probe (``tb/dcmp_old_word_probe.sv``, from the ECO's bench patch) that keeps a copy of each
+bank from the writes at the macro's pins and compares every old-word read with the last write to its
+row. On the patched RTL it passes all 12 runs (from 14 to 22,150 old-word reads compared in each).
+With mutant 7 applied by hand to the patched copy it fails 9 of the 12 runs, the first being
+``workload``: ``old-word probe: bank 4 row 56 read ab9c0a299 as its old word, last written
+000000000``. No entry for mutant 7 was added to ``tests/cases/mutants.json``, since ``make
+mutant-bench`` builds the bench without the probes.
+
+Entry 2 is removed from ``tests/cases/mutants.json`` by the ECO's bench patch: it edits the
+partial-write term of the parity flip select, which the ECO deletes, so it cannot apply to the
+patched RTL.
+
 Release 1.1 draw
 ----------------
 
