@@ -239,3 +239,33 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router and sign-off drc)
      - 87,340 um2
      - 52.3%
+   * - 38
+     - a0bdb6a
+     - ECO 1 on release 1.1's final database, flow extraction
+     - +32.0 ps (flow)
+     - 0
+     - +10.1 ps (flow)
+     - none in the ECO's incremental routes
+     - 0 (router)
+     - 87,340 um2
+     - 52.3%
+   * - 39
+     - a0bdb6a
+     - ECO 1's sign-off configuration in full with --record, SIGNOFF PASS
+     - +45.5 ps (sign-off)
+     - 0
+     - +8.1 ps (sign-off)
+     - none in the ECO's incremental routes
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 52.3%
+   * - 40
+     - a01bb30
+     - release 1.2: release 1.1 rebuilt, ECO 1, full sign-off from a fresh clone with the release bars, SIGNOFF PASS
+     - +45.5 ps (sign-off)
+     - 0
+     - +8.1 ps (sign-off)
+     - none in the ECO's incremental routes
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 52.3%

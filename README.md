@@ -10,54 +10,56 @@ twice.
 
 ![routed layout, cells coloured by unit](runs/dcmp_layout.png)
 
-The routed block of release 1.1 with its wiring hidden (`make layout-picture`, run 35, whose layout
-run 36 rebuilt unchanged): the eight history banks along the north edge, the input FIFO and the two
-sequence queues in the south-west, the staging buffer in the south-east. Cells are coloured by unit:
-parser orange, literal path light blue, copier green, assembler pink, job control yellow, checker
-red, clock tree white. Gates take the unit of the registers they connect to, since the netlist is
-flat.
+The routed block of release 1.2 with its wiring hidden (`make layout-picture`, the ECO's layout of
+runs 38 to 40): the eight history banks along the north edge, the input FIFO and the two sequence
+queues in the south-west, the staging buffer in the south-east. Cells are coloured by unit: parser
+orange, literal path light blue, copier green, assembler pink, job control yellow, checker red,
+clock tree white. Gates take the unit of the registers they connect to, since the netlist is flat.
 
-**Status: signed off, release 1.1.** The release run (run 37, commit e71617d, `make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone with the locked limits beside it) gave `SIGNOFF PASS
-dcmp: 29 passed`, its figures equal to the recorded ones, and the project's own checks passed. The
-record run (run 36, commit 60fba7a, from a fresh clone with `--record`) gave `SIGNOFF PASS dcmp: 27
-passed` at every corner and in both modes, and the project's own checks passed on its layout.
-Requirement 4 (one 32-byte beat every two cycles while sequences average 16 bytes or more, for any
-mix of lengths) is not met in one case: `all_match_16`, 16-byte matches, runs at 14.00 B/cycle
-against 16, below the bound of 14.81 B/cycle that the eight single-ported history banks set. It
-stands in `signoff/pending` as the only row. The skewed mix that release 1.0 missed (12.87 B/cycle)
-now runs at 16.00. The block is closed flat: `dcmp` is the only level, so its timing is flat timing.
+**Status: signed off, release 1.2.** The release run (run 40, commit a01bb30, `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone with the locked limits beside it) rebuilt release 1.1,
+applied the ECO and gave `SIGNOFF PASS dcmp_eco1: 31 passed` on the ECO's configuration, its figures
+equal to the recorded ones (run 39), and the project's own checks passed on the patched RTL and on
+the hand-off netlist of the ECO's layout. Release 1.2 is release 1.1's signed-off layout changed by
+an ECO that makes a parity injection only in a whole-word write and makes one arm give at most one
+fault. Requirement 4 (one 32-byte beat every two cycles while sequences average 16 bytes or more,
+for any mix of lengths) is not met in one case: `all_match_16`, 16-byte matches, runs at 14.00
+B/cycle against 16, below the bound of 14.81 B/cycle that the eight single-ported history banks
+set. It stands in `signoff/pending` as the only row. The block is closed flat: `dcmp` is the only
+level, so its timing is flat timing.
 
 ## Targets and results
 
-All figures are from run 36 (commit 60fba7a, RTL of commit febb05e) unless the last column names a
-make target. Run 37 (commit e71617d, the release run) read the same figures.
+All figures are from run 39 (commit a01bb30, the ECO's sign-off configuration `dcmp_eco1` with
+`--record`) unless the last column names a make target. Run 40 (the release run) read the same
+figures. Release 1.1's figures (run 36) are in its section below.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C with 5% OCV | 800 MHz, setup slack >= 0 | +68.6 ps setup at SS (TT +277.7, FF +370.8) | 36 |
-| hold, SS and FF | >= 0 | +30.1 ps at SS, +9.9 ps at FF | 36 |
-| register clock | 400 MHz, synchronous to the core clock | met in the same run | 36 |
-| scan shift | 100 MHz | shift mode: setup +5.23 ns at SS, hold met at FF in the same run; 16 of 16 chains shift in simulation | 36, `make scan-sim` |
-| uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 36 |
-| clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 46.5 ps slew, 14.5 ps port skew, 22.7 ps skew | 36 |
-| output rate, sequences of 8 to 40 bytes | >= 16.0 B/cycle | 16.0 B/cycle | 36, bench `workload` |
-| sequence rate, sequences of 4 to 12 bytes | >= 1.0 per cycle | 1.002 per cycle | 36, bench `short` |
-| 16-byte sequences, 8 literals and an 8-byte match | >= 15.84 B/cycle (within 1% of 16) | 16.00 B/cycle | 36, bench `boundary` |
-| 16-byte mean of mixed lengths (`skewed_16`) | >= 15.84 B/cycle | 16.00 B/cycle | 36, bench `boundary` |
-| 16-byte matches (`all_match_16`) | 16 B/cycle | 14.00 B/cycle, not met (bound 14.81) | 36, bench `boundary` |
-| 24-byte matches at offset 40 | >= 15.5 B/cycle | 16.01 B/cycle | 36, bench `boundary` |
-| bank latency without contention | <= 9 cycles | 8 cycles worst over 2,810 sequences, 652 of them placed as entry B | `make bench` at commit 60fba7a |
-| outline | about 1.3:1, frozen since release 1.0 | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 52.3% utilization | 36 |
-| layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 36 |
-| static IR drop at TT | <= 3% per rail | 1.92% VDD, 1.77% VSS | 36 |
-| cells | approved list only, SLVT <= 32% | list check passes; SLVT 2.71% of 101,996 | 36 |
-| cell count | about 50,000 (estimate, wrong for this cell list), ceiling 146,000 | 87,808 synthesized (estimate before the RTL 85,500), 17,388 registers | 36 |
-| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS passes | 36 |
-| fault injection | every injected fault detected | 272 of 272 sites poisoned and replayed once | 36, `make fault` |
-| four-state reset | every register known after reset | 42 of 42 on the RTL and on the routed netlist | 36, `make reset4`, `make reset4-netlist` |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.30% lines, 98.24% branches; 27 of 30, 19 of 20 | 36 |
-| power at TT on the workload | recorded | 91.8 mW (60.0 mW in the macros) | 36 |
+| core clock, SS 0.63 V 100 C with 5% OCV | 800 MHz, setup slack >= 0 | +45.5 ps setup at SS (TT +277.7, FF +370.2) | 39 |
+| hold, SS and FF | >= 0, and +6 ps at FF for integration | +30.1 ps at SS, +8.1 ps at FF | 39 |
+| register clock | 400 MHz, synchronous to the core clock | met in the same run | 39 |
+| scan shift | 100 MHz | shift mode: setup +5.23 ns at SS, hold met at FF in the same run; 16 of 16 chains shift in simulation | 39, `make scan-sim` |
+| uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 39 |
+| clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 46.5 ps slew, 15.1 ps port skew, 23.3 ps skew | 39 |
+| output rate, sequences of 8 to 40 bytes | >= 16.0 B/cycle | 16.0 B/cycle | 39, bench `workload` |
+| sequence rate, sequences of 4 to 12 bytes | >= 1.0 per cycle | 1.002 per cycle | 39, bench `short` |
+| 16-byte sequences, 8 literals and an 8-byte match | >= 15.84 B/cycle (within 1% of 16) | 16.00 B/cycle | 39, bench `boundary` |
+| 16-byte mean of mixed lengths (`skewed_16`) | >= 15.84 B/cycle | 16.00 B/cycle | 39, bench `boundary` |
+| 16-byte matches (`all_match_16`) | 16 B/cycle | 14.00 B/cycle, not met (bound 14.81) | 39, bench `boundary` |
+| 24-byte matches at offset 40 | >= 15.5 B/cycle | 16.01 B/cycle | 39, bench `boundary` |
+| bank latency without contention | <= 9 cycles | 8 cycles worst over 2,810 sequences, 652 of them placed as entry B | `make bench` at commit 60fba7a (release 1.1; the ECO changes no data path) |
+| outline | about 1.3:1, frozen since release 1.0 | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 52.3% utilization | 39 |
+| ECO against release 1.1's layout | ports, pins, pin order, outline, placement and clock tree unchanged | unchanged; 187 cells added, 103 removed, 0 resized, 0 moved, 420 nets routed again | 39, frozen |
+| layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 39 |
+| static IR drop at TT | <= 3% per rail | 1.93% VDD, 1.78% VSS | 39 |
+| cells | approved list only, SLVT <= 32% | list check passes; SLVT 2.70% of 102,080 | 40, `make check-cells` |
+| cell count | about 50,000 (estimate, wrong for this cell list), ceiling 146,000 | 86,864 synthesized from the patched RTL, 17,388 registers | 39 |
+| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS passes | 39 |
+| fault injection | every injected fault detected | 272 of 272 sites poisoned and replayed once | 40, `make fault` on the patched RTL |
+| four-state reset | every register known after reset | 42 of 42 on the patched RTL and on the hand-off netlist | 40, `make reset4`, `make reset4-netlist` |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.30% lines, 98.24% branches; 26 of 30, 19 of 20 | 39 |
+| power at TT on the workload | recorded | 91.8 mW (60.0 mW in the macros) | 39 |
 
 Figures that rest on the SRAMs' typical-only views or on the specification's stated macro power
 (power, drop, bank read timing) are estimates. The plan's estimate of 50,000 cells does not hold on
@@ -69,7 +71,7 @@ lanes, the queues' prefetch and the copier's second entry slot.
 
 The requirement asks for one 32-byte beat every two cycles (16 B/cycle) while sequences average
 16 bytes or more, for any mix of lengths. The figures are from the bench run `boundary` in run 36
-(commit 60fba7a), beside release 1.0's (run 30):
+(commit 60fba7a), beside release 1.0's (run 30). Release 1.2 reads the same figures (runs 39 and 40):
 
 | case | release 1.0 | release 1.1 | bound | why |
 |---|---|---|---|---|
@@ -79,19 +81,25 @@ The requirement asks for one 32-byte beat every two cycles (16 B/cycle) while se
 
 ## Known limits
 
-- `all_match_16` stays below the requirement at 14.00 B/cycle (run 36), as the table above gives;
+- `all_match_16` stays below the requirement at 14.00 B/cycle (run 39), as the table above gives;
   `signoff/pending` holds it with its figure and bound.
-- In the mutants check of run 36 (and run 37), mutants 12 (slot 0 of the assembler's record queue
-  keeps its data through a core reset) and 107 (the held word's old-read request set again each
-  cycle, drawn in release 1.0 as 106) survive the bench and have no test; the proof of 12 ends
-  undecided. Mutants 8 and 21 of the same draw are proved equal to the design on their units (commit
-  8fbc273). [doc/test_scripts.rst](doc/test_scripts.rst) has the cases and why no port test reaches
-  12 or 107.
+- In the mutants check of run 39, mutants 7, 8, 12 and 21 survive the sign-off bench. 8 and 21
+  are proved equal to the design on their units (commit 8fbc273). 12 (slot 0 of the assembler's
+  record queue keeps its data through a core reset) has no test and its proof ends undecided.
+  7 (bank 4's old-word read issued while the bank is busy) is new in this draw: no bench run reads
+  the wrong lanes back at the ports, and `make bench`'s old-word probe, which compares every
+  old-word read with the last write to its row, fails it in 9 of 12 runs (added after run 40).
+  [doc/test_scripts.rst](doc/test_scripts.rst) has the cases and why no port test reaches 12.
 - The copier holds one closed extent's last partial word. If a second extent closes before that word
   is written, which needs match reads or buffered words in its bank, the second extent's last partial
   word is not written. No match can read it, as an offset never reaches before its own extent.
-- A parity injection spent on a partial write is lost when that word is later written whole, so the
-  injected fault is never seen at the ports.
+- After a power-up with only the core reset applied, the copier's injection done flag stays unknown
+  until the lite reset clears `ERR_INJECT.ARM`. Both resets are applied at power-up, and the
+  four-state reset check applies both, so it does not see this case.
+- The bench shows a parity injection kept past partial writes and a held last word by reading ARM
+  during the job, not after a job that ends with only partial writes in the bank, which could not be
+  built at the ports. Its reset case sees one fault as ARM clear and no second flip; the first fault
+  itself is not seen at the ports, because the aborted job never reads the flipped word.
 - An extent's last entry never joins a pair as entry B, and the next extent's first entry never
   joins either, so each extent ends with one unpaired launch (the specification's pairing rule).
 - In the skewed mix, 560 joins are refused because B's bank is one that A reads, and the queue macros
@@ -99,8 +107,10 @@ The requirement asks for one 32-byte beat every two cycles (16 B/cycle) while se
   (`make bench` at commit 60fba7a).
 - The bench's sign-off items cannot see a pair joined at offset 63; only the pairing check of
   `make bench` fails it.
-- Setup margin at SS fell from +110.9 ps (run 30, release 1.0) to +68.6 ps (run 36); the closest
-  paths are the assembler's sent count and the planner's residue predictions.
+- Setup margin at SS fell from +68.6 ps (run 36, release 1.1) to +45.5 ps (run 39); the closest path
+  now ends at the injection done flag's D input, whose cone the ECO rebuilt. Hold at FF fell from
+  +9.9 to +8.1 ps, on the path from `ERR_INJECT.ARM` to the same flag, where the ECO stage's
+  extraction read 10.1 ps.
 - The hand-off's constraints carry the port budgets resolved at each corner's mean clock arrival,
   one file for each mode and corner. The sign-off constraints count the same budgets from one
   register near the mean, so the block's port slack under the two differs by up to 26.4 ps at SS
@@ -116,14 +126,18 @@ It runs the sign-off command on the lock, the design description, the testbench,
 mutants, then lint, the fault-injection bench, the four-state reset simulation, synthesis,
 placement, equivalence of the placed netlist with the RTL, the early sign-off checks on the placed
 layout, the floorplan and scan check, the cell-list check, the scan shift simulation, and the
-reset, scan, fault-injection, floorplan and script checks on bad inputs that they must fail.
+reset, scan, fault-injection, floorplan and script checks on bad inputs that they must fail. Last,
+it applies the ECO's patches to a copy of the sources, lints the copy, checks its design description
+and runs its testbench.
 
 | target | what it does |
 |---|---|
 | `make bench` | the self-checking testbench, every run |
 | `make synth` | synthesis to `build/synth/dcmp.v` |
-| `make place`, `make final` | the layout through placement, or to the final DEF and GDS |
-| `make signoff` | rebuilds every result from a clean checkout and runs the full sign-off |
+| `make place`, `make final` | the layout through placement, or to release 1.1's final DEF and GDS |
+| `make eco1` | release 1.2: the ECO on release 1.1's final database (`eco/README.rst`) |
+| `make signoff` | rebuilds every result from a clean checkout, release 1.1 and the ECO, runs the full sign-off on `signoff/dcmp_eco1.toml`, builds the hand-off from the ECO's layout and runs the project's own checks |
+| `make signoff-release-1.1` | release 1.1's own sign-off configuration on its final layout |
 | `make handoff` | the views for the controller's top level |
 | `make handoff-check` | reads the views and constraints as a top does, where the sign-off command's files cannot be reached, compares their arcs with the routed block's timing and the constraints with the sign-off constraints, and prints the figures of the integration notes |
 | `make fault` | the fault-injection bench |
@@ -150,6 +164,34 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
 - [doc/fault_injection.rst](doc/fault_injection.rst), [doc/test_scripts.rst](doc/test_scripts.rst): the project's own checks
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and a record of each run that decided something
 
+## Release 1.2
+
+- Commit a01bb30, signed off by run 40 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone,
+  95 min at 8 threads; [runs/40_release_1_2.rst](runs/40_release_1_2.rst)), with the figures that
+  run 39 recorded ([runs/39_release_1_2_record.rst](runs/39_release_1_2_record.rst)). The commits
+  after a01bb30 change `make bench`'s probes (in the bench patch), documents and run records only.
+- Changed from release 1.1, as an ECO on its signed-off layout: a parity injection is made only in a
+  whole-word write (a bank's write-buffer drain) and stays armed past partial writes and a held last
+  word; the copier's injection done flag is kept through a core reset until `ERR_INJECT.ARM` drops,
+  so one arm makes at most one fault. No register was added, removed or renamed. The RTL and bench
+  changes are patches in `eco/`; release 1.1's RTL and scripts are unchanged, and `make final` still
+  rebuilds its database, which the ECO stage `eco1` reads and never writes.
+- The ECO stage found the edit points by comparing the cones of the 32 parity write-data pins and of
+  the done flag's D input with the patched RTL's netlist, each match proved by a solver; all 33 pins
+  changed. It added 118 cells in the new cones, 60 buffers that size their nets and 10 hold buffers,
+  removed 103 cells, moved and resized none, and routed 420 nets again
+  ([runs/38_eco1_stage.rst](runs/38_eco1_stage.rst)).
+- Figures against release 1.1 (run 36 against run 39): setup at SS +68.6 to +45.5 ps; hold at FF
+  +9.9 to +8.1 ps; worst hold at the parity pins at the fast corner 20.11 to 21.15 ps (the ECO
+  stage's extraction); static drop 1.92/1.77 to 1.93/1.78%; power 91.8 mW both; synthesized cells
+  87,808 to 86,864 (a new synthesis of the patched RTL, used for equivalence only); placed cells
+  101,996 to 102,080; every bench rate unchanged.
+- The three new bench cases fail on release 1.1's RTL and pass on the patched RTL and on the ECO's
+  netlist (the sign-off bench and its gate-level runs). The sign-off fault puts release 1.1's flip
+  select back into the copy, and the bench fails it.
+- Open: `all_match_16` in `signoff/pending`, and the known limits above. The known limit of release
+  1.1 on parity injections spent on partial writes is closed by run 40.
+
 ## Release 1.1
 
 - Commit e71617d, signed off by run 37 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone,
@@ -167,7 +209,8 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
   1.002 per cycle; synthesized cells 74,785 to 87,808; utilization 50.2 to 52.3%; setup at SS
   +110.9 to +68.6 ps; hold at FF +10.0 to +9.9 ps; static drop 1.79/1.77 to 1.92/1.77%; power
   88.8 to 91.8 mW.
-- Open: `all_match_16` (see the rates table) in `signoff/pending`, and the known limits above.
+- Open at release 1.1: `all_match_16` in `signoff/pending`, a parity injection spent on a partial
+  write (closed by release 1.2), and the other limits its README listed.
 - The hand-off constraints stand alone, one file for each mode and corner with the port budgets as
   plain numbers; `make handoff-check` reads them where the sign-off command's files cannot be
   reached (79 of 79 on run 37's hand-off).
