@@ -30,8 +30,8 @@ level, so its timing is flat timing.
 
 ## Targets and results
 
-All figures are from run 39 (commit a01bb30, the ECO's sign-off configuration `dcmp_eco1` with
-`--record`) unless the last column names a make target. Run 40 (the release run) read the same
+All figures are from run 39 (commit a0bdb6a, the ECO's sign-off configuration `dcmp_eco1` with
+`--record`; its figures were committed in a01bb30) unless the last column names a make target. Run 40 (the release run) read the same
 figures. Release 1.1's figures (run 36) are in its section below.
 
 | target | specification | measured | run |
@@ -197,6 +197,10 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
 - Commit e71617d, signed off by run 37 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone,
   103 min at 8 threads; [runs/37_release_1_1.rst](runs/37_release_1_1.rst)). Its RTL is that of
   commit febb05e. The commits after e71617d change documents and run records only.
+- Commit e71617d stays buildable from its own checkout. On later commits, `make final` still
+  rebuilds its final layout, which run 40 did from a01bb30 as the ECO's start, with the same flow
+  figures as release 1.1 (+56.24 ps setup and +10.22 ps hold at the fast corner in the flow's
+  extraction), and `make signoff-release-1.1` runs its configuration on it.
 - Changed from release 1.0: the copier places two sequence entries in one cycle where the
   specification's join conditions hold (B's offset 64 or more, one literal region, no bank that A
   reads, same extent, no close step, flush, replay or reset), with B's own source pointer and
