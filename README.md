@@ -199,7 +199,7 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
   commit febb05e. The commits after e71617d change documents and run records only.
 - Commit e71617d stays buildable from its own checkout. On later commits, `make final` still
   rebuilds its final layout, which run 40 did from a01bb30 as the ECO's start, with the same flow
-  figures as release 1.1 (+56.24 ps setup and +10.22 ps hold at the fast corner in the flow's
+  figures as release 1.1 (+56.24 ps setup at the slow corner and +10.22 ps hold at the fast one in the flow's
   extraction), and `make signoff-release-1.1` runs its configuration on it.
 - Changed from release 1.0: the copier places two sequence entries in one cycle where the
   specification's join conditions hold (B's offset 64 or more, one literal region, no bank that A
