@@ -52,10 +52,11 @@ module dcmp_copier (
     wire residue_flip;
     wire parity_flip;
 
+    // The done flag is kept until the register side drops the arm, through a core reset too, so
+    // that one arm makes at most one fault. The arm is a lite-domain register that the lite reset
+    // clears, so the flag is known once both resets have acted.
     always @(posedge clk_core) begin
-        if (core_rst) begin
-            inj_done_q <= 1'b0;
-        end else if (!inj_parity_arm && !inj_residue_arm) begin
+        if (!inj_parity_arm && !inj_residue_arm) begin
             inj_done_q <= 1'b0;
         end else if (residue_flip || parity_flip) begin
             inj_done_q <= 1'b1;
