@@ -19,7 +19,7 @@ for entry in json.load(open("design.json"))["bench"]["plusargs"]:
 ')
 # The history latency probe reads signals inside the design, which the sign-off bench may not do
 # and gate-level netlists don't have, so only this runner binds it into the bench.
-sources+=(tb/dcmp_history_probe.sv)
+sources+=(tb/dcmp_history_probe.sv tb/dcmp_old_word_probe.sv)
 
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
