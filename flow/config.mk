@@ -46,6 +46,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # which make up most hold ends.
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+# Repair aims 50 ps past the clock. Met at zero, the copier's planner came out of the tree with
+# its launch clock 50 ps late against its capture clock and a path 40 ps longer than before.
+export SETUP_SLACK_MARGIN = 50
 
 # CLOCK TREE
 # Separate LVT buffer trees for clk_core and clk_lite, balanced to each other. The skew bound

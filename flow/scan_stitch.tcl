@@ -1,6 +1,6 @@
-# Chains for placement, one clock domain per chain, from scan_in[i] to scan_out[i]. The flops
-# are not placed yet, so the serpentine walk keeps the netlist's order. scan_restitch.tcl
-# stitches the chains again in clock-leaf order once the clock tree stands.
+# Chains for placement, one clock domain per chain, from scan_in[i] to scan_out[i], in a
+# serpentine walk over the first placement. scan_restitch.tcl stitches the chains again in
+# clock-leaf order once the clock tree stands.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count 16
@@ -10,10 +10,11 @@ set chain_limit 1200
 set band 10.8
 
 # FIRST PLACEMENT
-# With every pin fixed the flow skips its first placement, so the chains get one of their own.
+# With every pin fixed the flow skips its first placement, so the chains and the spare groups
+# get one of their own. Tap cells are placed and fixed by now and do not count.
 set placed 0
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] && [$inst isPlaced] } {
+  if { ![[$inst getMaster] isBlock] && [$inst isPlaced] && ![$inst isFixed] } {
     incr placed
   }
 }
@@ -22,6 +23,7 @@ if { $placed == 0 } {
 }
 
 source [file join [file dirname [info script]] scan_domains.tcl]
+source [file join [file dirname [info script]] spare_insert.tcl]
 
 # SCAN FLOPS BY DOMAIN
 set domains [dict create]
