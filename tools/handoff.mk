@@ -6,7 +6,7 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_EXE ?= $(shell command -v laypnr)
 HANDOFF_THREADS ?= 4
-HANDOFF_DB = $(LAYOUT_ECO1_RESULTS)/6_final.odb
+HANDOFF_DB = $(LAYOUT_ECO_RESULTS)/6_final.odb
 HANDOFF_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 

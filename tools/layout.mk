@@ -25,7 +25,8 @@ LAYOUT_DONT_USE_CELLS = $(shell cat $(LAYOUT_DONT_USE)) $(LAYOUT_DONT_USE_EXTRA)
 # The flow's wire values, with the router's estimates following the extraction rules.
 LAYOUT_PARASITICS = tools/layout_parasitics.tcl
 
-LAYOUT_MAKE = taskset -c 0-$$(($(LAYOUT_CORES) - 1)) $(MAKE) --no-print-directory \
+LAYOUT_CPUS ?= 0-$(shell echo $$(($(LAYOUT_CORES) - 1)))
+LAYOUT_MAKE = taskset -c $(LAYOUT_CPUS) $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(LAYOUT_WORK)) \
@@ -58,7 +59,7 @@ LAYOUT_SCAN_CHECK = flow/scan_check.tcl scripts/scan/trace_chains.py
 $(eval $(call layout_stamp,synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC),$(LAYOUT_EXE),LIBRARIES))
 $(eval $(call layout_stamp,floorplan,$(LAYOUT_PARASITICS) flow/wire_rc.tcl flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),FLOORPLAN))
-$(eval $(call layout_stamp,place,flow/scan_stitch.tcl flow/scan_domains.tcl flow/place_repair.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),PLACEMENT|REPAIR|GLOBAL ROUTE))
+$(eval $(call layout_stamp,place,flow/scan_stitch.tcl flow/scan_domains.tcl flow/spare_insert.tcl flow/spare_plan.txt flow/place_repair.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),PLACEMENT|REPAIR|GLOBAL ROUTE))
 $(eval $(call layout_stamp,cts,flow/clock_prepare.tcl flow/clock_finish.tcl flow/port_hold.tcl \
   flow/scan_restitch.tcl flow/scan_domains.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_SDC),,CLOCK TREE|REPAIR))
 $(eval $(call layout_stamp,grt,flow/global_route_finish.tcl $(LAYOUT_SCAN_CHECK),,GLOBAL ROUTE|REPAIR))
@@ -84,6 +85,10 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_STAMPS
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/place_repair.tcl) RUN_LOG_NAME_STEM=3_6_place_repair_timing
 	cp $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb $@
+
+# The spare cells as inserted, for the spare check
+$(LAYOUT_WORK)/spares_inserted.txt: $(LAYOUT_RESULTS)/3_place.odb
+	cp $(LAYOUT_RESULTS)/spares_inserted.txt $@
 
 # The placed DEF and netlist are for the open tools, which cannot read the database.
 $(LAYOUT_WORK)/dcmp_placed.def $(LAYOUT_WORK)/dcmp_placed.v &: $(LAYOUT_RESULTS)/3_place.odb flow/write_def.tcl
@@ -125,7 +130,7 @@ $(LAYOUT_WORK)/dcmp_final.gds: $(LAYOUT_ECO_RESULTS)/6_final.odb
 
 .PHONY: floorplan place cts grt route eco final
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
-place: $(LAYOUT_WORK)/dcmp_placed.def
+place: $(LAYOUT_WORK)/dcmp_placed.def $(LAYOUT_WORK)/spares_inserted.txt
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_WORK)/dcmp_routed.def
