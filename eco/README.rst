@@ -1,91 +1,108 @@
-ECO 1 (release 1.2)
-===================
+ECO tools
+=========
 
-Release 1.2 changes two things of the error-injection register on release 1.1's signed-off layout.
-A parity injection is made only in a whole-word write, the drain of a bank's write buffer, and the
-copier's done flag is kept through a core reset until ``ERR_INJECT.ARM`` drops, so one arm makes at
-most one fault (the interface, Error injection). No register is added, removed or renamed.
+A signed-off layout is changed in one of two ways. Before the masks are made, a functional ECO
+changes the RTL and copies only the changed logic into the signed-off database, so that every other
+cell keeps its place and its wires. After the masks are made, a metal-only ECO connects spare
+cells that are already in the base layers.
 
-Release 1.1's RTL, bench and layout scripts are not edited, and ``make final`` still rebuilds its
-database. The changes are patches here, for ``patch -p1`` from the repository's root:
+Functional ECO before the masks
+-------------------------------
+
+The RTL and bench changes are patches for ``patch -p1`` from the repository's root, kept in this
+folder. The RTL and scripts of the release stay as they are, so that ``make final`` still rebuilds
+the start database. The stage, ``flow/eco_functional.tcl``, runs as a flow variant of its own and
+only reads its start.
+
+- The stage writes the start database's netlist and calls ``scripts/eco/cone_patch.py``. That
+  compares the fan-in cones of the root pins with the patched RTL's netlist. Registers, ports and
+  macro outputs keep their names in both and are the cones' inputs.
+- A net of the new cone is reused when a net of the old cones has the same function, the nearest
+  to the pin first. Random patterns rule a match out for certain, and a solver proves each match
+  that they leave. New cells are made for the rest, shared only among the roots of one instance.
+  Old cells that then drive nothing are removed. The result is a Tcl file of edits that the stage
+  sources.
+- New cells start between the pins they connect and are legalized with every other cell locked.
+  They are sized and buffered while the start cells are held do-not-touch, the touched nets' wires
+  are removed and routed again, and fill is placed.
+- Hold is extracted and checked at both corners against the margins of the flow's ECO stage (20 ps
+  at SRAM pins, 10 ps elsewhere) and repaired in up to three rounds. The stage fails when an end
+  stays under. The log gives setup, hold and the hold at the SRAM inputs before the change, after
+  it and after each round.
+- Spare cells (instances named ``spare_*``) are locked in their sites and keep their own
+  do-not-touch flags. The patch script never takes them for dead logic, and the stage stops if the
+  patch would remove or reconnect one.
+
+Running it
+----------
+
+Each ECO has a name of its own, which names its build folder, its flow variant and its outputs, so
+that it never writes into its start or into an earlier ECO.
 
 .. list-table::
    :header-rows: 1
 
-   * - patch
-     - changes
-   * - ``eco1_rtl.patch``
-     - ``rtl/dcmp_copier_history.v`` (flip select without the partial-write term) and
-       ``rtl/dcmp_copier.v`` (done flag without the core reset)
-   * - ``eco1_bench.patch``
-     - the bench's injection cases for release 1.2, and the mutant entry that edits the removed
-       term, retired
+   * - variable
+     - default
+     - contents
+   * - ``FUNC_ECO_NAME``
+     - ``eco_functional``
+     - the ECO's name (not ``base`` or ``eco``, the flow's own variants)
+   * - ``FUNC_ECO_PATCHES``
+     - empty
+     - the patches, applied in order
+   * - ``FUNC_ECO_ROOTS``
+     - empty
+     - a file of root pins
+   * - ``FUNC_ECO_START``
+     - variant ``eco``'s ``6_final.odb``
+     - the start database, the release's final layout
 
-Flow
-----
+The root file has one ``INSTANCE/PIN`` a line, with the instance as a regular expression and the
+pin as written. For example, ``u_copier\.u_history\.g_bank\[\d\]\.u_history_bank\.u_macro/wd_in[32]``
+names one parity lane of every history bank. Lines that start with ``#`` are comments. Every pin
+whose cone the RTL change reaches must be listed, since sign-off's equivalence check fails on a
+changed pin that the stage left alone. Unchanged roots cost only solver time. Make refuses to run
+without patches, and the stage without a root file.
 
-- ``make eco1-src`` copies ``rtl``, ``tb``, ``tests``, ``scripts`` and ``design.json`` to
-  ``build/eco1/src``, applies both patches and writes ``build/eco1/design.json``, which names the
-  copy's RTL and bench.
-- ``make eco1-synth`` synthesizes the copy as ``make synth`` does. Its netlist is the reference for
-  equivalence and for the ECO's cones.
-- ``make eco1`` runs ``flow/eco1.tcl`` as flow variant ``eco1`` on variant ``eco``'s
-  ``6_final.odb``, which is release 1.1's final layout and is only read. It writes
-  ``build/flow/dcmp_eco1.def`` and ``build/flow/dcmp_eco1.gds``.
-- ``signoff/dcmp_eco1.toml`` is the ECO's sign-off configuration. It includes the same locked
-  limits, compares the layout with release 1.1's final DEF under ``[frozen]`` and bounds the
-  cells added, removed, resized and moved. Its ``[[fault]]`` puts release 1.1's flip select back
-  into the copy, which the bench must fail.
-- ``make signoff`` builds release 1.1, the ECO, runs the command on ``dcmp_eco1`` and builds the
-  hand-off from the ``eco1`` database. ``make signoff-release-1.1`` runs release 1.1's own
-  configuration.
+.. code-block:: text
 
-Bench patch
------------
+   make func-eco-src   FUNC_ECO_NAME=NAME FUNC_ECO_PATCHES="eco/NAME_rtl.patch eco/NAME_bench.patch"
+   make func-eco-synth FUNC_ECO_NAME=NAME FUNC_ECO_PATCHES="..."
+   make func-eco       FUNC_ECO_NAME=NAME FUNC_ECO_PATCHES="..." FUNC_ECO_ROOTS=eco/NAME_roots.txt
 
-The three cases run inside the bench's ``inject`` run, on extents that the bench encodes itself, so
-the locked cases are unchanged and the run count stays at 12:
+``func-eco-src`` copies ``rtl``, ``tb``, ``tests``, ``scripts`` and ``design.json`` to
+``build/NAME/src``, applies the patches and writes ``build/NAME/design.json``, which names the
+copy's RTL and bench. The copy's own ``tb/run.sh`` runs the bench on the patched RTL.
+``func-eco-synth`` synthesizes the copy as ``make synth`` does, and its netlist is the reference
+for equivalence and for the cones. ``func-eco`` runs the stage and writes
+``build/flow/dcmp_NAME.def`` and ``build/flow/dcmp_NAME.gds``. The patch script's report, with
+every cell added and removed, is ``build/flow/reports/asap7/dcmp/NAME/7_NAME_patch.txt``.
 
-- a parity injection in each of the eight banks whose next write is a partial write during an input
-  pause, then the word written whole and read at an offset over 256, which must give one poisoned
-  pass, capture class 8 and one replay;
-- an injection that meets a held last word and then a partial write, with ``ERR_INJECT.ARM`` read
-  in the input pause that follows the partial write, then taken by the whole-word write;
-- core resets one and two core cycles after a parity and a residue flip, at both ``clk_lite``
-  phases. Repeated trials from an idle core reset find the flip's ``clk_lite`` edge from one
-  ``ERR_INJECT`` read each, and a second timing one core cycle later gives the phase. ARM must read
-  clear after the reset, the job must complete ABORTED with no replay taken, and the same job sent
-  again after ``CTRL.RESTART`` must run clean.
+Sign-off configuration
+----------------------
 
-The bench sees only the ports. The first fault of the reset case is not visible there, because
-the aborted job never reads the flipped word, so the case shows one fault as ARM clear with no
-second flip. The second case reads ARM during the job and not after it: at the ports no job could
-be built that ends with only partial writes in the bank. ``make bench``'s own build checks the flip
-and reset edges found at the ports against the design's signals.
+An ECO has a configuration of its own in ``signoff/``, which includes the same locked limits and
+names the copy's ``design.json``, its synthesized netlist and the ECO's DEF and GDS. It needs:
 
-The patch also adds an old-word probe that only ``make bench`` binds (``tb/run.sh``). It keeps a
-copy of each history bank from the writes at the macro's pins and checks every old-word read
-against the last write to its row, two edges after the read, unless a core reset came between. It
-fails on mutant 7 of the sign-off draw on the patched RTL, which issues bank 4's old-word read while
-the bank is busy, in 9 of the 12 runs.
+- a ``[frozen]`` table against the start layout's DEF that keeps ports, pins, pin order, outline,
+  placement and clock tree, with every removed cell named under ``except`` and the reason why
+  nothing reads it any more (the patch report lists them)
+- goals that hold ``cells_moved`` and ``cells_resized`` at 0 and bound ``cells_added`` and
+  ``cells_removed`` by the patch report, the sizing buffers and a stated number of hold buffers
+- a ``[[fault]]`` whose patch puts the old behaviour back into the copy under ``build/NAME/src``,
+  which the bench must fail
 
-The patch removes entry 2 from ``tests/cases/mutants.json``. That mutant edits the partial-write
-term of the parity flip select, which the RTL patch deletes, so it no longer applies to the patched
-RTL.
+Since ``placement`` is kept, sign-off also shows that no spare cell was moved or removed. For a
+release made by an ECO, the hand-off and ``make signoff`` are pointed at the ECO's database.
 
-The ECO script
---------------
+Release 1.2 was the first ECO made with these tools, on release 1.1's final layout (commit a01bb30,
+runs 38 to 40 in ``runs/``). Its patches are now part of ``rtl/`` and ``tb/``.
 
-- The script writes the start database's netlist and calls ``scripts/eco/cone_patch.py``. That
-  compares the fan-in cones of the 32 parity write-data pins of the history banks and of
-  ``u_copier.inj_done_q``'s D input with the patched RTL's netlist. Registers, ports and macro
-  outputs keep their names in both and are the cones' inputs.
-- A net of the new cone is reused when a net of the old cones has the same function, the nearest
-  to the pin first. Random patterns rule a match out for certain, and a solver proves each match
-  that they leave. New cells are made for the rest, shared only within one bank. Old cells that
-  then drive nothing are removed. The result is a Tcl file of edits that the script sources.
-- New cells start between the pins they connect and are legalized with every other cell locked.
-  They are then sized and buffered with the start cells held, the touched nets' wires are removed
-  and routed again, and fill is placed.
-- Hold is extracted and checked at both corners against release 1.1's margins (20 ps at SRAM pins,
-  10 ps elsewhere) and repaired in up to three rounds. The stage fails when an end stays under.
+Metal-only ECO after the masks
+------------------------------
+
+A fix after the masks are made starts from ``flow/metal_eco.tcl``, the rehearsal script, which
+maps the change onto spare cells, creates and removes no cell, keeps the fill and routes only the
+changed nets. Its sign-off configuration keeps ``base_layers`` in ``[frozen]`` against the start
+layout, so that only metal and via masks change.

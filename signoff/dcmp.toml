@@ -144,3 +144,9 @@ sources.VSS = [
   ["M9", 286.96, 232.56], ["M9", 286.96, 236.16], ["M9", 286.96, 239.76], ["M9", 286.96, 243.36], ["M9", 286.96, 246.96],
   ["M9", 330.16, 232.56], ["M9", 330.16, 236.16], ["M9", 330.16, 239.76], ["M9", 330.16, 243.36], ["M9", 330.16, 246.96],
 ]
+
+# FAULTS
+[[fault]]
+name = "partial_write_flip"
+patch = "tests/faults/partial_write_flip.patch"
+fails = "bench"

@@ -368,7 +368,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--root", action="append", required=True,
                         help="INSTANCE/PIN, a pin whose fan-in cone is compared (regular expression on the instance)")
-    parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--prefix", default="eco", help="start of the new cells' and nets' names")
+    parser.add_argument("--keep", action="append", default=[],
+                        help="instances never removed (regular expression), such as spare cells that drive nothing")
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--work", required=True, help="folder for the solver's queries")
     parser.add_argument("--tcl", required=True)
@@ -447,8 +449,8 @@ def main():
                     queue.append(input_net)
         return depth
 
-    # New cells are shared only among the roots of one instance (one bank), so that each group of
-    # new cells can sit beside the pins it feeds.
+    # New cells are shared only among the roots of one instance, so that each group of new cells
+    # can sit beside the pins it feeds.
     group = None
 
     def reusable(net, value):
@@ -493,6 +495,7 @@ def main():
     # DEAD CELLS
     load_count = {net: len(loads) for net, loads in old.loads.items()}
     removed = []
+    kept = []
     dead_nets = []
     pending = []
     for load_instance, load_pin, old_net, target in reconnect:
@@ -508,7 +511,10 @@ def main():
         if driver is None or driver[0] == "" or not old.is_logic(driver[0]):
             continue
         instance = driver[0]
-        if instance in removed:
+        if instance in removed or instance in kept:
+            continue
+        if any(re.fullmatch(pattern, instance) for pattern in arguments.keep):
+            kept.append(instance)
             continue
         cell, connections = old.instances[instance]
         outputs = [n for p, n in connections.items() if library[cell]["pins"][p][0] == "output"]
@@ -529,6 +535,7 @@ def main():
         handle.write(f"solver_queries {prover.count}\n")
         handle.write(f"cells_added {len(added)}\n")
         handle.write(f"cells_removed {len(removed)}\n")
+        handle.write(f"cells_kept {len(kept)}\n")
         handle.write(f"pins_reconnected {len(reconnect)}\n")
         for name, pin in changed:
             handle.write(f"changed {name}/{pin}\n")
@@ -538,6 +545,8 @@ def main():
             handle.write(f"reconnected {instance}/{pin} from {old_net} to {target}\n")
         for instance in removed:
             handle.write(f"removed {instance} {old.instances[instance][0]}\n")
+        for instance in kept:
+            handle.write(f"kept {instance} {old.instances[instance][0]}\n")
     print(f"cone_patch: {len(roots)} roots, {len(changed)} changed, {len(added)} cells to add, "
           f"{len(removed)} to remove, {len(reconnect)} pins to reconnect, {prover.count} solver queries")
 

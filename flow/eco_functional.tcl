@@ -1,7 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(LAYOUT_ECO1_START)
+read_db $::env(LAYOUT_FUNC_ECO_START)
 set block [ord::get_db_block]
+set eco_name $::env(FLOW_VARIANT)
 
 set ::clock_tree_built 1
 source $::env(LAYOUT_FLOW_SDC)
@@ -12,17 +13,31 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set macro_hold_margin 20
-set parity_pins {}
+set sram_pins {}
 foreach inst [$block getInsts] {
-  if { [string match "u_copier.u_history.g_bank*u_macro" [$inst getName]] } {
-    foreach bit {32 33 34 35} {
-      lappend parity_pins [$inst findITerm "wd_in\[$bit\]"]
+  if { [[$inst getMaster] isBlock] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend sram_pins $iterm
+      }
     }
   }
 }
-if { [llength $parity_pins] != 32 } {
-  utl::error FLW 980 "found [llength $parity_pins] parity write-data pins on the history banks, not 32"
+if { [llength $sram_pins] == 0 } {
+  utl::error FLW 980 "found no SRAM input pins"
 }
+
+# SPARE CELLS
+# Spare gates drive nothing, so the patch could take them for dead logic. Spares are locked in
+# their sites, and the patch may neither remove nor reconnect one.
+set spare_cells [dict create]
+foreach inst [$block getInsts] {
+  if { [string match "spare_*" [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    dict set spare_cells [$inst getName] 1
+  }
+}
+utl::info FLW 991 "[dict size $spare_cells] spare cells locked"
 
 # Each corner reads the one extraction, as sign-off's corners do.
 proc extract_and_read { spef } {
@@ -76,18 +91,18 @@ proc worst_slack { side corner {pins {}} } {
   return $worst
 }
 
-proc parity_pin_objects { } {
+proc sram_pin_objects { } {
   set pins {}
-  foreach iterm $::parity_pins {
+  foreach iterm $::sram_pins {
     lappend pins [get_pins [$iterm getName]]
   }
   return $pins
 }
 
 proc report_state { label } {
-  set pins [parity_pin_objects]
+  set pins [sram_pin_objects]
   foreach corner $::env(CORNERS) {
-    utl::info FLW 981 [format "%s, %s corner: worst setup slack %.2f ps, worst hold slack %.2f ps, at the parity pins %.2f ps" \
+    utl::info FLW 981 [format "%s, %s corner: worst setup slack %.2f ps, worst hold slack %.2f ps, at SRAM inputs %.2f ps" \
       $label $corner [worst_slack max $corner] [worst_slack min $corner] [worst_slack min $corner $pins]]
   }
   report_tns -max
@@ -201,7 +216,14 @@ proc eco_add_cell { name master output_pin output_net args } {
   lappend ::eco_new_cells $inst
 }
 
+proc spare_guard { name } {
+  if { [dict exists $::spare_cells $name] } {
+    utl::error FLW 992 "the patch changes spare cell $name"
+  }
+}
+
 proc eco_reconnect { inst_name pin old_net new_net } {
+  spare_guard $inst_name
   set iterm [[$::block findInst $inst_name] findITerm $pin]
   if { [$iterm getNet] ne [$::block findNet $old_net] } {
     utl::error FLW 983 "$inst_name/$pin is on [[$iterm getNet] getName], not $old_net"
@@ -211,6 +233,7 @@ proc eco_reconnect { inst_name pin old_net new_net } {
 }
 
 proc eco_remove_cell { name } {
+  spare_guard $name
   lappend ::eco_removed_cells $name
   odb::dbInst_destroy [$::block findInst $name]
 }
@@ -260,21 +283,31 @@ proc place_near_connections { inst } {
 }
 
 # TIMING BEFORE
-extract_and_read $::env(RESULTS_DIR)/7_eco1_before.spef
-report_state "release 1.1 on extracted wires"
+extract_and_read $::env(RESULTS_DIR)/7_${eco_name}_before.spef
+report_state "start layout on extracted wires"
 
 # EDIT POINTS
-# The cones at the 32 parity write-data pins of the history banks and at the injection done
-# flag's D input are compared with the patched RTL's netlist; registers keep their names in both.
-set start_netlist $::env(RESULTS_DIR)/7_eco1_start.v
+# The root file gives one INSTANCE/PIN a line, the instance as a regular expression. The cones at
+# those pins are compared with the new RTL's netlist, in which registers keep their names.
+set roots {}
+set root_file [open $::env(LAYOUT_FUNC_ECO_ROOTS)]
+foreach line [split [read $root_file] "\n"] {
+  set line [string trim $line]
+  if { $line ne "" && ![string match "#*" $line] } {
+    lappend roots --root $line
+  }
+}
+close $root_file
+if { [llength $roots] == 0 } {
+  utl::error FLW 993 "no root pins in $::env(LAYOUT_FUNC_ECO_ROOTS)"
+}
+
+set start_netlist $::env(RESULTS_DIR)/7_${eco_name}_start.v
 write_verilog $start_netlist
-set patch $::env(RESULTS_DIR)/7_eco1_patch.tcl
-set bank {u_copier\.u_history\.g_bank\[\d\]\.u_history_bank\.u_macro}
-exec {*}$::env(LAYOUT_ECO1_PATCHER) --old $start_netlist --new $::env(LAYOUT_ECO1_NETLIST) \
-  --liberty {*}$::env(LAYOUT_ECO1_LIBERTY) \
-  --root "$bank/wd_in\[32\]" --root "$bank/wd_in\[33\]" --root "$bank/wd_in\[34\]" --root "$bank/wd_in\[35\]" \
-  --root {u_copier\.inj_done_q\$_DFFE_PP_/D} \
-  --work $::env(RESULTS_DIR)/7_eco1_queries --tcl $patch --report $::env(REPORTS_DIR)/7_eco1_patch.txt \
+set patch $::env(RESULTS_DIR)/7_${eco_name}_patch.tcl
+exec {*}$::env(LAYOUT_FUNC_ECO_PATCHER) --old $start_netlist --new $::env(LAYOUT_FUNC_ECO_NETLIST) \
+  --liberty {*}$::env(LAYOUT_FUNC_ECO_LIBERTY) {*}$roots --keep {spare_.*} --prefix $eco_name \
+  --work $::env(RESULTS_DIR)/7_${eco_name}_queries --tcl $patch --report $::env(REPORTS_DIR)/7_${eco_name}_patch.txt \
   >@ stdout 2>@ stderr
 
 # FUNCTIONAL CHANGE
@@ -291,9 +324,12 @@ foreach inst [lreverse $::eco_new_cells] {
 legalize_new_cells $before
 
 # The start cells are held as they are while repair sizes and buffers the new cells' nets, whose
-# synthesized sizes assumed shorter wires.
+# synthesized sizes assumed shorter wires. Each start cell then gets its own flag back, so spare
+# gates stay do-not-touch.
+set start_flags [dict create]
 foreach inst [$block getInsts] {
   if { [dict exists $before [$inst getName]] } {
+    dict set start_flags [$inst getName] [$inst isDoNotTouch]
     $inst setDoNotTouch 1
   }
 }
@@ -302,18 +338,16 @@ repair_design -verbose
 if { [sta::worst_slack_cmd max] < 0 } {
   repair_timing -setup -setup_margin 0 -verbose
 }
-foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] } {
-    $inst setDoNotTouch 0
-  }
+dict for {name flag} $start_flags {
+  [$block findInst $name] setDoNotTouch $flag
 }
 legalize_new_cells $before
 set rerouted [destroy_touched_wires $before $pins_before]
 utl::info FLW 985 "[llength $::eco_new_cells] cells added, [llength $::eco_removed_cells] removed, $rerouted nets to route again"
-route_changes 7_eco1
+route_changes 7_${eco_name}
 
 # HOLD
-extract_and_read $::env(RESULTS_DIR)/7_eco1_patched.spef
+extract_and_read $::env(RESULTS_DIR)/7_${eco_name}_patched.spef
 report_state "after the functional change, on extracted wires"
 set hold_ends [all_hold_misses]
 utl::info FLW 986 "[llength $hold_ends] ends under the hold margin of $hold_margin ps ($macro_hold_margin ps on SRAM pins)"
@@ -338,15 +372,15 @@ for { set hold_round 1 } { $hold_round <= 3 && [llength $hold_ends] > 0 } { incr
       if { $load eq "" } {
         set load [get_ports $end]
       }
-      insert_buffer -buffer_cell $hold_cell -load_pins $load -buffer_name eco1_hold -net_name eco1_hold_net
+      insert_buffer -buffer_cell $hold_cell -load_pins $load -buffer_name ${eco_name}_hold -net_name ${eco_name}_hold_net
     }
     utl::info FLW 987 "round $round: [llength $left] ends given a $hold_cell each"
   }
   legalize_new_cells $before
   set rerouted [destroy_touched_wires $before $pins_before]
   utl::info FLW 988 "[expr { [llength [$block getInsts]] - [dict size $before] }] hold buffers added, $rerouted nets to route again"
-  route_changes 7_eco1_hold_$hold_round
-  extract_and_read $::env(RESULTS_DIR)/7_eco1_hold_$hold_round.spef
+  route_changes 7_${eco_name}_hold_$hold_round
+  extract_and_read $::env(RESULTS_DIR)/7_${eco_name}_hold_$hold_round.spef
   report_state "after hold round $hold_round, on extracted wires"
   set hold_ends [all_hold_misses]
 }
@@ -359,7 +393,7 @@ if { [llength $hold_ends] > 0 } {
 utl::info FLW 990 "every end meets the hold margin of $hold_margin ps ($macro_hold_margin ps on SRAM pins) after the ECO"
 
 source [file join [file dirname [info script]] scan_check.tcl]
-check_scan_chains eco1
+check_scan_chains $eco_name
 
 # The final report times against the constraints as written.
 source $::env(LAYOUT_FLOW_SDC)
