@@ -14,26 +14,16 @@ CONFIG := signoff/dcmp.toml
 # build/ is normally a link made by hand; a fresh checkout gets a plain folder
 $(shell [ -e $(BUILD) ] || [ -L $(BUILD) ] || mkdir $(BUILD))
 
-# ECO 1
-# Release 1.2 is release 1.1's final layout changed by a script, and the hand-off is made from it.
-# The RTL and bench changes are patches in eco/, applied to a copy of the sources under build/,
-# whose design.json names the copy.
-ECO1_DIR := $(BUILD)/eco1
-ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch
-ECO1_COPIED := rtl tb tests scripts design.json
-ECO1_CONFIG := signoff/dcmp_eco1.toml
-LAYOUT_FINAL := dcmp_eco1
+LAYOUT_FINAL := dcmp_final
 
 # The layout's settings read the cell list when make starts, so each stage is a make of its own.
 all:
 	$(MAKE) synth
 	$(MAKE) final
-	$(MAKE) eco1
 
 include tools/tools.mk
 -include tools/layout.mk
--include tools/eco1.mk
+-include tools/eco_functional.mk
 -include tools/handoff.mk
 
 LAYOUT_WORK ?= $(BUILD)/flow
@@ -114,7 +104,7 @@ mutant-equiv: $(CELLS_DIR)/approved.txt
 	tools/mutant_equiv.sh $(MUTANT)
 
 # Each project check must fail its bad input; these targets pass only when it does.
-self-checks: check-scripts floorplan-check-bad
+self-checks: check-scripts floorplan-check-bad spare-check-bad
 	scripts/sim/reset4.sh --bad
 	scripts/scan/shift_sim.sh --netlist $(PLACED_NETLIST) --bad
 	! scripts/fault/run.sh --break-checker > $(BUILD)/fault_break.log 2>&1
@@ -140,7 +130,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_FUNC_SDCS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dcmp_$(corner).sdc)
 HANDOFF_SHIFT_SDCS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dcmp_shift_$(corner).sdc)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,dcmp.gds dcmp.lef dcmp.v south_pin_order.txt \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,dcmp.gds dcmp.lef dcmp.v dcmp_spares.txt south_pin_order.txt \
   $(foreach corner,$(HANDOFF_CORNERS),dcmp_$(corner).lib dcmp_$(corner).spef)) $(HANDOFF_FUNC_SDCS) $(HANDOFF_SHIFT_SDCS)
 
 handoff: $(HANDOFF_DIR)/manifest.txt
@@ -203,7 +193,7 @@ HANDOFF_READINGS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/top_$(cor
 handoff-check: handoff-check-views handoff-check-bad
 
 handoff-check-views: handoff $(HANDOFF_READINGS)
-	grep -q "^database .*/eco1/6_final.odb$$" $(HANDOFF_DIR)/manifest.txt
+	grep -q "^database .*/eco/6_final.odb$$" $(HANDOFF_DIR)/manifest.txt
 	sed -n 's/^database /FIGURE handoff database /p' $(HANDOFF_DIR)/manifest.txt
 	tclsh scripts/handoff/check_handoff.tcl $(HANDOFF_DIR) rtl/dcmp.v flow/south_pin_order.txt $(HANDOFF_WORK) $(HANDOFF_WORK)
 	$(PYTHON) scripts/scan/trace_chains.py $(HANDOFF_DIR)/dcmp.v > $(HANDOFF_WORK)/scan_chains.txt
@@ -242,37 +232,59 @@ handoff-check-bad: handoff $(HANDOFF_READINGS) $(HANDOFF_BAD)/views/dcmp_ff.lib
 	@grep "^FAIL" $(HANDOFF_BAD)/check.txt
 	@echo "handoff-check: the check failed the bad copy as expected"
 
-# ECO 1
-eco1-src: $(ECO1_DIR)/design.json
+# SPARE CELLS
+# The check holds a netlist and its DEF to the spare plan and to the insertion record. It reads
+# the placed design by default and the final one in the full sign-off.
+SPARE_PLAN := flow/spare_plan.txt
+SPARE_RECORD := $(LAYOUT_WORK)/spares_inserted.txt
+SPARE_NETLIST ?= $(LAYOUT_WORK)/dcmp_placed.v
+SPARE_DEF ?= $(LAYOUT_WORK)/dcmp_placed.def
+SPARE_WORK := $(BUILD)/spares
+SPARE_BAD := $(BUILD)/spares_bad
+SPARE_SCRIPTS := scripts/spares/check_spares.py scripts/spares/spare_inputs.py scripts/scan/trace_chains.py
+spare_check = $(PYTHON) scripts/spares/check_spares.py --plan $(SPARE_PLAN) --record $(SPARE_RECORD) --def $(SPARE_DEF)
 
-$(ECO1_DIR)/design.json: $(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f) scripts/eco/copy_design.py
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
-	$(PYTHON) scripts/eco/copy_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) $@
+spare-check: $(SPARE_NETLIST) $(SPARE_DEF) $(SPARE_RECORD) $(SPARE_SCRIPTS)
+	@mkdir -p $(SPARE_WORK)
+	$(spare_check) --netlist $(SPARE_NETLIST) --report $(SPARE_WORK)/check.txt
 
-eco1-synth: $(ECO1_DIR)/synth/dcmp.v
+# The check must fail a copy of the netlist in which the first spare NAND2 drives a new buffer.
+spare_bad_wiring = s{\b(spare_g\d+_nand2_0) \((.*?)\);}{"$$1 (" . join(",", grep { !/^\s*\.Y\(/ } split(/,/, $$2)) \
+  . ",\n    .Y(bad_net));\n BUFx2_ASAP7_75t_R bad_load (.A(bad_net));"}se
+
+spare-check-bad: $(SPARE_NETLIST) $(SPARE_DEF) $(SPARE_RECORD) $(SPARE_SCRIPTS)
+	@mkdir -p $(SPARE_BAD)
+	perl -0777 -pe '$(spare_bad_wiring)' $(SPARE_NETLIST) > $(SPARE_BAD)/dcmp.v
+	! $(spare_check) --netlist $(SPARE_BAD)/dcmp.v --report $(SPARE_BAD)/check.txt > $(SPARE_BAD)/check.log
+	grep -q "^FAIL gates: spare_g[0-9]*_nand2_0 output Y drives bad_load/A$$" $(SPARE_BAD)/check.txt
+	@echo "spare-check-bad: the check failed the connected spare gate as expected"
+
+# The hand-off's table of spare cells, from the hand-off netlist and the final DEF
+SPARE_TABLE_NETLIST ?= $(HANDOFF_DIR)/dcmp.v
+SPARE_TABLE_DEF ?= $(LAYOUT_WORK)/dcmp_final.def
+
+spare-table: $(HANDOFF_DIR)/dcmp_spares.txt
+
+$(HANDOFF_DIR)/dcmp_spares.txt: $(SPARE_TABLE_NETLIST) $(SPARE_TABLE_DEF) $(SPARE_RECORD) $(SPARE_PLAN) \
+  scripts/spares/spare_table.py scripts/spares/spare_inputs.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spares/spare_table.py --plan $(SPARE_PLAN) --record $(SPARE_RECORD) \
+	  --netlist $(SPARE_TABLE_NETLIST) --def $(SPARE_TABLE_DEF) --out $@
+
+.PHONY: spare-check spare-check-bad spare-table
 
 # FULL SIGN-OFF
 # The project's own checks run on the hand-off netlist, the routed one with its final chains.
-# Release 1.2: release 1.1 is rebuilt, the ECO applied, and the command runs on the ECO's
-# configuration; the RTL checks run on the patched copy.
 signoff: all
-	$(SIGNOFF) run $(ECO1_CONFIG) -j 8 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
-	scripts/sim/reset4.sh --rtl-dir $(ECO1_SRC)/rtl
-	scripts/fault/run.sh --rtl $(ECO1_SRC)/rtl
+	$(MAKE) reset4
+	$(MAKE) fault
 	$(MAKE) floorplan-check
+	$(MAKE) spare-check SPARE_NETLIST=$(HANDOFF_DIR)/dcmp.v SPARE_DEF=$(LAYOUT_WORK)/dcmp_final.def
 	$(MAKE) reset4-netlist RESET_NETLIST=$(HANDOFF_DIR)/dcmp.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(HANDOFF_DIR)/dcmp.v
 	$(MAKE) check-cells NETLIST=$(HANDOFF_DIR)/dcmp.v
-
-# Release 1.1's own sign-off, on the database that the ECO starts from
-signoff-release-1.1:
-	$(MAKE) synth
-	$(MAKE) final
-	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -287,15 +299,12 @@ ci:
 	$(MAKE) floorplan-check
 	$(MAKE) check-cells NETLIST=$(PLACED_NETLIST)
 	$(MAKE) scan-sim
+	$(MAKE) spare-check
 	$(MAKE) self-checks
-	$(MAKE) eco1-src
-	$(ECO1_SRC)/scripts/lint.sh
-	$(SIGNOFF) run $(ECO1_CONFIG) --only design --out $(BUILD)/signoff_ci_eco1
-	$(ECO1_SRC)/tb/run.sh
 
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/equiv $(BUILD)/check-scripts
 
 .PHONY: all cells check-cells check-scripts synth early bench model signoff ci clean lint fault reset4 reset4-netlist \
-  scan-sim self-checks eco1-src eco1-synth signoff-release-1.1 handoff handoff-check handoff-check-views handoff-check-bad handoff-always layout-picture \
+  scan-sim self-checks func-eco-src func-eco-synth func-eco handoff handoff-check handoff-check-views handoff-check-bad handoff-always layout-picture \
   mutant-bench mutant-equiv

@@ -17,6 +17,8 @@ UNIT_COLOURS = {
 }
 TOP_COLOUR = (150, 150, 150)
 CLOCK_COLOUR = (255, 255, 255)
+SPARE_COLOUR = (255, 40, 40)
+SPARE_EDGE = (255, 255, 255)
 BACKGROUND = (24, 24, 24)
 CORE_COLOUR = (48, 48, 48)
 MACRO_FILL = (92, 92, 110)
@@ -153,6 +155,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--width", type=int, default=560)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--dim", action="store_true", help="cells at half brightness, so that the spares stand out")
     arguments = parser.parse_args()
 
     sizes = read_lef_sizes(arguments.lef)
@@ -189,6 +192,9 @@ def main():
         width, cell_height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, cell_height = cell_height, width
+        if name.startswith("spare_"):
+            counts["spare"] += 1
+            continue
         if name.startswith("clkbuf") or name.startswith("clkload"):
             colour = CLOCK_COLOUR
             counts["clock tree"] += 1
@@ -196,6 +202,8 @@ def main():
             unit = labels.get(name)
             colour = UNIT_COLOURS[unit] if unit else TOP_COLOUR
             counts[unit or "top and unassigned"] += 1
+        if arguments.dim:
+            colour = tuple(value // 2 for value in colour)
         top, bottom, left, right = box(x, y, x + width, y + cell_height)
         image[top:bottom, left:right] = colour
     if missing:
@@ -213,9 +221,29 @@ def main():
         image[top, left:right] = MACRO_EDGE
         image[bottom - 1, left:right] = MACRO_EDGE
 
+    # SPARE GROUPS
+    # A group covers a few um, so it is drawn at least 6 pixels wide with a light edge.
+    groups = {}
+    for name, (master, x, y, orient) in components.items():
+        if not name.startswith("spare_"):
+            continue
+        width, cell_height = sizes[master]
+        group = name.split("_")[1]
+        x0, y0, x1, y1 = groups.get(group, (x, y, x + width, y + cell_height))
+        groups[group] = (min(x0, x), min(y0, y), max(x1, x + width), max(y1, y + cell_height))
+    for x0, y0, x1, y1 in groups.values():
+        top, bottom, left, right = box(x0, y0, x1, y1)
+        middle_row, middle_column = (top + bottom) // 2, (left + right) // 2
+        top, bottom = max(min(top, middle_row - 3), 0), min(max(bottom, middle_row + 3), height)
+        left, right = max(min(left, middle_column - 3), 0), min(max(right, middle_column + 3), arguments.width)
+        image[top:bottom, left:right] = SPARE_EDGE
+        image[top + 1:bottom - 1, left + 1:right - 1] = SPARE_COLOUR
+    if groups:
+        counts["spare groups"] = len(groups)
+
     write_png(arguments.out, image)
     for group, count in sorted(counts.items()):
-        print(f"{group}: {count} cells")
+        print(f"{group}: {count}" if group == "spare groups" else f"{group}: {count} cells")
 
 
 if __name__ == "__main__":
