@@ -70,6 +70,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_finish.tcl
 
 # DETAILED ROUTE
+# The sites beside the spare cells are freed for fill, which carries the n-well to the taps.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/fill_prepare.tcl
 
 # FINISHING
 # The SRAMs have no layout in the kit: they stay empty in the GDS.

@@ -148,7 +148,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+source [file join [file dirname [info script]] spare_padding.tcl]
+spare_padding::add $block
 detailed_placement
+spare_padding::remove $block
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] } {

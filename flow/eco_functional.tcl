@@ -129,6 +129,8 @@ proc snapshot { } {
   return [list $cells $pins]
 }
 
+source [file join [file dirname [info script]] spare_padding.tcl]
+
 proc legalize_new_cells { before } {
   foreach inst [$::block getInsts] {
     set name [$inst getName]
@@ -136,7 +138,9 @@ proc legalize_new_cells { before } {
       $inst setPlacementStatus LOCKED
     }
   }
+  spare_padding::add $::block
   detailed_placement
+  spare_padding::remove $::block
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if { [dict exists $before $name] } {

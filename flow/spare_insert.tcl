@@ -359,9 +359,6 @@ foreach target $spare_targets {
   }
 
   # CELLS AND TIES
-  # The placer's padding is not kept in the database, so each free site beside a spare gets a
-  # hard blockage, which every later placement keeps. A blockage over a fixed cell would fail
-  # the placement check.
   set tie_nets [dict create]
   foreach kind {hi lo} {
     dict set tie_nets [expr { $kind eq "hi" ? "high" : "low" }] [odb::dbNet_create $spare_block "spare_${group}_$kind"]
@@ -371,7 +368,6 @@ foreach target $spare_targets {
   for { set row 0 } { $row < 4 } { incr row } {
     set y [lindex $spare_row_ys [expr { $first + $row }]]
     set x [expr { $x0 + $spare_site }]
-    odb::dbBlockage_create $spare_block $x0 $y $x [expr { $y + $spare_row_height }]
     foreach member [lindex $spare_layout $row] {
       lassign $member name kind index master tie width
       set inst [odb::dbInst_create $spare_block $master "spare_${group}_$name"]
@@ -379,7 +375,6 @@ foreach target $spare_targets {
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
       set x [expr { $x + $width + $spare_site }]
-      odb::dbBlockage_create $spare_block [expr { $x - $spare_site }] $y $x [expr { $y + $spare_row_height }]
       lappend spare_made $inst
       switch -- $kind {
         tiehi { [$inst getITerm [spare::output_mterm $master]] connect [dict get $tie_nets high] }
@@ -410,9 +405,6 @@ foreach target $spare_targets {
       lappend spare_record [list spare $group $kind $index [$inst getName] [$master getName] $lx $ly \
         [expr { [$inst getOrient] eq "R0" ? "N" : "FS" }]]
     }
-    if { $x < $x1 } {
-      odb::dbBlockage_create $spare_block $x $y $x1 [expr { $y + $spare_row_height }]
-    }
   }
 
   for { set row 0 } { $row < 4 } { incr row } {
@@ -424,6 +416,8 @@ foreach target $spare_targets {
   incr spare_group
 }
 global_connect
+source [file join [file dirname [info script]] spare_padding.tcl]
+spare_padding::add $spare_block
 
 set spare_file [open [file join $::env(RESULTS_DIR) spares_inserted.txt] w]
 foreach line $spare_record {
