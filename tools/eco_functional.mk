@@ -48,7 +48,7 @@ LAYOUT_FUNC_ECO_RESULTS = $(LAYOUT_WORK)/results/asap7/dcmp/$(FUNC_ECO_NAME)
 LAYOUT_FUNC_ECO_LIBERTY = $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SS_nldm_2*.lib*)) \
   $(foreach macro,$(SYNTH_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
 
-$(eval $(call layout_stamp,$(FUNC_ECO_NAME),flow/eco_functional.tcl scripts/eco/cone_patch.py flow/port_hold.tcl \
+$(eval $(call layout_stamp,$(FUNC_ECO_NAME),flow/eco_functional.tcl flow/spare_padding.tcl scripts/eco/cone_patch.py flow/port_hold.tcl \
   $(LAYOUT_SCAN_CHECK) $(LAYOUT_SDC) $(FUNC_ECO_SYNTH_DIR)/dcmp.v $(FUNC_ECO_ROOTS),$(LAYOUT_ECO_HOLD_ARGS) $(FUNC_ECO_START),REPAIR|DETAILED ROUTE|FINISHING))
 
 $(LAYOUT_FUNC_ECO_RESULTS)/6_final.odb: $(FUNC_ECO_START) $(LAYOUT_STAMPS)/$(FUNC_ECO_NAME).inputs | func-eco-patches func-eco-roots

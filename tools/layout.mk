@@ -59,16 +59,16 @@ LAYOUT_SCAN_CHECK = flow/scan_check.tcl scripts/scan/trace_chains.py
 $(eval $(call layout_stamp,synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC),$(LAYOUT_EXE),LIBRARIES))
 $(eval $(call layout_stamp,floorplan,$(LAYOUT_PARASITICS) flow/wire_rc.tcl flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),FLOORPLAN))
-$(eval $(call layout_stamp,place,flow/scan_stitch.tcl flow/scan_domains.tcl flow/spare_insert.tcl flow/spare_plan.txt flow/place_repair.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),PLACEMENT|REPAIR|GLOBAL ROUTE))
+$(eval $(call layout_stamp,place,flow/scan_stitch.tcl flow/scan_domains.tcl flow/spare_insert.tcl flow/spare_plan.txt flow/spare_padding.tcl flow/place_repair.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),PLACEMENT|REPAIR|GLOBAL ROUTE))
 $(eval $(call layout_stamp,cts,flow/clock_prepare.tcl flow/clock_finish.tcl flow/port_hold.tcl \
   flow/scan_restitch.tcl flow/scan_domains.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_SDC),,CLOCK TREE|REPAIR))
 $(eval $(call layout_stamp,grt,flow/global_route_finish.tcl $(LAYOUT_SCAN_CHECK),,GLOBAL ROUTE|REPAIR))
-$(eval $(call layout_stamp,route,,,DETAILED ROUTE))
+$(eval $(call layout_stamp,route,flow/fill_prepare.tcl flow/spare_padding.tcl,,DETAILED ROUTE))
 $(eval $(call layout_stamp,final,flow/final_prepare.tcl flow/layer_rc.tcl $(LAYOUT_SCAN_CHECK),,FINISHING))
 # The router's hold repair also pads ends that meet the margin unless told not to: on the ECO
 # stage's first run it put in 1,856 buffers for 20 ends, against 24.
 LAYOUT_ECO_HOLD_ARGS = -hold_missed_only
-$(eval $(call layout_stamp,eco,flow/eco.tcl flow/port_hold.tcl flow/final_prepare.tcl flow/layer_rc.tcl \
+$(eval $(call layout_stamp,eco,flow/eco.tcl flow/spare_padding.tcl flow/port_hold.tcl flow/final_prepare.tcl flow/layer_rc.tcl \
   $(LAYOUT_SCAN_CHECK) $(LAYOUT_SDC),$(LAYOUT_ECO_HOLD_ARGS),REPAIR|DETAILED ROUTE|FINISHING))
 
 # STAGES
