@@ -382,14 +382,43 @@ those of the release 1.1 draw below, with the same reasons.
 
 Mutant 7 holds bank 4's idle term at 1 in ``bank_old``, so an old-word read can be issued in a cycle
 in which the bank is read for a match or drains its buffer, and the word kept as the old one is then
-another. The sign-off bench never reads those lanes back at the ports. ``make bench`` binds an
+another. The sign-off bench of release 1.2 never read those lanes back at the ports. ``make bench`` binds an
 old-word probe (``tb/dcmp_old_word_probe.sv``, from the ECO's bench patch) that keeps a copy of each
 bank from the writes at the macro's pins and compares every old-word read with the last write to its
 row. On the patched RTL it passes all 12 runs (from 14 to 22,150 old-word reads compared in each).
 With mutant 7 applied by hand to the patched copy it fails 9 of the 12 runs, the first being
 ``workload``: ``old-word probe: bank 4 row 56 read ab9c0a299 as its old word, last written
-000000000``. No entry for mutant 7 was added to ``tests/cases/mutants.json``, since ``make
-mutant-bench`` builds the bench without the probes.
+000000000``.
+
+The ``inject`` run now ends with a case that reads those lanes back at the ports. One extent of
+73,266 bytes stops 16 times, 1 and then 2 bytes into a word of each bank in turn, and the match after
+each stop reads the rest of that word at offset 65,535. Those bytes were written 64 KiB earlier, and
+only the word's old read keeps them through its partial write. Each stop follows 31 matches of 14 to
+16 bytes at offsets over 256, so that the write buffers are still draining when the copier stops.
+The bench builds the extent itself, like the injection cases of that run, and holds back the offset
+of the match after a stop until the output has sent every beat before the stop. Entry 7 of
+``tests/cases/mutants.json`` holds the mutation for ``make mutant-bench``. Results on the RTL of
+commit 9416d2b with this bench:
+
+==============================  ==========================================================================
+run                             result
+==============================  ==========================================================================
+``make bench``                  12 passed; ``inject`` 51,588 cycles (43,364 before), 5,761 old-word reads compared
+the sign-off bench's build      12 passed, 2.6 s for the 12 runs
+``make mutant-bench MUTANT=7``  ``inject`` fails, the other 11 runs pass
+==============================  ==========================================================================
+
+The failure is at core cycle 48,713, in the stop 1 byte into bank 4's word:
+
+.. code-block:: text
+
+   BENCH FAIL extent 48 (tag 223) beat 2122: data 3b1ef1d4af8265edb6937c5922cfa864391ef32b0ef9deb3886d4227fcd1311a, expected 3b1ef1d4af8265edb6937c59220fe864391ef32b0ef9deb3886d4227fcd1311a
+
+Bytes 17 and 18 of the beat are wrong, the copies of lanes 2 and 3 of that word. The kill rests on
+the copier's timing. With this RTL, bank 4 is still draining its buffer (two words deep) in the cycle
+in which the bytes of either of its stops land, as a print of the history unit's signals in a build
+of our own showed. A change that empties the buffers sooner would let the mutant pass the case, and
+the probe stays the check that compares every old-word read.
 
 Entry 2 is removed from ``tests/cases/mutants.json`` by the ECO's bench patch: it edits the
 partial-write term of the parity flip select, which the ECO deletes, so it cannot apply to the

@@ -570,6 +570,8 @@ module dcmp_tb;
     bit armed_by_case [EXTENTS];
     // ERR_INJECT must still read the extent's injection in its input pause
     bit armed_in_pause [EXTENTS];
+    // A paused input line of an old-word case also waits for its extent's output to reach this beat
+    int pause_output_beat [int];
 
     task automatic arm_injection(input int index);
         logic [31:0] value;
@@ -620,8 +622,11 @@ module dcmp_tb;
         if (trace && source_beat == 0) $display("trace %0d: source starts extent %0d", core_edge, index);
         line = extent_input_first(index) + source_beat;
         word = input_lines[line];
-        if (word[289]) repeat (PAUSE_CYCLES) @(posedge clk_core);
-        else if (chance(input_gap_percent)) repeat (1 + random_next() % 4) @(posedge clk_core);
+        if (word[289]) begin
+            if (pause_output_beat.exists(line))
+                while (sb_beats_of_extent[index] < pause_output_beat[line]) @(posedge clk_core);
+            repeat (PAUSE_CYCLES) @(posedge clk_core);
+        end else if (chance(input_gap_percent)) repeat (1 + random_next() % 4) @(posedge clk_core);
         if (armed_in_pause[index] && word[289] && source_position != source_replay_position) begin
             read_register(ADDRESS_ERR_INJECT, value);
             if (value !== {24'h0, extent_inject(index)})
@@ -1221,6 +1226,7 @@ module dcmp_tb;
         for (int bank = 0; bank < 8; bank++) inject_held_word(bank);
         inject_reset_after_flip(1'b0);
         inject_reset_after_flip(1'b1);
+        old_words_of_partial_writes();
     endtask
 
     // BENCH-BUILT EXTENTS
@@ -1396,6 +1402,65 @@ module dcmp_tb;
             fail($sformatf("ERR_INJECT %08x after a held last word in bank %0d, expected %08x", value, bank, inject));
         run_extents(next, next);
         check_injection_outcome(next, earlier, 8);
+    endtask
+
+    // TEST: INJECT, OLD WORDS OF PARTIAL WRITES
+    // One extent of over 64 KiB stops 1 or 2 bytes into a word of each bank in turn, and its next
+    // match reads the rest of that word at offset 65,535. Those bytes were written 64 KiB earlier and
+    // survive the word's partial write only through its old read. Each stop follows 31 matches at
+    // offsets over 256, so that the banks still drain their write buffers when the copier stops.
+    // The input holds back the match's offset until the output has sent every beat before the stop.
+    localparam int OLD_WORD_RUN = 31;
+
+    // Matches of 14 to 16 bytes up to the next position with the given bank and fill
+    function automatic void build_match_run(input int bank, input int fill);
+        int bytes;
+        bytes = 448 + ((4 * bank + fill - build_data.size() - 448) % 32 + 32) % 32;
+        for (int count = 0; count < OLD_WORD_RUN; count++)
+            build_sequence(0, bytes / OLD_WORD_RUN + (count < bytes % OLD_WORD_RUN ? 1 : 0), 300 + (count * 523) % 2600);
+    endfunction
+
+    function automatic int build_old_words();
+        int literals;
+        int index;
+        int stops [$];
+        int pauses [$];
+
+        // literals and a match up to 64 KiB, sized so that the first stop's token ends an input beat
+        for (literals = 3000; literals < 3064; literals++) begin
+            build_start();
+            build_sequence(literals, 65536 - literals, literals);
+            build_match_run(0, 1);
+            if ((build_stream.size() + 1) % 32 == 0) break;
+        end
+        if ((build_stream.size() + 1) % 32 != 0) fail("old-word case: no literal count ends the first stop on a beat");
+
+        for (int stop = 0; stop < 16; stop++) begin
+            if (stop > 0) build_match_run(stop % 8, 1 + stop / 8);
+            if ((build_stream.size() + 1) % 32 != 0) fail($sformatf("old-word case: stop %0d not at a beat", stop));
+            stops.push_back(build_data.size());
+            pauses.push_back((build_stream.size() + 1) / 32);
+            build_sequence(0, 8, 65535);
+        end
+        build_sequence(12, 0, 0);
+
+        index = build_finish(0, 0, 0, 8'h0, 1'b1, pauses[0]);
+        for (int stop = 0; stop < 16; stop++) begin
+            input_lines[extent_input_first(index) + pauses[stop]][289] = 1'b1;
+            pause_output_beat[extent_input_first(index) + pauses[stop]] = stops[stop] / 32;
+        end
+        return index;
+    endfunction
+
+    task automatic old_words_of_partial_writes();
+        int index;
+        int earlier;
+        $display("phase: old words of partial writes read at offset 65,535, at cycle %0d", core_edge);
+        index = build_old_words();
+        earlier = replay_tags.size();
+        run_extents(index, index);
+        if (replay_tags.size() != earlier) fail("replay request in the old-word case");
+        $display("old-word case: extent %0d, %0d bytes, 16 stops, done at cycle %0d", index, extent_dlen(index), core_edge);
     endtask
 
     // TEST: INJECT, CORE RESET AFTER THE FLIP
