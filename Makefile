@@ -24,6 +24,7 @@ all:
 include tools/tools.mk
 -include tools/layout.mk
 -include tools/eco_functional.mk
+-include tools/rehearsal.mk
 -include tools/handoff.mk
 
 LAYOUT_WORK ?= $(BUILD)/flow
@@ -285,6 +286,33 @@ signoff: all
 	$(MAKE) reset4-netlist RESET_NETLIST=$(HANDOFF_DIR)/dcmp.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(HANDOFF_DIR)/dcmp.v
 	$(MAKE) check-cells NETLIST=$(HANDOFF_DIR)/dcmp.v
+
+# METAL-ONLY ECO REHEARSAL
+# The rehearsal's own configuration: frozen and equivalence, then the DRC deck, each in its own folder.
+REHEARSAL_CONFIG := signoff/dcmp_rehearsal.toml
+REHEARSAL_MASKS := $(BUILD)/rehearsal_masks
+
+signoff-rehearsal: $(LAYOUT_WORK)/dcmp_rehearsal.def $(LAYOUT_WORK)/dcmp_rehearsal.gds $(LAYOUT_WORK)/dcmp_final.def $(SYNTH_DIR)/dcmp.v
+	$(SIGNOFF) run $(REHEARSAL_CONFIG) --only logic -j 6 --out $(BUILD)/signoff_rehearsal_logic
+	$(SIGNOFF) run $(REHEARSAL_CONFIG) --only drc --out $(BUILD)/signoff_rehearsal_drc
+
+# Layers of the rehearsal's GDS that differ from the release's; anything but metal and vias fails.
+rehearsal_layers = $(PYTHON) scripts/eco/changed_layers.py --before $(LAYOUT_WORK)/dcmp_final.gds \
+  --after $(LAYOUT_WORK)/dcmp_rehearsal.gds --lyp $(LAYOUT_PLATFORM)/KLayout/asap7.lyp \
+  --lyt $(LAYOUT_PLATFORM)/KLayout/asap7.lyt --threads $(LAYOUT_CORES)
+
+rehearsal-masks: $(LAYOUT_WORK)/dcmp_final.gds $(LAYOUT_WORK)/dcmp_rehearsal.gds scripts/eco/changed_layers.py
+	@mkdir -p $(REHEARSAL_MASKS)
+	$(rehearsal_layers) --report $(REHEARSAL_MASKS)/changed_layers.txt
+
+# The comparison must fail the rehearsal's GDS with one square added on the active layer.
+rehearsal-masks-bad: $(LAYOUT_WORK)/dcmp_final.gds $(LAYOUT_WORK)/dcmp_rehearsal.gds scripts/eco/changed_layers.py
+	@mkdir -p $(REHEARSAL_MASKS)
+	! $(rehearsal_layers) --plant 11/0 --report $(REHEARSAL_MASKS)/bad.txt > $(REHEARSAL_MASKS)/bad.log
+	grep -q "^FAIL changed below the first metal or off the metal layers: 11/0 Active drawing$$" $(REHEARSAL_MASKS)/bad.txt
+	@echo "rehearsal-masks-bad: the comparison failed the changed active layer as expected"
+
+.PHONY: signoff-rehearsal rehearsal-masks rehearsal-masks-bad
 
 # CONTINUOUS INTEGRATION
 ci:
