@@ -24,7 +24,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 # and M3 to M9 track pitches, with its top on the macros' 2.16 um grid.
 export DIE_AREA = 0 0 341.28 263.52
 export CORE_AREA = 2.16 2.16 339.12 261.36
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_prepare.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export SOUTH_PIN_ORDER ?= $(FLOW_DIR)/south_pin_order.txt
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -46,8 +46,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # which make up most hold ends.
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
-# Repair aims 50 ps past the clock. Met at zero, the copier's planner came out of the tree with
-# its launch clock 50 ps late against its capture clock and a path 40 ps longer than before.
+# Repair aims 50 ps past the clock from the tree on (the floorplan's repair stays at zero). Met at
+# zero, the copier's planner came out of the tree with its launch clock 50 ps late against its
+# capture clock and a path 40 ps longer than before.
 export SETUP_SLACK_MARGIN = 50
 
 # CLOCK TREE
