@@ -57,8 +57,8 @@ layout-always:
 LAYOUT_SCAN_CHECK = flow/scan_check.tcl scripts/scan/trace_chains.py
 
 $(eval $(call layout_stamp,synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC),$(LAYOUT_EXE),LIBRARIES))
-$(eval $(call layout_stamp,floorplan,$(LAYOUT_PARASITICS) flow/wire_rc.tcl flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
-  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),FLOORPLAN))
+$(eval $(call layout_stamp,floorplan,$(LAYOUT_PARASITICS) flow/wire_rc.tcl flow/floorplan_prepare.tcl flow/dont_use.tcl flow/pins.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_PIN_ORDER) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),FLOORPLAN|REPAIR))
 $(eval $(call layout_stamp,place,flow/scan_stitch.tcl flow/scan_domains.tcl flow/spare_insert.tcl flow/spare_plan.txt flow/spare_padding.tcl flow/place_repair.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_DONT_USE),$(LAYOUT_DONT_USE_EXTRA),PLACEMENT|REPAIR|GLOBAL ROUTE))
 $(eval $(call layout_stamp,cts,flow/clock_prepare.tcl flow/clock_finish.tcl flow/port_hold.tcl \
   flow/scan_restitch.tcl flow/scan_domains.tcl $(LAYOUT_SCAN_CHECK) $(LAYOUT_SDC),,CLOCK TREE|REPAIR))
