@@ -116,10 +116,14 @@ self-checks: check-scripts floorplan-check-bad spare-check-bad
 # Drawn from the final DEF once there is one, else from the placed DEF
 LAYOUT_PICTURE_DEF = $(firstword $(wildcard $(LAYOUT_WORK)/$(LAYOUT_FINAL).def $(LAYOUT_WORK)/dcmp_final.def $(LAYOUT_WORK)/dcmp_routed.def) $(LAYOUT_WORK)/dcmp_placed.def)
 
-layout-picture: runs/dcmp_layout.png
+layout-picture: runs/dcmp_layout.png runs/spare_sites.png
 
 runs/dcmp_layout.png: $(LAYOUT_PICTURE_DEF) scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --lef $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS)) --def $< --width 560 --out $@
+
+# The same layout with the cells dimmed, so that the spare groups stand out
+runs/spare_sites.png: $(LAYOUT_PICTURE_DEF) scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --lef $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS)) --def $< --width 560 --dim --out $@
 
 # HAND-OFF
 # Views for the controller's top level from the final layout. The router's and the timers'

@@ -658,6 +658,205 @@ The static drop limit is 3% per rail at TT, with 3 mW for each history bank and 
 macro. We add these figures to each macro's Liberty power rather than take them as the whole macro
 power. That is the pessimistic reading, and sign-off uses it.
 
+Spare cells
+===========
+
+From release 1.3 the block carries spare gates and flops in its base layers, so that a fault found
+after the masks are made can be fixed by a change in metal alone. The spares stand in groups of 22
+cells. The content of a group and the number of groups in each area are given in
+``flow/spare_plan.txt``, which both the insertion step and the spare check (``make spare-check``)
+read. Release 1.3's function is that of release 1.2, and the outline, the pins and their order, the
+macro placement and the power grid are unchanged. The flow has no unit regions.
+
+Group content
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 7 10 53
+
+   * - kind
+     - cell
+     - count
+     - unused inputs
+     - reason
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - D low
+     - a register bit, or the two bits of a counter. Every flop of the design is an LVT ``SDFH`` scan flop, since the flow keeps flops and clock gates LVT, and a spare flop is the same cell, so that it shifts in a chain like any other.
+   * - inv
+     - ``INVx1_ASAP7_75t_R``
+     - 4
+     - low
+     - an inverted condition. ``INVx1`` was the third most used cell of release 1.2's ECO (31 of 187, 24 of them from its setup repair).
+   * - buf
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - low
+     - the cell that release 1.2's ECO added most: 36 of its 45 sizing and hold buffers were ``BUFx2``, the others 7 ``BUFx3`` and 2 ``BUFx4``.
+   * - nand2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - high
+     - one more term in an enable. With one input connected it is an inverter.
+   * - and2
+     - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - high
+     - one more term without inversion, and a counter's carry. ``AND2x2`` was the most used gate of the ECO's cones (32).
+   * - nor2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - low
+     - one more term in an enable of OR form. With one input connected it is an inverter.
+   * - or2
+     - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - low
+     - one more term without inversion. The ECO used 5.
+   * - aoi22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 2
+     - low
+     - a 2:1 selection for a register's read-back, or two terms at once. With A1 and A2 connected it is a NAND2.
+   * - oai22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 2
+     - high
+     - two terms at once in OR-AND form. With A1 and A2 connected it is a NOR2.
+   * - xor2
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - low
+     - a counter bit, a parity term or a condition inverted by a signal. With one input connected it is a buffer. The ECO used 5.
+   * - xnor2
+     - ``XNOR2x2_ASAP7_75t_R``
+     - 1
+     - low
+     - parity trees, which gave 27 of the ECO's cells. With one input connected it is an inverter.
+   * - tiehi
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     -
+     - drives the 14 inputs of the group that are tied high.
+   * - tielo
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     -
+     - drives the 26 inputs of the group that are tied low.
+
+The kinds follow the cells that release 1.2's functional ECO and the repair stages actually used,
+and the small changes that a fix usually needs:
+
+- An inverted condition takes an inverter, or an XOR2 or XNOR2 whose second input selects the
+  inversion.
+- One more term in an enable takes a NAND2 or AND2, or a NOR2 or OR2. Two more terms take an AOI22
+  or OAI22.
+- A register bit and its read-back take a spare flop, and an AOI22 as a 2:1 selection in front of
+  the read data.
+- A two-bit counter takes the group's two flops, its XOR2 and its AND2.
+
+The ECO's 187 added cells were mostly ``BUFx2`` (36), ``AND2x2`` (32), ``INVx1`` (31), ``XNOR2x2``
+(27, the parity trees), ``BUFx3`` (7), ``OR2x2`` (5) and ``XOR2x2`` (5), with only a few NAND2 and
+NOR2 (run 38, counted from the stage's start and end netlists). A group still holds two NAND2 and two
+NOR2, because they are the smallest two-input gates and serve as inverters once the INVs are taken. The gates are RVT, since 72% of the placed logic is RVT
+(73,664 RVT, 25,658 LVT and 2,758 SLVT cells of 102,080 in release 1.2, run 40), so a spare matches
+the cells that an ECO replaces or joins. The flops are LVT for the reason in the table.
+
+Each unused input is tied so that it does not control the output. Inputs of the AND type (NAND2,
+AND2, OAI22) are tied high, and those of the OR type (NOR2, OR2, AOI22), of inverters, buffers,
+XOR2 and XNOR2 and a flop's D are tied low. An ECO that connects only some inputs leaves the others on
+their tie: a NAND2 with one input connected is an inverter, an OAI22 with A1 and A2 connected is a
+NOR2, an AOI22 with A1 and A2 connected is a NAND2, an XOR2 with one input is a buffer and an XNOR2
+with one input is an inverter.
+
+By the kit's cell sizes, a group's 22 cells take 2.57 um\ :sup:`2` (9.50 um of row). The 60
+groups take 154 um\ :sup:`2`, 0.18% of the 87,340 um\ :sup:`2` core, so utilization rises by about
+0.2 points over release 1.2's 52.3% (run 39), somewhat more with the padding.
+
+Sites
+-----
+
+There are 60 groups, 1,320 cells, about 1.3% of release 1.2's 102,080 placed cells. They stand where
+fixes are likeliest, with denser groups in job control, the parser and the checker, and the rest
+spread over the logic of the standard-cell area. No group stands in an empty area far from logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 52 24
+
+   * - area
+     - groups
+     - sites
+     - flop clocks
+   * - bank channels (``channel``)
+     - 4
+     - one in each of the four 20 um channels between facing banks
+     - ``clk_core``, ``clk_core``
+   * - job control (``jobctl``)
+     - 8
+     - spread over the placed cells of ``u_jobctl``
+     - ``clk_lite``, ``clk_core``
+   * - parser (``parser``)
+     - 6
+     - spread over the placed cells of ``u_parser``
+     - ``clk_core``, ``clk_core``
+   * - checker (``check``)
+     - 3
+     - spread over the placed cells of ``u_check``, which holds 43 cells, with the error capture
+       and the registers that read the checks of the other units
+     - ``clk_core``, ``clk_core``
+   * - grid (``grid``)
+     - 39
+     - the squares of a 30 um grid over the standard-cell area that hold the most logic after the first global placement, one group each
+     - ``clk_core``, ``clk_core``
+
+Job control holds both clock domains, so each of its groups has one ``clk_lite`` and one ``clk_core``
+flop. The lite chain holds 1,156 flops against the stitching's limit of 1,200, so it has room for 44
+more, and the 8 lite spare flops take it to 1,164. The other 112 spare flops add about 7.5 flops to
+each of the 15 core chains.
+
+.. figure:: ../runs/spare_sites.png
+
+   The 60 spare groups of release 1.3 over the placed block, by area.
+
+Connection
+----------
+
+- Spare gates and the tie cells are marked do-not-touch. Every input of a spare gate is tied to its
+  group's tie cell as the table gives, and its output drives nothing.
+- Spare flops are placed and fixed but not marked do-not-touch, because the stitching scripts
+  reconnect every scan flop's scan input and the tree builder connects every flop's clock, and both
+  stop at a do-not-touch flop. A spare flop's D is tied to its group's tie-low cell, its scan
+  enable is on ``scan_en``, its scan input and output are in the chain of its domain, and its clock
+  comes from an ungated branch of that domain's tree, where it is an ordinary sink. It is shifted and
+  tested like any flop, and an ECO that uses it keeps it in its chain.
+
+The insertion step records the master and site of every spare. The spare check reads the netlist and
+DEF and fails unless the number and content of the groups equal the plan, every spare is placed and
+fixed with its master and site as inserted, every spare gate has its inputs tied and drives nothing,
+and every spare flop is connected as above. It runs in CI on the placed design and in
+``make signoff`` on the final one, and ``make spare-check-bad`` shows it failing on a netlist in which
+one spare gate is connected.
+
+Placement
+---------
+
+With every pin fixed, the flow skips its own first global placement, and the only one before the
+chains are stitched runs inside the scan stitching script. The groups are inserted there, after that
+placement and before the chains are stitched and the clock tree is built, so that the sites follow the
+placed logic and the spare flops join the chains and the tree. Every spare is placed and then fixed,
+one site clear of its neighbours on each side, so that its pins can later be reached through the
+routing layers alone with the cells around it in place. The placer's padding is not kept in the
+database, so each free site beside a spare is held by a hard placement blockage of one site, which
+every later placement keeps. Repair, detailed placement and the later stages
+never move, size or remove a spare.
+
+The synthesized cell count does not change with the spares, because they are added in the layout.
+Placed counts from release 1.3 on are given as the function's cells plus the 1,320 spares: release
+1.3 places 103,660 cells, 102,340 of the function and 1,320 spares, at 52.5% utilization (run 42).
+
 Timing budget
 =============
 
