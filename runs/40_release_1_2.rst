@@ -3,8 +3,9 @@ Run 40: release 1.2
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit a01bb30 beside the locked
 limits, with an empty home folder and a bare PATH, at 8 threads, in 95 minutes. It rebuilt release
-1.1's database, synthesized the patched copy, ran the ECO stage (the same 118 added, 103 removed,
-7 hold buffers and flow figures as run 38), ran the command on ``signoff/dcmp_eco1.toml`` with the
+1.1's database, synthesized the patched copy, ran the ECO stage (the same 187 added, 103 removed
+and flow figures as run 38; this record first gave the patch's 118 cells and the 7 hold buffers of
+the first round, which run 38's corrected record explains), ran the command on ``signoff/dcmp_eco1.toml`` with the
 release bars, built the hand-off from the ``eco1`` database and ran the project's own checks.
 
 .. code-block:: text
