@@ -21,6 +21,16 @@ repair settings, so this layout's floorplan repair ran at zero margin. A clean b
 layout until the floorplan hook pinned that repair at zero (commits bd62c6d and e3bc3f4).
 Run 44 then rebuilt exactly this layout from a fresh clone.
 
+Folded RTL
+----------
+
+``rtl/`` equals the RTL that release 1.2 was signed off on. Release 1.2's RTL patch from commit
+a01bb30 (``git show a01bb30:eco/eco1_rtl.patch``) was applied with ``patch -p1`` to ``rtl/`` as
+exported from a01bb30 (``git archive``), and ``diff -r`` of the result against this commit's
+``rtl/`` printed nothing. ``tb/`` and ``tests/cases/mutants.json`` as first folded (9416d2b) equal
+the copy that ``make eco1-src`` had made from the patches of commit d03c3dc (``diff -r`` printed
+nothing); the old-word case came after them.
+
 Lines of the report
 -------------------
 
