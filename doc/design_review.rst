@@ -333,3 +333,54 @@ built at the ports that ends with only partial writes in the bank.
 The kept done flag has one cost: after a power-up with only the core reset applied, ``inj_done_q``
 stays unknown until the lite reset clears ARM. Both resets are applied at power-up, as the
 interface requires, and the four-state reset check applies both, so it does not see this case.
+
+Release 1.3
+===========
+
+Release 1.3 rebuilds the block from RTL with groups of spare cells (the specification's Spare cells)
+and keeps release 1.2's function. The plan of the change was reviewed with the requirements, the whole
+plan, release 1.2's repository and the sign-off command's notes on ECOs, in one round that gave five
+findings. The number and area of the spares, the room left in the lite chain, the loads on the tie
+cells, the post-route repair's handling of fixed cells, the four-state reset of ``scan_out`` and the
+unchanged outline were traced without a failing case. Results are from the runs that each row names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 9 25 18 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1.3-1
+     - The plan marked every spare do-not-touch, the flops too. The stitching script reconnects every scan flop's scan input and the tree builder connects every flop's clock, and both stop at a do-not-touch flop, so placement fails and CI with it. Hold repair on the shift paths could not buffer in front of such a pin either.
+     - high
+     - Only spare gates and tie cells are do-not-touch. Spare flops are placed and fixed but left free, and the spare check confirms that their master and site are as inserted.
+     - the placed database in CI, and ``make spare-check`` on it
+     - placed database: the test command passed at commit df94f79 with the spare flops free (placement, the tree and hold repair ran). ``make spare-check``: PASS, 5 of 5, 120 spare flops free and fixed with the master and site of the insertion
+   * - R1.3-2
+     - The plan said that every spare is tied and drives nothing, and also put the spare flops in the scan chains. A chained spare flop takes its scan input from the chain and drives the next flop, so a check of that rule fails every spare flop of a correct layout. If the insertion tied the scan pins instead, the chain trace would fail on a scan flop outside every chain, and the shift simulation would lose it.
+     - high
+     - The specification states the flop connection: D tied, scan enable on ``scan_en``, scan input and output in its domain's chain, clock from an ungated branch of that domain's tree. The spare check holds gates and flops each to their own rule.
+     - ``make spare-check``, and ``make spare-check-bad``, which must fail on a netlist with one spare gate connected; ``make scan-sim`` through every chain with the spare flops in it
+     - ``make spare-check``: PASS, 5 of 5 (1,080 gates tied with no load; 120 flops with D tied, SE on ``scan_en``, an ungated clock and a place in their domain's chain). ``make spare-check-bad``: the check failed the netlist with one spare NAND2 connected, as it must. ``make scan-sim``: 16 of 16 chains shift, with the spare flops in them
+   * - R1.3-3
+     - Nothing showed that a spare can be used with the base layers kept, and the ECO scripts named as the start of the next ECO remove fill, create and legalize cells, insert hold buffers and refill, each of which changes the base layers. A metal-only ECO after release 1.3 could find spare pins that routing cannot reach with every cell and fill in place, and the base would have to be made again.
+     - high
+     - A rehearsal on a copy of release 1.3's final database changes no function and uses at least one spare of each kind, in a bank channel and in job control. It removes and creates no cell or fill, moves nothing, and routes only the changed nets. Its sign-off configuration keeps the base layers, ports, pins, pin order, outline and clock tree frozen against release 1.3's database and passes the frozen and equivalence checks and DRC. Its script is the start of the next ECO. Release 1.2's ECO scripts stay for changes made before the masks.
+     - ``make rehearsal`` with ``signoff/dcmp_rehearsal.toml`` (run 43)
+     - frozen: PASS (no cell changed, ``base_layers`` unchanged, 32 nets routed again). Equivalence: PASS. DRC: PASS (on 189 of the die's 945 windows, which held 305 of the 436 changed shapes). Masks changed: M2 to M6 and V1 to V5
+   * - R1.3-4
+     - The plan let a sign-off item that fails on the spares become a pending row of the command's faults, and still asked for a pass under ``--release``, which allows nothing open. A check that counts the chained spare flops as registers that the synthesized netlist lacks is not a fault of the command.
+     - medium
+     - The full command runs once on the first routed layout with spares, before the record run. An item that fails changes the connection of the spares. Only a fault of the command itself becomes a pending row whose reason starts with ``tool:``, and the README then says that the release is not signed off on that item.
+     - the first full sign-off run on the first routed layout with spares (run 41), before the record run (run 42)
+     - run 41: FAIL, 27 passed; ``lvs`` failed on n-wells cut by the spares' padding blockages and ``record`` on setup, both mended in the flow, not in the command. Run 42: PASS, 29 passed
+   * - R1.3-5
+     - Three details. With every pin fixed, the only global placement before stitching runs inside the stitching script, so the spares cannot be inserted after a placement of the flow's own. Release 1.2's bench patch also retired mutant entry 2 in the test scripts' data, which had to be folded in with the bench. ``make handoff-check`` read the ``eco1`` database.
+     - low
+     - The spares are inserted inside the stitching script, after its global placement. Entry 2 is retired in ``tests/cases/mutants.json`` in the same commit that folds the bench change (9416d2b). ``make handoff`` and ``make handoff-check`` read the release's final database.
+     - the placed database; the sign-off ``mutants`` check on the folded test data; ``make handoff-check`` on the release's hand-off
+     - placed database: spares inserted after the stitching script's placement (``make spare-check`` passes). Mutants: PASS, 27 of 30 and 19 of 20 in the test command at commit df94f79. ``make handoff-check`` on the release's hand-off (run 44): it read the release's final database (manifest ``eco/6_final.odb``, commit df94f79), and failed 2 of 79 checks, one SS arc on each copy that the view writer leaves out (14.46 ps, the README's known limits)

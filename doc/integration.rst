@@ -42,6 +42,47 @@ resolve the hand-off budgets moved by under 1 ps:
 Release 1.1's figure is in parentheses. Run ``make handoff-check`` for every other figure of
 release 1.2.
 
+Release 1.3's hand-off (run 44, commit df94f79) is made from a new layout, rebuilt from RTL with
+spare cells, with release 1.2's outline, pins and pin order (its LEF pin section equals release
+1.2's). Its clock trees, port timing and scan chains are new, so the figures of release 1.1 in the
+sections below do not describe it; the Scan section gives release 1.3's chains. ``make
+handoff-check`` on it passed 77 of its 79 checks and failed two, the arcs of the SS view, which
+"Timing with the views" explains. Its figures (run 44 hand-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` latency in the views
+     - 290.65 to 376.10 ps
+     - 220.31 to 288.99 ps
+     - 178.87 to 239.14 ps
+   * - ``clk_lite`` latency in the views
+     - 312.37 to 327.38 ps
+     - 231.87 to 241.67 ps
+     - 183.28 to 192.47 ps
+   * - mean arrival, functional, ``clk_core``
+     - 347.53 ps
+     - 259.63 ps
+     - 210.29 ps
+   * - mean arrival, functional, ``clk_lite``
+     - 353.97 ps
+     - 258.35 ps
+     - 203.01 ps
+   * - mean arrival, shift, ``clk_core``
+     - 346.52 ps
+     - 259.17 ps
+     - 209.90 ps
+
+Its least port slacks under the hand-off's functional constraints, with the ``BUFx4`` at every
+input (setup SS / hold SS / setup FF / hold FF): streams +119.5 / +72.6 / +360.0 / +28.4 ps; AXI4-Lite
++620.3 / +132.2 / +974.3 / +23.8 ps (hold at ``s_axil_wdata[0]``); resets +498.4 / +116.1 / +614.7
+/ +31.7 ps; scan +399.5 / +85.7 / +538.0 / +31.8 ps. The least setup slack is at ``m_axis_tready``
+at SS.
+
 Placement
 =========
 
@@ -201,6 +242,14 @@ latency, no clock uncertainty, no port budget and no driving cell, so the top ap
   do not, so the top must apply the specification's OCV to cell delays, as the block's constraints do.
   The hand-off check does so, and then each of the 2,968 arcs it read on each copy matched the routed
   block's own timing within 0.75 ps at SS and 0.39 ps at FF (run 36 hand-off).
+- Release 1.3's SS view is 14.46 ps optimistic on one arc: the setup arc of ``m_axis_tready``
+  (rising) at ``clk_core`` reads 225.76 ps, where the routed block's own timing gives 240.22 ps
+  (run 44 hand-off; every other arc of the 2,968 on each copy is within 2 ps, and the FF view's
+  within 0.49 ps). The block's worst path from that pin passes through a full adder
+  (``u_assembler.u_output._4041_``, ``FAx1``) from its CON output to its SN output, and the view
+  writer leaves paths through such an output-to-output arc out of the view: with that arc disabled,
+  the block's own timing reads 225.76 ps too. A top that times with the SS view must add 15 ps to
+  that arc, or time the block flat. The TT view is not compared by the check.
 - The output tables count the output pin's own wire in their load axis, so the top's timer must add
   the pin capacitance that the view gives to the load it sees. OpenROAD's timer does.
 - Time the copies with propagated clocks. With an ideal clock, OpenROAD's timer takes the tree's
@@ -294,7 +343,8 @@ There are 16 chains, each of one clock domain, with ``scan_in[i]`` and ``scan_ou
 ``scan_en`` selects shift. In shift mode both clocks run at 10 ns. The scan flops have only an
 inverting output, so a chain returns a pattern inverted when its flops and inverters together are odd
 in number. The chains are stitched again after the clock tree, so their lengths and inversions
-follow the layout. The chains hold 17,388 flops, every scan flop of the netlist (run 36 hand-off):
+follow the layout. The chains hold 17,508 flops, every scan flop of the netlist, 120 spare flops
+among them (release 1.3's hand-off, run 44):
 
 .. list-table::
    :header-rows: 1
@@ -305,15 +355,75 @@ follow the layout. The chains hold 17,388 flops, every scan flop of the netlist 
      - inverting
    * - 0 to 14
      - ``clk_core``
-     - 1,082 each, 1,083 in chains 7 and 14
-     - 1, 2, 3, 4, 14
+     - 1,089 in chains 0, 2, 5, 7, 10 and 12, 1,090 in the others
+     - 0, 1, 2, 3, 12, 14
    * - 15
      - ``clk_lite``
-     - 1,156
+     - 1,164
      - none
 
 ``make handoff-check`` prints each chain's length, inverters and inversion, traced on the hand-off
 netlist.
+
+Spare cells
+===========
+
+From release 1.3 the block holds 60 groups of spare gates and flops in its base layers, so that a fix
+found after the masks are made can be done in metal (the specification's Spare cells gives their
+content, sites and connection). ``make spare-table`` writes the hand-off's spare table,
+``build/handoff/dcmp_spares.txt``, from the release's final database, with one line for each spare
+cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - group
+     - the group's number
+   * - area
+     - ``channel``, ``jobctl``, ``parser``, ``check`` or ``grid``, the area's name in the specification's Sites
+   * - group centre
+     - x and y of the group's centre, in um
+   * - cell
+     - the instance name
+   * - master
+     - the library cell
+   * - kind
+     - flop, inv, buf, nand2, and2, nor2, or2, aoi22, oai22, xor2, xnor2, tiehi or tielo
+   * - Vt
+     - LVT for flops, RVT for gates and tie cells
+   * - location
+     - x and y of the cell's origin, in um
+   * - orientation
+     - the cell's orientation in its row
+   * - flop clock
+     - ``clk_core`` or ``clk_lite``, for flops
+   * - chain position
+     - the chain and the flop's position on it from ``scan_in``, for flops
+
+Coordinates are in the block's own frame. To find the nearest free spare of a kind for a change:
+
+#. Keep the lines of that kind.
+#. Drop the cells that an earlier metal ECO has used. Each ECO's own record lists the spares it
+   took, since the table is written from the release's database and does not show them.
+#. For each group left, add up the Manhattan distances from the group's centre to the driver and to
+   each load of the change, and take the spare of the group with the smallest sum.
+
+A spare flop must stay in its chain and keep its domain. Take one whose clock is the clock of the
+logic it joins (``clk_lite`` spares are only in the job control groups), connect its D and its
+output, and leave its scan input, scan enable and clock as they are, so that the chain's length and
+inversion do not change. The 120 spare flops are already in the chains, 8 on the lite chain and 112
+on the core chains, and the lengths in Scan count them.
+
+Every unused input of a spare gate is tied as the specification's table gives, so that it does not
+control the output. An ECO moves to its signal only the inputs it uses and leaves the others on the
+group's tie cell, which makes, for example, a NAND2 with one input connected an inverter.
+
+A change made only with spares keeps the base layers: it creates, removes and moves no cell or fill,
+and routes only the changed nets. Release 1.3's rehearsal of such a change (``make rehearsal`` on a
+copy of the final database, run 43) uses a spare of each kind in a bank channel and in job control,
+and its record says which masks changed.
 
 Hand-off check
 ==============

@@ -269,3 +269,43 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router and sign-off drc)
      - 87,340 um2
      - 52.3%
+   * - 41
+     - 9416d2b with the spare inserter of 1433eb6, without its setup margin
+     - first full sign-off on a layout with spares, SIGNOFF FAIL (lvs wells, record)
+     - +28.7 ps (sign-off)
+     - 0
+     - +9.8 ps (sign-off)
+     - not kept (its global route log was written over by the next layout)
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 52.5%
+   * - 42
+     - c64ff8e
+     - release 1.3's layout, full sign-off with --record, SIGNOFF PASS
+     - +85.1 ps (sign-off)
+     - 0
+     - +9.9 ps (sign-off)
+     - 7 tracks on 7 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 52.5%
+   * - 43
+     - ae0d75e
+     - metal-only rehearsal on a copy of run 42's database, --only logic and --only drc pass
+     - +44.2 ps (flow, unchanged)
+     - 0
+     - +10.2 ps (flow, unchanged)
+     - 32 nets routed again, no violation
+     - 0 (router and sign-off drc, sampled)
+     - 87,340 um2
+     - 52.5%
+   * - 44
+     - df94f79
+     - release 1.3 from a fresh clone with the release bars, SIGNOFF PASS (30 passed), own checks pass; hand-off check 77 of 79 (one SS view arc)
+     - +85.1 ps (sign-off)
+     - 0
+     - +9.9 ps (sign-off)
+     - 7 tracks on 7 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 52.5%

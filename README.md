@@ -10,56 +10,59 @@ twice.
 
 ![routed layout, cells coloured by unit](runs/dcmp_layout.png)
 
-The routed block of release 1.2 with its wiring hidden (`make layout-picture`, the ECO's layout of
-runs 38 to 40): the eight history banks along the north edge, the input FIFO and the two sequence
+The routed block of release 1.3 with its wiring hidden (`make layout-picture`, the layout of runs
+42 and 44): the eight history banks along the north edge, the input FIFO and the two sequence
 queues in the south-west, the staging buffer in the south-east. Cells are coloured by unit: parser
 orange, literal path light blue, copier green, assembler pink, job control yellow, checker red,
 clock tree white. Gates take the unit of the registers they connect to, since the netlist is flat.
+The 60 spare cell groups are drawn as red squares, each larger than the group itself.
 
-**Status: signed off, release 1.2.** The release run (run 40, commit a01bb30, `make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone with the locked limits beside it) rebuilt release 1.1,
-applied the ECO and gave `SIGNOFF PASS dcmp_eco1: 31 passed` on the ECO's configuration, its figures
-equal to the recorded ones (run 39), and the project's own checks passed on the patched RTL and on
-the hand-off netlist of the ECO's layout. Release 1.2 is release 1.1's signed-off layout changed by
-an ECO that makes a parity injection only in a whole-word write and makes one arm give at most one
-fault. Requirement 4 (one 32-byte beat every two cycles while sequences average 16 bytes or more,
-for any mix of lengths) is not met in one case: `all_match_16`, 16-byte matches, runs at 14.00
-B/cycle against 16, below the bound of 14.81 B/cycle that the eight single-ported history banks
-set. It stands in `signoff/pending` as the only row. The block is closed flat: `dcmp` is the only
-level, so its timing is flat timing.
+**Status: signed off, release 1.3.** The release run (run 44, commit df94f79, `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone with the locked limits beside it) gave `SIGNOFF PASS
+dcmp: 30 passed` under the release bars, with its figures equal to the recorded ones (run 42), and the project's own
+checks, the spare check among them, passed on the hand-off netlist. Release 1.3 is rebuilt from
+RTL that holds release 1.2's function, with 60 groups of spare gates and flops in its base layers
+for fixes in metal alone. A metal-only ECO that uses a spare of every kind was rehearsed on a copy
+of its database (run 43) and kept the base layers. Requirement 4 (one 32-byte beat every two
+cycles while sequences average 16 bytes or more, for any mix of lengths) is not met in one case:
+`all_match_16`, 16-byte matches, runs at 14.00 B/cycle against 16, below the bound of 14.81
+B/cycle that the eight single-ported history banks set. It stands in `signoff/pending` as the only
+row. The block is closed flat: `dcmp` is the only level, so its timing is flat timing.
 
 ## Targets and results
 
-All figures are from run 39 (commit a0bdb6a, the ECO's sign-off configuration `dcmp_eco1` with
-`--record`; its figures were committed in a01bb30) unless the last column names a make target. Run 40 (the release run) read the same
-figures. Release 1.1's figures (run 36) are in its section below.
+All figures are from run 42 (commit c64ff8e's layout with `--record`, figures committed in
+35a7f46) unless the last column names a make target. Run 44, the release run, rebuilt the same
+layout (its final DEF equals run 42's byte for byte) and read the same figures. Release 1.2's and
+1.1's figures are in their sections below.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C with 5% OCV | 800 MHz, setup slack >= 0 | +45.5 ps setup at SS (TT +277.7, FF +370.2) | 39 |
-| hold, SS and FF | >= 0, and +6 ps at FF for integration | +30.1 ps at SS, +8.1 ps at FF | 39 |
-| register clock | 400 MHz, synchronous to the core clock | met in the same run | 39 |
-| scan shift | 100 MHz | shift mode: setup +5.23 ns at SS, hold met at FF in the same run; 16 of 16 chains shift in simulation | 39, `make scan-sim` |
-| uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 39 |
-| clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 46.5 ps slew, 15.1 ps port skew, 23.3 ps skew | 39 |
-| output rate, sequences of 8 to 40 bytes | >= 16.0 B/cycle | 16.0 B/cycle | 39, bench `workload` |
-| sequence rate, sequences of 4 to 12 bytes | >= 1.0 per cycle | 1.002 per cycle | 39, bench `short` |
-| 16-byte sequences, 8 literals and an 8-byte match | >= 15.84 B/cycle (within 1% of 16) | 16.00 B/cycle | 39, bench `boundary` |
-| 16-byte mean of mixed lengths (`skewed_16`) | >= 15.84 B/cycle | 16.00 B/cycle | 39, bench `boundary` |
-| 16-byte matches (`all_match_16`) | 16 B/cycle | 14.00 B/cycle, not met (bound 14.81) | 39, bench `boundary` |
-| 24-byte matches at offset 40 | >= 15.5 B/cycle | 16.01 B/cycle | 39, bench `boundary` |
-| bank latency without contention | <= 9 cycles | 8 cycles worst over 2,810 sequences, 652 of them placed as entry B | `make bench` at commit 60fba7a (release 1.1; the ECO changes no data path) |
-| outline | about 1.3:1, frozen since release 1.0 | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 52.3% utilization | 39 |
-| ECO against release 1.1's layout | ports, pins, pin order, outline, placement and clock tree unchanged | unchanged; 187 cells added, 103 removed, 0 resized, 0 moved, 420 nets routed again | 39, frozen |
-| layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 39 |
-| static IR drop at TT | <= 3% per rail | 1.93% VDD, 1.78% VSS | 39 |
-| cells | approved list only, SLVT <= 32% | list check passes; SLVT 2.70% of 102,080 | 40, `make check-cells` |
-| cell count | about 50,000 (estimate, wrong for this cell list), ceiling 146,000 | 86,864 synthesized from the patched RTL, 17,388 registers | 39 |
-| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS passes | 39 |
-| fault injection | every injected fault detected | 272 of 272 sites poisoned and replayed once | 40, `make fault` on the patched RTL |
-| four-state reset | every register known after reset | 42 of 42 on the patched RTL and on the hand-off netlist | 40, `make reset4`, `make reset4-netlist` |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.30% lines, 98.24% branches; 26 of 30, 19 of 20 | 39 |
-| power at TT on the workload | recorded | 91.8 mW (60.0 mW in the macros) | 39 |
+| core clock, SS 0.63 V 100 C with 5% OCV | 800 MHz, setup slack >= 0 | +85.1 ps setup at SS (TT +258.9, FF +342.7) | 42 |
+| hold, SS and FF | >= 0, and +6 ps at FF for integration | +31.7 ps at SS, +9.9 ps at FF | 42 |
+| register clock | 400 MHz, synchronous to the core clock | met in the same run | 42 |
+| scan shift | 100 MHz | shift mode met at every corner in the same run; 16 of 16 chains shift in simulation, spare flops included | 42, `make scan-sim` in run 44 |
+| uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 42 |
+| clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 41.6 ps slew, 8.7 ps port skew, 31.1 ps skew | 42 |
+| output rate, sequences of 8 to 40 bytes | >= 16.0 B/cycle | 16.0 B/cycle | 42, bench `workload` |
+| sequence rate, sequences of 4 to 12 bytes | >= 1.0 per cycle | 1.002 per cycle | 42, bench `short` |
+| 16-byte sequences, 8 literals and an 8-byte match | >= 15.84 B/cycle (within 1% of 16) | 16.00 B/cycle | 42, bench `boundary` |
+| 16-byte mean of mixed lengths (`skewed_16`) | >= 15.84 B/cycle | 16.00 B/cycle | 42, bench `boundary` |
+| 16-byte matches (`all_match_16`) | 16 B/cycle | 14.00 B/cycle, not met (bound 14.81) | 42, bench `boundary` |
+| 24-byte matches at offset 40 | >= 15.5 B/cycle | 16.01 B/cycle | 42, bench `boundary` |
+| bank latency without contention | <= 9 cycles | 8 cycles worst over 2,810 sequences, 652 of them placed as entry B | `make bench` at commit 60fba7a (release 1.1; no later release changed the data path) |
+| outline | about 1.3:1, frozen since release 1.0 | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 52.5% utilization | 42 |
+| spare cells | about 60 groups of about 20 cells, about 1.2% of the placed cells | 60 groups of 22 cells, 1,320 cells, 1.27% of 103,660; the spare check passes | 42, `make spare-check` in run 44 |
+| metal-only ECO | spares usable with the base layers kept | rehearsal with every kind in a bank channel and in job control: frozen with base layers, equivalence and DRC pass; masks M2 to M6 and V1 to V5 changed | 43 |
+| layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 42 |
+| static IR drop at TT | <= 3% per rail | 1.96% VDD, 1.76% VSS | 42 |
+| cells | approved list only, SLVT <= 32% | list check passes; SLVT 1.94% of 103,660 (2,016) | 44, `make check-cells` |
+| cell count | about 50,000 (estimate, wrong for this cell list), ceiling 146,000 | 86,864 synthesized, 17,388 registers; 103,660 placed (102,340 of the function and 1,320 spares) | 42 |
+| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS passes | 42 |
+| fault injection | every injected fault detected | 272 of 272 sites poisoned and replayed once | 44, `make fault` |
+| four-state reset | every register known after reset | 42 of 42 on the RTL and on the hand-off netlist | 44, `make reset4`, `make reset4-netlist` |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.30% lines, 98.24% branches; 27 of 30, 19 of 20 | 42 |
+| power at TT on the workload | recorded | 92.0 mW (60.0 mW in the macros) | 42 |
 
 Figures that rest on the SRAMs' typical-only views or on the specification's stated macro power
 (power, drop, bank read timing) are estimates. The plan's estimate of 50,000 cells does not hold on
@@ -83,12 +86,13 @@ The requirement asks for one 32-byte beat every two cycles (16 B/cycle) while se
 
 - `all_match_16` stays below the requirement at 14.00 B/cycle (run 39), as the table above gives;
   `signoff/pending` holds it with its figure and bound.
-- In the mutants check of run 39, mutants 7, 8, 12 and 21 survive the sign-off bench. 8 and 21
-  are proved equal to the design on their units (commit 8fbc273). 12 (slot 0 of the assembler's
-  record queue keeps its data through a core reset) has no test and its proof ends undecided.
-  7 (bank 4's old-word read issued while the bank is busy) is new in this draw: no bench run reads
-  the wrong lanes back at the ports, and `make bench`'s old-word probe, which compares every
-  old-word read with the last write to its row, fails it in 9 of 12 runs (added after run 40).
+- In the mutants check of run 42, mutants 8, 12 and 21 survive the sign-off bench. 8 and 21 are
+  proved equal to the design on their units (commit 8fbc273). 12 (slot 0 of the assembler's record
+  queue keeps its data through a core reset) has no test and its proof ends undecided. Mutant 7
+  (bank 4's old-word read issued while the bank is busy) is now failed at the ports by the bench's
+  old-word case, which depends on bank 4 still draining its write buffer when an extent stops in
+  it; a change that empties the buffers sooner could let the mutant pass that case again, and
+  `make bench`'s old-word probe stays the check that compares every old-word read.
   [doc/test_scripts.rst](doc/test_scripts.rst) has the cases and why no port test reaches 12.
 - The copier holds one closed extent's last partial word. If a second extent closes before that word
   is written, which needs match reads or buffered words in its bank, the second extent's last partial
@@ -107,10 +111,24 @@ The requirement asks for one 32-byte beat every two cycles (16 B/cycle) while se
   (`make bench` at commit 60fba7a).
 - The bench's sign-off items cannot see a pair joined at offset 63; only the pairing check of
   `make bench` fails it.
-- Setup margin at SS fell from +68.6 ps (run 36, release 1.1) to +45.5 ps (run 39); the closest path
-  now ends at the injection done flag's D input, whose cone the ECO rebuilt. Hold at FF fell from
-  +9.9 to +8.1 ps, on the path from `ERR_INJECT.ARM` to the same flag, where the ECO stage's
-  extraction read 10.1 ps.
+- Against release 1.1 the static drop on VDD rose from 1.92% to 1.96% (run 42), with the spares,
+  the fill in their padding and the larger setup repair; hold at FF is +9.9 ps in both.
+- The spare check holds the number, content, sites and connections of the groups to the plan and
+  to the insertion record. It does not check where the groups stand against the logic, or that the
+  site beside each spare is free of logic; the inserter keeps it free with one-site blockages until
+  fill, and the ECO stage puts them back around its own legalization.
+- The metal-only rehearsal (run 43) was judged by the frozen, equivalence and DRC checks only. The
+  DRC deck ran on 189 of the die's 945 windows, which held 305 of the 436 changed shapes; the
+  router's check of the whole design found no violation. Its timing is the flow's extraction.
+- A layout repeats exactly only on the default cores 0 to 7 at 8 threads; eight threads on seven
+  other cores placed the cells differently.
+- `make handoff-check` fails on release 1.3's hand-off (run 44): 77 of its 79 checks pass, and the
+  SS arcs of both copies fail on one arc. The SS view's setup arc of `m_axis_tready` (rising) reads
+  225.76 ps against the routed block's 240.22 ps, 14.46 ps optimistic, because the view writer
+  leaves out the block's worst path from that pin, which runs through a full adder's CON-to-SN arc
+  (with that arc disabled the block reads 225.76 ps too). The view is handed over as written; the
+  integration notes tell the top to add 15 ps to that arc at SS or to time the block flat. The
+  sign-off command does not read the views.
 - The hand-off's constraints carry the port budgets resolved at each corner's mean clock arrival,
   one file for each mode and corner. The sign-off constraints count the same budgets from one
   register near the mean, so the block's port slack under the two differs by up to 26.4 ps at SS
@@ -126,19 +144,19 @@ It runs the sign-off command on the lock, the design description, the testbench,
 mutants, then lint, the fault-injection bench, the four-state reset simulation, synthesis,
 placement, equivalence of the placed netlist with the RTL, the early sign-off checks on the placed
 layout, the floorplan and scan check, the cell-list check, the scan shift simulation, and the
-reset, scan, fault-injection, floorplan and script checks on bad inputs that they must fail. Last,
-it applies the ECO's patches to a copy of the sources, lints the copy, checks its design description
-and runs its testbench.
+spare check, and the reset, scan, fault-injection, floorplan, spare and script checks on bad inputs
+that they must fail.
 
 | target | what it does |
 |---|---|
 | `make bench` | the self-checking testbench, every run |
 | `make synth` | synthesis to `build/synth/dcmp.v` |
-| `make place`, `make final` | the layout through placement, or to release 1.1's final DEF and GDS |
-| `make eco1` | release 1.2: the ECO on release 1.1's final database (`eco/README.rst`) |
-| `make signoff` | rebuilds every result from a clean checkout, release 1.1 and the ECO, runs the full sign-off on `signoff/dcmp_eco1.toml`, builds the hand-off from the ECO's layout and runs the project's own checks |
-| `make signoff-release-1.1` | release 1.1's own sign-off configuration on its final layout |
-| `make handoff` | the views for the controller's top level |
+| `make place`, `make final` | the layout through placement, or to the final DEF and GDS |
+| `make spare-check` | the spare groups of a netlist and DEF against the plan and the insertion record (placed design by default) |
+| `make signoff` | rebuilds every result from a clean checkout, runs the full sign-off on `signoff/dcmp.toml`, builds the hand-off and runs the project's own checks on the hand-off netlist |
+| `make rehearsal`, `make signoff-rehearsal`, `make rehearsal-masks` | the metal-only ECO rehearsal on a copy of the final database, its frozen, equivalence and DRC runs, and the masks it changed |
+| `make func-eco` | a functional ECO on the final database before the masks are made (`eco/README.rst`) |
+| `make handoff` | the views for the controller's top level, with the spare table |
 | `make handoff-check` | reads the views and constraints as a top does, where the sign-off command's files cannot be reached, compares their arcs with the routed block's timing and the constraints with the sign-off constraints, and prints the figures of the integration notes |
 | `make fault` | the fault-injection bench |
 | `make model` | the Murphi models of the replay rules (needs Debian's `rumur`; not in CI) |
@@ -168,39 +186,61 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
 
 - Commit a01bb30, signed off by run 40 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone,
   95 min at 8 threads; [runs/40_release_1_2.rst](runs/40_release_1_2.rst)), with the figures that
-  run 39 recorded ([runs/39_release_1_2_record.rst](runs/39_release_1_2_record.rst)). The commits
-  after a01bb30 change `make bench`'s probes (in the bench patch), documents and run records only.
+  run 39 recorded ([runs/39_release_1_2_record.rst](runs/39_release_1_2_record.rst)).
+- It stays buildable from its own checkout: `git checkout a01bb30 && make signoff` rebuilds release
+  1.1's layout, applies the ECO (`make eco1`) and runs `signoff/dcmp_eco1.toml`. From release 1.3
+  on, its RTL and bench changes are part of `rtl/` and `tb/`, and the `eco1` target, variant and
+  configuration are no longer on later commits.
 - Changed from release 1.1, as an ECO on its signed-off layout: a parity injection is made only in a
   whole-word write (a bank's write-buffer drain) and stays armed past partial writes and a held last
   word; the copier's injection done flag is kept through a core reset until `ERR_INJECT.ARM` drops,
-  so one arm makes at most one fault. No register was added, removed or renamed. The RTL and bench
-  changes are patches in `eco/`; release 1.1's RTL and scripts are unchanged, and `make final` still
-  rebuilds its database, which the ECO stage `eco1` reads and never writes.
+  so one arm makes at most one fault. No register was added, removed or renamed.
 - The ECO stage found the edit points by comparing the cones of the 32 parity write-data pins and of
   the done flag's D input with the patched RTL's netlist, each match proved by a solver; all 33 pins
-  changed. It added 118 cells in the new cones, 60 buffers that size their nets and 10 hold buffers,
-  removed 103 cells, moved and resized none, and routed 420 nets again
-  ([runs/38_eco1_stage.rst](runs/38_eco1_stage.rst)).
+  changed. It added 187 cells (117 in the new cones, 60 buffers that size their nets and 10 hold
+  buffers), removed 103 cells, moved and resized none, and routed 420 nets again
+  ([runs/38_eco1_stage.rst](runs/38_eco1_stage.rst), whose cone count was corrected from 118 in
+  release 1.3).
 - Figures against release 1.1 (run 36 against run 39): setup at SS +68.6 to +45.5 ps; hold at FF
-  +9.9 to +8.1 ps; worst hold at the parity pins at the fast corner 20.11 to 21.15 ps (the ECO
-  stage's extraction); static drop 1.92/1.77 to 1.93/1.78%; power 91.8 mW both; synthesized cells
-  87,808 to 86,864 (a new synthesis of the patched RTL, used for equivalence only); placed cells
-  101,996 to 102,080; every bench rate unchanged.
-- The three new bench cases fail on release 1.1's RTL and pass on the patched RTL and on the ECO's
-  netlist (the sign-off bench and its gate-level runs). The sign-off fault puts release 1.1's flip
-  select back into the copy, and the bench fails it.
-- Open: `all_match_16` in `signoff/pending`, and the known limits above. The known limit of release
-  1.1 on parity injections spent on partial writes is closed by run 40.
+  +9.9 to +8.1 ps; static drop 1.92/1.77 to 1.93/1.78%; power 91.8 mW both; placed cells 101,996
+  to 102,080; every bench rate unchanged.
+
+## Release 1.3
+
+- Commit df94f79, signed off by run 44 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone,
+  244 min at 8 threads, 70 of them beside a CI run; [runs/44_release_1_3.rst](runs/44_release_1_3.rst)), with the figures
+  that run 42 recorded ([runs/42_release_1_3_record.rst](runs/42_release_1_3_record.rst)). Run 41
+  ([runs/41_first_signoff_with_spares.rst](runs/41_first_signoff_with_spares.rst)) was the first
+  full sign-off on a layout with spares. The commits after df94f79 change documents and run
+  records only.
+- Changed from release 1.2: release 1.2's two patches are folded into `rtl/` and `tb/` (`rtl/`
+  equals the copy that release 1.2 was signed off on, byte for byte), and the block is rebuilt from
+  RTL. 60 spare groups of 22 cells (2 scan flops, 4 inverters, 2 buffers, 2 NAND2, an AND2, 2 NOR2,
+  an OR2, 2 AOI22, 2 OAI22, an XOR2, an XNOR2 and a tie cell of each level) stand in the four bank
+  channels, in job control (8), the parser (6), the checker (3) and on a 30 um grid over the logic
+  (39), as the specification's Spare cells gives. They are inserted after the stitching script's
+  first placement, which now runs (tap cells had counted as placed cells, so the chains of earlier
+  releases were stitched in netlist order). The setup repair from the clock tree on aims 50 ps past
+  the clock. The outline, pins, pin order, macro placement and power grid are unchanged; the hand-off
+  LEF's pin section equals release 1.2's (run 42).
+- The bench gained a port-level old-word case in its `inject` run, which fails mutant 7.
+- The functional ECO scripts of release 1.2 are now general (`flow/eco_functional.tcl`,
+  `eco/README.rst`), and `flow/metal_eco.tcl`, the rehearsal's script, starts the next metal-only
+  ECO.
+- Figures against release 1.1 (run 36 against run 42): setup at SS +68.6 to +85.1 ps; hold at FF
+  +9.9 ps both; static drop 1.92/1.77 to 1.96/1.76%; power 91.8 to 92.0 mW; synthesized cells 87,808
+  to 86,864; placed cells 101,996 to 103,660 (102,340 and 1,320 spares); every bench rate unchanged;
+  mutants 27 of 30.
+- Open: `all_match_16` in `signoff/pending`, and the known limits above.
 
 ## Release 1.1
 
 - Commit e71617d, signed off by run 37 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone,
   103 min at 8 threads; [runs/37_release_1_1.rst](runs/37_release_1_1.rst)). Its RTL is that of
   commit febb05e. The commits after e71617d change documents and run records only.
-- Commit e71617d stays buildable from its own checkout. On later commits, `make final` still
-  rebuilds its final layout, which run 40 did from a01bb30 as the ECO's start, with the same flow
-  figures as release 1.1 (+56.24 ps setup at the slow corner and +10.22 ps hold at the fast one in the flow's
-  extraction), and `make signoff-release-1.1` runs its configuration on it.
+- It stays buildable from its own checkout: `git checkout e71617d && make signoff` rebuilds its
+  layout and runs its configuration. Release 1.2's checkout (a01bb30) also rebuilds it as the ECO's
+  start.
 - Changed from release 1.0: the copier places two sequence entries in one cycle where the
   specification's join conditions hold (B's offset 64 or more, one literal region, no bank that A
   reads, same extent, no close step, flush, replay or reset), with B's own source pointer and
@@ -231,5 +271,5 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
   [doc/design_review.rst](doc/design_review.rst).
 - Open at release 1.0: the two rate cases `skewed_16` (12.87 B/cycle) and `all_match_16` (13.98),
   which its `signoff/pending` held as project rows, and the limits its README listed.
-- Commit 7ce4b50 stays buildable: checked out, `make signoff` and `make handoff` rebuild release
-  1.0's signed-off layout and hand-off views from its own files (run 31 did so from a fresh clone).
+- It stays buildable from its own checkout: `git checkout 7ce4b50 && make signoff` rebuilds release
+  1.0's signed-off layout and `make handoff` its hand-off views (run 31 did so from a fresh clone).
