@@ -85,3 +85,8 @@ The test command passed from a clean clone of df94f79 with an empty HOME (``.ci/
 exited with 0``) in 70 minutes while this run shared the machine. Its spare check on the placed
 design passed 5 of 5, its mutants check 27 of 30 and 19 of 20, and its checks on bad inputs failed
 each bad input, the netlist with one spare NAND2 connected among them.
+
+The release run read ``signoff/pending`` with its one row, ``rate_all_match_16``. The hand-off
+view's miss was added after it as a project row, ``handoff_view_ss_arc``, with its figure and
+cause; the sign-off command does not judge project rows, and ``--only lock,design`` read the file
+with the new row without an error.

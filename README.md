@@ -26,8 +26,10 @@ for fixes in metal alone. A metal-only ECO that uses a spare of every kind was r
 of its database (run 43) and kept the base layers. Requirement 4 (one 32-byte beat every two
 cycles while sequences average 16 bytes or more, for any mix of lengths) is not met in one case:
 `all_match_16`, 16-byte matches, runs at 14.00 B/cycle against 16, below the bound of 14.81
-B/cycle that the eight single-ported history banks set. It stands in `signoff/pending` as the only
-row. The block is closed flat: `dcmp` is the only level, so its timing is flat timing.
+B/cycle that the eight single-ported history banks set. It stands in `signoff/pending`. The
+hand-off's SS timing view is 14.46 ps optimistic on one input arc (`make handoff-check` fails 2 of
+its 79 checks, run 44, commit df94f79); it stands in `signoff/pending` as a project row, and the
+known limits below give its cause and the margin the top must add. The block is closed flat: `dcmp` is the only level, so its timing is flat timing.
 
 ## Targets and results
 
@@ -231,7 +233,8 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
   +9.9 ps both; static drop 1.92/1.77 to 1.96/1.76%; power 91.8 to 92.0 mW; synthesized cells 87,808
   to 86,864; placed cells 101,996 to 103,660 (102,340 and 1,320 spares); every bench rate unchanged;
   mutants 27 of 30.
-- Open: `all_match_16` in `signoff/pending`, and the known limits above.
+- Open: `all_match_16` and the hand-off view's SS arc (`handoff_view_ss_arc`) in
+  `signoff/pending`, and the known limits above.
 
 ## Release 1.1
 
