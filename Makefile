@@ -140,7 +140,10 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,dcmp.gds dcmp.lef dcmp.v dcmp_spare
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
-$(HANDOFF_DIR)/dcmp.gds: $(LAYOUT_WORK)/$(LAYOUT_FINAL).gds
+# The GDS that the flow wrote beside the database handed over
+HANDOFF_GDS ?= $(dir $(HANDOFF_DB))6_final.gds
+
+$(HANDOFF_DIR)/dcmp.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -179,44 +182,60 @@ handoff-always:
 $(HANDOFF_WORK)/commit.txt: handoff-always
 	@mkdir -p $(@D)
 	@{ echo "commit $$(git rev-parse HEAD)"; \
-	  git status --porcelain --untracked-files=no | awk '{ print "uncommitted", $$2 }'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  git status --porcelain --untracked-files=no | awk '{ print "uncommitted", $$2 }'; } > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_WORK)/commit.txt $(HANDOFF_VIEWS)
-	{ cat $<; echo "database $(HANDOFF_DB)"; cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.new
+	{ cat $<; echo "database $(HANDOFF_DB)"; echo "database_sha256 $$(sha256sum < $(HANDOFF_DB) | cut -d' ' -f1)"; \
+	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.new
 	mv $@.new $@
 
 # The check reads each corner's views as a top does, and the netlist, parasitics and constraints
 # of each mode and corner as an integrator's timer does, each in a session that can reach neither
-# the sign-off command's files nor the project. It compares the arcs with the routed block's own
-# timing at SS and FF, and the constraints as read with the sign-off constraints as read. It must
-# also fail a bad copy.
-HANDOFF_READINGS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/top_$(corner).txt \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/isolated_$(mode)_$(corner).txt $(HANDOFF_WORK)/signoff_$(mode)_$(corner).txt)) \
-  $(HANDOFF_WORK)/block_ss.txt $(HANDOFF_WORK)/block_ff.txt
+# the sign-off command's files nor the project. It compares every arc of the views at SS, TT and
+# FF with the routed block's own timing, which a session of its own takes from the database named
+# by HANDOFF_DB, and the constraints as read with the sign-off constraints as read. It must also
+# fail a bad copy.
+HANDOFF_READINGS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/top_$(corner).txt $(HANDOFF_WORK)/block_$(corner).txt \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/isolated_$(mode)_$(corner).txt $(HANDOFF_WORK)/signoff_$(mode)_$(corner).txt))
+handoff_check = tclsh scripts/handoff/check_handoff.tcl $(1) rtl/dcmp.v flow/south_pin_order.txt $(2) $(HANDOFF_WORK) $(HANDOFF_DB)
+
+# The operating point stays, so that the check can be run again by hand.
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/operating_$(corner).txt)
 
 handoff-check: handoff-check-views handoff-check-bad
 
+# Its whole output, with the database and the scan chains, goes to check_output.txt, from which
+# the integration notes' tables are made (make integration-figures).
 handoff-check-views: handoff $(HANDOFF_READINGS)
-	grep -q "^database .*/eco/6_final.odb$$" $(HANDOFF_DIR)/manifest.txt
-	sed -n 's/^database /FIGURE handoff database /p' $(HANDOFF_DIR)/manifest.txt
-	tclsh scripts/handoff/check_handoff.tcl $(HANDOFF_DIR) rtl/dcmp.v flow/south_pin_order.txt $(HANDOFF_WORK) $(HANDOFF_WORK)
+	$(call handoff_check,$(HANDOFF_DIR),$(HANDOFF_WORK)) > $(HANDOFF_WORK)/check.txt || { cat $(HANDOFF_WORK)/check.txt; exit 1; }
 	$(PYTHON) scripts/scan/trace_chains.py $(HANDOFF_DIR)/dcmp.v > $(HANDOFF_WORK)/scan_chains.txt
-	sed 's/^/FIGURE scan /' $(HANDOFF_WORK)/scan_chains.txt
+	{ sed -n 's/^\(database[^ ]*\) /FIGURE handoff \1 /p' $(HANDOFF_DIR)/manifest.txt; cat $(HANDOFF_WORK)/check.txt; \
+	  sed 's/^/FIGURE scan /' $(HANDOFF_WORK)/scan_chains.txt; } > $(HANDOFF_WORK)/check_output.txt
+	cat $(HANDOFF_WORK)/check_output.txt
 
-# The bad copy's LEF lacks the irq pin, its fast view was written without the parasitics, both
-# copies are placed exactly where asked, off the tracks, and its SS constraints are the sign-off
-# constraints, which read the sign-off helper from outside the hand-off. The isolated session
-# must refuse to run where the sign-off command's files can be read.
+# The integration notes' tables, from the check's output of the run that the notes describe
+NOTES_CHECK ?= runs/46_handoff_check.txt
+NOTES_RUN ?= run 46 hand-off
+
+integration-figures: scripts/handoff/notes_figures.py
+	$(PYTHON) scripts/handoff/notes_figures.py --check $(NOTES_CHECK) --run "$(NOTES_RUN)" --out doc/integration.rst
+
+# The bad copy's LEF lacks the irq pin, its SS view is the view writer's own (release 1.3's
+# kind, which leaves out the paths through a cell's output-to-output arc), its fast view was
+# written without the parasitics, both copies are placed exactly where asked, off the tracks, and
+# its SS constraints are the sign-off constraints, which read the sign-off helper from outside the
+# hand-off. The isolated session must refuse to run where the sign-off command's files can be read.
 HANDOFF_BAD_READINGS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),isolated_$(mode)_$(corner).txt isolated_$(mode)_$(corner).read.sdc))
 
 handoff-check-bad: handoff $(HANDOFF_READINGS) $(HANDOFF_BAD)/views/dcmp_ff.lib
 	find $(HANDOFF_BAD)/views -type l -delete
 	rm -rf $(HANDOFF_BAD)/isolated_* $(HANDOFF_BAD)/exposed
-	ln -s $(addprefix $(abspath $(HANDOFF_DIR))/,$(filter-out dcmp.lef dcmp_ff.lib dcmp_ss.sdc,$(notdir $(HANDOFF_VIEWS))) manifest.txt) \
+	ln -s $(addprefix $(abspath $(HANDOFF_DIR))/,$(filter-out dcmp.lef dcmp_ss.lib dcmp_ff.lib dcmp_ss.sdc,$(notdir $(HANDOFF_VIEWS))) manifest.txt) \
 	  $(HANDOFF_BAD)/views/
 	awk '/^  PIN irq$$/ { skip = 1 } !skip { print } /^  END irq$$/ { skip = 0 }' $(HANDOFF_DIR)/dcmp.lef \
 	  > $(HANDOFF_BAD)/views/dcmp.lef
+	cp $(HANDOFF_WORK)/views_raw/dcmp_ss.lib $(HANDOFF_BAD)/views/dcmp_ss.lib
 	cp $(HANDOFF_WORK)/signoff_func.sdc $(HANDOFF_BAD)/views/dcmp_ss.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_PLACE_EXACT=1 $(call handoff_top_read,$(HANDOFF_BAD)/views,$(corner),$(HANDOFF_BAD)/top_$(corner).txt);)
 	! $(call handoff_isolated_read,$(HANDOFF_BAD)/views,func,ss,$(HANDOFF_BAD)/isolated_func_ss)
@@ -225,17 +244,75 @@ handoff-check-bad: handoff $(HANDOFF_READINGS) $(HANDOFF_BAD)/views/dcmp_ff.lib
 	ln -s $(addprefix $(abspath $(HANDOFF_WORK))/,$(filter-out isolated_func_ss.%,$(HANDOFF_BAD_READINGS))) $(HANDOFF_BAD)/
 	! $(call handoff_exposed_read,$(HANDOFF_BAD)/exposed) > $(HANDOFF_BAD)/exposed.log 2>&1
 	grep -q "^isolation: not isolated, /opt/signoff/sdc.tcl can be read$$" $(HANDOFF_BAD)/exposed.log
-	! tclsh scripts/handoff/check_handoff.tcl $(HANDOFF_BAD)/views rtl/dcmp.v flow/south_pin_order.txt $(HANDOFF_BAD) $(HANDOFF_WORK) \
-	  > $(HANDOFF_BAD)/check.txt
+	! $(call handoff_check,$(HANDOFF_BAD)/views,$(HANDOFF_BAD)) > $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL lef_pins: missing from the LEF: irq$$" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL liberty_pins/ss: not in the LEF: irq$$" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL top_tracks/ff: [0-9]* pins off the tracks" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL arcs/ff/u_west: .*, 4 missing: irq/.*, [0-9]* differ by more than 2.0 ps" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL latency/ff/clk_core/max: view" $(HANDOFF_BAD)/check.txt
+	grep -q "^FAIL arcs/ss/u_west: .*, [0-9]* differ by more than 2.0 ps, worst -1[0-9.]* ps at m_axis_tready/clk_core/setup/rise$$" $(HANDOFF_BAD)/check.txt
+	grep -q "^FAIL full_arcs/ss: not written in full: m_axis_tready/clk_core/setup/rise;" $(HANDOFF_BAD)/check.txt
+	grep -q "^FAIL full_arc_ends/ss: 4 differ .*: m_axis_tready/clk_core/setup/rise at (0, 0): view 225.76 ps, block 240.22 ps" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL sdc_alone/dcmp_ss.sdc: line [0-9]* is no plain constraint: source /opt/signoff/sdc.tcl$$" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL sdc_read/func/ss: no isolated reading" $(HANDOFF_BAD)/check.txt
 	@grep "^FAIL" $(HANDOFF_BAD)/check.txt
 	@echo "handoff-check: the check failed the bad copy as expected"
+
+# A METAL-ONLY ECO'S HAND-OFF
+# The hand-off and its check on the rehearsal's database, in folders of their own
+HANDOFF_REHEARSAL_DIR := $(BUILD)/handoff_rehearsal
+
+handoff-check-rehearsal: $(LAYOUT_WORK)/dcmp_rehearsal.def
+	$(MAKE) handoff-check-views HANDOFF_DB=$(LAYOUT_REHEARSAL_RESULTS)/6_final.odb \
+	  HANDOFF_DIR=$(HANDOFF_REHEARSAL_DIR) HANDOFF_WORK=$(HANDOFF_REHEARSAL_DIR)_work
+
+# HAND-OFF AGAINST AN EARLIER COMMIT
+# A change to the view step must leave the netlist, the abstract and the parasitics as they
+# were. An earlier commit's own rules build them again from this clone's layout
+# (scripts/handoff/baseline.sh), with the writer's views, and the checksums must match. The GDS is
+# compared layer by layer with another build's (GDS_REFERENCE), since a GDS written again
+# differs in its bytes.
+HANDOFF_BASELINE_COMMIT ?= df94f79
+HANDOFF_BASELINE := $(BUILD)/handoff_baseline
+HANDOFF_SAME := dcmp.v dcmp.lef $(foreach corner,$(HANDOFF_CORNERS),dcmp_$(corner).spef)
+HANDOFF_LIBS_SAME := $(foreach corner,$(HANDOFF_CORNERS),dcmp_$(corner).lib)
+
+handoff-same: handoff
+	scripts/handoff/baseline.sh $(HANDOFF_BASELINE_COMMIT) $(HANDOFF_BASELINE) $(abspath $(LAYOUT_WORK)) \
+	  $(abspath $(CELLS_DIR)) $(abspath $(SYNTH_DIR))
+	scripts/handoff/same_files.sh $(HANDOFF_BASELINE)/handoff $(HANDOFF_DIR) $(HANDOFF_SAME)
+	scripts/handoff/same_files.sh $(HANDOFF_BASELINE)/handoff $(HANDOFF_WORK)/views_raw $(HANDOFF_LIBS_SAME)
+	! scripts/handoff/same_files.sh $(HANDOFF_BASELINE)/handoff $(HANDOFF_DIR) $(HANDOFF_LIBS_SAME) > $(HANDOFF_BASELINE)/libs.txt
+	sed 's/^/views as handed over: /' $(HANDOFF_BASELINE)/libs.txt
+
+# The comparison must fail a folder in which one file is another's copy.
+handoff-same-bad: handoff-same
+	rm -rf $(HANDOFF_BASELINE)/bad && mkdir -p $(HANDOFF_BASELINE)/bad
+	cp $(HANDOFF_DIR)/dcmp.v $(HANDOFF_BASELINE)/bad/dcmp.v
+	cp $(HANDOFF_DIR)/dcmp.v $(HANDOFF_BASELINE)/bad/dcmp.lef
+	! scripts/handoff/same_files.sh $(HANDOFF_BASELINE)/handoff $(HANDOFF_BASELINE)/bad dcmp.v dcmp.lef > $(HANDOFF_BASELINE)/bad/check.txt
+	grep -q "^DIFFERENT dcmp.lef " $(HANDOFF_BASELINE)/bad/check.txt
+	@echo "handoff-same-bad: the comparison failed the changed abstract as expected"
+
+GDS_REFERENCE ?=
+GDS_SAME := $(BUILD)/gds_same
+gds_same = $(PYTHON) scripts/eco/changed_layers.py --same --before $(GDS_REFERENCE) --after $(HANDOFF_DIR)/dcmp.gds \
+  --lyp $(LAYOUT_PLATFORM)/KLayout/asap7.lyp --lyt $(LAYOUT_PLATFORM)/KLayout/asap7.lyt --threads $(LAYOUT_CORES)
+
+gds-same: $(HANDOFF_DIR)/dcmp.gds scripts/eco/changed_layers.py
+	@test -n "$(GDS_REFERENCE)" || { echo "usage: make gds-same GDS_REFERENCE=other_build.gds"; exit 1; }
+	@mkdir -p $(GDS_SAME)
+	$(gds_same) --report $(GDS_SAME)/layers.txt
+
+# The comparison must fail the hand-off's GDS with one square added on the active layer.
+gds-same-bad: $(HANDOFF_DIR)/dcmp.gds scripts/eco/changed_layers.py
+	@test -n "$(GDS_REFERENCE)" || { echo "usage: make gds-same-bad GDS_REFERENCE=other_build.gds"; exit 1; }
+	@mkdir -p $(GDS_SAME)
+	! $(gds_same) --plant 11/0 --report $(GDS_SAME)/bad.txt > $(GDS_SAME)/bad.log
+	grep -q "^FAIL layers differ: 11/0 Active drawing$$" $(GDS_SAME)/bad.txt
+	@echo "gds-same-bad: the comparison failed the changed active layer as expected"
+
+.PHONY: integration-figures handoff-check-rehearsal handoff-same handoff-same-bad gds-same gds-same-bad
 
 # SPARE CELLS
 # The check holds a netlist and its DEF to the spare plan and to the insertion record. It reads
@@ -266,7 +343,7 @@ spare-check-bad: $(SPARE_NETLIST) $(SPARE_DEF) $(SPARE_RECORD) $(SPARE_SCRIPTS)
 
 # The hand-off's table of spare cells, from the hand-off netlist and the final DEF
 SPARE_TABLE_NETLIST ?= $(HANDOFF_DIR)/dcmp.v
-SPARE_TABLE_DEF ?= $(LAYOUT_WORK)/dcmp_final.def
+SPARE_TABLE_DEF ?= $(HANDOFF_WORK)/dcmp.def
 
 spare-table: $(HANDOFF_DIR)/dcmp_spares.txt
 
@@ -283,6 +360,7 @@ $(HANDOFF_DIR)/dcmp_spares.txt: $(SPARE_TABLE_NETLIST) $(SPARE_TABLE_DEF) $(SPAR
 signoff: all
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
+	$(MAKE) handoff-check
 	$(MAKE) reset4
 	$(MAKE) fault
 	$(MAKE) floorplan-check

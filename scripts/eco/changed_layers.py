@@ -69,6 +69,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--plant", metavar="LAYER/DATATYPE",
                         help="draw one square on this layer of the after layout before comparing")
+    parser.add_argument("--same", action="store_true",
+                        help="pass only when no layer differs, as for the same layout written twice")
     arguments = parser.parse_args()
 
     before = db.Layout()
@@ -120,7 +122,10 @@ def main():
         for layer, datatype, name, count, area, text_changes, differs in rows:
             report.write(f"{layer:>5}/{datatype:<3} {name:<28} {count:>10} {area:>10.4f} {text_changes:>6}  "
                          f"{'yes' if differs else 'no'}\n")
-        if failures:
+        if arguments.same:
+            verdict = (f"FAIL layers differ: {', '.join(changed)}" if changed
+                       else f"PASS every layer the same: {len(rows)} layers")
+        elif failures:
             verdict = "FAIL changed below the first metal or off the metal layers: " + ", ".join(failures)
         elif not changed:
             verdict = "FAIL no layer changed"

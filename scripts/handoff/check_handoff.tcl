@@ -1,6 +1,6 @@
-lassign $argv dir rtl_top pin_order top_dir block_dir
+lassign $argv dir rtl_top pin_order top_dir block_dir database
 set corners {ss tt ff}
-set timed_corners {ss ff}
+set timed_corners {ss tt ff}
 set modes {func shift}
 set views [list dcmp.gds dcmp.lef dcmp.v south_pin_order.txt]
 foreach corner $corners {
@@ -165,6 +165,10 @@ if {"manifest.txt" in $present} {
     if {[regexp {^([0-9a-f]{64})  (\S+)$} $line -> sum view]} { dict set listed $view $sum }
   }
   report [expr {$commit ne ""}] manifest_commit [expr {$commit ne "" ? $commit : "no commit line"}]
+  set named [regexp -inline -line {^database (\S+)} [slurp [file join $dir manifest.txt]]]
+  set named [lindex $named 1]
+  report [expr {$named ne "" && $named eq $database}] manifest_database \
+    [expr {$named eq "" ? "no database line" : "views written from $named[expr {$named eq $database ? "" : ", but the check was given $database"}]"}]
   set wrong {}
   foreach view $views {
     if {![dict exists $listed $view]} {
@@ -303,6 +307,8 @@ if {"south_pin_order.txt" in $present} {
 # the east one mirrored (top_CORNER.txt). A mirrored copy must show the pin order reversed.
 set order_pins [lmap name [split [slurp $pin_order] \n] { expr {$name eq "" || [string match "#*" $name] ? [continue] : $name} }]
 set top_arcs {}
+set ideal_arcs {}
+set top_operating {}
 set isolated {}
 foreach corner $corners {
   set path [file join $top_dir top_$corner.txt]
@@ -323,6 +329,11 @@ foreach corner $corners {
         lassign $line kind copy pin clock check edge value
         dict set top_arcs $corner $copy [list $kind $pin $clock $check $edge] $value
       }
+      ideal {
+        lassign $line - kind copy pin clock check edge value
+        dict set ideal_arcs $corner $copy [list $kind $pin $clock $check $edge] $value
+      }
+      operating { dict lappend top_operating $corner [string trim [string range $line 10 end]] }
       "" {}
       default { report 0 top/$corner "unread line: [string range $line 0 60]" }
     }
@@ -343,19 +354,123 @@ foreach corner $corners {
     [expr {$corner in $isolated ? "read where the sign-off command's files, the project and its build are hidden" : "no isolation line in the reading"}]
 }
 
-# {kind pin clock check edge} -> value, from the routed block's own timing at one corner
+# The routed block's own timing at one corner: {kind pin clock check edge} -> value at the
+# operating point, the latencies, the operating point's constraints, the values at the ends of the
+# view's axes ({arc} -> {{clock_value other_value} value}) and the arcs whose worst path passed from
+# one output of a cell to another ({arc} -> {point step})
 proc block_timing {path} {
   set arcs {}
   set latency {}
+  set operating {}
+  set ends {}
+  set through {}
   foreach line [split [slurp $path] \n] {
     switch -- [lindex $line 0] {
       input - output { dict set arcs [lrange $line 0 4] [lindex $line 5] }
       latency { dict set latency [lindex $line 1] [lindex $line 2] [lindex $line 3] }
+      operating { lappend operating [string trim [string range $line 10 end]] }
+      corner {
+        lassign $line - kind pin clock check edge clock_value other_value value
+        dict set ends [list $kind $pin $clock $check $edge] [list $clock_value $other_value] $value
+      }
+      through {
+        if {![regexp {^through (\S+ \S+ \S+ \S+ \S+) at ([^:]+): (.*)$} $line -> key point step]} {
+          error "unread line in $path: [string range $line 0 60]"
+        }
+        dict set through $key $point $step
+      }
       "" {}
       default { error "unread line in $path: [string range $line 0 60]" }
     }
   }
-  return [list $arcs $latency]
+  return [list $arcs $latency $operating $ends $through]
+}
+
+# The tables of a view: {pin related type early table} -> {variable_1 index_1 variable_2 index_2
+# rows}, and the arcs that its comments name as written in full
+proc view_tables {text} {
+  set templates {}
+  set tables {}
+  set full {}
+  set template ""
+  set pin ""
+  set table ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*/\* full arc: (.*) \(([a-z, ]+)\) \*/$} $line -> arc reasons]} {
+      dict set full $arc [split [string map {" " ""} $reasons] ,]
+    } elseif {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+    } elseif {$template ne ""} {
+      if {[regexp {^\s*variable_(\d) : (\w+);} $line -> n variable]} {
+        dict set templates $template variable_$n $variable
+      } elseif {[regexp {^\s*index_(\d)\("([^"]*)"\);} $line -> n values]} {
+        dict set templates $template index_$n [split $values ,]
+      } elseif {[regexp {^\s*\}\s*$} $line]} {
+        set template ""
+      }
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+      set early 0
+    } elseif {$table eq "" && [regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {$table eq "" && [regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    } elseif {$table eq "" && [regexp {^\s*sdf_cond : } $line]} {
+      set early 1
+    } elseif {$table eq "" && [regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\)\s*\{} $line -> table used]} {
+      set rows {}
+    } elseif {$table ne "" && [regexp {"([^"]*)"} $line -> values]} {
+      lappend rows [split $values ,]
+    } elseif {$table ne "" && [regexp {^\s*\}\s*$} $line]} {
+      set entry [expr {[dict exists $templates $used] ? [dict get $templates $used] : {}}]
+      foreach n {1 2} {
+        if {![dict exists $entry variable_$n]} {
+          dict set entry variable_$n ""
+          dict set entry index_$n {}
+        }
+      }
+      dict set tables [list $pin $related $type $early $table] [list [dict get $entry variable_1] [dict get $entry index_1] \
+        [dict get $entry variable_2] [dict get $entry index_2] $rows]
+      set table ""
+    }
+  }
+  return [list $tables $full]
+}
+
+# The view's value of an arc at the given clock and other value, where both are indices of its
+# table, or an error text
+proc view_at {tables arc clock_value other_value} {
+  lassign $arc kind pin clock check edge
+  if {$kind eq "input"} {
+    set key [list $pin $clock [expr {$check eq "setup" ? "setup_rising" : "hold_rising"}] 0 ${edge}_constraint]
+    set variables {related_pin_transition constrained_pin_transition}
+  } else {
+    set key [list $pin $clock rising_edge [expr {$check eq "early"}] cell_$edge]
+    set variables {input_net_transition total_output_net_capacitance}
+  }
+  if {![dict exists $tables $key]} { return "no table" }
+  lassign [dict get $tables $key] variable_1 index_1 variable_2 index_2 rows
+  set at {}
+  foreach variable $variables value [list $clock_value $other_value] {
+    set position -1
+    if {$variable eq $variable_1} {
+      set index $index_1
+    } elseif {$variable eq $variable_2} {
+      set index $index_2
+    } else {
+      return "no axis $variable"
+    }
+    for {set i 0} {$i < [llength $index]} {incr i} {
+      if {abs([lindex $index $i] - $value) < 0.001} { set position $i }
+    }
+    if {$position < 0} { return "$value is no index of $variable" }
+    dict set at $variable $position
+  }
+  set i [expr {$variable_1 eq "" ? 0 : [dict get $at $variable_1]}]
+  set j [expr {$variable_2 eq "" ? 0 : [dict get $at $variable_2]}]
+  if {$variable_2 eq ""} {
+    return [lindex $rows 0 $i]
+  }
+  return [lindex $rows $i $j]
 }
 
 # rise value of a clock pin's min or max_clock_tree_path at no input slew
@@ -381,7 +496,7 @@ foreach corner $timed_corners {
     report 0 block_arcs/$corner "no timing of the routed block at $corner ($path)"
     continue
   }
-  lassign [block_timing $path] block_arcs block_latency
+  lassign [block_timing $path] block_arcs block_latency block_operating block_ends block_through
   foreach copy {u_west u_east} {
     set read [expr {[dict exists $top_arcs $corner $copy] ? [dict get $top_arcs $corner $copy] : {}}]
     set missing {}
@@ -409,6 +524,75 @@ foreach corner $timed_corners {
     }
     report [expr {[dict size $read] && ![llength $missing] && ![llength $extra] && !$over}] arcs/$corner/$copy $detail
   }
+  # Both sessions at the same operating point: the driving cell's transition into the port load
+  # of the corner's constraints at every input, and that load
+  set top_point [expr {[dict exists $top_operating $corner] ? [lsort [dict get $top_operating $corner]] : {}}]
+  set block_point [lsort $block_operating]
+  report [expr {[llength $block_point] == 2 && $top_point eq $block_point}] operating/$corner \
+    [expr {$top_point eq $block_point ? "[join $block_point {, }] in both sessions" : "the top read at {[join $top_point {, }]}, the block at {[join $block_point {, }]}"}]
+
+  # Arcs through a cell's output-to-output arc, which the writer leaves short: the view must name
+  # as written in full for that reason exactly those on which the block's session found such a
+  # path. The view also names the arcs that the step wrote again because the writer's table
+  # differed from the block's own timing.
+  if {"dcmp_$corner.lib" in $present} {
+    lassign [view_tables [slurp [file join $dir dcmp_$corner.lib]]] view_tables view_full
+    set found [lsort [dict keys $block_through]]
+    set named {}
+    set differing {}
+    dict for {arc reasons} $view_full {
+      if {"through" in $reasons} { lappend named $arc }
+      if {"differs" in $reasons} { lappend differing $arc }
+    }
+    set named [lsort $named]
+    set steps {}
+    dict for {key where} $block_through {
+      dict for {point step} $where {
+        lappend steps "[join [lrange $key 1 4] /] at $point through $step"
+        break
+      }
+    }
+    set unnamed [lmap key $found { expr {$key in $named ? [continue] : [join [lrange $key 1 4] /]} }]
+    set unfound [lmap key $named { expr {$key in $found ? [continue] : [join [lrange $key 1 4] /]} }]
+    report [expr {![llength $unnamed] && ![llength $unfound]}] full_arcs/$corner [expr {[llength $unnamed] || [llength $unfound]
+      ? "not written in full: [expr {[llength $unnamed] ? $unnamed : "none"}]; written in full without such a path: [expr {[llength $unfound] ? $unfound : "none"}]"
+      : "[llength $found] written in full, as the block finds: [expr {[llength $steps] ? [join $steps {; }] : "none"}]; [llength $differing] written in full where the writer's table differed; [dict size $view_full] in all"}]
+
+    # The ends of each axis of the tables written in full and of those the block finds through
+    # such an arc, against the block's own timing there; the same comparison for every other arc
+    # gives a figure
+    set full_arcs [lsort -unique [concat $found [dict keys $view_full]]]
+    set checked 0
+    set faults {}
+    set worst_full {0.0 ""}
+    set worst_other {0.0 ""}
+    dict for {arc entry} $block_ends {
+      set full [expr {$arc in $full_arcs}]
+      dict for {point value} $entry {
+        lassign $point clock_value other_value
+        set view_value [view_at $view_tables $arc $clock_value $other_value]
+        if {![string is double -strict $view_value]} {
+          if {$full} { lappend faults "[join [lrange $arc 1 4] /] at ($clock_value, $other_value): $view_value" }
+          continue
+        }
+        set difference [expr {$view_value - $value}]
+        set label "[join [lrange $arc 1 4] /] at ($clock_value, $other_value): view $view_value ps, block $value ps"
+        if {$full} {
+          incr checked
+          if {abs($difference) > $tolerance} { lappend faults $label }
+          if {abs($difference) >= abs([lindex $worst_full 0])} { set worst_full [list $difference $label] }
+        } elseif {abs($difference) > abs([lindex $worst_other 0])} {
+          set worst_other [list $difference $label]
+        }
+      }
+    }
+    set ends_missing [lmap arc $full_arcs { expr {[dict exists $block_ends $arc] && [dict size [dict get $block_ends $arc]] == 4 ? [continue] : [join [lrange $arc 1 4] /]} }]
+    report [expr {![llength $faults] && ![llength $ends_missing]}] full_arc_ends/$corner [expr {[llength $faults] || [llength $ends_missing]
+      ? "[llength $faults] differ by more than $tolerance ps or cannot be read: [join [lrange $faults 0 2] {; }][expr {[llength $ends_missing] ? "; no block timing at the four ends: [lrange $ends_missing 0 3]" : ""}]"
+      : "$checked table ends of [llength $full_arcs] arcs within $tolerance ps[expr {$checked ? ", worst [format %+.2f [lindex $worst_full 0]] ps at [lindex $worst_full 1]" : ""}]"}]
+    puts "FIGURE $corner view tables at the ends of their axes, arcs as written: worst [format %+.2f [lindex $worst_other 0]] ps at [lindex $worst_other 1]"
+  }
+
   if {"dcmp_$corner.lib" in $present} {
     set text [slurp [file join $dir dcmp_$corner.lib]]
     dict for {clock entry} $block_latency {
@@ -625,6 +809,31 @@ foreach corner $corners {
     foreach clock {clk_core clk_lite} {
       puts "FIGURE $corner latency $clock [liberty_latency $text $clock min] to [liberty_latency $text $clock max] ps"
     }
+  }
+}
+
+# IDEAL CLOCKS
+# The top session read the clock-to-output arcs of each corner once more with ideal clocks. How
+# far they move is what a top that forgets to propagate the block's clocks gets wrong.
+foreach corner $corners {
+  if {![dict exists $ideal_arcs $corner u_west] || ![dict exists $top_arcs $corner u_west]} {
+    report 0 ideal/$corner "no reading with ideal clocks"
+    continue
+  }
+  set moves {}
+  dict for {key value} [dict get $ideal_arcs $corner u_west] {
+    if {![dict exists $top_arcs $corner u_west $key]} continue
+    lassign $key kind pin clock check
+    dict lappend moves "$clock $check" [expr {[dict get $top_arcs $corner u_west $key] - $value}]
+  }
+  set parts {}
+  foreach name [lsort [dict keys $moves]] {
+    set values [dict get $moves $name]
+    lappend parts "$name [format %.1f [tcl::mathfunc::min {*}$values]] to [format %.1f [tcl::mathfunc::max {*}$values]] ps"
+  }
+  report [expr {[dict size $moves] > 0}] ideal/$corner "with ideal clocks the clock-to-output arcs read sooner by: [join $parts {, }]"
+  foreach part $parts {
+    puts "FIGURE $corner ideal clocks, clock-to-output [lrange $part 0 1] arcs sooner by [lrange $part 2 end]"
   }
 }
 

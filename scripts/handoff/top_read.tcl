@@ -125,8 +125,10 @@ foreach copy $copies {
 }
 
 # TIMING
-# The block's clocks, OCV derates and port load, from its constraints; data at the top ports at
-# 0 ps against an ideal clock, so that each arc is read as the view gives it.
+# The block's clocks and OCV derates from its constraints, and at the top's ports the check's
+# operating point (operating_CORNER.txt): the transition that the constraints' driving cell gives
+# into their port load, at every input, and that load. Data at the top ports at 0 ps against the
+# clock's edge at its port, so that each arc is read as the view gives it.
 set sdc [open dcmp_$corner.sdc]
 set sdc_lines [split [read $sdc] \n]
 close $sdc
@@ -134,15 +136,33 @@ set clocks {}
 foreach line $sdc_lines {
   if {[regexp {^\s*create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)(?:\s+-waveform\s+\{[^\}]*\})?\s+\[get_ports\s+(\S+)\]} $line -> name period port]} {
     dict set clocks $name [list $period $port]
-  } elseif {[regexp {^\s*set_timing_derate\s+-(early|late)\s+\S+\s+-(cell_delay|net_delay)\s*$} $line]
-            || [regexp {^\s*set_load\s+\S+\s+\[get_ports \*\]\s*$} $line]} {
+  } elseif {[regexp {^\s*set_timing_derate\s+-(early|late)\s+\S+\s+-(cell_delay|net_delay)\s*$} $line]} {
     eval $line
   }
 }
+set file [open operating_$corner.txt]
+set operating {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^transition ([0-9.]+) ([0-9.]+)$} $line -> rise fall]} {
+    dict set operating transition [list $rise $fall]
+  } elseif {[regexp {^load ([0-9.]+)$} $line -> load]} {
+    dict set operating load $load
+  }
+}
+close $file
+if {![dict exists $operating transition] || ![dict exists $operating load]} {
+  error "top_read: no transition or load in operating_$corner.txt"
+}
+lassign [dict get $operating transition] rise fall
+set_input_transition -rise $rise [all_inputs]
+set_input_transition -fall $fall [all_inputs]
+set_load [dict get $operating load] [all_outputs]
+puts $out "operating transition $rise $fall"
+puts $out "operating load [dict get $operating load]"
 if {![dict size $clocks]} {
   error "top_read: no clock in dcmp_$corner.sdc"
 }
-proc arc_lines {out copy clocks} {
+proc arc_lines {out copy clocks {prefix ""} {kinds {input output}}} {
   set clock_ports {}
   dict for {name entry} $clocks {
     lappend clock_ports ${copy}_[lindex $entry 1]
@@ -159,7 +179,7 @@ proc arc_lines {out copy clocks} {
       set pin_name [get_property $pin lib_pin_name]
       set direction [get_property $pin direction]
       foreach edge {rise fall} {
-        if {$direction eq "input"} {
+        if {$direction eq "input" && "input" in $kinds} {
           foreach {delay check} {max setup min hold} {
             foreach end [find_timing_paths -${edge}_to $pin -path_delay $delay] {
               if {[get_name [get_property $end endpoint_clock]] ne "${copy}_$name"} continue
@@ -168,14 +188,14 @@ proc arc_lines {out copy clocks} {
               } else {
                 set arc [expr {[$end target_clk_delay] + [$end margin] - [$end data_arrival_time]}]
               }
-              puts $out "input u_$copy $pin_name $name $check $edge [format %.2f [sta::time_sta_ui $arc]]"
+              puts $out "${prefix}input u_$copy $pin_name $name $check $edge [format %.2f [sta::time_sta_ui $arc]]"
             }
           }
-        } elseif {$direction eq "output"} {
+        } elseif {$direction eq "output" && "output" in $kinds} {
           set port [get_ports ${copy}_$pin_name]
           foreach {delay label} {max late min early} {
             foreach end [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay] {
-              puts $out "output u_$copy $pin_name $name $label $edge [format %.2f [sta::time_sta_ui [$end data_arrival_time]]]"
+              puts $out "${prefix}output u_$copy $pin_name $name $label $edge [format %.2f [sta::time_sta_ui [$end data_arrival_time]]]"
             }
           }
         }
@@ -194,5 +214,13 @@ foreach copy $copies {
 set_propagated_clock [all_clocks]
 foreach copy $copies {
   arc_lines $out $copy $clocks
+}
+
+# IDEAL CLOCKS
+# The clock-to-output arcs once more with ideal clocks, to show how far they move where a top
+# forgets to propagate the block's clocks.
+unset_propagated_clock [all_clocks]
+foreach copy $copies {
+  arc_lines $out $copy $clocks "ideal " output
 }
 close $out
