@@ -6,7 +6,9 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_EXE ?= $(shell command -v laypnr)
 HANDOFF_THREADS ?= 4
-HANDOFF_DB = $(LAYOUT_ECO_RESULTS)/6_final.odb
+# The database handed over: the release's final one, or a metal-only ECO's variant given on the
+# command line. Every session of the hand-off and its check reads it, and the manifest names it.
+HANDOFF_DB ?= $(LAYOUT_ECO_RESULTS)/6_final.odb
 HANDOFF_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -29,24 +31,44 @@ $(HANDOFF_DIR)/dcmp.lef $(HANDOFF_DIR)/dcmp.v &: $(HANDOFF_DB) flow/handoff/abst
 	  $(HANDOFF_EXE) -threads $(HANDOFF_THREADS) -exit -no_init flow/handoff/abstract.tcl \
 	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
-$(HANDOFF_DIR)/dcmp_%.lib $(HANDOFF_DIR)/dcmp_%.spef: $(HANDOFF_DB) $(HANDOFF_WORK)/views.sdc flow/handoff/corner_views.tcl
+$(HANDOFF_DIR)/dcmp_%.lib $(HANDOFF_DIR)/dcmp_%.spef $(HANDOFF_WORK)/full_arcs_%.txt: $(HANDOFF_DB) $(HANDOFF_WORK)/views.sdc \
+  flow/handoff/corner_views.tcl flow/handoff/full_arcs.tcl $(CELLS_DIR)/approved.txt
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_CORNER=$* \
 	  HANDOFF_LIBS="$(strip $(call handoff_libs,$(handoff_kit_corner_$*)))" HANDOFF_RULES=$(HANDOFF_RULES) \
-	  HANDOFF_OUT=$(HANDOFF_DIR) \
+	  HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_RAW=$(HANDOFF_WORK)/views_raw HANDOFF_APPROVED=$(CELLS_DIR)/approved.txt \
+	  HANDOFF_FULL_ARCS=$(HANDOFF_WORK)/full_arcs_$*.txt \
 	  $(HANDOFF_EXE) -threads $(HANDOFF_THREADS) -exit -no_init flow/handoff/corner_views.tcl \
 	  > $(HANDOFF_WORK)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1; }
 
-# HAND-OFF CHECK SESSIONS
-# The routed block's own timing at the ports, from the final database with the hand-off's
-# parasitics and only that corner's libraries.
-$(HANDOFF_WORK)/block_%.txt: $(HANDOFF_DB) $(HANDOFF_DIR)/dcmp_%.spef $(HANDOFF_WORK)/views.sdc flow/handoff/block_timing.tcl
+# The database's DEF, for the sign-off readings and the spare table
+$(HANDOFF_WORK)/dcmp.def: $(HANDOFF_DB) flow/write_def.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/dcmp_$*.spef \
+	LAYOUT_DB=$(abspath $(HANDOFF_DB)) LAYOUT_DEF=$(abspath $@) \
+	  $(HANDOFF_EXE) -threads $(HANDOFF_THREADS) -exit -no_init flow/write_def.tcl > $(HANDOFF_WORK)/def.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/def.log; exit 1; }
+
+# HAND-OFF CHECK SESSIONS
+# The routed block's own timing at the ports, from the database with parasitics that the session
+# extracts itself and only that corner's libraries, at the check's operating point and at the
+# ends of the view's table axes.
+$(HANDOFF_WORK)/block_%.txt: $(HANDOFF_DB) $(HANDOFF_DIR)/dcmp_%.lib $(HANDOFF_WORK)/operating_%.txt $(HANDOFF_WORK)/views.sdc \
+  flow/handoff/block_timing.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_RULES=$(HANDOFF_RULES) \
+	  HANDOFF_OPERATING=$(HANDOFF_WORK)/operating_$*.txt HANDOFF_VIEW=$(HANDOFF_DIR)/dcmp_$*.lib \
+	  HANDOFF_BLOCK_SPEF=$(HANDOFF_WORK)/block_$*.spef \
 	  HANDOFF_LIBS="$(strip $(call handoff_libs,$(handoff_kit_corner_$*)))" HANDOFF_BLOCK_TIMING=$@.new \
 	  $(HANDOFF_EXE) -threads $(HANDOFF_THREADS) -exit -no_init flow/handoff/block_timing.tcl \
 	  > $(HANDOFF_WORK)/block_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/block_$*.log; exit 1; }
+	rm -f $(HANDOFF_WORK)/block_$*.spef
 	mv $@.new $@
+
+# The check's operating point at each corner: the transition that the hand-off constraints'
+# driving cell gives into their port load, from the kit's library of the corner
+$(HANDOFF_WORK)/operating_%.txt: $(HANDOFF_DIR)/dcmp_%.sdc scripts/handoff/operating_point.py
+	@mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/handoff/operating_point.py --sdc $< --out $@ $(call handoff_libs,$(handoff_kit_corner_$*))
 
 # ISOLATED READINGS
 # Each reading of the hand-off runs in a copy of the files it needs, in namespaces in which
@@ -62,11 +84,12 @@ handoff_top_read = HANDOFF_HIDDEN="$(HANDOFF_HIDDEN)" HANDOFF_CORNER=$(2) \
   HANDOFF_TECH_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
   HANDOFF_SITE=asap7sc7p5t HANDOFF_TRACKS=$(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl \
   scripts/handoff/isolated.sh $(3:.txt=) $(1)/dcmp.lef $(1)/dcmp_$(2).lib $(1)/$(call handoff_sdc,func,$(2)) \
-  scripts/handoff/top_read.tcl scripts/handoff/isolation.tcl \
+  $(HANDOFF_WORK)/operating_$(2).txt scripts/handoff/top_read.tcl scripts/handoff/isolation.tcl \
   -- $(HANDOFF_TOP_EXE) -no_init -no_splash -exit top_read.tcl > $(3:.txt=.log) 2>&1 \
   || { tail -20 $(3:.txt=.log); exit 1; }; mv $(3:.txt=)/reading.txt $(3); rm -rf $(3:.txt=)
 
-$(HANDOFF_WORK)/top_%.txt: $(HANDOFF_DIR)/manifest.txt scripts/handoff/top_read.tcl scripts/handoff/isolation.tcl scripts/handoff/isolated.sh
+$(HANDOFF_WORK)/top_%.txt: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_WORK)/operating_%.txt scripts/handoff/top_read.tcl \
+  scripts/handoff/isolation.tcl scripts/handoff/isolated.sh
 	@mkdir -p $(HANDOFF_WORK)
 	$(call handoff_top_read,$(HANDOFF_DIR),$*,$@)
 
@@ -97,17 +120,17 @@ handoff_exposed_read = ( rm -rf $(1) && mkdir -p $(1) && cp scripts/handoff/bloc
 # which read the helper. The helper's mean clock arrival resolves the hand-off's budgets.
 HANDOFF_READ_EXE ?= $(shell command -v openroad)
 handoff_signoff_read = HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_LIBS="$(strip $(call handoff_libs,$(handoff_kit_corner_$(2))))" \
-  HANDOFF_DEF=$(LAYOUT_WORK)/$(LAYOUT_FINAL).def HANDOFF_SPEF=$(HANDOFF_DIR)/dcmp_$(2).spef HANDOFF_SDC=$(HANDOFF_WORK)/signoff_$(1).sdc \
+  HANDOFF_DEF=$(HANDOFF_WORK)/dcmp.def HANDOFF_SPEF=$(HANDOFF_DIR)/dcmp_$(2).spef HANDOFF_SDC=$(HANDOFF_WORK)/signoff_$(1).sdc \
   HANDOFF_READING=$(HANDOFF_WORK)/signoff_$(1)_$(2).txt HANDOFF_READING_SDC=$(HANDOFF_WORK)/signoff_$(1)_$(2).read.sdc \
   HANDOFF_PORT_SLACKS=scripts/handoff/port_slacks.tcl \
   $(HANDOFF_READ_EXE) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/handoff/signoff_reading.tcl \
   > $(HANDOFF_WORK)/signoff_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/signoff_$(1)_$(2).log; exit 1; }
 
-$(HANDOFF_WORK)/signoff_func_%.txt $(HANDOFF_WORK)/signoff_func_%.read.sdc: $(LAYOUT_WORK)/$(LAYOUT_FINAL).def $(HANDOFF_DIR)/dcmp_%.spef \
+$(HANDOFF_WORK)/signoff_func_%.txt $(HANDOFF_WORK)/signoff_func_%.read.sdc: $(HANDOFF_WORK)/dcmp.def $(HANDOFF_DIR)/dcmp_%.spef \
   $(HANDOFF_WORK)/signoff_func.sdc flow/handoff/signoff_reading.tcl scripts/handoff/port_slacks.tcl
 	$(call handoff_signoff_read,func,$*)
 
-$(HANDOFF_WORK)/signoff_shift_%.txt $(HANDOFF_WORK)/signoff_shift_%.read.sdc: $(LAYOUT_WORK)/$(LAYOUT_FINAL).def $(HANDOFF_DIR)/dcmp_%.spef \
+$(HANDOFF_WORK)/signoff_shift_%.txt $(HANDOFF_WORK)/signoff_shift_%.read.sdc: $(HANDOFF_WORK)/dcmp.def $(HANDOFF_DIR)/dcmp_%.spef \
   $(HANDOFF_WORK)/signoff_shift.sdc flow/handoff/signoff_reading.tcl scripts/handoff/port_slacks.tcl
 	$(call handoff_signoff_read,shift,$*)
 

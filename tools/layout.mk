@@ -41,13 +41,15 @@ LAYOUT_MAKE = taskset -c $(LAYOUT_CPUS) $(MAKE) --no-print-directory \
 
 # INPUT STAMPS
 # $(1) stage, $(2) input files, $(3) settings, $(4) sections of flow/config.mk (its headings in
-# capitals) that the stage reads; the libraries count for every stage.
+# capitals) that the stage reads; the libraries count for every stage. Each make writes its own
+# scratch copy, so that two makes in one build folder cannot renew a stamp whose content is the
+# same.
 define layout_stamp
 $(LAYOUT_STAMPS)/$(1).inputs: layout-always $(2) flow/config.mk
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3)'; \
-	  awk '/^# [A-Z ]+$$$$/ { section = substr($$$$0, 3) } section ~ /^(LIBRARIES|$(4))$$$$/' flow/config.mk; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	  awk '/^# [A-Z ]+$$$$/ { section = substr($$$$0, 3) } section ~ /^(LIBRARIES|$(4))$$$$/' flow/config.mk; } > $$@.$$$$$$$$; \
+	  if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
 .PHONY: layout-always
