@@ -384,3 +384,55 @@ unchanged outline were traced without a failing case. Results are from the runs 
      - The spares are inserted inside the stitching script, after its global placement. Entry 2 is retired in ``tests/cases/mutants.json`` in the same commit that folds the bench change (9416d2b). ``make handoff`` and ``make handoff-check`` read the release's final database.
      - the placed database; the sign-off ``mutants`` check on the folded test data; ``make handoff-check`` on the release's hand-off
      - placed database: spares inserted after the stitching script's placement (``make spare-check`` passes). Mutants: PASS, 27 of 30 and 19 of 20 in the test command at commit df94f79. ``make handoff-check`` on the release's hand-off (run 44): it read the release's final database (manifest ``eco/6_final.odb``, commit df94f79), and failed 2 of 79 checks, one SS arc on each copy that the view writer leaves out (14.46 ps, the README's known limits)
+
+Release 1.3.1
+=============
+
+Release 1.3.1 hands over release 1.3's layout again, with timing views that hold every arc of the
+routed block, a hand-off check that compares every arc of every view and runs inside ``make
+signoff``, and integration notes of the layout handed over. The plan of the change was reviewed with
+the requirements, the whole plan and release 1.3's repository, in one round that gave five findings.
+The cell query, the search for the worst path at each corner, the FF and TT readings, the reset and
+scan ports, both copies and the mirrored one, shift mode and the 2 ps tolerance were traced without a
+failing case. Results are from the runs that each row names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 9 25 18 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1.3.1-1
+     - ``make signoff`` built the hand-off but did not run the hand-off check. Run 44 gave ``SIGNOFF PASS dcmp`` with every own check passing, and the check, run by hand afterwards, failed 2 of 79; a release run would pass with an optimistic view in it.
+     - high
+     - ``make signoff`` runs ``make handoff-check`` after ``make handoff``, and fails when it fails.
+     - the release run (run 46)
+     - run 46: ``make signoff`` ran ``make handoff-check`` after the hand-off; it passed 98 of 98 and failed its bad copy as expected, and the make went on to the other own checks
+   * - R1.3.1-2
+     - The plan asked for the GDS equal to release 1.3's by checksum and said that the SPEF is unchanged. A GDS written again from the same DEF differs in its bytes (run 43), and the rule that writes the views also extracts the SPEF, so a change to the view step makes the SPEF again, and nothing compared it, the LEF or the netlist.
+     - high
+     - The final DEF by checksum against run 44's; the GDS layer by layer against release 1.3's (``make gds-same``); the netlist, LEF and SPEF by checksum against a hand-off that commit df94f79's own rules build from the same layout in the same clone (``make handoff-same``). Each comparison fails a bad copy.
+     - the release run (run 46)
+     - run 46: final DEF afffce7b, equal to run 44's; GDS ``PASS every layer the same: 43 layers`` against run 44's, its bytes differing; netlist, LEF and the three SPEFs ``SAME`` against df94f79's own hand-off in the same clone. ``make gds-same-bad`` and ``make handoff-same-bad`` failed their bad copies
+   * - R1.3.1-3
+     - "The notes no longer ask the top to add margin to any arc" would drop the rule that the top keeps 6 ps of hold slack at every input pin, because flat timing at a top has read hold 4 to 6 ps worse than the block alone. A top could close an input's hold at 0 ps on the FF view and be 4 to 6 ps negative flat.
+     - medium
+     - Only the ``m_axis_tready`` margin leaves the notes; the 6 ps hold rule stays, with its reason.
+     - the integration notes as released
+     - the notes' Timing with the views keeps the 6 ps rule with two reasons: flat timing at a top, and the driving cell at a top reading long input nets up to 4.8 ps optimistic for hold (run 45). The 15 ps instruction is gone, since the views now hold that arc
+   * - R1.3.1-4
+     - The notes must give the ideal-clock reading with its run, but no script made it; the only figure was release 1.0's (263 to 358 ps at SS, run 30), and release 1.3's tree is 290.65 to 376.10 ps at SS.
+     - medium
+     - The check's top session reads each corner once more with ideal clocks and prints how far the clock-to-output arcs move; the notes' table takes that figure.
+     - the release run's hand-off check
+     - run 46 hand-off: ``ideal/ss``, ``ideal/tt`` and ``ideal/ff`` passed; with ideal clocks the ``clk_core`` clock-to-output arcs read 401.7 ps (late) and 315.2 ps (early) sooner at SS, and the notes' ideal-clock table takes every corner's figure from that output
+   * - R1.3.1-5
+     - The claim that the step holds on any later layout could not be tested: the check grepped the manifest for the ``eco`` variant's ``6_final.odb``, and the sign-off readings read ``dcmp_final.def``. A hand-off of the rehearsal's variant, or of the next metal-only ECO, failed that grep before any arc was compared.
+     - medium
+     - The views, the DEF of the sign-off readings and of the spare table, the GDS copy and the check take the database from one make variable, ``HANDOFF_DB``, which the manifest names with its checksum and the check compares; the grep is gone. ``make handoff-check-rehearsal`` hands over the rehearsal's database.
+     - ``make handoff-check-rehearsal`` in the release's clone (run 46), and in run 45
+     - run 45 and run 46: the rehearsal's hand-off named ``build/flow/results/asap7/dcmp/rehearsal/6_final.odb`` in its manifest, and the check passed 98 of 98 on it

@@ -3,51 +3,34 @@ Integration notes
 =================
 
 These notes are for the controller's top level, which places ``dcmp`` twice. The block is closed flat
-and handed over as GDS, LEF abstract, netlist with its scan chains, the south-edge pin order, and
-Liberty timing views, SPEF and constraints of both modes at SS, TT and FF. ``make handoff`` writes them
-from the final layout into ``build/handoff``, with a manifest of their SHA-256 sums and the commit.
-``make handoff-check`` reads them as a top does, where the sign-off command's files cannot be reached,
-and prints the figures below, so that they can be refreshed from each new layout.
+and handed over as GDS, LEF abstract, netlist with its scan chains, the south-edge pin order, the
+spare table, and Liberty timing views, SPEF and constraints of both modes at SS, TT and FF. ``make
+handoff`` writes them from the final database into ``build/handoff``, with a manifest of their
+SHA-256 sums, the commit and the database. ``make handoff-check`` reads them as a top does, where the
+sign-off command's files cannot be reached, compares them with the routed block's own timing, and
+prints the figures below; ``make signoff`` runs it after the hand-off and fails when it fails.
 
-Figures marked "run 36 hand-off" come from ``make handoff-check`` on the hand-off of release 1.1's
-layout (run 36, commit 60fba7a), which ``make signoff SIGNOFF_FLAGS=--record`` wrote in a fresh clone.
-Figures marked "run 36" come from that run's sign-off, which passed. A figure of release 1.0's closing
-layout (run 30, commit c8c6bdd) is marked as release 1.0's.
+The notes describe release 1.3.1's hand-off (commit 0ce825c, run 46): the layout of release 1.3
+(its final DEF equals run 44's by its checksum), with timing views in which every arc that the view
+writer gets wrong is written from the routed block's own timing (see Timing with the views). Every
+figure names the run that gave it. "Run 46 hand-off" is ``make handoff-check`` in the release run;
+the tables between the two generated-figures comments below are written from that run's output
+(``runs/46_handoff_check.txt``) by ``make integration-figures`` (``scripts/handoff/notes_figures.py``),
+not typed. The notes of earlier releases stand at their own commits: release 1.0's at 7ce4b50,
+release 1.1's and 1.2's at a01bb30, release 1.3's at 47f876d.
 
-Release 1.2's hand-off (run 40, commit a01bb30) is made from the ECO's layout, whose pins, outline,
-placement and clock tree are release 1.1's. ``make handoff-check`` passed all 79 checks on it. Its
-figures were not copied into these notes, which keep release 1.1's. The mean clock arrivals that
-resolve the hand-off budgets moved by under 1 ps:
+Figures of this hand-off
+========================
 
-.. list-table::
-   :header-rows: 1
+.. begin figures
 
-   * - mode, clock
-     - SS
-     - TT
-     - FF
-   * - functional, ``clk_core``
-     - 377.71 ps (376.95)
-     - 283.02 ps (282.42)
-     - 229.60 ps (229.10)
-   * - functional, ``clk_lite``
-     - 387.45 ps (387.45)
-     - 283.46 ps (283.45)
-     - 223.09 ps (223.09)
-   * - shift, ``clk_core``
-     - 377.83 ps (376.93)
-     - 283.05 ps (282.34)
-     - 229.50 ps (228.91)
+.. Written by scripts/handoff/notes_figures.py from runs/46_handoff_check.txt (run 46 hand-off);
+   make integration-figures writes this part again. Edit the script, not these lines.
 
-Release 1.1's figure is in parentheses. Run ``make handoff-check`` for every other figure of
-release 1.2.
+``make handoff-check`` on this hand-off: 98 passed, 0 failed (run 46 hand-off).
 
-Release 1.3's hand-off (run 44, commit df94f79) is made from a new layout, rebuilt from RTL with
-spare cells, with release 1.2's outline, pins and pin order (its LEF pin section equals release
-1.2's). Its clock trees, port timing and scan chains are new, so the figures of release 1.1 in the
-sections below do not describe it; the Scan section gives release 1.3's chains. ``make
-handoff-check`` on it passed 77 of its 79 checks and failed two, the arcs of the SS view, which
-"Timing with the views" explains. Its figures (run 44 hand-off):
+**Clock trees** (run 46 hand-off): latency in the views, from the earliest to the latest rising edge at a
+register, without OCV, and the mean arrival that resolves the port budgets of each mode.
 
 .. list-table::
    :header-rows: 1
@@ -76,19 +59,277 @@ handoff-check`` on it passed 77 of its 79 checks and failed two, the arcs of the
      - 346.52 ps
      - 259.17 ps
      - 209.90 ps
+   * - mean arrival, shift, ``clk_lite``
+     - 353.97 ps
+     - 258.35 ps
+     - 203.01 ps
 
-Its least port slacks under the hand-off's functional constraints, with the ``BUFx4`` at every
-input (setup SS / hold SS / setup FF / hold FF): streams +119.5 / +72.6 / +360.0 / +28.4 ps; AXI4-Lite
-+620.3 / +132.2 / +974.3 / +23.8 ps (hold at ``s_axil_wdata[0]``); resets +498.4 / +116.1 / +614.7
-/ +31.7 ps; scan +399.5 / +85.7 / +538.0 / +31.8 ps. The least setup slack is at ``m_axis_tready``
-at SS.
+**Port slack, hand-off minus sign-off constraints** (run 46 hand-off), the same at every port of a clock
+within 0.1 ps: inputs gain, outputs lose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, clock
+     - SS
+     - TT
+     - FF
+   * - functional, ``clk_core`` inputs
+     - +26.51 to +26.52 ps
+     - +19.26 to +19.27 ps
+     - +14.33 to +14.34 ps
+   * - functional, ``clk_lite`` inputs
+     - +23.11 to +23.12 ps
+     - +16.64 to +16.65 ps
+     - +12.74 to +12.75 ps
+   * - shift, ``clk_core`` inputs
+     - +25.25 to +25.26 ps
+     - +18.60 to +18.61 ps
+     - +14.30 to +14.31 ps
+   * - shift, ``clk_lite`` inputs
+     - +23.11 to +23.12 ps
+     - +16.64 to +16.65 ps
+     - +12.74 to +12.75 ps
+
+**Least port slack under the hand-off's functional constraints** (run 46 hand-off), with the
+driving cell that they give at every input; the port in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - SS
+     - TT
+     - FF
+   * - streams and replay sideband
+     - setup +119.5 ps (``m_axis_tready``), hold +72.6 ps (``s_axis_tuser[7]``)
+     - setup +280.4 ps (``m_axis_tready``), hold +47.2 ps (``s_axis_tdata[236]``)
+     - setup +360.0 ps (``m_axis_tready``), hold +28.4 ps (``s_axis_tdata[236]``)
+   * - AXI4-Lite and ``irq``
+     - setup +620.3 ps (``s_axil_arvalid``), hold +132.2 ps (``s_axil_wdata[0]``)
+     - setup +849.6 ps (``s_axil_arvalid``), hold +61.7 ps (``s_axil_wdata[0]``)
+     - setup +974.3 ps (``s_axil_arvalid``), hold +23.8 ps (``s_axil_wdata[0]``)
+   * - resets
+     - setup +498.4 ps (``rst_core_n``), hold +116.1 ps (``rst_core_n``)
+     - setup +574.3 ps (``rst_core_n``), hold +63.1 ps (``rst_core_n``)
+     - setup +614.7 ps (``rst_core_n``), hold +31.7 ps (``rst_lite_n``)
+   * - scan
+     - setup +399.5 ps (``scan_in[15]``), hold +85.7 ps (``scan_in[2]``)
+     - setup +489.4 ps (``scan_in[15]``), hold +52.6 ps (``scan_in[13]``)
+     - setup +538.0 ps (``scan_in[15]``), hold +31.8 ps (``scan_in[13]``)
+
+**The views against the routed block's own timing** (run 46 hand-off). Every arc of both copies at the
+check's operating point; the tables written again from the block's own timing at the ends of
+their axes; the writer's own tables at the ends of their axes, as a figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - operating point (input transition rise / fall, load)
+     - arcs within 2 ps
+     - arcs written again
+     - their table ends
+     - writer's other tables at their ends
+   * - SS
+     - 45.34 / 38.02 ps, 10 fF
+     - 2968 of 2968, worst -1.06 ps (``m_axis_tready/clk_core/setup/fall``); east copy worst -1.06 ps
+     - 73: 1 through an output-to-output arc (m_axis_tready/clk_core/setup/rise at corner 0 0 through u_assembler.u_output._4041_ FAx1_ASAP7_75t_L CON->SN), 73 where the writer's table differed
+     - 292 ends within 2 ps
+     - worst -0.98 ps (``m_axis_tready/clk_core/setup/fall``)
+   * - TT
+     - 28.78 / 24.86 ps, 10 fF
+     - 2968 of 2968, worst -1.12 ps (``scan_in[13]/clk_core/setup/rise``); east copy worst -1.12 ps
+     - 74: 0 through an output-to-output arc, 74 where the writer's table differed
+     - 296 ends within 2 ps
+     - worst -0.94 ps (``scan_in[13]/clk_core/setup/fall``)
+   * - FF
+     - 20.27 / 18.10 ps, 10 fF
+     - 2968 of 2968, worst -0.97 ps (``scan_in[13]/clk_core/setup/fall``); east copy worst -0.97 ps
+     - 74: 0 through an output-to-output arc, 74 where the writer's table differed
+     - 296 ends within 2 ps
+     - worst -0.95 ps (``scan_in[13]/clk_core/setup/rise``)
+
+**Arcs as the top reads them** (run 46 hand-off), at the check's operating point, west copy: the latest
+setup and hold arcs at the pins against the edge at the block's clock pin, and the range of
+clock-to-output arrivals with the constraints' OCV; the pin in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - SS, ps
+     - TT, ps
+     - FF, ps
+   * - streams and replay sideband, inputs, ``clk_core``
+     - setup 239.5 (``m_axis_tready``), hold 269.1 (``s_axis_tuser[7]``)
+     - setup 170.4 (``m_axis_tready``), hold 205.3 (``s_axis_tdata[236]``)
+     - setup 142.0 (``m_axis_tready``), hold 174.5 (``s_axis_tdata[236]``)
+   * - streams and replay sideband, outputs, ``clk_core``
+     - late 819.8 (``m_axis_tvalid``), early 417.1 (``m_axis_tkeep[9]``)
+     - late 581.4 (``m_axis_tvalid``), early 309.5 (``m_axis_tkeep[9]``)
+     - late 446.3 (``m_axis_tvalid``), early 248.3 (``m_axis_tdata[255]``)
+   * - AXI4-Lite and ``irq``, inputs, ``clk_lite``
+     - setup 330.4 (``s_axil_arvalid``), hold 163.7 (``s_axil_awaddr[4]``)
+     - setup 196.1 (``s_axil_arvalid``), hold 134.9 (``s_axil_wdata[0]``)
+     - setup 127.0 (``s_axil_arvalid``), hold 115.3 (``s_axil_wdata[0]``)
+   * - AXI4-Lite and ``irq``, outputs, ``clk_lite``
+     - late 766.1 (``s_axil_rdata[26]``), early 615.0 (``s_axil_rdata[0]``)
+     - late 531.0 (``s_axil_rdata[26]``), early 435.6 (``irq``)
+     - late 399.2 (``s_axil_rdata[9]``), early 331.4 (``irq``)
+   * - resets, inputs, ``clk_core``
+     - setup -126.1 (``rst_core_n``), hold 214.3 (``rst_core_n``)
+     - setup -116.4 (``rst_core_n``), hold 182.5 (``rst_core_n``)
+     - setup -108.5 (``rst_core_n``), hold 162.8 (``rst_core_n``)
+   * - resets, inputs, ``clk_lite``
+     - setup -27.8 (``rst_lite_n``), hold 137.2 (``rst_lite_n``)
+     - setup -45.4 (``rst_lite_n``), hold 114.2 (``rst_lite_n``)
+     - setup -48.9 (``rst_lite_n``), hold 102.1 (``rst_lite_n``)
+   * - scan, inputs, ``clk_core``
+     - setup -88.3 (``scan_in[5]``), hold 263.9 (``scan_in[2]``)
+     - setup -80.8 (``scan_in[5]``), hold 200.4 (``scan_in[2]``)
+     - setup -76.1 (``scan_in[5]``), hold 171.0 (``scan_in[13]``)
+   * - scan, inputs, ``clk_lite``
+     - setup -67.8 (``scan_in[15]``), hold 171.8 (``scan_in[15]``)
+     - setup -68.6 (``scan_in[15]``), hold 136.8 (``scan_in[15]``)
+     - setup -66.5 (``scan_in[15]``), hold 118.6 (``scan_in[15]``)
+   * - scan, outputs, ``clk_core``
+     - late 581.9 (``scan_out[8]``), early 440.3 (``scan_out[5]``)
+     - late 421.1 (``scan_out[8]``), early 323.9 (``scan_out[5]``)
+     - late 330.6 (``scan_out[8]``), early 257.8 (``scan_out[5]``)
+   * - scan, outputs, ``clk_lite``
+     - late 604.1 (``scan_out[15]``), early 528.3 (``scan_out[15]``)
+     - late 428.1 (``scan_out[15]``), early 375.8 (``scan_out[15]``)
+     - late 326.8 (``scan_out[15]``), early 287.8 (``scan_out[15]``)
+
+**Ideal clocks** (run 46 hand-off): how much sooner the clock-to-output arcs read when the top leaves
+the block's clocks ideal, over every output of the west copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock-to-output
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``, late
+     - 401.7 ps
+     - 303.6 to 303.9 ps
+     - 248.1 to 248.2 ps
+   * - ``clk_core``, early
+     - 315.2 ps
+     - 234.5 to 234.6 ps
+     - 187.5 ps
+   * - ``clk_lite``, late
+     - 354.1 ps
+     - 257.3 ps
+     - 202.6 ps
+   * - ``clk_lite``, early
+     - 337.8 ps
+     - 246.7 to 246.8 ps
+     - 192.9 ps
+
+**Scan chains** (run 46 hand-off), traced on the hand-off netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - domain
+     - flops
+     - inverters
+     - inverts
+   * - 0
+     - ``clk_core``
+     - 1,089
+     - 8
+     - yes
+   * - 1
+     - ``clk_core``
+     - 1,090
+     - 7
+     - yes
+   * - 2
+     - ``clk_core``
+     - 1,089
+     - 6
+     - yes
+   * - 3
+     - ``clk_core``
+     - 1,090
+     - 13
+     - yes
+   * - 4
+     - ``clk_core``
+     - 1,090
+     - 8
+     - no
+   * - 5
+     - ``clk_core``
+     - 1,089
+     - 9
+     - no
+   * - 6
+     - ``clk_core``
+     - 1,090
+     - 4
+     - no
+   * - 7
+     - ``clk_core``
+     - 1,089
+     - 3
+     - no
+   * - 8
+     - ``clk_core``
+     - 1,090
+     - 6
+     - no
+   * - 9
+     - ``clk_core``
+     - 1,090
+     - 12
+     - no
+   * - 10
+     - ``clk_core``
+     - 1,089
+     - 49
+     - no
+   * - 11
+     - ``clk_core``
+     - 1,090
+     - 24
+     - no
+   * - 12
+     - ``clk_core``
+     - 1,089
+     - 14
+     - yes
+   * - 13
+     - ``clk_core``
+     - 1,090
+     - 22
+     - no
+   * - 14
+     - ``clk_core``
+     - 1,090
+     - 17
+     - yes
+   * - 15
+     - ``clk_lite``
+     - 1,164
+     - 4
+     - no
+
+In all: 17508 stages on 16 chains, 17508 scan flops in the netlist.
+
+.. end figures
 
 Placement
 =========
 
-The block is 341.28 x 263.52 um, with a 2.16 um margin between its edge and its rows (run 36). Its
-stream pins sit on the south edge on M5, the rest on the west edge on M4. The outline, the pins and
-their tracks did not change in release 1.1.
+The block is 341.28 x 263.52 um, with a 2.16 um margin between its edge and its rows. Its stream pins
+sit on the south edge on M5, the rest on the west edge on M4. The outline, the pins and their tracks
+are release 1.0's; release 1.3's LEF pin section equals release 1.2's.
 
 - Only R0 and MY keep the stream pins on the south edge. R0 keeps the switch's order from west to
   east. A mirrored copy (MY) reverses it, so the switch's pins facing that copy must run in the
@@ -101,8 +342,7 @@ their tracks did not change in release 1.1.
   multiple of 0.048 um, and a multiple of 2.16 um keeps the rows as well.
 - ``place_macro`` without ``-exact`` moves a copy to the nearest such position. In the hand-off
   check's test floorplan, copies asked for at x = 20 and x = 381.28 came to rest at 20.016 (R0) and
-  381.288 (MY), with every signal pin of both on a track (run 36 hand-off, the same positions as on
-  release 1.0's hand-off).
+  381.288 (MY), with every signal pin of both on a track (run 46 hand-off, at each corner).
 
 The top must keep out of the block on M1 to M7, which the abstract blocks over the whole outline. On M8
 and M9 the top may only join the block's supply straps. The channel in front of the south and west
@@ -140,23 +380,8 @@ other ``clk_core`` edge, whenever either reset is released.
 Each clock pin has its own tree inside the block. The views give its latency as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the top's tree builder takes as the
 pin's insertion delay. The latencies are nominal, without the 5% OCV, from the earliest to the latest
-rising edge at a register (run 36 hand-off):
-
-.. list-table::
-   :header-rows: 1
-
-   * - tree
-     - SS
-     - TT
-     - FF
-   * - ``clk_core``
-     - 321.93 to 420.57 ps
-     - 245.64 to 326.12 ps
-     - 201.89 to 271.90 ps
-   * - ``clk_lite``
-     - 345.96 to 358.82 ps
-     - 256.86 to 267.01 ps
-     - 204.39 to 213.07 ps
+rising edge at a register; the clock tree table in Figures of this hand-off gives them for each corner (run 46 hand-off),
+and the check holds each to the routed block's own figure within 2 ps.
 
 Constraints
 ===========
@@ -183,53 +408,24 @@ while the constraints are read. The hand-off files carry it as numbers instead: 
 budget plus the mean arrival of its clock at that corner, and each output delay its budget minus that
 arrival, both counted from the edge at the block's clock pin. Each file therefore sets
 ``set_propagated_clock [all_clocks]``, and states the arrivals in a comment. At SS, for example, a
-stream input gets -max 876.95 ps and -min 376.95 ps, and a stream output -max 183.05 ps and -min
--376.95 ps. The arrivals are the helper's own figures, from a session that reads the sign-off
-constraints on the final layout with the hand-off's SPEF of that corner (run 36 hand-off):
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode
-     - clock
-     - SS
-     - TT
-     - FF
-   * - functional
-     - ``clk_core``
-     - 376.95 ps
-     - 282.42 ps
-     - 229.10 ps
-   * - functional
-     - ``clk_lite``
-     - 387.45 ps
-     - 283.45 ps
-     - 223.09 ps
-   * - shift
-     - ``clk_core``
-     - 376.93 ps
-     - 282.34 ps
-     - 228.91 ps
-   * - shift
-     - ``clk_lite``
-     - 387.45 ps
-     - 283.45 ps
-     - 223.09 ps
+stream input gets -max 847.53 ps and -min 347.53 ps, and a stream output -max 212.47 ps and -min
+-347.53 ps (run 46 hand-off). The arrivals are the helper's own figures, from a session that reads the
+sign-off constraints on the final layout with the hand-off's SPEF of that corner; the clock tree
+table in Figures of this hand-off gives them.
 
 - The sign-off constraints reach the mean through one register near it, and that register's own
   clock path carries the OCV. Sign-off therefore counts the latest input from that register's late
-  edge and the earliest from its early edge, which at SS lie 26.4 ps after and before the mean on
-  ``clk_core``. Under the hand-off files the block's slack at every port differs from its slack under
-  the sign-off constraints by one offset for each clock and corner. Inputs gain and outputs lose
-  26.4 ps at SS, 18.8 ps at TT and 15.2 ps at FF on ``clk_core``, and 24.7, 17.8 and 13.8 ps on
-  ``clk_lite``, in functional operation (run 36 hand-off). The hand-off files follow the
+  edge and the earliest from its early edge. Under the hand-off files the block's slack at every port
+  differs from its slack under the sign-off constraints by one offset for each clock and corner:
+  inputs gain and outputs lose the amounts of the offset table in Figures of this hand-off (26.5 ps at SS on
+  ``clk_core`` in functional operation, run 46 hand-off). The hand-off files follow the
   specification, and sign-off was stricter at the inputs and looser at the outputs by these amounts.
 - In shift mode the open timer passes no clock through a clock gate whose test enable is held at 1.
-  The shift arrival of ``clk_core`` therefore counts only the ungated registers and lies 0.02 to
-  0.19 ps before the functional one (run 36 hand-off), and with the shift files an open timer
-  constrains only the ports of ungated registers: 264 port checks at each corner, against 1,484 in
+  The shift arrival of ``clk_core`` therefore counts only the ungated registers and lies 0.39 to
+  1.01 ps before the functional one (run 46 hand-off), and with the shift files an open timer
+  constrains only the ports of ungated registers: 274 port checks at each corner, against 1,484 in
   functional operation. Sign-off also times the gated registers.
-- The timing views are still written from the sign-off constraints, with the helper, inside the
+- The timing views are written from the sign-off constraints without their driving cell, inside the
   build. They hold no port budget (see Timing with the views).
 
 Timing with the views
@@ -239,63 +435,51 @@ The timing views count every arc from an ideal edge at the block's clock pin. Th
 latency, no clock uncertainty, no port budget and no driving cell, so the top applies its own.
 
 - The setup and hold arcs at the inputs already contain the block's 5% OCV. The clock-to-output arcs
-  do not, so the top must apply the specification's OCV to cell delays, as the block's constraints do.
-  The hand-off check does so, and then each of the 2,968 arcs it read on each copy matched the routed
-  block's own timing within 0.75 ps at SS and 0.39 ps at FF (run 36 hand-off).
-- Release 1.3's SS view is 14.46 ps optimistic on one arc: the setup arc of ``m_axis_tready``
-  (rising) at ``clk_core`` reads 225.76 ps, where the routed block's own timing gives 240.22 ps
-  (run 44 hand-off; every other arc of the 2,968 on each copy is within 2 ps, and the FF view's
-  within 0.49 ps). The block's worst path from that pin passes through a full adder
-  (``u_assembler.u_output._4041_``, ``FAx1``) from its CON output to its SN output, and the view
-  writer leaves paths through such an output-to-output arc out of the view: with that arc disabled,
-  the block's own timing reads 225.76 ps too. A top that times with the SS view must add 15 ps to
-  that arc, or time the block flat. The TT view is not compared by the check.
+  do not, so the top must apply the specification's OCV to cell delays, as the block's constraints
+  do. The hand-off check does so.
+- Every arc of each view is the routed block's own timing at the view's table points. The view
+  writer of the place-and-route tool gets two kinds of arc wrong on this layout, and the view step
+  writes their tables again from the block's own timing at every index point, in the same session;
+  the writer's other arcs stay as it wrote them:
+
+  - It leaves out every path through a cell's arc from one output to another. Among the approved
+    cells only the full adder ``FAx1`` (LVT, RVT and SLVT) has one, from CON to SN, found by query
+    on each corner's libraries. At SS the block's worst path from ``m_axis_tready`` (rising, setup
+    at ``clk_core``) passes the full adder ``u_assembler.u_output._4041_`` that way, and release
+    1.3's view gave that arc as 225.76 ps where the block gives 240.22 ps, 14.46 ps optimistic at
+    zero transition (runs 44 and 46). At TT and FF no arc's worst path passes such a cell.
+  - Its setup tables grow less with the data pin's transition than the block's timing does at
+    ports whose wire to the first cell is long: by up to 6.4 ps at the tables' last transition
+    (``s_axis_tuser[7]`` at SS), with the writer optimistic. The step writes again every arc whose
+    table differs from the block's own timing by more than 1 ps at any index point: 73 arcs at SS,
+    ``m_axis_tready`` among them, and 74 at TT and at FF, all setup arcs of stream, AXI4-Lite and
+    scan inputs (run 46 hand-off; ``build/handoff_work/full_arcs_CORNER.txt`` lists each).
+
+  Each view names the arcs written again in comments after its header, with the reason. The check
+  compares every arc of both copies at SS, TT and FF with the block's own timing, at an operating
+  point of the specification's driving buffer and 10 fF, within 2 ps, and the rewritten tables at
+  the ends of each axis as well; the view accuracy table in Figures of this hand-off gives the figures.
 - The output tables count the output pin's own wire in their load axis, so the top's timer must add
   the pin capacitance that the view gives to the load it sees. OpenROAD's timer does.
+- An input pin's capacitance in the view is the whole of its net inside the block, wire included, as
+  one lumped load. Where that wire is long (10 to 17 fF at ``s_axis_tuser``, ``scan_in[0]`` and
+  ``scan_in[2]``), a driving cell at the top sees it as a larger load than the block's own timing
+  does, whose wire resistance shields part of it. With the specification's ``BUFx4`` set as the
+  driving cell at both, the top read such inputs up to 5.3 ps later than the block's own timing: up
+  to 5.3 ps pessimistic for setup, and up to 4.8 ps optimistic for hold (TT; 4.4 ps at SS, 3.6 ps at
+  FF; run 45). The check therefore sets the driving buffer's transition, not the buffer itself, at
+  both, so that it compares the views alone.
 - Time the copies with propagated clocks. With an ideal clock, OpenROAD's timer takes the tree's
-  latency off the clock-to-output arcs, so that outputs read too soon by that latency. On release
-  1.0's hand-off (run 30) this was 263 ps (early) to 358 ps (late) at SS. The ideal-clock reading was
-  not made again on run 36's hand-off, whose ``clk_core`` tree is 321.93 to 420.57 ps at SS.
+  latency off the clock-to-output arcs, so that outputs read too soon by about that latency: the
+  ideal-clock table in Figures of this hand-off gives how far, at each corner (run 46 hand-off).
 
 The block's port budgets count from the mean clock arrival at its registers. Its own worst slack at
 each port group under the hand-off's functional constraints, with the ``BUFx4`` that they give at
-every input, is (run 36 hand-off):
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - setup SS
-     - hold SS
-     - setup FF
-     - hold FF
-   * - streams and replay sideband
-     - +127.5 ps
-     - +85.0 ps
-     - +386.0 ps
-     - +31.1 ps
-   * - AXI4-Lite and ``irq``
-     - +653.8 ps
-     - +152.9 ps
-     - +992.3 ps
-     - +29.9 ps
-   * - resets
-     - +513.9 ps
-     - +104.0 ps
-     - +618.8 ps
-     - +37.0 ps
-   * - scan
-     - +391.2 ps
-     - +97.5 ps
-     - +534.1 ps
-     - +37.5 ps
-
-The least hold slack is at ``s_axil_awaddr[2]`` at FF, and the least setup slack at ``m_axis_tready``
-at SS. The release 1.0 notes gave these figures with an ideal driver and counted from the early or late
-edge of one register near the mean, as the sign-off constraints do, which put the hold at some ports
-of release 1.0's layout at -4.0 ps (FF) to -8.9 ps (SS). Counted from the mean itself and with the
-specification's driver, every port holds. Flat timing at a top has read hold inside a block 4 to 6 ps
-worse than the block alone, so the top must keep at least 6 ps of hold slack at every input pin of
+every input, is in the port slack table in Figures of this hand-off (run 46 hand-off): every port holds at every corner,
+the least hold slack at FF being +23.8 ps at ``s_axil_wdata[0]``, and the least setup slack is at
+``m_axis_tready`` at SS (+119.5 ps). Flat timing at a top has read hold inside a block 4 to 6 ps
+worse than the block alone, and a driving cell at a top reads the long input nets above up to
+4.8 ps optimistic for hold, so the top must keep at least 6 ps of hold slack at every input pin of
 both copies when it times with the views.
 
 Resets
@@ -328,13 +512,11 @@ move with them and still land on straps of their own net.
 The specification gives the block 3% of the chip's drop budget for each rail, counting 3 mW for each
 history bank and 2 mW for each other macro. The top's own drop from the bumps to these straps adds to
 it, so the top must keep its share to what the chip's budget leaves after the block's 3%. With the
-bump map above, run 36 reads 1.92% on VDD and 1.77% on VSS, both at a buffer of the ``clk_core`` tree
-(``clkbuf_4_3_0_clk_core``). Release 1.0's layout (run 30) read 1.79% and 1.77%, at write buffers of
-the history banks.
+bump map above, release 1.3's layout reads 1.96% (13.7 mV) on VDD and 1.76% (12.3 mV) on VSS, both
+at flops of history bank 4's write buffer (run 46, the same as the recorded run 42).
 
-Power at TT on the workload is 91.8 mW, of which 60.0 mW in the macros (run 36). The macros' 60.0 mW
-did not change from release 1.0's layout (run 30, 88.8 mW in all). It is an estimate, since the SRAMs
-have typical-only views.
+Power at TT on the workload is 92.0 mW, of which 60.0 mW in the macros (run 46, the same as run 42).
+It is an estimate, since the SRAMs have typical-only views.
 
 Scan
 ====
@@ -343,27 +525,9 @@ There are 16 chains, each of one clock domain, with ``scan_in[i]`` and ``scan_ou
 ``scan_en`` selects shift. In shift mode both clocks run at 10 ns. The scan flops have only an
 inverting output, so a chain returns a pattern inverted when its flops and inverters together are odd
 in number. The chains are stitched again after the clock tree, so their lengths and inversions
-follow the layout. The chains hold 17,508 flops, every scan flop of the netlist, 120 spare flops
-among them (release 1.3's hand-off, run 44):
-
-.. list-table::
-   :header-rows: 1
-
-   * - chains
-     - domain
-     - flops
-     - inverting
-   * - 0 to 14
-     - ``clk_core``
-     - 1,089 in chains 0, 2, 5, 7, 10 and 12, 1,090 in the others
-     - 0, 1, 2, 3, 12, 14
-   * - 15
-     - ``clk_lite``
-     - 1,164
-     - none
-
-``make handoff-check`` prints each chain's length, inverters and inversion, traced on the hand-off
-netlist.
+follow the layout. The scan chain table in Figures of this hand-off gives each chain's length, inverters and inversion,
+traced on the hand-off netlist (run 46 hand-off): 17,508 flops, every scan flop of the netlist, 120
+spare flops among them, with chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_lite``.
 
 Spare cells
 ===========
@@ -431,11 +595,25 @@ Hand-off check
 ``make handoff-check`` holds the LEF's pins to the RTL's ports and the Liberty's to the LEF's. It then
 reads the LEF, each corner's Liberty and its functional constraints in a session of its own, places two
 copies in a test floorplan (R0, and MY to the east), and checks that every signal pin is on a track and
-that the mirrored copy reverses the pin order. At SS and FF it compares every arc that the top reads at
-the stream, register, reset and scan pins, and each tree's latency, with the routed block's own timing
-of the same paths from the hand-off's SPEF, and fails where one differs by more than 2 ps or is
-missing. Rounding and the views' interpolation between their load points account for under 1 ps,
-while a view written without the parasitics differs by up to 201.9 ps (run 36 hand-off).
+that the mirrored copy reverses the pin order. At SS, TT and FF it compares every arc that the top
+reads at the stream, register, reset and scan pins of both copies, setup, hold and clock-to-output,
+and each tree's latency, with the routed block's own timing of the same paths, and fails where one
+differs by more than 2 ps or is missing:
+
+- Both sessions work at the check's operating point: at every input the transition that the
+  constraints' driving cell (the specification's ``BUFx4``) gives into their port load from an ideal
+  edge, looked up in the corner's library, and that load (10 fF) at every output. The driving cell
+  itself is left out, so that the comparison holds the views alone (see Timing with the views).
+- The block's own timing comes from a session of the check's own on the database that
+  ``HANDOFF_DB`` names, with parasitics that it extracts itself. It reads nothing that the view
+  writer made except the index values of the view's tables and its pins' capacitance, which say
+  where to compare.
+- The block's session finds every arc whose worst path passes a cell's arc from one output to
+  another, at the ends of the table's axes and at the operating point. The view must name exactly
+  those as written in full for that reason, and every table that the view names as written in full
+  must equal the block's own timing within 2 ps at the first and last index of each axis.
+- The top session reads each corner once more with ideal clocks and prints how far the
+  clock-to-output arcs move.
 
 The check reads the hand-off as an integrator would, without the sign-off command:
 
@@ -448,15 +626,20 @@ The check reads the hand-off as an integrator would, without the sign-off comman
   an interpreter that knows nothing else, so that ``source``, ``set`` or a variable fails it.
 - For each mode and corner an open timer reads the hand-off's netlist, SPEF and constraints with the
   kit's libraries and writes the constraints as it read them. The check compares them with the
-  sign-off constraints as the same timer read them on the final layout. Every constraint must be the
-  same, and every port delay the sign-off budget plus or minus the helper's mean arrival within
+  sign-off constraints as the same timer read them on the database's DEF. Every constraint must be
+  the same, and every port delay the sign-off budget plus or minus the helper's mean arrival within
   0.006 ps. The same port checks must be constrained, and each clock's slack offset between the two
   (see Constraints) must be the same at every port within 0.1 ps.
+- The manifest must name the database that the check was given.
 
-The check must also fail a bad copy whose LEF lacks ``irq``, whose FF view was written without the
-parasitics, whose copies stand off the tracks, and whose SS constraints are the sign-off constraints,
-which source the helper from outside the hand-off. The isolated session stops on that file (it cannot
-read ``/opt/signoff/sdc.tcl``), and the same session run without the namespaces must stop at its
-isolation test. On run 36's hand-off it passed all 79 of its checks and failed the bad copy on each of
-these. From an empty hand-off folder, one session at a time, the check took 24 minutes at commit
-daf03fc, which runs the same sessions.
+The check must also fail a bad copy whose LEF lacks ``irq``, whose SS view is the view writer's own
+(release 1.3's, which leaves out the path through the full adder at ``m_axis_tready``), whose FF view
+was written without the parasitics, whose copies stand off the tracks, and whose SS constraints are
+the sign-off constraints, which source the helper from outside the hand-off. The isolated session
+stops on that file (it cannot read ``/opt/signoff/sdc.tcl``), and the same session run without the
+namespaces must stop at its isolation test. In the release run it passed all its checks on the
+hand-off and failed the bad copy on each of these (run 46 hand-off). ``make signoff`` runs it after
+the hand-off.
+
+A metal-only ECO hands over its own variant with ``make handoff-check HANDOFF_DB=...`` and folders of
+its own; ``make handoff-check-rehearsal`` does so for the rehearsal's database.

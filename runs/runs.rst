@@ -309,3 +309,23 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router and sign-off drc)
      - 87,340 um2
      - 52.5%
+   * - 45
+     - 5e87309, 0ce825c
+     - hand-off views of release 1.3's layout (run 44's build): arcs the view writer gets wrong found and written again; hand-off check 98 of 98, also on the rehearsal's database
+     - +85.1 ps (sign-off, run 44's layout)
+     - 0
+     - +9.9 ps (sign-off, run 44's layout)
+     - unchanged
+     - unchanged
+     - 87,340 um2
+     - 52.5%
+   * - 46
+     - 0ce825c
+     - release 1.3.1 from a fresh clone with the release bars, SIGNOFF PASS (30 passed), hand-off check 98 of 98 inside make signoff, own checks pass; same DEF, GDS layers, netlist, LEF and SPEF as release 1.3
+     - +85.1 ps (sign-off)
+     - 0
+     - +9.9 ps (sign-off)
+     - 7 tracks on 7 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 52.5%

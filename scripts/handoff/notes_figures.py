@@ -79,8 +79,6 @@ def main():
     out.append("")
 
     # Latency and mean arrival
-    out.append(".. _figures-clocks:")
-    out.append("")
     out.append(f"**Clock trees** ({run}): latency in the views, from the earliest to the latest rising edge at a")
     out.append("register, without OCV, and the mean arrival that resolves the port budgets of each mode.")
     out.append("")

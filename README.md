@@ -17,26 +17,28 @@ orange, literal path light blue, copier green, assembler pink, job control yello
 clock tree white. Gates take the unit of the registers they connect to, since the netlist is flat.
 The 60 spare cell groups are drawn as red squares, each larger than the group itself.
 
-**Status: signed off, release 1.3.** The release run (run 44, commit df94f79, `make signoff
+**Status: signed off, release 1.3.1.** The release run (run 46, commit 0ce825c, `make signoff
 SIGNOFF_FLAGS=--release` from a fresh clone with the locked limits beside it) gave `SIGNOFF PASS
-dcmp: 30 passed` under the release bars, with its figures equal to the recorded ones (run 42), and the project's own
-checks, the spare check among them, passed on the hand-off netlist. Release 1.3 is rebuilt from
-RTL that holds release 1.2's function, with 60 groups of spare gates and flops in its base layers
-for fixes in metal alone. A metal-only ECO that uses a spare of every kind was rehearsed on a copy
-of its database (run 43) and kept the base layers. Requirement 4 (one 32-byte beat every two
-cycles while sequences average 16 bytes or more, for any mix of lengths) is not met in one case:
-`all_match_16`, 16-byte matches, runs at 14.00 B/cycle against 16, below the bound of 14.81
-B/cycle that the eight single-ported history banks set. It stands in `signoff/pending`. The
-hand-off's SS timing view is 14.46 ps optimistic on one input arc (`make handoff-check` fails 2 of
-its 79 checks, run 44, commit df94f79); it stands in `signoff/pending` as a project row, and the
-known limits below give its cause and the margin the top must add. The block is closed flat: `dcmp` is the only level, so its timing is flat timing.
+dcmp: 30 passed` under the release bars, and the project's own checks passed, the hand-off check
+among them at SS, TT and FF on both copies. Release 1.3.1 hands over release 1.3's layout again (its
+final DEF equals run 44's by its checksum, its GDS equals run 44's layer by layer): its timing views
+now hold every arc of the routed block, since the view step writes the arcs that the view writer
+gets wrong from the block's own timing, and the integration notes describe that layout. Release 1.3
+(run 44, commit df94f79) is rebuilt from RTL that holds release 1.2's function, with 60 groups of
+spare gates and flops in its base layers for fixes in metal alone; a metal-only ECO that uses a spare
+of every kind was rehearsed on a copy of its database (run 43) and kept the base layers, and its
+database can be handed over (`make handoff-check-rehearsal`, runs 45 and 46). Requirement 4 (one
+32-byte beat every two cycles while sequences average 16 bytes or more, for any mix of lengths) is
+not met in one case: `all_match_16`, 16-byte matches, runs at 14.00 B/cycle against 16, below the
+bound of 14.81 B/cycle that the eight single-ported history banks set. It stands in
+`signoff/pending`. The block is closed flat: `dcmp` is the only level, so its timing is flat timing.
 
 ## Targets and results
 
 All figures are from run 42 (commit c64ff8e's layout with `--record`, figures committed in
-35a7f46) unless the last column names a make target. Run 44, the release run, rebuilt the same
-layout (its final DEF equals run 42's byte for byte) and read the same figures. Release 1.2's and
-1.1's figures are in their sections below.
+35a7f46) unless the last column names a make target. Runs 44 and 46, the release runs of 1.3 and
+1.3.1, rebuilt the same layout (its final DEF equals run 42's byte for byte) and read the same
+figures. Release 1.2's and 1.1's figures are in their sections below.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,6 +67,7 @@ layout (its final DEF equals run 42's byte for byte) and read the same figures. 
 | four-state reset | every register known after reset | 42 of 42 on the RTL and on the hand-off netlist | 44, `make reset4`, `make reset4-netlist` |
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.30% lines, 98.24% branches; 27 of 30, 19 of 20 | 42 |
 | power at TT on the workload | recorded | 92.0 mW (60.0 mW in the macros) | 42 |
+| hand-off views | timing views for the top's integration | every arc of both copies within 2 ps of the routed block at SS, TT and FF; 73, 74 and 74 arcs written again from the block's own timing; the check passes 98 of 98 and fails its bad copy, which holds release 1.3's SS view | 46, `make handoff-check` |
 
 Figures that rest on the SRAMs' typical-only views or on the specification's stated macro power
 (power, drop, bank read timing) are estimates. The plan's estimate of 50,000 cells does not hold on
@@ -124,17 +127,20 @@ The requirement asks for one 32-byte beat every two cycles (16 B/cycle) while se
   router's check of the whole design found no violation. Its timing is the flow's extraction.
 - A layout repeats exactly only on the default cores 0 to 7 at 8 threads; eight threads on seven
   other cores placed the cells differently.
-- `make handoff-check` fails on release 1.3's hand-off (run 44): 77 of its 79 checks pass, and the
-  SS arcs of both copies fail on one arc. The SS view's setup arc of `m_axis_tready` (rising) reads
-  225.76 ps against the routed block's 240.22 ps, 14.46 ps optimistic, because the view writer
-  leaves out the block's worst path from that pin, which runs through a full adder's CON-to-SN arc
-  (with that arc disabled the block reads 225.76 ps too). The view is handed over as written; the
-  integration notes tell the top to add 15 ps to that arc at SS or to time the block flat. The
-  sign-off command does not read the views.
+- The view writer of the place-and-route tool leaves out paths through a cell's output-to-output
+  arc and gives setup tables that grow too little with the input transition at ports with long
+  wires (up to 15.4 and 6.5 ps optimistic on release 1.3's layout, run 45). The hand-off step writes
+  those arcs from the block's own timing, and the hand-off check holds every arc to the block within
+  2 ps; a later layout is checked the same way, but an arc of the writer's own that is wrong by 1 ps
+  or less stays as written.
+- A top that sets a driving cell at the block's inputs reads the long input nets (10 to 17 fF of
+  wire inside the block, at `s_axis_tuser` and `scan_in`) as one lumped load: up to 5.3 ps late
+  against the block's own timing, so hold up to 4.8 ps optimistic (run 45). The integration notes'
+  rule that the top keeps 6 ps of hold slack at every input pin covers it.
 - The hand-off's constraints carry the port budgets resolved at each corner's mean clock arrival,
   one file for each mode and corner. The sign-off constraints count the same budgets from one
-  register near the mean, so the block's port slack under the two differs by up to 26.4 ps at SS
-  (run 36's hand-off; the integration notes give each figure and the margin the top must keep).
+  register near the mean, so the block's port slack under the two differs by up to 26.5 ps at SS
+  (run 46 hand-off; the integration notes give each figure and the margin the top must keep).
 
 ## Build and test
 
@@ -155,11 +161,14 @@ that they must fail.
 | `make synth` | synthesis to `build/synth/dcmp.v` |
 | `make place`, `make final` | the layout through placement, or to the final DEF and GDS |
 | `make spare-check` | the spare groups of a netlist and DEF against the plan and the insertion record (placed design by default) |
-| `make signoff` | rebuilds every result from a clean checkout, runs the full sign-off on `signoff/dcmp.toml`, builds the hand-off and runs the project's own checks on the hand-off netlist |
+| `make signoff` | rebuilds every result from a clean checkout, runs the full sign-off on `signoff/dcmp.toml`, builds and checks the hand-off, and runs the project's own checks on the hand-off netlist |
 | `make rehearsal`, `make signoff-rehearsal`, `make rehearsal-masks` | the metal-only ECO rehearsal on a copy of the final database, its frozen, equivalence and DRC runs, and the masks it changed |
 | `make func-eco` | a functional ECO on the final database before the masks are made (`eco/README.rst`) |
-| `make handoff` | the views for the controller's top level, with the spare table |
-| `make handoff-check` | reads the views and constraints as a top does, where the sign-off command's files cannot be reached, compares their arcs with the routed block's timing and the constraints with the sign-off constraints, and prints the figures of the integration notes |
+| `make handoff` | the views for the controller's top level, with the spare table, from the database that `HANDOFF_DB` names (the release's final one by default) |
+| `make handoff-check` | reads the views and constraints as a top does, where the sign-off command's files cannot be reached, compares every arc at SS, TT and FF with the routed block's own timing and the constraints with the sign-off constraints, prints the figures of the integration notes, and must fail a bad copy |
+| `make handoff-check-rehearsal` | the hand-off and its check on the metal-only rehearsal's database |
+| `make handoff-same`, `make gds-same GDS_REFERENCE=...` | the netlist, abstract and parasitics against an earlier commit's own hand-off of the same layout, and the GDS layer by layer against another build's |
+| `make integration-figures` | the integration notes' tables, from a run's hand-off check output under `runs/` |
 | `make fault` | the fault-injection bench |
 | `make model` | the Murphi models of the replay rules (needs Debian's `rumur`; not in CI) |
 
@@ -183,6 +192,29 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
 - [doc/replay_model.rst](doc/replay_model.rst): the model-checked replay and ordering rules
 - [doc/fault_injection.rst](doc/fault_injection.rst), [doc/test_scripts.rst](doc/test_scripts.rst): the project's own checks
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and a record of each run that decided something
+
+## Release 1.3.1
+
+- Commit 0ce825c, signed off by run 46 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone,
+  258 min at 8 threads, 78 of them in the faults item; [runs/46_release_1_3_1.rst](runs/46_release_1_3_1.rst)); the arc search
+  and rewrite were developed in run 45 ([runs/45_full_arcs.rst](runs/45_full_arcs.rst)).
+- The layout is release 1.3's: no RTL, block constraint, flow stage up to the final database, or
+  lock changed. The final DEF equals run 44's by its checksum (afffce7b), the GDS equals run 44's
+  layer by layer, and the netlist, LEF and SPEF equal by checksum a hand-off that commit df94f79's
+  own rules built from the same layout in the release's clone.
+- Changed from release 1.3: the timing views. Each corner's view step writes the view writer's own
+  view, then times every boundary arc at every index point of its tables and writes an arc again
+  from the block's own timing where its worst path passes a cell's output-to-output arc (the full
+  adder's CON to SN; `m_axis_tready` at SS) or where the writer's table is more than 1 ps off
+  (73 arcs at SS, 74 at TT and FF, all setup arcs).
+- The hand-off check compares every arc of both copies at SS, TT and FF at the specification's
+  driving buffer and 10 fF, and the rewritten tables at the ends of their axes, against a session
+  of its own; it reads the clocks once more ideal, fails release 1.3's views and its bad copy, and
+  `make signoff` runs it. One variable, `HANDOFF_DB`, names the database for every hand-off session.
+- The integration notes describe the layout handed over, with the tables written from the release
+  run's check output ([runs/46_handoff_check.txt](runs/46_handoff_check.txt)).
+- Figures of the layout: release 1.3's (run 42's record, read again by run 46).
+- Open: `all_match_16` in `signoff/pending`, and the known limits above.
 
 ## Release 1.2
 
@@ -233,8 +265,8 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
   +9.9 ps both; static drop 1.92/1.77 to 1.96/1.76%; power 91.8 to 92.0 mW; synthesized cells 87,808
   to 86,864; placed cells 101,996 to 103,660 (102,340 and 1,320 spares); every bench rate unchanged;
   mutants 27 of 30.
-- Open: `all_match_16` and the hand-off view's SS arc (`handoff_view_ss_arc`) in
-  `signoff/pending`, and the known limits above.
+- Open at release 1.3: `all_match_16` and the hand-off view's SS arc (`handoff_view_ss_arc`) in
+  `signoff/pending`; release 1.3.1 closed the second.
 
 ## Release 1.1
 
