@@ -133,6 +133,10 @@ The requirement asks for one 32-byte beat every two cycles (16 B/cycle) while se
   those arcs from the block's own timing, and the hand-off check holds every arc to the block within
   2 ps; a later layout is checked the same way, but an arc of the writer's own that is wrong by 1 ps
   or less stays as written.
+- The hand-off check fails on every arc at its operating point and on the rewritten tables at the
+  ends of their axes. The writer's other tables are compared at the ends of their axes only as a
+  figure (worst 0.98 ps at SS, run 46 hand-off), not failed; release 1.3's check had failed every
+  arc at zero transition, which is one of those ends.
 - A top that sets a driving cell at the block's inputs reads the long input nets (10 to 17 fF of
   wire inside the block, at `s_axis_tuser` and `scan_in`) as one lumped load: up to 5.3 ps late
   against the block's own timing, so hold up to 4.8 ps optimistic (run 45). The integration notes'
