@@ -488,6 +488,8 @@ module dcmp_parser #(
     wire [6:0]  room = limit - {1'b0, position};
     wire [6:0]  skip_stop = {1'b0, position} + skip_left[6:0];
     wire        skip_fits = (skip_left[23:7] == 17'd0) & (skip_left[6:0] <= room);
+    wire [6:0]  end_room = avail - {1'b0, position};
+    wire        skip_past_end = (skip_left[23:7] != 17'd0) | (skip_left[6:0] > end_room);
     wire [15:0] stop_offset = {next_byte, here_byte};
     wire [7:0]  stop_extension = third_byte;
     wire        stop_offset_fits = {1'b0, position} + 7'd2 <= limit;
@@ -731,10 +733,12 @@ module dcmp_parser #(
                         end
                         // the skip and the offset read that follows it take one cycle each
                         if (!skip_done) begin
+                            // The position stops at 63, so a run that ends at the window's 64th
+                            // byte moves there and ends after the shift.
                             if (skip_fits) begin
                                 position_new = skip_stop;
                                 skip_left_next = 24'd0;
-                            end else if (ends_in_window) begin
+                            end else if (ends_in_window && skip_past_end) begin
                                 mode_next = MODE_ERROR;
                             end else begin
                                 position_new = limit;
