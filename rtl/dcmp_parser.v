@@ -122,7 +122,11 @@ module dcmp_parser #(
     wire        beat_over = left_small & (left_base[5:0] < keep_count);
     wire        beat_exact = left_small & (left_base[5:0] == keep_count);
     wire        short_beat = ~pb_last & (keep_count != 6'd32);
-    wire        beat_error = short_beat | beat_over | (pb_last & ~beat_exact);
+
+    // The extent's good bytes end at byte clen, at a short beat's first missing byte, or at the
+    // packet's end, and a cut beat ends the extent there with a format error.
+    wire [5:0]  beat_bytes = beat_over ? left_base[5:0] : keep_count;
+    wire        beat_cut = short_beat | beat_over | (pb_last & ~beat_exact);
 
     always @(posedge clk_core) begin
         if (pb_valid) begin
@@ -138,7 +142,7 @@ module dcmp_parser #(
     wire [23:0]   slot_bytes;
     wire [3:0]    slot_last;
     wire [3:0]    slot_first;
-    wire [3:0]    slot_error;
+    wire [3:0]    slot_cut;
     wire [27:0]   slot_index;
     wire [95:0]   slot_dlen;
     wire [1023:0] window_data;
@@ -148,7 +152,7 @@ module dcmp_parser #(
     wire [23:0]   above_bytes = {6'd0, slot_bytes[23:6]};
     wire [3:0]    above_last = {1'b0, slot_last[3:1]};
     wire [3:0]    above_first = {1'b0, slot_first[3:1]};
-    wire [3:0]    above_error = {1'b0, slot_error[3:1]};
+    wire [3:0]    above_cut = {1'b0, slot_cut[3:1]};
     wire [27:0]   above_index = {7'd0, slot_index[27:7]};
     wire [95:0]   above_dlen = {24'd0, slot_dlen[95:24]};
     wire [2:0]    occupancy_kept = occupancy - {2'd0, window_shift};
@@ -222,23 +226,23 @@ module dcmp_parser #(
             reg  [5:0]  bytes;
             reg         last;
             reg         first;
-            reg         error;
+            reg         cut;
             reg  [6:0]  index;
             reg  [23:0] dlen;
 
             always @(posedge clk_core) begin
                 if (from_input) begin
-                    bytes <= keep_count;
+                    bytes <= beat_bytes;
                     last <= pb_last;
                     first <= pb_first;
-                    error <= beat_error;
+                    cut <= beat_cut;
                     index <= pb_index;
                     dlen <= pb_dlen;
                 end else if (from_above) begin
                     bytes <= above_bytes[6*g +: 6];
                     last <= above_last[g];
                     first <= above_first[g];
-                    error <= above_error[g];
+                    cut <= above_cut[g];
                     index <= above_index[7*g +: 7];
                     dlen <= above_dlen[24*g +: 24];
                 end
@@ -247,7 +251,7 @@ module dcmp_parser #(
             assign slot_bytes[6*g +: 6] = bytes;
             assign slot_last[g] = last;
             assign slot_first[g] = first;
-            assign slot_error[g] = error;
+            assign slot_cut[g] = cut;
             assign slot_index[7*g +: 7] = index;
             assign slot_dlen[24*g +: 24] = dlen;
         end
@@ -272,16 +276,19 @@ module dcmp_parser #(
     wire         w0_last = slot_last[0];
     wire         w1_last = slot_last[1];
     wire         w0_first = slot_first[0];
-    wire         w0_error = slot_error[0];
-    wire         w1_error = slot_error[1];
+    wire         w0_cut = slot_cut[0];
+    wire         w1_cut = slot_cut[1];
+    wire         w0_stop = w0_last | w0_cut;
+    wire         w1_stop = w1_last | w1_cut;
     wire [6:0]   w0_index = slot_index[6:0];
     wire [23:0]  w0_dlen = slot_dlen[23:0];
     wire [511:0] view = window_data[511:0];
     wire [527:0] view_padded = {16'd0, view};
-    wire         w1_usable = w0_valid & w1_valid & ~w0_last & ~w1_error;
-    wire         beat_bad = w0_error | (w1_valid & ~w0_last & w1_error);
+    wire         w1_usable = w0_valid & w1_valid & ~w0_stop;
     wire [6:0]   avail = ~w0_valid ? 7'd0 : (w1_usable ? 7'd32 + {1'b0, w1_bytes} : {1'b0, w0_bytes});
-    wire         ends_in_window = w0_valid & (w0_last | (w1_usable & w1_last));
+    wire         ends_in_window = w0_valid & (w0_stop | (w1_usable & w1_stop));
+    // the window ends at a cut, where only a format error can follow
+    wire         window_cut = w0_stop ? w0_cut : w1_cut;
     wire [6:0]   limit = avail[6] ? 7'd63 : avail;
     wire [6:0]   fast_limit = (ends_in_window && avail != 7'd0) ? avail - 7'd1 : limit;
 
@@ -376,7 +383,7 @@ module dcmp_parser #(
     // may carry a match extension, so every lane starts on a real token.
     wire                   redirect;
     wire                   skip_hit = skip_request & (skip_request_tag == extent_tag) & (mode != MODE_SKIP);
-    wire                   token_go = started & w0_valid & ~beat_bad & ~skip_hit & ~redirect & (mode == MODE_TOKEN) & output_ready;
+    wire                   token_go = started & w0_valid & ~skip_hit & ~redirect & (mode == MODE_TOKEN) & output_ready;
     wire [7*(LANES+1)-1:0] lane_start;
     wire [LANES:0]         lane_go;
     wire [LANES-1:0]       lane_fast;
@@ -637,8 +644,6 @@ module dcmp_parser #(
             end else begin
                 drop_beat = 1'b1;
             end
-        end else if (w0_valid && beat_bad && mode != MODE_SKIP && mode != MODE_ERROR) begin
-            mode_next = MODE_ERROR;
         end else if (w0_valid) begin
             case (mode)
                 MODE_TOKEN: begin
@@ -667,7 +672,7 @@ module dcmp_parser #(
                             if (scan_found) begin
                                 mode_next = MODE_LENGTH;
                                 position_new = scan_after;
-                            end else if (w0_last) begin
+                            end else if (w0_stop) begin
                                 mode_next = MODE_ERROR;
                             end else begin
                                 mode_next = MODE_LIT_EXT;
@@ -697,7 +702,7 @@ module dcmp_parser #(
                         if (scan_found) begin
                             mode_next = MODE_LENGTH;
                             position_new = scan_after;
-                        end else if (w0_last) begin
+                        end else if (w0_stop) begin
                             mode_next = MODE_ERROR;
                         end else begin
                             position_new = scan_after;
@@ -745,7 +750,9 @@ module dcmp_parser #(
                                 skip_left_next = skip_left - {17'd0, room};
                             end
                         end else if (ends_in_window && {1'b0, position} == avail) begin
-                            if (!piece_due && output_ready) begin
+                            if (window_cut) begin
+                                mode_next = MODE_ERROR;
+                            end else if (!piece_due && output_ready) begin
                                 slow_valid = 1'b1;
                                 slow_end = 1'b1;
                                 mode_next = MODE_SKIP;
