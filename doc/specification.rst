@@ -374,7 +374,11 @@ Integrity
 =========
 
 Offset, literal length, match length, write pointer and source pointer carry 2-bit mod-3 residues. The
-parser builds them from the decoded bytes, apart from the adders that build the values. Every update
+parser builds them from the decoded bytes, apart from the adders that build the values. The offset's
+residue is made from its two bytes as they are decoded and moves with the value through the parser's
+``match_offset_q``, ``pending_offset_q`` and ``item_offset_q`` to the queue entry, whose check is the
+first to compare them. An entry with a format error takes offset 0, with a residue that keeps any
+disagreement between the item's offset and its residue. Every update
 predicts the new residue from the operands' residues, and ``dcmp_check`` compares the stored residue
 with the value's own residue in every cycle in which the register holds a live value. Because
 2\ :sup:`16` mod 3 = 1, the carry or borrow out of a 16-bit pointer enters the prediction. The source

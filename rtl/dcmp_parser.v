@@ -317,7 +317,8 @@ module dcmp_parser #(
     reg  [23:0] emit_left;
     reg  [1:0]  emit_residue;
     reg  [11:0] emit_pos;
-    reg  [15:0] match_offset;
+    reg  [15:0] match_offset_q;
+    reg  [1:0]  match_offset_res_q;
     reg  [24:0] ext_sum;
     reg  [5:0]  ext_count;
     reg  [7:0]  ext_byte;
@@ -394,6 +395,7 @@ module dcmp_parser #(
     wire [LANES*11-1:0]    lane_match_len;
     wire [LANES*2-1:0]     lane_match_res;
     wire [LANES*16-1:0]    lane_offset;
+    wire [LANES*2-1:0]     lane_offset_res;
 
     assign lane_start[6:0] = {1'b0, position};
     assign lane_go[0] = token_go;
@@ -420,10 +422,13 @@ module dcmp_parser #(
 
             // a lane followed by another has no match extension, so its offset ends before the next token
             if (g < LANES - 1) begin : gen_inner_offset
-                wire [5:0] offset_index = next_token[5:0] - 6'd2;
-                assign lane_offset[16*g +: 16] = view[8*offset_index +: 16];
+                wire [5:0]  offset_index = next_token[5:0] - 6'd2;
+                wire [15:0] offset_bytes = view[8*offset_index +: 16];
+                assign lane_offset[16*g +: 16] = offset_bytes;
+                assign lane_offset_res[2*g +: 2] = residue_add(residue_of_byte(offset_bytes[15:8]), residue_of_byte(offset_bytes[7:0]));
             end else begin : gen_last_offset
                 assign lane_offset[16*g +: 16] = 16'd0;
+                assign lane_offset_res[2*g +: 2] = 2'd0;
             end
 
             assign lane_fast[g] = next_token <= fast_limit;
@@ -498,6 +503,7 @@ module dcmp_parser #(
     wire [6:0]  end_room = avail - {1'b0, position};
     wire        skip_past_end = (skip_left[23:7] != 17'd0) | (skip_left[6:0] > end_room);
     wire [15:0] stop_offset = {next_byte, here_byte};
+    wire [1:0]  stop_offset_res = residue_add(residue_of_byte(next_byte), residue_of_byte(here_byte));
     wire [7:0]  stop_extension = third_byte;
     wire        stop_offset_fits = {1'b0, position} + 7'd2 <= limit;
     wire        stop_short_match = ({1'b0, position} + 7'd3 <= limit) & (stop_extension != 8'hff);
@@ -519,11 +525,18 @@ module dcmp_parser #(
     reg  [LANES*12-1:0] pending_lit_pos;
     reg  [LANES*11-1:0] pending_match_len;
     reg  [LANES*2-1:0]  pending_match_res;
-    reg  [LANES*16-1:0] pending_offset;
+    wire [LANES*16-1:0] pending_offset;
+    wire [LANES*2-1:0]  pending_offset_res;
+    reg  [LANES*16-1:0] pending_offset_next;
+    reg  [LANES*2-1:0]  pending_offset_res_next;
 
     wire        back_extended = back_byte1 == 8'hff;
     wire [15:0] back_offset_short = {back_byte1, back_byte2};
     wire [15:0] back_offset_long = {back_byte2, back_byte3};
+    wire [1:0]  back_res1 = residue_of_byte(back_byte1);
+    wire [1:0]  back_res2 = residue_of_byte(back_byte2);
+    wire [1:0]  back_offset_short_res = residue_add(back_res1, back_res2);
+    wire [1:0]  back_offset_long_res = residue_add(back_res2, residue_of_byte(back_byte3));
     wire [10:0] back_match_len = {3'd0, back_byte1} + 11'd19;
     wire [1:0]  back_match_res = residue_add(residue_of_byte(back_byte1), 2'd1);
 
@@ -531,8 +544,10 @@ module dcmp_parser #(
     reg  [LANES*11-1:0] settled_match_len;
     reg  [LANES*2-1:0]  settled_match_res;
     reg  [LANES*16-1:0] settled_offset;
+    reg  [LANES*2-1:0]  settled_offset_res;
     reg                 redirect_found;
     reg  [15:0]         redirect_offset;
+    reg  [1:0]          redirect_offset_res;
 
     wire [LANES:0] pending_valid_above = {1'b0, pending_valid};
 
@@ -541,20 +556,25 @@ module dcmp_parser #(
         settled_match_len = pending_match_len;
         settled_match_res = pending_match_res;
         settled_offset = pending_offset;
+        settled_offset_res = pending_offset_res;
         redirect_found = 1'b0;
         redirect_offset = back_offset_long;
+        redirect_offset_res = back_offset_long_res;
         for (i = 0; i < LANES; i = i + 1) begin
             if (pending_fresh && pending_valid[i] && !pending_valid_above[i+1]) begin
                 if (!pending_extended[i]) begin
                     settled_offset[16*i +: 16] = back_offset_short;
+                    settled_offset_res[2*i +: 2] = back_offset_short_res;
                 end else if (!back_extended) begin
                     settled_offset[16*i +: 16] = back_offset_long;
+                    settled_offset_res[2*i +: 2] = back_offset_long_res;
                     settled_match_len[11*i +: 11] = back_match_len;
                     settled_match_res[2*i +: 2] = back_match_res;
                 end else begin
                     // the match continues: the literals leave alone and the scan takes the rest
                     redirect_found = 1'b1;
                     settled_offset[16*i +: 16] = 16'd0;
+                    settled_offset_res[2*i +: 2] = 2'd0;
                     settled_match_len[11*i +: 11] = 11'd0;
                     settled_match_res[2*i +: 2] = 2'd0;
                     settled_valid[i] = pending_lit_len[11*i +: 11] != 11'd0;
@@ -579,6 +599,7 @@ module dcmp_parser #(
     reg  [1:0]  emit_residue_next;
     reg  [11:0] emit_pos_next;
     reg  [15:0] match_offset_next;
+    reg  [1:0]  match_offset_res_next;
     reg  [24:0] ext_sum_next;
     reg  [5:0]  ext_count_next;
     reg  [7:0]  ext_byte_next;
@@ -593,6 +614,7 @@ module dcmp_parser #(
     reg  [10:0] slow_match_len;
     reg  [1:0]  slow_match_res;
     reg  [15:0] slow_offset;
+    reg  [1:0]  slow_offset_res;
 
     always @* begin
         mode_next = mode;
@@ -607,7 +629,8 @@ module dcmp_parser #(
         emit_left_next = emit_left;
         emit_residue_next = emit_residue;
         emit_pos_next = emit_pos;
-        match_offset_next = match_offset;
+        match_offset_next = match_offset_q;
+        match_offset_res_next = match_offset_res_q;
         ext_sum_next = ext_sum;
         ext_count_next = ext_count;
         ext_byte_next = ext_byte;
@@ -620,13 +643,15 @@ module dcmp_parser #(
         slow_lit_pos = emit_pos;
         slow_match_len = 11'd0;
         slow_match_res = 2'd0;
-        slow_offset = match_offset;
+        slow_offset = match_offset_q;
+        slow_offset_res = match_offset_res_q;
 
         if (started && skip_hit) begin
             mode_next = MODE_SKIP;
         end else if (redirect) begin
             // the extension byte read back was 255 and has been consumed
             match_offset_next = redirect_offset;
+            match_offset_res_next = redirect_offset_res;
             ext_sum_next = 25'd274;
             ext_count_next = 6'd0;
             length_is_match_next = 1'b1;
@@ -760,6 +785,7 @@ module dcmp_parser #(
                         end else if (stop_offset_fits) begin
                             if (!piece_due && output_ready) begin
                                 slow_offset = stop_offset;
+                                slow_offset_res = stop_offset_res;
                                 position_new = {1'b0, position} + 7'd2;
                                 if (match_code != 4'hf) begin
                                     slow_valid = 1'b1;
@@ -776,6 +802,7 @@ module dcmp_parser #(
                                     // the literals leave alone so the input drains during the extension
                                     slow_valid = emit_left != 24'd0;
                                     match_offset_next = stop_offset;
+                                    match_offset_res_next = stop_offset_res;
                                     ext_sum_next = 25'd19;
                                     ext_count_next = 6'd0;
                                     mode_next = MODE_MATCH_EXT;
@@ -883,9 +910,11 @@ module dcmp_parser #(
     // a literal-only last sequence takes this offset, so it must be known from reset on
     always @(posedge clk_core) begin
         if (clear) begin
-            match_offset <= 16'd0;
+            match_offset_q <= 16'd0;
+            match_offset_res_q <= 2'd0;
         end else begin
-            match_offset <= match_offset_next;
+            match_offset_q <= match_offset_next;
+            match_offset_res_q <= match_offset_res_next;
         end
     end
 
@@ -901,7 +930,7 @@ module dcmp_parser #(
     reg  [LANES*12-1:0] item_lit_pos;
     reg  [LANES*11-1:0] item_match_len;
     reg  [LANES*2-1:0]  item_match_res;
-    reg  [LANES*16-1:0] item_offset;
+    wire [LANES*16-1:0] item_offset;
     wire                entry_accept;
     wire                item_take = entry_accept & (item_valid != {LANES{1'b0}});
     wire                item_room = (item_valid == {LANES{1'b0}}) | entry_accept;
@@ -943,19 +972,32 @@ module dcmp_parser #(
                 pending_lit_pos <= lane_lit_pos;
                 pending_match_len <= lane_match_len;
                 pending_match_res <= lane_match_res;
-                pending_offset <= lane_offset;
             end else begin
                 pending_lit_len[10:0] <= slow_lit_len;
                 pending_lit_res[1:0] <= slow_lit_res;
                 pending_lit_pos[11:0] <= slow_lit_pos;
                 pending_match_len[10:0] <= slow_match_len;
                 pending_match_res[1:0] <= slow_match_res;
-                pending_offset[15:0] <= slow_offset;
             end
         end else begin
             pending_match_len <= settled_match_len;
             pending_match_res <= settled_match_res;
-            pending_offset <= settled_offset;
+        end
+    end
+
+    // the offsets and their residues are held by the entry lanes
+    always @* begin
+        pending_offset_next = pending_offset;
+        pending_offset_res_next = pending_offset_res;
+        if (!output_ready) begin
+            pending_offset_next = settled_offset;
+            pending_offset_res_next = settled_offset_res;
+        end else if (fast_taken) begin
+            pending_offset_next = lane_offset;
+            pending_offset_res_next = lane_offset_res;
+        end else begin
+            pending_offset_next[15:0] = slow_offset;
+            pending_offset_res_next[1:0] = slow_offset_res;
         end
     end
 
@@ -979,7 +1021,6 @@ module dcmp_parser #(
             item_lit_pos <= pending_lit_pos;
             item_match_len <= settled_match_len;
             item_match_res <= settled_match_res;
-            item_offset <= settled_offset;
         end
     end
 
@@ -1066,7 +1107,6 @@ module dcmp_parser #(
 
     generate
         for (g = 0; g < LANES; g = g + 1) begin : gen_entry
-            wire [15:0] item_offset_value = item_offset[16*g +: 16];
             wire        bad = lane_bad[g];
             wire [15:0] offset_value;
             wire [1:0]  offset_residue;
@@ -1076,29 +1116,35 @@ module dcmp_parser #(
             wire [1:0]  match_len_residue;
 
             dcmp_parser_entry u_entry (
-                .clk_core             (clk_core),
-                .clear                (clear),
-                .load                 (entry_accept),
-                .in_valid             (lane_keep[g]),
-                .in_offset            (bad ? 16'd0 : item_offset_value),
-                .in_offset_residue    (bad ? 2'd0 : residue_add(residue_of_byte(item_offset_value[15:8]), residue_of_byte(item_offset_value[7:0]))),
-                .in_lit_len           (bad ? 11'd0 : item_lit_len[11*g +: 11]),
-                .in_lit_len_residue   (bad ? 2'd0 : item_lit_res[2*g +: 2]),
-                .in_match_len         (bad ? 11'd0 : item_match_len[11*g +: 11]),
-                .in_match_len_residue (bad ? 2'd0 : item_match_res[2*g +: 2]),
-                .in_first             ((g == 0) & item_first),
-                .in_end               (bad | ((g == 0) & item_end)),
-                .in_format_error      (bad),
-                .in_lit_pos           (item_lit_pos[12*g +: 12]),
-                .valid                (entry_valid[g]),
-                .fields               (entry_fields[47*g +: 47]),
-                .lit_pos              (entry_lit_pos[12*g +: 12]),
-                .offset_value         (offset_value),
-                .offset_residue       (offset_residue),
-                .lit_len_value        (lit_len_value),
-                .lit_len_residue      (lit_len_residue),
-                .match_len_value      (match_len_value),
-                .match_len_residue    (match_len_residue)
+                .clk_core               (clk_core),
+                .clear                  (clear),
+                .load                   (entry_accept),
+                .in_valid               (lane_keep[g]),
+                .pending_next           (pending_offset_next[16*g +: 16]),
+                .pending_next_residue   (pending_offset_res_next[2*g +: 2]),
+                .item_load              (item_room),
+                .item_next              (settled_offset[16*g +: 16]),
+                .item_next_residue      (settled_offset_res[2*g +: 2]),
+                .in_lit_len             (bad ? 11'd0 : item_lit_len[11*g +: 11]),
+                .in_lit_len_residue     (bad ? 2'd0 : item_lit_res[2*g +: 2]),
+                .in_match_len           (bad ? 11'd0 : item_match_len[11*g +: 11]),
+                .in_match_len_residue   (bad ? 2'd0 : item_match_res[2*g +: 2]),
+                .in_first               ((g == 0) & item_first),
+                .in_end                 (bad | ((g == 0) & item_end)),
+                .in_format_error        (bad),
+                .in_lit_pos             (item_lit_pos[12*g +: 12]),
+                .valid                  (entry_valid[g]),
+                .fields                 (entry_fields[47*g +: 47]),
+                .lit_pos                (entry_lit_pos[12*g +: 12]),
+                .pending_offset         (pending_offset[16*g +: 16]),
+                .pending_offset_residue (pending_offset_res[2*g +: 2]),
+                .item_offset            (item_offset[16*g +: 16]),
+                .offset_value           (offset_value),
+                .offset_residue         (offset_residue),
+                .lit_len_value          (lit_len_value),
+                .lit_len_residue        (lit_len_residue),
+                .match_len_value        (match_len_value),
+                .match_len_residue      (match_len_residue)
             );
 
             assign entry_has_lit[g] = entry_valid[g] & (lit_len_value != 11'd0);
