@@ -293,6 +293,16 @@ The core is halted from lite edge k+3 on. From that edge until ``CTRL.RESTART``,
 is high and every input beat is dropped, also a beat that was waiting for a descriptor or for
 space when the reset came.
 
+Both resets
+-----------
+
+Resets of the two domains may overlap in any order. Each then acts as above, and a packet left open
+at ``m_axis`` gets its one close beat once the core is out of reset. The exception is power-up. When
+the logic of both domains is held in reset together (edges k+3 to m+2 of each, see Resets) for eight
+``clk_core`` cycles in a row or more, the block forgets the open packet and sends no close beat, as
+the receiver is taken to be reset too. Both reset ports held low together for 16 ``clk_core``
+cycles give this, and power-up must hold them so.
+
 Registers
 =========
 

@@ -330,9 +330,19 @@ module dcmp_assembler_output (
         end
     end
 
-    // Only a reset of both domains forgets an open packet.
+    // POWER-UP RESET
+    // Both domains held in reset together for eight core cycles are taken for a power-up, which
+    // resets the receiver too, so the open packet is forgotten. A shorter overlap keeps it for its
+    // close beat. The history needs no reset, as eight cycles of reset fill it.
+    reg  [7:0]   both_reset_history;
+    wire         power_up_reset = &both_reset_history;
+
     always @(posedge clk_core) begin
-        if (core_rst && lite_rst) begin
+        both_reset_history <= {both_reset_history[6:0], core_rst && lite_rst};
+    end
+
+    always @(posedge clk_core) begin
+        if (power_up_reset) begin
             open_packet <= 1'b0;
             open_tag <= 8'd0;
         end else if (out_valid && m_axis_tready) begin
