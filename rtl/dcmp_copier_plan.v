@@ -297,6 +297,8 @@ module dcmp_copier_plan #(
     wire [1:0]  start_res = residue_add(residue_add(residue_add(wp_res_q, lit_len_res_q), start_carry ? 2'd2 : 2'd0),
                                         residue_add(residue_negate(offset_res_q), start_borrow ? 2'd1 : 2'd0));
     wire        sp_update = launch_bytes && (match_now != 6'd0) && !match_started;
+    wire        sp_from_pair = a_from_pair && (b_match_now != 6'd0);
+    wire        sp_load = sp_from_pair || sp_update;
     wire        spb_update = pair_launch && (b_match_now != 6'd0);
 
     // LENGTH UPDATES
@@ -326,20 +328,25 @@ module dcmp_copier_plan #(
     wire [11:0] b_total_left = b_total - {6'd0, pair_bytes};
 
     // RESIDUE INJECTION
+    // Every branch that loads a site's register applies its flip. A flush or reset clears the
+    // registers, so no flip is made in it. The write pointer is not flipped by the launch that
+    // ends an extent's last entry, as its check would fire only in the close step and the fault
+    // would reach the next extent. The injection stays armed for the next update.
     wire [1:0]  inj_mask = inj_bit ? 2'b10 : 2'b01;
+    wire        inj_live = inj_arm && !core_rst && !flush;
     wire        load_raw = a_from_b || a_from_head;
     wire        load = load_raw || a_from_pair;
     wire        wp_update = launch;
     wire        lengths_update = launch_bytes;
-    wire        hit_wp = inj_arm && (inj_site == 4'd0) && wp_update;
-    wire        hit_sp = inj_arm && (inj_site == 4'd1) && sp_update;
-    wire        hit_offset = inj_arm && (inj_site == 4'd2) && load;
-    wire        hit_lit = inj_arm && (inj_site == 4'd3) && (load || lengths_update);
-    wire        hit_match = inj_arm && (inj_site == 4'd4) && (load || lengths_update);
-    wire        hit_spb = inj_arm && (inj_site == 4'd5) && spb_update;
-    wire        hit_b_offset = inj_arm && (inj_site == 4'd6) && b_load;
-    wire        hit_b_lit = inj_arm && (inj_site == 4'd7) && b_load;
-    wire        hit_b_match = inj_arm && (inj_site == 4'd8) && b_load;
+    wire        hit_wp = inj_live && (inj_site == 4'd0) && wp_update && !(entry_finish && entry_end);
+    wire        hit_sp = inj_live && (inj_site == 4'd1) && sp_load;
+    wire        hit_offset = inj_live && (inj_site == 4'd2) && load;
+    wire        hit_lit = inj_live && (inj_site == 4'd3) && (load || lengths_update);
+    wire        hit_match = inj_live && (inj_site == 4'd4) && (load || lengths_update);
+    wire        hit_spb = inj_live && (inj_site == 4'd5) && spb_update;
+    wire        hit_b_offset = inj_live && (inj_site == 4'd6) && b_load;
+    wire        hit_b_lit = inj_live && (inj_site == 4'd7) && b_load;
+    wire        hit_b_match = inj_live && (inj_site == 4'd8) && b_load;
     assign inj_flip = hit_wp || hit_sp || hit_offset || hit_lit || hit_match
                       || hit_spb || hit_b_offset || hit_b_lit || hit_b_match;
 
@@ -498,9 +505,9 @@ module dcmp_copier_plan #(
             sp_q <= 16'd0;
             sp_res_q <= 2'd0;
             sp_loaded <= 1'b0;
-        end else if (a_from_pair && (b_match_now != 6'd0)) begin
+        end else if (sp_from_pair) begin
             sp_q <= pair_source;
-            sp_res_q <= pair_source_res;
+            sp_res_q <= pair_source_res ^ (hit_sp ? inj_mask : 2'b00);
             sp_loaded <= 1'b1;
         end else if (sp_update) begin
             sp_q <= start_diff[15:0];
