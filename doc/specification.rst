@@ -394,7 +394,8 @@ Slot B adds four checked registers:
 - B's source pointer ``spb_q`` is loaded at each paired launch in which B has match bytes, with the
   write pointer plus A's bytes in the cycle plus B's literal length, minus B's offset. Its residue is
   predicted from the residues of the write pointer, A's bytes, B's literal length and B's offset, with
-  the carries and the borrow of the 16-bit sums, and it is checked from its first load on.
+  the carries and the borrow of the 16-bit sums, and it is checked from each load until the last chunk
+  of its extent launches.
 
 The write pointer still advances by the bytes of the cycle, at most 32, with its residue. Each
 injected flip at one of B's registers ends, like every other, in one poisoned extent and one replay.

@@ -270,7 +270,10 @@ module dcmp_copier_plan #(
     wire [15:0] wp_next = wp_resync ? 16'd0 : wp_sum;
     wire [1:0]  wp_next_res = wp_resync ? 2'd0 : wp_sum_res;
     wire        end_unaligned = (wp_sum[4:0] != 5'd0);
-    wire        to_closing = entry_finish && entry_end && end_unaligned;
+    // An extent whose write pointer failed its check gets a close step even when it ends on a
+    // beat boundary, so that the pointer is back in step before the next extent starts.
+    wire        needs_close = end_unaligned || wp_fault || chk_err[0];
+    wire        to_closing = entry_finish && entry_end && needs_close;
     wire        release_entry = entry_finish || (launch_close && !closing);
     wire        makes_record = is_close || (low_sum[6:5] != {1'b0, wp_q[5]});
 
@@ -359,7 +362,6 @@ module dcmp_copier_plan #(
         if (core_rst || flush) begin
             entry_valid <= 1'b0;
             match_started <= 1'b0;
-            entries_loaded <= 1'b0;
             offset_q <= 16'd0;
             offset_res_q <= 2'd0;
             lit_len_q <= 16'd0;
@@ -371,7 +373,6 @@ module dcmp_copier_plan #(
         end else if (a_from_pair) begin
             entry_valid <= 1'b1;
             match_started <= (b_match_now != 6'd0);
-            entries_loaded <= 1'b1;
             offset_q <= b_offset;
             offset_res_q <= b_offset_res ^ (hit_offset ? inj_mask : 2'b00);
             lit_len_q <= {5'd0, b_lit_left};
@@ -383,7 +384,6 @@ module dcmp_copier_plan #(
         end else if (load_raw) begin
             entry_valid <= 1'b1;
             match_started <= 1'b0;
-            entries_loaded <= 1'b1;
             offset_q <= a_load_entry[15:0];
             offset_res_q <= a_load_entry[17:16] ^ (hit_offset ? inj_mask : 2'b00);
             lit_len_q <= {5'd0, a_load_entry[28:18]};
@@ -481,11 +481,9 @@ module dcmp_copier_plan #(
         if (core_rst || flush) begin
             spb_q <= 16'd0;
             spb_res_q <= 2'd0;
-            spb_loaded <= 1'b0;
         end else if (spb_update) begin
             spb_q <= pair_source;
             spb_res_q <= pair_source_res ^ (hit_spb ? inj_mask : 2'b00);
-            spb_loaded <= 1'b1;
         end
     end
 
@@ -504,15 +502,12 @@ module dcmp_copier_plan #(
         if (core_rst || flush) begin
             sp_q <= 16'd0;
             sp_res_q <= 2'd0;
-            sp_loaded <= 1'b0;
         end else if (sp_from_pair) begin
             sp_q <= pair_source;
             sp_res_q <= pair_source_res ^ (hit_sp ? inj_mask : 2'b00);
-            sp_loaded <= 1'b1;
         end else if (sp_update) begin
             sp_q <= start_diff[15:0];
             sp_res_q <= start_res ^ (hit_sp ? inj_mask : 2'b00);
-            sp_loaded <= 1'b1;
         end
     end
 
@@ -538,7 +533,8 @@ module dcmp_copier_plan #(
 
     // Residue errors are taken once per rising edge so a stale wrong residue marks one extent only.
     // Every later chunk of that extent is marked too, so that none waits on a faulty offset.
-    wire        extent_ends = is_close || (entry_finish && entry_end && !end_unaligned);
+    // The close step that puts the write pointer back in step ends its fault.
+    wire        extent_ends = is_close || (entry_finish && entry_end && !needs_close);
     always @(posedge clk_core) begin
         if (core_rst || flush) begin
             error_seen <= 9'd0;
@@ -553,15 +549,30 @@ module dcmp_copier_plan #(
             end else if (fault_now) begin
                 fault_marked <= 1'b1;
             end
-            if (chk_err[0]) begin
-                wp_fault <= 1'b1;
-            end else if (launch_close) begin
+            if (launch_close && wp_fault) begin
                 wp_fault <= 1'b0;
+            end else if (chk_err[0]) begin
+                wp_fault <= 1'b1;
             end
         end
     end
 
     // CHECKED REGISTERS
+    // A's fields and both source pointers are checked while their entry or extent is in flight
+    // and in the cycle after each update. A value left stale by a failed extent is therefore not
+    // checked, and the next load brings the register back in step.
+    always @(posedge clk_core) begin
+        if (core_rst || flush) begin
+            entries_loaded <= 1'b0;
+            sp_loaded <= 1'b0;
+            spb_loaded <= 1'b0;
+        end else begin
+            entries_loaded <= load || lengths_update || (entry_valid && !release_entry);
+            sp_loaded <= sp_load || (entry_valid && match_started && !release_entry);
+            spb_loaded <= spb_update || (spb_loaded && !(launch && extent_ends));
+        end
+    end
+
     // B's fields are checked while A holds an entry of the same extent, so that a mismatch marks
     // B's extent; otherwise A's checks see them after the move.
     wire        b_live = b_valid && entry_valid && !entry_end && !closing;
@@ -627,7 +638,8 @@ module dcmp_copier_plan #(
             chunk_record <= makes_record;
             chunk_end <= extent_ends;
             chunk_format <= closing ? closing_format : entry_format;
-            chunk_mark <= (closing ? closing_mark : entry_marked) || fault_now || fault_marked || (pair_launch && b_marked);
+            chunk_mark <= (closing ? closing_mark : entry_marked) || fault_now || fault_marked || wp_fault
+                          || (pair_launch && b_marked);
             chunk_pair_lit <= pair_launch ? b_lit_now : 6'd0;
             chunk_pair_match <= pair_launch ? b_match_now : 6'd0;
             chunk_pair_offset <= b_offset;
