@@ -82,6 +82,7 @@ module dcmp_copier (
     wire         chunk_end;
     wire         chunk_format;
     wire         chunk_mark;
+    wire         chunk_late_mark;
     wire [287:0] chunk_lanes;
     wire [5:0]   chunk_pair_lit;
     wire [5:0]   chunk_pair_match;
@@ -129,6 +130,7 @@ module dcmp_copier (
         .chunk_end      (chunk_end),
         .chunk_format   (chunk_format),
         .chunk_mark     (chunk_mark),
+        .chunk_late_mark (chunk_late_mark),
         .chunk_lanes    (chunk_lanes),
         .chunk_pair_lit    (chunk_pair_lit),
         .chunk_pair_match  (chunk_pair_match),
@@ -189,6 +191,7 @@ module dcmp_copier (
         .chunk_end        (chunk_end),
         .chunk_format     (chunk_format),
         .chunk_mark       (chunk_mark),
+        .chunk_late_mark  (chunk_late_mark),
         .chunk_lanes      (chunk_lanes),
         .chunk_pair_lit    (chunk_pair_lit),
         .chunk_pair_match  (chunk_pair_match),

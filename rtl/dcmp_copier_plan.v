@@ -50,6 +50,7 @@ module dcmp_copier_plan #(
     output reg          chunk_end,
     output reg          chunk_format,
     output reg          chunk_mark,
+    output wire         chunk_late_mark,
     output reg  [287:0] chunk_lanes,
     output reg  [5:0]   chunk_pair_lit,
     output reg  [5:0]   chunk_pair_match,
@@ -124,6 +125,7 @@ module dcmp_copier_plan #(
     reg [8:0]   error_seen;
     reg         fault_pending;
     reg         fault_marked;
+    reg         fault_next;
     reg         wp_fault;
 
     // SLOT B
@@ -354,8 +356,20 @@ module dcmp_copier_plan #(
                       || hit_spb || hit_b_offset || hit_b_lit || hit_b_match;
 
     // ERROR EVENTS
+    // A mismatch marks the extent that owns the checked value. The write pointer, B's source
+    // pointer and slot B's fields belong to the next chunk to launch. Slot A's fields belong to
+    // A's entry, which is the next extent's while the close step of an extent waits. A value
+    // left by the chunk that ended its extent belongs to that chunk, which is marked where it
+    // stands, in the chunk register or as it enters the read stage.
     wire [8:0]  error_rise = chk_err & ~error_seen;
-    wire        fault_now = fault_pending || (error_rise != 9'd0);
+    wire        fields_rise = error_rise[2] || error_rise[3] || error_rise[4];
+    wire        fields_after = fields_rise && entry_valid && closing;
+    wire        fields_late = fields_rise && !entry_valid && chunk_valid && chunk_end;
+    wire        source_late = error_rise[1] && !(entry_valid && match_started) && chunk_valid && chunk_end;
+    wire        next_rise = error_rise[0] || error_rise[5] || error_rise[6] || error_rise[7] || error_rise[8]
+                            || (fields_rise && !fields_after && !fields_late) || (error_rise[1] && !source_late);
+    wire        fault_now = fault_pending || next_rise;
+    assign chunk_late_mark = fields_late || source_late;
 
     // ENTRY STATE
     always @(posedge clk_core) begin
@@ -532,7 +546,8 @@ module dcmp_copier_plan #(
     end
 
     // Residue errors are taken once per rising edge so a stale wrong residue marks one extent only.
-    // Every later chunk of that extent is marked too, so that none waits on a faulty offset.
+    // Every later chunk of that extent is marked too, so that none waits on a faulty offset. A
+    // fault of the next extent's first entry, seen while the close step waits, is kept for it.
     // The close step that puts the write pointer back in step ends its fault.
     wire        extent_ends = is_close || (entry_finish && entry_end && !needs_close);
     always @(posedge clk_core) begin
@@ -540,14 +555,21 @@ module dcmp_copier_plan #(
             error_seen <= 9'd0;
             fault_pending <= 1'b0;
             fault_marked <= 1'b0;
+            fault_next <= 1'b0;
             wp_fault <= 1'b0;
         end else begin
             error_seen <= chk_err;
             fault_pending <= fault_now && !launch;
             if (launch && extent_ends) begin
-                fault_marked <= 1'b0;
-            end else if (fault_now) begin
-                fault_marked <= 1'b1;
+                fault_marked <= fault_next || fields_after;
+                fault_next <= 1'b0;
+            end else begin
+                if (fault_now) begin
+                    fault_marked <= 1'b1;
+                end
+                if (fields_after) begin
+                    fault_next <= 1'b1;
+                end
             end
             if (launch_close && wp_fault) begin
                 wp_fault <= 1'b0;
@@ -646,6 +668,8 @@ module dcmp_copier_plan #(
             chunk_pair_source <= pair_source;
             chunk_pair_banks <= pair_banks;
             chunk_pair_far <= pair_launch && pair_reads;
+        end else if (chunk_late_mark) begin
+            chunk_mark <= 1'b1;
         end
     end
 

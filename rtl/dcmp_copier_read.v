@@ -21,6 +21,7 @@ module dcmp_copier_read (
     input  wire         chunk_end,
     input  wire         chunk_format,
     input  wire         chunk_mark,
+    input  wire         chunk_late_mark,
     input  wire [287:0] chunk_lanes,
     input  wire [5:0]   chunk_pair_lit,
     input  wire [5:0]   chunk_pair_match,
@@ -178,7 +179,7 @@ module dcmp_copier_read (
             stage_record <= chunk_record;
             stage_end <= chunk_end;
             stage_format <= chunk_format;
-            stage_mark <= chunk_mark;
+            stage_mark <= chunk_mark || chunk_late_mark;
             stage_pair_lit <= chunk_pair_lit;
             stage_pair_match <= chunk_pair_match;
             stage_pair_rotate <= chunk_pair_offset[4:0];
