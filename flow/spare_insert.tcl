@@ -294,10 +294,11 @@ foreach member [lsort -integer -decreasing -index 5 $spare_members] {
 set spare_width [expr { [tcl::mathfunc::max {*}$spare_widths] + $spare_site }]
 
 # SITES
-# Candidate corners are tried nearest first, up to 40 rows and 300 sites from the centre.
+# Candidate corners are tried nearest first, up to 80 rows and 900 sites from the centre. A grid
+# square's logic centre can fall on a pair of abutting banks, 20 um from the nearest rows.
 set spare_offsets {}
-for { set dy -40 } { $dy <= 40 } { incr dy } {
-  for { set dx -30 } { $dx <= 30 } { incr dx } {
+for { set dy -80 } { $dy <= 80 } { incr dy } {
+  for { set dx -90 } { $dx <= 90 } { incr dx } {
     lappend spare_offsets [list [expr { abs($dx) * 10 * $spare_site + abs($dy) * $spare_row_height }] $dx $dy]
   }
 }
