@@ -125,23 +125,28 @@ def compress(data):
 # DECODER
 
 class Decoded:
-    def __init__(self, data, error, sequences):
+    def __init__(self, data, error, sequences, whole):
         self.data = data
         self.error = error
         self.sequences = sequences
+        self.whole = whole
 
 
-def decode_stream(stream, dlen):
+def decode_stream(stream, dlen, block_end=True):
     """Decode one block against the descriptor's dlen.
 
     Literals are emitted as they arrive, so on a truncated stream the data holds every
     byte the available input determines. Lengths are bounded by dlen while they are
     decoded, so a run of extension bytes ends in an error instead of a long count.
+    With block_end false the stream stops short of the block's end, so a literal run
+    that ends with it still needs its offset. whole counts the output of the sequences
+    that ended before the error.
     """
     data = bytearray()
     index = 0
     sequences = 0
     end = len(stream)
+    whole = 0
 
     def read_extension(value):
         nonlocal index
@@ -157,48 +162,51 @@ def decode_stream(stream, dlen):
                 return value, None
 
     while True:
+        whole = len(data)
         if index >= end:
             # a block ends only after a literal-only sequence
-            return Decoded(bytes(data), ERROR_TRUNCATED, sequences)
+            return Decoded(bytes(data), ERROR_TRUNCATED, sequences, whole)
         token = stream[index]
         index += 1
         literal_length = token >> 4
         if literal_length == 15:
             literal_length, error = read_extension(literal_length)
             if error:
-                return Decoded(bytes(data), error, sequences)
+                return Decoded(bytes(data), error, sequences, whole)
         if len(data) + literal_length > dlen:
             room = dlen - len(data)
             data += stream[index:index + room]
-            return Decoded(bytes(data), ERROR_SIZE_OVER, sequences)
+            return Decoded(bytes(data), ERROR_SIZE_OVER, sequences, whole)
         literals = stream[index:index + literal_length]
         data += literals
         index += len(literals)
         if len(literals) < literal_length:
-            return Decoded(bytes(data), ERROR_TRUNCATED, sequences)
+            return Decoded(bytes(data), ERROR_TRUNCATED, sequences, whole)
         sequences += 1
+        if index == end and not block_end:
+            return Decoded(bytes(data), ERROR_TRUNCATED, sequences - 1, whole)
         if index == end:
             if len(data) != dlen:
-                return Decoded(bytes(data), ERROR_SIZE_UNDER, sequences)
-            return Decoded(bytes(data), None, sequences)
+                return Decoded(bytes(data), ERROR_SIZE_UNDER, sequences, len(data))
+            return Decoded(bytes(data), None, sequences, len(data))
         if index + 2 > end:
-            return Decoded(bytes(data), ERROR_TRUNCATED, sequences)
+            return Decoded(bytes(data), ERROR_TRUNCATED, sequences, whole)
         offset = stream[index] | (stream[index + 1] << 8)
         index += 2
         match_length = token & 15
         if match_length == 15:
             match_length, error = read_extension(match_length)
             if error:
-                return Decoded(bytes(data), error, sequences)
+                return Decoded(bytes(data), error, sequences, whole)
         match_length += MIN_MATCH
         if offset == 0:
-            return Decoded(bytes(data), ERROR_OFFSET_ZERO, sequences)
+            return Decoded(bytes(data), ERROR_OFFSET_ZERO, sequences, whole)
         if offset > len(data):
-            return Decoded(bytes(data), ERROR_OFFSET_BEFORE_START, sequences)
+            return Decoded(bytes(data), ERROR_OFFSET_BEFORE_START, sequences, whole)
         start = len(data) - offset
         for position in range(match_length):
             if len(data) == dlen:
-                return Decoded(bytes(data), ERROR_SIZE_OVER, sequences)
+                return Decoded(bytes(data), ERROR_SIZE_OVER, sequences, whole)
             data.append(data[start + position])
 
 
@@ -235,30 +243,48 @@ def decode_sequences(stream):
 
 
 class Outcome:
-    """What the block must show for one extent on a clean pass."""
+    """What the block must show for one extent on a clean pass.
 
-    def __init__(self, status, expected, errors, sequences):
+    expected holds every byte that the input before the error determines, and the first
+    whole bytes of it must come out. Poison starts in the beat of byte whole or later, and
+    no later than the beat of byte len(expected), so poison_beat names it where the two
+    agree (the beat count when no beat may be poisoned).
+    """
+
+    def __init__(self, status, expected, errors, sequences, whole, dlen):
         self.status = status
         self.expected = expected
         self.errors = errors
         self.sequences = sequences
+        self.whole = whole
+        earliest = whole // BEAT_BYTES if whole < dlen else beat_count(dlen)
+        latest = len(expected) // BEAT_BYTES if len(expected) < dlen else beat_count(dlen)
+        self.poison_beat = earliest if earliest == latest else None
 
 
 def extent_outcome(beats, clen, dlen):
-    """beats: the kept bytes of each beat of the packet, in order."""
+    """beats: the kept bytes of each beat of the packet, in order.
+
+    The extent's input ends where its byte count first disagrees: at the first missing byte
+    of a beat before the last that is not full, at byte clen of a longer packet, or at the
+    end of a shorter one.
+    """
     errors = []
-    for beat in beats[:-1]:
+    stream = b"".join(beats)
+    cut = len(stream)
+    for index, beat in enumerate(beats[:-1]):
         if len(beat) != BEAT_BYTES:
             errors.append(ERROR_SHORT_BEAT)
+            cut = sum(len(earlier) for earlier in beats[:index + 1])
             break
-    stream = b"".join(beats)
     if len(stream) != clen:
         errors.append(ERROR_CLEN)
-    decoded = decode_stream(stream, dlen)
+        cut = min(cut, clen)
+    decoded = decode_stream(stream[:cut], dlen, cut == clen)
     if decoded.error:
         errors.append(decoded.error)
     status = FORMAT if errors else OK
-    return Outcome(status, decoded.data, errors, decoded.sequences)
+    return Outcome(status, decoded.data, errors, decoded.sequences, decoded.whole, dlen)
 
 
 def split_beats(stream):
@@ -495,9 +521,21 @@ def self_test(seed=1):
     outcome = extent_outcome(split_beats(good), len(good) + 1, 20)
     expect(ERROR_CLEN in outcome.errors, "clen")
     long_block, long_data, _ = build_block([(100, 0, 0)], rng)
-    beats = [long_block[:16], long_block[16:48], long_block[48:]]
+    beats = [long_block[:32], long_block[32:48], long_block[48:]]
     outcome = extent_outcome(beats, len(long_block), len(long_data))
-    expect(ERROR_SHORT_BEAT in outcome.errors and outcome.expected == long_data, "short beat")
+    expect(ERROR_SHORT_BEAT in outcome.errors and outcome.expected == long_data[:46] and outcome.whole == 0,
+           "short beat")
+
+    # 40 sequences of 16 bytes and 8 last literals: 648 bytes from 289
+    block = encode_sequences([(b"abcd", 12, 4)] * 40 + [(b"01234567", 0, 0)])
+    size = len(block)
+    short = split_beats(block[:256]) + [block[256:287], block[287:]]
+    for clen, beats, whole, poison in ((size + 1, split_beats(block), 640, None),
+                                       (size - 1, split_beats(block), 640, 20),
+                                       (size, short, 640, 20)):
+        outcome = extent_outcome(beats, clen, 648)
+        expect(outcome.status == FORMAT and outcome.whole == whole and outcome.poison_beat == poison,
+               "byte count that disagrees, clen %d" % clen)
 
     zero_block = encode_sequences([(b"\0", (1 << 20) - 1, 1), (b"", 0, 0)])
     outcome = extent_outcome(split_beats(zero_block), len(zero_block), 1 << 20)

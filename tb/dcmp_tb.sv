@@ -267,6 +267,12 @@ module dcmp_tb;
         return int'(extent_table[index][256 + 32 * field +: 32]);
     endfunction
 
+    // A format error holds in figure field 0 the bytes of the sequences that end before the
+    // error, which must come out clean.
+    function automatic int extent_whole(input int index);
+        return int'(extent_table[index][287:256]);
+    endfunction
+
     function automatic int beats_of(input int dlen);
         return (dlen + 31) / 32;
     endfunction
@@ -774,6 +780,19 @@ module dcmp_tb;
         sb_pass[index]++;
     endfunction
 
+    // The beat of the first byte that may be wrong, to the beat of the first byte that the
+    // input does not give; one beat when they agree.
+    function automatic string poison_beats(input int index);
+        int dlen;
+        int earliest;
+        int latest;
+        dlen = extent_dlen(index);
+        earliest = (extent_whole(index) < dlen) ? extent_whole(index) / 32 : beats_of(dlen);
+        latest = (extent_prefix(index) < dlen) ? extent_prefix(index) / 32 : beats_of(dlen);
+        if (earliest == latest) return $sformatf("%0d", earliest);
+        return $sformatf("%0d to %0d", earliest, latest);
+    endfunction
+
     function automatic void output_beat(input logic [255:0] data, input logic [31:0] keep, input bit last,
                                         input logic [8:0] user);
         int index;
@@ -822,11 +841,14 @@ module dcmp_tb;
         if (user[8]) begin
             sb_poisoned = 1'b1;
             if (data !== '0) fail($sformatf("extent %0d beat %0d: poisoned beat with nonzero tdata", index, sb_beat));
+            if (extent_status(index) == STATUS_FORMAT && first + width <= extent_whole(index))
+                fail($sformatf("extent %0d (tag %0d) beat %0d: poisoned, but its bytes decode before the format error; poison expected from beat %s",
+                               index, extent_tag(index), sb_beat, poison_beats(index)));
         end else begin
             if (sb_poisoned) fail($sformatf("extent %0d beat %0d: clean beat after a poisoned one", index, sb_beat));
             if (first + width > extent_prefix(index))
-                fail($sformatf("extent %0d beat %0d: clean beat beyond the decodable %0d bytes", index, sb_beat,
-                               extent_prefix(index)));
+                fail($sformatf("extent %0d (tag %0d) beat %0d: clean beat beyond the decodable %0d bytes; poison expected from beat %s",
+                               index, extent_tag(index), sb_beat, extent_prefix(index), poison_beats(index)));
             mask = byte_mask(width);
             if ((extent_flags(index) & FLAG_ZERO_OUTPUT) != 0) expected = '0;
             else expected = output_lines[extent_output_first(index) + sb_beat];

@@ -93,6 +93,10 @@ class Case:
             if figures is not None:
                 raise AssertionError("%s: output stalls use the figure fields" % self.name)
             figures = tuple(stalls) + (0,) * (3 - len(stalls))
+        if outcome.status == model.FORMAT:
+            if figures is not None:
+                raise AssertionError("%s: a format error uses the figure fields" % self.name)
+            figures = (outcome.whole, 0, 0)
         figures = figures or (0, 0, 0)
         fields = [
             (dlen, 32), (clen, 32), (first_input, 32), (len(beats), 32), (first_output, 32),
