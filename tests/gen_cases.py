@@ -618,6 +618,26 @@ def case_format():
         stream = head + bytes([3, 0, 0xF0]) + bytes([255]) * 20
         case.add(model.split_beats(stream), 200)
         good()
+
+    # a last literal run that ends at the end of a full last beat: from beat 0 to the end of
+    # beats 1, 2 and 3, from beat 1 to the end of beat 2, from beat 2 to the end of beat 3, from
+    # beat 3 to the end of beat 4, with its token in beat 0 and its bytes in beat 1, and in
+    # one-beat packets
+    def literal_run(count):
+        return bytes(rng.randrange(256) for _ in range(count))
+
+    case.add(model.split_beats(model.encode_sequences([(literal_run(62), 0, 0)])), 62, tag=0x61)
+    case.add(model.split_beats(model.encode_sequences([(literal_run(4), 20, 4), (literal_run(86), 0, 0)])), 110,
+             tag=0x62)
+    for lead, run in ((0, 126), (36, 54), (66, 56), (96, 58), (26, 32), (0, 30), (4, 23)):
+        sequences = [(literal_run(lead), 8, 4)] if lead else []
+        sequences.append((literal_run(run), 0, 0))
+        block = model.encode_sequences(sequences)
+        if len(block) % BEAT:
+            raise AssertionError("literal run case of %d bytes does not end on a full beat" % len(block))
+        data = model.decode_stream(block, 1 << 20).data
+        case.add(model.split_beats(block), len(data), expected=data)
+    good()
     return case
 
 
