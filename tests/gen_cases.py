@@ -638,6 +638,16 @@ def case_format():
         data = model.decode_stream(block, 1 << 20).data
         case.add(model.split_beats(block), len(data), expected=data)
     good()
+
+    # 40 sequences of 16 bytes and 8 last literals, 648 bytes from a packet of 289: clen one
+    # more and one less than the packet, and a beat of 31 bytes before the last
+    block, data, _ = model.build_block([(4, 12, 4)] * 40 + [(8, 0, 0)], rng)
+    case.add(model.split_beats(block), len(data), clen=len(block) + 1, expected=data)
+    good()
+    case.add(model.split_beats(block), len(data), clen=len(block) - 1, expected=data)
+    good()
+    case.add(model.split_beats(block[:256]) + [block[256:287], block[287:]], len(data), expected=data)
+    good()
     return case
 
 
