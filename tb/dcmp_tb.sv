@@ -868,6 +868,13 @@ module dcmp_tb;
         return output_stall_period > 0 && core_edge % longint'(output_stall_period) < longint'(output_stall_length);
     endfunction
 
+    // The sink takes beats up to this total and then holds m_axis_tready low.
+    int sink_beat_limit = -1;
+
+    function automatic bit sink_limit_reached();
+        return sink_beat_limit >= 0 && sb_beats_total >= sink_beat_limit;
+    endfunction
+
     bit           sink_previous_valid;
     bit           sink_previous_ready;
     logic [297:0] sink_previous_beat;
@@ -889,7 +896,8 @@ module dcmp_tb;
             sink_hold = 1'b0;
             sink_release_edge = 0;
         end
-        m_axis_tready <= (!sink_hold && !chance(output_stall_percent) && !pattern_stall()) && outputs_live;
+        m_axis_tready <= (!sink_hold && !chance(output_stall_percent) && !pattern_stall() && !sink_limit_reached())
+                         && outputs_live;
     end
 
     // OUTPUT STALLS AT GIVEN BEATS
@@ -2352,6 +2360,102 @@ module dcmp_tb;
         run_again_after_restart(19);
     endtask
 
+    // TEST: OVERLAPPING RESETS
+    // The packet of first is open at m_axis, two beats taken and the third waiting, when a lite
+    // reset and a core reset overlap. From a clk_lite edge, each port falls after its delay and
+    // stays low for its count of core cycles (even for the lite port). The receiver, reset by
+    // neither, still holds the packet open, so one close beat with its tag must come before any
+    // beat of the next extent.
+    task automatic overlapping_resets(input int first, input int lite_delay, input int lite_cycles,
+                                      input int core_delay, input int core_cycles);
+        logic [31:0] word;
+        longint unsigned start;
+        source_order.push_back(first);
+        sb_queue.push_back(first);
+        source_hold_position = -1;
+        sink_beat_limit = sb_beats_total + 2;
+        push_descriptor(first, extent_tag(first));
+        while (!(sb_beats_of_extent[first] == 2 && m_axis_tvalid && source_parked
+                 && source_position == source_order.size()))
+            @(posedge clk_core);
+        repeat (16) @(posedge clk_core);
+        if (!m_axis_tvalid || m_axis_tuser[7:0] != extent_tag(first) || sb_beats_of_extent[first] != 2)
+            fail($sformatf("third beat of extent %0d not waiting at m_axis before the resets", first));
+        lite_acquire();
+        sb_close_pending = 1'b1;
+        sb_close_tag = extent_tag(first);
+        sb_open_extent = -1;
+        sb_queue.delete();
+        @(posedge clk_lite);
+        start = core_edge;
+        fork
+            begin
+                while (core_edge < start + longint'(lite_delay)) @(posedge clk_core);
+                after_edge();
+                lite_reset_k = lite_edge + 1;
+                lite_reset_m = 64'hFFFF_FFFF_FFFF;
+                lite_reset_active = 1'b1;
+                rst_lite_n = 1'b0;
+                repeat (lite_cycles / 2) @(posedge clk_lite);
+                after_edge();
+                rst_lite_n = 1'b1;
+                lite_reset_m = lite_edge + 1;
+            end
+            begin
+                while (core_edge < start + longint'(core_delay)) @(posedge clk_core);
+                after_edge();
+                core_reset_k = core_edge + 1;
+                core_reset_m = 64'hFFFF_FFFF_FFFF;
+                core_reset_active = 1'b1;
+                first_input_edge_after_reset = 0;
+                rst_core_n = 1'b0;
+                repeat (core_cycles) @(posedge clk_core);
+                after_edge();
+                rst_core_n = 1'b1;
+                core_reset_m = core_edge + 1;
+            end
+        join
+        $display("overlapping resets of extent %0d (tag %0d): rst_core_n sampled low at core edges %0d to %0d, rst_lite_n at core edges %0d to %0d",
+                 first, extent_tag(first), core_reset_k - start, core_reset_m - 1 - start, lite_delay + 2,
+                 lite_delay + lite_cycles);
+        while (!(core_edge >= core_reset_m + 5 && lite_edge >= lite_reset_m + 5)) @(posedge clk_core);
+        lite_release();
+        sink_beat_limit = -1;
+        pushed_count = 0;
+        popped_count = 0;
+        counting_halted = 1'b1;
+        halted_beats = 0;
+        drop_base = 0;
+        wait_output_quiet(200);
+        if (sb_close_pending)
+            fail($sformatf("no close beat of tag %0d after overlapping lite and core resets", sb_close_tag));
+
+        // The interface gives no order between the lite reset clearing the completion queue and
+        // the core reset aborting the extent, so at most that abort may be left.
+        read_register(ADDRESS_COMP_POP, word);
+        if (word != 0) begin
+            if (word !== {16'h8000, 5'd0, 3'(STATUS_ABORTED), extent_tag(first)})
+                fail($sformatf("completion %08x after overlapping resets, expected none or ABORTED of tag %0d", word,
+                               extent_tag(first)));
+            read_expect(ADDRESS_COMP_POP, 32'hFFFF_FFFF, 32'h0, OKAY);
+        end
+        resume_after_reset(first + 1, first + 1, first + 1);
+    endtask
+
+    // The two domains are held in reset together (edges k+3 to m+2 of each) for 1, 5, 3 and 4
+    // core cycles, well short of the eight that a power-up reset needs to forget the packet.
+    task automatic test_overlapping_resets();
+        $display("phase: lite reset, then a core reset while the lite domain is held, at cycle %0d", core_edge);
+        overlapping_resets(20, 0, 6, 8, 3);
+        $display("phase: core reset, then a lite reset while the core is held, lite released first, at cycle %0d",
+                 core_edge);
+        overlapping_resets(22, 4, 6, 0, 16);
+        $display("phase: lite reset, then a core reset released first, at cycle %0d", core_edge);
+        overlapping_resets(24, 0, 24, 8, 3);
+        $display("phase: core reset, then a lite reset, core released first, at cycle %0d", core_edge);
+        overlapping_resets(26, 4, 24, 0, 12);
+    endtask
+
     // TEST: REGISTERS
     task automatic test_regs();
         logic [31:0] value;
@@ -2921,6 +3025,7 @@ module dcmp_tb;
             "reset_lite": begin
                 test_reset_lite();
                 test_lite_reset_blocked_input();
+                test_overlapping_resets();
             end
             "regs": test_regs();
             default: fail({"unknown test ", test_kind});

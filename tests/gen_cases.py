@@ -760,6 +760,12 @@ def case_reset(name, seed, lite):
                           pair_check=pair_check(needed=True))
             case.add_plan(repeated_plan(320, [(0, 8, 100), (0, 20, 300), (0, 4, 70)], 100),
                           pair_check=pair_check(needed=True))
+    if lite:
+        # a lite reset and a core reset that overlap, with the packet open at m_axis, in the four
+        # orders of the two falls and the two releases
+        for tag in (0x7C, 0x7D, 0x7E, 0x7F):
+            case.add_plan(random_plan(rng, 600), tag=tag, flags=FLAG_NO_COMPLETION)
+            case.add_plan(random_plan(rng, 500))
     return case
 
 
