@@ -326,6 +326,56 @@ entries: A ends in the launch and is neither its extent's last entry nor a close
 extent's last entry, B's offset is 64 or more, at most one side carries literals, B places at least
 one byte and the launch at most 32. A refusal with every join condition met fails the run too.
 
+Format and overlapping reset cases
+----------------------------------
+
+For each format error the model gives two byte counts. The first counts the bytes of the
+sequences that end before the error, and a poisoned beat that lies wholly within them fails the
+run. The second counts every byte that the input before the error gives, and a clean beat that
+reaches past it fails too. Where both counts end in the same beat, poison must start at exactly
+that beat. The extent's input ends where its byte count first disagrees with the descriptor: at
+byte clen of a longer packet, at the end of a shorter one, or at the first missing byte of a beat
+before the last that is not full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - run
+     - case
+     - the bench requires
+   * - ``format``
+     - a last literal run that ends at the end of a full last beat: 62 literals in two beats (tag
+       0x61), 4 literals, a 20-byte match and 86 literals in three (tag 0x62), runs from beat 0 to the
+       end of beat 3, from beats 1, 2 and 3 to the end of the next beat, a run whose token is in
+       beat 0 and whose bytes fill beat 1, and two one-beat packets
+     - OK with every byte
+   * - ``format``
+     - 40 sequences of 4 literals and a 12-byte match at offset 4, then 8 literals (648 bytes from
+       289): clen 290, clen 288, and a 31-byte beat before the last
+     - FORMAT with beats 0 to 19 exact. Poison from beat 20 for clen 288 and the short beat. For
+       clen 290 beat 20 may be clean or poisoned, since its 8 literals all arrived.
+   * - ``reset_lite``
+     - an extent's packet open at ``m_axis``, two beats taken and the third waiting, through a lite
+       reset and a core reset that overlap. The lite port is low for 3 ``clk_lite`` cycles and the
+       core port for 3 core cycles from 8 core cycles after it fell. Then the core port is low for
+       16 core cycles and the lite port for 3 ``clk_lite`` cycles from 4 core cycles later. Each is
+       repeated with the other port released first (lite port 12 ``clk_lite`` cycles, core port
+       3 or 12 core cycles). The domains are held in reset together for 1 to 5 core cycles.
+     - one close beat with the extent's tag before any beat of the next extent, which decodes
+       exactly and completes OK. At most an ABORTED completion of the open extent is left.
+
+On release 1.3.1's RTL, with each format case run alone, the first seven literal-run extents fail
+with ``pass 0 poisoned`` and the one-beat packets pass. Clen 290 and 288 fail with ``beat 19:
+poisoned, but its bytes decode before the format error``, and the short beat fails at beat 16.
+``reset_lite`` fails with ``no close beat of tag 124 after overlapping lite and core resets``.
+With the parser of commit d6d5f95 and the assembler output of commit adc4142, all of these pass.
+
+The format run still fails on both RTLs at older cases. An extent that decodes 7 bytes short of
+dlen poisons beat 51, whose bytes all decode, where poison must start at beat 52. Three extents whose
+dlen ends at a sequence's end, with a further sequence after it and dlen not a multiple of 32,
+poison their last beat, although every byte of it decodes.
+
 History probe
 -------------
 
