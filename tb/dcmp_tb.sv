@@ -2,7 +2,7 @@
 
 module dcmp_tb;
 
-    localparam int EXTENTS = 80;
+    localparam int EXTENTS = 128;
     localparam int INPUT_LINES = 16384;
     localparam int OUTPUT_LINES = 16384;
     localparam int PAUSE_CYCLES = 200;
@@ -28,6 +28,7 @@ module dcmp_tb;
 
     // COMPLETION STATUS
     localparam int STATUS_FORMAT = 1;
+    localparam int STATUS_INTEGRITY = 2;
     localparam int STATUS_ABORTED = 3;
 
     // EXTENT FLAGS
@@ -1257,6 +1258,9 @@ module dcmp_tb;
         inject_reset_after_flip(1'b0);
         inject_reset_after_flip(1'b1);
         old_words_of_partial_writes();
+        inject_paired_updates();
+        inject_next_extent_in_slot_b();
+        inject_failed_replay_capture();
     endtask
 
     // BENCH-BUILT EXTENTS
@@ -1713,6 +1717,140 @@ module dcmp_tb;
         for (int shift = 0; shift < 2; shift++)
             for (int delay = 1; delay <= 2; delay++)
                 reset_trial(aborted, clean, shift, flip[shift] + delay, flip[shift], kind);
+    endtask
+
+    // One of the three cases below alone (+kind=inject_pairs, inject_slot_b or inject_capture),
+    // so that each can be run past a failure of another
+    task automatic test_inject_part();
+        restart();
+        build_begin();
+        case (test_kind)
+            "inject_pairs": inject_paired_updates();
+            "inject_slot_b": inject_next_extent_in_slot_b();
+            default: inject_failed_replay_capture();
+        endcase
+    endtask
+
+    // TEST: INJECT, UPDATES THAT MEET A PAIRED LAUNCH
+    // These extents take their lengths and offsets from a generator of their own, seeded by each
+    // case, so that their data does not depend on the run's timing or on the other cases.
+    int unsigned shape_state;
+
+    function automatic int shape_between(input int low, input int high);
+        shape_state ^= shape_state << 13;
+        shape_state ^= shape_state >> 17;
+        shape_state ^= shape_state << 5;
+        return low + int'(shape_state % 32'(high - low + 1));
+    endfunction
+
+    // 300 literals and a near match, then far matches without literals, which the copier pairs
+    function automatic int build_far_pairs(input logic [7:0] inject);
+        build_start();
+        build_sequence(300, 4, 10);
+        for (int count = 0; count < 20; count++) build_sequence(0, shape_between(4, 15), shape_between(257, 290));
+        build_sequence(6, 0, 0);
+        return build_finish(0, FLAG_REPLAYED, INJECT_FIRST_PASS, inject, 1'b1, 0);
+    endfunction
+
+    // A residue injection armed while idle flips the register at its next update, also when a
+    // paired launch loads that register in the same cycle.
+    task automatic inject_paired_updates();
+        int index;
+        int earlier;
+        int site;
+        int others [7] = '{0, 2, 3, 4, 6, 7, 8};
+        $display("phase: residue injections into paired far matches, at cycle %0d", core_edge);
+        shape_state = 32'h2545_F491;
+        for (int job = 0; job < 38; job++) begin
+            site = (job < 16) ? 1 : (job < 24) ? 5 : others[(job - 24) / 2];
+            index = build_far_pairs(inject_code(1'b1, site, 1'(job % 2)));
+            earlier = replay_tags.size();
+            arm_injection(index);
+            run_extents(index, index);
+            check_injection_outcome(index, earlier, (site == 1 || site == 5) ? 4 : -1);
+        end
+    endtask
+
+    // TEST: INJECT, NEXT EXTENT IN SLOT B
+    // X is literals alone and Y follows at once, so Y's first entry loads slot B while slot A
+    // holds X's last entry. The flip lands in Y, which must fail and be replayed, and X must pass.
+    task automatic inject_next_extent_in_slot_b();
+        int first;
+        int second;
+        int earlier;
+        logic [7:0] inject;
+        $display("phase: injections into slot B behind a literal extent, at cycle %0d", core_edge);
+        shape_state = 32'h9E37_79B9;
+        for (int round = 0; round < 9; round++) begin
+            inject = inject_code(1'b1, 6 + round % 3, 1'((round / 3) % 2));
+            build_start();
+            build_sequence(shape_between(600, 3000), 0, 0);
+            first = build_finish(0, 0, 0, 8'h0, 1'b1, 0);
+            build_start();
+            build_sequence(240, 10, 2);
+            for (int count = 0; count < 12; count++)
+                build_sequence(shape_between(0, 1), shape_between(4, 8), shape_between(64, 240));
+            build_sequence(4, 0, 0);
+            second = build_finish(0, FLAG_REPLAYED, INJECT_FIRST_PASS, inject, 1'b1, 0);
+            earlier = replay_tags.size();
+            source_hold_position = source_order.size();
+            source_hold_beat = 0;
+            for (int index = first; index <= second; index++) begin
+                source_order.push_back(index);
+                sb_queue.push_back(index);
+                push_descriptor(index, extent_tag(index));
+            end
+            arm_injection(second);
+            source_hold_position = -1;
+            expect_completion_of(first);
+            expect_completion_of(second);
+            check_injection_outcome(second, earlier);
+        end
+    endtask
+
+    // TEST: INJECT, CAPTURE AFTER A FAILED REPLAYED PASS
+    // Near and far matches after a literal run, 1,000 bytes in all
+    function automatic int build_mixed(input int status, input int flags, input int mode, input logic [7:0] inject);
+        build_start();
+        build_sequence(200, 8, 100);
+        while (build_data.size() < 960)
+            build_sequence(shape_between(0, 3), shape_between(4, 20), shape_between(16, 199));
+        build_sequence(1000 - build_data.size(), 0, 0);
+        return build_finish(status, flags, mode, inject, 1'b1, 0);
+    endfunction
+
+    // Once a failed replayed pass has ended, later extents that no fault touched add no
+    // mismatch to ERR_CAPTURE.
+    task automatic inject_failed_replay_capture();
+        int index;
+        int clean;
+        int earlier;
+        logic [31:0] value;
+        $display("phase: ERR_CAPTURE after a failed replayed pass, at cycle %0d", core_edge);
+        shape_state = 32'h6A09_E667;
+        index = build_mixed(STATUS_INTEGRITY, FLAG_REPLAYED, INJECT_BOTH_PASSES, inject_code(1'b1, 0, 1'b0));
+        clean = build_mixed(0, 0, 0, 8'h0);
+        void'(build_mixed(0, 0, 0, 8'h0));
+        void'(build_mixed(0, 0, 0, 8'h0));
+        earlier = replay_tags.size();
+        arm_injection(index);
+        run_extents(index, index);
+        if (replay_tags.size() != earlier + 1)
+            fail($sformatf("extent %0d: %0d replay requests, expected 1", index, replay_tags.size() - earlier));
+        read_register(ADDRESS_ERR_INJECT, value);
+        if (value[0] !== 1'b0) fail($sformatf("ERR_INJECT %08x: ARM still set after the replayed pass", value));
+        read_register(ADDRESS_ERR_CAPTURE, value);
+        $display("extent %0d (tag %0d): failed replayed pass, ERR_CAPTURE class %0d, %0d mismatches", index,
+                 extent_tag(index), value[4:0], value[15:8]);
+        if (value[15:8] == 0) fail($sformatf("extent %0d: ERR_CAPTURE counted no mismatch", index));
+        if (!capture_class_allowed(extent_inject(index), value[4:0]))
+            fail($sformatf("extent %0d: ERR_CAPTURE class %0d for injection %02x", index, value[4:0],
+                           extent_inject(index)));
+        run_extents(clean, clean + 2);
+        if (replay_tags.size() != earlier + 1) fail("replay request for a clean extent after a failed replayed pass");
+        read_register(ADDRESS_ERR_CAPTURE, value);
+        if (value[15:0] !== 0)
+            fail($sformatf("ERR_CAPTURE %08x after three clean extents that followed a failed replayed pass", value));
     endtask
 
     // TEST: RESETS
@@ -3021,6 +3159,7 @@ module dcmp_tb;
             "random", "backpressure", "literal", "wrap": test_all_extents();
             "format": test_format();
             "inject": test_inject();
+            "inject_pairs", "inject_slot_b", "inject_capture": test_inject_part();
             "reset_core": test_reset_core();
             "reset_lite": begin
                 test_reset_lite();
