@@ -20,8 +20,10 @@ ROW_BYTES = 32
 # next-entry slot's registers are taken while live: matches without literals, 4 bytes far
 # and 16 bytes at offsets 64 to 256, and among them sequences of 8 literals and an 8-byte
 # match (which fits its paired cycle) and of 26 literals and a 26-byte match (which does
-# not). Then come sequences with length extensions, then short ones without (literals
-# under 15, matches under 19) that the parser takes in its fast lane.
+# not). Then come sequences with length extensions, one of them a 300-byte match whose
+# extension runs past one byte, so that the parser holds its offset while it reads the
+# extension, then short ones without (literals under 15, matches under 19) that the parser
+# takes in its fast lane.
 # B follows A over several beats, so that a replay request can come in the middle of it and
 # the replay has a later extent to resend.
 PARITY_ROW = 2
@@ -32,7 +34,7 @@ TARGET_PLAN = [
     (0, 4, 700), (0, 4, 333), (0, 4, 612), (26, 26, 280),
     (0, 16, 128), (0, 16, 77), (0, 16, 180), (0, 16, 250),
     (5, 20, 17), (3, 40, 100), (0, 8, 4), (7, 36, 700), (2, 12, 33),
-    (4, 24, 300), (1, 5, 2), (6, 30, 64), (3, 9, 1), (0, 16, 400),
+    (4, 24, 300), (1, 5, 2), (6, 30, 64), (2, 300, 40), (3, 9, 1), (0, 16, 400),
     (2, 5, 3), (3, 6, 20), (1, 7, 300), (4, 8, 9), (2, 10, 500), (5, 4, 40),
     (3, 12, 7), (6, 5, 260), (1, 9, 2), (2, 14, 90), (4, 6, 333), (3, 7, 12),
     (9, 0, 0),

@@ -7,9 +7,11 @@ build=build/fault
 jobs=4
 site_seconds=60
 broken_sites=
+directed=
+only=
 
 usage() {
-    echo "usage: scripts/fault/run.sh [--break-checker [SITES]] [--rtl DIR] [--jobs N]" >&2
+    echo "usage: scripts/fault/run.sh [--break-checker [SITES]] [--rtl DIR] [--jobs N] [--directed REGISTER] [--only PATTERN]" >&2
     exit 2
 }
 
@@ -24,6 +26,8 @@ while [ $# -gt 0 ]; do
             ;;
         --rtl) [ $# -ge 2 ] || usage; rtl=$2; shift ;;
         --jobs) [ $# -ge 2 ] || usage; jobs=$2; shift ;;
+        --directed) [ $# -ge 2 ] || usage; directed=$2; shift ;;
+        --only) [ $# -ge 2 ] || usage; only=$2; shift ;;
         *) usage ;;
     esac
     shift
@@ -61,7 +65,7 @@ rm -rf "$logs"
 mkdir -p "$generated" "$logs"
 
 # SITES AND JOB
-python3 scripts/fault/find_sites.py --rtl "$rtl" --out "$generated"
+python3 scripts/fault/find_sites.py --rtl "$rtl" --out "$generated" ${directed:+--directed "$directed"}
 python3 scripts/fault/make_job.py --out "$generated"
 sites_file=$generated/sites.txt
 [ -r "$sites_file" ] || { echo "FAIL site list $sites_file unreadable"; exit 1; }
@@ -69,6 +73,16 @@ mapfile -t sites < <(grep -v '^#' "$sites_file" || true)
 if [ "${#sites[@]}" -eq 0 ]; then
     echo "FAIL site list $sites_file is empty"
     exit 1
+fi
+
+# A subset of the sites, by an extended pattern on their lines in the site list
+if [ -n "$only" ]; then
+    mapfile -t sites < <(printf '%s\n' "${sites[@]}" | grep -E -- "$only" || true)
+    if [ "${#sites[@]}" -eq 0 ]; then
+        echo "FAIL no site matches $only"
+        exit 1
+    fi
+    echo "only the ${#sites[@]} sites that match $only"
 fi
 
 # BUILD
