@@ -12,6 +12,7 @@ reaches inside the design, which the sign-off bench never does.
 ``scripts/fault/run.sh`` builds the bench once and runs every site as its own job from reset, four at
 a time, each under a time limit. It prints one line per site, a table per register and a final
 ``N passed, N failed`` line, and it fails when any site fails or when the site list is empty.
+``--only PATTERN`` runs only the sites whose line in the site list matches an extended pattern.
 
 Sites
 -----
@@ -25,10 +26,12 @@ history macro: bit 32 + lane of the stored word of each of the eight banks. A ne
 therefore appears in the list without any change to the bench.
 
 The design has two parser lanes since commit 9d18047, so the parser's registers appear twice, in
-``u_parser.gen_entry[0].u_entry`` and ``u_parser.gen_entry[1].u_entry``. The copier's are in
+``u_parser.gen_entry[0].u_entry`` and ``u_parser.gen_entry[1].u_entry``. Each lane also holds the
+two stages that carry the decoded offset to its entry (``pending_offset_q`` and ``item_offset_q``),
+and ``u_parser`` holds the offset of the slow path (``match_offset_q``). The copier's are in
 ``u_copier.u_plan``. Since commit 23c5bc9 the copier holds a second entry slot (B, the next entry)
-with its own checked offset and lengths and the source pointer of its paired cycle. The list has 272
-sites (166 at commit c8c6bdd, release 1.0):
+with its own checked offset and lengths and the source pointer of its paired cycle. The list has 362
+sites (272 in release 1.3.1, 166 at commit c8c6bdd, release 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +56,21 @@ sites (166 at commit c8c6bdd, release 1.0):
      - 2 x 2
      -
      - 26
+   * - parser pending offset (``pending_offset_q``), lanes 0 and 1
+     - 2 x 16
+     - 2 x 2
+     -
+     - 36
+   * - parser item offset (``item_offset_q``), lanes 0 and 1
+     - 2 x 16
+     - 2 x 2
+     -
+     - 36
+   * - parser slow-path offset (``match_offset_q``)
+     - 16
+     - 2
+     -
+     - 18
    * - copier offset (``offset_q``)
      - 16
      - 2
@@ -104,10 +122,10 @@ sites (166 at commit c8c6bdd, release 1.0):
      - 8 x 4
      - 32
    * - total
-     - 210
-     - 30
+     - 290
+     - 40
      - 32
-     - 272
+     - 362
 
 The list (``build/fault/generated/sites.txt``) and the bench include made from it are build output and
 are not committed.
@@ -116,7 +134,7 @@ The job
 -------
 
 Each job writes two descriptors and sends two extents, built by ``scripts/fault/make_job.py`` with the
-reference model, which also gives the expected output. Extent A decodes 907 input bytes to 1,373 output
+reference model, which also gives the expected output. Extent A decodes 914 input bytes to 1,675 output
 bytes. It opens with a 640-byte literal run that a 96-byte match at offset 600 reads back, so every
 lane of history row 2 is read from the banks.
 
@@ -129,7 +147,9 @@ checks are live is a far 4-byte match placed whole in a paired cycle, and the fi
 literals is the 8-literal one, also placed whole.
 
 Sequences with length extensions follow, then short ones without (literals under 15, matches under 19),
-so that the parser and the copier see entries of both kinds. Extent B (157 bytes in five beats, 180
+so that the parser and the copier see entries of both kinds. One of the former is a 300-byte match at
+offset 40, whose extension runs past one byte, so the parser holds its offset in ``match_offset_q``
+while it reads the extension. Extent B (157 bytes in five beats, 180
 bytes out) is sent only after the flip, so the flip always lands in A, and a replay request can arrive
 in the middle of B.
 
@@ -150,6 +170,13 @@ overwrites it.
      - flipped at the first cycle in which
    * - parser offset, literal length, match length
      - the parser's entry is valid and the field (for the offset, the match length) is nonzero
+   * - parser pending offset
+     - the lane's pending entry is valid with a nonzero match length, and its offset is not replaced
+       by the bytes read back for the last lane of a fresh group
+   * - parser item offset
+     - the lane's item is valid with a nonzero match length
+   * - parser slow-path offset
+     - the slow path sends an entry with a match whose offset comes from the register
    * - copier offset, match length
      - an entry is loaded and its match length is nonzero
    * - copier literal length
@@ -189,6 +216,16 @@ What each site must show
 A site whose register never held a live value while A was in flight fails, as does one that reaches
 the bench's watchdog or the script's time limit. The bench also reads ``ERR_CAPTURE`` at the end and
 prints the class of the first mismatch.
+
+Directed case
+-------------
+
+The list ends with one directed case, which must show the same. It inverts bit 1 of lane 0's item
+offset at the first cycle in which the parser's item holds a valid entry with a match (cycle 150 in
+this job). ``--directed REGISTER`` names the register as a path below ``dcmp``, so that the case also
+runs on a design in which it has another name. On release 1.3.1's RTL, where the register is
+``u_parser.item_offset`` and has no residue, ``--directed u_parser.item_offset`` fails it: no beat is
+poisoned, no replay is requested and both extents complete OK.
 
 Results
 -------

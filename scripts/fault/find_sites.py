@@ -24,6 +24,11 @@ LIVE_RULES = {
     ("dcmp_parser_entry", "offset"): "{inst}.valid && {inst}.match_len_q != 0",
     ("dcmp_parser_entry", "lit_len"): "{inst}.valid && {inst}.lit_len_q != 0",
     ("dcmp_parser_entry", "match_len"): "{inst}.valid && {inst}.match_len_q != 0",
+    ("dcmp_parser_entry", "pending_offset"): "{parent}.pending_valid[{lane}] && {parent}.pending_match_len[11*{lane} +: 11] != 0"
+                                             " && !({parent}.pending_fresh && !{parent}.pending_valid_above[{lane}+1])",
+    ("dcmp_parser_entry", "item_offset"): "{parent}.item_valid[{lane}] && {parent}.item_match_len[11*{lane} +: 11] != 0",
+    ("dcmp_parser", "match_offset"): "{inst}.output_ready && !{inst}.fast_taken && {inst}.slow_valid && {inst}.slow_match_len != 0"
+                                     " && {inst}.slow_offset == {inst}.match_offset_q",
     ("dcmp_copier_plan", "offset"): "{inst}.entry_valid && {inst}.match_len_q != 0",
     ("dcmp_copier_plan", "lit_len"): "{inst}.entry_valid && {inst}.lit_len_q != 0",
     ("dcmp_copier_plan", "match_len"): "{inst}.entry_valid && {inst}.match_len_q != 0",
