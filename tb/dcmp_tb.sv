@@ -1773,7 +1773,9 @@ module dcmp_tb;
 
     // TEST: INJECT, NEXT EXTENT IN SLOT B
     // X is literals alone and Y follows at once, so Y's first entry loads slot B while slot A
-    // holds X's last entry. The flip lands in Y, which must fail and be replayed, and X must pass.
+    // holds X's entry. The flip lands in Y, which must fail and be replayed, and X must pass.
+    // X stays within 1 KiB, since a longer literal run is split into entries and the flip would
+    // then land in X's second entry.
     task automatic inject_next_extent_in_slot_b();
         int first;
         int second;
@@ -1784,7 +1786,7 @@ module dcmp_tb;
         for (int round = 0; round < 9; round++) begin
             inject = inject_code(1'b1, 6 + round % 3, 1'((round / 3) % 2));
             build_start();
-            build_sequence(shape_between(600, 3000), 0, 0);
+            build_sequence(shape_between(600, 1024), 0, 0);
             first = build_finish(0, 0, 0, 8'h0, 1'b1, 0);
             build_start();
             build_sequence(240, 10, 2);
