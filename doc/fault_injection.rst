@@ -230,9 +230,11 @@ poisoned, no replay is requested and both extents complete OK.
 Results
 -------
 
-Run on commit 60fba7a (the RTL of commit febb05e, with the interlock fix of commit d4ba2f1), with the
-job above (2 extents, 34 input beats, 49 output beats). The first run on commit 2783a43 (the RTL of
-commit 23c5bc9) gave 271 of 272, the miss below.
+Run with the job above (2 extents, 34 input beats, 59 output beats) on release 1.3.1's RTL with the
+copier's mends of commits c2a3be6, 74e7a76 and 620660f and the parser's of commit d6d5f95. The
+sites count the directed case. Release 1.3.1's RTL itself passes its 272 sites and fails the
+directed case. The first run on commit 2783a43 (the RTL of commit 23c5bc9) gave 271 of 272, the miss
+below.
 
 .. list-table::
    :header-rows: 1
@@ -243,20 +245,25 @@ commit 23c5bc9) gave 271 of 272, the miss below.
      - failed
      - time
    * - ``scripts/fault/run.sh`` (``make fault``)
-     - 272
-     - 272
+     - 363
+     - 363
      - 0
-     - 4 s (build 37 s)
+     - 3 s (build 19 s)
    * - ``scripts/fault/run.sh --break-checker``
-     - 272
-     - 253
+     - 363
+     - 344
      - 19
-     - 5 s (build 28 s)
+     - 3 s (build 11 s)
    * - ``scripts/fault/run.sh --break-checker 5,6,7,8``
-     - 272
-     - 227
+     - 363
+     - 318
      - 45
-     - 5 s (build 31 s)
+     - 3 s (build 11 s)
+   * - ``scripts/fault/run.sh --directed u_parser.item_offset`` on release 1.3.1's RTL
+     - 273
+     - 272
+     - 1
+     - 3 s (build 18 s)
 
 In every passing site of the first run the first mismatch captured was that of the flipped register's
 own checker, or history parity for the parity lanes. Slot B's checks report in the classes of the
@@ -274,6 +281,15 @@ current entry's (:doc:`interface`, Error injection).
    * - parser offset, literal length, match length, lane 1
      - 0, 1, 2
      - 152, 153, 152
+   * - parser pending offset, lanes 0 and 1
+     - 0
+     - 149, 200
+   * - parser item offset, lanes 0 and 1, and the directed case
+     - 0
+     - 150, 151, and 150
+   * - parser slow-path offset
+     - 0
+     - 166 (the 300-byte match)
    * - copier write pointer
      - 3
      - 154
@@ -366,4 +382,7 @@ Register interface
 The fault bench deposits each flip directly and never writes ``ERR_INJECT``, so it does not cover the
 residue injection through the register interface. The top-level bench does: from commit dff01f1 its
 ``inject`` run arms a residue injection (KIND 1) at each SITE 0 to 8 while pairs run, on an extent of
-16-byte matches at offset 100, and requires one poisoned pass and one replay with the data exact.
+16-byte matches at offset 100, and requires one poisoned pass and one replay with the data exact. It
+also arms every site while the block is idle, ahead of far matches that pair, arms SITES 6 to 8
+before the extent behind a literal-only one, and reads ``ERR_CAPTURE`` after a failed replayed pass
+(:doc:`test_scripts`, Residue injections of the inject run).

@@ -406,6 +406,46 @@ The copies are made in ``build/`` from the RTL of commit 23c5bc9. The sign-off b
 its data (``boundary`` at beat 18 of ``half_match_16``), but passes the copy whose B joins at offset
 63 in all 12 runs, so the offset rule is checked by ``make bench`` alone.
 
+Residue injections of the inject run
+------------------------------------
+
+The ``inject`` run ends with three cases whose extents the bench builds itself, with lengths and
+offsets from a generator of its own. With ``+test=inject``, ``+kind=inject_pairs``,
+``inject_slot_b`` or ``inject_capture`` runs one of them alone.
+
+- ``inject_pairs``: 38 jobs, each of 300 literals and a 4-byte match at offset 10, then 20 matches
+  of 4 to 15 bytes without literals at offsets 257 to 290, which pair, then 6 literals. Each job is
+  armed while the block is idle, at SITE 1 in 16 jobs, SITE 5 in 8 and SITES 0, 2, 3, 4, 6, 7 and 8
+  in 2 each, with BIT alternating. Every flip must poison the first pass and give one replay that
+  completes OK with ``REPLAYED``. ``ERR_CAPTURE`` must hold class 4 for SITES 1 and 5.
+- ``inject_slot_b``: 9 rounds of a literal-only extent X of 600 to 1,024 bytes and an extent Y
+  right behind it (240 literals and a 10-byte match at offset 2, 12 sequences of 0 or 1 literal
+  and a 4 to 8-byte match at offsets 64 to 240, then 4 literals). SITE 6, 7 or 8 is armed after
+  both descriptors are written and before any beat is sent. X must complete OK without poison, and
+  Y must fail once and be replayed. X stays one entry, since a longer literal run is split at
+  1 KiB and the flip would then land in X's second entry.
+- ``inject_capture``: SITE 0 is armed for the first pass of a 1,000-byte extent and again before
+  its replay, so it completes INTEGRITY with ``REPLAYED``. ``ERR_CAPTURE`` is read, three clean
+  1,000-byte extents follow, and ``ERR_CAPTURE`` must then read 0, since a read clears it.
+
+The copier's mends are those of commits c2a3be6, 74e7a76 and 620660f, and the parser's of commit
+d6d5f95. Results of the sources that ``make bench`` builds, one case at a time:
+
+==================  ==================================================================  ===================================================
+case                release 1.3.1 RTL (77976a8)                                         with the mends
+==================  ==================================================================  ===================================================
+``inject_pairs``    ``extent 24: injected fault not seen, first pass clean``            38 of 38 jobs; class 4 at SITES 1 and 5
+``inject_slot_b``   ``extent 18 (tag 193) pass 0 poisoned``                             9 of 9 rounds; Y with class 5, 6 or 7 by SITE
+``inject_capture``  ``ERR_CAPTURE 00003a04 after three clean extents that followed``     ``ERR_CAPTURE`` 0; 59 mismatches of class 3 before
+                    ``a failed replayed pass``
+==================  ==================================================================  ===================================================
+
+On release 1.3.1's RTL, a copy of the bench that starts ``inject_pairs`` at a given job shows jobs
+6 and 7 of the 16 at SITE 1 undetected, and the other 36 jobs passing.
+
+With the mends, ``make bench`` passes its 12 runs. The ``inject`` run takes 62,536 cycles (51,588
+without these cases), and the 12 runs take 3.4 to 4.0 s in all (3.5 to 3.8 s before).
+
 Mutant survivors
 ================
 
