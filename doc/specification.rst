@@ -422,9 +422,7 @@ the output. Replay, poison and completion rules are in :doc:`interface`; the rep
 model-checked before job control was written (:doc:`replay_model`).
 
 Every residue-checked register is named ``NAME_q`` with its residue in ``NAME_res_q`` in the same
-module. The fault-injection bench finds its flip sites by that rule. Slot B's fields (``b_offset``,
-``b_lit``, ``b_match`` with ``b_offset_res``, ``b_lit_res``, ``b_match_res``) do not follow it, so the
-site list will miss them unless it names them or they are renamed to the rule.
+module. The fault-injection bench finds its flip sites by that rule.
 
 Clocking and reset
 ==================
