@@ -429,13 +429,13 @@ Access rules
    * - case
      - outcome
    * - a write
-     - performed when both the address and data channels have been taken, which happens in the same cycle; ``bresp`` OKAY
+     - both channels are taken at the same edge, and the write acts at the ``clk_lite`` edge after that handshake, when ``bvalid`` rises; ``bresp`` OKAY
+   * - a read
+     - returns the registers as they stand after its address handshake, or after a write that acts at the next edge
    * - byte strobes
      - apply to RW fields; a command (RESTART, DESC_PUSH, W1C) acts when ``wstrb[0]`` is 1
    * - unmapped address
-     - a read returns 0 with SLVERR; a write has no effect and returns SLVERR
-   * - a read and a write in the same cycle
-     - the write is performed first and the read returns the value after it
+     - a read returns 0 with SLVERR; a write has no effect and returns SLVERR. An address that is not a multiple of 4 is unmapped.
    * - ``COMP_POP`` read and ``DESC_PUSH`` write together
      - both act, the push first
    * - ``DESC_PUSH`` while ``DESC_FULL``, or with ``DESC_CLEN`` or ``DESC_DLEN`` zero
