@@ -282,6 +282,7 @@ replay and the later extents flushed with it, and an extent whose last beat had 
 port (a beat without ``tlast`` had been transferred and its ``tlast`` had not), the block sends one
 close beat once the core is out of reset: ``tdata`` zero, ``tkeep`` all ones, poison set, ``tlast``
 set, and the open packet's tag. A pending replay request is withdrawn. The block is then halted.
+The registers keep their values, ``ERR_CAPTURE`` and ``DROP_COUNT`` included.
 
 Lite reset
 ----------
@@ -352,7 +353,7 @@ Registers
    * - 0x028
      - ``DESC_PUSH``
      - WO
-     - [7:0] TAG; a write queues {TAG, ``DESC_CLEN``, ``DESC_DLEN``}
+     - [7:0] TAG, a write queues {TAG, ``DESC_CLEN``, ``DESC_DLEN``}; reads 0
    * - 0x030
      - ``COMP_POP``
      - RO
@@ -368,10 +369,12 @@ Registers
    * - 0x048
      - ``DROP_COUNT``
      - RO
-     - [15:0] input beats dropped, saturating
+     - [15:0] beats dropped at the input gate (while halted, of a packet with another tag, and from a failure until the replayed packet starts), saturating. The rest of an extent after a format error is not counted.
 
 Unused bits read 0. ``DESC_COUNT`` counts descriptors written and not yet completed. ``COMP_COUNT``
 counts completions not yet read. ``DESC_FULL`` is set when ``DESC_COUNT`` + ``COMP_COUNT`` = 16.
+``REPLAY_PENDING`` is set while a replay has been requested and its packet's first beat has not yet
+been admitted.
 
 - ``IRQ_STATUS.COMP`` is set when a completion is queued, ``ERROR`` when one with a status other than
   OK is queued, and ``OVERFLOW`` when a ``DESC_PUSH`` is refused. ``irq`` is the OR of the enabled
