@@ -202,9 +202,10 @@ Each of these ends decoding of the extent with status FORMAT and no replay:
 - a packet whose byte count differs from clen;
 - a beat other than the last with ``tkeep`` not all ones.
 
-Beats before the error are sent as decoded. From the beat that holds the first byte that is not
-produced correctly on, every beat has poison set and ``tdata`` zero, and the packet is filled to dlen
-bytes. The rest of the extent's input is dropped up to its ``tlast``.
+Beats before the error are sent as decoded. Poison starts at the beat that holds the first byte that
+cannot be produced. For an error inside a sequence, it may start earlier, at any beat from the one that
+holds the sequence's first byte on. From that beat on, every beat has poison set and ``tdata`` zero,
+and the packet is filled to dlen bytes. The rest of the extent's input is dropped up to its ``tlast``.
 
 Integrity errors and replay
 ===========================
@@ -213,6 +214,10 @@ Offset, literal length, match length and both history pointers carry mod-3 resid
 byte carries a parity bit. A mismatch marks the data that it affects. When marked data of an extent
 reaches the output, the extent has failed. Its beats already written to the output staging buffer are
 sent unchanged. From the beat under assembly on, every beat has poison set and ``tdata`` zero.
+
+An extent with both a format error and a mismatch fails as an integrity failure when the marked data
+reaches the output no later than the first beat that the format error poisons, and completes FORMAT
+otherwise.
 
 First pass
 ----------
@@ -260,7 +265,8 @@ for the next update.
 
 One arm makes at most one fault. ``ERR_INJECT.ARM`` clears at the first ``clk_lite`` edge after the
 flip, one or two ``clk_core`` cycles later. A core reset in those cycles does not re-arm the
-injection: the copier keeps its record of the flip through the reset until ARM has cleared.
+injection: the copier keeps its record of the flip through the reset until ARM has cleared. A flip in
+an extent that has already failed causes no further failure or replay.
 
 Release 1.1 (and 1.0) differed in two ways. A parity injection was also made at a partial write of
 the word being filled, so it was lost when the word was written whole and ARM cleared with no poison,
