@@ -137,8 +137,8 @@ is in reset.
 
 After any reset the block is halted. While halted, ``s_axis_tready`` is high and every input beat is
 dropped. Software leaves the halted state by writing ``CTRL.RESTART``, and must do so only once the
-upstream has stopped and discarded the extents it was sending. The first beat after the restart starts
-a packet.
+upstream has stopped and discarded the extents it was sending. The restart has taken effect once
+``STATUS.HALTED`` reads 0. The upstream sends its first beat only then, and that beat starts a packet.
 
 Extents and descriptors
 =======================
@@ -154,6 +154,8 @@ with the tag of the oldest descriptor whose input has not started:
 - equal tags start that extent, and the beats up to ``tlast`` are its input;
 - a different tag drops the whole packet, and each dropped beat is counted in ``DROP_COUNT``;
 - with no such descriptor, ``s_axis_tready`` stays low until software writes one.
+
+At most two beats wait between the port and the input gate.
 
 Each pass of an extent gives one ``m_axis`` packet of ceil(dlen / 32) beats. An extent normally has
 one pass; a failed first pass and its replay give two packets (see Integrity errors and replay). All beats but the last carry 32
