@@ -76,6 +76,10 @@ bench:
 model:
 	model/murphi/check.sh
 
+# Steady-state rates of the README's rate cases, a measurement outside CI
+rates:
+	scripts/rates/run.sh
+
 # PROJECT CHECKS
 lint:
 	scripts/lint.sh
@@ -415,6 +419,6 @@ ci:
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/synth $(BUILD)/equiv $(BUILD)/check-scripts
 
-.PHONY: all cells check-cells check-scripts synth early bench model signoff ci clean lint fault reset4 reset4-netlist \
+.PHONY: all cells check-cells check-scripts synth early bench model rates signoff ci clean lint fault reset4 reset4-netlist \
   scan-sim self-checks func-eco-src func-eco-synth func-eco handoff handoff-check handoff-check-views handoff-check-bad handoff-always layout-picture \
   mutant-bench mutant-equiv
