@@ -171,6 +171,18 @@ Every descriptor gets exactly one completion, in descriptor order, which softwar
 the block has produced it. An extent counts as started when its first beat has been admitted by the
 input gate.
 
+A completion is visible in ``COMP_COUNT`` and ``COMP_POP`` at most 4 ``clk_lite`` cycles after its last
+beat is accepted, which means that a read whose address handshake comes then returns it. The other
+core events reach the registers within these bounds:
+
+- ``STATUS.HALTED`` reads 1 at most 2 ``clk_lite`` cycles after a reset port is sampled low.
+- ``STATUS.HALTED`` reads 0 at most 1 ``clk_lite`` cycle after a ``RESTART`` write acts, or after the
+  last ABORTED completion of a core reset is visible if that is later.
+- ``STATUS.REPLAY_PENDING`` reads 1 at most 1 ``clk_lite`` cycle after ``s_axis_replay_req`` rises.
+- The ABORTED completions of a core reset become visible one per ``clk_lite`` cycle. The first comes at
+  most 2 ``clk_lite`` cycles after ``rst_core_n`` is sampled high, or 1 after the last completion of a
+  beat accepted before the reset if that is later.
+
 .. list-table::
    :header-rows: 1
 
