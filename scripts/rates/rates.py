@@ -62,37 +62,33 @@ def short_plan(rng, size):
     return gen_cases.pad_to_beat(plan + [(4, 0, 0)])
 
 
-# name, extent size, plan builder, lanes, unit
+# name, extent size, plan builder, unit
 CASES = [
-    ("all_match_16", 24 * KIB, lambda rng, size: far_plan(rng, size, [(0, 16)]), 2, "B"),
-    ("all_match_16_96k", 96 * KIB, lambda rng, size: far_plan(rng, size, [(0, 16)]), 2, "B"),
-    ("all_match_64", 96 * KIB, lambda rng, size: far_plan(rng, size, [(0, 64)]), 2, "B"),
-    ("all_match_64_aligned", 96 * KIB, lambda rng, size: far_plan(rng, size, [(0, 64)], 4), 2, "B"),
-    ("half_match_16", 24 * KIB, lambda rng, size: far_plan(rng, size, [(8, 8)]), 2, "B"),
-    ("skewed_16", 24 * KIB, lambda rng, size: far_plan(rng, size, [(0, 4)] * 3 + [(26, 26)]), 2, "B"),
-    ("offset_40", 24 * KIB, offset_40_plan, 2, "B"),
-    ("workload", 96 * KIB, workload_plan, 2, "B"),
-    ("short", 48 * KIB, short_plan, 2, "seq"),
-    ("skewed_16_one_lane", 24 * KIB, lambda rng, size: far_plan(rng, size, [(0, 4)] * 3 + [(26, 26)]), 1, "B"),
+    ("all_match_16", 24 * KIB, lambda rng, size: far_plan(rng, size, [(0, 16)]), "B"),
+    ("all_match_16_96k", 96 * KIB, lambda rng, size: far_plan(rng, size, [(0, 16)]), "B"),
+    ("all_match_64", 96 * KIB, lambda rng, size: far_plan(rng, size, [(0, 64)]), "B"),
+    ("all_match_64_aligned", 96 * KIB, lambda rng, size: far_plan(rng, size, [(0, 64)], 4), "B"),
+    ("half_match_16", 24 * KIB, lambda rng, size: far_plan(rng, size, [(8, 8)]), "B"),
+    ("skewed_16", 24 * KIB, lambda rng, size: far_plan(rng, size, [(0, 4)] * 3 + [(26, 26)]), "B"),
+    ("offset_40", 24 * KIB, offset_40_plan, "B"),
+    ("workload", 96 * KIB, workload_plan, "B"),
+    ("short", 48 * KIB, short_plan, "seq"),
 ]
+LANES = (2, 1)
 
 
 def window(plan, size):
-    """Window bytes (first and last at beat starts), sequences and read words per 32 bytes in it."""
+    """Window bytes (first and last at beat starts), the sequences that start in it, and beats."""
     produced = sum(literal_length + match_length for literal_length, match_length, _ in plan)
     first = WINDOW_START[size]
     last = (produced - WINDOW_END_MARGIN) // BEAT * BEAT
     sequences = 0
-    read_words = 0
     position = 0
-    for literal_length, match_length, offset in plan:
+    for literal_length, match_length, _ in plan:
         if first <= position < last:
             sequences += 1
-            if match_length and offset > gen_cases.WINDOW:
-                source = position + literal_length - offset
-                read_words += (source + match_length - 1) // 4 - source // 4 + 1
         position += literal_length + match_length
-    return first, last, sequences, read_words * BEAT / (last - first), produced // BEAT
+    return first, last, sequences, produced // BEAT
 
 
 def generate(folder, name, size, builder, seed):
@@ -108,13 +104,14 @@ def generate(folder, name, size, builder, seed):
 
 
 def measure(binary, folder, test, windows):
-    """Bytes and sequences per cycle in each extent's window, with its bound 256 / (8 + R)."""
+    """Bytes and sequences per cycle in each extent's window, R and the bound 256 / (8 + R)."""
     result = subprocess.run([binary, "+cases=" + folder, "+test=" + test, "+kind=workload", "+trace",
                              "+period_ns=1.25"], capture_output=True, text=True)
     lines = result.stdout.splitlines()
     if result.returncode != 0 or "BENCH PASS" not in lines:
         raise RuntimeError("%s: bench did not pass:\n%s" % (test, "\n".join(lines[-20:])))
     edges = []
+    reads = []
     pattern = re.compile(r"^trace (\d+): out tag \d+ poison (\d)")
     for line in lines:
         found = pattern.match(line)
@@ -122,14 +119,21 @@ def measure(binary, folder, test, windows):
             if found.group(2) != "0":
                 raise RuntimeError("%s: poisoned output beat" % test)
             edges.append(int(found.group(1)))
-    if len(edges) != sum(entry[4] for entry in windows):
-        raise RuntimeError("%s: %d output beats traced" % (test, len(edges)))
+        elif line.startswith("bank reads "):
+            reads.append(int(line.split()[2]))
+    beats = sum(entry[3] for entry in windows)
+    if len(edges) != beats or len(reads) != beats:
+        raise RuntimeError("%s: %d output beats and %d read counts traced, %d expected" % (
+            test, len(edges), len(reads), beats))
     rates = []
     base = 0
-    for first, last, sequences, read_per_beat, beats in windows:
-        cycles = edges[base + last // BEAT] - edges[base + first // BEAT]
+    for first, last, sequences, extent_beats in windows:
+        start = base + first // BEAT
+        end = base + last // BEAT
+        cycles = edges[end] - edges[start]
+        read_per_beat = (reads[end] - reads[start]) * BEAT / (last - first)
         rates.append(((last - first) / cycles, sequences / cycles, 256 / (8 + read_per_beat), read_per_beat))
-        base += beats
+        base += extent_beats
     return rates
 
 
@@ -141,20 +145,21 @@ def main():
     folder = os.path.join(arguments.build, "cases")
     os.makedirs(folder, exist_ok=True)
     print("%-22s %5s %-4s %s" % ("case", "lanes", "unit", "per cycle, two extents of each of seeds %s" % ", ".join(map(str, SEEDS))))
-    for name, size, builder, lanes, unit in CASES:
-        if arguments.only and name not in arguments.only:
-            continue
+    for lanes in LANES:
         binary = os.path.join(arguments.build, "lanes%d" % lanes, "dcmp_tb")
-        values = []
-        for seed in SEEDS:
-            test, windows = generate(folder, name, size, builder, seed)
-            values += measure(binary, folder, test, windows)
-        column = [(entry[0] if unit == "B" else entry[1]) for entry in values]
-        bounds = [entry[2] for entry in values]
-        reads = [entry[3] for entry in values]
-        print("%-22s %5d %-4s %.3f to %.3f  (%s)  R %.2f to %.2f, 256/(8+R) %.2f to %.2f" % (
-            name, lanes, unit, min(column), max(column), " ".join("%.3f" % value for value in column),
-            min(reads), max(reads), min(bounds), max(bounds)))
+        for name, size, builder, unit in CASES:
+            if arguments.only and name not in arguments.only:
+                continue
+            values = []
+            for seed in SEEDS:
+                test, windows = generate(folder, name, size, builder, seed)
+                values += measure(binary, folder, test, windows)
+            column = [(entry[0] if unit == "B" else entry[1]) for entry in values]
+            bounds = [entry[2] for entry in values]
+            reads = [entry[3] for entry in values]
+            print("%-22s %5d %-4s %.3f to %.3f  (%s)  R %.2f to %.2f, 256/(8+R) %.2f to %.2f" % (
+                name, lanes, unit, min(column), max(column), " ".join("%.3f" % value for value in column),
+                min(reads), max(reads), min(bounds), max(bounds)))
 
 
 if __name__ == "__main__":

@@ -13,6 +13,8 @@ for name in design["files"] + design["bench"]["files"]:
     print(name)
 ')
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+# the read counter reaches inside the design, so only this build binds it into the bench
+sources+=(scripts/rates/bank_reads.sv)
 
 # The lane count is a parameter of dcmp, below the bench's top, so the one-lane build
 # compiles a copy of dcmp.v with its default changed.
