@@ -311,31 +311,49 @@ The copier places at most two entries and 32 bytes per cycle. An entry of L byte
 max(1, ceil(L / 32)) cycles, and each paired launch saves one cycle, since it places the last bytes of
 one entry and the first bytes of the next. Release 1.0 placed one entry per cycle. Per 32 output
 bytes the banks take 8 write words and R read words, so the rate is at most 256 / (8 + R) bytes per
-cycle, and 16 B/cycle needs R of 8 or less.
+cycle, and 16 B/cycle needs R of 8 or less. The copier reads a far match in chunks that fit in eight
+words. The first chunk of an entry with L < 4 literals holds at most 29 + L bytes, and each later chunk
+ends at a word boundary, so two chunks of one match share a word unless the first ends on a boundary.
+A 16-byte match reads 4.75 words on average, and a 64-byte match 17.5, or about 16.9 from a word-aligned
+source.
+
+Far offsets are uniform from 257 to the bytes produced, at most 65,535. Near and far offsets are
+uniform from 1 to 256 for a fifth of the matches and from 1 to 65,535 for the rest, neither beyond the
+bytes produced.
 
 .. list-table::
    :header-rows: 1
 
    * - workload
      - bound
-   * - sequences of 8 to 40 bytes, half their bytes in matches
+   * - sequences of 8 to 40 bytes, half their bytes in matches, near and far offsets
      - 16 B/cycle, set by the staging port
-   * - 16-byte sequences, 8 literals and an 8-byte match
+   * - 16-byte sequences, 8 literals and an 8-byte match, far offsets
      - about 16 B/cycle
-   * - 16-byte all-match sequences
-     - 256 / (8 + R), which is 14.6 B/cycle at R = 9.5 (random alignment, where a 16-byte match reads 4.75 words on average) and 14.8 at the 9.28 measured in release 1.0's bench
+   * - 16-byte all-match sequences, far offsets
+     - 256 / (8 + R), which is 14.6 B/cycle at R = 9.5
+   * - 64-byte all-match sequences, far offsets
+     - 256 / (8 + R), which is 15.3 B/cycle at R = 8.75, and 15.6 at R = 8.44 with offsets that are multiples of 4
    * - skewed mix: three 4-byte matches and one sequence of 26 literals and a 26-byte match, repeated, far offsets
      - 16 B/cycle, set by the staging port (12.8 without pairing, 64 bytes in 5 cycles)
-   * - 4 to 12-byte sequences
+   * - 24-byte matches at offset 40
+     - 16 B/cycle, set by the staging port, as the forwarding registers serve them
+   * - 4 to 12-byte sequences, near and far offsets
      - one sequence per cycle
 
-The all-match case stays below the required 16 B/cycle. Eight single-ported 4-byte banks give 16
-accesses in two cycles, while 32 bytes of 16-byte matches need 8 writes and about 9.5 reads, and the
-kit has only single-ported RAMs. Pairing recovers only losses below that bound whose cause is not the
-banks. Measured by ``make bench`` at commit 60fba7a: the skewed mix runs at 16.000 B/cycle with 574 paired
-launches, while 560 joins were refused for bank conflicts (about half, more than the table's third,
-without cost, as the staging port sets the pace); the all-match case runs at 14.003 against 14.81,
-with six record credits taking its credit stalls from 11 to 7 cycles (13.98 in release 1.0).
+The two all-match cases stay below the required 16 B/cycle. Eight single-ported 4-byte banks give 16
+accesses in two cycles, while 32 bytes need 8 writes and about 9.5 reads for 16-byte matches and 8.75
+for 64-byte matches, a match read always wins its bank, and the kit has only single-ported RAMs.
+Pairing recovers only losses below that bound whose cause is not the banks. In ``make bench`` at commit
+60fba7a the skewed mix made 574 paired launches, while 560 joins were refused for bank conflicts, about
+half, more than the table's third, without cost, as the staging port sets the pace.
+
+We measure every rate in steady state with ``make rates``, as the README's Rates at 16-byte sequences
+describes. 16-byte matches at far offsets run at 13.62 to 13.98 B/cycle against 14.6, and 64-byte
+matches at 15.09 to 15.17 against 15.3, or 15.44 to 15.51 against 15.6 with offsets that are multiples
+of 4. Every other case above runs at 16.00 to 16.01 B/cycle, and the 4 to 12-byte sequences at 1.000 per cycle.
+The figures are for two parser lanes, the delivered value. At one lane every case gives the same
+figures, and three lanes carry no rate.
 
 The staging port caps the output at one beat every two cycles, so the units before it need headroom.
 At the skewed mix and 16 B/cycle the loads are:

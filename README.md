@@ -29,9 +29,11 @@ spare gates and flops in its base layers for fixes in metal alone; a metal-only 
 of every kind was rehearsed on a copy of its database (run 43) and kept the base layers, and its
 database can be handed over (`make handoff-check-rehearsal`, runs 45 and 46). Requirement 4 (one
 32-byte beat every two cycles while sequences average 16 bytes or more, for any mix of lengths) is
-not met in one case: `all_match_16`, 16-byte matches, runs at 14.00 B/cycle against 16, below the
-bound of 14.81 B/cycle that the eight single-ported history banks set. It stands in
-`signoff/pending`. The block is closed flat: `dcmp` is the only level, so its timing is flat timing.
+not met in two cases, both held by the eight single-ported history banks. 16-byte matches at far
+offsets (`all_match_16`) run at 13.62 to 13.98 B/cycle against a bound of 14.6, and 64-byte matches
+at far offsets (`all_match_64`) at 15.09 to 15.17 against 15.3, or 15.44 to 15.51 against 15.6 when
+the offsets are multiples of 4. Both stand in `signoff/pending`. The block is closed flat: `dcmp`
+is the only level, so its timing is flat timing.
 
 ## Targets and results
 
@@ -48,12 +50,13 @@ figures. Release 1.2's and 1.1's figures are in their sections below.
 | scan shift | 100 MHz | shift mode met at every corner in the same run; 16 of 16 chains shift in simulation, spare flops included | 42, `make scan-sim` in run 44 |
 | uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 42 |
 | clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 41.6 ps slew, 8.7 ps port skew, 31.1 ps skew | 42 |
-| output rate, sequences of 8 to 40 bytes | >= 16.0 B/cycle | 16.0 B/cycle | 42, bench `workload` |
-| sequence rate, sequences of 4 to 12 bytes | >= 1.0 per cycle | 1.002 per cycle | 42, bench `short` |
-| 16-byte sequences, 8 literals and an 8-byte match | >= 15.84 B/cycle (within 1% of 16) | 16.00 B/cycle | 42, bench `boundary` |
-| 16-byte mean of mixed lengths (`skewed_16`) | >= 15.84 B/cycle | 16.00 B/cycle | 42, bench `boundary` |
-| 16-byte matches (`all_match_16`) | 16 B/cycle | 14.00 B/cycle, not met (bound 14.81) | 42, bench `boundary` |
-| 24-byte matches at offset 40 | >= 15.5 B/cycle | 16.01 B/cycle | 42, bench `boundary` |
+| output rate, sequences of 8 to 40 bytes at near and far offsets (`workload`) | >= 16.0 B/cycle | 16.00 B/cycle | `make rates` at 61fc89f |
+| sequence rate, sequences of 4 to 12 bytes at near and far offsets (`short`) | >= 1.0 per cycle | 1.000 per cycle | `make rates` at 61fc89f |
+| 16-byte sequences, 8 literals and an 8-byte match at far offsets (`half_match_16`) | >= 15.84 B/cycle (within 1% of 16) | 16.00 to 16.01 B/cycle | `make rates` at 61fc89f |
+| 16-byte mean of mixed lengths at far offsets (`skewed_16`) | >= 15.84 B/cycle | 16.00 B/cycle | `make rates` at 61fc89f |
+| 16-byte matches at far offsets (`all_match_16`) | >= 15.84 B/cycle | 13.62 to 13.98 B/cycle, not met (bound 14.6) | `make rates` at 61fc89f |
+| 64-byte matches at far offsets (`all_match_64`) | >= 15.84 B/cycle | 15.09 to 15.17 B/cycle, not met (bound 15.3); 15.44 to 15.51 at offsets that are multiples of 4, not met (bound 15.6) | `make rates` at 61fc89f |
+| 24-byte matches at offset 40 (`offset_40`) | >= 15.5 B/cycle | 16.00 B/cycle | `make rates` at 61fc89f |
 | bank latency without contention | <= 9 cycles | 8 cycles worst over 2,810 sequences, 652 of them placed as entry B | `make bench` at commit 60fba7a (release 1.1; no later release changed the data path) |
 | outline | about 1.3:1, frozen since release 1.0 | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 52.5% utilization | 42 |
 | spare cells | about 60 groups of about 20 cells, about 1.2% of the placed cells | 60 groups of 22 cells, 1,320 cells, 1.27% of 103,660; the spare check passes | 42, `make spare-check` in run 44 |
@@ -78,19 +81,50 @@ lanes, the queues' prefetch and the copier's second entry slot.
 ### Rates at 16-byte sequences
 
 The requirement asks for one 32-byte beat every two cycles (16 B/cycle) while sequences average
-16 bytes or more, for any mix of lengths. The figures are from the bench run `boundary` in run 36
-(commit 60fba7a), beside release 1.0's (run 30). Release 1.2 reads the same figures (runs 39 and 40):
+16 bytes or more, for any mix of lengths. Every rate figure in this README and in the specification
+is a steady-state figure from `make rates` (commit 61fc89f), measured as follows.
 
-| case | release 1.0 | release 1.1 | bound | why |
+- `m_axis_tready` is always high and the input runs at full rate.
+- The figure is output bytes (or sequences) over cycles from the beat 4 KiB into a 24 KiB extent
+  (8 KiB into a 48 KiB one, 12 KiB into a 96 KiB one) to the beat 1.5 KiB before its end.
+- Each case runs two extents for each of four seeds, and the lowest and highest of the eight
+  figures are given.
+
+Far offsets are uniform from 257 to the bytes produced, at most 65,535. Near and far offsets are
+uniform from 1 to 256 for a fifth of the matches and from 1 to 65,535 for the rest, neither beyond
+the bytes produced. The bound is the lower of the staging port's 16 B/cycle and the banks'
+256 / (8 + R), where R is the bank read words per 32 bytes that the copier issues in the measured
+window.
+
+| case | extents and offsets | B/cycle | bound | result |
 |---|---|---|---|---|
-| `half_match_16`: 8 literals and an 8-byte match | 16.00 | 16.00 B/cycle | 16.00 (staging port) | meets the requirement |
-| `skewed_16`: three 4-byte matches and one 52-byte sequence | 12.87 | 16.00 B/cycle | 16.00 (staging port) | meets the requirement: the copier now places two entries in one cycle (a paired launch) where the join conditions hold |
-| `all_match_16`: 16-byte matches | 13.98 | 14.00 B/cycle | 14.81 (banks, 256 / (8 + R), R = 9.28) | below the requirement: the eight single-ported banks need about 9.3 read words per 32 bytes, and a read always wins its bank, so write buffers fill. The largest loss that is not the banks, the copier's record credits in flight, fell from 11 to 7 cycles with six credits; the kit has only single-port RAMs |
+| `half_match_16`: 8 literals and an 8-byte match | 24 KiB after 512 literals, far offsets | 16.00 to 16.01 | 16 (staging port) | meets the requirement |
+| `skewed_16`: three 4-byte matches and a sequence of 26 literals and a 26-byte match | 24 KiB after 512 literals, far offsets | 16.00 | 16 (staging port) | meets the requirement, with two entries placed in one cycle (a paired launch) where the join conditions hold |
+| `workload`: sequences of 8 to 40 bytes, half their bytes in matches | 96 KiB, near and far offsets | 16.00 | 16 (staging port) | meets the requirement |
+| `offset_40`: 24-byte matches | 24 KiB after 40 literals, offset 40 | 16.00 | 16 (staging port) | meets the requirement, from the forwarding registers |
+| `all_match_16`: 16-byte matches | 24 KiB after 512 literals, far offsets | 13.62 to 13.98 | 14.6 (R = 9.5) | below the requirement |
+| `all_match_16` | 96 KiB after 512 literals, far offsets | 13.83 to 13.95 | 14.6 (R = 9.5) | below the requirement |
+| `all_match_64`: 64-byte matches | 96 KiB after 512 literals, far offsets | 15.09 to 15.17 | 15.3 (R = 8.75) | below the requirement |
+| `all_match_64` | 96 KiB after 512 literals, far offsets rounded down to multiples of 4 (260 to 65,532) | 15.44 to 15.51 | 15.6 (R = 8.44) | below the requirement |
+
+Both misses are the banks'. Per 32 output bytes the eight single-ported banks have 16 accesses in
+two cycles for 8 write words and R read words, and a match read always wins its bank, so the write
+buffers fill. The copier reads a far match in chunks that fit in eight words, so a 16-byte match
+reads 4.75 words on average and a 64-byte match 17.5. From a word-aligned source a 64-byte match
+still reads about 16.9 words, because the first chunk of an entry without literals holds 29 bytes
+and shares a word with the next. The kit has only single-ported RAMs.
+
+Every figure is for two parser lanes, the delivered value. At one lane every case gives the same
+figures. Three lanes were not measured and carry no rate.
 
 ## Known limits
 
-- `all_match_16` stays below the requirement at 14.00 B/cycle (run 39), as the table above gives;
-  `signoff/pending` holds it with its figure and bound.
+- 16-byte matches at far offsets (`all_match_16`) run at 13.62 to 13.98 B/cycle against the
+  banks' bound of 14.6, below the requirement, as the table above gives. `signoff/pending` holds it
+  with its figure, bound and cause.
+- 64-byte matches at far offsets (`all_match_64`) run at 15.09 to 15.17 B/cycle against the banks'
+  bound of 15.3, and at 15.44 to 15.51 against 15.6 when the offsets are multiples of 4, below the
+  requirement. `signoff/pending` holds it with its figures, bounds and cause.
 - In the mutants check of run 42, mutants 8, 12 and 21 survive the sign-off bench. 8 and 21 are
   proved equal to the design on their units (commit 8fbc273). 12 (slot 0 of the assembler's record
   queue keeps its data through a core reset) has no test and its proof ends undecided. Mutant 7
