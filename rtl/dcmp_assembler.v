@@ -147,6 +147,8 @@ module dcmp_assembler (
     // A count unlike dlen poisons a beat only when the decoded bytes end short inside it. Bytes
     // past dlen fall outside tkeep, and a full beat before a short end is sent as decoded.
     wire         size_short = has_bytes && head_end && (head_count < span);
+    // A format error found once the good bytes reach dlen lies past the packet's end.
+    wire         format_inside = head_format && !(reaches && (head_count >= span));
     wire         integrity_seen = status_integrity || bad;
     wire [1:0]   final_status = integrity_seen ? STATUS_INTEGRITY : format_seen ? STATUS_FORMAT : STATUS_OK;
 
@@ -216,7 +218,7 @@ module dcmp_assembler (
     // A last beat that reaches dlen before the end record waits here in
     // EXCESS, since the end record still decides its completion status.
     wire emit_record = record_step && has_bytes;
-    wire poison_record = (state == POISON) || bad || status_format || head_format || size_short;
+    wire poison_record = (state == POISON) || bad || status_format || format_inside || size_short;
     wire beat_offered = beat_valid && (state != EXCESS);
 
     always @(posedge clk_core) begin

@@ -1062,7 +1062,8 @@ module dcmp_parser #(
             check_bad = (check_match != 11'd0) & ((check_offset == 16'd0) | ({8'd0, check_offset} > base_produced + {10'd0, lane_pre_match}));
             check_bad = check_bad | ({10'd0, lane_after} > base_remaining);
             if (i == 0) begin
-                check_bad = check_bad | item_error | (item_end & ({10'd0, lane_after} != base_remaining));
+                // an extent that ends short of dlen is the assembler's to fill, after its last sequence
+                check_bad = check_bad | item_error;
             end
             lane_keep[i] = item_valid[i] & ~drop_items & ~any_bad;
             lane_bad[i] = lane_keep[i] & check_bad;
