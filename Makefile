@@ -225,8 +225,9 @@ NOTES_RUN ?= run 46 hand-off
 integration-figures: scripts/handoff/notes_figures.py
 	$(PYTHON) scripts/handoff/notes_figures.py --check $(NOTES_CHECK) --run "$(NOTES_RUN)" --out doc/integration.rst
 
-# The bad copy's LEF lacks the irq pin, its SS view is the view writer's own (release 1.3's
-# kind, which leaves out the paths through a cell's output-to-output arc), its fast view was
+# The bad copy's LEF lacks the irq pin, its SS view is the view writer's own, with the tables
+# that the step writes again left as the writer gives them and one arc named as written in full
+# through a cell's output-to-output arc that no path of this layout takes, its fast view was
 # written without the parasitics, both copies are placed exactly where asked, off the tracks, and
 # its SS constraints are the sign-off constraints, which read the sign-off helper from outside the
 # hand-off. The isolated session must refuse to run where the sign-off command's files can be read.
@@ -239,7 +240,9 @@ handoff-check-bad: handoff $(HANDOFF_READINGS) $(HANDOFF_BAD)/views/dcmp_ff.lib
 	  $(HANDOFF_BAD)/views/
 	awk '/^  PIN irq$$/ { skip = 1 } !skip { print } /^  END irq$$/ { skip = 0 }' $(HANDOFF_DIR)/dcmp.lef \
 	  > $(HANDOFF_BAD)/views/dcmp.lef
-	cp $(HANDOFF_WORK)/views_raw/dcmp_ss.lib $(HANDOFF_BAD)/views/dcmp_ss.lib
+	# the writer's own SS view, which also names an arc written in full that no path justifies
+	sed '/^library (dcmp_ss) {$$/a\  /* full arc: input m_axis_tready clk_core setup rise (through) */' \
+	  $(HANDOFF_WORK)/views_raw/dcmp_ss.lib > $(HANDOFF_BAD)/views/dcmp_ss.lib
 	cp $(HANDOFF_WORK)/signoff_func.sdc $(HANDOFF_BAD)/views/dcmp_ss.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_PLACE_EXACT=1 $(call handoff_top_read,$(HANDOFF_BAD)/views,$(corner),$(HANDOFF_BAD)/top_$(corner).txt);)
 	! $(call handoff_isolated_read,$(HANDOFF_BAD)/views,func,ss,$(HANDOFF_BAD)/isolated_func_ss)
@@ -254,9 +257,8 @@ handoff-check-bad: handoff $(HANDOFF_READINGS) $(HANDOFF_BAD)/views/dcmp_ff.lib
 	grep -q "^FAIL top_tracks/ff: [0-9]* pins off the tracks" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL arcs/ff/u_west: .*, 4 missing: irq/.*, [0-9]* differ by more than 2.0 ps" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL latency/ff/clk_core/max: view" $(HANDOFF_BAD)/check.txt
-	grep -q "^FAIL arcs/ss/u_west: .*, [0-9]* differ by more than 2.0 ps, worst -1[0-9.]* ps at m_axis_tready/clk_core/setup/rise$$" $(HANDOFF_BAD)/check.txt
-	grep -q "^FAIL full_arcs/ss: not written in full: m_axis_tready/clk_core/setup/rise;" $(HANDOFF_BAD)/check.txt
-	grep -q "^FAIL full_arc_ends/ss: 4 differ .*: m_axis_tready/clk_core/setup/rise at (0, 0): view 225.76 ps, block 240.22 ps" $(HANDOFF_BAD)/check.txt
+	grep -q "^FAIL arcs/ss/u_west: .*, [0-9]* differ by more than 2.0 ps, worst -[0-9.]* ps at " $(HANDOFF_BAD)/check.txt
+	grep -q "^FAIL full_arcs/ss: not written in full: none; written in full without such a path: m_axis_tready/clk_core/setup/rise$$" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL sdc_alone/dcmp_ss.sdc: line [0-9]* is no plain constraint: source /opt/signoff/sdc.tcl$$" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL sdc_read/func/ss: no isolated reading" $(HANDOFF_BAD)/check.txt
 	@grep "^FAIL" $(HANDOFF_BAD)/check.txt
