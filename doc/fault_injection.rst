@@ -231,7 +231,7 @@ Results
 -------
 
 Run with the job above (2 extents, 34 input beats, 59 output beats) on release 1.3.1's RTL with the
-copier's mends of commits c2a3be6, 74e7a76 and 620660f and the parser's of commit d6d5f95. The
+copier's mends of commits ad8ef8d, 8e7e6ac and 9996d44 and the parser's of commit 8392879. The
 sites count the directed case. Release 1.3.1's RTL itself passes its 272 sites and fails the
 directed case. The first run on commit 2783a43 (the RTL of commit 23c5bc9) gave 271 of 272, the miss
 below.

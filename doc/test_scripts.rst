@@ -369,7 +369,7 @@ On release 1.3.1's RTL, with each format case run alone, the first seven literal
 with ``pass 0 poisoned`` and the one-beat packets pass. Clen 290 and 288 fail with ``beat 19:
 poisoned, but its bytes decode before the format error``, and the short beat fails at beat 16.
 ``reset_lite`` fails with ``no close beat of tag 124 after overlapping lite and core resets``.
-With the parser of commit d6d5f95 and the assembler output of commit adc4142, all of these pass.
+With the parser of commit 8392879 and the assembler output of commit 7704743, all of these pass.
 
 The format run still fails on both RTLs at older cases. An extent that decodes 7 bytes short of
 dlen poisons beat 51, whose bytes all decode, where poison must start at beat 52. Three extents whose
@@ -428,8 +428,8 @@ offsets from a generator of its own. With ``+test=inject``, ``+kind=inject_pairs
   its replay, so it completes INTEGRITY with ``REPLAYED``. ``ERR_CAPTURE`` is read, three clean
   1,000-byte extents follow, and ``ERR_CAPTURE`` must then read 0, since a read clears it.
 
-The copier's mends are those of commits c2a3be6, 74e7a76 and 620660f, and the parser's of commit
-d6d5f95. Results of the sources that ``make bench`` builds, one case at a time:
+The copier's mends are those of commits ad8ef8d, 8e7e6ac and 9996d44, and the parser's of commit
+8392879. Results of the sources that ``make bench`` builds, one case at a time:
 
 ==================  ==================================================================  ===================================================
 case                release 1.3.1 RTL (77976a8)                                         with the mends
