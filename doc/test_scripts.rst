@@ -371,10 +371,11 @@ poisoned, but its bytes decode before the format error``, and the short beat fai
 ``reset_lite`` fails with ``no close beat of tag 124 after overlapping lite and core resets``.
 With the parser of commit 8392879 and the assembler output of commit 7704743, all of these pass.
 
-The format run still fails on both RTLs at older cases. An extent that decodes 7 bytes short of
-dlen poisons beat 51, whose bytes all decode, where poison must start at beat 52. Three extents whose
-dlen ends at a sequence's end, with a further sequence after it and dlen not a multiple of 32,
-poison their last beat, although every byte of it decodes.
+With those commits alone the format run still fails at older cases. An extent that decodes 7 bytes
+short of dlen poisons beat 51, whose bytes all decode, where poison must start at beat 52. Three
+extents whose dlen ends at a sequence's end, with a further sequence after it and dlen not a
+multiple of 32, poison their last beat, although every byte of it decodes. Release 1.3.1's RTL
+fails the same extents. With the parser and assembler of commit d021152 all 12 runs pass.
 
 History probe
 -------------
