@@ -24,12 +24,12 @@ Figures of this hand-off
 
 .. begin figures
 
-.. Written by scripts/handoff/notes_figures.py from runs/46_handoff_check.txt (run 46 hand-off);
+.. Written by scripts/handoff/notes_figures.py from runs/47_handoff_check.txt (run 47 hand-off);
    make integration-figures writes this part again. Edit the script, not these lines.
 
-``make handoff-check`` on this hand-off: 98 passed, 0 failed (run 46 hand-off).
+``make handoff-check`` on this hand-off: 98 passed, 0 failed (run 47 hand-off).
 
-**Clock trees** (run 46 hand-off): latency in the views, from the earliest to the latest rising edge at a
+**Clock trees** (run 47 hand-off): latency in the views, from the earliest to the latest rising edge at a
 register, without OCV, and the mean arrival that resolves the port budgets of each mode.
 
 .. list-table::
@@ -40,31 +40,31 @@ register, without OCV, and the mean arrival that resolves the port budgets of ea
      - TT
      - FF
    * - ``clk_core`` latency in the views
-     - 290.65 to 376.10 ps
-     - 220.31 to 288.99 ps
-     - 178.87 to 239.14 ps
+     - 312.31 to 388.25 ps
+     - 235.03 to 293.11 ps
+     - 190.39 to 238.90 ps
    * - ``clk_lite`` latency in the views
-     - 312.37 to 327.38 ps
-     - 231.87 to 241.67 ps
-     - 183.28 to 192.47 ps
+     - 319.60 to 333.89 ps
+     - 237.05 to 248.55 ps
+     - 188.50 to 198.59 ps
    * - mean arrival, functional, ``clk_core``
-     - 347.53 ps
-     - 259.63 ps
-     - 210.29 ps
+     - 365.44 ps
+     - 271.36 ps
+     - 218.72 ps
    * - mean arrival, functional, ``clk_lite``
-     - 353.97 ps
-     - 258.35 ps
-     - 203.01 ps
+     - 361.97 ps
+     - 264.49 ps
+     - 207.95 ps
    * - mean arrival, shift, ``clk_core``
-     - 346.52 ps
-     - 259.17 ps
-     - 209.90 ps
+     - 365.90 ps
+     - 271.71 ps
+     - 218.68 ps
    * - mean arrival, shift, ``clk_lite``
-     - 353.97 ps
-     - 258.35 ps
-     - 203.01 ps
+     - 361.97 ps
+     - 264.49 ps
+     - 207.95 ps
 
-**Port slack, hand-off minus sign-off constraints** (run 46 hand-off), the same at every port of a clock
+**Port slack, hand-off minus sign-off constraints** (run 47 hand-off), the same at every port of a clock
 within 0.1 ps: inputs gain, outputs lose.
 
 .. list-table::
@@ -75,23 +75,23 @@ within 0.1 ps: inputs gain, outputs lose.
      - TT
      - FF
    * - functional, ``clk_core`` inputs
-     - +26.51 to +26.52 ps
-     - +19.26 to +19.27 ps
-     - +14.33 to +14.34 ps
+     - +24.83 to +24.84 ps
+     - +18.79 to +18.80 ps
+     - +14.48 to +14.49 ps
    * - functional, ``clk_lite`` inputs
-     - +23.11 to +23.12 ps
-     - +16.64 to +16.65 ps
-     - +12.74 to +12.75 ps
+     - +23.29 to +23.30 ps
+     - +16.79 to +16.80 ps
+     - +12.99 to +13.00 ps
    * - shift, ``clk_core`` inputs
-     - +25.25 to +25.26 ps
-     - +18.60 to +18.61 ps
-     - +14.30 to +14.31 ps
+     - +25.15 ps
+     - +18.31 to +18.32 ps
+     - +14.57 to +14.58 ps
    * - shift, ``clk_lite`` inputs
-     - +23.11 to +23.12 ps
-     - +16.64 to +16.65 ps
-     - +12.74 to +12.75 ps
+     - +23.29 to +23.30 ps
+     - +16.79 to +16.80 ps
+     - +12.99 to +13.00 ps
 
-**Least port slack under the hand-off's functional constraints** (run 46 hand-off), with the
+**Least port slack under the hand-off's functional constraints** (run 47 hand-off), with the
 driving cell that they give at every input; the port in parentheses.
 
 .. list-table::
@@ -102,23 +102,23 @@ driving cell that they give at every input; the port in parentheses.
      - TT
      - FF
    * - streams and replay sideband
-     - setup +119.5 ps (``m_axis_tready``), hold +72.6 ps (``s_axis_tuser[7]``)
-     - setup +280.4 ps (``m_axis_tready``), hold +47.2 ps (``s_axis_tdata[236]``)
-     - setup +360.0 ps (``m_axis_tready``), hold +28.4 ps (``s_axis_tdata[236]``)
+     - setup +121.5 ps (``m_axis_tready``), hold +71.5 ps (``s_axis_tuser[2]``)
+     - setup +275.0 ps (``m_axis_tready``), hold +44.5 ps (``s_axis_tuser[2]``)
+     - setup +359.5 ps (``m_axis_tready``), hold +27.8 ps (``s_axis_tuser[1]``)
    * - AXI4-Lite and ``irq``
-     - setup +620.3 ps (``s_axil_arvalid``), hold +132.2 ps (``s_axil_wdata[0]``)
-     - setup +849.6 ps (``s_axil_arvalid``), hold +61.7 ps (``s_axil_wdata[0]``)
-     - setup +974.3 ps (``s_axil_arvalid``), hold +23.8 ps (``s_axil_wdata[0]``)
+     - setup +650.5 ps (``s_axil_arvalid``), hold +150.6 ps (``s_axil_awaddr[2]``)
+     - setup +869.4 ps (``s_axil_arvalid``), hold +74.2 ps (``s_axil_awaddr[2]``)
+     - setup +988.5 ps (``s_axil_arvalid``), hold +29.6 ps (``s_axil_awaddr[2]``)
    * - resets
-     - setup +498.4 ps (``rst_core_n``), hold +116.1 ps (``rst_core_n``)
-     - setup +574.3 ps (``rst_core_n``), hold +63.1 ps (``rst_core_n``)
-     - setup +614.7 ps (``rst_core_n``), hold +31.7 ps (``rst_lite_n``)
+     - setup +511.3 ps (``rst_core_n``), hold +103.8 ps (``rst_core_n``)
+     - setup +581.8 ps (``rst_core_n``), hold +58.5 ps (``rst_core_n``)
+     - setup +617.3 ps (``rst_core_n``), hold +34.2 ps (``rst_core_n``)
    * - scan
-     - setup +399.5 ps (``scan_in[15]``), hold +85.7 ps (``scan_in[2]``)
-     - setup +489.4 ps (``scan_in[15]``), hold +52.6 ps (``scan_in[13]``)
-     - setup +538.0 ps (``scan_in[15]``), hold +31.8 ps (``scan_in[13]``)
+     - setup +337.2 ps (``scan_in[14]``), hold +89.1 ps (``scan_in[13]``)
+     - setup +454.1 ps (``scan_in[14]``), hold +54.8 ps (``scan_in[13]``)
+     - setup +521.7 ps (``scan_in[14]``), hold +34.2 ps (``scan_in[13]``)
 
-**The views against the routed block's own timing** (run 46 hand-off). Every arc of both copies at the
+**The views against the routed block's own timing** (run 47 hand-off). Every arc of both copies at the
 check's operating point; the tables written again from the block's own timing at the ends of
 their axes; the writer's own tables at the ends of their axes, as a figure.
 
@@ -133,24 +133,24 @@ their axes; the writer's own tables at the ends of their axes, as a figure.
      - writer's other tables at their ends
    * - SS
      - 45.34 / 38.02 ps, 10 fF
-     - 2968 of 2968, worst -1.06 ps (``m_axis_tready/clk_core/setup/fall``); east copy worst -1.06 ps
-     - 73: 1 through an output-to-output arc (m_axis_tready/clk_core/setup/rise at corner 0 0 through u_assembler.u_output._4041_ FAx1_ASAP7_75t_L CON->SN), 73 where the writer's table differed
-     - 292 ends within 2 ps
-     - worst -0.98 ps (``m_axis_tready/clk_core/setup/fall``)
+     - 2968 of 2968, worst -1.06 ps (``s_axis_tdata[249]/clk_core/setup/rise``); east copy worst -1.06 ps
+     - 72: 0 through an output-to-output arc, 72 where the writer's table differed
+     - 288 ends within 2 ps
+     - worst -0.98 ps (``s_axis_tdata[252]/clk_core/setup/fall``)
    * - TT
      - 28.78 / 24.86 ps, 10 fF
-     - 2968 of 2968, worst -1.12 ps (``scan_in[13]/clk_core/setup/rise``); east copy worst -1.12 ps
-     - 74: 0 through an output-to-output arc, 74 where the writer's table differed
-     - 296 ends within 2 ps
-     - worst -0.94 ps (``scan_in[13]/clk_core/setup/fall``)
+     - 2968 of 2968, worst -1.24 ps (``s_axis_tdata[252]/clk_core/setup/rise``); east copy worst -1.24 ps
+     - 72: 0 through an output-to-output arc, 72 where the writer's table differed
+     - 288 ends within 2 ps
+     - worst -0.99 ps (``s_axis_tdata[249]/clk_core/setup/fall``)
    * - FF
      - 20.27 / 18.10 ps, 10 fF
-     - 2968 of 2968, worst -0.97 ps (``scan_in[13]/clk_core/setup/fall``); east copy worst -0.97 ps
-     - 74: 0 through an output-to-output arc, 74 where the writer's table differed
-     - 296 ends within 2 ps
-     - worst -0.95 ps (``scan_in[13]/clk_core/setup/rise``)
+     - 2968 of 2968, worst -1.00 ps (``s_axis_tdata[234]/clk_core/setup/fall``); east copy worst -1.00 ps
+     - 76: 0 through an output-to-output arc, 76 where the writer's table differed
+     - 304 ends within 2 ps
+     - worst -1.00 ps (``s_axis_tdata[228]/clk_core/setup/rise``)
 
-**Arcs as the top reads them** (run 46 hand-off), at the check's operating point, west copy: the latest
+**Arcs as the top reads them** (run 47 hand-off), at the check's operating point, west copy: the latest
 setup and hold arcs at the pins against the edge at the block's clock pin, and the range of
 clock-to-output arrivals with the constraints' OCV; the pin in parentheses.
 
@@ -162,47 +162,47 @@ clock-to-output arrivals with the constraints' OCV; the pin in parentheses.
      - TT, ps
      - FF, ps
    * - streams and replay sideband, inputs, ``clk_core``
-     - setup 239.5 (``m_axis_tready``), hold 269.1 (``s_axis_tuser[7]``)
-     - setup 170.4 (``m_axis_tready``), hold 205.3 (``s_axis_tdata[236]``)
-     - setup 142.0 (``m_axis_tready``), hold 174.5 (``s_axis_tdata[236]``)
+     - setup 229.4 (``m_axis_tready``), hold 289.4 (``s_axis_tuser[4]``)
+     - setup 169.2 (``m_axis_tready``), hold 222.9 (``s_axis_tuser[1]``)
+     - setup 136.9 (``m_axis_tready``), hold 186.6 (``s_axis_tuser[1]``)
    * - streams and replay sideband, outputs, ``clk_core``
-     - late 819.8 (``m_axis_tvalid``), early 417.1 (``m_axis_tkeep[9]``)
-     - late 581.4 (``m_axis_tvalid``), early 309.5 (``m_axis_tkeep[9]``)
-     - late 446.3 (``m_axis_tvalid``), early 248.3 (``m_axis_tdata[255]``)
+     - late 805.3 (``m_axis_tuser[7]``), early 437.7 (``m_axis_tkeep[15]``)
+     - late 580.4 (``m_axis_tuser[7]``), early 325.2 (``m_axis_tkeep[15]``)
+     - late 449.2 (``m_axis_tuser[7]``), early 260.7 (``m_axis_tdata[31]``)
    * - AXI4-Lite and ``irq``, inputs, ``clk_lite``
-     - setup 330.4 (``s_axil_arvalid``), hold 163.7 (``s_axil_awaddr[4]``)
-     - setup 196.1 (``s_axil_arvalid``), hold 134.9 (``s_axil_wdata[0]``)
-     - setup 127.0 (``s_axil_arvalid``), hold 115.3 (``s_axil_wdata[0]``)
+     - setup 292.6 (``s_axil_arvalid``), hold 153.5 (``s_axil_awaddr[2]``)
+     - setup 170.4 (``s_axil_arvalid``), hold 126.2 (``s_axil_awaddr[2]``)
+     - setup 108.0 (``s_axil_arvalid``), hold 112.9 (``s_axil_awaddr[2]``)
    * - AXI4-Lite and ``irq``, outputs, ``clk_lite``
-     - late 766.1 (``s_axil_rdata[26]``), early 615.0 (``s_axil_rdata[0]``)
-     - late 531.0 (``s_axil_rdata[26]``), early 435.6 (``irq``)
-     - late 399.2 (``s_axil_rdata[9]``), early 331.4 (``irq``)
+     - late 777.0 (``s_axil_rdata[6]``), early 634.4 (``irq``)
+     - late 541.7 (``s_axil_rdata[6]``), early 449.4 (``s_axil_rdata[15]``)
+     - late 408.6 (``s_axil_rdata[6]``), early 342.3 (``s_axil_rdata[15]``)
    * - resets, inputs, ``clk_core``
-     - setup -126.1 (``rst_core_n``), hold 214.3 (``rst_core_n``)
-     - setup -116.4 (``rst_core_n``), hold 182.5 (``rst_core_n``)
-     - setup -108.5 (``rst_core_n``), hold 162.8 (``rst_core_n``)
+     - setup -159.4 (``rst_core_n``), hold 247.0 (``rst_core_n``)
+     - setup -137.2 (``rst_core_n``), hold 200.6 (``rst_core_n``)
+     - setup -120.5 (``rst_core_n``), hold 173.5 (``rst_core_n``)
    * - resets, inputs, ``clk_lite``
-     - setup -27.8 (``rst_lite_n``), hold 137.2 (``rst_lite_n``)
-     - setup -45.4 (``rst_lite_n``), hold 114.2 (``rst_lite_n``)
-     - setup -48.9 (``rst_lite_n``), hold 102.1 (``rst_lite_n``)
+     - setup -16.5 (``rst_lite_n``), hold 126.7 (``rst_lite_n``)
+     - setup -40.4 (``rst_lite_n``), hold 111.3 (``rst_lite_n``)
+     - setup -47.5 (``rst_lite_n``), hold 102.6 (``rst_lite_n``)
    * - scan, inputs, ``clk_core``
-     - setup -88.3 (``scan_in[5]``), hold 263.9 (``scan_in[2]``)
-     - setup -80.8 (``scan_in[5]``), hold 200.4 (``scan_in[2]``)
-     - setup -76.1 (``scan_in[5]``), hold 171.0 (``scan_in[13]``)
+     - setup 13.6 (``scan_in[14]``), hold 285.5 (``scan_in[5]``)
+     - setup -9.1 (``scan_in[14]``), hold 217.2 (``scan_in[5]``)
+     - setup -24.4 (``scan_in[14]``), hold 179.9 (``scan_in[5]``)
    * - scan, inputs, ``clk_lite``
-     - setup -67.8 (``scan_in[15]``), hold 171.8 (``scan_in[15]``)
-     - setup -68.6 (``scan_in[15]``), hold 136.8 (``scan_in[15]``)
-     - setup -66.5 (``scan_in[15]``), hold 118.6 (``scan_in[15]``)
+     - setup -57.4 (``scan_in[15]``), hold 168.1 (``scan_in[15]``)
+     - setup -64.1 (``scan_in[15]``), hold 133.4 (``scan_in[15]``)
+     - setup -63.9 (``scan_in[15]``), hold 116.9 (``scan_in[15]``)
    * - scan, outputs, ``clk_core``
-     - late 581.9 (``scan_out[8]``), early 440.3 (``scan_out[5]``)
-     - late 421.1 (``scan_out[8]``), early 323.9 (``scan_out[5]``)
-     - late 330.6 (``scan_out[8]``), early 257.8 (``scan_out[5]``)
+     - late 632.2 (``scan_out[14]``), early 468.4 (``scan_out[10]``)
+     - late 456.9 (``scan_out[14]``), early 342.2 (``scan_out[10]``)
+     - late 358.4 (``scan_out[14]``), early 269.4 (``scan_out[10]``)
    * - scan, outputs, ``clk_lite``
-     - late 604.1 (``scan_out[15]``), early 528.3 (``scan_out[15]``)
-     - late 428.1 (``scan_out[15]``), early 375.8 (``scan_out[15]``)
-     - late 326.8 (``scan_out[15]``), early 287.8 (``scan_out[15]``)
+     - late 596.0 (``scan_out[15]``), early 520.9 (``scan_out[15]``)
+     - late 423.6 (``scan_out[15]``), early 372.9 (``scan_out[15]``)
+     - late 324.7 (``scan_out[15]``), early 286.5 (``scan_out[15]``)
 
-**Ideal clocks** (run 46 hand-off): how much sooner the clock-to-output arcs read when the top leaves
+**Ideal clocks** (run 47 hand-off): how much sooner the clock-to-output arcs read when the top leaves
 the block's clocks ideal, over every output of the west copy.
 
 .. list-table::
@@ -213,23 +213,23 @@ the block's clocks ideal, over every output of the west copy.
      - TT
      - FF
    * - ``clk_core``, late
-     - 401.7 ps
-     - 303.6 to 303.9 ps
-     - 248.1 to 248.2 ps
+     - 414.6 ps
+     - 308.2 to 308.5 ps
+     - 248.3 ps
    * - ``clk_core``, early
-     - 315.2 ps
-     - 234.5 to 234.6 ps
-     - 187.5 ps
+     - 337.4 to 337.5 ps
+     - 249.5 to 249.7 ps
+     - 199.4 ps
    * - ``clk_lite``, late
-     - 354.1 ps
-     - 257.3 ps
-     - 202.6 ps
+     - 360.6 ps
+     - 264.1 to 264.2 ps
+     - 208.7 ps
    * - ``clk_lite``, early
-     - 337.8 ps
-     - 246.7 to 246.8 ps
-     - 192.9 ps
+     - 345.0 ps
+     - 251.9 ps
+     - 198.1 to 198.2 ps
 
-**Scan chains** (run 46 hand-off), traced on the hand-off netlist:
+**Scan chains** (run 47 hand-off), traced on the hand-off netlist:
 
 .. list-table::
    :header-rows: 1
@@ -241,86 +241,86 @@ the block's clocks ideal, over every output of the west copy.
      - inverts
    * - 0
      - ``clk_core``
-     - 1,089
-     - 8
-     - yes
-   * - 1
-     - ``clk_core``
-     - 1,090
-     - 7
-     - yes
-   * - 2
-     - ``clk_core``
-     - 1,089
-     - 6
-     - yes
-   * - 3
-     - ``clk_core``
-     - 1,090
-     - 13
-     - yes
-   * - 4
-     - ``clk_core``
-     - 1,090
-     - 8
-     - no
-   * - 5
-     - ``clk_core``
-     - 1,089
-     - 9
-     - no
-   * - 6
-     - ``clk_core``
      - 1,090
      - 4
      - no
+   * - 1
+     - ``clk_core``
+     - 1,091
+     - 4
+     - yes
+   * - 2
+     - ``clk_core``
+     - 1,091
+     - 9
+     - no
+   * - 3
+     - ``clk_core``
+     - 1,091
+     - 6
+     - yes
+   * - 4
+     - ``clk_core``
+     - 1,091
+     - 11
+     - no
+   * - 5
+     - ``clk_core``
+     - 1,091
+     - 10
+     - yes
+   * - 6
+     - ``clk_core``
+     - 1,091
+     - 8
+     - yes
    * - 7
      - ``clk_core``
-     - 1,089
-     - 3
+     - 1,090
+     - 14
      - no
    * - 8
      - ``clk_core``
-     - 1,090
-     - 6
-     - no
+     - 1,091
+     - 4
+     - yes
    * - 9
      - ``clk_core``
-     - 1,090
-     - 12
-     - no
+     - 1,091
+     - 16
+     - yes
    * - 10
      - ``clk_core``
-     - 1,089
-     - 49
+     - 1,091
+     - 25
      - no
    * - 11
      - ``clk_core``
-     - 1,090
-     - 24
-     - no
+     - 1,091
+     - 60
+     - yes
    * - 12
      - ``clk_core``
-     - 1,089
-     - 14
-     - yes
+     - 1,091
+     - 11
+     - no
    * - 13
      - ``clk_core``
-     - 1,090
-     - 22
+     - 1,091
+     - 5
      - no
    * - 14
      - ``clk_core``
-     - 1,090
-     - 17
+     - 1,091
+     - 16
      - yes
    * - 15
      - ``clk_lite``
      - 1,164
-     - 4
+     - 2
      - no
 
-In all: 17508 stages on 16 chains, 17508 scan flops in the netlist.
+In all: 17527 stages on 16 chains, 17527 scan flops in the netlist.
 
 .. end figures
 
