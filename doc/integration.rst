@@ -10,14 +10,16 @@ SHA-256 sums, the commit and the database. ``make handoff-check`` reads them as 
 sign-off command's files cannot be reached, compares them with the routed block's own timing, and
 prints the figures below; ``make signoff`` runs it after the hand-off and fails when it fails.
 
-The notes describe release 1.3.1's hand-off (commit 0ce825c, run 46): the layout of release 1.3
-(its final DEF equals run 44's by its checksum), with timing views in which every arc that the view
-writer gets wrong is written from the routed block's own timing (see Timing with the views). Every
-figure names the run that gave it. "Run 46 hand-off" is ``make handoff-check`` in the release run;
-the tables between the two generated-figures comments below are written from that run's output
-(``runs/46_handoff_check.txt``) by ``make integration-figures`` (``scripts/handoff/notes_figures.py``),
+The notes describe release 1.4's hand-off as run 47 made it from commit d021152. Release 1.4 is a
+new layout, from new RTL, in release 1.3's floorplan, with the same macro placement, pin order and
+outline. Its final DEF's SHA-256 sum begins with 7efe3cda, and the release run builds the same
+layout again. In its timing views every arc that the view writer gets wrong is written from the routed
+block's own timing (see Timing with the views). Every figure names the run that gave it. "Run 47
+hand-off" is ``make handoff-check`` on run 47's hand-off. The tables between the two
+generated-figures comments below are written from the check's whole output, kept as generated in
+``runs/47_handoff_check.txt``, by ``make integration-figures`` (``scripts/handoff/notes_figures.py``),
 not typed. The notes of earlier releases stand at their own commits: release 1.0's at 7ce4b50,
-release 1.1's and 1.2's at a01bb30, release 1.3's at 47f876d.
+release 1.1's and 1.2's at a01bb30, release 1.3's at 47f876d and release 1.3.1's at 57ed520.
 
 Figures of this hand-off
 ========================
@@ -329,7 +331,8 @@ Placement
 
 The block is 341.28 x 263.52 um, with a 2.16 um margin between its edge and its rows. Its stream pins
 sit on the south edge on M5, the rest on the west edge on M4. The outline, the pins and their tracks
-are release 1.0's; release 1.3's LEF pin section equals release 1.2's.
+are release 1.0's, and release 1.4's LEF is the same file as release 1.3's by its SHA-256 sum
+(ff4d22b6, run 47 hand-off).
 
 - Only R0 and MY keep the stream pins on the south edge. R0 keeps the switch's order from west to
   east. A mirrored copy (MY) reverses it, so the switch's pins facing that copy must run in the
@@ -342,7 +345,7 @@ are release 1.0's; release 1.3's LEF pin section equals release 1.2's.
   multiple of 0.048 um, and a multiple of 2.16 um keeps the rows as well.
 - ``place_macro`` without ``-exact`` moves a copy to the nearest such position. In the hand-off
   check's test floorplan, copies asked for at x = 20 and x = 381.28 came to rest at 20.016 (R0) and
-  381.288 (MY), with every signal pin of both on a track (run 46 hand-off, at each corner).
+  381.288 (MY), with every signal pin of both on a track (run 47 hand-off, at each corner).
 
 The top must keep out of the block on M1 to M7, which the abstract blocks over the whole outline. On M8
 and M9 the top may only join the block's supply straps. The channel in front of the south and west
@@ -380,7 +383,7 @@ other ``clk_core`` edge, whenever either reset is released.
 Each clock pin has its own tree inside the block. The views give its latency as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the top's tree builder takes as the
 pin's insertion delay. The latencies are nominal, without the 5% OCV, from the earliest to the latest
-rising edge at a register; the clock tree table in Figures of this hand-off gives them for each corner (run 46 hand-off),
+rising edge at a register; the clock tree table in Figures of this hand-off gives them for each corner (run 47 hand-off),
 and the check holds each to the routed block's own figure within 2 ps.
 
 Constraints
@@ -408,8 +411,8 @@ while the constraints are read. The hand-off files carry it as numbers instead: 
 budget plus the mean arrival of its clock at that corner, and each output delay its budget minus that
 arrival, both counted from the edge at the block's clock pin. Each file therefore sets
 ``set_propagated_clock [all_clocks]``, and states the arrivals in a comment. At SS, for example, a
-stream input gets -max 847.53 ps and -min 347.53 ps, and a stream output -max 212.47 ps and -min
--347.53 ps (run 46 hand-off). The arrivals are the helper's own figures, from a session that reads the
+stream input gets -max 865.44 ps and -min 365.44 ps, and a stream output -max 194.56 ps and -min
+-365.44 ps (run 47 hand-off). The arrivals are the helper's own figures, from a session that reads the
 sign-off constraints on the final layout with the hand-off's SPEF of that corner; the clock tree
 table in Figures of this hand-off gives them.
 
@@ -417,14 +420,14 @@ table in Figures of this hand-off gives them.
   clock path carries the OCV. Sign-off therefore counts the latest input from that register's late
   edge and the earliest from its early edge. Under the hand-off files the block's slack at every port
   differs from its slack under the sign-off constraints by one offset for each clock and corner:
-  inputs gain and outputs lose the amounts of the offset table in Figures of this hand-off (26.5 ps at SS on
-  ``clk_core`` in functional operation, run 46 hand-off). The hand-off files follow the
+  inputs gain and outputs lose the amounts of the offset table in Figures of this hand-off (24.8 ps at SS on
+  ``clk_core`` in functional operation, run 47 hand-off). The hand-off files follow the
   specification, and sign-off was stricter at the inputs and looser at the outputs by these amounts.
 - In shift mode the open timer passes no clock through a clock gate whose test enable is held at 1.
-  The shift arrival of ``clk_core`` therefore counts only the ungated registers and lies 0.39 to
-  1.01 ps before the functional one (run 46 hand-off), and with the shift files an open timer
-  constrains only the ports of ungated registers: 274 port checks at each corner, against 1,484 in
-  functional operation. Sign-off also times the gated registers.
+  The shift arrival of ``clk_core`` therefore counts only the ungated registers and lies within
+  0.5 ps of the functional one (0.46 ps later at SS, 0.04 ps sooner at FF, run 47 hand-off), and
+  with the shift files an open timer constrains only the ports of ungated registers: 272 port checks
+  at each corner, against 1,484 in functional operation. Sign-off also times the gated registers.
 - The timing views are written from the sign-off constraints without their driving cell, inside the
   build. They hold no port budget (see Timing with the views).
 
@@ -438,22 +441,20 @@ latency, no clock uncertainty, no port budget and no driving cell, so the top ap
   do not, so the top must apply the specification's OCV to cell delays, as the block's constraints
   do. The hand-off check does so.
 - Every arc of each view is the routed block's own timing at the view's table points. The view
-  writer of the place-and-route tool gets two kinds of arc wrong on this layout, and the view step
-  writes their tables again from the block's own timing at every index point, in the same session;
-  the writer's other arcs stay as it wrote them:
+  writer of the place-and-route tool gets two kinds of arc wrong, and the view step writes their
+  tables again from the block's own timing at every index point, in the same session; the writer's
+  other arcs stay as it wrote them:
 
   - It leaves out every path through a cell's arc from one output to another. Among the approved
     cells only the full adder ``FAx1`` (LVT, RVT and SLVT) has one, from CON to SN, found by query
-    on each corner's libraries. At SS the block's worst path from ``m_axis_tready`` (rising, setup
-    at ``clk_core``) passes the full adder ``u_assembler.u_output._4041_`` that way, and release
-    1.3's view gave that arc as 225.76 ps where the block gives 240.22 ps, 14.46 ps optimistic at
-    zero transition (runs 44 and 46). At TT and FF no arc's worst path passes such a cell.
+    on each corner's libraries. On this layout no arc's worst path passes such a cell at any
+    corner, so the step writes no arc again for this reason (run 47 hand-off).
   - Its setup tables grow less with the data pin's transition than the block's timing does at
-    ports whose wire to the first cell is long: by up to 6.4 ps at the tables' last transition
-    (``s_axis_tuser[7]`` at SS), with the writer optimistic. The step writes again every arc whose
-    table differs from the block's own timing by more than 1 ps at any index point: 73 arcs at SS,
-    ``m_axis_tready`` among them, and 74 at TT and at FF, all setup arcs of stream, AXI4-Lite and
-    scan inputs (run 46 hand-off; ``build/handoff_work/full_arcs_CORNER.txt`` lists each).
+    ports whose wire to the first cell is long: by up to 6.2 ps at the tables' last transition
+    (``scan_in[5]``), with the writer optimistic. The step writes again every arc whose table
+    differs from the block's own timing by more than 1 ps at any index point: 72 arcs at SS and at
+    TT and 76 at FF, all setup arcs of stream, AXI4-Lite and scan inputs (run 47 hand-off;
+    ``build/handoff_work/full_arcs_CORNER.txt`` lists each).
 
   Each view names the arcs written again in comments after its header, with the reason. The check
   compares every arc of both copies at SS, TT and FF with the block's own timing, at an operating
@@ -462,22 +463,22 @@ latency, no clock uncertainty, no port budget and no driving cell, so the top ap
 - The output tables count the output pin's own wire in their load axis, so the top's timer must add
   the pin capacitance that the view gives to the load it sees. OpenROAD's timer does.
 - An input pin's capacitance in the view is the whole of its net inside the block, wire included, as
-  one lumped load. Where that wire is long (10 to 17 fF at ``s_axis_tuser``, ``scan_in[0]`` and
-  ``scan_in[2]``), a driving cell at the top sees it as a larger load than the block's own timing
-  does, whose wire resistance shields part of it. With the specification's ``BUFx4`` set as the
-  driving cell at both, the top read such inputs up to 5.3 ps later than the block's own timing: up
-  to 5.3 ps pessimistic for setup, and up to 4.8 ps optimistic for hold (TT; 4.4 ps at SS, 3.6 ps at
-  FF; run 45). The check therefore sets the driving buffer's transition, not the buffer itself, at
-  both, so that it compares the views alone.
+  one lumped load. Where that wire is long (10 to 19 fF at 16 stream and scan inputs, the most at
+  ``scan_in[5]``, run 47 hand-off), a driving cell at the top sees it as a larger load than the
+  block's own timing does, whose wire resistance shields part of it. With the specification's
+  ``BUFx4`` set as the driving cell at both, the top read such inputs up to 5.3 ps later than the
+  block's own timing: up to 5.3 ps pessimistic for setup, and up to 4.8 ps optimistic for hold (TT;
+  4.4 ps at SS, 3.6 ps at FF; run 45, on release 1.3's layout). The check therefore sets the driving
+  buffer's transition, not the buffer itself, at both, so that it compares the views alone.
 - Time the copies with propagated clocks. With an ideal clock, OpenROAD's timer takes the tree's
   latency off the clock-to-output arcs, so that outputs read too soon by about that latency: the
-  ideal-clock table in Figures of this hand-off gives how far, at each corner (run 46 hand-off).
+  ideal-clock table in Figures of this hand-off gives how far, at each corner (run 47 hand-off).
 
 The block's port budgets count from the mean clock arrival at its registers. Its own worst slack at
 each port group under the hand-off's functional constraints, with the ``BUFx4`` that they give at
-every input, is in the port slack table in Figures of this hand-off (run 46 hand-off): every port holds at every corner,
-the least hold slack at FF being +23.8 ps at ``s_axil_wdata[0]``, and the least setup slack is at
-``m_axis_tready`` at SS (+119.5 ps). Flat timing at a top has read hold inside a block 4 to 6 ps
+every input, is in the port slack table in Figures of this hand-off (run 47 hand-off): every port holds at every corner,
+the least hold slack at FF being +27.8 ps at ``s_axis_tuser[1]``, and the least setup slack is at
+``m_axis_tready`` at SS (+121.5 ps). Flat timing at a top has read hold inside a block 4 to 6 ps
 worse than the block alone, and a driving cell at a top reads the long input nets above up to
 4.8 ps optimistic for hold, so the top must keep at least 6 ps of hold slack at every input pin of
 both copies when it times with the views.
@@ -512,11 +513,10 @@ move with them and still land on straps of their own net.
 The specification gives the block 3% of the chip's drop budget for each rail, counting 3 mW for each
 history bank and 2 mW for each other macro. The top's own drop from the bumps to these straps adds to
 it, so the top must keep its share to what the chip's budget leaves after the block's 3%. With the
-bump map above, release 1.3's layout reads 1.96% (13.7 mV) on VDD and 1.76% (12.3 mV) on VSS, both
-at flops of history bank 4's write buffer (run 46, the same as the recorded run 42).
+bump map above, release 1.4's layout reads DROP_VDD on VDD and DROP_VSS on VSS, both at DROP_WHERE.
 
-Power at TT on the workload is 92.0 mW, of which 60.0 mW in the macros (run 46, the same as run 42).
-It is an estimate, since the SRAMs have typical-only views.
+Power at TT on the workload is POWER_MW, of which POWER_MACROS_MW in the macros. It is an estimate,
+since the SRAMs have typical-only views.
 
 Scan
 ====
@@ -526,7 +526,7 @@ There are 16 chains, each of one clock domain, with ``scan_in[i]`` and ``scan_ou
 inverting output, so a chain returns a pattern inverted when its flops and inverters together are odd
 in number. The chains are stitched again after the clock tree, so their lengths and inversions
 follow the layout. The scan chain table in Figures of this hand-off gives each chain's length, inverters and inversion,
-traced on the hand-off netlist (run 46 hand-off): 17,508 flops, every scan flop of the netlist, 120
+traced on the hand-off netlist (run 47 hand-off): 17,527 flops, every scan flop of the netlist, 120
 spare flops among them, with chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_lite``.
 
 Spare cells
@@ -633,13 +633,13 @@ The check reads the hand-off as an integrator would, without the sign-off comman
 - The manifest must name the database that the check was given.
 
 The check must also fail a bad copy whose LEF lacks ``irq``, whose SS view is the view writer's own
-(release 1.3's, which leaves out the path through the full adder at ``m_axis_tready``), whose FF view
-was written without the parasitics, whose copies stand off the tracks, and whose SS constraints are
-the sign-off constraints, which source the helper from outside the hand-off. The isolated session
-stops on that file (it cannot read ``/opt/signoff/sdc.tcl``), and the same session run without the
-namespaces must stop at its isolation test. In the release run it passed all its checks on the
-hand-off and failed the bad copy on each of these (run 46 hand-off). ``make signoff`` runs it after
-the hand-off.
+with one arc (``m_axis_tready``) named as written in full through a cell's arc from one output to
+another that no path takes, whose FF view was written without the parasitics, whose copies stand off
+the tracks, and whose SS constraints are the sign-off constraints, which source the helper from
+outside the hand-off. The isolated session stops on that file (it cannot read
+``/opt/signoff/sdc.tcl``), and the same session run without the namespaces must stop at its
+isolation test. On run 47's hand-off it passed all its checks and failed the bad copy on each of
+these (run 47 hand-off). ``make signoff`` runs it after the hand-off.
 
 A metal-only ECO hands over its own variant with ``make handoff-check HANDOFF_DB=...`` and folders of
 its own; ``make handoff-check-rehearsal`` does so for the rehearsal's database.
