@@ -322,10 +322,11 @@ Both resets
 
 Resets of the two domains may overlap in any order. Each then acts as above, and a packet left open
 at ``m_axis`` gets its one close beat once the core is out of reset. The exception is power-up. When
-the logic of both domains is held in reset together (edges k+3 to m+2 of each, see Resets) for eight
+the logic of both domains is held in reset together (edges k+3 to m+2 of each, see Resets) for ten
 ``clk_core`` cycles in a row or more, the block forgets the open packet and sends no close beat, as
-the receiver is taken to be reset too. Both reset ports held low together for 16 ``clk_core``
-cycles give this, and power-up must hold them so.
+the receiver is taken to be reset too. For six cycles or fewer it keeps the packet and closes it, and
+for seven to nine either can happen. Both reset ports held low together for 16 ``clk_core`` cycles
+give a power-up, and power-up must hold them so.
 
 Registers
 =========
