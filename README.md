@@ -50,13 +50,13 @@ figures. Release 1.2's and 1.1's figures are in their sections below.
 | scan shift | 100 MHz | shift mode met at every corner in the same run; 16 of 16 chains shift in simulation, spare flops included | 42, `make scan-sim` in run 44 |
 | uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 42 |
 | clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 41.6 ps slew, 8.7 ps port skew, 31.1 ps skew | 42 |
-| output rate, sequences of 8 to 40 bytes at near and far offsets (`workload`) | >= 16.0 B/cycle | 16.00 B/cycle | `make rates` at 61fc89f |
-| sequence rate, sequences of 4 to 12 bytes at near and far offsets (`short`) | >= 1.0 per cycle | 1.000 per cycle | `make rates` at 61fc89f |
-| 16-byte sequences, 8 literals and an 8-byte match at far offsets (`half_match_16`) | >= 15.84 B/cycle (within 1% of 16) | 16.00 to 16.01 B/cycle | `make rates` at 61fc89f |
-| 16-byte mean of mixed lengths at far offsets (`skewed_16`) | >= 15.84 B/cycle | 16.00 B/cycle | `make rates` at 61fc89f |
-| 16-byte matches at far offsets (`all_match_16`) | >= 15.84 B/cycle | 13.62 to 13.98 B/cycle, not met (bound 14.6) | `make rates` at 61fc89f |
-| 64-byte matches at far offsets (`all_match_64`) | >= 15.84 B/cycle | 15.09 to 15.17 B/cycle, not met (bound 15.3); 15.44 to 15.51 at offsets that are multiples of 4, not met (bound 15.6) | `make rates` at 61fc89f |
-| 24-byte matches at offset 40 (`offset_40`) | >= 15.5 B/cycle | 16.00 B/cycle | `make rates` at 61fc89f |
+| output rate, sequences of 8 to 40 bytes at near and far offsets (`workload`) | >= 16.0 B/cycle | 16.00 B/cycle | `make rates` at 36834f3 |
+| sequence rate, sequences of 4 to 12 bytes at near and far offsets (`short`) | >= 1.0 per cycle | 1.000 per cycle | `make rates` at 36834f3 |
+| 16-byte sequences, 8 literals and an 8-byte match at far offsets (`half_match_16`) | >= 15.84 B/cycle (within 1% of 16) | 16.00 to 16.01 B/cycle | `make rates` at 36834f3 |
+| 16-byte mean of mixed lengths at far offsets (`skewed_16`) | >= 15.84 B/cycle | 16.00 B/cycle | `make rates` at 36834f3 |
+| 16-byte matches at far offsets (`all_match_16`) | >= 15.84 B/cycle | 13.62 to 13.98 B/cycle, not met (bound 14.6) | `make rates` at 36834f3 |
+| 64-byte matches at far offsets (`all_match_64`) | >= 15.84 B/cycle | 15.09 to 15.17 B/cycle, not met (bound 15.3); 15.44 to 15.51 at offsets that are multiples of 4, not met (bound 15.6) | `make rates` at 36834f3 |
+| 24-byte matches at offset 40 (`offset_40`) | >= 15.5 B/cycle | 16.00 B/cycle | `make rates` at 36834f3 |
 | bank latency without contention | <= 9 cycles | 8 cycles worst over 2,810 sequences, 652 of them placed as entry B | `make bench` at commit 60fba7a (release 1.1; no later release changed the data path) |
 | outline | about 1.3:1, frozen since release 1.0 | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 52.5% utilization | 42 |
 | spare cells | about 60 groups of about 20 cells, about 1.2% of the placed cells | 60 groups of 22 cells, 1,320 cells, 1.27% of 103,660; the spare check passes | 42, `make spare-check` in run 44 |
@@ -82,7 +82,7 @@ lanes, the queues' prefetch and the copier's second entry slot.
 
 The requirement asks for one 32-byte beat every two cycles (16 B/cycle) while sequences average
 16 bytes or more, for any mix of lengths. Every rate figure in this README and in the specification
-is a steady-state figure from `make rates` (commit 61fc89f), measured as follows.
+is a steady-state figure from `make rates` (commit 36834f3), measured as follows.
 
 - `m_axis_tready` is always high and the input runs at full rate.
 - The figure is output bytes (or sequences) over cycles from the beat 4 KiB into a 24 KiB extent
