@@ -648,6 +648,27 @@ def case_format():
     good()
     case.add(model.split_beats(block[:256]) + [block[256:287], block[287:]], len(data), expected=data)
     good()
+
+    # an offset of 0 or past the bytes produced in a one-beat extent of short sequences, so that
+    # the parser decodes the bad sequence in lane 1 (second of a pair, or of the second pair) or
+    # in lane 0 (first of a pair); lane 1 offsets cover both values 1 and 3 of bits [5:4]
+    def short_sequence(count, match_length, offset):
+        return (literal_run(count), match_length, offset)
+
+    tail = short_sequence(2, 0, 0)
+    for offset in (16, 17, 20, 31, 48, 49, 52, 0):
+        case.add(model.split_beats(model.encode_sequences(
+            [short_sequence(4, 4, 4), short_sequence(2, 4, offset), tail])), 100)
+        good()
+    for offset in (28, 53):
+        case.add(model.split_beats(model.encode_sequences(
+            [short_sequence(2, 4, 2), short_sequence(2, 4, 5), short_sequence(2, 4, 8),
+             short_sequence(2, 4, offset), tail])), 100)
+        good()
+    for offset in (16, 49):
+        case.add(model.split_beats(model.encode_sequences(
+            [short_sequence(4, 4, offset), short_sequence(2, 4, 3), tail])), 100)
+        good()
     return case
 
 
