@@ -377,6 +377,11 @@ extents whose dlen ends at a sequence's end, with a further sequence after it an
 multiple of 32, poison their last beat, although every byte of it decodes. Release 1.3.1's RTL
 fails the same extents. With the parser and assembler of commit d021152 all 12 runs pass.
 
+The mutants check on commit d021152 left mutant 19 alive. It counts a digit of 1 in bits [5:4] of
+lane 1's item offset residue as 0, which only an entry with a format error uses. Since commit
+c29736e the format run ends with one-beat extents whose offset is 0 or past the bytes produced,
+decoded in lane 1 or lane 0, and they catch it (entry 19 of ``tests/cases/mutants.json``).
+
 History probe
 -------------
 
