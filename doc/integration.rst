@@ -513,9 +513,9 @@ move with them and still land on straps of their own net.
 The specification gives the block 3% of the chip's drop budget for each rail, counting 3 mW for each
 history bank and 2 mW for each other macro. The top's own drop from the bumps to these straps adds to
 it, so the top must keep its share to what the chip's budget leaves after the block's 3%. With the
-bump map above, release 1.4's layout reads DROP_VDD on VDD and DROP_VSS on VSS, both at DROP_WHERE.
+bump map above, release 1.4's layout reads 1.77% (12.4 mV) on VDD and 1.91% (13.3 mV) on VSS, both at flops of history bank 4's write buffer (run 47).
 
-Power at TT on the workload is POWER_MW, of which POWER_MACROS_MW in the macros. It is an estimate,
+Power at TT on the workload is 92.2 mW, of which 59.9 mW in the macros (run 47). It is an estimate,
 since the SRAMs have typical-only views.
 
 Scan

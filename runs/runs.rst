@@ -329,3 +329,13 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router and sign-off drc)
      - 87,340 um2
      - 52.5%
+   * - 47
+     - d021152
+     - release 1.4's new layout from the mended RTL, full sign-off with --record, SIGNOFF PASS (29 passed); hand-off check 98 of 98
+     - +87.5 ps (sign-off)
+     - 0
+     - +10.5 ps (sign-off)
+     - not read
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 52.5%

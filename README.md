@@ -10,24 +10,21 @@ twice.
 
 ![routed layout, cells coloured by unit](runs/dcmp_layout.png)
 
-The routed block of release 1.3 with its wiring hidden (`make layout-picture`, the layout of runs
-42 and 44): the eight history banks along the north edge, the input FIFO and the two sequence
+The routed block of release 1.4 with its wiring hidden (`make layout-picture`, the layout of run
+47): the eight history banks along the north edge, the input FIFO and the two sequence
 queues in the south-west, the staging buffer in the south-east. Cells are coloured by unit: parser
 orange, literal path light blue, copier green, assembler pink, job control yellow, checker red,
 clock tree white. Gates take the unit of the registers they connect to, since the netlist is flat.
 The 60 spare cell groups are drawn as red squares, each larger than the group itself.
 
-**Status: signed off, release 1.3.1.** The release run (run 46, commit 0ce825c, `make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone with the locked limits beside it) gave `SIGNOFF PASS
-dcmp: 30 passed` under the release bars, and the project's own checks passed, the hand-off check
-among them at SS, TT and FF on both copies. Release 1.3.1 hands over release 1.3's layout again (its
-final DEF equals run 44's by its checksum, its GDS equals run 44's layer by layer): its timing views
-now hold every arc of the routed block, since the view step writes the arcs that the view writer
-gets wrong from the block's own timing, and the integration notes describe that layout. Release 1.3
-(run 44, commit df94f79) is rebuilt from RTL that holds release 1.2's function, with 60 groups of
-spare gates and flops in its base layers for fixes in metal alone; a metal-only ECO that uses a spare
-of every kind was rehearsed on a copy of its database (run 43) and kept the base layers, and its
-database can be handed over (`make handoff-check-rehearsal`, runs 45 and 46). Requirement 4 (one
+**Status: release 1.4 laid out and through the full sign-off, its release run still to come.**
+Release 1.4 mends seven faults of release 1.3.1's RTL (decoding, an overlap of the two resets,
+residue checks and residue injection) and poisons no beat before a count error. It is a new layout
+from RTL in release 1.3's floorplan, pin order and outline. Run 47 (commit d021152, `signoff run
+signoff/dcmp.toml --record` on `make all`'s layout) gave `SIGNOFF PASS dcmp: 29 passed` under the
+normal bars and wrote the figures below, and the hand-off check passed 98 of 98. The release run
+(`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) has not been made on it yet, so the last
+release signed off under the release bars stays release 1.3.1 (run 46, commit 0ce825c). Requirement 4 (one
 32-byte beat every two cycles while sequences average 16 bytes or more, for any mix of lengths) is
 not met in two cases, both held by the eight single-ported history banks. 16-byte matches at far
 offsets (`all_match_16`) run at 13.62 to 13.98 B/cycle against a bound of 14.6, and 64-byte matches
@@ -37,19 +34,18 @@ is the only level, so its timing is flat timing.
 
 ## Targets and results
 
-All figures are from run 42 (commit c64ff8e's layout with `--record`, figures committed in
-35a7f46) unless the last column names a make target. Runs 44 and 46, the release runs of 1.3 and
-1.3.1, rebuilt the same layout (its final DEF equals run 42's byte for byte) and read the same
-figures. Release 1.2's and 1.1's figures are in their sections below.
+All figures are from run 47 (commit d021152's layout with `--record`, final DEF 7efe3cda) unless
+the last column names a make target. Release 1.3's figures (run 42) are in its section below, and
+release 1.2's and 1.1's in theirs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C with 5% OCV | 800 MHz, setup slack >= 0 | +85.1 ps setup at SS (TT +258.9, FF +342.7) | 42 |
-| hold, SS and FF | >= 0, and +6 ps at FF for integration | +31.7 ps at SS, +9.9 ps at FF | 42 |
-| register clock | 400 MHz, synchronous to the core clock | met in the same run | 42 |
-| scan shift | 100 MHz | shift mode met at every corner in the same run; 16 of 16 chains shift in simulation, spare flops included | 42, `make scan-sim` in run 44 |
-| uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 42 |
-| clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 41.6 ps slew, 8.7 ps port skew, 31.1 ps skew | 42 |
+| core clock, SS 0.63 V 100 C with 5% OCV | 800 MHz, setup slack >= 0 | +87.5 ps setup at SS (TT +257.0, FF +343.5) | 47 |
+| hold, SS and FF | >= 0, and +6 ps at FF for integration | +27.8 ps at SS, +10.5 ps at FF | 47 |
+| register clock | 400 MHz, synchronous to the core clock | met in the same run | 47 |
+| scan shift | 100 MHz | shift mode met at every corner in the same run | 47 |
+| uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 47 |
+| clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 50.3 ps slew, 10.4 ps port skew, 32.1 ps skew | 47 |
 | output rate, sequences of 8 to 40 bytes at near and far offsets (`workload`) | >= 16.0 B/cycle | 16.00 B/cycle | `make rates` at 36834f3 |
 | sequence rate, sequences of 4 to 12 bytes at near and far offsets (`short`) | >= 1.0 per cycle | 1.000 per cycle | `make rates` at 36834f3 |
 | 16-byte sequences, 8 literals and an 8-byte match at far offsets (`half_match_16`) | >= 15.84 B/cycle (within 1% of 16) | 16.00 to 16.01 B/cycle | `make rates` at 36834f3 |
@@ -58,19 +54,19 @@ figures. Release 1.2's and 1.1's figures are in their sections below.
 | 64-byte matches at far offsets (`all_match_64`) | >= 15.84 B/cycle | 15.09 to 15.17 B/cycle, not met (bound 15.3); 15.44 to 15.51 at offsets that are multiples of 4, not met (bound 15.6) | `make rates` at 36834f3 |
 | 24-byte matches at offset 40 (`offset_40`) | >= 15.5 B/cycle | 16.00 B/cycle | `make rates` at 36834f3 |
 | bank latency without contention | <= 9 cycles | 8 cycles worst over 2,810 sequences, 652 of them placed as entry B | `make bench` at commit 60fba7a (release 1.1; no later release changed the data path) |
-| outline | about 1.3:1, frozen since release 1.0 | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 52.5% utilization | 42 |
-| spare cells | about 60 groups of about 20 cells, about 1.2% of the placed cells | 60 groups of 22 cells, 1,320 cells, 1.27% of 103,660; the spare check passes | 42, `make spare-check` in run 44 |
+| outline | about 1.3:1, frozen since release 1.0 | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 52.5% utilization | 47 |
+| spare cells | about 60 groups of about 20 cells, about 1.2% of the placed cells | 60 groups of 22 cells, 1,320 cells, 1.28% of 103,358 | 47 |
 | metal-only ECO | spares usable with the base layers kept | rehearsal with every kind in a bank channel and in job control: frozen with base layers, equivalence and DRC pass; masks M2 to M6 and V1 to V5 changed | 43 |
-| layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 42 |
-| static IR drop at TT | <= 3% per rail | 1.96% VDD, 1.76% VSS | 42 |
-| cells | approved list only, SLVT <= 32% | list check passes; SLVT 1.94% of 103,660 (2,016) | 44, `make check-cells` |
-| cell count | about 50,000 (estimate, wrong for this cell list), ceiling 146,000 | 86,864 synthesized, 17,388 registers; 103,660 placed (102,340 of the function and 1,320 spares) | 42 |
-| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS passes | 42 |
-| fault injection | every injected fault detected | 272 of 272 sites poisoned and replayed once | 44, `make fault` |
-| four-state reset | no control output unknown after reset | 42 of 42 on the RTL and on the hand-off netlist | 44, `make reset4`, `make reset4-netlist` |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.30% lines, 98.24% branches; 27 of 30, 19 of 20 | 42 |
-| power at TT on the workload | recorded | 92.0 mW (60.0 mW in the macros) | 42 |
-| hand-off views | timing views for the top's integration | every arc of both copies within 2 ps of the routed block at SS, TT and FF; 73, 74 and 74 arcs written again from the block's own timing; the check passes 98 of 98 and fails its bad copy, which holds release 1.3's SS view | 46, `make handoff-check` |
+| layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 47 |
+| static IR drop at TT | <= 3% per rail | 1.77% VDD, 1.91% VSS | 47 |
+| cells | approved list only, SLVT <= 32% | list check passes; SLVT 3.51% (3,627) | `make check-cells` on run 47's hand-off netlist |
+| cell count | about 50,000 (estimate, wrong for this cell list), ceiling 146,000 | 87,451 synthesized; 103,358 placed (102,038 of the function and 1,320 spares) | 47 |
+| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS passes | 47 |
+| fault injection | every injected fault detected | 362 of 362 sites and the directed case poisoned and replayed once | `make fault` at commit e5a6543 |
+| four-state reset | no control output unknown after reset | 42 of 42 on the RTL | `make reset4` at commit e5a6543 |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.22% lines, 98.27% branches; 27 of 30, 19 of 20 | 47 |
+| power at TT on the workload | recorded | 92.2 mW (59.9 mW in the macros) | 47 |
+| hand-off views | timing views for the top's integration | every arc of both copies within 2 ps of the routed block at SS, TT and FF; 72, 72 and 76 arcs written again from the block's own timing; the check passes 98 of 98 and fails its bad copy | run 47 hand-off, `make handoff-check` |
 
 Figures that rest on the SRAMs' typical-only views or on the specification's stated macro power
 (power, drop, bank read timing) are estimates. The plan's estimate of 50,000 cells does not hold on
@@ -125,17 +121,29 @@ figures. Three lanes were not measured and carry no rate.
 - 64-byte matches at far offsets (`all_match_64`) run at 15.09 to 15.17 B/cycle against the banks'
   bound of 15.3, and at 15.44 to 15.51 against 15.6 when the offsets are multiples of 4, below the
   requirement. `signoff/pending` holds it with its figures, bounds and cause.
-- In the mutants check of run 42, mutants 8, 12 and 21 survive the sign-off bench. 8 and 21 are
-  proved equal to the design on their units (commit 8fbc273). 12 (slot 0 of the assembler's record
-  queue keeps its data through a core reset) has no test and its proof ends undecided. Mutant 7
-  (bank 4's old-word read issued while the bank is busy) is now failed at the ports by the bench's
-  old-word case, which depends on bank 4 still draining its write buffer when an extent stops in
-  it; a change that empties the buffers sooner could let the mutant pass that case again, and
-  `make bench`'s old-word probe stays the check that compares every old-word read.
-  [doc/test_scripts.rst](doc/test_scripts.rst) has the cases and why no port test reaches 12.
+- In the mutants check of run 47 (the draw on the RTL of commit d021152), mutants 8, 12, 19 and 104
+  survive the sign-off bench, 27 of 30 and 19 of 20 caught. 8 is the captured error class's bit 4
+  held at 0, proved equal to the design on its unit (commit 8fbc273). 12 (slot 0 of the assembler's
+  record queue keeps its data through a core reset) has no test and its proof ends undecided. 104 is
+  release 1.1's mutant 107 (the held word's old-read request set again in every cycle) and has no
+  test and no proof. 19 (lane 1's residue of a bad entry's item offset wrong in its bits 5 and 4)
+  is caught by the format cases of commit c29736e, seen in a copy of the RTL with only lane 1 mutated; the sign-off draw has not yet run with them. Mutant 7 (bank 4's old-word read issued while the bank is busy) is failed at
+  the ports by the bench's old-word case, which depends on bank 4 still draining its write buffer
+  when an extent stops in it; a change that empties the buffers sooner could let the mutant pass
+  that case again, and `make bench`'s old-word probe stays the check that compares every old-word
+  read. [doc/test_scripts.rst](doc/test_scripts.rst) has the cases and why no port test reaches 12.
 - The copier holds one closed extent's last partial word. If a second extent closes before that word
   is written, which needs match reads or buffered words in its bank, the second extent's last partial
   word is not written. No match can read it, as an offset never reaches before its own extent.
+- The parser's length stages ahead of its queue entries (pending and item literal and match
+  lengths) carry residues but are not sites of the fault-injection bench. A flip there that makes a
+  sequence look bad turns it into a format error with its lengths zeroed, so the extent completes
+  FORMAT without a replay. The offset stages pass such a disagreement on as a mismatch.
+- When entry A's match starts in a paired launch that moves entry B into slot A, the source
+  pointer loads B's value, so A's own source pointer for that chunk is not checked.
+- No bench run holds both resets together long enough to forget an open packet (ten core cycles or
+  more). The four-state check holds both for 16 core cycles from power-up with no packet open, and
+  the overlapping-reset cases of the `reset_lite` run hold them together for 1 to 5 cycles.
 - After a power-up with only the core reset applied, the copier's injection done flag stays unknown
   until the lite reset clears `ERR_INJECT.ARM`. Both resets are applied at power-up, and the
   four-state reset check applies both, so it does not see this case.
@@ -150,8 +158,6 @@ figures. Three lanes were not measured and carry no rate.
   (`make bench` at commit 60fba7a).
 - The bench's sign-off items cannot see a pair joined at offset 63; only the pairing check of
   `make bench` fails it.
-- Against release 1.1 the static drop on VDD rose from 1.92% to 1.96% (run 42), with the spares,
-  the fill in their padding and the larger setup repair; hold at FF is +9.9 ps in both.
 - The spare check holds the number, content, sites and connections of the groups to the plan and
   to the insertion record. It does not check where the groups stand against the logic, or that the
   site beside each spare is free of logic; the inserter keeps it free with one-site blockages until
@@ -230,6 +236,26 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
 - [doc/replay_model.rst](doc/replay_model.rst): the model-checked replay and ordering rules
 - [doc/fault_injection.rst](doc/fault_injection.rst), [doc/test_scripts.rst](doc/test_scripts.rst): the project's own checks
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and a record of each run that decided something
+
+## Release 1.4
+
+- Commit d021152's RTL and layout, through the full sign-off in run 47 (`SIGNOFF PASS dcmp: 29
+  passed`, figures recorded; [runs/47_release_1_4_layout.rst](runs/47_release_1_4_layout.rst)). The
+  release run is still to be made.
+- Mended in the RTL: a last literal run that ends at the 64th byte of a full window; a count unlike
+  clen or dlen, or a short beat before the last, that poisoned beats before the error; an open
+  packet forgotten when a lite and a core reset overlap; a source-pointer injection lost at a paired
+  launch; a mismatch in slot B that failed the extent ahead of the one it touched; residues left out
+  of step after a failed replayed pass; and the decoded offset, which now carries a residue from its
+  bytes through the parser. Each has a test in the bench or the fault-injection bench that fails on
+  release 1.3.1's RTL ([doc/test_scripts.rst](doc/test_scripts.rst)).
+- A new layout from RTL, with release 1.3's floorplan, pin order and outline. The spare inserter
+  searches a wider window, since one grid square's logic centre fell on two abutting banks.
+- The metal-only rehearsal (`make rehearsal` and its targets) and the functional ECO of release 1.2
+  (`eco/`) belong to earlier layouts: they run at commit 77976a8 (release 1.3.1) and a01bb30
+  (release 1.2) and are not part of `make signoff` or CI.
+- The integration notes describe run 47's hand-off.
+- Open: `all_match_16` and `all_match_64` in `signoff/pending`, and the known limits above.
 
 ## Release 1.3.1
 
