@@ -12,6 +12,13 @@ on the abutting history banks 3 and 4, 20 um from the nearest rows, beyond the s
 window now reaches 80 rows and 900 sites (commit 43b9c8b), and group g58 stands 23.2 um from its
 centre.
 
+Two full sign-off runs with ``--record`` were started on earlier RTL of this release and stopped
+when the RTL changed: one on the parser, assembler output and copier mends alone (stopped after 10
+minutes, when the format run's new check failed on counts unlike dlen), and one on the RTL before
+commit d021152 (stopped after 20 minutes for the same cause). A ``--only slack,clocks,electrical``
+run on the layout of the first mends passed slack and electrical (setup +72.8 ps at SS by the
+layout's own extraction). None of their figures is used.
+
 .. code-block:: text
 
    PASS  slack        36 of 36 items passed, 3824 s
