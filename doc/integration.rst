@@ -10,28 +10,31 @@ SHA-256 sums, the commit and the database. ``make handoff-check`` reads them as 
 sign-off command's files cannot be reached, compares them with the routed block's own timing, and
 prints the figures below; ``make signoff`` runs it after the hand-off and fails when it fails.
 
-The notes describe release 1.4's hand-off as run 47 made it from commit d021152. Release 1.4 is a
-new layout, from new RTL, in release 1.3's floorplan, with the same macro placement, pin order and
-outline. Its final DEF's SHA-256 sum begins with 7efe3cda, and the release run builds the same
-layout again. In its timing views every arc that the view writer gets wrong is written from the routed
-block's own timing (see Timing with the views). Every figure names the run that gave it. "Run 47
-hand-off" is ``make handoff-check`` on run 47's hand-off. The tables between the two
-generated-figures comments below are written from the check's whole output, kept as generated in
-``runs/47_handoff_check.txt``, by ``make integration-figures`` (``scripts/handoff/notes_figures.py``),
-not typed. The notes of earlier releases stand at their own commits: release 1.0's at 7ce4b50,
-release 1.1's and 1.2's at a01bb30, release 1.3's at 47f876d and release 1.3.1's at 57ed520.
+The notes describe release 1.4's hand-off as its release run, run 48, made it from commit f1c71e3.
+Release 1.4 is a new layout, from new RTL, in release 1.3's floorplan, with the same macro
+placement, pin order and outline. Its final DEF's SHA-256 sum begins with 7efe3cda, in run 47
+(commit d021152) and in the release run alike, and the two hand-offs are the same file for file by
+checksum, apart from the manifest, which names its commit, and the GDS, which is the same layer by
+layer. In its timing views every arc that the view writer gets wrong is written from the routed
+block's own timing (see Timing with the views). Every figure names the run that gave it. "Run 48
+hand-off" is ``make handoff-check`` on run 48's hand-off, inside its ``make signoff``. The tables
+between the two generated-figures comments below are written from the check's whole output, kept as
+generated in ``runs/48_handoff_check.txt``, by ``make integration-figures``
+(``scripts/handoff/notes_figures.py``), not typed. The notes of earlier releases stand at their
+own commits: release 1.0's at 7ce4b50, release 1.1's and 1.2's at a01bb30, release 1.3's at 47f876d
+and release 1.3.1's at 57ed520.
 
 Figures of this hand-off
 ========================
 
 .. begin figures
 
-.. Written by scripts/handoff/notes_figures.py from runs/47_handoff_check.txt (run 47 hand-off);
+.. Written by scripts/handoff/notes_figures.py from runs/48_handoff_check.txt (run 48 hand-off);
    make integration-figures writes this part again. Edit the script, not these lines.
 
-``make handoff-check`` on this hand-off: 98 passed, 0 failed (run 47 hand-off).
+``make handoff-check`` on this hand-off: 98 passed, 0 failed (run 48 hand-off).
 
-**Clock trees** (run 47 hand-off): latency in the views, from the earliest to the latest rising edge at a
+**Clock trees** (run 48 hand-off): latency in the views, from the earliest to the latest rising edge at a
 register, without OCV, and the mean arrival that resolves the port budgets of each mode.
 
 .. list-table::
@@ -66,7 +69,7 @@ register, without OCV, and the mean arrival that resolves the port budgets of ea
      - 264.49 ps
      - 207.95 ps
 
-**Port slack, hand-off minus sign-off constraints** (run 47 hand-off), the same at every port of a clock
+**Port slack, hand-off minus sign-off constraints** (run 48 hand-off), the same at every port of a clock
 within 0.1 ps: inputs gain, outputs lose.
 
 .. list-table::
@@ -93,7 +96,7 @@ within 0.1 ps: inputs gain, outputs lose.
      - +16.79 to +16.80 ps
      - +12.99 to +13.00 ps
 
-**Least port slack under the hand-off's functional constraints** (run 47 hand-off), with the
+**Least port slack under the hand-off's functional constraints** (run 48 hand-off), with the
 driving cell that they give at every input; the port in parentheses.
 
 .. list-table::
@@ -120,7 +123,7 @@ driving cell that they give at every input; the port in parentheses.
      - setup +454.1 ps (``scan_in[14]``), hold +54.8 ps (``scan_in[13]``)
      - setup +521.7 ps (``scan_in[14]``), hold +34.2 ps (``scan_in[13]``)
 
-**The views against the routed block's own timing** (run 47 hand-off). Every arc of both copies at the
+**The views against the routed block's own timing** (run 48 hand-off). Every arc of both copies at the
 check's operating point; the tables written again from the block's own timing at the ends of
 their axes; the writer's own tables at the ends of their axes, as a figure.
 
@@ -152,7 +155,7 @@ their axes; the writer's own tables at the ends of their axes, as a figure.
      - 304 ends within 2 ps
      - worst -1.00 ps (``s_axis_tdata[228]/clk_core/setup/rise``)
 
-**Arcs as the top reads them** (run 47 hand-off), at the check's operating point, west copy: the latest
+**Arcs as the top reads them** (run 48 hand-off), at the check's operating point, west copy: the latest
 setup and hold arcs at the pins against the edge at the block's clock pin, and the range of
 clock-to-output arrivals with the constraints' OCV; the pin in parentheses.
 
@@ -204,7 +207,7 @@ clock-to-output arrivals with the constraints' OCV; the pin in parentheses.
      - late 423.6 (``scan_out[15]``), early 372.9 (``scan_out[15]``)
      - late 324.7 (``scan_out[15]``), early 286.5 (``scan_out[15]``)
 
-**Ideal clocks** (run 47 hand-off): how much sooner the clock-to-output arcs read when the top leaves
+**Ideal clocks** (run 48 hand-off): how much sooner the clock-to-output arcs read when the top leaves
 the block's clocks ideal, over every output of the west copy.
 
 .. list-table::
@@ -231,7 +234,7 @@ the block's clocks ideal, over every output of the west copy.
      - 251.9 ps
      - 198.1 to 198.2 ps
 
-**Scan chains** (run 47 hand-off), traced on the hand-off netlist:
+**Scan chains** (run 48 hand-off), traced on the hand-off netlist:
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +335,7 @@ Placement
 The block is 341.28 x 263.52 um, with a 2.16 um margin between its edge and its rows. Its stream pins
 sit on the south edge on M5, the rest on the west edge on M4. The outline, the pins and their tracks
 are release 1.0's, and release 1.4's LEF is the same file as release 1.3's by its SHA-256 sum
-(ff4d22b6, run 47 hand-off).
+(ff4d22b6, run 48 hand-off).
 
 - Only R0 and MY keep the stream pins on the south edge. R0 keeps the switch's order from west to
   east. A mirrored copy (MY) reverses it, so the switch's pins facing that copy must run in the
@@ -345,7 +348,7 @@ are release 1.0's, and release 1.4's LEF is the same file as release 1.3's by it
   multiple of 0.048 um, and a multiple of 2.16 um keeps the rows as well.
 - ``place_macro`` without ``-exact`` moves a copy to the nearest such position. In the hand-off
   check's test floorplan, copies asked for at x = 20 and x = 381.28 came to rest at 20.016 (R0) and
-  381.288 (MY), with every signal pin of both on a track (run 47 hand-off, at each corner).
+  381.288 (MY), with every signal pin of both on a track (run 48 hand-off, at each corner).
 
 The top must keep out of the block on M1 to M7, which the abstract blocks over the whole outline. On M8
 and M9 the top may only join the block's supply straps. The channel in front of the south and west
@@ -383,7 +386,7 @@ other ``clk_core`` edge, whenever either reset is released.
 Each clock pin has its own tree inside the block. The views give its latency as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the top's tree builder takes as the
 pin's insertion delay. The latencies are nominal, without the 5% OCV, from the earliest to the latest
-rising edge at a register; the clock tree table in Figures of this hand-off gives them for each corner (run 47 hand-off),
+rising edge at a register; the clock tree table in Figures of this hand-off gives them for each corner (run 48 hand-off),
 and the check holds each to the routed block's own figure within 2 ps.
 
 Constraints
@@ -412,7 +415,7 @@ budget plus the mean arrival of its clock at that corner, and each output delay 
 arrival, both counted from the edge at the block's clock pin. Each file therefore sets
 ``set_propagated_clock [all_clocks]``, and states the arrivals in a comment. At SS, for example, a
 stream input gets -max 865.44 ps and -min 365.44 ps, and a stream output -max 194.56 ps and -min
--365.44 ps (run 47 hand-off). The arrivals are the helper's own figures, from a session that reads the
+-365.44 ps (run 48 hand-off). The arrivals are the helper's own figures, from a session that reads the
 sign-off constraints on the final layout with the hand-off's SPEF of that corner; the clock tree
 table in Figures of this hand-off gives them.
 
@@ -421,11 +424,11 @@ table in Figures of this hand-off gives them.
   edge and the earliest from its early edge. Under the hand-off files the block's slack at every port
   differs from its slack under the sign-off constraints by one offset for each clock and corner:
   inputs gain and outputs lose the amounts of the offset table in Figures of this hand-off (24.8 ps at SS on
-  ``clk_core`` in functional operation, run 47 hand-off). The hand-off files follow the
+  ``clk_core`` in functional operation, run 48 hand-off). The hand-off files follow the
   specification, and sign-off was stricter at the inputs and looser at the outputs by these amounts.
 - In shift mode the open timer passes no clock through a clock gate whose test enable is held at 1.
   The shift arrival of ``clk_core`` therefore counts only the ungated registers and lies within
-  0.5 ps of the functional one (0.46 ps later at SS, 0.04 ps sooner at FF, run 47 hand-off), and
+  0.5 ps of the functional one (0.46 ps later at SS, 0.04 ps sooner at FF, run 48 hand-off), and
   with the shift files an open timer constrains only the ports of ungated registers: 272 port checks
   at each corner, against 1,484 in functional operation. Sign-off also times the gated registers.
 - The timing views are written from the sign-off constraints without their driving cell, inside the
@@ -448,12 +451,12 @@ latency, no clock uncertainty, no port budget and no driving cell, so the top ap
   - It leaves out every path through a cell's arc from one output to another. Among the approved
     cells only the full adder ``FAx1`` (LVT, RVT and SLVT) has one, from CON to SN, found by query
     on each corner's libraries. On this layout no arc's worst path passes such a cell at any
-    corner, so the step writes no arc again for this reason (run 47 hand-off).
+    corner, so the step writes no arc again for this reason (run 48 hand-off).
   - Its setup tables grow less with the data pin's transition than the block's timing does at
     ports whose wire to the first cell is long: by up to 6.2 ps at the tables' last transition
     (``scan_in[5]``), with the writer optimistic. The step writes again every arc whose table
     differs from the block's own timing by more than 1 ps at any index point: 72 arcs at SS and at
-    TT and 76 at FF, all setup arcs of stream, AXI4-Lite and scan inputs (run 47 hand-off;
+    TT and 76 at FF, all setup arcs of stream, AXI4-Lite and scan inputs (run 48 hand-off;
     ``build/handoff_work/full_arcs_CORNER.txt`` lists each).
 
   Each view names the arcs written again in comments after its header, with the reason. The check
@@ -464,7 +467,7 @@ latency, no clock uncertainty, no port budget and no driving cell, so the top ap
   the pin capacitance that the view gives to the load it sees. OpenROAD's timer does.
 - An input pin's capacitance in the view is the whole of its net inside the block, wire included, as
   one lumped load. Where that wire is long (10 to 19 fF at 16 stream and scan inputs, the most at
-  ``scan_in[5]``, run 47 hand-off), a driving cell at the top sees it as a larger load than the
+  ``scan_in[5]``, run 48 hand-off), a driving cell at the top sees it as a larger load than the
   block's own timing does, whose wire resistance shields part of it. With the specification's
   ``BUFx4`` set as the driving cell at both, the top read such inputs up to 5.3 ps later than the
   block's own timing: up to 5.3 ps pessimistic for setup, and up to 4.8 ps optimistic for hold (TT;
@@ -472,11 +475,11 @@ latency, no clock uncertainty, no port budget and no driving cell, so the top ap
   buffer's transition, not the buffer itself, at both, so that it compares the views alone.
 - Time the copies with propagated clocks. With an ideal clock, OpenROAD's timer takes the tree's
   latency off the clock-to-output arcs, so that outputs read too soon by about that latency: the
-  ideal-clock table in Figures of this hand-off gives how far, at each corner (run 47 hand-off).
+  ideal-clock table in Figures of this hand-off gives how far, at each corner (run 48 hand-off).
 
 The block's port budgets count from the mean clock arrival at its registers. Its own worst slack at
 each port group under the hand-off's functional constraints, with the ``BUFx4`` that they give at
-every input, is in the port slack table in Figures of this hand-off (run 47 hand-off): every port holds at every corner,
+every input, is in the port slack table in Figures of this hand-off (run 48 hand-off): every port holds at every corner,
 the least hold slack at FF being +27.8 ps at ``s_axis_tuser[1]``, and the least setup slack is at
 ``m_axis_tready`` at SS (+121.5 ps). Flat timing at a top has read hold inside a block 4 to 6 ps
 worse than the block alone, and a driving cell at a top reads the long input nets above up to
@@ -513,9 +516,9 @@ move with them and still land on straps of their own net.
 The specification gives the block 3% of the chip's drop budget for each rail, counting 3 mW for each
 history bank and 2 mW for each other macro. The top's own drop from the bumps to these straps adds to
 it, so the top must keep its share to what the chip's budget leaves after the block's 3%. With the
-bump map above, release 1.4's layout reads 1.77% (12.4 mV) on VDD and 1.91% (13.3 mV) on VSS, both at flops of history bank 4's write buffer (run 47).
+bump map above, release 1.4's layout reads 1.77% (12.4 mV) on VDD and 1.91% (13.3 mV) on VSS, both at flops of history bank 4's write buffer (run 48).
 
-Power at TT on the workload is 92.2 mW, of which 59.9 mW in the macros (run 47). It is an estimate,
+Power at TT on the workload is 92.2 mW, of which 59.9 mW in the macros (run 48). It is an estimate,
 since the SRAMs have typical-only views.
 
 Scan
@@ -526,7 +529,7 @@ There are 16 chains, each of one clock domain, with ``scan_in[i]`` and ``scan_ou
 inverting output, so a chain returns a pattern inverted when its flops and inverters together are odd
 in number. The chains are stitched again after the clock tree, so their lengths and inversions
 follow the layout. The scan chain table in Figures of this hand-off gives each chain's length, inverters and inversion,
-traced on the hand-off netlist (run 47 hand-off): 17,527 flops, every scan flop of the netlist, 120
+traced on the hand-off netlist (run 48 hand-off): 17,527 flops, every scan flop of the netlist, 120
 spare flops among them, with chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_lite``.
 
 Spare cells
@@ -638,8 +641,8 @@ another that no path takes, whose FF view was written without the parasitics, wh
 the tracks, and whose SS constraints are the sign-off constraints, which source the helper from
 outside the hand-off. The isolated session stops on that file (it cannot read
 ``/opt/signoff/sdc.tcl``), and the same session run without the namespaces must stop at its
-isolation test. On run 47's hand-off it passed all its checks and failed the bad copy on each of
-these (run 47 hand-off). ``make signoff`` runs it after the hand-off.
+isolation test. On run 48's hand-off it passed all its checks and failed the bad copy on each of
+these (run 48 hand-off). ``make signoff`` runs it after the hand-off.
 
 A metal-only ECO hands over its own variant with ``make handoff-check HANDOFF_DB=...`` and folders of
 its own; ``make handoff-check-rehearsal`` does so for the rehearsal's database.
