@@ -380,7 +380,9 @@ fails the same extents. With the parser and assembler of commit d021152 all 12 r
 The mutants check on commit d021152 left mutant 19 alive. It counts a digit of 1 in bits [5:4] of
 lane 1's item offset residue as 0, which only an entry with a format error uses. Since commit
 c29736e the format run ends with one-beat extents whose offset is 0 or past the bytes produced,
-decoded in lane 1 or lane 0, and they catch it (entry 19 of ``tests/cases/mutants.json``).
+decoded in lane 1 or lane 0, and they catch it (entry 19 of ``tests/cases/mutants.json``). The
+release run at commit f1c71e3 (run 48) catches it with ``test=format,in_gap=10,seed=8``; its
+survivors are 8, 12 and 104.
 
 History probe
 -------------

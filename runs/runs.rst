@@ -339,3 +339,13 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router and sign-off drc)
      - 87,340 um2
      - 52.5%
+   * - 48
+     - f1c71e3
+     - release 1.4 from a fresh clone with the release bars, SIGNOFF PASS (29 passed; lock compared in a run of its own, 2 of 2), hand-off check 98 of 98 inside make signoff, own checks pass; same DEF and hand-off as run 47
+     - +87.5 ps (sign-off)
+     - 0
+     - +10.5 ps (sign-off)
+     - not read
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 52.5%

@@ -17,14 +17,13 @@ orange, literal path light blue, copier green, assembler pink, job control yello
 clock tree white. Gates take the unit of the registers they connect to, since the netlist is flat.
 The 60 spare cell groups are drawn as red squares, each larger than the group itself.
 
-**Status: release 1.4 laid out and through the full sign-off, its release run still to come.**
-Release 1.4 mends seven faults of release 1.3.1's RTL (decoding, an overlap of the two resets,
-residue checks and residue injection) and poisons no beat before a count error. It is a new layout
-from RTL in release 1.3's floorplan, pin order and outline. Run 47 (commit d021152, `signoff run
-signoff/dcmp.toml --record` on `make all`'s layout) gave `SIGNOFF PASS dcmp: 29 passed` under the
-normal bars and wrote the figures below, and the hand-off check passed 98 of 98. The release run
-(`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) has not been made on it yet, so the last
-release signed off under the release bars stays release 1.3.1 (run 46, commit 0ce825c). Requirement 4 (one
+**Status: signed off, release 1.4 (run 48, commit f1c71e3).** Release 1.4 mends seven faults of
+release 1.3.1's RTL (decoding, an overlap of the two resets, residue checks and residue injection)
+and poisons no beat before a count error. It is a new layout from RTL in release 1.3's floorplan,
+pin order and outline. Its release run, run 48 (`make signoff SIGNOFF_FLAGS=--release` from a fresh
+clone with the locked limits copied in), gave `SIGNOFF PASS dcmp: 29 passed`, with the lock item
+passing in a run of its own on the same clone (see the release section); the hand-off check passed
+98 of 98 and the project's own checks passed on the hand-off netlist. Requirement 4 (one
 32-byte beat every two cycles while sequences average 16 bytes or more, for any mix of lengths) is
 not met in two cases, both held by the eight single-ported history banks. 16-byte matches at far
 offsets (`all_match_16`) run at 13.62 to 13.98 B/cycle against a bound of 14.6, and 64-byte matches
@@ -34,18 +33,19 @@ is the only level, so its timing is flat timing.
 
 ## Targets and results
 
-All figures are from run 47 (commit d021152's layout with `--record`, final DEF 7efe3cda) unless
-the last column names a make target. Release 1.3's figures (run 42) are in its section below, and
+All figures are from run 48, the release run (commit f1c71e3, final DEF 7efe3cda), unless the last
+column names a make target; they equal run 47's record (commit d021152), which the release run
+compared them with. Release 1.3's figures (run 42) are in its section below, and
 release 1.2's and 1.1's in theirs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C with 5% OCV | 800 MHz, setup slack >= 0 | +87.5 ps setup at SS (TT +257.0, FF +343.5) | 47 |
-| hold, SS and FF | >= 0, and +6 ps at FF for integration | +27.8 ps at SS, +10.5 ps at FF | 47 |
-| register clock | 400 MHz, synchronous to the core clock | met in the same run | 47 |
-| scan shift | 100 MHz | shift mode met at every corner in the same run | 47 |
-| uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 47 |
-| clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 50.3 ps slew, 10.4 ps port skew, 32.1 ps skew | 47 |
+| core clock, SS 0.63 V 100 C with 5% OCV | 800 MHz, setup slack >= 0 | +87.5 ps setup at SS (TT +257.0, FF +343.5) | 48 |
+| hold, SS and FF | >= 0, and +6 ps at FF for integration | +27.8 ps at SS, +10.5 ps at FF | 48 |
+| register clock | 400 MHz, synchronous to the core clock | met in the same run | 48 |
+| scan shift | 100 MHz | shift mode met at every corner in the same run | 48 |
+| uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 48 |
+| clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 50.3 ps slew, 10.4 ps port skew, 32.1 ps skew | 48 |
 | output rate, sequences of 8 to 40 bytes at near and far offsets (`workload`) | >= 16.0 B/cycle | 16.00 B/cycle | `make rates` at 36834f3 |
 | sequence rate, sequences of 4 to 12 bytes at near and far offsets (`short`) | >= 1.0 per cycle | 1.000 per cycle | `make rates` at 36834f3 |
 | 16-byte sequences, 8 literals and an 8-byte match at far offsets (`half_match_16`) | >= 15.84 B/cycle (within 1% of 16) | 16.00 to 16.01 B/cycle | `make rates` at 36834f3 |
@@ -54,19 +54,19 @@ release 1.2's and 1.1's in theirs.
 | 64-byte matches at far offsets (`all_match_64`) | >= 15.84 B/cycle | 15.09 to 15.17 B/cycle, not met (bound 15.3); 15.44 to 15.51 at offsets that are multiples of 4, not met (bound 15.6) | `make rates` at 36834f3 |
 | 24-byte matches at offset 40 (`offset_40`) | >= 15.5 B/cycle | 16.00 B/cycle | `make rates` at 36834f3 |
 | bank latency without contention | <= 9 cycles | 8 cycles worst over 2,810 sequences, 652 of them placed as entry B | `make bench` at commit 60fba7a (release 1.1; no later release changed the data path) |
-| outline | about 1.3:1, frozen since release 1.0 | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 52.5% utilization | 47 |
-| spare cells | about 60 groups of about 20 cells, about 1.2% of the placed cells | 60 groups of 22 cells, 1,320 cells, 1.28% of 103,358 | 47 |
+| outline | about 1.3:1, frozen since release 1.0 | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 52.5% utilization | 48 |
+| spare cells | about 60 groups of about 20 cells, about 1.2% of the placed cells | 60 groups of 22 cells, 1,320 cells, 1.28% of 103,358 | 48 |
 | metal-only ECO | spares usable with the base layers kept | rehearsal with every kind in a bank channel and in job control: frozen with base layers, equivalence and DRC pass; masks M2 to M6 and V1 to V5 changed | 43 |
-| layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 47 |
-| static IR drop at TT | <= 3% per rail | 1.77% VDD, 1.91% VSS | 47 |
-| cells | approved list only, SLVT <= 32% | list check passes; SLVT 3.51% (3,627) | `make check-cells` on run 47's hand-off netlist |
-| cell count | about 50,000 (estimate, wrong for this cell list), ceiling 146,000 | 87,451 synthesized; 103,358 placed (102,038 of the function and 1,320 spares) | 47 |
-| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS passes | 47 |
-| fault injection | every injected fault detected | 362 of 362 sites and the directed case poisoned and replayed once | `make fault` at commit e5a6543 |
-| four-state reset | no control output unknown after reset | 42 of 42 on the RTL | `make reset4` at commit e5a6543 |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.22% lines, 98.27% branches; 27 of 30, 19 of 20 | 47 |
-| power at TT on the workload | recorded | 92.2 mW (59.9 mW in the macros) | 47 |
-| hand-off views | timing views for the top's integration | every arc of both copies within 2 ps of the routed block at SS, TT and FF; 72, 72 and 76 arcs written again from the block's own timing; the check passes 98 of 98 and fails its bad copy | run 47 hand-off, `make handoff-check` |
+| layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 48 |
+| static IR drop at TT | <= 3% per rail | 1.77% VDD, 1.91% VSS | 48 |
+| cells | approved list only, SLVT <= 32% | list check passes; SLVT 3.51% (3,627) | `make check-cells` on run 48's hand-off netlist |
+| cell count | about 50,000 (estimate, wrong for this cell list), ceiling 146,000 | 87,451 synthesized; 103,358 placed (102,038 of the function and 1,320 spares) | 48 |
+| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS passes | 48 |
+| fault injection | every injected fault detected | 362 of 362 sites and the directed case poisoned and replayed once | `make fault` in run 48 |
+| four-state reset | no control output unknown after reset | 42 of 42 on the RTL and on the hand-off netlist | `make reset4` and `make reset4-netlist` in run 48 |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.22% lines, 98.27% branches; 28 of 30, 19 of 20 | 48 |
+| power at TT on the workload | recorded | 92.2 mW (59.9 mW in the macros) | 48 |
+| hand-off views | timing views for the top's integration | every arc of both copies within 2 ps of the routed block at SS, TT and FF; 72, 72 and 76 arcs written again from the block's own timing; the check passes 98 of 98 and fails its bad copy | run 48 hand-off, `make handoff-check` |
 
 Figures that rest on the SRAMs' typical-only views or on the specification's stated macro power
 (power, drop, bank read timing) are estimates. The plan's estimate of 50,000 cells does not hold on
@@ -121,13 +121,14 @@ figures. Three lanes were not measured and carry no rate.
 - 64-byte matches at far offsets (`all_match_64`) run at 15.09 to 15.17 B/cycle against the banks'
   bound of 15.3, and at 15.44 to 15.51 against 15.6 when the offsets are multiples of 4, below the
   requirement. `signoff/pending` holds it with its figures, bounds and cause.
-- In the mutants check of run 47 (the draw on the RTL of commit d021152), mutants 8, 12, 19 and 104
-  survive the sign-off bench, 27 of 30 and 19 of 20 caught. 8 is the captured error class's bit 4
-  held at 0, proved equal to the design on its unit (commit 8fbc273). 12 (slot 0 of the assembler's
-  record queue keeps its data through a core reset) has no test and its proof ends undecided. 104 is
-  release 1.1's mutant 107 (the held word's old-read request set again in every cycle) and has no
-  test and no proof. 19 (lane 1's residue of a bad entry's item offset wrong in its bits 5 and 4)
-  is caught by the format cases of commit c29736e, seen in a copy of the RTL with only lane 1 mutated; the sign-off draw has not yet run with them. Mutant 7 (bank 4's old-word read issued while the bank is busy) is failed at
+- In the mutants check of run 48 (the release run's draw on the RTL and bench of commit f1c71e3),
+  mutants 8, 12 and 104 survive the sign-off bench, 28 of 30 and 19 of 20 caught. 8 is the captured
+  error class's bit 4 held at 0, proved equal to the design on its unit (commit 8fbc273). 12 (slot 0
+  of the assembler's record queue keeps its data through a core reset) has no test and its proof
+  ends undecided. 104 is release 1.1's mutant 107 (the held word's old-read request set again in
+  every cycle) and has no test and no proof. Mutant 19 (lane 1's residue of a bad entry's item
+  offset wrong in its bits 5 and 4), which run 47's draw on commit d021152 left alive, is caught by
+  the format cases of commit c29736e. Mutant 7 (bank 4's old-word read issued while the bank is busy) is failed at
   the ports by the bench's old-word case, which depends on bank 4 still draining its write buffer
   when an extent stops in it; a change that empties the buffers sooner could let the mutant pass
   that case again, and `make bench`'s old-word probe stays the check that compares every old-word
@@ -177,10 +178,12 @@ figures. Three lanes were not measured and carry no rate.
   ends of their axes. The writer's other tables are compared at the ends of their axes only as a
   figure (worst 0.98 ps at SS, run 46 hand-off), not failed; release 1.3's check had failed every
   arc at zero transition, which is one of those ends.
-- A top that sets a driving cell at the block's inputs reads the long input nets (10 to 17 fF of
-  wire inside the block, at `s_axis_tuser` and `scan_in`) as one lumped load: up to 5.3 ps late
-  against the block's own timing, so hold up to 4.8 ps optimistic (run 45). The integration notes'
-  rule that the top keeps 6 ps of hold slack at every input pin covers it.
+- A top that sets a driving cell at the block's inputs reads the long input nets (10 to 19 fF of
+  wire inside the block at 16 stream and scan inputs, run 48 hand-off) as one lumped load. On
+  release 1.3's layout, whose longest such net was 17.5 fF, that read up to 5.3 ps late against the
+  block's own timing, so hold up to 4.8 ps optimistic (run 45); it has not been measured again on
+  release 1.4's layout. The integration notes' rule that the top keeps 6 ps of hold slack at every
+  input pin covers the figure of release 1.3.
 - The hand-off's constraints carry the port budgets resolved at each corner's mean clock arrival,
   one file for each mode and corner. The sign-off constraints count the same budgets from one
   register near the mean, so the block's port slack under the two differs by up to 26.5 ps at SS
@@ -239,9 +242,14 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
 
 ## Release 1.4
 
-- Commit d021152's RTL and layout, through the full sign-off in run 47 (`SIGNOFF PASS dcmp: 29
-  passed`, figures recorded; [runs/47_release_1_4_layout.rst](runs/47_release_1_4_layout.rst)). The
-  release run is still to be made.
+- Commit f1c71e3, signed off by run 48 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone,
+  201 min at 8 threads, 65 of them in the faults item; [runs/48_release_1_4.rst](runs/48_release_1_4.rst)).
+  Its lock item was not applicable in the run, since the clone stood where the command found no
+  locked limits to compare with; the limits had been copied into the clone unchanged, and
+  `signoff run --only lock` on the same clone, with the limits where the command looks, passed 2 of
+  2. The layout is run 47's (commit d021152 with `--record`;
+  [runs/47_release_1_4_layout.rst](runs/47_release_1_4_layout.rst)): the same final DEF (7efe3cda),
+  every hand-off file the same by checksum but the manifest, and the GDS the same layer by layer.
 - Mended in the RTL: a last literal run that ends at the 64th byte of a full window; a count unlike
   clen or dlen, or a short beat before the last, that poisoned beats before the error; an open
   packet forgotten when a lite and a core reset overlap; a source-pointer injection lost at a paired
@@ -254,7 +262,7 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
 - The metal-only rehearsal (`make rehearsal` and its targets) and the functional ECO of release 1.2
   (`eco/`) belong to earlier layouts: they run at commit 77976a8 (release 1.3.1) and a01bb30
   (release 1.2) and are not part of `make signoff` or CI.
-- The integration notes describe run 47's hand-off.
+- The integration notes describe run 48's hand-off.
 - Open: `all_match_16` and `all_match_64` in `signoff/pending`, and the known limits above.
 
 ## Release 1.3.1
