@@ -176,7 +176,7 @@ figures. Three lanes were not measured and carry no rate.
   or less stays as written.
 - The hand-off check fails on every arc at its operating point and on the rewritten tables at the
   ends of their axes. The writer's other tables are compared at the ends of their axes only as a
-  figure (worst 0.98 ps at SS, run 46 hand-off), not failed; release 1.3's check had failed every
+  figure (worst 0.98 ps at SS and 1.00 ps at FF, run 48 hand-off), not failed; release 1.3's check had failed every
   arc at zero transition, which is one of those ends.
 - A top that sets a driving cell at the block's inputs reads the long input nets (10 to 19 fF of
   wire inside the block at 16 stream and scan inputs, run 48 hand-off) as one lumped load. On
