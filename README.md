@@ -11,7 +11,7 @@ twice.
 ![routed layout, cells coloured by unit](runs/dcmp_layout.png)
 
 The routed block of release 1.4 with its wiring hidden (`make layout-picture`, the layout of run
-47): the eight history banks along the north edge, the input FIFO and the two sequence
+47, which run 48 built again and handed over): the eight history banks along the north edge, the input FIFO and the two sequence
 queues in the south-west, the staging buffer in the south-east. Cells are coloured by unit: parser
 orange, literal path light blue, copier green, assembler pink, job control yellow, checker red,
 clock tree white. Gates take the unit of the registers they connect to, since the netlist is flat.
@@ -288,29 +288,6 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
 - Figures of the layout: release 1.3's (run 42's record, read again by run 46).
 - Open: `all_match_16` in `signoff/pending`, and the known limits above.
 
-## Release 1.2
-
-- Commit a01bb30, signed off by run 40 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone,
-  95 min at 8 threads; [runs/40_release_1_2.rst](runs/40_release_1_2.rst)), with the figures that
-  run 39 recorded ([runs/39_release_1_2_record.rst](runs/39_release_1_2_record.rst)).
-- It stays buildable from its own checkout: `git checkout a01bb30 && make signoff` rebuilds release
-  1.1's layout, applies the ECO (`make eco1`) and runs `signoff/dcmp_eco1.toml`. From release 1.3
-  on, its RTL and bench changes are part of `rtl/` and `tb/`, and the `eco1` target, variant and
-  configuration are no longer on later commits.
-- Changed from release 1.1, as an ECO on its signed-off layout: a parity injection is made only in a
-  whole-word write (a bank's write-buffer drain) and stays armed past partial writes and a held last
-  word; the copier's injection done flag is kept through a core reset until `ERR_INJECT.ARM` drops,
-  so one arm makes at most one fault. No register was added, removed or renamed.
-- The ECO stage found the edit points by comparing the cones of the 32 parity write-data pins and of
-  the done flag's D input with the patched RTL's netlist, each match proved by a solver; all 33 pins
-  changed. It added 187 cells (117 in the new cones, 60 buffers that size their nets and 10 hold
-  buffers), removed 103 cells, moved and resized none, and routed 420 nets again
-  ([runs/38_eco1_stage.rst](runs/38_eco1_stage.rst), whose cone count was corrected from 118 in
-  release 1.3).
-- Figures against release 1.1 (run 36 against run 39): setup at SS +68.6 to +45.5 ps; hold at FF
-  +9.9 to +8.1 ps; static drop 1.92/1.77 to 1.93/1.78%; power 91.8 mW both; placed cells 101,996
-  to 102,080; every bench rate unchanged.
-
 ## Release 1.3
 
 - Commit df94f79, signed off by run 44 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone,
@@ -339,6 +316,29 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
   mutants 27 of 30.
 - Open at release 1.3: `all_match_16` and the hand-off view's SS arc (`handoff_view_ss_arc`) in
   `signoff/pending`; release 1.3.1 closed the second.
+
+## Release 1.2
+
+- Commit a01bb30, signed off by run 40 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone,
+  95 min at 8 threads; [runs/40_release_1_2.rst](runs/40_release_1_2.rst)), with the figures that
+  run 39 recorded ([runs/39_release_1_2_record.rst](runs/39_release_1_2_record.rst)).
+- It stays buildable from its own checkout: `git checkout a01bb30 && make signoff` rebuilds release
+  1.1's layout, applies the ECO (`make eco1`) and runs `signoff/dcmp_eco1.toml`. From release 1.3
+  on, its RTL and bench changes are part of `rtl/` and `tb/`, and the `eco1` target, variant and
+  configuration are no longer on later commits.
+- Changed from release 1.1, as an ECO on its signed-off layout: a parity injection is made only in a
+  whole-word write (a bank's write-buffer drain) and stays armed past partial writes and a held last
+  word; the copier's injection done flag is kept through a core reset until `ERR_INJECT.ARM` drops,
+  so one arm makes at most one fault. No register was added, removed or renamed.
+- The ECO stage found the edit points by comparing the cones of the 32 parity write-data pins and of
+  the done flag's D input with the patched RTL's netlist, each match proved by a solver; all 33 pins
+  changed. It added 187 cells (117 in the new cones, 60 buffers that size their nets and 10 hold
+  buffers), removed 103 cells, moved and resized none, and routed 420 nets again
+  ([runs/38_eco1_stage.rst](runs/38_eco1_stage.rst), whose cone count was corrected from 118 in
+  release 1.3).
+- Figures against release 1.1 (run 36 against run 39): setup at SS +68.6 to +45.5 ps; hold at FF
+  +9.9 to +8.1 ps; static drop 1.92/1.77 to 1.93/1.78%; power 91.8 mW both; placed cells 101,996
+  to 102,080; every bench rate unchanged.
 
 ## Release 1.1
 
