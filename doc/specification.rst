@@ -353,7 +353,8 @@ describes. 16-byte matches at far offsets run at 13.62 to 13.98 B/cycle against 
 matches at 15.09 to 15.17 against 15.3, or 15.44 to 15.51 against 15.6 with offsets that are multiples
 of 4. Every other case above runs at 16.00 to 16.01 B/cycle, and the 4 to 12-byte sequences at 1.000 per cycle.
 The figures are for two parser lanes, the delivered value. At one lane every case gives the same
-figures, and three lanes carry no rate.
+figures but the skewed mix, which runs at 15.1 to 16.0 B/cycle depending on where its sequences fall
+in the input beats. Three lanes carry no rate.
 
 The staging port caps the output at one beat every two cycles, so the units before it need headroom.
 At the skewed mix and 16 B/cycle the loads are:

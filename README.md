@@ -111,7 +111,8 @@ still reads about 16.9 words, because the first chunk of an entry without litera
 and shares a word with the next. The kit has only single-ported RAMs.
 
 Every figure is for two parser lanes, the delivered value. At one lane every case gives the same
-figures. Three lanes were not measured and carry no rate.
+figures but the skewed mix, which runs at 15.1 to 16.0 B/cycle depending on where its sequences fall
+in the input beats. Three lanes were not measured and carry no rate.
 
 ## Known limits
 
