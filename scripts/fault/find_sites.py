@@ -41,13 +41,42 @@ LIVE_RULES = {
 }
 DEFAULT_RULE = "{inst}.{name}_q != 0"
 
-# DIRECTED CASE
-# Bit 1 of lane 0's item offset, flipped as the item takes an entry with a match. The register
-# can be named with --directed, so that the case also runs on a design where it has another name.
-DIRECTED_REGISTER = "u_parser.gen_entry[0].u_entry.item_offset_q"
-DIRECTED_BIT = 1
+# LANE-PACKED STAGES
+# The parser's length stages hold every lane in one register, lane g at [11*g +: 11] beside its
+# residue at [2*g +: 2]. They do not follow the NAME_q naming, so they are listed here by name, and
+# a listed register that is missing or has another width stops the script. Each rule gives the
+# cycle in which the lane's value is in use, with {inst} the module's instance and {lane} the lane.
+# A pending match length is rewritten from the settled one while the output stalls, which keeps it
+# except on the last lane of a fresh group with an extension, where the bytes read back replace it.
+LANE_WIDTH = 11
+LANE_COUNT = 2
+LANE_STAGES = [
+    ("dcmp_parser", "pending_lit_len", "pending_lit_res",
+     "{inst}.pending_valid[{lane}] && {inst}.pending_lit_len[11*{lane} +: 11] != 0"),
+    ("dcmp_parser", "pending_match_len", "pending_match_res",
+     "{inst}.pending_valid[{lane}] && {inst}.pending_match_len[11*{lane} +: 11] != 0"
+     " && !({inst}.pending_fresh && !{inst}.pending_valid_above[{lane}+1] && {inst}.pending_extended[{lane}])"),
+    ("dcmp_parser", "item_lit_len", "item_lit_res",
+     "{inst}.item_valid[{lane}] && {inst}.entry_accept && {inst}.item_lit_len[11*{lane} +: 11] != 0"),
+    ("dcmp_parser", "item_match_len", "item_match_res",
+     "{inst}.item_valid[{lane}] && {inst}.entry_accept && {inst}.item_match_len[11*{lane} +: 11] != 0"),
+]
+
+# DIRECTED CASES
+# offset: bit 1 of lane 0's item offset, flipped as the item takes an entry with a match.
+# length: bit 9 of lane 0's item literal length, flipped as the entry takes an item of 4 literals
+# and a 12-byte match near the end of the extent, so that 516 literals run past the bytes left
+# and the format checks judge the sequence bad before its residue is checked.
+# A case's register can be named with --directed CASE=REGISTER (a bare REGISTER names the offset
+# case's), so that it also runs on a design where the register has another name. {register} in
+# a rule is the case's register.
 DIRECTED_UNIT = "dcmp_parser"
-DIRECTED_LIVE = "{unit}.item_valid[0] && {unit}.item_match_len[10:0] != 0"
+DIRECTED_CASES = [
+    ("offset", "u_parser.gen_entry[0].u_entry.item_offset_q", 1,
+     "{unit}.item_valid[0] && {unit}.item_match_len[10:0] != 0"),
+    ("length", "u_parser.item_lit_len", 9,
+     "{unit}.item_valid[0] && {unit}.entry_accept && {register}[10:0] == 4 && {unit}.item_match_len[10:0] == 12"),
+]
 
 # a far match read of the chosen row, seen at its address before the edge that reads it
 PARITY_READ = "{unit}.read_fire && {unit}.read_banks[{bank}] && {macro}.addr_in == parity_row"
@@ -96,8 +125,9 @@ def checked_registers(sources):
     return found
 
 
-def hierarchy(sources, work, simulator):
-    """Instance path and module name of every instance below the top, generate scopes included."""
+def elaborate(sources, work, simulator):
+    """Instance path and module name of every instance below the top, generate scopes included,
+    and per module the elaborated widths of each variable declared outside a generate scope."""
     os.makedirs(work, exist_ok=True)
     command = [simulator, "--json-only", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", TOP, "--Mdir", work] + sources
@@ -117,6 +147,46 @@ def hierarchy(sources, work, simulator):
     tops = [node for node in modules.values() if node.get("origName", node["name"]) == TOP]
     if len(tops) != 1:
         fail("top module %s not found in the elaborated tree" % TOP)
+
+    # VARIABLE WIDTHS
+    ranges = {}
+
+    def collect_types(node):
+        if isinstance(node, list):
+            for item in node:
+                collect_types(item)
+        elif isinstance(node, dict):
+            if node.get("type") == "BASICDTYPE" and "addr" in node:
+                ranges[node["addr"]] = node.get("range", "0:0")
+            for key, value in node.items():
+                if key != "type":
+                    collect_types(value)
+
+    collect_types(tree)
+
+    def variable_widths(node, widths):
+        if isinstance(node, list):
+            for item in node:
+                variable_widths(item, widths)
+            return
+        if not isinstance(node, dict) or node.get("type") in ("CELL", "GENBLOCK"):
+            return
+        if node.get("type") == "VAR":
+            bounds = re.fullmatch(r"(-?\d+):(-?\d+)", ranges.get(node.get("dtypep"), ""))
+            if bounds:
+                widths[node.get("origName", node["name"])] = abs(int(bounds.group(1)) - int(bounds.group(2))) + 1
+            return
+        for key, value in node.items():
+            if key not in ("type", "modp", "dtypep"):
+                variable_widths(value, widths)
+
+    widths = {}
+    for node in modules.values():
+        name = node.get("origName", node["name"])
+        found = {}
+        variable_widths({key: value for key, value in node.items() if key != "type"}, found)
+        for variable, width in found.items():
+            widths.setdefault(name, {}).setdefault(variable, set()).add(width)
 
     instances = []
 
@@ -148,7 +218,7 @@ def hierarchy(sources, work, simulator):
                 walk(value, path)
 
     walk_module(tops[0], TOP)
-    return instances
+    return instances, widths
 
 
 def bench_path(path):
@@ -184,9 +254,18 @@ def main():
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--out", default="build/fault")
     parser.add_argument("--simulator", default="verilator")
-    parser.add_argument("--directed", default=DIRECTED_REGISTER,
-                        help="register of the directed case, as a path below %s" % TOP)
+    parser.add_argument("--directed", action="append", default=[], metavar="[CASE=]REGISTER",
+                        help="register of a directed case (%s, offset when none is given), as a path below %s"
+                             % (" or ".join(case[0] for case in DIRECTED_CASES), TOP))
     options = parser.parse_args()
+
+    directed_registers = dict((case[0], case[1]) for case in DIRECTED_CASES)
+    for setting in options.directed:
+        case, _, register = setting.rpartition("=")
+        case = case or DIRECTED_CASES[0][0]
+        if case not in directed_registers or not register:
+            fail("--directed %s: expected [CASE=]REGISTER with CASE one of %s" % (setting, ", ".join(directed_registers)))
+        directed_registers[case] = register
 
     sources = sorted(glob.glob(os.path.join(options.rtl, "model", "*.v"))) + sorted(glob.glob(os.path.join(options.rtl, "*.v")))
     if not sources:
@@ -197,7 +276,15 @@ def main():
     stale = sorted("%s.%s" % key for key in LIVE_RULES if key[1] not in dict(registers.get(key[0], [])))
     if stale:
         fail("live rules for registers that are not residue-checked: %s" % ", ".join(stale))
-    instances = hierarchy(sources, os.path.join(options.out, "hierarchy"), options.simulator)
+    instances, widths = elaborate(sources, os.path.join(options.out, "hierarchy"), options.simulator)
+
+    def width_of(module, name):
+        found = widths.get(module, {}).get(name)
+        if not found:
+            fail("%s has no register %s" % (module, name))
+        if len(found) != 1:
+            fail("%s.%s has more than one elaborated width" % (module, name))
+        return min(found)
 
     # REGISTER SITES
     sites = []
@@ -210,6 +297,22 @@ def main():
                 sites.append(("value", module, path, name + "_q", bit, live, None))
             for bit in range(RESIDUE_WIDTH):
                 sites.append(("residue", module, path, name + "_res_q", bit, live, None))
+
+    # LANE-PACKED SITES
+    for module, value, residue, rule in LANE_STAGES:
+        for name, width in ((value, LANE_WIDTH), (residue, RESIDUE_WIDTH)):
+            if width_of(module, name) != LANE_COUNT * width:
+                fail("%s.%s is %d bits, expected %d lanes of %d" % (module, name, width_of(module, name), LANE_COUNT, width))
+        paths = [path for path, kind in instances if kind == module]
+        if not paths:
+            fail("no instance of %s, which holds %s" % (module, value))
+        for path in paths:
+            for lane in range(LANE_COUNT):
+                live = rule.format(inst=bench_path(path), lane=lane)
+                for bit in range(LANE_WIDTH):
+                    sites.append(("value", module, path, value, LANE_WIDTH * lane + bit, live, None))
+                for bit in range(RESIDUE_WIDTH):
+                    sites.append(("residue", module, path, residue, RESIDUE_WIDTH * lane + bit, live, None))
     register_sites = len(sites)
     unused = sorted(set(registers) - set(module for _, module in instances))
     if unused:
@@ -239,16 +342,19 @@ def main():
 
     parity_sites = len(sites) - register_sites
 
-    # DIRECTED SITE
-    directed = TOP + "." + options.directed
-    scope, register = directed.rsplit(".", 1)
-    if scope not in dict(instances):
-        fail("directed case: no instance %s" % scope)
+    # DIRECTED SITES
     units = [path for path, module in instances if module == DIRECTED_UNIT]
     if len(units) != 1:
-        fail("directed case: %d instances of %s" % (len(units), DIRECTED_UNIT))
-    live = DIRECTED_LIVE.format(unit=bench_path(units[0]))
-    sites.append(("directed", dict(instances)[scope], scope, register, DIRECTED_BIT, live, None))
+        fail("directed cases: %d instances of %s" % (len(units), DIRECTED_UNIT))
+    for case, _, bit, rule in DIRECTED_CASES:
+        scope, register = (TOP + "." + directed_registers[case]).rsplit(".", 1)
+        if scope not in dict(instances):
+            fail("directed case %s: no instance %s" % (case, scope))
+        module = dict(instances)[scope]
+        if width_of(module, register) <= bit:
+            fail("directed case %s: %s.%s has no bit %d" % (case, scope, register, bit))
+        live = rule.format(unit=bench_path(units[0]), register=bench_path(scope) + "." + register)
+        sites.append(("directed", module, scope, register, bit, live, None))
 
     os.makedirs(options.out, exist_ok=True)
 

@@ -23,7 +23,9 @@ ROW_BYTES = 32
 # not). Then come sequences with length extensions, one of them a 300-byte match whose
 # extension runs past one byte, so that the parser holds its offset while it reads the
 # extension, then short ones without (literals under 15, matches under 19) that the parser
-# takes in its fast lane.
+# takes in its fast lane. Two sequences of 4 literals and a 12-byte match at offset 4 come just
+# before the last, so that lane 0's item takes one of them; with bit 9 of its literal length
+# inverted, 516 literals run past the bytes left in the extent.
 # B follows A over several beats, so that a replay request can come in the middle of it and
 # the replay has a later extent to resend.
 PARITY_ROW = 2
@@ -37,8 +39,10 @@ TARGET_PLAN = [
     (4, 24, 300), (1, 5, 2), (6, 30, 64), (2, 300, 40), (3, 9, 1), (0, 16, 400),
     (2, 5, 3), (3, 6, 20), (1, 7, 300), (4, 8, 9), (2, 10, 500), (5, 4, 40),
     (3, 12, 7), (6, 5, 260), (1, 9, 2), (2, 14, 90), (4, 6, 333), (3, 7, 12),
-    (9, 0, 0),
+    (4, 12, 4), (4, 12, 4), (9, 0, 0),
 ]
+LENGTH_SEQUENCE = (4, 12, 4)
+LENGTH_BIT = 9
 LATER_PLAN = [(90, 30, 10), (60, 0, 0)]
 TAGS = (0x5A, 0x3C)
 
@@ -68,6 +72,12 @@ def main():
     row_start = PARITY_ROW * ROW_BYTES
     if not any(start <= row_start and row_start + ROW_BYTES <= end for start, end in far_reads(TARGET_PLAN)):
         fail("no far match of the target extent reads all of row %d" % PARITY_ROW)
+    left = [sum(length for sequence in TARGET_PLAN[index:] for length in sequence[:2])
+            for index, sequence in enumerate(TARGET_PLAN) if sequence == LENGTH_SEQUENCE]
+    literal_length, match_length, _ = LENGTH_SEQUENCE
+    if not left or max(left) >= (literal_length ^ (1 << LENGTH_BIT)) + match_length:
+        fail("no sequence %s of the target extent runs past its end with bit %d of its literal length inverted"
+             % (LENGTH_SEQUENCE, LENGTH_BIT))
 
     rng = random.Random(SEED)
     extents = []

@@ -7,11 +7,11 @@ build=build/fault
 jobs=4
 site_seconds=60
 broken_sites=
-directed=
+directed=()
 only=
 
 usage() {
-    echo "usage: scripts/fault/run.sh [--break-checker [SITES]] [--rtl DIR] [--jobs N] [--directed REGISTER] [--only PATTERN]" >&2
+    echo "usage: scripts/fault/run.sh [--break-checker [SITES]] [--rtl DIR] [--jobs N] [--directed [CASE=]REGISTER]... [--only PATTERN]" >&2
     exit 2
 }
 
@@ -26,7 +26,7 @@ while [ $# -gt 0 ]; do
             ;;
         --rtl) [ $# -ge 2 ] || usage; rtl=$2; shift ;;
         --jobs) [ $# -ge 2 ] || usage; jobs=$2; shift ;;
-        --directed) [ $# -ge 2 ] || usage; directed=$2; shift ;;
+        --directed) [ $# -ge 2 ] || usage; directed+=(--directed "$2"); shift ;;
         --only) [ $# -ge 2 ] || usage; only=$2; shift ;;
         *) usage ;;
     esac
@@ -65,7 +65,7 @@ rm -rf "$logs"
 mkdir -p "$generated" "$logs"
 
 # SITES AND JOB
-python3 scripts/fault/find_sites.py --rtl "$rtl" --out "$generated" ${directed:+--directed "$directed"}
+python3 scripts/fault/find_sites.py --rtl "$rtl" --out "$generated" "${directed[@]}"
 python3 scripts/fault/make_job.py --out "$generated"
 sites_file=$generated/sites.txt
 [ -r "$sites_file" ] || { echo "FAIL site list $sites_file unreadable"; exit 1; }

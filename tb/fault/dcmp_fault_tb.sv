@@ -411,7 +411,7 @@ module dcmp_fault_tb;
     endtask
 
     function automatic string completion_text(input logic [31:0] word);
-        return $sformatf("valid %0d tag 0x%02x status %0d replayed %0d", word[31], word[7:0], word[10:8], word[11]);
+        return $sformatf("0x%08x (valid %0d tag 0x%02x status %0d replayed %0d)", word, word[31], word[7:0], word[10:8], word[11]);
     endfunction
 
     // MAIN
