@@ -273,9 +273,10 @@ injection inverts one residue bit of a copier register at its next update. For t
 next entry (SITE 5 to 8, the specification's Pairing) that update is the next load of the next-entry
 slot for SITE 6 to 8, and the next paired launch in which the next entry has match bytes for SITE 5.
 The injection stays armed until that update comes, so SITE 5 needs a job whose entries pair.
-No flip is made in a flush or a core reset, and SITE 0 takes no flip from the launch that ends an
-extent's last entry, since the fault would then reach the next extent. The injection stays armed
-for the next update.
+No flip is made in a flush or a core reset. SITE 0 takes no flip from an update that ends an
+extent, which is the launch of its last entry or, for an extent that ends inside a beat, its close
+step, since the fault would then reach the next extent. The injection stays armed for the next
+update, in a later extent when the extent has no other.
 
 One arm makes at most one fault. ``ERR_INJECT.ARM`` clears at the first ``clk_lite`` edge after the
 flip, one or two ``clk_core`` cycles later. A core reset in those cycles does not re-arm the

@@ -334,16 +334,16 @@ module dcmp_copier_plan #(
 
     // RESIDUE INJECTION
     // Every branch that loads a site's register applies its flip. A flush or reset clears the
-    // registers, so no flip is made in it. The write pointer is not flipped by the launch that
-    // ends an extent's last entry, as its check would fire only in the close step and the fault
-    // would reach the next extent. The injection stays armed for the next update.
+    // registers, so no flip is made in it. The write pointer is not flipped by a launch that ends
+    // an extent's last entry or by a close step, as its check would fire only after the extent had
+    // ended and the fault would reach the next extent. The injection stays armed for the next update.
     wire [1:0]  inj_mask = inj_bit ? 2'b10 : 2'b01;
     wire        inj_live = inj_arm && !core_rst && !flush;
     wire        load_raw = a_from_b || a_from_head;
     wire        load = load_raw || a_from_pair;
     wire        wp_update = launch;
     wire        lengths_update = launch_bytes;
-    wire        hit_wp = inj_live && (inj_site == 4'd0) && wp_update && !(entry_finish && entry_end);
+    wire        hit_wp = inj_live && (inj_site == 4'd0) && wp_update && !is_close && !(entry_finish && entry_end);
     wire        hit_sp = inj_live && (inj_site == 4'd1) && sp_load;
     wire        hit_offset = inj_live && (inj_site == 4'd2) && load;
     wire        hit_lit = inj_live && (inj_site == 4'd3) && (load || lengths_update);

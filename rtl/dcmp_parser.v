@@ -571,13 +571,15 @@ module dcmp_parser #(
                     settled_match_len[11*i +: 11] = back_match_len;
                     settled_match_res[2*i +: 2] = back_match_res;
                 end else begin
-                    // the match continues: the literals leave alone and the scan takes the rest
+                    // The match continues: the literals leave alone and the scan takes the rest.
+                    // An entry whose literal residue is not 0 is kept, so that an upset count of
+                    // 0 reaches the residue check rather than dropping the literals.
                     redirect_found = 1'b1;
                     settled_offset[16*i +: 16] = 16'd0;
                     settled_offset_res[2*i +: 2] = 2'd0;
                     settled_match_len[11*i +: 11] = 11'd0;
                     settled_match_res[2*i +: 2] = 2'd0;
-                    settled_valid[i] = pending_lit_len[11*i +: 11] != 11'd0;
+                    settled_valid[i] = (pending_lit_len[11*i +: 11] != 11'd0) | (pending_lit_res[2*i +: 2] != 2'd0);
                 end
             end
         end
@@ -1126,10 +1128,10 @@ module dcmp_parser #(
                 .item_load              (item_room),
                 .item_next              (settled_offset[16*g +: 16]),
                 .item_next_residue      (settled_offset_res[2*g +: 2]),
-                .in_lit_len             (bad ? 11'd0 : item_lit_len[11*g +: 11]),
-                .in_lit_len_residue     (bad ? 2'd0 : item_lit_res[2*g +: 2]),
-                .in_match_len           (bad ? 11'd0 : item_match_len[11*g +: 11]),
-                .in_match_len_residue   (bad ? 2'd0 : item_match_res[2*g +: 2]),
+                .in_lit_len             (item_lit_len[11*g +: 11]),
+                .in_lit_len_residue     (item_lit_res[2*g +: 2]),
+                .in_match_len           (item_match_len[11*g +: 11]),
+                .in_match_len_residue   (item_match_res[2*g +: 2]),
                 .in_first               ((g == 0) & item_first),
                 .in_end                 (bad | ((g == 0) & item_end)),
                 .in_format_error        (bad),

@@ -51,7 +51,7 @@ module dcmp_parser_entry (
     end
 
     // A bad entry's offset is forced to 0. Its residue keeps any disagreement of the item's offset
-    // with its own residue, since an upset can be what made the offset bad.
+    // with its own residue, since an upset can be what made the entry bad.
     wire [1:0] item_value_residue;
 
     dcmp_mod3 u_item_residue (
@@ -60,6 +60,24 @@ module dcmp_parser_entry (
     );
 
     wire item_disagrees = item_value_residue != item_offset_res_q;
+
+    // The lengths of a bad entry are forced to 0 in the same way, since the format checks judge
+    // them before their residues are checked.
+    wire [1:0] lit_len_value_residue;
+    wire [1:0] match_len_value_residue;
+
+    dcmp_mod3 u_lit_len_residue (
+        .value   ({5'd0, in_lit_len}),
+        .residue (lit_len_value_residue)
+    );
+
+    dcmp_mod3 u_match_len_residue (
+        .value   ({5'd0, in_match_len}),
+        .residue (match_len_value_residue)
+    );
+
+    wire lit_len_disagrees = lit_len_value_residue != in_lit_len_residue;
+    wire match_len_disagrees = match_len_value_residue != in_match_len_residue;
 
     // CHECKED REGISTERS
     reg [15:0] offset_q;
@@ -86,10 +104,10 @@ module dcmp_parser_entry (
         if (load) begin
             offset_q <= in_format_error ? 16'd0 : item_offset_q;
             offset_res_q <= in_format_error ? {1'b0, item_disagrees} : item_offset_res_q;
-            lit_len_q <= in_lit_len;
-            lit_len_res_q <= in_lit_len_residue;
-            match_len_q <= in_match_len;
-            match_len_res_q <= in_match_len_residue;
+            lit_len_q <= in_format_error ? 11'd0 : in_lit_len;
+            lit_len_res_q <= in_format_error ? {1'b0, lit_len_disagrees} : in_lit_len_residue;
+            match_len_q <= in_format_error ? 11'd0 : in_match_len;
+            match_len_res_q <= in_format_error ? {1'b0, match_len_disagrees} : in_match_len_residue;
             first <= in_first;
             last <= in_end;
             format_error <= in_format_error;

@@ -137,10 +137,6 @@ in the input beats. Three lanes were not measured and carry no rate.
 - The copier holds one closed extent's last partial word. If a second extent closes before that word
   is written, which needs match reads or buffered words in its bank, the second extent's last partial
   word is not written. No match can read it, as an offset never reaches before its own extent.
-- The parser's length stages ahead of its queue entries (pending and item literal and match
-  lengths) carry residues but are not sites of the fault-injection bench. A flip there that makes a
-  sequence look bad turns it into a format error with its lengths zeroed, so the extent completes
-  FORMAT without a replay. The offset stages pass such a disagreement on as a mismatch.
 - When entry A's match starts in a paired launch that moves entry B into slot A, the source
   pointer loads B's value, so A's own source pointer for that chunk is not checked.
 - No bench run holds both resets together long enough to forget an open packet (ten core cycles or
