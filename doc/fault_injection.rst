@@ -21,17 +21,21 @@ Sites
 ``NAME_q`` with a 2-bit ``NAME_res_q`` in the same module, so the script reads every module in
 ``rtl/`` for that pair and asks the simulator for the elaborated hierarchy, generate scopes
 included, to find every instance path from ``dcmp`` down. Each bit of the value and each bit of the
-residue is one site. The history parity lanes are found the same way, from the instances of the
+residue is one site. The parser's length stages hold both lanes in one register each, lane g at bits
+11g to 11g + 10 and its residue at bits 2g and 2g + 1, and do not follow that naming, so the script
+lists them by name and stops when one is missing or has another width. The history parity lanes are found the same way, from the instances of the
 history macro: bit 32 + lane of the stored word of each of the eight banks. A new checked register
 therefore appears in the list without any change to the bench.
 
 The design has two parser lanes since commit 9d18047, so the parser's registers appear twice, in
 ``u_parser.gen_entry[0].u_entry`` and ``u_parser.gen_entry[1].u_entry``. Each lane also holds the
-two stages that carry the decoded offset to its entry (``pending_offset_q`` and ``item_offset_q``),
-and ``u_parser`` holds the offset of the slow path (``match_offset_q``). The copier's are in
+two stages that carry the decoded offset to its entry (``pending_offset_q`` and ``item_offset_q``).
+``u_parser`` holds the offset of the slow path (``match_offset_q``) and the two stages that carry
+both lanes' lengths to their entries (``pending_lit_len``, ``pending_match_len``, ``item_lit_len``
+and ``item_match_len``, with their residues in ``*_res``). The copier's are in
 ``u_copier.u_plan``. Since commit 23c5bc9 the copier holds a second entry slot (B, the next entry)
-with its own checked offset and lengths and the source pointer of its paired cycle. The list has 362
-sites (272 in release 1.3.1, 166 at commit c8c6bdd, release 1.0):
+with its own checked offset and lengths and the source pointer of its paired cycle. The list has 466
+sites:
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +70,26 @@ sites (272 in release 1.3.1, 166 at commit c8c6bdd, release 1.0):
      - 2 x 2
      -
      - 36
+   * - parser pending literal length (``pending_lit_len``), lanes 0 and 1
+     - 2 x 11
+     - 2 x 2
+     -
+     - 26
+   * - parser pending match length (``pending_match_len``), lanes 0 and 1
+     - 2 x 11
+     - 2 x 2
+     -
+     - 26
+   * - parser item literal length (``item_lit_len``), lanes 0 and 1
+     - 2 x 11
+     - 2 x 2
+     -
+     - 26
+   * - parser item match length (``item_match_len``), lanes 0 and 1
+     - 2 x 11
+     - 2 x 2
+     -
+     - 26
    * - parser slow-path offset (``match_offset_q``)
      - 16
      - 2
@@ -122,10 +146,10 @@ sites (272 in release 1.3.1, 166 at commit c8c6bdd, release 1.0):
      - 8 x 4
      - 32
    * - total
-     - 290
-     - 40
+     - 378
+     - 56
      - 32
-     - 362
+     - 466
 
 The list (``build/fault/generated/sites.txt``) and the bench include made from it are build output and
 are not committed.
@@ -134,7 +158,7 @@ The job
 -------
 
 Each job writes two descriptors and sends two extents, built by ``scripts/fault/make_job.py`` with the
-reference model, which also gives the expected output. Extent A decodes 914 input bytes to 1,675 output
+reference model, which also gives the expected output. Extent A decodes 928 input bytes to 1,707 output
 bytes. It opens with a 640-byte literal run that a 96-byte match at offset 600 reads back, so every
 lane of history row 2 is read from the banks.
 
@@ -149,7 +173,9 @@ literals is the 8-literal one, also placed whole.
 Sequences with length extensions follow, then short ones without (literals under 15, matches under 19),
 so that the parser and the copier see entries of both kinds. One of the former is a 300-byte match at
 offset 40, whose extension runs past one byte, so the parser holds its offset in ``match_offset_q``
-while it reads the extension. Extent B (157 bytes in five beats, 180
+while it reads the extension. Two sequences of 4 literals and a 12-byte match at offset 4 come just
+before the last, so that lane 0's item takes one of them near the end of A. ``make_job.py`` stops if
+none lies close enough to the end for 516 literals to run past it. Extent B (157 bytes in five beats, 180
 bytes out) is sent only after the flip, so the flip always lands in A, and a replay request can arrive
 in the middle of B.
 
@@ -175,6 +201,13 @@ overwrites it.
        by the bytes read back for the last lane of a fresh group
    * - parser item offset
      - the lane's item is valid with a nonzero match length
+   * - parser pending literal length
+     - the lane's pending entry is valid with a nonzero literal length
+   * - parser pending match length
+     - the lane's pending entry is valid with a nonzero match length, and the length is not replaced
+       by the bytes read back for the last lane of a fresh group with an extension
+   * - parser item literal length, match length
+     - the lane's item is valid, the entry lane takes it in this cycle, and the field is nonzero
    * - parser slow-path offset
      - the slow path sends an entry with a match whose offset comes from the register
    * - copier offset, match length
@@ -217,24 +250,28 @@ A site whose register never held a live value while A was in flight fails, as do
 the bench's watchdog or the script's time limit. The bench also reads ``ERR_CAPTURE`` at the end and
 prints the class of the first mismatch.
 
-Directed case
--------------
+Directed cases
+--------------
 
-The list ends with one directed case, which must show the same. It inverts bit 1 of lane 0's item
-offset at the first cycle in which the parser's item holds a valid entry with a match (cycle 150 in
-this job). ``--directed REGISTER`` names the register as a path below ``dcmp``, so that the case also
-runs on a design in which it has another name. On release 1.3.1's RTL, where the register is
-``u_parser.item_offset`` and has no residue, ``--directed u_parser.item_offset`` fails it: no beat is
-poisoned, no replay is requested and both extents complete OK.
+The list ends with two directed cases, which must show the same.
+
+- ``offset`` inverts bit 1 of lane 0's item offset at the first cycle in which the parser's item
+  holds a valid entry with a match (cycle 150 in this job).
+- ``length`` inverts bit 9 of lane 0's item literal length as the entry lane takes an item of 4
+  literals and a 12-byte match (cycle 248). The 516 literals run past the bytes left in A, so the
+  parser's format checks judge the sequence bad before its residues are checked. The entry is then
+  loaded with both lengths at 0, and each residue keeps the disagreement of its length with the
+  residue carried from decode, so the check fires and A is replayed rather than ended FORMAT.
+
+``--directed CASE=REGISTER`` names a case's register as a path below ``dcmp`` (a bare ``REGISTER``
+names the offset case's), so that the cases also run on a design in which the register has another
+name.
 
 Results
 -------
 
-Run with the job above (2 extents, 34 input beats, 59 output beats) on release 1.3.1's RTL with the
-copier's mends of commits ad8ef8d, 8e7e6ac and 9996d44 and the parser's of commit 8392879. The
-sites count the directed case. Release 1.3.1's RTL itself passes its 272 sites and fails the
-directed case. The first run on commit 2783a43 (the RTL of commit 23c5bc9) gave 271 of 272, the miss
-below.
+Runs at commit a94bfb1's RTL and scripts (2 extents, 34 input beats, 60 output beats). The sites count
+the two directed cases. The last row is release 1.4's RTL with the same bench and job.
 
 .. list-table::
    :header-rows: 1
@@ -245,27 +282,33 @@ below.
      - failed
      - time
    * - ``scripts/fault/run.sh`` (``make fault``)
-     - 363
-     - 363
+     - 468
+     - 468
      - 0
-     - 3 s (build 19 s)
+     - 3 s (build 11 s)
    * - ``scripts/fault/run.sh --break-checker``
-     - 363
-     - 344
-     - 19
-     - 3 s (build 11 s)
+     - 468
+     - 447
+     - 21
+     - 4 s (build 14 s)
    * - ``scripts/fault/run.sh --break-checker 5,6,7,8``
-     - 363
-     - 318
+     - 468
+     - 423
      - 45
-     - 3 s (build 11 s)
-   * - ``scripts/fault/run.sh --directed u_parser.item_offset`` on release 1.3.1's RTL
-     - 273
-     - 272
-     - 1
-     - 3 s (build 18 s)
+     - 4 s (build 13 s)
+   * - ``scripts/fault/run.sh --rtl DIR`` with release 1.4's RTL in DIR
+     - 468
+     - 455
+     - 13
+     - 5 s (build 16 s)
 
-In every passing site of the first run the first mismatch captured was that of the flipped register's
+On release 1.4's RTL the ``length`` case and 12 length sites end with A completed FORMAT, no replay
+and no beat of B poisoned: bits 7, 9 and 10 of lane 0's literal length and bit 10 of lane 1's, and
+bit 10 of each lane's match length, in both stages. Each flip makes the sequence bad (640 literals
+become 512, 128 or 1,664, lane 1's literal count 1,050, a match length 1,028 or 1,120), and that RTL
+loaded a bad entry's lengths and residues as 0, which erased the disagreement.
+
+In every passing site of ``make fault`` the first mismatch captured was that of the flipped register's
 own checker, or history parity for the parity lanes. Slot B's checks report in the classes of the
 current entry's (:doc:`interface`, Error injection).
 
@@ -284,9 +327,15 @@ current entry's (:doc:`interface`, Error injection).
    * - parser pending offset, lanes 0 and 1
      - 0
      - 149, 200
-   * - parser item offset, lanes 0 and 1, and the directed case
+   * - parser item offset, lanes 0 and 1, and the offset case
      - 0
      - 150, 151, and 150
+   * - parser pending literal length, match length, lanes 0 and 1
+     - 1, 2
+     - 149, and 151 and 150
+   * - parser item literal length, match length, lanes 0 and 1, and the length case
+     - 1, 2
+     - 150, and 152 and 151, and 248
    * - parser slow-path offset
      - 0
      - 166 (the 300-byte match)
@@ -336,7 +385,7 @@ Broken checker
 comparisons in ``dcmp_check`` tied off (site 4, the copier's match length, when no list is given), and
 shows that the bench fails when a check is missing.
 
-With site 4 tied off, 19 sites fail (20 on commit 2783a43, whose 20th was the hang above). 18 are those of the copier's match length, its 16 value bits and
+With site 4 tied off, 21 sites fail. 18 are those of the copier's match length, its 16 value bits and
 2 residue bits, each undetected as in release 1.0: no replay is asked for, no beat of A or B is
 poisoned, and both extents complete OK with ``REPLAYED`` clear. The bench stops at the missing replay,
 so it does not compare the data of these passes. The 19th is parser lane 1's match-length bit 2, flipped on an entry of a 4-byte match without
@@ -344,8 +393,9 @@ literals. The flip makes the match length 0, so the entry has no bytes and the c
 without a launch, and the parser's mark, which travels with the entry, is lost with it. A then ends 4
 bytes short, which the block reports as FORMAT with its last beat poisoned and no replay. With the
 checker whole, the copier's match-length check sees the zero length against the residue of 4 and the
-site passes. The same cause failed parser lane 1's match-length bit 4 on commit b753ed8. The other
-parser sites pass with their own classes.
+site passes. The 20th and 21st are the same bit of lane 1's length in the pending and item stages
+(``pending_match_len[13]`` and ``item_match_len[13]``), for the same cause. The other parser sites
+pass with their own classes.
 
 With sites 5 to 8 tied off (slot B's checks), 45 sites fail:
 

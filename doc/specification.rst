@@ -441,7 +441,9 @@ the output. Replay, poison and completion rules are in :doc:`interface`; the rep
 model-checked before job control was written (:doc:`replay_model`).
 
 Every residue-checked register is named ``NAME_q`` with its residue in ``NAME_res_q`` in the same
-module. The fault-injection bench finds its flip sites by that rule.
+module, and the fault-injection bench finds its flip sites by that rule. The parser's pending and
+item length stages are the exception: they hold both lanes in one register (``pending_lit_len`` with
+``pending_lit_res``, and so on), and the bench lists them by name.
 
 Clocking and reset
 ==================
