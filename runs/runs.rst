@@ -349,3 +349,13 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router and sign-off drc)
      - 87,340 um2
      - 52.5%
+   * - 49
+     - a94bfb1
+     - release 1.5's new layout from the mended RTL; size, placement, slack, constrained, exceptions, routing and power with --record, all passed
+     - +64.6 ps (sign-off)
+     - 0
+     - +10.5 ps (sign-off)
+     - not read
+     - 0 (router); sign-off drc not run
+     - 87,340 um2
+     - 52.7%
