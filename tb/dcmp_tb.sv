@@ -1260,6 +1260,7 @@ module dcmp_tb;
         old_words_of_partial_writes();
         inject_paired_updates();
         inject_next_extent_in_slot_b();
+        inject_write_pointer_after_short_extent();
         inject_failed_replay_capture();
     endtask
 
@@ -1719,14 +1720,15 @@ module dcmp_tb;
                 reset_trial(aborted, clean, shift, flip[shift] + delay, flip[shift], kind);
     endtask
 
-    // One of the three cases below alone (+kind=inject_pairs, inject_slot_b or inject_capture),
-    // so that each can be run past a failure of another
+    // One of the four cases below alone (+kind=inject_pairs, inject_slot_b, inject_short_extent or
+    // inject_capture), so that each can be run past a failure of another
     task automatic test_inject_part();
         restart();
         build_begin();
         case (test_kind)
             "inject_pairs": inject_paired_updates();
             "inject_slot_b": inject_next_extent_in_slot_b();
+            "inject_short_extent": inject_write_pointer_after_short_extent();
             default: inject_failed_replay_capture();
         endcase
     endtask
@@ -1853,6 +1855,46 @@ module dcmp_tb;
         read_register(ADDRESS_ERR_CAPTURE, value);
         if (value[15:0] !== 0)
             fail($sformatf("ERR_CAPTURE %08x after three clean extents that followed a failed replayed pass", value));
+    endtask
+
+    // TEST: INJECT, WRITE POINTER BEHIND A SHORT LITERAL EXTENT
+    // An extent of 1 to 30 literals arrives in one input beat and leaves in one output beat, so
+    // one launch places it and ends it. A SITE 0 injection armed while idle must pass over that
+    // launch and stay armed, and the flip then lands in the next extent of 1,000 bytes, which must
+    // fail once and be replayed. At 31 literals the last byte arrives in a second beat, and the
+    // first launch can take the flip.
+    task automatic inject_write_pointer_after_short_extent();
+        int lengths [5] = '{27, 1, 13, 15, 30};
+        int short_extent;
+        int next;
+        int earlier;
+        logic [7:0] inject;
+        logic [31:0] value;
+        $display("phase: write-pointer injection armed before a short literal extent, at cycle %0d", core_edge);
+        shape_state = 32'hBB67_AE85;
+        inject = inject_code(1'b1, 0, 1'b0);
+        foreach (lengths[round]) begin
+            build_start();
+            build_sequence(lengths[round], 0, 0);
+            short_extent = build_finish(0, 0, 0, 8'h0, 1'b1, 0);
+            next = build_mixed(0, FLAG_REPLAYED, INJECT_FIRST_PASS, inject);
+            earlier = replay_tags.size();
+            arm_injection(next);
+            run_extents(short_extent, short_extent);
+            if (replay_seen || replay_tags.size() != earlier)
+                fail($sformatf("replay request for the %0d-byte literal extent %0d (tag %0d)", lengths[round],
+                               short_extent, extent_tag(short_extent)));
+            read_register(ADDRESS_ERR_INJECT, value);
+            if (value !== {24'h0, inject})
+                fail($sformatf("ERR_INJECT %08x after the %0d-byte literal extent %0d (tag %0d), expected %08x still armed",
+                               value, lengths[round], short_extent, extent_tag(short_extent), inject));
+            read_register(ADDRESS_ERR_CAPTURE, value);
+            if (value !== 32'h0)
+                fail($sformatf("ERR_CAPTURE %08x after the %0d-byte literal extent %0d (tag %0d), expected 0",
+                               value, lengths[round], short_extent, extent_tag(short_extent)));
+            run_extents(next, next);
+            check_injection_outcome(next, earlier);
+        end
     endtask
 
     // TEST: RESETS
@@ -3161,7 +3203,7 @@ module dcmp_tb;
             "random", "backpressure", "literal", "wrap": test_all_extents();
             "format": test_format();
             "inject": test_inject();
-            "inject_pairs", "inject_slot_b", "inject_capture": test_inject_part();
+            "inject_pairs", "inject_slot_b", "inject_short_extent", "inject_capture": test_inject_part();
             "reset_core": test_reset_core();
             "reset_lite": begin
                 test_reset_lite();
