@@ -417,9 +417,9 @@ its data (``boundary`` at beat 18 of ``half_match_16``), but passes the copy who
 Residue injections of the inject run
 ------------------------------------
 
-The ``inject`` run ends with three cases whose extents the bench builds itself, with lengths and
+The ``inject`` run ends with four cases whose extents the bench builds itself, with lengths and
 offsets from a generator of its own. With ``+test=inject``, ``+kind=inject_pairs``,
-``inject_slot_b`` or ``inject_capture`` runs one of them alone.
+``inject_slot_b``, ``inject_short_extent`` or ``inject_capture`` runs one of them alone.
 
 - ``inject_pairs``: 38 jobs, each of 300 literals and a 4-byte match at offset 10, then 20 matches
   of 4 to 15 bytes without literals at offsets 257 to 290, which pair, then 6 literals. Each job is
@@ -432,6 +432,14 @@ offsets from a generator of its own. With ``+test=inject``, ``+kind=inject_pairs
   both descriptors are written and before any beat is sent. X must complete OK without poison, and
   Y must fail once and be replayed. X stays one entry, since a longer literal run is split at
   1 KiB and the flip would then land in X's second entry.
+- ``inject_short_extent``: 5 rounds of a literal-only extent of 27, 1, 13, 15 and 30 bytes in one
+  input beat (27 is token 0xF0, extension byte 0x0C and 27 literals, clen 29), each followed by an
+  extent of 1,000 bytes of near and far matches. SITE 0 is armed while the block is idle. The short
+  extent must complete OK with no poison and no replay request, and ``ERR_INJECT`` must then still
+  read the armed value and ``ERR_CAPTURE`` 0, since its launch and its close step both end the
+  extent. The flip must then land in the 1,000-byte extent, which fails once and is replayed, with
+  class 3 or 4. A 31-byte extent is left out: its last byte comes in a second input beat, so its
+  first launch does not end it and takes the flip itself, on release 1.4's RTL as on the current.
 - ``inject_capture``: SITE 0 is armed for the first pass of a 1,000-byte extent and again before
   its replay, so it completes INTEGRITY with ``REPLAYED``. ``ERR_CAPTURE`` is read, three clean
   1,000-byte extents follow, and ``ERR_CAPTURE`` must then read 0, since a read clears it.
@@ -450,6 +458,12 @@ case                release 1.3.1 RTL (77976a8)                                 
 
 On release 1.3.1's RTL, a copy of the bench that starts ``inject_pairs`` at a given job shows jobs
 6 and 7 of the 16 at SITE 1 undetected, and the other 36 jobs passing.
+
+On release 1.4's RTL ``inject_short_extent`` fails its first round with ``ERR_INJECT 00000002 after
+the 27-byte literal extent 105 (tag 24), expected 00000003 still armed``: the close step took the
+flip. On the RTL of commit a94bfb1 ``make bench`` passes its 12 runs, and every round's flip lands
+at the first launch of the 1,000-byte extent, with class 3. The ``inject`` run then takes 64,056
+cycles.
 
 With the mends, ``make bench`` passes its 12 runs. The ``inject`` run takes 62,536 cycles (51,588
 without these cases), and the 12 runs take 3.4 to 4.0 s in all (3.5 to 3.8 s before).
@@ -641,6 +655,13 @@ check over all eight banks.
 Notes on the open survivors
 ---------------------------
 
+- Mutant 5 (entry 5, drawn at commit 53b03bb) holds lane 1's ``lit_len_disagrees`` at 0, so a
+  bad entry's literal-length residue never records a disagreement of the item's literal count with
+  its residue. Without an upset the item's residue is made from the same bytes as its count, so
+  the disagreement is always 0 and no port can reach the mutant. The fault-injection bench fails
+  it: ``scripts/fault/run.sh --rtl`` on the copy that ``scripts/mutants/apply_mutant.py 5`` makes
+  (both lanes mutated) gives 459 of 468, with lane 1's ``pending_lit_len[21]`` and
+  ``item_lit_len[21]`` among the 9 failures, each ended FORMAT with no replay.
 - Mutant 12 changes slot 0's data only between a core reset and the first push after it, since
   the reset sets head, tail and count to 0 and the first push writes slot 0. In that time the
   head data reaches two places. The parity lanes to the checker count only where ``par_live`` is
@@ -653,7 +674,7 @@ Notes on the open survivors
   never while slot 0 is read. A proof needs the relation that slot 0 is equal in both designs
   whenever head, tail or count is not 0, which the equivalence tool does not find, so the mutant
   stays a survivor.
-- Mutant 5 (older 4) is reached by a token with literal nibble 15 whose extension bytes are all 255 up to
+- Mutant 4 (drawn as 5 at commit 641a1e1) is reached by a token with literal nibble 15 whose extension bytes are all 255 up to
   ``tlast``. In the error and skip states that follow, the position reaches no output but through
   the parser's hold position, which the cleared bit moves by at most one byte inside the same
   beat, and the literal path reads only the beat (bits 11 to 5). We therefore expect no output to
