@@ -359,3 +359,13 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router); sign-off drc not run
      - 87,340 um2
      - 52.7%
+   * - 50
+     - bf19b77
+     - release 1.5 from a fresh clone with the release bars, SIGNOFF PASS (30 passed, lock compared in the run), hand-off check 98 of 98 inside make signoff, own checks pass; same DEF and hand-off as run 49
+     - +64.6 ps (sign-off)
+     - 0
+     - +10.5 ps (sign-off)
+     - not read
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 52.7%
