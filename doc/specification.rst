@@ -397,7 +397,34 @@ parser builds them from the decoded bytes, apart from the adders that build the 
 residue is made from its two bytes as they are decoded and moves with the value through the parser's
 ``match_offset_q``, ``pending_offset_q`` and ``item_offset_q`` to the queue entry, whose check is the
 first to compare them. An entry with a format error takes offset 0, with a residue that keeps any
-disagreement between the item's offset and its residue. Every update
+disagreement between the item's offset and its residue. Its lengths are forced to 0 in the same way.
+
+A fast lane makes each length's residue from the token nibble or the extension byte it decodes. The
+slow path holds the token's match nibble in ``match_code``, with the residue of the match length (the
+nibble plus 4) in ``match_code_residue``. It sums a length extension in ``ext_sum``, keeps the 0xff
+bytes of the chunk last scanned as their weight (255 each) in ``ext_weight`` and the last extension
+byte in ``ext_byte``. Because 255 mod 3 = 0, the sum's residue (``ext_sum_residue``) is that of the
+length's base, 15 for literals and 19 for matches, and the length's residue adds that of the last
+byte (``ext_byte_residue``), made as the byte is read. The length then loads ``emit_left``, the bytes
+still to send, and for literals ``skip_left``, the input bytes still to step over, each with its
+residue (``emit_residue``, ``skip_residue``). Every 1 KiB piece and every input step predicts the new
+residue.
+
+Some judgments of these registers come before the queue entry's check, so each passes the
+disagreement on rather than erasing it:
+
+- a length larger than dlen sends the parser to its error entry, whose literal residue is 1 when the
+  live length disagrees with its residue (``error_residue``);
+- a 1 KiB piece takes residue 0 rather than 1 while its length disagrees;
+- an empty literal run ahead of a match extension still leaves as an entry when its residue
+  disagrees;
+- a match nibble of 15 starts the extension sum with the nibble's residue;
+- the end of a skip adds 1 to the literal length's residue when the skip disagrees.
+
+A length that really exceeds dlen agrees with its residue, so it still ends the extent FORMAT with no
+replay.
+
+Every update
 predicts the new residue from the operands' residues, and ``dcmp_check`` compares the stored residue
 with the value's own residue in every cycle in which the register holds a live value. Because
 2\ :sup:`16` mod 3 = 1, the carry or borrow out of a 16-bit pointer enters the prediction. The source
@@ -443,7 +470,10 @@ model-checked before job control was written (:doc:`replay_model`).
 Every residue-checked register is named ``NAME_q`` with its residue in ``NAME_res_q`` in the same
 module, and the fault-injection bench finds its flip sites by that rule. The parser's pending and
 item length stages are the exception: they hold both lanes in one register (``pending_lit_len`` with
-``pending_lit_res``, and so on), and the bench lists them by name.
+``pending_lit_res``, and so on), and the bench lists them by name. So are the slow path's
+length registers, each beside its residue (``emit_left`` and ``emit_residue``, ``skip_left`` and
+``skip_residue``, ``ext_sum``, ``match_code`` and ``ext_byte`` with ``_residue`` added), and
+``ext_weight``, whose residue is 0.
 
 Clocking and reset
 ==================

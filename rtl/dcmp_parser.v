@@ -87,6 +87,29 @@ module dcmp_parser #(
         end
     endfunction
 
+    // 16 mod 3 = 1, and 2^24 mod 3 = 1
+    function [1:0] residue_of_length;
+        input [24:0] value;
+        reg   [1:0]  low;
+        reg   [1:0]  high;
+        begin
+            low = residue_add(residue_add(residue_of_nibble(value[3:0]), residue_of_nibble(value[7:4])),
+                              residue_of_nibble(value[11:8]));
+            high = residue_add(residue_add(residue_of_nibble(value[15:12]), residue_of_nibble(value[19:16])),
+                               residue_add(residue_of_nibble(value[23:20]), {1'b0, value[24]}));
+            residue_of_length = residue_add(low, high);
+        end
+    endfunction
+
+    // residue of a difference, since negation swaps residues 1 and 2
+    function [1:0] residue_less;
+        input [1:0] left;
+        input [1:0] right;
+        begin
+            residue_less = residue_add(left, {right[0], right[1]});
+        end
+    endfunction
+
     // token reach: next token position from a slot's byte, all 1s when the token takes the slow path
     function [6:0] token_reach;
         input [4:0] at;
@@ -313,15 +336,20 @@ module dcmp_parser #(
     reg         first_pending;
     reg  [23:0] extent_dlen;
     reg  [3:0]  match_code;
-    reg  [23:0] skip_left;
-    reg  [23:0] emit_left;
+    reg  [1:0]  match_code_residue;     // of the match length, nibble plus 4
+    reg  [24:0] skip_left;
+    reg  [1:0]  skip_residue;
+    reg  [24:0] emit_left;
     reg  [1:0]  emit_residue;
     reg  [11:0] emit_pos;
     reg  [15:0] match_offset_q;
     reg  [1:0]  match_offset_res_q;
     reg  [24:0] ext_sum;
-    reg  [5:0]  ext_count;
+    reg  [1:0]  ext_sum_residue;
+    reg  [13:0] ext_weight;             // 255 per 0xff byte, so its residue is 0
     reg  [7:0]  ext_byte;
+    reg  [1:0]  ext_byte_residue;
+    reg  [1:0]  error_residue;
     reg         length_is_match;
     reg  [6:0]  next_index;
     reg         skip_request;
@@ -488,20 +516,31 @@ module dcmp_parser #(
     wire [6:0]  scan_after = scan_found ? {2'd0, scan_index} + 7'd1 : {1'b0, w0_bytes};
 
     // LENGTH ARITHMETIC
-    wire [13:0] ext_weight = {ext_count, 8'd0} - {8'd0, ext_count};
+    // The extension scan stores 255 times its count of 0xff bytes, so that an upset of the stored
+    // weight changes the length by a power of 2, which its residue shows.
+    wire [13:0] scan_weight = {scan_count, 8'd0} - {8'd0, scan_count};
     wire [24:0] ext_sum_next_scan = ext_sum + {11'd0, ext_weight};
-    wire [24:0] length_total = ext_sum_next_scan + {17'd0, ext_byte};
-    wire [23:0] length_value = length_total[24] ? 24'hffffff : length_total[23:0];
-    wire        piece_due = emit_left > 24'd1024;
-    wire        piece_near = skip_left <= emit_left + 24'd1024;
-    wire        emit_over = emit_left > extent_dlen;
+    wire [24:0] length_value = ext_sum_next_scan + {17'd0, ext_byte};
+    wire [1:0]  length_residue = residue_add(ext_sum_residue, ext_byte_residue);
+    wire        piece_due = emit_left > 25'd1024;
+    wire        piece_near = skip_left <= emit_left + 25'd1024;
+    wire        emit_over = emit_left > {1'b0, extent_dlen};
     wire        ext_over = ext_sum > {1'b0, extent_dlen};
-    wire        skip_done = skip_left == 24'd0;
+    wire        skip_done = skip_left == 25'd0;
     wire [6:0]  room = limit - {1'b0, position};
     wire [6:0]  skip_stop = {1'b0, position} + skip_left[6:0];
-    wire        skip_fits = (skip_left[23:7] == 17'd0) & (skip_left[6:0] <= room);
+    wire        skip_fits = (skip_left[24:7] == 18'd0) & (skip_left[6:0] <= room);
     wire [6:0]  end_room = avail - {1'b0, position};
-    wire        skip_past_end = (skip_left[23:7] != 17'd0) | (skip_left[6:0] > end_room);
+    wire        skip_past_end = (skip_left[24:7] != 18'd0) | (skip_left[6:0] > end_room);
+
+    // LENGTH RESIDUES
+    // A judgment of a length ahead of its check must not lose the length's disagreement with its
+    // residue, so each judgment passes it on to the entry it sends.
+    wire        emit_disagrees = residue_of_length(emit_left) != emit_residue;
+    wire        skip_disagrees = residue_of_length(skip_left) != skip_residue;
+    wire        ext_disagrees = residue_of_length(ext_sum) != ext_sum_residue;
+    wire [1:0]  room_residue = residue_of_length({18'd0, room});
+    wire [1:0]  piece_residue = emit_disagrees ? 2'd0 : 2'd1;
     wire [15:0] stop_offset = {next_byte, here_byte};
     wire [1:0]  stop_offset_res = residue_add(residue_of_byte(next_byte), residue_of_byte(here_byte));
     wire [7:0]  stop_extension = third_byte;
@@ -596,15 +635,21 @@ module dcmp_parser #(
     reg         fast_taken;
     reg         drop_beat;
     reg  [3:0]  match_code_next;
-    reg  [23:0] skip_left_next;
-    reg  [23:0] emit_left_next;
+    reg  [1:0]  match_code_residue_next;
+    reg  [24:0] skip_left_next;
+    reg  [1:0]  skip_residue_next;
+    reg  [24:0] emit_left_next;
     reg  [1:0]  emit_residue_next;
     reg  [11:0] emit_pos_next;
     reg  [15:0] match_offset_next;
     reg  [1:0]  match_offset_res_next;
     reg  [24:0] ext_sum_next;
-    reg  [5:0]  ext_count_next;
+    reg  [1:0]  ext_sum_residue_next;
+    reg  [13:0] ext_weight_next;
     reg  [7:0]  ext_byte_next;
+    reg  [1:0]  ext_byte_residue_next;
+    reg  [1:0]  error_residue_next;
+    reg         live_disagrees;
     reg         length_is_match_next;
     reg         extent_start;
     reg         slow_valid;
@@ -627,15 +672,20 @@ module dcmp_parser #(
         drop_beat = 1'b0;
         extent_start = 1'b0;
         match_code_next = match_code;
+        match_code_residue_next = match_code_residue;
         skip_left_next = skip_left;
+        skip_residue_next = skip_residue;
         emit_left_next = emit_left;
         emit_residue_next = emit_residue;
         emit_pos_next = emit_pos;
         match_offset_next = match_offset_q;
         match_offset_res_next = match_offset_res_q;
         ext_sum_next = ext_sum;
-        ext_count_next = ext_count;
+        ext_sum_residue_next = ext_sum_residue;
+        ext_weight_next = ext_weight;
         ext_byte_next = ext_byte;
+        ext_byte_residue_next = ext_byte_residue;
+        error_residue_next = error_residue;
         length_is_match_next = length_is_match;
         slow_valid = 1'b0;
         slow_end = 1'b0;
@@ -654,8 +704,10 @@ module dcmp_parser #(
             // the extension byte read back was 255 and has been consumed
             match_offset_next = redirect_offset;
             match_offset_res_next = redirect_offset_res;
+            // token nibble 15, plus 4, plus one 0xff byte
             ext_sum_next = 25'd274;
-            ext_count_next = 6'd0;
+            ext_sum_residue_next = 2'd1;
+            ext_weight_next = 14'd0;
             length_is_match_next = 1'b1;
             mode_next = MODE_MATCH_EXT;
             if (redirect_first) begin
@@ -683,18 +735,22 @@ module dcmp_parser #(
                         // the rest of the window comes with the shift
                     end else if ({1'b0, position} < avail) begin
                         match_code_next = token0[3:0];
+                        match_code_residue_next = residue_add(residue_of_nibble(token0[3:0]), 2'd1);
                         if (token0[7:4] == 4'hf && token0_short_lit) begin
                             // one extension byte: the length is known at once
-                            skip_left_next = {16'd0, token0_extension} + 24'd15;
-                            emit_left_next = {16'd0, token0_extension} + 24'd15;
+                            skip_left_next = {17'd0, token0_extension} + 25'd15;
+                            skip_residue_next = residue_of_byte(token0_extension);
+                            emit_left_next = {17'd0, token0_extension} + 25'd15;
                             emit_residue_next = residue_of_byte(token0_extension);
                             emit_pos_next = window_pos(w0_index, {1'b0, position} + 7'd2);
                             mode_next = MODE_LITERALS;
                             position_new = {1'b0, position} + 7'd2;
                         end else if (token0[7:4] == 4'hf) begin
                             ext_sum_next = 25'd15;
-                            ext_count_next = scan_count;
+                            ext_sum_residue_next = 2'd0;
+                            ext_weight_next = scan_weight;
                             ext_byte_next = scan_byte;
+                            ext_byte_residue_next = residue_of_byte(scan_byte);
                             length_is_match_next = 1'b0;
                             if (scan_found) begin
                                 mode_next = MODE_LENGTH;
@@ -706,8 +762,9 @@ module dcmp_parser #(
                                 position_new = scan_after;
                             end
                         end else begin
-                            skip_left_next = {20'd0, token0[7:4]};
-                            emit_left_next = {20'd0, token0[7:4]};
+                            skip_left_next = {21'd0, token0[7:4]};
+                            skip_residue_next = residue_of_nibble(token0[7:4]);
+                            emit_left_next = {21'd0, token0[7:4]};
                             emit_residue_next = residue_of_nibble(token0[7:4]);
                             emit_pos_next = window_pos(w0_index, {1'b0, position} + 7'd1);
                             mode_next = MODE_LITERALS;
@@ -723,8 +780,9 @@ module dcmp_parser #(
                         mode_next = MODE_ERROR;
                     end else if (!shift_pending) begin
                         ext_sum_next = ext_sum_next_scan;
-                        ext_count_next = scan_count;
+                        ext_weight_next = scan_weight;
                         ext_byte_next = scan_byte;
+                        ext_byte_residue_next = residue_of_byte(scan_byte);
                         length_is_match_next = mode == MODE_MATCH_EXT;
                         if (scan_found) begin
                             mode_next = MODE_LENGTH;
@@ -739,13 +797,13 @@ module dcmp_parser #(
 
                 MODE_LENGTH: begin
                     skip_left_next = length_value;
+                    skip_residue_next = length_residue;
                     emit_left_next = length_value;
+                    emit_residue_next = length_residue;
                     emit_pos_next = window_pos(w0_index, {1'b0, position});
                     if (length_is_match) begin
-                        emit_residue_next = residue_add(residue_of_byte(ext_byte), 2'd1);
                         mode_next = MODE_MATCH_EMIT;
                     end else begin
-                        emit_residue_next = residue_of_byte(ext_byte);
                         mode_next = MODE_LITERALS;
                     end
                 end
@@ -758,8 +816,8 @@ module dcmp_parser #(
                         if (piece_due && piece_near && output_ready) begin
                             slow_valid = 1'b1;
                             slow_lit_len = 11'd1024;
-                            slow_lit_res = 2'd1;
-                            emit_left_next = emit_left - 24'd1024;
+                            slow_lit_res = piece_residue;
+                            emit_left_next = emit_left - 25'd1024;
                             emit_pos_next = emit_pos + 12'd1024;
                             emit_residue_next = residue_less_piece(emit_residue);
                         end
@@ -768,13 +826,19 @@ module dcmp_parser #(
                             // The position stops at 63, so a run that ends at the window's 64th
                             // byte moves there and ends after the shift.
                             if (skip_fits) begin
+                                // the literal entry that follows carries a disagreement of the skip
                                 position_new = skip_stop;
-                                skip_left_next = 24'd0;
+                                skip_left_next = 25'd0;
+                                skip_residue_next = 2'd0;
+                                if (skip_disagrees) begin
+                                    emit_residue_next = residue_add(emit_residue_next, 2'd1);
+                                end
                             end else if (ends_in_window && skip_past_end) begin
                                 mode_next = MODE_ERROR;
                             end else begin
                                 position_new = limit;
-                                skip_left_next = skip_left - {17'd0, room};
+                                skip_left_next = skip_left - {18'd0, room};
+                                skip_residue_next = residue_less(skip_residue, room_residue);
                             end
                         end else if (ends_in_window && {1'b0, position} == avail) begin
                             if (window_cut) begin
@@ -792,21 +856,23 @@ module dcmp_parser #(
                                 if (match_code != 4'hf) begin
                                     slow_valid = 1'b1;
                                     slow_match_len = {7'd0, match_code} + 11'd4;
-                                    slow_match_res = residue_add(residue_of_nibble(match_code), 2'd1);
+                                    slow_match_res = match_code_residue;
                                     mode_next = MODE_TOKEN;
                                 end else if (stop_short_match) begin
                                     slow_valid = 1'b1;
                                     slow_match_len = {3'd0, stop_extension} + 11'd19;
-                                    slow_match_res = residue_add(residue_of_byte(stop_extension), 2'd1);
+                                    slow_match_res = residue_add(residue_of_byte(stop_extension), match_code_residue);
                                     position_new = {1'b0, position} + 7'd3;
                                     mode_next = MODE_TOKEN;
                                 end else begin
-                                    // the literals leave alone so the input drains during the extension
-                                    slow_valid = emit_left != 24'd0;
+                                    // The literals leave alone so the input drains during the
+                                    // extension. An empty run still leaves when its residue disagrees.
+                                    slow_valid = (emit_left != 25'd0) | emit_disagrees;
                                     match_offset_next = stop_offset;
                                     match_offset_res_next = stop_offset_res;
                                     ext_sum_next = 25'd19;
-                                    ext_count_next = 6'd0;
+                                    ext_sum_residue_next = match_code_residue;
+                                    ext_weight_next = 14'd0;
                                     mode_next = MODE_MATCH_EXT;
                                 end
                             end
@@ -825,8 +891,8 @@ module dcmp_parser #(
                         slow_lit_res = 2'd0;
                         if (piece_due) begin
                             slow_match_len = 11'd1024;
-                            slow_match_res = 2'd1;
-                            emit_left_next = emit_left - 24'd1024;
+                            slow_match_res = piece_residue;
+                            emit_left_next = emit_left - 25'd1024;
                             emit_residue_next = residue_less_piece(emit_residue);
                         end else begin
                             slow_match_len = emit_left[10:0];
@@ -842,7 +908,7 @@ module dcmp_parser #(
                         slow_end = 1'b1;
                         slow_error = 1'b1;
                         slow_lit_len = 11'd0;
-                        slow_lit_res = 2'd0;
+                        slow_lit_res = error_residue;
                         mode_next = MODE_SKIP;
                     end
                 end
@@ -855,6 +921,17 @@ module dcmp_parser #(
 
         if (fast_taken || slow_valid) begin
             first_pending_next = 1'b0;
+        end
+
+        // the error entry keeps the disagreement of the length that was live when the error was found
+        case (mode)
+            MODE_LITERALS:              live_disagrees = emit_disagrees | skip_disagrees;
+            MODE_MATCH_EMIT:            live_disagrees = emit_disagrees;
+            MODE_LIT_EXT, MODE_MATCH_EXT: live_disagrees = ext_disagrees;
+            default:                    live_disagrees = 1'b0;
+        endcase
+        if (mode_next == MODE_ERROR && mode != MODE_ERROR) begin
+            error_residue_next = {1'b0, live_disagrees};
         end
 
         // the extent ends when its last beat is skipped
@@ -899,13 +976,18 @@ module dcmp_parser #(
             extent_dlen <= w0_dlen;
         end
         match_code <= match_code_next;
+        match_code_residue <= match_code_residue_next;
         skip_left <= skip_left_next;
+        skip_residue <= skip_residue_next;
         emit_left <= emit_left_next;
         emit_residue <= emit_residue_next;
         emit_pos <= emit_pos_next;
         ext_sum <= ext_sum_next;
-        ext_count <= ext_count_next;
+        ext_sum_residue <= ext_sum_residue_next;
+        ext_weight <= ext_weight_next;
         ext_byte <= ext_byte_next;
+        ext_byte_residue <= ext_byte_residue_next;
+        error_residue <= error_residue_next;
         length_is_match <= length_is_match_next;
     end
 
@@ -1294,7 +1376,7 @@ module dcmp_parser #(
         end else begin
             parse_hold = {next_index, 5'd0};
         end
-        oldest_valid = started & (mode == MODE_LITERALS) & (emit_left != 24'd0);
+        oldest_valid = started & (mode == MODE_LITERALS) & (emit_left != 25'd0);
         oldest_pos = emit_pos;
         for (i = LANES - 1; i >= 0; i = i - 1) begin
             if (pending_valid[i] && pending_lit_len[11*i +: 11] != 11'd0) begin
