@@ -419,7 +419,8 @@ disagreement on rather than erasing it:
 - an empty literal run ahead of a match extension still leaves as an entry when its residue
   disagrees;
 - a match nibble of 15 starts the extension sum with the nibble's residue;
-- the end of a skip adds 1 to the literal length's residue when the skip disagrees.
+- the end of a skip adds 1 to the literal length's residue when the skip disagrees and the literal
+  length does not.
 
 A length that really exceeds dlen agrees with its residue, so it still ends the extent FORMAT with no
 replay.

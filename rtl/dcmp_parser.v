@@ -826,11 +826,13 @@ module dcmp_parser #(
                             // The position stops at 63, so a run that ends at the window's 64th
                             // byte moves there and ends after the shift.
                             if (skip_fits) begin
-                                // the literal entry that follows carries a disagreement of the skip
+                                // The literal entry that follows carries a disagreement of the skip.
+                                // Both lengths are loaded from one sum, so when the literal length
+                                // disagrees already, adding 1 could cancel its disagreement.
                                 position_new = skip_stop;
                                 skip_left_next = 25'd0;
                                 skip_residue_next = 2'd0;
-                                if (skip_disagrees) begin
+                                if (skip_disagrees && !emit_disagrees) begin
                                     emit_residue_next = residue_add(emit_residue_next, 2'd1);
                                 end
                             end else if (ends_in_window && skip_past_end) begin
