@@ -67,15 +67,30 @@ LANE_STAGES = [
 # length: bit 9 of lane 0's item literal length, flipped as the entry takes an item of 4 literals
 # and a 12-byte match near the end of the extent, so that 516 literals run past the bytes left
 # and the format checks judge the sequence bad before its residue is checked.
+# The slow job's cases flip the slow path's registers during its 300-literal run:
+# emit_left: bit 16 of the run's length as the literal mode starts (300 becomes 65,836).
+# emit_left_control: bit 1 of it (302), which the entry's residue check sees on every design.
+# ext_sum: bit 16 of the extension sum in the length mode (15 becomes 65,551).
+# match_code: bit 3 of the match nibble during the run (a 12-byte match becomes 4 bytes).
+# ext_byte: bit 4 of the last extension byte in the length mode (0x1E becomes 0x0E).
 # A case's register can be named with --directed CASE=REGISTER (a bare REGISTER names the offset
 # case's), so that it also runs on a design where the register has another name. {register} in
-# a rule is the case's register.
+# a rule is the case's register. Each case names its job, as make_job.py calls it.
 DIRECTED_UNIT = "dcmp_parser"
+LITERAL_RUN = "{unit}.mode == {unit}.MODE_LITERALS && {unit}.emit_left == 300"
+LENGTH_MODE = "{unit}.mode == {unit}.MODE_LENGTH"
 DIRECTED_CASES = [
-    ("offset", "u_parser.gen_entry[0].u_entry.item_offset_q", 1,
+    ("offset", "MAIN", "u_parser.gen_entry[0].u_entry.item_offset_q", 1,
      "{unit}.item_valid[0] && {unit}.item_match_len[10:0] != 0"),
-    ("length", "u_parser.item_lit_len", 9,
+    ("length", "MAIN", "u_parser.item_lit_len", 9,
      "{unit}.item_valid[0] && {unit}.entry_accept && {register}[10:0] == 4 && {unit}.item_match_len[10:0] == 12"),
+    ("emit_left", "SLOW", "u_parser.emit_left", 16,
+     "{unit}.mode == {unit}.MODE_LITERALS && {register} == 300"),
+    ("emit_left_control", "SLOW", "u_parser.emit_left", 1,
+     "{unit}.mode == {unit}.MODE_LITERALS && {register} == 300"),
+    ("ext_sum", "SLOW", "u_parser.ext_sum", 16, LENGTH_MODE),
+    ("match_code", "SLOW", "u_parser.match_code", 3, LITERAL_RUN + " && {register} == 8"),
+    ("ext_byte", "SLOW", "u_parser.ext_byte", 4, LENGTH_MODE),
 ]
 
 # a far match read of the chosen row, seen at its address before the edge that reads it
@@ -249,43 +264,8 @@ def bank_number(path):
     return int(numbers[-1])
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", default="rtl")
-    parser.add_argument("--out", default="build/fault")
-    parser.add_argument("--simulator", default="verilator")
-    parser.add_argument("--directed", action="append", default=[], metavar="[CASE=]REGISTER",
-                        help="register of a directed case (%s, offset when none is given), as a path below %s"
-                             % (" or ".join(case[0] for case in DIRECTED_CASES), TOP))
-    options = parser.parse_args()
-
-    directed_registers = dict((case[0], case[1]) for case in DIRECTED_CASES)
-    for setting in options.directed:
-        case, _, register = setting.rpartition("=")
-        case = case or DIRECTED_CASES[0][0]
-        if case not in directed_registers or not register:
-            fail("--directed %s: expected [CASE=]REGISTER with CASE one of %s" % (setting, ", ".join(directed_registers)))
-        directed_registers[case] = register
-
-    sources = sorted(glob.glob(os.path.join(options.rtl, "model", "*.v"))) + sorted(glob.glob(os.path.join(options.rtl, "*.v")))
-    if not sources:
-        fail("no RTL under %s" % options.rtl)
-    registers = checked_registers(sources)
-    if not registers:
-        fail("no residue-checked register in %s" % options.rtl)
-    stale = sorted("%s.%s" % key for key in LIVE_RULES if key[1] not in dict(registers.get(key[0], [])))
-    if stale:
-        fail("live rules for registers that are not residue-checked: %s" % ", ".join(stale))
-    instances, widths = elaborate(sources, os.path.join(options.out, "hierarchy"), options.simulator)
-
-    def width_of(module, name):
-        found = widths.get(module, {}).get(name)
-        if not found:
-            fail("%s has no register %s" % (module, name))
-        if len(found) != 1:
-            fail("%s.%s has more than one elaborated width" % (module, name))
-        return min(found)
-
+def listed_sites(registers, instances, width_of):
+    """Sites of the checked registers, the lane-packed stages and the history parity lanes."""
     # REGISTER SITES
     sites = []
     for path, module in instances:
@@ -341,12 +321,59 @@ def main():
             sites.append(("parity", HISTORY_MACRO, path, "memory", PARITY_BIT + lane, read, write))
 
     parity_sites = len(sites) - register_sites
+    return sites, register_sites, parity_sites
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--out", default="build/fault")
+    parser.add_argument("--simulator", default="verilator")
+    parser.add_argument("--directed-only", action="store_true",
+                        help="list the directed cases alone, for a design without the registers listed by name")
+    parser.add_argument("--directed", action="append", default=[], metavar="[CASE=]REGISTER",
+                        help="register of a directed case (%s, offset when none is given), as a path below %s"
+                             % (" or ".join(case[0] for case in DIRECTED_CASES), TOP))
+    options = parser.parse_args()
+
+    directed_registers = dict((case[0], case[2]) for case in DIRECTED_CASES)
+    for setting in options.directed:
+        case, _, register = setting.rpartition("=")
+        case = case or DIRECTED_CASES[0][0]
+        if case not in directed_registers or not register:
+            fail("--directed %s: expected [CASE=]REGISTER with CASE one of %s" % (setting, ", ".join(directed_registers)))
+        directed_registers[case] = register
+
+    sources = sorted(glob.glob(os.path.join(options.rtl, "model", "*.v"))) + sorted(glob.glob(os.path.join(options.rtl, "*.v")))
+    if not sources:
+        fail("no RTL under %s" % options.rtl)
+    registers = checked_registers(sources)
+    if not registers:
+        fail("no residue-checked register in %s" % options.rtl)
+    stale = sorted("%s.%s" % key for key in LIVE_RULES if key[1] not in dict(registers.get(key[0], [])))
+    if stale:
+        fail("live rules for registers that are not residue-checked: %s" % ", ".join(stale))
+    instances, widths = elaborate(sources, os.path.join(options.out, "hierarchy"), options.simulator)
+
+    def width_of(module, name):
+        found = widths.get(module, {}).get(name)
+        if not found:
+            fail("%s has no register %s" % (module, name))
+        if len(found) != 1:
+            fail("%s.%s has more than one elaborated width" % (module, name))
+        return min(found)
+
+    sites = []
+    register_sites = parity_sites = 0
+    if not options.directed_only:
+        sites, register_sites, parity_sites = listed_sites(registers, instances, width_of)
 
     # DIRECTED SITES
     units = [path for path, module in instances if module == DIRECTED_UNIT]
     if len(units) != 1:
         fail("directed cases: %d instances of %s" % (len(units), DIRECTED_UNIT))
-    for case, _, bit, rule in DIRECTED_CASES:
+    jobs = {}
+    for case, job, _, bit, rule in DIRECTED_CASES:
         scope, register = (TOP + "." + directed_registers[case]).rsplit(".", 1)
         if scope not in dict(instances):
             fail("directed case %s: no instance %s" % (case, scope))
@@ -354,6 +381,7 @@ def main():
         if width_of(module, register) <= bit:
             fail("directed case %s: %s.%s has no bit %d" % (case, scope, register, bit))
         live = rule.format(unit=bench_path(units[0]), register=bench_path(scope) + "." + register)
+        jobs[len(sites)] = job
         sites.append(("directed", module, scope, register, bit, live, None))
 
     os.makedirs(options.out, exist_ok=True)
@@ -376,6 +404,14 @@ def main():
     for index, (kind, module, path, register, bit, _, _) in enumerate(sites):
         lines.append('        %d: return "%s %s.%s[%d]";' % (index, kind, path, register, bit))
     lines.append('        default: return "none";')
+    lines.append("    endcase")
+    lines.append("endfunction")
+    lines.append("")
+    lines.append("function automatic int site_job(input int site);")
+    lines.append("    case (site)")
+    for index, job in sorted(jobs.items()):
+        lines.append("        %d: return JOB_%s;" % (index, job))
+    lines.append("        default: return JOB_MAIN;")
     lines.append("    endcase")
     lines.append("endfunction")
     lines.append("")

@@ -8,10 +8,11 @@ jobs=4
 site_seconds=60
 broken_sites=
 directed=()
+directed_only=()
 only=
 
 usage() {
-    echo "usage: scripts/fault/run.sh [--break-checker [SITES]] [--rtl DIR] [--jobs N] [--directed [CASE=]REGISTER]... [--only PATTERN]" >&2
+    echo "usage: scripts/fault/run.sh [--break-checker [SITES]] [--rtl DIR] [--jobs N] [--directed [CASE=]REGISTER]... [--directed-only] [--only PATTERN]" >&2
     exit 2
 }
 
@@ -27,6 +28,7 @@ while [ $# -gt 0 ]; do
         --rtl) [ $# -ge 2 ] || usage; rtl=$2; shift ;;
         --jobs) [ $# -ge 2 ] || usage; jobs=$2; shift ;;
         --directed) [ $# -ge 2 ] || usage; directed+=(--directed "$2"); shift ;;
+        --directed-only) directed_only=(--directed-only) ;;
         --only) [ $# -ge 2 ] || usage; only=$2; shift ;;
         *) usage ;;
     esac
@@ -65,7 +67,7 @@ rm -rf "$logs"
 mkdir -p "$generated" "$logs"
 
 # SITES AND JOB
-python3 scripts/fault/find_sites.py --rtl "$rtl" --out "$generated" "${directed[@]}"
+python3 scripts/fault/find_sites.py --rtl "$rtl" --out "$generated" "${directed[@]}" "${directed_only[@]}"
 python3 scripts/fault/make_job.py --out "$generated"
 sites_file=$generated/sites.txt
 [ -r "$sites_file" ] || { echo "FAIL site list $sites_file unreadable"; exit 1; }
@@ -97,9 +99,22 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
 }
 echo "built in $((SECONDS - start)) s, ${#sites[@]} sites"
 
+# JOBS WITHOUT A FLIP
+# Every job must decode clean before its sites mean anything.
+binary=$(realpath "$build/obj/dcmp_fault_tb")
+job_count=$(sed -n 's/^localparam int JOBS = \([0-9]*\);$/\1/p' "$generated/job.svh")
+[ -n "$job_count" ] || { echo "FAIL no job count in $generated/job.svh"; exit 1; }
+for ((job = 0; job < job_count; job++)); do
+    verdict=$(cd "$generated" && timeout "$site_seconds" "$binary" +clean "+job=$job" 2>&1 | grep -m 1 '^FAULT ' | sed 's/^FAULT //' || true)
+    echo "job $job without a flip: ${verdict:-FAIL no verdict}"
+    case "$verdict" in
+        PASS*) ;;
+        *) echo "FAIL job $job does not decode clean"; exit 1 ;;
+    esac
+done
+
 # RUNS
 # Each site runs in the generated folder, where the job's data files are, under a time limit.
-binary=$(realpath "$build/obj/dcmp_fault_tb")
 run_site() {
     local index=$1
     local log

@@ -7,7 +7,6 @@ module dcmp_fault_tb;
     localparam int CYCLE_LIMIT = 30000;
     localparam int SETTLE_CYCLES = 300;
     localparam int IDLE_LIMIT = 3000;
-    localparam int TARGET = 0;
 
     // REGISTER ADDRESSES
     localparam logic [11:0] ADDRESS_CTRL = 12'h008;
@@ -107,6 +106,15 @@ module dcmp_fault_tb;
     bit trace;
 
     `include "sites.svh"
+
+    // JOB
+    // A site runs one job, its extents first to last; the first is the target of the flip.
+    // With +clean and +job=N nothing is flipped, and job N must decode without a replay.
+    int job;
+    int target;
+    int last;
+    bit clean;
+    int replays;
 
     // JOB DATA
     logic [288:0] input_lines [INPUT_LINES];
@@ -290,10 +298,10 @@ module dcmp_fault_tb;
         wait (started);
         core_slot();
         for (int index = 0; index < EXTENTS; index++) replay_bit[index] = 1'b0;
-        position = 0;
+        position = target;
         forever begin
-            if (position < EXTENTS) begin
-                while (position != TARGET && !flip_done) core_slot();
+            if (position <= last) begin
+                while (position != target && !flip_done) core_slot();
                 for (beat = 0; beat < EXTENT_INPUT_BEATS[position]; beat++) begin
                     if (rewind_pending && beat != 0) begin
                         present_beat(EXTENT_INPUT_FIRST[position] + beat, replay_bit[position], position, 1'b1);
@@ -308,7 +316,7 @@ module dcmp_fault_tb;
             if (rewind_pending) begin
                 rewind_pending = 1'b0;
                 position = -1;
-                for (int index = 0; index < EXTENTS; index++) begin
+                for (int index = target; index <= last; index++) begin
                     replay_bit[index] = 1'b0;
                     if (EXTENT_TAG[index] == int'(rewind_tag) && position < 0) position = index;
                 end
@@ -346,7 +354,7 @@ module dcmp_fault_tb;
     initial begin
         bit written = 1'b0;
         wait (started);
-        forever begin
+        while (!clean) begin
             @(negedge clk_core);
             if (packets.size() > 0) begin
                 flip_missed = 1'b1;
@@ -443,11 +451,23 @@ module dcmp_fault_tb;
         s_axil_rready = 1'b0;
 
         trace = $test$plusargs("trace");
-        if (!$value$plusargs("site=%d", site)) finish_with("FAIL no +site given");
-        if (site < 0 || site >= SITE_COUNT) finish_with($sformatf("FAIL site %0d outside 0..%0d", site, SITE_COUNT - 1));
+        clean = $test$plusargs("clean");
+        if (clean) begin
+            site = -1;
+            if (!$value$plusargs("job=%d", job)) finish_with("FAIL +clean without +job");
+            if (job < 0 || job >= JOBS) finish_with($sformatf("FAIL job %0d outside 0..%0d", job, JOBS - 1));
+            $display("job %0d without a flip", job);
+        end else begin
+            if (!$value$plusargs("site=%d", site)) finish_with("FAIL no +site given");
+            if (site < 0 || site >= SITE_COUNT) finish_with($sformatf("FAIL site %0d outside 0..%0d", site, SITE_COUNT - 1));
+            job = site_job(site);
+            $display("site %0d: %s", site, site_name(site));
+        end
+        target = JOB_FIRST[job];
+        last = target + JOB_EXTENTS[job] - 1;
+        replays = clean ? 0 : 1;
         $readmemh("job_input.hex", input_lines);
         $readmemh("job_output.hex", output_lines);
-        $display("site %0d: %s", site, site_name(site));
 
         // RESET
         repeat (16) core_slot();
@@ -456,7 +476,7 @@ module dcmp_fault_tb;
         repeat (16) core_slot();
 
         // DESCRIPTORS
-        for (int extent = 0; extent < EXTENTS; extent++) begin
+        for (int extent = target; extent <= last; extent++) begin
             write_checked(ADDRESS_DESC_CLEN, 32'(EXTENT_CLEN[extent]));
             write_checked(ADDRESS_DESC_DLEN, 32'(EXTENT_DLEN[extent]));
             write_checked(ADDRESS_DESC_PUSH, 32'(EXTENT_TAG[extent]));
@@ -467,12 +487,12 @@ module dcmp_fault_tb;
 
         // RUN
         last_activity = cycle;
-        while (packets.size() < EXTENTS + 1 && !flip_missed && cycle - last_activity < IDLE_LIMIT) @(posedge clk_core);
+        while (packets.size() < last - target + 1 + replays && !flip_missed && cycle - last_activity < IDLE_LIMIT) @(posedge clk_core);
         if (flip_missed) finish_with("FAIL the register held no live value during the target extent");
         repeat (SETTLE_CYCLES) @(posedge clk_core);
 
         // VERDICT
-        if (request_rises != 1 || handshakes != 1) begin
+        if (request_rises != replays || handshakes != replays) begin
             string seen = "";
             for (int number = 0; number < packets.size(); number++) begin
                 int poisoned;
@@ -488,29 +508,32 @@ module dcmp_fault_tb;
                 seen = {seen, $sformatf(" open packet of tag 0x%02x with %0d of %0d beats poisoned;", open_packet.user[0][7:0],
                                         poisoned, open_packet.user.size())};
             end
-            for (int extent = 0; extent < EXTENTS + 1; extent++) begin
+            for (int extent = target; extent <= last + 1; extent++) begin
                 lite_read(ADDRESS_COMP_POP, word, response);
                 if (word[31]) seen = {seen, " completion ", completion_text(word), ";"};
             end
             seen = {seen, $sformatf(" last transfer at cycle %0d", last_activity)};
-            finish_with($sformatf("FAIL flip at cycle %0d, %0d replay requests and %0d handshakes, expected one; %0d packets out:%s",
-                                  flip_cycle, request_rises, handshakes, packets.size(), seen));
+            finish_with($sformatf("FAIL flip at cycle %0d, %0d replay requests and %0d handshakes, expected %0d; %0d packets out:%s",
+                                  flip_cycle, request_rises, handshakes, replays, packets.size(), seen));
         end
-        if (handshake_tag != 8'(EXTENT_TAG[TARGET])) begin
-            finish_with($sformatf("FAIL replay requested for tag 0x%02x, expected 0x%02x", handshake_tag, EXTENT_TAG[TARGET]));
+        if (!clean && handshake_tag != 8'(EXTENT_TAG[target])) begin
+            finish_with($sformatf("FAIL replay requested for tag 0x%02x, expected 0x%02x", handshake_tag, EXTENT_TAG[target]));
         end
-        if (packets.size() != EXTENTS + 1) finish_with($sformatf("FAIL %0d output packets, expected %0d", packets.size(), EXTENTS + 1));
-        problem = check_packet(0, TARGET, 1'b1);
-        if (problem == "") problem = check_packet(1, TARGET, 1'b0);
-        for (int extent = 1; extent < EXTENTS && problem == ""; extent++) problem = check_packet(extent + 1, extent, 1'b0);
+        if (packets.size() != last - target + 1 + replays) begin
+            finish_with($sformatf("FAIL %0d output packets, expected %0d", packets.size(), last - target + 1 + replays));
+        end
+        problem = "";
+        if (!clean) problem = check_packet(0, target, 1'b1);
+        for (int extent = target; extent <= last && problem == ""; extent++) problem = check_packet(extent - target + replays, extent, 1'b0);
         if (problem != "") finish_with({"FAIL ", problem});
 
-        for (int extent = 0; extent < EXTENTS; extent++) begin
+        for (int extent = target; extent <= last; extent++) begin
             logic [31:0] expected;
-            expected = {1'b1, 19'd0, extent == TARGET, 3'd0, 8'(EXTENT_TAG[extent])};
+            expected = {1'b1, 19'd0, extent == target && !clean, 3'd0, 8'(EXTENT_TAG[extent])};
             pop_completion(word);
             if (word[31:0] != expected) begin
-                finish_with($sformatf("FAIL completion %0d is %s, expected %s", extent, completion_text(word), completion_text(expected)));
+                finish_with($sformatf("FAIL completion %0d is %s, expected %s", extent - target, completion_text(word),
+                                      completion_text(expected)));
             end
         end
         lite_read(ADDRESS_COMP_POP, word, response);
@@ -518,6 +541,8 @@ module dcmp_fault_tb;
 
         lite_read(ADDRESS_ERR_CAPTURE, capture, response);
         lite_read(ADDRESS_DROP_COUNT, dropped, response);
+        if (clean && capture[15:8] != 0) finish_with($sformatf("FAIL %0d mismatches without a flip", capture[15:8]));
+        if (clean) finish_with($sformatf("PASS no flip, %0d beats dropped", dropped[15:0]));
         finish_with($sformatf("PASS flip at cycle %0d, error class %0d, %0d mismatches, %0d beats dropped",
                               flip_cycle, capture[4:0], capture[15:8], dropped[15:0]));
     end
