@@ -9,10 +9,13 @@ is measured by injecting at each protected location and observing the outcome, n
 design. The fault-injection bench does this for ``dcmp``. It is separate from the sign-off bench and
 reaches inside the design, which the sign-off bench never does.
 
-``scripts/fault/run.sh`` builds the bench once and runs every site as its own job from reset, four at
-a time, each under a time limit. It prints one line per site, a table per register and a final
-``N passed, N failed`` line, and it fails when any site fails or when the site list is empty.
-``--only PATTERN`` runs only the sites whose line in the site list matches an extended pattern.
+``scripts/fault/run.sh`` builds the bench once and runs every site as its own simulation from reset,
+four at a time, each under a time limit. Before the sites it runs each job once without a flip, and it
+stops unless every extent completes OK, clean and equal to the expected data, with no replay and no
+mismatch counted. It prints one line per site, a table per register and a final ``N passed, N
+failed`` line, and it fails when any site fails or when the site list is empty. ``--only PATTERN``
+runs only the sites whose line in the site list matches an extended pattern, and ``--directed-only``
+lists the directed cases alone, for a design that lacks a register the site list names.
 
 Sites
 -----
@@ -154,11 +157,12 @@ sites:
 The list (``build/fault/generated/sites.txt``) and the bench include made from it are build output and
 are not committed.
 
-The job
--------
+The main job
+------------
 
-Each job writes two descriptors and sends two extents, built by ``scripts/fault/make_job.py`` with the
-reference model, which also gives the expected output. Extent A decodes 928 input bytes to 1,707 output
+``scripts/fault/make_job.py`` builds two jobs with the reference model, which also gives the expected
+output. Every site but five directed cases runs the main job, which writes two descriptors and sends
+two extents. Extent A decodes 928 input bytes to 1,707 output
 bytes. It opens with a 640-byte literal run that a 96-byte match at offset 600 reads back, so every
 lane of history row 2 is read from the banks.
 
@@ -181,6 +185,19 @@ in the middle of B.
 
 The upstream model honours a replay: after the acknowledge it ends the packet in progress with
 ``tlast``, resends A with the replay bit on every beat, then resends B with the replay bit clear.
+
+The slow job
+------------
+
+The directed cases of the parser's slow path run the slow job, one descriptor (tag 0x2D, clen 398,
+dlen 512) and one packet of 13 beats, 12 full and a last one of 14 bytes. The block holds six
+sequences of 4 literals and a 12-byte match at offset 4, one of 300 literals and a 12-byte match at
+offset 4, six more of the first kind and a last sequence of 8 literals. The fast lanes take the short
+sequences. The 300-literal token is 0xF8 with the extension bytes 0xFF and 0x1E, which only the slow
+path decodes: it scans the extension, sums the length in ``MODE_LENGTH`` (``ext_sum`` 15 and
+``ext_byte`` 0x1E) and then skips the literals in ``MODE_LITERALS`` with 300 in ``emit_left`` and
+``skip_left``. ``make_job.py`` stops if the block is not 398 bytes decoding to 512 or if these three
+bytes differ. A replay resends the extent with the replay bit set, as for A.
 
 When the flip is made
 ---------------------
@@ -239,6 +256,8 @@ the word with one parity bit wrong.
 What each site must show
 ------------------------
 
+A below is the first extent of the site's job and B the second, which the slow job does not have.
+
 - the first pass of A at ``m_axis`` carries at least one beat with poison set, every beat after the
   first poisoned one is poisoned with ``tdata`` zero, beats before it equal the expected data, and the
   packet is still filled to dlen with ``tlast`` on its last beat;
@@ -253,7 +272,7 @@ prints the class of the first mismatch.
 Directed cases
 --------------
 
-The list ends with two directed cases, which must show the same.
+The list ends with seven directed cases, which must show the same. The first two run the main job.
 
 - ``offset`` inverts bit 1 of lane 0's item offset at the first cycle in which the parser's item
   holds a valid entry with a match (cycle 150 in this job).
@@ -262,6 +281,19 @@ The list ends with two directed cases, which must show the same.
   parser's format checks judge the sequence bad before its residues are checked. The entry is then
   loaded with both lengths at 0, and each residue keeps the disagreement of its length with the
   residue carried from decode, so the check fires and A is replayed rather than ended FORMAT.
+
+The other five run the slow job and flip a register of the slow path during the 300-literal run. Their
+rules read the parser's own mode (by the names of its mode constants) and values, and no width.
+
+- ``emit_left`` inverts bit 16 of ``emit_left`` at the first cycle in which it holds 300 in
+  ``MODE_LITERALS``, so that the run becomes 65,836 literals.
+- ``emit_left_control`` inverts bit 1 at the same cycle (302 literals). The entry leaves with 302 and
+  the residue of 300, which the parser's literal-length check sees (class 1). It is a control that
+  passes on release 1.5's RTL as well.
+- ``ext_sum`` inverts bit 16 of ``ext_sum`` in ``MODE_LENGTH``, where it holds 15 (65,551).
+- ``match_code`` inverts bit 3 of ``match_code`` at the same cycle as ``emit_left``, so that the
+  match nibble 8 becomes 0 and the 12-byte match 4 bytes.
+- ``ext_byte`` inverts bit 4 of ``ext_byte`` in ``MODE_LENGTH`` (0x1E becomes 0x0E, 284 literals).
 
 ``--directed CASE=REGISTER`` names a case's register as a path below ``dcmp`` (a bare ``REGISTER``
 names the offset case's), so that the cases also run on a design in which the register has another
