@@ -62,6 +62,24 @@ LANE_STAGES = [
      "{inst}.item_valid[{lane}] && {inst}.entry_accept && {inst}.item_match_len[11*{lane} +: 11] != 0"),
 ]
 
+# SLOW-PATH REGISTERS
+# The slow path's lengths do not follow the NAME_q naming either, so they are listed by name with
+# their widths and their residues, and one that is missing or has another width stops the script.
+# ext_weight has value sites only, because its residue is 0 by construction and is carried in
+# ext_sum's. A rule is the mode that reads the register: the literal skip for skip_left and for
+# match_code (read as the run ends), the emission of literals or a match for emit_left, and the
+# length mode, where the sum is formed, for the extension registers.
+SLOW_MODE = "{inst}.mode == {inst}.MODE_%s"
+SLOW_REGISTERS = [
+    ("dcmp_parser", "emit_left", 25, "emit_residue",
+     "(" + SLOW_MODE % "LITERALS" + " || " + SLOW_MODE % "MATCH_EMIT" + ") && {inst}.emit_left != 0"),
+    ("dcmp_parser", "skip_left", 25, "skip_residue", SLOW_MODE % "LITERALS" + " && {inst}.skip_left != 0"),
+    ("dcmp_parser", "ext_sum", 25, "ext_sum_residue", SLOW_MODE % "LENGTH" + " && {inst}.ext_weight != 0"),
+    ("dcmp_parser", "ext_weight", 14, None, SLOW_MODE % "LENGTH" + " && {inst}.ext_weight != 0"),
+    ("dcmp_parser", "match_code", 4, "match_code_residue", SLOW_MODE % "LITERALS"),
+    ("dcmp_parser", "ext_byte", 8, "ext_byte_residue", SLOW_MODE % "LENGTH" + " && {inst}.ext_weight != 0"),
+]
+
 # DIRECTED CASES
 # offset: bit 1 of lane 0's item offset, flipped as the item takes an entry with a match.
 # length: bit 9 of lane 0's item literal length, flipped as the entry takes an item of 4 literals
@@ -293,6 +311,21 @@ def listed_sites(registers, instances, width_of):
                     sites.append(("value", module, path, value, LANE_WIDTH * lane + bit, live, None))
                 for bit in range(RESIDUE_WIDTH):
                     sites.append(("residue", module, path, residue, RESIDUE_WIDTH * lane + bit, live, None))
+
+    # SLOW-PATH SITES
+    for module, value, width, residue, rule in SLOW_REGISTERS:
+        names = [(value, width)] + ([(residue, RESIDUE_WIDTH)] if residue else [])
+        for name, expected in names:
+            if width_of(module, name) != expected:
+                fail("%s.%s is %d bits, expected %d" % (module, name, width_of(module, name), expected))
+        paths = [path for path, kind in instances if kind == module]
+        if not paths:
+            fail("no instance of %s, which holds %s" % (module, value))
+        for path in paths:
+            live = rule.format(inst=bench_path(path))
+            for name, count in names:
+                for bit in range(count):
+                    sites.append(("value" if name == value else "residue", module, path, name, bit, live, None))
     register_sites = len(sites)
     unused = sorted(set(registers) - set(module for _, module in instances))
     if unused:
