@@ -26,7 +26,9 @@ Sites
 included, to find every instance path from ``dcmp`` down. Each bit of the value and each bit of the
 residue is one site. The parser's length stages hold both lanes in one register each, lane g at bits
 11g to 11g + 10 and its residue at bits 2g and 2g + 1, and do not follow that naming, so the script
-lists them by name and stops when one is missing or has another width. The history parity lanes are found the same way, from the instances of the
+lists them by name and stops when one is missing or has another width. The slow path's lengths are
+listed by name in the same way, each with its residue register beside it (``emit_left`` with
+``emit_residue``, for example). The history parity lanes are found from the instances of the
 history macro: bit 32 + lane of the stored word of each of the eight banks. A new checked register
 therefore appears in the list without any change to the bench.
 
@@ -37,8 +39,15 @@ two stages that carry the decoded offset to its entry (``pending_offset_q`` and 
 both lanes' lengths to their entries (``pending_lit_len``, ``pending_match_len``, ``item_lit_len``
 and ``item_match_len``, with their residues in ``*_res``). The copier's are in
 ``u_copier.u_plan``. Since commit 23c5bc9 the copier holds a second entry slot (B, the next entry)
-with its own checked offset and lengths and the source pointer of its paired cycle. The list has 466
-sites:
+with its own checked offset and lengths and the source pointer of its paired cycle.
+
+The parser's slow path decodes a sequence whose literal run does not end in the window or whose
+length needs more than one extension byte. It holds the length being emitted (``emit_left``), the
+literal bytes still to skip in the input (``skip_left``), the extension sum (``ext_sum``), 255 times
+the count of 0xFF bytes of the last scanned chunk (``ext_weight``), the token's match nibble
+(``match_code``) and the last extension byte (``ext_byte``). Each has a 2-bit residue register but
+``ext_weight``, whose residue is 0 by construction and is carried in that of ``ext_sum``, so it has
+value sites only. The list has 577 sites:
 
 .. list-table::
    :header-rows: 1
@@ -143,16 +152,46 @@ sites:
      - 2
      -
      - 18
+   * - slow-path emitted length (``emit_left``, ``emit_residue``)
+     - 25
+     - 2
+     -
+     - 27
+   * - slow-path skip length (``skip_left``, ``skip_residue``)
+     - 25
+     - 2
+     -
+     - 27
+   * - slow-path extension sum (``ext_sum``, ``ext_sum_residue``)
+     - 25
+     - 2
+     -
+     - 27
+   * - slow-path extension weight (``ext_weight``)
+     - 14
+     -
+     -
+     - 14
+   * - slow-path match nibble (``match_code``, ``match_code_residue``)
+     - 4
+     - 2
+     -
+     - 6
+   * - slow-path extension byte (``ext_byte``, ``ext_byte_residue``)
+     - 8
+     - 2
+     -
+     - 10
    * - history banks 0 to 7 (``u_copier.u_history``)
      -
      -
      - 8 x 4
      - 32
    * - total
-     - 378
-     - 56
+     - 479
+     - 66
      - 32
-     - 466
+     - 577
 
 The list (``build/fault/generated/sites.txt``) and the bench include made from it are build output and
 are not committed.
@@ -227,6 +266,14 @@ overwrites it.
      - the lane's item is valid, the entry lane takes it in this cycle, and the field is nonzero
    * - parser slow-path offset
      - the slow path sends an entry with a match whose offset comes from the register
+   * - slow-path emitted length
+     - the parser is in ``MODE_LITERALS`` or ``MODE_MATCH_EMIT`` with ``emit_left`` nonzero
+   * - slow-path skip length
+     - the parser is in ``MODE_LITERALS`` with ``skip_left`` nonzero
+   * - slow-path match nibble
+     - the parser is in ``MODE_LITERALS``, where the nibble waits for the end of the run
+   * - slow-path extension sum, weight and byte
+     - the parser is in ``MODE_LENGTH``, where the three are summed, with ``ext_weight`` nonzero
    * - copier offset, match length
      - an entry is loaded and its match length is nonzero
    * - copier literal length
@@ -302,8 +349,11 @@ name.
 Results
 -------
 
-Runs at commit a94bfb1's RTL and scripts (2 extents, 34 input beats, 60 output beats). The sites count
-the two directed cases. The last row is release 1.4's RTL with the same bench and job.
+Runs on the RTL of commit 59e89bd, whose parser carries the slow path's residues, with the scripts
+of commit 5cb4bd3 (2 jobs, 3 extents, 47 input beats, 76 output beats). The sites count the seven
+directed cases. The last row is release 1.5's RTL, whose parser lacks the slow path's residue
+registers, so the site list stops there (``dcmp_parser.emit_left is 24 bits, expected 25``) and only
+the directed cases run.
 
 .. list-table::
    :header-rows: 1
@@ -314,35 +364,51 @@ the two directed cases. The last row is release 1.4's RTL with the same bench an
      - failed
      - time
    * - ``scripts/fault/run.sh`` (``make fault``)
-     - 468
-     - 468
+     - 584
+     - 584
      - 0
-     - 3 s (build 11 s)
-   * - ``scripts/fault/run.sh --break-checker``
-     - 468
-     - 447
-     - 21
-     - 4 s (build 14 s)
-   * - ``scripts/fault/run.sh --break-checker 5,6,7,8``
-     - 468
-     - 423
-     - 45
      - 4 s (build 13 s)
-   * - ``scripts/fault/run.sh --rtl DIR`` with release 1.4's RTL in DIR
-     - 468
-     - 455
-     - 13
-     - 5 s (build 16 s)
+   * - ``scripts/fault/run.sh --break-checker``
+     - 584
+     - 563
+     - 21
+     - 4 s (build 12 s)
+   * - ``scripts/fault/run.sh --break-checker 5,6,7,8``
+     - 584
+     - 539
+     - 45
+     - 5 s (build 12 s)
+   * - ``scripts/fault/run.sh --rtl DIR --directed-only`` with release 1.5's RTL in DIR
+     - 7
+     - 3
+     - 4
+     - under 1 s (build 10 s)
 
-On release 1.4's RTL the ``length`` case and 12 length sites end with A completed FORMAT, no replay
-and no beat of B poisoned: bits 7, 9 and 10 of lane 0's literal length and bit 10 of lane 1's, and
-bit 10 of each lane's match length, in both stages. Each flip makes the sequence bad (640 literals
-become 512, 128 or 1,664, lane 1's literal count 1,050, a match length 1,028 or 1,120), and that RTL
-loaded a bad entry's lengths and residues as 0, which erased the disagreement.
+On release 1.5's RTL the ``emit_left``, ``ext_sum``, ``match_code`` and ``ext_byte`` cases end with the
+extent completed FORMAT (status 1), ``REPLAYED`` clear and no replay request, while
+``emit_left_control``, ``offset`` and ``length`` pass:
+
+.. code-block:: text
+
+   emit_left[16]  FAIL flip at cycle 83, 0 replay requests and 0 handshakes, expected 1; 1 packets out:
+                  tag 0x2d with 13 of 16 beats poisoned; completion 0x8000012d (valid 1 tag 0x2d status 1
+                  replayed 0); last transfer at cycle 118
+   ext_sum[16]    FAIL flip at cycle 82, ... tag 0x2d with 13 of 16 beats poisoned; completion 0x8000012d
+                  (valid 1 tag 0x2d status 1 replayed 0); last transfer at cycle 118
+   match_code[3]  FAIL flip at cycle 83, ... tag 0x2d with 1 of 16 beats poisoned; completion 0x8000012d
+                  (valid 1 tag 0x2d status 1 replayed 0); last transfer at cycle 140
+   ext_byte[4]    FAIL flip at cycle 82, ... tag 0x2d with 13 of 16 beats poisoned; completion 0x8000012d
+                  (valid 1 tag 0x2d status 1 replayed 0); last transfer at cycle 134
+
+That RTL judged ``emit_left`` and the sum against dlen before any residue was compared and sent the
+error entry with residues of 0, and it made the match length and the literal length's residue from
+the held ``match_code`` and ``ext_byte``, so that after an upset the two agreed.
 
 In every passing site of ``make fault`` the first mismatch captured was that of the flipped register's
 own checker, or history parity for the parity lanes. Slot B's checks report in the classes of the
-current entry's (:doc:`interface`, Error injection).
+current entry's (:doc:`interface`, Error injection). The slow path's registers have no checker of
+their own: their upsets reach the entry that the slow path sends, and its literal-length check
+(class 1) or, for the match nibble, its match-length check (class 2) sees them.
 
 .. list-table::
    :header-rows: 1
@@ -376,22 +442,37 @@ current entry's (:doc:`interface`, Error injection).
      - 154
    * - copier source pointer
      - 4
-     - 191
+     - 187
    * - copier offset, literal length, match length
      - 5, 6, 7
      - 154
    * - next entry's offset, match length
      - 5, 7
-     - 196 (a far 4-byte match placed whole in a paired cycle)
+     - 192 (a far 4-byte match placed whole in a paired cycle)
    * - next entry's literal length
      - 6
-     - 198 (8 literals and an 8-byte match placed whole in a paired cycle)
+     - 194 (8 literals and an 8-byte match placed whole in a paired cycle)
    * - next entry's source pointer
      - 4
-     - 197 (after its first load at 196)
+     - 193 (after its first load at 192)
    * - history parity
      - 8
-     - 191 (bank 0), 193 (banks 1 to 7)
+     - 187 (bank 0), 189 (banks 1 to 7)
+   * - slow-path emitted length, skip length
+     - 1
+     - 109 (the 640-literal run)
+   * - slow-path match nibble
+     - 2
+     - 109 (the 640-literal run)
+   * - slow-path extension sum, weight and byte
+     - 1
+     - 108 (the 640-literal run)
+   * - the ``emit_left``, ``emit_left_control``, ``ext_sum`` and ``ext_byte`` cases
+     - 1
+     - 83, 83, 82, 82
+   * - the ``match_code`` case
+     - 2
+     - 83
 
 Site undetected before the fix
 ------------------------------
