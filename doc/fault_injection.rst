@@ -231,8 +231,8 @@ The slow job
 The directed cases of the parser's slow path run the slow job, one descriptor (tag 0x2D, clen 398,
 dlen 512) and one packet of 13 beats, 12 full and a last one of 14 bytes. The block holds six
 sequences of 4 literals and a 12-byte match at offset 4, one of 300 literals and a 12-byte match at
-offset 4, six more of the first kind and a last sequence of 8 literals. The fast lanes take the short
-sequences. The 300-literal token is 0xF8 with the extension bytes 0xFF and 0x1E, which only the slow
+offset 4, six more of the first kind and a last sequence of 8 literals. The fast lanes take the
+twelve sequences of 4 literals. The 300-literal token is 0xF8 with the extension bytes 0xFF and 0x1E, which only the slow
 path decodes: it scans the extension, sums the length in ``MODE_LENGTH`` (``ext_sum`` 15 and
 ``ext_byte`` 0x1E) and then skips the literals in ``MODE_LITERALS`` with 300 in ``emit_left`` and
 ``skip_left``. ``make_job.py`` stops if the block is not 398 bytes decoding to 512 or if these three
