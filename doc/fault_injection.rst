@@ -47,7 +47,8 @@ literal bytes still to skip in the input (``skip_left``), the extension sum (``e
 the count of 0xFF bytes of the last scanned chunk (``ext_weight``), the token's match nibble
 (``match_code``) and the last extension byte (``ext_byte``). Each has a 2-bit residue register but
 ``ext_weight``, whose residue is 0 by construction and is carried in that of ``ext_sum``, so it has
-value sites only. The list has 577 sites:
+value sites only. The literal residue of the error entry (``error_residue``) is not a site, since it
+is live only in the parser's error state, which neither job reaches. The list has 577 sites:
 
 .. list-table::
    :header-rows: 1
