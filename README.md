@@ -136,6 +136,12 @@ in the input beats. Three lanes were not measured and carry no rate.
 - The copier holds one closed extent's last partial word. If a second extent closes before that word
   is written, which needs match reads or buffered words in its bank, the second extent's last partial
   word is not written. No match can read it, as an offset never reaches before its own extent.
+- In the parser, the lengths and offsets carry residues, but the decode state does not: the mode,
+  the input position, the input position of each literal run, the flag that tells a match length
+  from a literal one, and the format counters (dlen, bytes produced and remaining). An upset there
+  misreads the input or the extent's size, which ends the extent FORMAT with no replay or, for a
+  literal position, sends wrong literal bytes unpoisoned. The input FIFO holds no parity either
+  (the specification's Integrity).
 - When entry A's match starts in a paired launch that moves entry B into slot A, the source
   pointer loads B's value, so A's own source pointer for that chunk is not checked.
 - No bench run holds both resets together long enough to forget an open packet (ten core cycles or
