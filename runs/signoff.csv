@@ -8,18 +8,18 @@ dcmp,bench_offset_40_out_bytes_per_cycle,16.01
 dcmp,bench_out_bytes_per_cycle,16
 dcmp,bench_seq_per_cycle,1.002
 dcmp,bench_skewed_16_out_bytes_per_cycle,16
-dcmp,cell_area_um2,14792.6
+dcmp,cell_area_um2,14775.5
 dcmp,core_area_um2,87340
 dcmp,die_area_um2,89934.1
 dcmp,excepted_endpoints,0
 dcmp,exceptions,2
-dcmp,hold_slack_ns,0.01054
+dcmp,hold_slack_ns,0.010134
 dcmp,period_ns,1.25
-dcmp,power_mw,92.7863
-dcmp,setup_slack_ns,0.064572
-dcmp,synth_cells,87654
-dcmp,timed_endpoints,72714
-dcmp,wire_length_um,859247
+dcmp,power_mw,92.2488
+dcmp,setup_slack_ns,0.054473
+dcmp,synth_cells,88407
+dcmp,timed_endpoints,72794
+dcmp,wire_length_um,867385
 dcmp_eco1,bench_all_match_16_bound_bytes_per_cycle,14.811
 dcmp_eco1,bench_all_match_16_out_bytes_per_cycle,14.003
 dcmp_eco1,bench_all_match_16_read_words_per_32_bytes,9.28
