@@ -369,3 +369,13 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router and sign-off drc)
      - 87,340 um2
      - 52.7%
+   * - 51
+     - 59e89bd
+     - release 1.6's new layout from the mended parser; size, placement, slack, constrained, exceptions, routing and power with --record, all passed
+     - +54.5 ps (sign-off)
+     - 0
+     - +10.1 ps (sign-off)
+     - not read
+     - 0 (router); sign-off drc not run
+     - 87,340 um2
+     - 52.7%
