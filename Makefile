@@ -236,8 +236,10 @@ HANDOFF_BAD_READINGS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HAND
 handoff-check-bad: handoff $(HANDOFF_READINGS) $(HANDOFF_BAD)/views/dcmp_ff.lib
 	find $(HANDOFF_BAD)/views -type l -delete
 	rm -rf $(HANDOFF_BAD)/isolated_* $(HANDOFF_BAD)/exposed
-	ln -s $(addprefix $(abspath $(HANDOFF_DIR))/,$(filter-out dcmp.lef dcmp_ss.lib dcmp_ff.lib dcmp_ss.sdc,$(notdir $(HANDOFF_VIEWS))) manifest.txt) \
+	ln -s $(addprefix $(abspath $(HANDOFF_DIR))/,$(filter-out dcmp.lef dcmp.v dcmp_ss.lib dcmp_ff.lib dcmp_ss.sdc,$(notdir $(HANDOFF_VIEWS))) manifest.txt) \
 	  $(HANDOFF_BAD)/views/
+	# scan_in[0] cut from its chain
+	sed 's/\.\(A\|SI\)(scan_in\[0\])/.\1(1'"'"'b0)/' $(HANDOFF_DIR)/dcmp.v > $(HANDOFF_BAD)/views/dcmp.v
 	awk '/^  PIN irq$$/ { skip = 1 } !skip { print } /^  END irq$$/ { skip = 0 }' $(HANDOFF_DIR)/dcmp.lef \
 	  > $(HANDOFF_BAD)/views/dcmp.lef
 	# the writer's own SS view, which also names an arc written in full that no path justifies
@@ -261,6 +263,7 @@ handoff-check-bad: handoff $(HANDOFF_READINGS) $(HANDOFF_BAD)/views/dcmp_ff.lib
 	grep -q "^FAIL full_arcs/ss: not written in full: none; written in full without such a path: m_axis_tready/clk_core/setup/rise$$" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL sdc_alone/dcmp_ss.sdc: line [0-9]* is no plain constraint: source /opt/signoff/sdc.tcl$$" $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL sdc_read/func/ss: no isolated reading" $(HANDOFF_BAD)/check.txt
+	grep -q "^FAIL netlist_scan: no scan flop on {scan_in\[0\]}$$" $(HANDOFF_BAD)/check.txt
 	@grep "^FAIL" $(HANDOFF_BAD)/check.txt
 	@echo "handoff-check: the check failed the bad copy as expected"
 

@@ -105,9 +105,11 @@ proc liberty_pins {path} {
 }
 
 # Through buffers and inverters, up to eight deep, to a scan input
+# Hold repair can put a long buffer chain on a scan input (nine buffers on scan_in[15] in release
+# 1.6), so the bound on the depth only stops a walk that would never end.
 proc reaches_scan_flop {netlist net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       if {[string first ".SI($net)" $netlist] >= 0} { return 1 }
