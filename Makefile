@@ -219,8 +219,8 @@ handoff-check-views: handoff $(HANDOFF_READINGS)
 	cat $(HANDOFF_WORK)/check_output.txt
 
 # The integration notes' tables, from the check's output of the run that the notes describe
-NOTES_CHECK ?= runs/50_handoff_check.txt
-NOTES_RUN ?= run 50 hand-off
+NOTES_CHECK ?= runs/52_handoff_check.txt
+NOTES_RUN ?= run 52 hand-off
 
 integration-figures: scripts/handoff/notes_figures.py
 	$(PYTHON) scripts/handoff/notes_figures.py --check $(NOTES_CHECK) --run "$(NOTES_RUN)" --out doc/integration.rst

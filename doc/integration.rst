@@ -10,14 +10,14 @@ SHA-256 sums, the commit and the database. ``make handoff-check`` reads them as 
 sign-off command's files cannot be reached, compares them with the routed block's own timing, and
 prints the figures below; ``make signoff`` runs it after the hand-off and fails when it fails.
 
-The notes describe release 1.5's hand-off as its release run, run 50, made it from commit bf19b77.
-Release 1.5 is a new layout, from new RTL, in release 1.3's floorplan, with the same macro
-placement, pin order and outline. Its final DEF's SHA-256 sum begins with d6b8fc35, in run 49
-(commit a94bfb1) and in the release run alike. In its timing views every arc that the view writer gets wrong is written from the routed
-block's own timing (see Timing with the views). Every figure names the run that gave it. "Run 50
-hand-off" is ``make handoff-check`` on run 50's hand-off, inside its ``make signoff``. The tables
+The notes describe release 1.6's hand-off as its release run, run 52, made it from commit a007b37,
+with the hand-off check of commit c2d8f13 (see the run record). Release 1.6 is a new layout, from
+new RTL, in release 1.3's floorplan, with the same macro placement, pin order and outline. Its final
+DEF's SHA-256 sum begins with 2c35661b, in run 51 (commit 59e89bd) and in the release run alike. In its timing views every arc that the view writer gets wrong is written from the routed
+block's own timing (see Timing with the views). Every figure names the run that gave it. "Run 52
+hand-off" is ``make handoff-check`` on run 52's hand-off, in its release clone. The tables
 between the two generated-figures comments below are written from the check's whole output, kept as
-generated in ``runs/50_handoff_check.txt``, by ``make integration-figures``
+generated in ``runs/52_handoff_check.txt``, by ``make integration-figures``
 (``scripts/handoff/notes_figures.py``), not typed. The notes of earlier releases stand at their
 own commits: release 1.0's at 7ce4b50, release 1.1's and 1.2's at a01bb30, release 1.3's at 47f876d,
 release 1.3.1's at 57ed520 and release 1.4's at 6bf8dca.
@@ -27,12 +27,12 @@ Figures of this hand-off
 
 .. begin figures
 
-.. Written by scripts/handoff/notes_figures.py from runs/50_handoff_check.txt (run 50 hand-off);
+.. Written by scripts/handoff/notes_figures.py from runs/52_handoff_check.txt (run 52 hand-off);
    make integration-figures writes this part again. Edit the script, not these lines.
 
-``make handoff-check`` on this hand-off: 98 passed, 0 failed (run 50 hand-off).
+``make handoff-check`` on this hand-off: 98 passed, 0 failed (run 52 hand-off).
 
-**Clock trees** (run 50 hand-off): latency in the views, from the earliest to the latest rising edge at a
+**Clock trees** (run 52 hand-off): latency in the views, from the earliest to the latest rising edge at a
 register, without OCV, and the mean arrival that resolves the port budgets of each mode.
 
 .. list-table::
@@ -43,31 +43,31 @@ register, without OCV, and the mean arrival that resolves the port budgets of ea
      - TT
      - FF
    * - ``clk_core`` latency in the views
-     - 279.35 to 394.53 ps
-     - 212.43 to 298.61 ps
-     - 173.90 to 245.18 ps
+     - 287.17 to 388.71 ps
+     - 214.87 to 293.39 ps
+     - 174.73 to 239.41 ps
    * - ``clk_lite`` latency in the views
-     - 291.53 to 304.80 ps
-     - 216.37 to 227.01 ps
-     - 172.21 to 181.42 ps
+     - 317.20 to 331.02 ps
+     - 235.10 to 246.59 ps
+     - 186.84 to 196.97 ps
    * - mean arrival, functional, ``clk_core``
-     - 335.17 ps
-     - 251.41 ps
-     - 204.49 ps
+     - 343.33 ps
+     - 255.56 ps
+     - 206.68 ps
    * - mean arrival, functional, ``clk_lite``
-     - 333.65 ps
-     - 243.72 ps
-     - 191.74 ps
+     - 358.77 ps
+     - 262.14 ps
+     - 206.07 ps
    * - mean arrival, shift, ``clk_core``
-     - 335.18 ps
-     - 250.65 ps
-     - 203.31 ps
+     - 343.38 ps
+     - 254.62 ps
+     - 204.91 ps
    * - mean arrival, shift, ``clk_lite``
-     - 333.65 ps
-     - 243.72 ps
-     - 191.74 ps
+     - 358.77 ps
+     - 262.14 ps
+     - 206.07 ps
 
-**Port slack, hand-off minus sign-off constraints** (run 50 hand-off), the same at every port of a clock
+**Port slack, hand-off minus sign-off constraints** (run 52 hand-off), the same at every port of a clock
 within 0.1 ps: inputs gain, outputs lose.
 
 .. list-table::
@@ -78,23 +78,23 @@ within 0.1 ps: inputs gain, outputs lose.
      - TT
      - FF
    * - functional, ``clk_core`` inputs
-     - +24.59 to +24.60 ps
-     - +17.97 to +17.98 ps
-     - +14.74 to +14.75 ps
+     - +25.79 to +25.80 ps
+     - +17.65 to +17.66 ps
+     - +15.41 to +15.42 ps
    * - functional, ``clk_lite`` inputs
-     - +21.44 to +21.45 ps
-     - +15.68 to +15.69 ps
-     - +12.09 to +12.10 ps
+     - +23.04 to +23.05 ps
+     - +16.64 to +16.65 ps
+     - +12.84 to +12.85 ps
    * - shift, ``clk_core`` inputs
-     - +24.08 to +24.09 ps
-     - +17.99 to +18.00 ps
-     - +14.35 to +14.36 ps
+     - +23.71 ps
+     - +17.24 to +17.25 ps
+     - +13.85 to +13.86 ps
    * - shift, ``clk_lite`` inputs
-     - +21.45 ps
-     - +15.68 to +15.69 ps
-     - +12.09 to +12.10 ps
+     - +23.04 to +23.05 ps
+     - +16.64 to +16.65 ps
+     - +12.84 to +12.85 ps
 
-**Least port slack under the hand-off's functional constraints** (run 50 hand-off), with the
+**Least port slack under the hand-off's functional constraints** (run 52 hand-off), with the
 driving cell that they give at every input; the port in parentheses.
 
 .. list-table::
@@ -105,23 +105,23 @@ driving cell that they give at every input; the port in parentheses.
      - TT
      - FF
    * - streams and replay sideband
-     - setup +120.8 ps (``m_axis_tready``), hold +90.6 ps (``s_axis_tvalid``)
-     - setup +278.0 ps (``m_axis_tready``), hold +52.0 ps (``s_axis_tdata[79]``)
-     - setup +365.8 ps (``m_axis_tready``), hold +31.3 ps (``s_axis_tdata[72]``)
+     - setup +88.2 ps (``m_axis_tready``), hold +65.9 ps (``s_axis_tuser[3]``)
+     - setup +261.9 ps (``m_axis_tready``), hold +43.8 ps (``s_axis_tuser[3]``)
+     - setup +360.9 ps (``m_axis_tready``), hold +28.6 ps (``s_axis_tuser[3]``)
    * - AXI4-Lite and ``irq``
-     - setup +587.7 ps (``s_axil_arvalid``), hold +139.4 ps (``s_axil_awvalid``)
-     - setup +829.5 ps (``s_axil_arvalid``), hold +72.1 ps (``s_axil_awaddr[1]``)
-     - setup +962.1 ps (``s_axil_arvalid``), hold +28.4 ps (``s_axil_awaddr[1]``)
+     - setup +615.7 ps (``s_axil_arvalid``), hold +147.0 ps (``s_axil_wdata[12]``)
+     - setup +856.7 ps (``s_axil_arvalid``), hold +69.8 ps (``s_axil_wdata[12]``)
+     - setup +986.0 ps (``s_axil_arvalid``), hold +26.5 ps (``s_axil_wdata[12]``)
    * - resets
-     - setup +502.1 ps (``rst_core_n``), hold +110.6 ps (``rst_core_n``)
-     - setup +571.5 ps (``rst_core_n``), hold +66.8 ps (``rst_core_n``)
-     - setup +608.9 ps (``rst_core_n``), hold +35.2 ps (``rst_lite_n``)
+     - setup +510.9 ps (``rst_core_n``), hold +98.6 ps (``rst_core_n``)
+     - setup +580.8 ps (``rst_core_n``), hold +56.1 ps (``rst_core_n``)
+     - setup +618.2 ps (``rst_core_n``), hold +33.9 ps (``rst_core_n``)
    * - scan
-     - setup +422.1 ps (``scan_in[15]``), hold +74.3 ps (``scan_in[4]``)
-     - setup +503.6 ps (``scan_in[15]``), hold +47.6 ps (``scan_in[9]``)
-     - setup +547.2 ps (``scan_in[15]``), hold +29.7 ps (``scan_in[9]``)
+     - setup +377.0 ps (``scan_in[15]``), hold +80.2 ps (``scan_in[5]``)
+     - setup +477.7 ps (``scan_in[15]``), hold +49.9 ps (``scan_in[5]``)
+     - setup +530.9 ps (``scan_in[15]``), hold +28.1 ps (``scan_in[5]``)
 
-**The views against the routed block's own timing** (run 50 hand-off). Every arc of both copies at the
+**The views against the routed block's own timing** (run 52 hand-off). Every arc of both copies at the
 check's operating point; the tables written again from the block's own timing at the ends of
 their axes; the writer's own tables at the ends of their axes, as a figure.
 
@@ -136,24 +136,24 @@ their axes; the writer's own tables at the ends of their axes, as a figure.
      - writer's other tables at their ends
    * - SS
      - 45.34 / 38.02 ps, 10 fF
-     - 2968 of 2968, worst -1.05 ps (``s_axil_wdata[21]/clk_lite/setup/rise``); east copy worst -1.05 ps
-     - 86: 0 through an output-to-output arc, 86 where the writer's table differed
-     - 344 ends within 2 ps
-     - worst -0.95 ps (``s_axil_wdata[21]/clk_lite/setup/rise``)
+     - 2968 of 2968, worst -1.07 ps (``s_axis_tdata[240]/clk_core/setup/rise``); east copy worst -1.07 ps
+     - 90: 0 through an output-to-output arc, 90 where the writer's table differed
+     - 360 ends within 2 ps
+     - worst -0.98 ps (``s_axis_tdata[240]/clk_core/setup/fall``)
    * - TT
      - 28.78 / 24.86 ps, 10 fF
-     - 2968 of 2968, worst -1.19 ps (``s_axil_wdata[21]/clk_lite/setup/rise``); east copy worst -1.19 ps
-     - 86: 0 through an output-to-output arc, 86 where the writer's table differed
-     - 344 ends within 2 ps
-     - worst +0.96 ps (``m_axis_tuser[3]/clk_core/late/rise``)
+     - 2968 of 2968, worst -1.18 ps (``s_axis_tdata[240]/clk_core/setup/rise``); east copy worst -1.18 ps
+     - 90: 0 through an output-to-output arc, 90 where the writer's table differed
+     - 360 ends within 2 ps
+     - worst -0.99 ps (``s_axis_tdata[240]/clk_core/setup/fall``)
    * - FF
      - 20.27 / 18.10 ps, 10 fF
-     - 2968 of 2968, worst -0.98 ps (``s_axis_tdata[224]/clk_core/setup/fall``); east copy worst -0.98 ps
-     - 86: 0 through an output-to-output arc, 86 where the writer's table differed
-     - 344 ends within 2 ps
-     - worst -0.97 ps (``s_axil_wdata[21]/clk_lite/setup/fall``)
+     - 2968 of 2968, worst -0.94 ps (``s_axis_tdata[193]/clk_core/setup/fall``); east copy worst -0.94 ps
+     - 92: 0 through an output-to-output arc, 92 where the writer's table differed
+     - 368 ends within 2 ps
+     - worst -0.94 ps (``s_axis_tdata[193]/clk_core/setup/rise``)
 
-**Arcs as the top reads them** (run 50 hand-off), at the check's operating point, west copy: the latest
+**Arcs as the top reads them** (run 52 hand-off), at the check's operating point, west copy: the latest
 setup and hold arcs at the pins against the edge at the block's clock pin, and the range of
 clock-to-output arrivals with the constraints' OCV; the pin in parentheses.
 
@@ -165,47 +165,47 @@ clock-to-output arrivals with the constraints' OCV; the pin in parentheses.
      - TT, ps
      - FF, ps
    * - streams and replay sideband, inputs, ``clk_core``
-     - setup 240.3 (``m_axis_tready``), hold 247.3 (``s_axis_tvalid``)
-     - setup 175.1 (``m_axis_tready``), hold 197.8 (``s_axis_tuser[2]``)
-     - setup 138.2 (``m_axis_tready``), hold 169.5 (``s_axis_tuser[2]``)
+     - setup 287.4 (``m_axis_tready``), hold 280.5 (``s_axis_tuser[3]``)
+     - setup 199.4 (``m_axis_tready``), hold 210.4 (``s_axis_tuser[3]``)
+     - setup 149.8 (``m_axis_tready``), hold 173.7 (``s_axis_tuser[3]``)
    * - streams and replay sideband, outputs, ``clk_core``
-     - late 755.2 (``m_axis_tuser[3]``), early 410.6 (``m_axis_tkeep[16]``)
-     - late 551.2 (``m_axis_tuser[3]``), early 305.2 (``m_axis_tkeep[16]``)
-     - late 433.1 (``m_axis_tuser[3]``), early 245.6 (``m_axis_tkeep[16]``)
+     - late 803.3 (``m_axis_tlast``), early 414.5 (``m_axis_tdata[255]``)
+     - late 570.3 (``m_axis_tlast``), early 307.3 (``m_axis_tdata[255]``)
+     - late 438.9 (``m_axis_tlast``), early 245.5 (``m_axis_tdata[94]``)
    * - AXI4-Lite and ``irq``, inputs, ``clk_lite``
-     - setup 382.8 (``s_axil_arvalid``), hold 135.1 (``s_axil_awvalid``)
-     - setup 230.5 (``s_axil_arvalid``), hold 108.9 (``s_axil_awvalid``)
-     - setup 150.1 (``s_axil_arvalid``), hold 98.0 (``s_axil_awaddr[4]``)
+     - setup 330.2 (``s_axil_arvalid``), hold 156.9 (``s_axil_wdata[12]``)
+     - setup 185.2 (``s_axil_arvalid``), hold 130.6 (``s_axil_wdata[12]``)
+     - setup 112.2 (``s_axil_arvalid``), hold 115.5 (``s_axil_wdata[12]``)
    * - AXI4-Lite and ``irq``, outputs, ``clk_lite``
-     - late 738.3 (``s_axil_rdata[31]``), early 599.0 (``s_axil_awready``)
-     - late 513.2 (``s_axil_rdata[31]``), early 423.4 (``s_axil_awready``)
-     - late 386.2 (``s_axil_rdata[31]``), early 322.6 (``s_axil_awready``)
+     - late 765.4 (``s_axil_rresp[1]``), early 622.6 (``s_axil_rdata[0]``)
+     - late 533.3 (``s_axil_rresp[1]``), early 441.9 (``s_axil_rdata[0]``)
+     - late 402.3 (``s_axil_rresp[1]``), early 336.8 (``s_axil_rdata[2]``)
    * - resets, inputs, ``clk_core``
-     - setup -119.8 (``rst_core_n``), hold 210.1 (``rst_core_n``)
-     - setup -107.0 (``rst_core_n``), hold 172.4 (``rst_core_n``)
-     - setup -97.8 (``rst_core_n``), hold 149.9 (``rst_core_n``)
+     - setup -136.1 (``rst_core_n``), hold 229.3 (``rst_core_n``)
+     - setup -119.9 (``rst_core_n``), hold 186.4 (``rst_core_n``)
+     - setup -108.9 (``rst_core_n``), hold 161.3 (``rst_core_n``)
    * - resets, inputs, ``clk_lite``
-     - setup 4.3 (``rst_lite_n``), hold 105.2 (``rst_lite_n``)
-     - setup -24.7 (``rst_lite_n``), hold 91.9 (``rst_lite_n``)
-     - setup -34.9 (``rst_lite_n``), hold 87.2 (``rst_lite_n``)
+     - setup -16.4 (``rst_lite_n``), hold 129.1 (``rst_lite_n``)
+     - setup -40.5 (``rst_lite_n``), hold 110.2 (``rst_lite_n``)
+     - setup -47.7 (``rst_lite_n``), hold 102.1 (``rst_lite_n``)
    * - scan, inputs, ``clk_core``
-     - setup -101.7 (``scan_in[5]``), hold 265.5 (``scan_in[9]``)
-     - setup -91.8 (``scan_in[7]``), hold 203.6 (``scan_in[9]``)
-     - setup -73.5 (``scan_in[0]``), hold 171.7 (``scan_in[9]``)
+     - setup -97.8 (``scan_in[14]``), hold 266.7 (``scan_in[5]``)
+     - setup -92.3 (``scan_in[8]``), hold 204.6 (``scan_in[5]``)
+     - setup -85.8 (``scan_in[8]``), hold 174.6 (``scan_in[5]``)
    * - scan, inputs, ``clk_lite``
-     - setup -72.8 (``scan_in[15]``), hold 169.6 (``scan_in[15]``)
-     - setup -71.1 (``scan_in[15]``), hold 135.4 (``scan_in[15]``)
-     - setup -67.5 (``scan_in[15]``), hold 117.6 (``scan_in[15]``)
+     - setup -35.7 (``scan_in[15]``), hold 147.5 (``scan_in[15]``)
+     - setup -49.2 (``scan_in[15]``), hold 120.8 (``scan_in[15]``)
+     - setup -53.3 (``scan_in[15]``), hold 108.3 (``scan_in[15]``)
    * - scan, outputs, ``clk_core``
-     - late 587.9 (``scan_out[1]``), early 422.1 (``scan_out[9]``)
-     - late 419.7 (``scan_out[1]``), early 308.4 (``scan_out[9]``)
-     - late 325.3 (``scan_out[1]``), early 244.3 (``scan_out[9]``)
+     - late 615.3 (``scan_out[1]``), early 426.8 (``scan_out[10]``)
+     - late 442.3 (``scan_out[1]``), early 312.9 (``scan_out[10]``)
+     - late 345.7 (``scan_out[1]``), early 248.7 (``scan_out[10]``)
    * - scan, outputs, ``clk_lite``
-     - late 564.2 (``scan_out[15]``), early 491.0 (``scan_out[15]``)
-     - late 400.4 (``scan_out[15]``), early 351.3 (``scan_out[15]``)
-     - late 305.9 (``scan_out[15]``), early 269.6 (``scan_out[15]``)
+     - late 560.0 (``scan_out[15]``), early 484.3 (``scan_out[15]``)
+     - late 399.6 (``scan_out[15]``), early 348.7 (``scan_out[15]``)
+     - late 306.5 (``scan_out[15]``), early 269.4 (``scan_out[15]``)
 
-**Ideal clocks** (run 50 hand-off): how much sooner the clock-to-output arcs read when the top leaves
+**Ideal clocks** (run 52 hand-off): how much sooner the clock-to-output arcs read when the top leaves
 the block's clocks ideal, over every output of the west copy.
 
 .. list-table::
@@ -216,23 +216,23 @@ the block's clocks ideal, over every output of the west copy.
      - TT
      - FF
    * - ``clk_core``, late
-     - 420.5 ps
-     - 313.5 to 313.8 ps
-     - 254.5 ps
+     - 414.8 ps
+     - 308.3 to 308.6 ps
+     - 248.6 to 248.7 ps
    * - ``clk_core``, early
-     - 304.1 to 304.2 ps
-     - 226.7 to 227.0 ps
-     - 182.8 ps
+     - 312.0 to 312.1 ps
+     - 229.1 to 229.4 ps
+     - 183.6 ps
    * - ``clk_lite``, late
-     - 331.5 ps
-     - 242.6 to 242.8 ps
-     - 191.5 to 191.6 ps
+     - 357.7 ps
+     - 262.2 to 262.4 ps
+     - 207.1 ps
    * - ``clk_lite``, early
-     - 316.9 ps
-     - 231.2 to 231.4 ps
-     - 181.9 ps
+     - 342.6 ps
+     - 250.0 to 250.2 ps
+     - 196.5 ps
 
-**Scan chains** (run 50 hand-off), traced on the hand-off netlist:
+**Scan chains** (run 52 hand-off), traced on the hand-off netlist:
 
 .. list-table::
    :header-rows: 1
@@ -244,86 +244,86 @@ the block's clocks ideal, over every output of the west copy.
      - inverts
    * - 0
      - ``clk_core``
-     - 1,090
-     - 6
+     - 1,092
+     - 8
      - no
    * - 1
      - ``clk_core``
-     - 1,091
-     - 5
-     - no
+     - 1,092
+     - 11
+     - yes
    * - 2
      - ``clk_core``
-     - 1,091
-     - 6
-     - yes
+     - 1,092
+     - 8
+     - no
    * - 3
      - ``clk_core``
-     - 1,091
-     - 4
-     - yes
+     - 1,092
+     - 8
+     - no
    * - 4
      - ``clk_core``
-     - 1,091
+     - 1,093
      - 8
      - yes
    * - 5
      - ``clk_core``
-     - 1,091
-     - 9
+     - 1,092
+     - 8
      - no
    * - 6
      - ``clk_core``
-     - 1,091
-     - 6
-     - yes
+     - 1,092
+     - 10
+     - no
    * - 7
      - ``clk_core``
-     - 1,090
-     - 9
-     - yes
+     - 1,092
+     - 16
+     - no
    * - 8
      - ``clk_core``
-     - 1,091
-     - 13
-     - no
+     - 1,092
+     - 7
+     - yes
    * - 9
      - ``clk_core``
-     - 1,091
-     - 16
+     - 1,093
+     - 6
      - yes
    * - 10
      - ``clk_core``
-     - 1,091
-     - 77
-     - no
+     - 1,092
+     - 29
+     - yes
    * - 11
      - ``clk_core``
-     - 1,091
-     - 10
-     - yes
+     - 1,092
+     - 20
+     - no
    * - 12
      - ``clk_core``
-     - 1,091
+     - 1,092
      - 16
-     - yes
+     - no
    * - 13
      - ``clk_core``
-     - 1,091
-     - 6
+     - 1,092
+     - 5
      - yes
    * - 14
      - ``clk_core``
-     - 1,091
-     - 10
-     - yes
+     - 1,093
+     - 9
+     - no
    * - 15
      - ``clk_lite``
      - 1,164
-     - 4
+     - 0
      - no
 
-In all: 17527 stages on 16 chains, 17527 scan flops in the netlist.
+In all: 17547 stages on 16 chains, 17547 scan flops in the netlist.
 
 .. end figures
 
@@ -332,8 +332,8 @@ Placement
 
 The block is 341.28 x 263.52 um, with a 2.16 um margin between its edge and its rows. Its stream pins
 sit on the south edge on M5, the rest on the west edge on M4. The outline, the pins and their tracks
-are release 1.0's, and release 1.5's LEF is the same file as release 1.3's by its SHA-256 sum
-(ff4d22b6, run 50 hand-off).
+are release 1.0's, and release 1.6's LEF is the same file as release 1.3's by its SHA-256 sum
+(ff4d22b6, run 52 hand-off).
 
 - Only R0 and MY keep the stream pins on the south edge. R0 keeps the switch's order from west to
   east. A mirrored copy (MY) reverses it, so the switch's pins facing that copy must run in the
@@ -346,7 +346,7 @@ are release 1.0's, and release 1.5's LEF is the same file as release 1.3's by it
   multiple of 0.048 um, and a multiple of 2.16 um keeps the rows as well.
 - ``place_macro`` without ``-exact`` moves a copy to the nearest such position. In the hand-off
   check's test floorplan, copies asked for at x = 20 and x = 381.28 came to rest at 20.016 (R0) and
-  381.288 (MY), with every signal pin of both on a track (run 50 hand-off, at each corner).
+  381.288 (MY), with every signal pin of both on a track (run 52 hand-off, at each corner).
 
 The top must keep out of the block on M1 to M7, which the abstract blocks over the whole outline. On M8
 and M9 the top may only join the block's supply straps. The channel in front of the south and west
@@ -384,7 +384,7 @@ other ``clk_core`` edge, whenever either reset is released.
 Each clock pin has its own tree inside the block. The views give its latency as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the top's tree builder takes as the
 pin's insertion delay. The latencies are nominal, without the 5% OCV, from the earliest to the latest
-rising edge at a register; the clock tree table in Figures of this hand-off gives them for each corner (run 50 hand-off),
+rising edge at a register; the clock tree table in Figures of this hand-off gives them for each corner (run 52 hand-off),
 and the check holds each to the routed block's own figure within 2 ps.
 
 Constraints
@@ -412,8 +412,8 @@ while the constraints are read. The hand-off files carry it as numbers instead: 
 budget plus the mean arrival of its clock at that corner, and each output delay its budget minus that
 arrival, both counted from the edge at the block's clock pin. Each file therefore sets
 ``set_propagated_clock [all_clocks]``, and states the arrivals in a comment. At SS, for example, a
-stream input gets -max 835.17 ps and -min 335.17 ps, and a stream output -max 224.83 ps and -min
--335.17 ps (run 50 hand-off). The arrivals are the helper's own figures, from a session that reads the
+stream input gets -max 843.33 ps and -min 343.33 ps, and a stream output -max 156.67 ps and -min
+-343.33 ps (run 52 hand-off). The arrivals are the helper's own figures, from a session that reads the
 sign-off constraints on the final layout with the hand-off's SPEF of that corner; the clock tree
 table in Figures of this hand-off gives them.
 
@@ -421,12 +421,12 @@ table in Figures of this hand-off gives them.
   clock path carries the OCV. Sign-off therefore counts the latest input from that register's late
   edge and the earliest from its early edge. Under the hand-off files the block's slack at every port
   differs from its slack under the sign-off constraints by one offset for each clock and corner:
-  inputs gain and outputs lose the amounts of the offset table in Figures of this hand-off (24.6 ps at SS on
-  ``clk_core`` in functional operation, run 50 hand-off). The hand-off files follow the
+  inputs gain and outputs lose the amounts of the offset table in Figures of this hand-off (25.8 ps at SS on
+  ``clk_core`` in functional operation, run 52 hand-off). The hand-off files follow the
   specification, and sign-off was stricter at the inputs and looser at the outputs by these amounts.
 - In shift mode the open timer passes no clock through a clock gate whose test enable is held at 1.
   The shift arrival of ``clk_core`` therefore counts only the ungated registers and lies within
-  1.2 ps of the functional one (0.01 ps later at SS, 1.18 ps sooner at FF, run 50 hand-off), and
+  1.8 ps of the functional one (0.05 ps later at SS, 1.77 ps sooner at FF, run 52 hand-off), and
   with the shift files an open timer constrains only the ports of ungated registers: 278 port checks
   at each corner, against 1,484 in functional operation. Sign-off also times the gated registers.
 - The timing views are written from the sign-off constraints without their driving cell, inside the
@@ -449,12 +449,12 @@ latency, no clock uncertainty, no port budget and no driving cell, so the top ap
   - It leaves out every path through a cell's arc from one output to another. Among the approved
     cells only the full adder ``FAx1`` (LVT, RVT and SLVT) has one, from CON to SN, found by query
     on each corner's libraries. On this layout no arc's worst path passes such a cell at any
-    corner, so the step writes no arc again for this reason (run 50 hand-off).
+    corner, so the step writes no arc again for this reason (run 52 hand-off).
   - Its setup tables grow less with the data pin's transition than the block's timing does at
-    ports whose wire to the first cell is long: by up to 7.2 ps at the tables' last transition
-    (``scan_in[0]``), with the writer optimistic. The step writes again every arc whose table
-    differs from the block's own timing by more than 1 ps at any index point: 86 arcs at each corner,
-    all setup arcs of stream, AXI4-Lite and scan inputs (run 50 hand-off;
+    ports whose wire to the first cell is long: by up to 6.4 ps at the tables' last transition
+    (``s_axis_tuser[4]``), with the writer optimistic. The step writes again every arc whose table
+    differs from the block's own timing by more than 1 ps at any index point: 90 arcs at SS and TT and 92 at FF,
+    all setup arcs of stream, AXI4-Lite and scan inputs (run 52 hand-off;
     ``build/handoff_work/full_arcs_CORNER.txt`` lists each).
 
   Each view names the arcs written again in comments after its header, with the reason. The check
@@ -464,8 +464,8 @@ latency, no clock uncertainty, no port budget and no driving cell, so the top ap
 - The output tables count the output pin's own wire in their load axis, so the top's timer must add
   the pin capacitance that the view gives to the load it sees. OpenROAD's timer does.
 - An input pin's capacitance in the view is the whole of its net inside the block, wire included, as
-  one lumped load. Where that wire is long (10 to 15 fF at 19 stream, scan and AXI4-Lite inputs, the most at
-  ``scan_in[2]``, run 50 hand-off), a driving cell at the top sees it as a larger load than the
+  one lumped load. Where that wire is long (10 to 16 fF at 20 stream, scan and AXI4-Lite inputs, the most at
+  ``s_axis_tlast``, each the net's total in the SS parasitics of the run 52 hand-off), a driving cell at the top sees it as a larger load than the
   block's own timing does, whose wire resistance shields part of it. With the specification's
   ``BUFx4`` set as the driving cell at both, the top read such inputs up to 5.3 ps later than the
   block's own timing: up to 5.3 ps pessimistic for setup, and up to 4.8 ps optimistic for hold (TT;
@@ -473,13 +473,13 @@ latency, no clock uncertainty, no port budget and no driving cell, so the top ap
   buffer's transition, not the buffer itself, at both, so that it compares the views alone.
 - Time the copies with propagated clocks. With an ideal clock, OpenROAD's timer takes the tree's
   latency off the clock-to-output arcs, so that outputs read too soon by about that latency: the
-  ideal-clock table in Figures of this hand-off gives how far, at each corner (run 50 hand-off).
+  ideal-clock table in Figures of this hand-off gives how far, at each corner (run 52 hand-off).
 
 The block's port budgets count from the mean clock arrival at its registers. Its own worst slack at
 each port group under the hand-off's functional constraints, with the ``BUFx4`` that they give at
-every input, is in the port slack table in Figures of this hand-off (run 50 hand-off): every port holds at every corner,
-the least hold slack at FF being +28.4 ps at ``s_axil_awaddr[1]``, and the least setup slack is at
-``m_axis_tready`` at SS (+120.8 ps). Flat timing at a top has read hold inside a block 4 to 6 ps
+every input, is in the port slack table in Figures of this hand-off (run 52 hand-off): every port holds at every corner,
+the least hold slack at FF being +26.5 ps at ``s_axil_wdata[12]``, and the least setup slack is at
+``m_axis_tready`` at SS (+88.2 ps). Flat timing at a top has read hold inside a block 4 to 6 ps
 worse than the block alone, and a driving cell at a top reads the long input nets above up to
 4.8 ps optimistic for hold, so the top must keep at least 6 ps of hold slack at every input pin of
 both copies when it times with the views.
@@ -514,9 +514,9 @@ move with them and still land on straps of their own net.
 The specification gives the block 3% of the chip's drop budget for each rail, counting 3 mW for each
 history bank and 2 mW for each other macro. The top's own drop from the bumps to these straps adds to
 it, so the top must keep its share to what the chip's budget leaves after the block's 3%. With the
-bump map above, release 1.5's layout reads 1.80% (12.6 mV) on VDD and 1.74% (12.2 mV) on VSS, both beside history bank 3's write buffer (run 50).
+bump map above, release 1.6's layout reads 1.73% (12.1 mV) on VDD and 1.74% (12.2 mV) on VSS (run 52).
 
-Power at TT on the workload is 92.8 mW, of which 60.0 mW in the macros (run 50). It is an estimate,
+Power at TT on the workload is 92.2 mW, of which 59.9 mW in the macros (run 52). It is an estimate,
 since the SRAMs have typical-only views.
 
 Scan
@@ -527,7 +527,7 @@ There are 16 chains, each of one clock domain, with ``scan_in[i]`` and ``scan_ou
 inverting output, so a chain returns a pattern inverted when its flops and inverters together are odd
 in number. The chains are stitched again after the clock tree, so their lengths and inversions
 follow the layout. The scan chain table in Figures of this hand-off gives each chain's length, inverters and inversion,
-traced on the hand-off netlist (run 50 hand-off): 17,527 flops, every scan flop of the netlist, 120
+traced on the hand-off netlist (run 52 hand-off): 17,527 flops, every scan flop of the netlist, 120
 spare flops among them, with chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_lite``.
 
 Spare cells
@@ -639,8 +639,8 @@ another that no path takes, whose FF view was written without the parasitics, wh
 the tracks, and whose SS constraints are the sign-off constraints, which source the helper from
 outside the hand-off. The isolated session stops on that file (it cannot read
 ``/opt/signoff/sdc.tcl``), and the same session run without the namespaces must stop at its
-isolation test. On run 50's hand-off it passed all its checks and failed the bad copy on each of
-these (run 50 hand-off). ``make signoff`` runs it after the hand-off.
+isolation test. On run 52's hand-off it passed all its checks and failed the bad copy on each of
+these (run 52 hand-off). ``make signoff`` runs it after the hand-off.
 
 A metal-only ECO hands over its own variant with ``make handoff-check HANDOFF_DB=...`` and folders of
 its own; ``make handoff-check-rehearsal`` does so for the rehearsal's database.
