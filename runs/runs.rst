@@ -379,3 +379,13 @@ core's; utilization counts cells, taps and macros over the core.
      - 0 (router); sign-off drc not run
      - 87,340 um2
      - 52.7%
+   * - 52
+     - a007b37
+     - release 1.6 from a fresh clone with the release bars, SIGNOFF PASS (30 passed, lock compared in the run); the make stopped at the hand-off check's scan-input walk (bound of eight buffers, nine on scan_in[15]), mended in c2d8f13, after which the hand-off check passed 98 of 98 and the own checks passed in the same clone; same DEF as run 51
+     - +54.5 ps (sign-off)
+     - 0
+     - +10.1 ps (sign-off)
+     - not read
+     - 0 (router and sign-off drc)
+     - 87,340 um2
+     - 52.7%
