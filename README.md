@@ -10,19 +10,22 @@ twice.
 
 ![routed layout, cells coloured by unit](runs/dcmp_layout.png)
 
-The routed block of release 1.5 with its wiring hidden (`make layout-picture`, the layout of run
-49, which run 50 built again and handed over): the eight history banks along the north edge, the input FIFO and the two sequence
+The routed block of release 1.6 with its wiring hidden (`make layout-picture`, the layout of run
+51, which run 52 built again and handed over): the eight history banks along the north edge, the input FIFO and the two sequence
 queues in the south-west, the staging buffer in the south-east. Cells are coloured by unit: parser
 orange, literal path light blue, copier green, assembler pink, job control yellow, checker red,
 clock tree white. Gates take the unit of the registers they connect to, since the netlist is flat.
 The 60 spare cell groups are drawn as red squares, each larger than the group itself.
 
-**Status: signed off, release 1.5 (run 50, commit bf19b77).** Release 1.5 mends two faults of
-release 1.4's RTL, in residue injection and residue checking. It is a new layout from RTL in
-release 1.3's floorplan, pin order and outline. Its release run, run 50 (`make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone beside the locked limits), gave `SIGNOFF PASS dcmp: 30 passed`, with
-the lock compared within the run; the hand-off check passed 98 of 98 and the project's own checks
-passed on the hand-off netlist. Requirement 4 (one
+**Status: signed off, release 1.6 (run 52, commit a007b37).** Release 1.6 mends the parser's slow
+path, whose length registers lost a residue mismatch before any check compared it. It is a new
+layout from RTL in release 1.3's floorplan, pin order and outline. Its release run, run 52 (`make
+signoff SIGNOFF_FLAGS=--release` from a fresh clone beside the locked limits), gave `SIGNOFF PASS
+dcmp: 30 passed`, with the lock compared within the run. The make then stopped at one item of the
+project's own hand-off check (`netlist_scan`), whose walk from a scan input gave up after eight
+buffers where hold repair had put nine; with the check mended (commit c2d8f13), the rest of `make
+signoff` ran in the same clone on the same build: the hand-off check passed 98 of 98 and the
+project's own checks passed on the hand-off netlist. Requirement 4 (one
 32-byte beat every two cycles while sequences average 16 bytes or more, for any mix of lengths) is
 not met in two cases, both held by the eight single-ported history banks. 16-byte matches at far
 offsets (`all_match_16`) run at 13.62 to 13.98 B/cycle against a bound of 14.6, and 64-byte matches
@@ -32,19 +35,19 @@ is the only level, so its timing is flat timing.
 
 ## Targets and results
 
-All figures are from run 50, the release run (commit bf19b77, final DEF d6b8fc35), unless the last
-column names a make target; they equal run 49's record (commit d2697c1), which the release run
-compared them with. Release 1.4's figures (run 48) are in its section below, and earlier releases'
+All figures are from run 52, the release run (commit a007b37, final DEF 2c35661b), unless the last
+column names a make target; they equal run 51's record (commit a007b37), which the release run
+compared them with. Release 1.5's figures (run 50) are in its section below, and earlier releases'
 in theirs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C with 5% OCV | 800 MHz, setup slack >= 0 | +64.6 ps setup at SS (TT +260.0, FF +350.5) | 50 |
-| hold, SS and FF | >= 0, and +6 ps at FF for integration | +22.4 ps at SS, +10.5 ps at FF | 50 |
-| register clock | 400 MHz, synchronous to the core clock | met in the same run | 50 |
-| scan shift | 100 MHz | shift mode met at every corner in the same run | 50 |
-| uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 50 |
-| clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 38.3 ps slew, 11.0 ps port skew, 37.8 ps skew | 50 |
+| core clock, SS 0.63 V 100 C with 5% OCV | 800 MHz, setup slack >= 0 | +54.5 ps setup at SS (TT +247.3, FF +348.4) | 52 |
+| hold, SS and FF | >= 0, and +6 ps at FF for integration | +26.8 ps at SS, +10.1 ps at FF | 52 |
+| register clock | 400 MHz, synchronous to the core clock | met in the same run | 52 |
+| scan shift | 100 MHz | shift mode met at every corner in the same run | 52 |
+| uncertainty, port budgets, drivers, loads | 35 / 8 ps; 500, 560, 1,100 ps; BUFx4, 10 fF | sign-off sdc check passes | 52 |
+| clock tree | slew <= 60 ps at TT, port registers near the mean arrival (sign-off bar 62.5 ps on clk_core, 125 ps on clk_lite) | 46.7 ps slew, 12.3 ps port skew, 39.2 ps skew | 52 |
 | output rate, sequences of 8 to 40 bytes at near and far offsets (`workload`) | >= 16.0 B/cycle | 16.00 B/cycle | `make rates` at 36834f3 |
 | sequence rate, sequences of 4 to 12 bytes at near and far offsets (`short`) | >= 1.0 per cycle | 1.000 per cycle | `make rates` at 36834f3 |
 | 16-byte sequences, 8 literals and an 8-byte match at far offsets (`half_match_16`) | >= 15.84 B/cycle (within 1% of 16) | 16.00 to 16.01 B/cycle | `make rates` at 36834f3 |
@@ -53,19 +56,19 @@ in theirs.
 | 64-byte matches at far offsets (`all_match_64`) | >= 15.84 B/cycle | 15.09 to 15.17 B/cycle, not met (bound 15.3); 15.44 to 15.51 at offsets that are multiples of 4, not met (bound 15.6) | `make rates` at 36834f3 |
 | 24-byte matches at offset 40 (`offset_40`) | >= 15.5 B/cycle | 16.00 B/cycle | `make rates` at 36834f3 |
 | bank latency without contention | <= 9 cycles | 8 cycles worst over 2,810 sequences, 652 of them placed as entry B | `make bench` at commit 60fba7a (release 1.1; no later release changed the data path) |
-| outline | about 1.3:1, frozen since release 1.0 | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 52.7% utilization | 50 |
-| spare cells | about 60 groups of about 20 cells, about 1.2% of the placed cells | 60 groups of 22 cells, 1,320 cells, 1.25% of 105,540 | 50 |
+| outline | about 1.3:1, frozen since release 1.0 | core 336.96 x 259.2 um (1.30:1), die 341.28 x 263.52 um = 89,934 um2, 52.7% utilization | 52 |
+| spare cells | about 60 groups of about 20 cells, about 1.2% of the placed cells | 60 groups of 22 cells, 1,320 cells, 1.27% of 104,310 | 52 |
 | metal-only ECO | spares usable with the base layers kept | rehearsal with every kind in a bank channel and in job control: frozen with base layers, equivalence and DRC pass; masks M2 to M6 and V1 to V5 changed | 43 |
-| layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 50 |
-| static IR drop at TT | <= 3% per rail | 1.80% VDD, 1.74% VSS | 50 |
-| cells | approved list only, SLVT <= 32% | list check passes; SLVT 6.03% (6,363) | `make check-cells` on run 50's hand-off netlist |
-| cell count | about 50,000 (estimate, wrong for this cell list), ceiling 146,000 | 87,654 synthesized; 105,540 placed (104,220 of the function and 1,320 spares) | 50 |
-| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS passes | 50 |
-| fault injection | every injected fault detected | 466 of 466 sites and both directed cases poisoned and replayed once | `make fault` in run 50 |
-| four-state reset | no control output unknown after reset | 42 of 42 on the RTL and on the hand-off netlist | `make reset4` and `make reset4-netlist` in run 50 |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.22% lines, 98.29% branches; 27 of 30, 19 of 20 | 50 |
-| power at TT on the workload | recorded | 92.8 mW (60.0 mW in the macros) | 50 |
-| hand-off views | timing views for the top's integration | every arc of both copies within 2 ps of the routed block at SS, TT and FF; 86 arcs at each corner written again from the block's own timing; the check passes 98 of 98 and fails its bad copy | run 50 hand-off, `make handoff-check` |
+| layers | signals M1 to M7, M8 and M9 supply | routing check passes; no signal above M7 | 52 |
+| static IR drop at TT | <= 3% per rail | 1.73% VDD, 1.74% VSS | 52 |
+| cells | approved list only, SLVT <= 32% | list check passes; SLVT 1.70% (1,776) | `make check-cells` on run 52's hand-off netlist |
+| cell count | about 50,000 (estimate, wrong for this cell list), ceiling 146,000 | 88,407 synthesized; 104,310 placed (102,990 of the function and 1,320 spares) | 52 |
+| DRC and LVS | no error beyond a stock block's | 0 DRC violations, LVS passes | 52 |
+| fault injection | every injected fault detected | 577 of 577 sites and the seven directed cases poisoned and replayed once | `make fault` in run 52 |
+| four-state reset | no control output unknown after reset | 42 of 42 on the RTL and on the hand-off netlist | `make reset4` and `make reset4-netlist` in run 52 |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.14% lines, 98.20% branches; 27 of 30, 19 of 20 | 52 |
+| power at TT on the workload | recorded | 92.2 mW (59.9 mW in the macros) | 52 |
+| hand-off views | timing views for the top's integration | every arc of both copies within 2 ps of the routed block at SS, TT and FF; 90 arcs at SS and TT and 92 at FF written again from the block's own timing; the check passes 98 of 98 and fails its bad copy | run 52 hand-off, `make handoff-check` |
 
 Figures that rest on the SRAMs' typical-only views or on the specification's stated macro power
 (power, drop, bank read timing) are estimates. The plan's estimate of 50,000 cells does not hold on
@@ -121,14 +124,14 @@ in the input beats. Three lanes were not measured and carry no rate.
 - 64-byte matches at far offsets (`all_match_64`) run at 15.09 to 15.17 B/cycle against the banks'
   bound of 15.3, and at 15.44 to 15.51 against 15.6 when the offsets are multiples of 4, below the
   requirement. `signoff/pending` holds it with its figures, bounds and cause.
-- In the mutants check of run 50 (the release run's draw on the RTL and bench of commit bf19b77),
-  mutants 5, 9, 13 and 104 survive the sign-off bench, 27 of 30 and 19 of 20 caught. 5 holds lane 1's record of a bad entry's literal-length disagreement
+- In the mutants check of run 52 (the release run's draw on the RTL and bench of commit a007b37),
+  mutants 5, 9, 13 and 105 survive the sign-off bench, 27 of 30 and 19 of 20 caught. 5 holds lane 1's record of a bad entry's literal-length disagreement
   at 0: without an upset that disagreement is always 0, so no port reaches it, and the
   fault-injection bench fails it at lane 1's literal-length sites (`tests/cases/mutants.json` entry 5).
   9 is the captured error class's bit 4 held at 0, proved equal to the design on its unit (commit
   8fbc273). 13 (slot 0 of the assembler's record queue keeps its data through a core reset) has no
-  test and its proof ends undecided. 104 is release 1.1's mutant 107 (the held word's old-read
-  request set again in every cycle) and has no test and no proof. Mutant 7 (bank 4's old-word read issued while the bank is busy) is failed at
+  test and its proof ends undecided. 105 is release 1.1's mutant 107 and release 1.5's 104 (the
+  held word's old-read request set again in every cycle) and has no test and no proof. Mutant 7 (bank 4's old-word read issued while the bank is busy) is failed at
   the ports by the bench's old-word case, which depends on bank 4 still draining its write buffer
   when an extent stops in it; a change that empties the buffers sooner could let the mutant pass
   that case again, and `make bench`'s old-word probe stays the check that compares every old-word
@@ -178,11 +181,11 @@ in the input beats. Three lanes were not measured and carry no rate.
   or less stays as written.
 - The hand-off check fails on every arc at its operating point and on the rewritten tables at the
   ends of their axes. The writer's other tables are compared at the ends of their axes only as a
-  figure (worst 0.95 ps at SS and 0.97 ps at FF, run 50 hand-off), not failed; release 1.3's check had failed every
+  figure (worst 0.98 ps at SS and 0.94 ps at FF, run 52 hand-off), not failed; release 1.3's check had failed every
   arc at zero transition, which is one of those ends.
-- A top that sets a driving cell at the block's inputs reads the long input nets (10 to 15 fF of
-  wire inside the block at 19 stream, scan and AXI4-Lite inputs, run 50 hand-off) as one lumped
-  load. On release 1.3's layout, whose longest such net was 17.5 fF, that read up to 5.3 ps late
+- A top that sets a driving cell at the block's inputs reads the long input nets (10 to 16 fF
+  inside the block at 20 stream, scan and AXI4-Lite inputs, each the net's total in the SS parasitics
+  of the run 52 hand-off) as one lumped load. On release 1.3's layout, whose longest such net was 17.5 fF, that read up to 5.3 ps late
   against the block's own timing, so hold up to 4.8 ps optimistic (run 45); it has not been measured
   again since. The integration notes' rule that the top keeps 6 ps of hold slack at every input pin
   covers the figure of release 1.3.
@@ -242,6 +245,34 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
 - [doc/fault_injection.rst](doc/fault_injection.rst), [doc/test_scripts.rst](doc/test_scripts.rst): the project's own checks
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and a record of each run that decided something
 
+## Release 1.6
+
+- Commit a007b37, signed off by run 52 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone
+  beside the locked limits, 203 min at 8 threads, 70 of them in the faults item;
+  [runs/52_release_1_6.rst](runs/52_release_1_6.rst)), with the lock compared in the run. The
+  make stopped at the project's hand-off check, whose walk from a scan input gave up after eight
+  buffers; commit c2d8f13 mends the check and adds a bad netlist that it must fail, and the rest of
+  `make signoff` ran in the same clone at that commit (6 min). The layout is run 51's (commit
+  59e89bd; [runs/51_release_1_6_layout.rst](runs/51_release_1_6_layout.rst)), the same final DEF
+  (2c35661b), whose figures run 51 recorded with `--record` on the checks that give them.
+- Mended in the RTL: the parser's slow path makes every length's residue from the decoded byte as
+  it is read and carries it with the value (the match nibble, the last extension byte, the
+  extension sum, the 0xff bytes stored as their weight, the length still to send and the literal
+  bytes still to skip), and every judgment of a length ahead of the queue entry's check passes the
+  disagreement on. An upset there now gives a poisoned pass and one replay, not FORMAT, and a
+  length that really exceeds dlen still ends FORMAT
+  ([doc/specification.rst](doc/specification.rst), Integrity).
+- The fault-injection bench flips the slow path's registers too, and runs four directed cases on a
+  second job (a 300-literal run with two extension bytes), each of which fails on release 1.5's
+  RTL, and a control: 577 sites and seven directed cases, against 466 and two
+  ([doc/fault_injection.rst](doc/fault_injection.rst)).
+- A new layout from RTL, with release 1.3's floorplan, pin order and outline, and the same LEF.
+- The metal-only rehearsal (`make rehearsal` and its targets) and the functional ECO of release 1.2
+  (`eco/`) belong to earlier layouts: they run at commit 77976a8 (release 1.3.1) and a01bb30
+  (release 1.2) and are not part of `make signoff` or CI.
+- The integration notes describe run 52's hand-off.
+- Open: `all_match_16` and `all_match_64` in `signoff/pending`, and the known limits above.
+
 ## Release 1.5
 
 - Commit bf19b77, signed off by run 50 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone
@@ -261,8 +292,11 @@ floorplan check, and Python 3 for the project's own scripts (with NumPy for the 
 - The metal-only rehearsal (`make rehearsal` and its targets) and the functional ECO of release 1.2
   (`eco/`) belong to earlier layouts: they run at commit 77976a8 (release 1.3.1) and a01bb30
   (release 1.2) and are not part of `make signoff` or CI.
-- The integration notes describe run 50's hand-off.
-- Open: `all_match_16` and `all_match_64` in `signoff/pending`, and the known limits above.
+- Figures of run 50: setup +64.6 ps at SS, hold +10.5 ps at FF and +22.4 ps at SS, 87,654 cells
+  synthesized and 105,540 placed, drop 1.80% on VDD and 1.74% on VSS, 92.8 mW, coverage 99.22% of
+  lines and 98.29% of branches, SLVT 6.03%.
+- The integration notes of commit 644142e describe run 50's hand-off.
+- Open: `all_match_16` and `all_match_64` in `signoff/pending`, and the known limits of that commit.
 
 ## Release 1.4
 
