@@ -527,7 +527,7 @@ There are 16 chains, each of one clock domain, with ``scan_in[i]`` and ``scan_ou
 inverting output, so a chain returns a pattern inverted when its flops and inverters together are odd
 in number. The chains are stitched again after the clock tree, so their lengths and inversions
 follow the layout. The scan chain table in Figures of this hand-off gives each chain's length, inverters and inversion,
-traced on the hand-off netlist (run 52 hand-off): 17,527 flops, every scan flop of the netlist, 120
+traced on the hand-off netlist (run 52 hand-off): 17,547 flops, every scan flop of the netlist, 120
 spare flops among them, with chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_lite``.
 
 Spare cells
@@ -593,7 +593,9 @@ and its record says which masks changed.
 Hand-off check
 ==============
 
-``make handoff-check`` holds the LEF's pins to the RTL's ports and the Liberty's to the LEF's. It then
+``make handoff-check`` holds the LEF's pins to the RTL's ports and the Liberty's to the LEF's, and
+the netlist's ports to the RTL's, with every scan input reaching a scan flop through buffers only
+(nine on ``scan_in[15]``, run 52 hand-off). It then
 reads the LEF, each corner's Liberty and its functional constraints in a session of its own, places two
 copies in a test floorplan (R0, and MY to the east), and checks that every signal pin is on a track and
 that the mirrored copy reverses the pin order. At SS, TT and FF it compares every arc that the top
@@ -636,8 +638,8 @@ The check reads the hand-off as an integrator would, without the sign-off comman
 The check must also fail a bad copy whose LEF lacks ``irq``, whose SS view is the view writer's own
 with one arc (``m_axis_tready``) named as written in full through a cell's arc from one output to
 another that no path takes, whose FF view was written without the parasitics, whose copies stand off
-the tracks, and whose SS constraints are the sign-off constraints, which source the helper from
-outside the hand-off. The isolated session stops on that file (it cannot read
+the tracks, whose netlist leaves ``scan_in[0]`` driving nothing, and whose SS constraints are the
+sign-off constraints, which source the helper from outside the hand-off. The isolated session stops on that file (it cannot read
 ``/opt/signoff/sdc.tcl``), and the same session run without the namespaces must stop at its
 isolation test. On run 52's hand-off it passed all its checks and failed the bad copy on each of
 these (run 52 hand-off). ``make signoff`` runs it after the hand-off.
